@@ -1,0 +1,168 @@
+Bayard-BRE design review
+========================
+
+Each fault below was found by working a concrete case through the plan,
+before any design work (first table) and after the first specification
+(second table). Every one is fixed in the plan or the specification, and each
+names the bench run (``+test=NAME``) or the layout run that covers it. Layout
+runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - critical
+     - With lanes served alternately and no age in the beat, odd lookups A
+       (set 5) and B (set 7) accepted together, then even C (set 4): A goes
+       alone, then C and B share a beat, and a neighbor hit by B and C sees C
+       first in half of the slices. A younger lookup on the other lane could
+       also pass an older one of the same parity, or read a mask written after
+       it was accepted.
+     - Intake serves lanes and the command strictly by age. Each beat carries
+       ``bc_older`` and the queues take the older slot first. A command is
+       placed behind every lookup already held.
+     - ``order``: each sequence in both alternation states and for every
+       slice. The model checks per-neighbor order in every run.
+   * - R2
+     - major
+     - A return lane fixed by the neighbor's local index: traffic that hits
+       only local neighbors 0 and 2 drains one copy a cycle per slice and
+       halves intake.
+     - Per-neighbor queues, and the allocator may give any two neighbors of a
+       slice either lane.
+     - ``workload``, phase on local neighbors 0 and 2.
+   * - R3
+     - critical
+     - Crossbar input buffers sized for the return loop take about 13,800
+       flops; fewer entries leave only two copies a cycle when two slices have
+       copies.
+     - Copies wait in the slices' neighbor queues and the spine grants from
+       registered counts, so the crossbar has no input buffer.
+     - First synthesis counts of ``bre_spine`` (``runs/``); ``workload``,
+       phase with copies from two slices only.
+   * - R4
+     - major
+     - Neighbor 5 moves from port 0 to port 1 while its copy X waits in
+       builder 0 behind a low ``copy0_ready``. Its later copy Y leaves on port
+       1 first.
+     - A map write waits until the engine is empty, then intake resumes.
+     - ``races``, the map move with a stalled port.
+   * - R5
+     - minor
+     - The latency was counted to the builder register instead of the
+       transfer, and repeater flops would have used the spare cycles and
+       stretched the credit loops.
+     - The pipeline is counted to the transfer edge (8 cycles). No repeater
+       flop without deriving the loops again.
+     - ``workload`` prints the first-copy latency, held to 12 cycles.
+   * - R6
+     - major
+     - A 4 ns core reset during a pending mask write is shorter than a
+       ``pclk`` period, so a plain handshake replays or hangs. An APB reset
+       clears the data while the core still reads it, writing zeros into set
+       0.
+     - The core copies the command and mask on the synchronized request and
+       answers done or dropped. After its own reset it answers a request that
+       is still high as dropped. Mask and command registers are not reset by
+       ``presetn``.
+     - ``core_reset`` with 4 ns and 1 us resets during a pending write;
+       ``apb_reset`` with a pending command and no credits. Masks checked by
+       lookups, status read.
+   * - R7
+     - major
+     - Lane ready still high on the edge where the reset takes effect, so a
+       sender counts a lost transfer. Slices leave reset later than the spine,
+       so a beat issued at once is lost and its credit leaks.
+     - Ready outputs are registers cleared by the domain's reset. Credit
+       counters reset to zero and each receiver returns its depth after its
+       own reset.
+     - ``core_reset``: resets at random points with both lanes valid,
+       descriptors offered in the first cycle after reset, credits back at
+       full depth when idle (shown by full-rate traffic afterwards).
+   * - R8
+     - major
+     - At N = 5 the copy is 293 bits, a 16-entry map misses neighbors 16 to
+       19, one RAM per row has no partner and the strip grows to 5.5 to 1.
+     - Copy width 288 + clog2(4N), a map of 4N entries, the fifth RAM pair in
+       the band, outlines for N = 3, 4 and 5 in the plan.
+     - The bench once at N = 3 and at N = 5 (``runs/``); the floorplan script
+       prints outline and aspect ratio.
+   * - R9
+     - critical
+     - RAM rows flush with the slice edge close each pin channel on three
+       sides and leave M5 over the RAMs unreachable. A 14 um mouth has about
+       628 vertical tracks for about 784 nets.
+     - RAM rows set about 5 um in from the edge with a placement blockage, so
+       channels open at both ends; channel escape counted and kept under 70%.
+     - Slice global route with floorplan and grid: no overflow, M3 and M5
+       under 70% at each mouth.
+   * - R10
+     - major
+     - With copy and descriptor pins over the inner slices, about 1,900 nets
+       cross ``u_slice1`` on M6 against some 2,300 free tracks.
+     - Pins within the spine's width on M5 and M7, so about 1,300 nets cross.
+     - Top global route: M6 over each inner slice under 70%, no overflow.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - critical
+     - One copy pending for neighbor 0, every port ready. The slice counts 1
+       at edge 4, the spine grants at edge 5, and the slice pops only at edge
+       6, so the allocator still reads 1 and grants again at edge 6. The slice
+       then sends a stale copy, or ignores the grant and leaks a builder
+       credit.
+     - The allocator subtracts the grant in its grant register from the count
+       before it forms a request. The rate of one neighbor stays one copy a
+       cycle.
+     - ``races``, one copy per descriptor for one neighbor, repeated; the
+       allocator's assertion that no grant goes to a neighbor with no
+       effective count.
+   * - S2
+     - major
+     - With a port stalled, a mask write acknowledged when the core takes it
+       still waits in intake. A core reset then loses it while software has
+       read done. Answering only after the RAM write instead lets a reset
+       report dropped for a mask that has changed.
+     - Done is answered only after the target slice has returned the write's
+       credit, which follows the RAM write. Dropped means old or new mask,
+       repeat the write. After an APB reset the core finishes the command
+       without answering, and the APB side stays busy until the core is idle.
+     - ``core_reset`` and ``apb_reset`` with stalled ports.
+   * - S3
+     - major
+     - Ready falling combinationally with an asynchronous reset pin lands in
+       the sender's setup window, and no constraint can protect that path.
+     - Both reset assertion and release pass through the domain's
+       synchronizer, and ready outputs are registers cleared by that reset,
+       so no path runs from a reset pin to an output.
+     - ``core_reset`` checks that ready and valid change only after ``clk``
+       edges; the constraints bound the reset pins like any crossing.
+   * - S4
+     - major
+     - Neighbors 0, 1 and 2 of slice 0 on ports 0, 1 and 2, with constant
+       traffic for 0 and 1. A fixed port order in the slice's pick-two gives
+       ports 0 and 1 every cycle and neighbor 2 waits indefinitely.
+     - Each slice accepts two ports by a round-robin pointer that moves past
+       the last port accepted, and a port's own pointer moves only on a
+       grant.
+     - ``fairness``: the copy for neighbor 2 leaves within a bounded time.

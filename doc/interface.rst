@@ -1,0 +1,352 @@
+Bayard-BRE interface
+====================
+
+Bayard-BRE takes packet descriptors on two lanes, looks each one up against the
+forwarding-bit masks of its 4N neighbors, and sends one copy of the descriptor to
+every neighbor whose mask shares a bit with the descriptor's bitstring. Copies
+leave on four ports. Software writes the masks and the neighbor-to-port map over
+APB. This note gives what is seen at the ports and registers of ``bre_top``,
+which is what the testbench checks against.
+
+N is the number of neighbors per slice. It is set once in ``bre_pkg`` and is 4
+in this release (3 and 5 are supported). W = clog2(4N) is the width of a global
+neighbor number (4 at N = 3 or 4, 5 at N = 5).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous to ``clk``
+   * - ``desc0_valid``, ``desc1_valid``
+     - in
+     - 1
+     - descriptor lane valid
+   * - ``desc0_ready``, ``desc1_ready``
+     - out
+     - 1
+     - descriptor lane ready, registered
+   * - ``desc0_data``, ``desc1_data``
+     - in
+     - 288
+     - descriptor
+   * - ``copy0_valid`` to ``copy3_valid``
+     - out
+     - 1
+     - copy port valid, registered
+   * - ``copy0_ready`` to ``copy3_ready``
+     - in
+     - 1
+     - copy port ready
+   * - ``copy0_data`` to ``copy3_data``
+     - out
+     - 288 + W
+     - copy, registered
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous to ``pclk``
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - APB control
+   * - ``paddr``
+     - in
+     - 12
+     - APB byte address
+   * - ``pwdata``
+     - in
+     - 32
+     - APB write data
+   * - ``prdata``
+     - out
+     - 32
+     - APB read data, registered
+   * - ``pready``, ``pslverr``
+     - out
+     - 1
+     - APB response, registered
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 21
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 21
+     - scan chain outputs, low until the chains are stitched
+
+Both lanes and all four copy ports use a valid/ready handshake: a transfer takes
+place on a rising edge of ``clk`` where valid and ready are both high. A sender
+must hold valid and data until the transfer. Ready may be high without valid.
+
+Formats
+-------
+
+.. list-table:: Descriptor (``desc<i>_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 287:263
+     - packet handle (25 bits), carried to every copy unchanged
+   * - 262:256
+     - set (0 to 127)
+   * - 255:0
+     - bitstring
+
+.. list-table:: Copy (``copy<j>_data``), width 288 + W
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 287+W:288
+     - global neighbor number (slice * N + local neighbor)
+   * - 287:263
+     - packet handle
+   * - 262:256
+     - set
+   * - 255:0
+     - copy bitstring: the descriptor's bitstring AND that neighbor's mask for the set
+
+Slice s owns the global neighbors s*N to s*N + N - 1 and holds their masks for
+all 128 sets. A descriptor makes one copy for every neighbor whose copy
+bitstring is nonzero, and no other copy. A descriptor that hits no neighbor is
+consumed without output. Masks of different neighbors in one set should be
+disjoint, as RFC 8279 forwarding requires; the engine does not check this, and
+overlapping masks simply give copies whose bitstrings overlap.
+
+Throughput and latency
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - condition
+   * - lookups per cycle
+     - 2
+     - the two oldest waiting descriptors have sets of different parity
+   * - lookups per cycle
+     - 1
+     - the two oldest have sets of equal parity
+   * - copies per cycle
+     - 4
+     - sustained, while copies are pending for every port and every port is ready
+   * - first-copy latency
+     - 8 cycles
+     - from the acceptance edge to the transfer edge, idle engine, ports ready
+
+Each neighbor is served by one port at a time, so one neighbor's copies leave
+at most once a cycle. A slice returns at most two copies a cycle, so traffic
+that hits a single slice gets at most two copies a cycle.
+
+Ordering
+--------
+
+- Copies for one neighbor leave in the order in which their descriptors were
+  accepted.
+- Descriptors accepted on the two lanes on the same edge are ordered by an
+  alternating rule: the first such pair after reset takes lane 0 as the older,
+  the next lane 1, and so on. Their copies for one neighbor follow that order.
+- Copies for different neighbors, on one port or on different ports, may leave
+  in any order.
+- A lookup accepted before a mask write command is issued sees the old mask.
+  A lookup accepted after the command's answer is read as done sees the new
+  mask. A lookup accepted in between sees either.
+
+Port allocation is fair. When more copies are pending than a port or a slice can
+take, a requester that lost in one cycle gets priority over the winner in a
+later cycle, so a pending copy waits a bounded time while its port is ready.
+Under uniform traffic with every port ready, no port stays idle while one of its
+neighbors has a copy pending and its slice has a free return lane.
+
+APB registers
+-------------
+
+The block has a 4 KB APB window. Every access completes without wait states:
+``pready`` is high in the first access cycle (the cycle with ``penable`` high),
+so each access takes two ``pclk`` cycles. Unused fields read as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 6 72
+
+   * - offset
+     - name
+     - access
+     - contents
+   * - 0x000 to 0x01C
+     - ``MASK0`` to ``MASK7``
+     - RW
+     - mask data, ``MASKk`` holds mask bits 32k+31 to 32k. Not reset.
+   * - 0x020
+     - ``CMD``
+     - RW
+     - command; a write starts it (fields below). Not reset.
+   * - 0x024
+     - ``STATUS``
+     - RO
+     - bit 0 ``BUSY``, bit 1 ``DONE``, bit 2 ``DROPPED``
+   * - 0x028
+     - ``CONFIG``
+     - RO
+     - bits 3:0 N, bits 7:4 the number of slices (4), bits 11:8 the number of
+       copy ports (4)
+
+.. list-table:: ``CMD`` fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 6:0
+     - ``SET``
+     - set of a mask write
+   * - 9:8
+     - ``SLICE``
+     - target slice
+   * - 14:12
+     - ``TARGET``
+     - local neighbor in the slice; values N to 7 are reserved
+   * - 17:16
+     - ``PORT``
+     - copy port of a map write
+   * - 24
+     - ``OP``
+     - 0 mask write, 1 map write
+
+Other bits of ``CMD`` are ignored and read as zero.
+
+Access rules:
+
+- An access to an offset that is not listed completes with ``pslverr`` high. A
+  read of it returns zero and a write changes nothing.
+- A write to ``STATUS`` or ``CONFIG`` completes with ``pslverr`` high and changes
+  nothing.
+- While ``BUSY`` is 1, a write to ``MASK0`` to ``MASK7`` or ``CMD`` completes
+  with ``pslverr`` high and changes nothing. The mask data and the command are
+  therefore stable from the start of a command until its answer.
+- ``MASK0`` to ``MASK7`` and ``CMD`` keep their contents through ``presetn``.
+  Their value after power-up is undefined until software writes them.
+
+Commands
+--------
+
+A write to ``CMD`` while ``BUSY`` is 0 starts a command and sets ``BUSY``. It
+clears ``DONE`` and ``DROPPED``. When the core answers, ``BUSY`` returns to 0
+and exactly one of ``DONE`` and ``DROPPED`` is set, and stays set until the next
+command starts or ``presetn`` is asserted.
+
+A **mask write** (``OP`` = 0) writes ``MASK0`` to ``MASK7`` as the mask of
+neighbor ``TARGET`` of slice ``SLICE`` for set ``SET``. The core issues it behind
+every descriptor that was accepted before the core took the command, on the
+same edge included. It is answered done after the target slice has written the
+RAM. With ``TARGET`` at N or above, no RAM is written and the command is
+answered done once it has passed the target slice.
+
+A **map write** (``OP`` = 1) moves global neighbor ``SLICE`` * N + ``TARGET``
+to copy port ``PORT``. The core stops issuing descriptors at the command's place
+in the order, waits until the engine is empty (no descriptor in a slice, no
+copy pending, granted or waiting in a copy builder), writes the map and resumes.
+The answer is done. With ``TARGET`` at N or above the map is unchanged and the
+answer is done. A map write waits as long as a copy port stalls. After a core
+reset neighbor n is on port n mod 4.
+
+The answer is dropped only when ``rst_n`` is asserted while a command is
+outstanding. A dropped mask write may or may not have reached the RAM: the mask
+is either the old or the new one, and software must repeat the write. A dropped
+map write has not changed the map, which the core reset has set to its default
+anyway.
+
+Resets
+------
+
+Each domain has its own reset, and a reset of one domain alone leaves the other
+working.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - The core is in reset from the second rising edge of ``clk`` after
+       ``rst_n`` falls until the second rising edge after it rises (both edges
+       pass through a two-stage synchronizer). ``desc0_ready``, ``desc1_ready``
+       and ``copy0_valid`` to ``copy3_valid`` are low throughout. Every
+       descriptor and copy held in the engine is lost, and the map returns to
+       its default. The masks in the RAMs are kept. A command already taken by
+       the core is lost; its answer is dropped. The APB side keeps working.
+   * - ``presetn``
+     - The APB side is in reset from the second rising edge of ``pclk`` after
+       ``presetn`` falls until the second rising edge after it rises.
+       ``pready`` and ``pslverr`` are low throughout, and ``prdata`` is zero.
+       ``BUSY``, ``DONE`` and ``DROPPED`` are cleared. A command that the core
+       has already taken is still performed, but its answer is discarded.
+       ``BUSY`` then reads 1 until the core has finished it, so a new command
+       can never take an old command's answer. The core and its traffic are
+       not affected.
+
+After ``rst_n`` ends, ``desc0_ready`` and ``desc1_ready`` rise on the first
+rising edge of ``clk``, and a descriptor offered in that cycle is accepted. The
+first lookups wait a few cycles in the lane registers while the slices return
+their credits. The first APB access after
+``presetn`` ends completes normally.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - lookup and mask write on one set
+     - decided by acceptance order, as under Ordering
+   * - two lookups on one set, both lanes, same edge
+     - both served; their order follows the alternating rule
+   * - two lookups of one parity, both waiting
+     - the older is issued first, alone
+   * - copies for one neighbor
+     - leave in descriptor order on the neighbor's current port
+   * - copies of several neighbors for one port
+     - round robin among the neighbors with a pending copy
+   * - more than two ports want one slice's copies
+     - two are served, fairly, and the others wait
+   * - map write while copies are pending
+     - waits until the engine is empty, then moves the neighbor
+   * - map write and mask write
+     - a single command is outstanding at a time, so they never meet
+   * - ``CMD`` write while ``BUSY``
+     - ``pslverr``, ignored
+   * - mask or map write to a reserved ``TARGET``
+     - nothing changes, answered done
+   * - ``rst_n`` alone during traffic or a command
+     - as under Resets; the command is answered dropped
+   * - ``presetn`` alone during traffic or a command
+     - traffic unaffected; the command completes in the core, its answer is
+       discarded, ``BUSY`` reads 1 until then

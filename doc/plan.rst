@@ -1,0 +1,285 @@
+Bayard-BRE plan
+===============
+
+Bayard-BRE replicates BIER packets (RFC 8279, Section 6.5) for one half of a
+core router's ingress pipelines. For every descriptor it ANDs the 256-bit
+bitstring with the forwarding-bit mask of each of its 4N neighbors for the
+descriptor's set, and sends a copy to every neighbor with a nonzero result.
+The masks of different neighbors in one set are disjoint, so doing all
+neighbors at once gives the same copies as the sequential clearing of the RFC.
+What software and the neighboring blocks see is specified in the interface
+note; this plan gives the structure, the timing loops and the floorplan that
+meet it.
+
+The design is ASAP7 at 1.125 GHz (0.888 ns) at SS, 0.63 V, 100 C. It has one
+hardened partition, the replication slice ``bre_slice``, placed four times, and
+the top level ``bre_top``, which holds the spine ``u_spine`` and the slices
+``u_slice0`` to ``u_slice3``.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 0.888 ns
+     - 10 ns
+   * - APB
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 27 ps for setup and 8 ps for hold on both clocks, and OCV is 5%
+early and late on cells and nets (10% on the RAMs, whose view is typical only).
+Setup is closed at SS and hold at SS and FF. In ``shift`` mode ``scan_en`` is 1
+and every clock runs at 100 MHz.
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. ``rst_n`` and ``presetn`` each enter a two-stage synchronizer
+(``bre_reset_sync``) whose first stage samples the pin, so both assertion and
+release of a domain's reset are synchronous. Ready outputs are registers that
+the synchronized reset clears, so no combinational path runs from a reset pin
+to an output. The spine passes the core reset to each slice through a register
+of its own, so a slice leaves reset one cycle after the spine.
+
+Pipeline
+--------
+
+The table counts the edges from the acceptance of a descriptor to the transfer
+of its first copy, with no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - edge
+     - stage
+     - unit
+   * - 0
+     - descriptor accepted into its lane register
+     - ``bre_intake``
+   * - 1
+     - age-ordered parity arbitration, beat register
+     - ``bre_intake``, ``bre_bcast``
+   * - 2
+     - beat written into each slice's receive FIFO
+     - ``bre_slice_rx``
+   * - 3
+     - RAM read, address from the FIFO head; beat fields registered beside it
+     - ``bre_mask_ram``, ``bre_match``
+   * - 4
+     - AND results written into the neighbor queues, pending counts registered
+     - ``bre_match``, ``bre_neighbor_queue``
+   * - 5
+     - allocator grant register
+     - ``bre_xbar``
+   * - 6
+     - granted copies in the slice return registers
+     - ``bre_drain``
+   * - 7
+     - copy builder register, loaded through the crossbar mux
+     - ``bre_copy_builder``
+   * - 8
+     - first copy transferred at the port
+     -
+
+The latency is 8 cycles against the 12 allowed. No repeater flop is placed on a
+cross-strip path. One would add a cycle to the latency and to the loop that the
+path belongs to, and the buffer depths below would have to be derived again.
+
+Intake
+~~~~~~
+
+Each lane has a two-entry register FIFO. Its ready output is a register that is
+set when the FIFO will have a free entry after the current edge, so a lane
+accepts a descriptor every cycle while intake takes one every cycle.
+
+Intake keeps the age order of everything it holds in an order queue of up to
+five tags (two per lane and the command). A descriptor's tag is pushed when it
+is accepted. When both lanes accept on one edge, a toggle that flips on every
+such edge decides which goes first. A command's tag is pushed when the core
+takes the command, behind the descriptors accepted on that edge.
+
+A beat is issued when every slice has a receive credit:
+
+- If the oldest tag is a descriptor and the second oldest is a descriptor of the
+  other parity, both go in one beat, each in the slot of its parity, and
+  ``bc_older`` names the slot of the oldest.
+- If the oldest tag is a descriptor and the second is of the same parity, a
+  command or absent, the oldest goes alone.
+- If the oldest tag is a mask write, it goes alone in the slot of its set's
+  parity with the write flag set.
+- If the oldest tag is a map write, intake issues nothing until the engine is
+  empty for two cycles in a row, then writes the map, pops the tag and resumes.
+
+A beat slot carries valid, a write flag and 288 bits. A lookup carries the
+descriptor unchanged. A mask write carries the mask in bits 255:0, the set in
+262:256, the target slice in 264:263 and the local target in 267:265.
+
+Slice
+~~~~~
+
+The receive FIFO holds four beats. Its head drives the RAMs directly: slot 0
+reads the N even RAMs and slot 1 the N odd RAMs at address ``set[6:1]``. A
+write slot enables ``we_in`` only on the RAM of its local target, and only in
+its target slice. Local targets N to 7 match no RAM and are ignored. The head is
+popped, and the RAMs enabled, only when every neighbor queue has room for the
+worst case:
+
+  count(n) + lookups in the stage-3 register + lookups in the head <= 5
+
+for every neighbor n. Copies that leave in the same cycle are not counted, so
+the rule is conservative and needs no late signal.
+
+The beat's fields are registered beside the RAM read. Between edges 3 and 4
+``bre_match`` ANDs each slot's bitstring with the RAM output of each neighbor
+and reduces the result to a hit bit. At edge 4 each neighbor queue takes up to
+two entries, the older slot first. An entry holds the AND result, the set and
+the handle (288 bits). The queue's occupancy register is the ``req_count``
+output.
+
+A grant on ``grant[2n]`` or ``grant[2n+1]`` pops neighbor n's head into return
+lane 0 or 1 at the next edge. The return data gets the global neighbor number
+``slice_id * N + n``. A grant to an empty queue is a spine fault, caught by an
+assertion in the slice.
+
+Port allocation
+~~~~~~~~~~~~~~~
+
+The allocator in ``bre_xbar`` works on registered pending counts. A count that
+the slice reports does not yet include a grant made at the last edge, because
+the slice pops on that grant one edge later. The allocator therefore treats
+neighbor n as pending when its count, less the grant now in the grant
+register, is at least one. Exactly one grant is made for each copy.
+
+Each cycle runs two steps:
+
+#. Port step. Each port p looks at the pending neighbors mapped to it, and
+   picks one by a round-robin pointer over the 4N neighbors, provided its copy
+   builder has a free credit.
+#. Slice step. Each slice accepts at most two of the ports that picked one of
+   its neighbors, by a round-robin pointer over the four ports. The first port
+   accepted is given return lane 0 and the second lane 1.
+
+A port's pointer moves past its neighbor only when the slice accepts, and a
+slice's pointer moves past the last port it accepted. A port that lost in the
+slice step is therefore first in line at that slice the next time. Under full
+load the port pointers fall out of step with each other, as in iSLIP, so
+copies from only two slices still fill all four ports.
+
+The grant register holds a bit per neighbor and lane. The same edge registers,
+for each port, the slice and lane it was granted. That select is delayed by one
+more register, and at edge 7 each copy builder loads the return lane it names
+through an 8-to-1 mux.
+
+Loops and buffer depths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flow control across the strip is by credits and registered counts. All
+credit counters reset to zero, and each receiver returns its full depth once its
+own reset ends.
+
+Receive FIFO. A beat issued at edge t takes a credit at t. The slice pops it at
+t + 2 at the earliest and registers ``bc_credit`` at that edge. The spine adds
+the credit at t + 3, and intake can spend it at t + 4. A credit is away for four
+cycles, so a depth of four keeps one beat a cycle.
+
+Neighbor queue. An entry written at edge t appears in ``req_count`` at t, is
+granted at t + 1 and leaves at t + 2. The head is popped at edge u only if the
+count seen before u leaves room for the beat in the stage-3 register and the
+head, and its entries land at u + 1. We stepped this loop cycle by cycle for
+one neighbor that every lookup hits, draining on a port of its own. With two
+entries a beat, a depth of four drains 0.8 copies a cycle, and a depth of five
+drains one (the count cycles between 2 and 3, so the subtraction above never
+stops a grant). With one entry a beat, four is already enough. The queues are
+five deep, and the 3-bit count holds that.
+
+Copy builder. A grant at edge g takes a builder credit. The copy is loaded at
+g + 2 and transferred at g + 3 at the earliest, and the credit is usable for a
+grant at g + 4. A depth of four keeps a port busy every cycle.
+
+Commands and resets
+~~~~~~~~~~~~~~~~~~~
+
+``bre_apb_regs`` holds the eight mask words and the command. A command write
+raises a request level toward the core and holds the data until the answer.
+``bre_cmd_sync`` synchronizes the request and copies the command and mask into
+core registers at the first cycle in which it sees the request while idle. Its
+state goes back to the APB side as two bits (busy, done) that change one at a
+time (00, 10, 11, 10, 00), with a result bit held while done is set, so the two
+synchronized bits never show a state that the core did not pass through. The
+APB side reads ``BUSY`` as its own request OR the synchronized busy bit, and
+raises no new request until both are low.
+
+- A mask write is done when the target slice has returned every credit that
+  was out at its issue plus its own. The RAM is written at the pop that frees
+  the credit, so done follows the write.
+- A map write is done when the map register is written.
+- After its own reset the core looks at the synchronized request once. If it is
+  high, the command is answered dropped and not performed.
+- If the request falls while the core holds a command (an APB reset), the core
+  finishes the command and returns to idle without answering.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ``bre_top``
+     - the spine and four slices, ``slice_id`` tied per instance
+   * - ``bre_spine``
+     - reset synchronizers, per-slice reset registers, the units below
+   * - ``bre_intake``
+     - lane FIFOs, order queue, parity arbitration, command insertion, slice
+       credits, mask write completion, map write wait
+   * - ``bre_bcast``
+     - beat register, one copy for the west slices and one for the east
+   * - ``bre_xbar``
+     - allocator, builder credits, neighbor-to-port map, grant and select
+       registers, 8-to-1 crossbar mux
+   * - ``bre_copy_builder``
+     - four-entry copy FIFO per port, registered outputs
+   * - ``bre_apb_regs``
+     - APB slave, mask and command registers, status
+   * - ``bre_cmd_sync``
+     - request synchronizer, core copy of the command, answer
+   * - ``bre_slice``
+     - the slice units below and its 2N RAMs
+   * - ``bre_slice_rx``
+     - receive FIFO, credit return, write decode
+   * - ``bre_mask_ram``
+     - wrapper of one ``fakeram7_64x256``
+   * - ``bre_match``
+     - stage-3 register, AND, 256-bit reduction, hit vector
+   * - ``bre_neighbor_queue``
+     - five-entry queue of one neighbor and its pending count
+   * - ``bre_drain``
+     - grant decode, two return registers
+   * - ``bre_clock_gate``
+     - ``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``
+   * - ``bre_sync``, ``bre_reset_sync``
+     - two-stage synchronizers
+
+Clock gating and scan
+---------------------
+
+Wide register banks (lane FIFO entries, beat registers, receive FIFO entries,
+queue entries, return registers, builder entries, the command copy and the
+APB mask words) load through ``bre_clock_gate`` with their write enable, so they
+need no hold mux. The gate's test enable is ``scan_en``, so every bank shifts in
+``shift`` mode.
+
+Flops are swapped for SDFH scan flops after the floorplan and stitched by
+placement after global placement. Each slice has four chains. At the top, chains
+16 to 19 hold the spine's ``clk`` flops and chain 20 its ``pclk`` flops. Every
+chain holds one clock domain, has fewer than 2,500 flops, and never ends on a
+synchronizer's first stage. ``scan_en`` is buffered as a tree.
