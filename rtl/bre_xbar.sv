@@ -1,0 +1,314 @@
+// Port allocator, neighbor-to-port map and crossbar into the copy builders.
+module bre_xbar
+  import bre_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [SLICES*N*COUNT_W-1:0] req_count,
+  output logic [SLICES*2*N-1:0]       grant,
+  input  logic [SLICES*2-1:0]         ret_valid,
+  input  logic [SLICES*2*COPY_W-1:0]  ret_data,
+  output logic [PORTS-1:0]            load,
+  output logic [PORTS*COPY_W-1:0]     load_data,
+  input  logic [PORTS-1:0]            transfer,
+  input  logic                        map_write,
+  input  logic [W-1:0]                map_neighbor,
+  input  logic [1:0]                  map_port,
+  output logic                        idle
+);
+
+  localparam int LANES = SLICES * 2;
+  localparam int CREDIT_W = $clog2(BUILDER_DEPTH + 1);
+
+  // REGISTERS
+  logic [2*NEIGHBORS-1:0] grant_q;
+  logic [1:0]             map_q [NEIGHBORS];
+  logic [NEIGHBORS-1:0]   port_pointer_q [PORTS];    // thermometer, neighbors at or after the pointer
+  logic [PORTS-1:0]       slice_pointer_q [SLICES];  // thermometer, ports at or after the pointer
+  logic [CREDIT_W-1:0]    credit_q [PORTS];
+  logic [PORTS-1:0]       has_credit_q;
+  logic                   credit_loaded_q;
+  logic [LANES-1:0]       select_q [PORTS];          // one-hot slice and lane of the grant
+  logic [LANES-1:0]       select_delay_q [PORTS];    // the same, while the lane holds the copy
+
+  // NEIGHBOR-TO-PORT MAP
+  logic map_clk;
+
+  bre_clock_gate u_map_gate (
+    .clk       (clk),
+    .enable    (map_write | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
+    for (int i = 0; i < NEIGHBORS; i++) begin
+      if (!rst_n) begin
+        map_q[i] <= 2'(i % PORTS);
+      end else if (map_neighbor == W'(i)) begin
+        map_q[i] <= map_port;
+      end
+    end
+  end
+
+  // PENDING NEIGHBORS
+  // A count of one with a grant in the register is the copy that the slice pops at the next
+  // edge, so that neighbor has nothing left to grant.
+  logic [NEIGHBORS-1:0] pending;
+
+  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_pending
+    logic [COUNT_W-1:0] count;
+    logic granted;
+
+    assign count = req_count[i*COUNT_W +: COUNT_W];
+    assign granted = grant_q[2*i] | grant_q[2*i+1];
+    assign pending[i] = (|count[COUNT_W-1:1]) | (count[0] & ~granted);
+  end
+
+  // PORT MASKS FROM REGISTERS
+  logic [NEIGHBORS-1:0] eligible [PORTS];        // mapped to the port, which has a credit
+  logic [NEIGHBORS-1:0] eligible_upper [PORTS];  // and at or after the port pointer
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_mask
+    for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor
+      assign eligible[p][i] = has_credit_q[p] & (map_q[i] == 2'(p));
+      assign eligible_upper[p][i] = eligible[p][i] & port_pointer_q[p][i];
+    end
+  end
+
+  // PORT STEP
+  // Each port finds its round-robin choice slice by slice: the slice of the first candidate at
+  // or after the pointer, else the slice of the first candidate, and within every slice the
+  // first candidate of the same kind. Only the slice request feeds the slice step.
+  logic [SLICES-1:0][PORTS-1:0]    request;       // port p picked a neighbor of slice s
+  logic [NEIGHBORS-1:0][PORTS-1:0] choice;        // port p's pick if its slice is that of neighbor i
+  logic [NEIGHBORS-1:0]            pointer_next [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [NEIGHBORS-1:0] upper;
+    logic [NEIGHBORS-1:0] every;
+    logic [NEIGHBORS-1:0] upper_below;   // an upper candidate lower in the same slice
+    logic [NEIGHBORS-1:0] every_below;
+    logic [SLICES-1:0]    upper_in;
+    logic [SLICES-1:0]    every_in;
+    logic [SLICES-1:0]    upper_before;  // an upper candidate in a lower slice
+    logic [SLICES-1:0]    every_before;
+    logic                 upper_found;
+
+    assign upper = pending & eligible_upper[p];
+    assign every = pending & eligible[p];
+
+    assign upper_found = |upper_in;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      assign upper_in[s] = |upper[s*N +: N];
+      assign every_in[s] = |every[s*N +: N];
+      assign upper_before[s] = |(upper_in & SLICES'((1 << s) - 1));
+      assign every_before[s] = |(every_in & SLICES'((1 << s) - 1));
+      assign request[s][p] = (upper_in[s] & ~upper_before[s])
+                           | (~upper_found & every_in[s] & ~every_before[s]);
+
+      for (genvar n = 0; n < N; n++) begin : g_neighbor
+        localparam int I = s * N + n;
+
+        assign upper_below[I] = |(upper[s*N +: N] & N'((1 << n) - 1));
+        assign every_below[I] = |(every[s*N +: N] & N'((1 << n) - 1));
+
+        // The slice's own upper flag selects as well as the global one, and sooner.
+        assign choice[I][p] = upper_in[s] ? upper[I] & ~upper_below[I] : every[I] & ~every_below[I];
+        assign pointer_next[p][I] = upper_found ? upper_before[s] | upper_below[I]
+                                                : every_before[s] | every_below[I];
+      end
+    end
+  end
+
+  // SLICE STEP
+  // A port is accepted on lane 0 when no requesting port comes before it in the slice's order
+  // and on lane 1 when exactly one does. The order terms come from the pointer register alone.
+  logic [SLICES-1:0][PORTS-1:0] accept_first;
+  logic [SLICES-1:0][PORTS-1:0] accept_second;
+  logic [SLICES-1:0]            refused;         // a port lost at the slice
+  logic [PORTS-1:0]             slice_pointer_next [SLICES];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_accept
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+      logic [PORTS-1:0] ahead;  // requesting ports served before port p
+      logic             some_ahead;
+      logic             two_ahead;
+
+      for (genvar a = 0; a < PORTS; a++) begin : g_other
+        if (a < p) begin : g_lower
+          assign ahead[a] = request[s][a] & (slice_pointer_q[s][a] | ~slice_pointer_q[s][p]);
+        end else if (a > p) begin : g_higher
+          assign ahead[a] = request[s][a] & slice_pointer_q[s][a] & ~slice_pointer_q[s][p];
+        end else begin : g_self
+          assign ahead[a] = 1'b0;
+        end
+      end
+
+      always_comb begin
+        two_ahead = 1'b0;
+        for (int a = 0; a < PORTS; a++) begin
+          for (int b = a + 1; b < PORTS; b++) begin
+            two_ahead = two_ahead | (ahead[a] & ahead[b]);
+          end
+        end
+      end
+
+      assign some_ahead = |ahead;
+      assign accept_first[s][p] = request[s][p] & ~some_ahead;
+      assign accept_second[s][p] = request[s][p] & some_ahead & ~two_ahead;
+    end
+
+    // The pointer moves only when a port lost, and then past the port on lane 1. Moving it
+    // after a slice served every request as well would hand the priority back to ports that
+    // just won, and at N = 3 and 5 ports then collide at one slice in a fixed cycle.
+    assign refused[s] = |(request[s] & ~accept_first[s] & ~accept_second[s]);
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_pointer
+      assign slice_pointer_next[s][p] = |(accept_second[s] & PORTS'((1 << p) - 1));
+    end
+  end
+
+  // GRANTS
+  logic [2*NEIGHBORS-1:0] grant_next;
+  logic [PORTS-1:0]       accepted;
+  logic [LANES-1:0]       select_next [PORTS];
+
+  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_grant
+    assign grant_next[2*i] = |(choice[i] & accept_first[i/N]);
+    assign grant_next[2*i+1] = |(choice[i] & accept_second[i/N]);
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_select
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      assign select_next[p][2*s] = accept_first[s][p];
+      assign select_next[p][2*s+1] = accept_second[s][p];
+    end
+    assign accepted[p] = |select_next[p];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        port_pointer_q[p] <= '1;
+        select_q[p] <= '0;
+        select_delay_q[p] <= '0;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        slice_pointer_q[s] <= '1;
+      end
+    end else begin
+      grant_q <= grant_next;
+      for (int p = 0; p < PORTS; p++) begin
+        if (accepted[p]) begin
+          port_pointer_q[p] <= pointer_next[p];
+        end
+        select_q[p] <= select_next[p];
+        select_delay_q[p] <= select_q[p];
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (refused[s]) begin
+          slice_pointer_q[s] <= slice_pointer_next[s];
+        end
+      end
+    end
+  end
+
+  assign grant = grant_q;
+
+  // BUILDER CREDITS
+  // The counters reset to zero and take the builder depth in the first cycle after reset. Both
+  // next counts are formed ahead of the late accept, which only selects one of them.
+  logic [CREDIT_W-1:0] credit_kept [PORTS];     // next count without a grant
+  logic [CREDIT_W-1:0] credit_taken [PORTS];    // next count with a grant
+  logic [PORTS-1:0]    credit_spare;            // a credit left after a grant
+  logic [PORTS-1:0]    credit_some;             // a credit left without a grant
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_credit
+    assign credit_kept[p] = credit_q[p] + CREDIT_W'(transfer[p]);
+    assign credit_taken[p] = credit_q[p] + CREDIT_W'(transfer[p]) - CREDIT_W'(1);
+    assign credit_spare[p] = (credit_q[p] > CREDIT_W'(1)) | ((credit_q[p] == CREDIT_W'(1)) & transfer[p]);
+    assign credit_some[p] = (credit_q[p] != '0) | transfer[p];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_loaded_q <= 1'b0;
+      has_credit_q <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        credit_q[p] <= '0;
+      end
+    end else if (!credit_loaded_q) begin
+      credit_loaded_q <= 1'b1;
+      has_credit_q <= '1;
+      for (int p = 0; p < PORTS; p++) begin
+        credit_q[p] <= CREDIT_W'(BUILDER_DEPTH);
+      end
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        credit_q[p] <= accepted[p] ? credit_taken[p] : credit_kept[p];
+        has_credit_q[p] <= accepted[p] ? credit_spare[p] : credit_some[p];
+      end
+    end
+  end
+
+  // A credit is taken at the grant edge and comes back only after the transfer, so full credits
+  // also mean that the grant and select registers are empty.
+  always_comb begin
+    idle = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      idle = idle & (credit_q[p] == CREDIT_W'(BUILDER_DEPTH));
+    end
+  end
+
+  // CROSSBAR
+  // The select comes from registers, so only the return data is late.
+  for (genvar p = 0; p < PORTS; p++) begin : g_crossbar
+    assign load[p] = |select_delay_q[p];
+
+    always_comb begin
+      load_data[p*COPY_W +: COPY_W] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        load_data[p*COPY_W +: COPY_W] = load_data[p*COPY_W +: COPY_W]
+                                      | ({COPY_W{select_delay_q[p][k]}} & ret_data[k*COPY_W +: COPY_W]);
+      end
+    end
+  end
+
+  // ALLOCATOR CHECKS
+  logic [N-1:0] slice_lane_first [SLICES];
+  logic [N-1:0] slice_lane_second [SLICES];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_check
+    for (genvar n = 0; n < N; n++) begin : g_neighbor
+      assign slice_lane_first[s][n] = grant_next[2*(s*N+n)];
+      assign slice_lane_second[s][n] = grant_next[2*(s*N+n)+1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < NEIGHBORS; i++) begin
+        assert (!(grant_next[2*i] && grant_next[2*i+1]));
+        assert (!(grant_next[2*i] || grant_next[2*i+1]) || pending[i]);
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        assert ((slice_lane_first[s] & (slice_lane_first[s] - N'(1))) == '0);
+        assert ((slice_lane_second[s] & (slice_lane_second[s] - N'(1))) == '0);
+        assert (|slice_lane_first[s] || !(|slice_lane_second[s]));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        assert ((select_next[p] & (select_next[p] - LANES'(1))) == '0);
+        assert (!accepted[p] || has_credit_q[p]);
+        assert (credit_q[p] <= CREDIT_W'(BUILDER_DEPTH));
+        assert (!load[p] || (|(select_delay_q[p] & ret_valid)));
+        assert (!idle || ((select_q[p] == '0) && (select_delay_q[p] == '0)));
+      end
+      assert (!idle || (grant_q == '0));
+    end
+  end
+
+endmodule
