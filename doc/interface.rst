@@ -130,7 +130,9 @@ Formats
      - copy bitstring: the descriptor's bitstring AND that neighbor's mask for the set
 
 Slice s owns the global neighbors s*N to s*N + N - 1 and holds their masks for
-all 128 sets. A descriptor makes one copy for every neighbor whose copy
+all 128 sets. The masks are undefined after power-up, and no reset clears them,
+so software must write the mask of every neighbor for a set before that set is
+looked up. A descriptor makes one copy for every neighbor whose copy
 bitstring is nonzero, and no other copy. A descriptor that hits no neighbor is
 consumed without output. Masks of different neighbors in one set should be
 disjoint, as RFC 8279 forwarding requires; the engine does not check this, and
@@ -293,28 +295,30 @@ working.
    * - reset
      - effect
    * - ``rst_n``
-     - The core is in reset from the second rising edge of ``clk`` after
-       ``rst_n`` falls until the second rising edge after it rises (both edges
-       pass through a two-stage synchronizer). ``desc0_ready``, ``desc1_ready``
-       and ``copy0_valid`` to ``copy3_valid`` are low throughout. Every
-       descriptor and copy held in the engine is lost, and the map returns to
-       its default. The masks in the RAMs are kept. A command already taken by
-       the core is lost; its answer is dropped. The APB side keeps working.
+     - ``rst_n`` passes through a two-stage synchronizer, so both its fall
+       and its rise take effect on ``clk`` edges. ``desc0_ready``,
+       ``desc1_ready`` and ``copy0_valid`` to ``copy3_valid`` fall on the
+       third rising edge of ``clk`` after ``rst_n`` falls, and the logic
+       behind them is reset from the next edge, so a transfer made while
+       ready was still high lands before the reset and is then lost with the
+       rest of the engine's contents. The map returns to its default. The
+       masks in the RAMs are kept. A command already taken by the core is
+       lost and its answer is dropped. The APB side keeps working.
    * - ``presetn``
-     - The APB side is in reset from the second rising edge of ``pclk`` after
-       ``presetn`` falls until the second rising edge after it rises.
-       ``pready`` and ``pslverr`` are low throughout, and ``prdata`` is zero.
-       ``BUSY``, ``DONE`` and ``DROPPED`` are cleared. A command that the core
-       has already taken is still performed, but its answer is discarded.
-       ``BUSY`` then reads 1 until the core has finished it, so a new command
-       can never take an old command's answer. The core and its traffic are
-       not affected.
+     - ``presetn`` passes through a two-stage synchronizer on ``pclk``.
+       ``pready`` and ``pslverr`` are low, and ``prdata`` is zero, from the
+       third rising edge of ``pclk`` after ``presetn`` falls until the access
+       after the reset ends. ``BUSY``, ``DONE`` and ``DROPPED`` are cleared.
+       A command that the core has already taken is still performed, but its
+       answer is discarded. ``BUSY`` then reads 1 until the core has finished
+       it, so a new command can never take an old command's answer. The core
+       and its traffic are not affected.
 
-After ``rst_n`` ends, ``desc0_ready`` and ``desc1_ready`` rise on the first
-rising edge of ``clk``, and a descriptor offered in that cycle is accepted. The
-first lookups wait a few cycles in the lane registers while the slices return
-their credits. The first APB access after
-``presetn`` ends completes normally.
+``desc0_ready`` and ``desc1_ready`` rise on the third rising edge of ``clk``
+after ``rst_n`` rises, and a descriptor offered in the cycle after that edge is
+accepted. The first lookups wait a few cycles in the lane registers while the
+slices return their credits. The first APB access after ``presetn`` ends
+completes normally.
 
 Requests that meet
 ------------------

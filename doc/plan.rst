@@ -167,11 +167,16 @@ Each cycle runs two steps:
    its neighbors, by a round-robin pointer over the four ports. The first port
    accepted is given return lane 0 and the second lane 1.
 
-A port's pointer moves past its neighbor only when the slice accepts, and a
-slice's pointer moves past the last port it accepted. A port that lost in the
-slice step is therefore first in line at that slice the next time. Under full
+A port's pointer moves past its neighbor only when the slice accepts. A
+slice's pointer moves only in a cycle in which it refused a port, and then
+past the port it put on lane 1. A port that was refused is therefore first in
+line at that slice the next time it asks, and it asks again at once because
+its choice, credit and pending state cannot change while it waits. Under full
 load the port pointers fall out of step with each other, as in iSLIP, so
-copies from only two slices still fill all four ports.
+copies from only two slices still fill all four ports. Moving the slice
+pointer after every accept instead locked ports into a repeating collision in
+the allocator's unit simulation (3.0 copies a cycle at N = 3 with two slices,
+3.7 at N = 5 with every neighbor pending).
 
 The grant register holds a bit per neighbor and lane. The same edge registers,
 for each port, the slice and lane it was granted. That select is delayed by one
