@@ -288,3 +288,75 @@ placement after global placement. Each slice has four chains. At the top, chains
 16 to 19 hold the spine's ``clk`` flops and chain 20 its ``pclk`` flops. Every
 chain holds one clock domain, has fewer than 2,500 flops, and never ends on a
 synchronizer's first stage. ``scan_en`` is buffered as a tree.
+
+Slice port budgets
+------------------
+
+Every signal between the spine and a slice runs from a register on one side to
+a register on the other within one cycle. The longest top-level wire runs from
+the spine's edge past an inner slice and a channel to the east edge of an outer
+slice, about 210 um, which is about 110 ps at SS on M6 with repeaters. With the
+sending register's clock-to-output (about 60 ps at SS), the 5% derate and some
+room for repeater placement, the top-level part of a path that has no logic at
+the top comes to about 250 ps. The budgets give that part 300 ps (inputs) or
+350 ps (outputs, which also carry the spine's small select in front of the
+capturing register), and leave the rest of the cycle to the logic inside the
+slice.
+
+The pending counts are the exception. They leave the slice from registers at
+the pin edge, and the allocator needs about 480 ps between them and its grant
+register, so the slice gets only the clock-to-output and its output buffer
+(about 260 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice port
+     - direction
+     - budget in ``func``
+     - what the slice has inside
+   * - ``bc0_*``, ``bc1_*``, ``bc_older``, ``rst_n``
+     - in
+     - 300 ps input delay
+     - the receive FIFO write and its head registers
+   * - ``grant``
+     - in
+     - 300 ps input delay
+     - the queue head select and lane mux into the return registers
+   * - ``bc_credit``, ``ret0_*``, ``ret1_*``
+     - out
+     - 350 ps output delay
+     - a register and its output buffer
+   * - ``req_count``
+     - out
+     - 600 ps output delay
+     - a register and its output buffer
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - both
+     - 444 ps in ``func``, 5 ns in ``shift``
+     - the scan path
+
+``slice_id`` is tied at the top and takes the input budget of the other
+inputs. The budgets are set in the slice's constraints and in its sign-off
+configuration. The top is timed with the slice's own timing views, so a top
+path that breaks the split shows there as a missed path.
+
+Power grid
+----------
+
+The supply is VDD and VSS only. Cells take their supply from M1 and M2 rails.
+The slice carries M5 straps (0.12 um wide, 5.4 um pitch), which are its supply
+pins, and joins each RAM's M4 rails from the M5 straps that cross it. The top
+adds M5 straps in the spine and channels, M6 straps over everything (they land
+on the slices' M5 straps), M7 straps, and an M8 and M9 mesh fed at the bump
+positions. The layers are stacked so that vias line up from the mesh down to
+the rails, which keeps the number of squares low for the DC drop (EE 371
+Lecture 17, Low Power Circuits and Power Delivery, "Chip DC current
+requirements"). A regular grid rather than routed supply trunks suits a block
+whose current is spread over four equal slices (EE241 Lecture 15, Power
+Distribution, "Option 2: The Power Grid").
+
+The static drop of 3% is split between the levels, because a slice's own drop
+adds to the drop of the top grid that feeds it: 1% inside a slice and 2% at the
+top, with each RAM taken at 4 mW. The RAM figure is an estimate, so the drop
+figures that rest on it are estimates too.

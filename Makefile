@@ -1,0 +1,124 @@
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+N ?=
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all lint synth-slice synth-top eq-slice eq-top early-slice early-top FORCE
+FORCE:
+
+# SOURCES
+# Each level reads the file list of its own design description.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call design_files,designs/bre_slice.json)
+TOP_RTL := $(call design_files,design.json)
+RAM_MODEL := rtl/macros/fakeram7_64x256.sv
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+# Slow corner for synthesis and equivalence, in reading order: an RVT file first, since it sets the
+# units (ps, fF), and the typical-only RAM view last.
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+    $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(NLDM)/fakeram7_64x256.lib
+
+# NEIGHBOR COUNT
+# N=3, 4 or 5 on the command line builds into its own folders from a copy of the package with that count.
+VARIANT := $(if $(N),-n$(N))
+SLICE_SYNTH := build/bre_slice/synth$(VARIANT)
+TOP_SYNTH := build/bre_top/synth$(VARIANT)
+sized = $(if $(N),$(2)/bre_pkg.sv $(filter-out %/bre_pkg.sv,$(1)),$(1))
+
+ifneq ($(N),)
+ifneq ($(filter-out 3 4 5,$(N)),)
+$(error N must be 3, 4 or 5)
+endif
+$(SLICE_SYNTH)/bre_pkg.sv $(TOP_SYNTH)/bre_pkg.sv: rtl/bre_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/^([[:space:]]*localparam[[:space:]]+(int[[:space:]]+)?N[[:space:]]*=[[:space:]]*)[0-9]+/\1$(N)/' $< > $@
+	grep -Eq '^[[:space:]]*localparam[[:space:]]+(int[[:space:]]+)?N[[:space:]]*=[[:space:]]*$(N);' $@
+endif
+
+# CONTENT STAMPS
+# A stage depends on a stamp holding the md5 of its inputs and settings. The stamp is rewritten only when
+# that changes, so a stage reruns on new content and never on a new date alone.
+define stamp
+@mkdir -p $(@D)
+@{ md5sum $(1); echo '$(2)'; } > $@.next
+@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+include tools/tools.mk
+-include flow/flow.mk
+
+all: lint synth-slice synth-top
+
+# LINT
+lint: $(if $(N),$(SLICE_SYNTH)/bre_pkg.sv $(TOP_SYNTH)/bre_pkg.sv)
+	verilator --lint-only -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module bre_slice \
+	    $(call sized,$(SLICE_RTL),$(SLICE_SYNTH)) $(RAM_MODEL) -v $(KIT_CELLS)
+	verilator --lint-only -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module bre_top \
+	    $(call sized,$(TOP_RTL),$(TOP_SYNTH)) $(RAM_MODEL) -v $(KIT_CELLS)
+
+# SYNTHESIS
+# The slice is built alone, its RAMs as macros. The top is built with the slice as a black box, so its
+# own cells are the spine's.
+SLVT_LIMIT := 0.32
+SLICE_SYNTH_RTL = $(call sized,$(SLICE_RTL),$(SLICE_SYNTH))
+TOP_SYNTH_RTL = $(call sized,$(TOP_RTL),$(TOP_SYNTH))
+
+synth-slice: $(SLICE_SYNTH)/synth.v
+synth-top: $(TOP_SYNTH)/synth.v
+
+$(SLICE_SYNTH)/inputs.md5: $(if $(N),$(SLICE_SYNTH)/bre_pkg.sv) FORCE
+	$(call stamp,$(SLICE_SYNTH_RTL) constraints/bre_slice.func.sdc $(SIGNOFF_SDC) tools/synth.tcl tools/tools.mk $(LIBERTY),$(SYNTHESIS_VERSION) $(SLVT_LIMIT))
+
+$(TOP_SYNTH)/inputs.md5: $(if $(N),$(TOP_SYNTH)/bre_pkg.sv) FORCE
+	$(call stamp,$(TOP_SYNTH_RTL) constraints/bre_top.func.sdc $(SIGNOFF_SDC) tools/synth.tcl tools/tools.mk $(LIBERTY),$(SYNTHESIS_VERSION) $(SLVT_LIMIT))
+
+$(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.md5
+	$(call synthesize,bre_slice,$(SLICE_SYNTH),constraints/bre_slice.func.sdc,$(SLICE_SYNTH_RTL),,rst_n)
+	@cat $(SLICE_SYNTH)/cells.txt
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.md5
+	$(call synthesize,bre_top,$(TOP_SYNTH),constraints/bre_top.func.sdc,$(TOP_SYNTH_RTL),bre_slice,rst_n presetn)
+	@cat $(TOP_SYNTH)/cells.txt
+
+# EQUIVALENCE
+# The slice's last netlist is proved against its RTL; the flow names it once it places the slice.
+SLICE_NETLIST ?= $(SLICE_SYNTH)/synth.v
+TOP_NETLIST ?= $(TOP_SYNTH)/synth.v
+
+SLICE_EQ := build/bre_slice/eq$(VARIANT)
+TOP_EQ := build/bre_top/eq$(VARIANT)
+
+eq-slice: $(SLICE_EQ)/equivalent
+eq-top: $(TOP_EQ)/equivalent
+
+$(SLICE_EQ)/inputs.md5: $(SLICE_NETLIST) $(SLICE_SYNTH)/synth.v FORCE
+	$(call stamp,$(SLICE_NETLIST) $(SLICE_SYNTH)/inputs.md5 $(SLICE_SYNTH_RTL) $(LIBERTY) tools/tools.mk tools/eqcheck/*,$(EQUIVALENCE_VERSION))
+
+$(TOP_EQ)/inputs.md5: $(TOP_NETLIST) $(TOP_SYNTH)/synth.v FORCE
+	$(call stamp,$(TOP_NETLIST) $(TOP_SYNTH)/inputs.md5 $(TOP_SYNTH_RTL) $(LIBERTY) tools/tools.mk tools/eqcheck/*,$(EQUIVALENCE_VERSION))
+
+$(SLICE_EQ)/equivalent: $(SLICE_EQ)/inputs.md5
+	$(call prove,bre_slice,$(SLICE_EQ),$(SLICE_NETLIST),$(SLICE_SYNTH_RTL),,clk,$(SLICE_SYNTH)/hints)
+
+$(TOP_EQ)/equivalent: $(TOP_EQ)/inputs.md5
+	$(call prove,bre_top,$(TOP_EQ),$(TOP_NETLIST),$(TOP_SYNTH_RTL),bre_slice,clk pclk,$(TOP_SYNTH)/hints)
+
+# EARLY SIGN-OFF
+# Constraints are judged on the placed database where the flow gives one, else on the netlist.
+SLICE_EARLY ?= $(SLICE_SYNTH)/synth.v
+TOP_EARLY ?= $(TOP_SYNTH)/synth.v
+SIGNOFF_OUT ?=
+
+early-slice: $(SLICE_EARLY)
+	signoff run signoff/bre_slice.toml --early $(SLICE_EARLY) -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/bre_slice.early)
+
+# The top is judged with the placed slice's timing views where the flow makes them, one for each corner.
+TOP_EARLY_VIEW = $(if $(SLICE_VIEWS),$(foreach corner,slow typical fast,$(SLICE_VIEWS)/bre_slice_$(corner).lib))
+
+early-top: $(TOP_EARLY) $(TOP_EARLY_VIEW)
+	signoff run signoff/bre_top.toml --early $(TOP_EARLY) -j $(THREADS) $(if $(SLICE_VIEWS),-D slice_views=$(SLICE_VIEWS)) \
+	    $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/bre_top.early)
