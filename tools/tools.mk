@@ -17,6 +17,7 @@ endef
 # inputs one level below. Scan is compared in functional mode: scan_en is held low and the scan outputs,
 # which the RTL ties low, are taken off both designs.
 EQUIVALENCE_VERSION = $(shell eqcheck --version)
+EQUIVALENCE_FILES = $(wildcard tools/eqcheck/*)
 EQUIVALENCE_WALL_S ?= 3600
 comma := ,
 quoted_list = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(1))))]
@@ -58,3 +59,10 @@ endef
 # LAYOUT (laypnr)
 # flow/flow.mk runs every layout stage as $(PNR) SCRIPT, with PNR_THREADS pinned.
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# TOOL CHECK
+# The design tools come with the machine image and have no package to install.
+DESIGN_TOOLS = gatesyn laypnr poppy eqcheck
+.PHONY: check-tools
+check-tools:
+	@for tool in $(DESIGN_TOOLS); do command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; done
