@@ -96,10 +96,10 @@ eq-slice: $(SLICE_EQ)/equivalent
 eq-top: $(TOP_EQ)/equivalent
 
 $(SLICE_EQ)/inputs.md5: $(SLICE_NETLIST) $(SLICE_SYNTH)/synth.v FORCE
-	$(call stamp,$(SLICE_NETLIST) $(SLICE_SYNTH)/inputs.md5 $(SLICE_SYNTH_RTL) $(LIBERTY) tools/tools.mk tools/eqcheck/*,$(EQUIVALENCE_VERSION))
+	$(call stamp,$(SLICE_NETLIST) $(SLICE_SYNTH)/inputs.md5 $(SLICE_SYNTH_RTL) $(LIBERTY) tools/tools.mk $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
 
 $(TOP_EQ)/inputs.md5: $(TOP_NETLIST) $(TOP_SYNTH)/synth.v FORCE
-	$(call stamp,$(TOP_NETLIST) $(TOP_SYNTH)/inputs.md5 $(TOP_SYNTH_RTL) $(LIBERTY) tools/tools.mk tools/eqcheck/*,$(EQUIVALENCE_VERSION))
+	$(call stamp,$(TOP_NETLIST) $(TOP_SYNTH)/inputs.md5 $(TOP_SYNTH_RTL) $(LIBERTY) tools/tools.mk $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
 
 $(SLICE_EQ)/equivalent: $(SLICE_EQ)/inputs.md5
 	$(call prove,bre_slice,$(SLICE_EQ),$(SLICE_NETLIST),$(SLICE_SYNTH_RTL),,clk,$(SLICE_SYNTH)/hints)
@@ -122,3 +122,42 @@ TOP_EARLY_VIEW = $(if $(SLICE_VIEWS),$(foreach corner,slow typical fast,$(SLICE_
 early-top: $(TOP_EARLY) $(TOP_EARLY_VIEW)
 	signoff run signoff/bre_top.toml --early $(TOP_EARLY) -j $(THREADS) $(if $(SLICE_VIEWS),-D slice_views=$(SLICE_VIEWS)) \
 	    $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/bre_top.early)
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the last line counts them.
+CI_OUT := build/ci
+CI_STEPS := bench-top bench-slice place-slice eq-slice early-slice early-top check-floorplan-slice
+BENCH_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci: check-tools
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench-top:
+	signoff run signoff/bre_top.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(CI_OUT)/bre_top.bench
+
+ci-bench-slice:
+	signoff run signoff/bre_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/bre_slice.bench
+
+ci-place-slice: place-slice
+
+ci-eq-slice: eq-slice
+
+ci-early-slice:
+	$(MAKE) --no-print-directory early-slice SIGNOFF_OUT=$(CI_OUT)
+
+# CI places no slice views for the top, so the top is judged with the slice as
+# its RTL ports alone.
+ci-early-top: $(TOP_EARLY)
+	signoff run signoff/bre_top.toml --early $(TOP_EARLY) -j $(THREADS) -D slice_views=$(CI_OUT)/no_views \
+	    --out $(CI_OUT)/bre_top.early
+
+ci-check-floorplan-slice: check-floorplan-slice

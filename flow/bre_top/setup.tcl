@@ -1,0 +1,21 @@
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/lib/common.tcl
+source $flow_dir/lib/scan.tcl
+
+# LIBRARIES
+# The slices come as the abstract and timing view of the placed slice.
+read_kit
+set platform $::env(PLATFORM_DIR)
+
+# LAYERS AND WIRES
+# The top routes on M2 to M7, crossing the slices on M6 and M7; M8 and M9
+# carry the supply mesh. The kit gives M8 and M9 no resistance, which the
+# grid checks need.
+set top_signal_layers M2-M7
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+
+# CELLS KEPT OUT
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC* SDF* DFFASRHQN*}

@@ -1,0 +1,214 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CLOCK DOMAIN OF EACH FLOP
+set flops_by_port {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  dict lappend flops_by_port $port $inst
+}
+
+# The level names its chains in scan_chains (chain number and clock port).
+set chains_by_port {}
+foreach {chain port} $scan_chains {
+  dict lappend chains_by_port $port $chain
+}
+dict for {port flops} $flops_by_port {
+  if {![dict exists $chains_by_port $port]} {
+    error "[llength $flops] scan flops are clocked from '$port', which has no chain"
+  }
+}
+
+# ORDER BY LOCATION
+# Each domain's flops are cut into equal bands by height, one band a chain,
+# and each band is walked in strips, snaking east and west, so that a chain
+# starts and ends at the pin edge.
+set strip_height 2.16
+proc band_order {flops} {
+  global strip_height
+  set entries {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend entries [list $flop [to_microns $x] [to_microns $y]]
+  }
+  set entries [lsort -real -index 2 $entries]
+  set base [lindex $entries 0 2]
+  set strips {}
+  foreach entry $entries {
+    dict lappend strips [expr {int(([lindex $entry 2] - $base) / $strip_height)}] $entry
+  }
+  set order {}
+  set westward 1
+  foreach strip [lsort -integer [dict keys $strips]] {
+    set members [lsort -real -index 1 [dict get $strips $strip]]
+    if {$westward} {
+      set members [lreverse $members]
+    }
+    foreach entry $members {
+      lappend order [lindex $entry 0]
+    }
+    set westward [expr {!$westward}]
+  }
+  return $order
+}
+
+proc is_sync_first_stage {flop} {
+  global scan_sync_first
+  foreach pattern $scan_sync_first {
+    if {[string match $pattern [$flop getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set chain_flops {}
+dict for {port chains} $chains_by_port {
+  set flops {}
+  if {[dict exists $flops_by_port $port]} {
+    set flops [dict get $flops_by_port $port]
+  }
+  set flops [lsort -real -index 1 [lmap flop $flops {
+    list $flop [to_microns [lindex [$flop getLocation] 1]]
+  }]]
+  set flops [lmap entry $flops {lindex $entry 0}]
+  set count [llength $chains]
+  set total [llength $flops]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    set order [band_order [lrange $flops $first $last]]
+
+    # A chain never ends on a synchronizer's first stage: swap it with the
+    # nearest earlier flop that is not one.
+    set end [expr {[llength $order] - 1}]
+    if {$end >= 0 && [is_sync_first_stage [lindex $order $end]]} {
+      for {set other [expr {$end - 1}]} {$other >= 0} {incr other -1} {
+        if {![is_sync_first_stage [lindex $order $other]]} {
+          set flop [lindex $order $end]
+          lset order $end [lindex $order $other]
+          lset order $other $flop
+          break
+        }
+      }
+    }
+    dict set chain_flops [lindex $chains $index] $order
+  }
+}
+
+# CONNECTIONS
+# SDFH and SDFL give only QN, so every stage inverts what it shifts.
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# The scan outputs come tied low from synthesis: the old driver is taken off,
+# with any tie cell behind it that then drives nothing.
+proc free_output {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {[llength [$input getBTerms]] == 0 && [llength [$input getITerms]] == 1} {
+        set tie [[lindex [$input getITerms] 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $input
+        }
+      }
+    }
+  }
+}
+
+proc output_net {flop} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$flop getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set enable [port_net scan_en]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+  set order [dict get $chain_flops $chain]
+  set previous [port_net scan_in\[$chain\]]
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    [$flop findITerm SE] connect $enable
+    set previous [output_net $flop]
+  }
+  set out [port_net scan_out\[$chain\]]
+  free_output $out
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_${chain}_buffer]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out
+  if {[llength $order] > 0} {
+    lassign [[lindex $order end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+global_connect
+
+# CHAINS THROUGH BLOCKS
+# Top chains that belong to a hardened block only pass through the top.
+if {[info exists scan_through]} {
+  foreach {chain inst_name pin_index} $scan_through {
+    set inst [$block findInst $inst_name]
+    set in_iterm [$inst findITerm scan_in\[$pin_index\]]
+    set out_iterm [$inst findITerm scan_out\[$pin_index\]]
+    set in_net [port_net scan_in\[$chain\]]
+    if {[$in_iterm getNet] ne $in_net} {
+      $in_iterm connect $in_net
+    }
+    set out_net [port_net scan_out\[$chain\]]
+    if {[$out_iterm getNet] ne $out_net} {
+      free_output $out_net
+      $out_iterm connect $out_net
+    }
+    dict set chain_flops $chain [list "through $inst_name scan_in\[$pin_index\]"]
+  }
+}
+
+# REPORT
+set lines {}
+puts "scan chains:"
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+  set order [dict get $chain_flops $chain]
+  set port [expr {[dict exists $scan_chains $chain] ? [dict get $scan_chains $chain] : "-"}]
+  set length [expr {$port eq "-" ? 0 : [llength $order]}]
+  puts [format "  chain %2d  clock %-5s  %5d flops%s" $chain $port $length \
+    [expr {$length % 2 ? ", inverts" : ""}]]
+  if {$length > $scan_chain_limit} {
+    error "chain $chain has $length flops, over $scan_chain_limit"
+  }
+  set position 0
+  foreach flop $order {
+    lappend lines "$chain\t$position\t[expr {$port eq {-} ? $flop : [$flop getName]}]"
+    incr position
+  }
+}
+set chain_file [open [stage_dir place]/scan_chains.tsv w]
+puts $chain_file "chain\tposition\tinstance"
+puts $chain_file [join $lines \n]
+close $chain_file
