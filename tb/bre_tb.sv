@@ -1,0 +1,1766 @@
+`timescale 1ns/1ps
+
+module bre_tb;
+
+  import bre_pkg::*;
+  import bre_model_pkg::*;
+
+  localparam int LANES = 2;
+  localparam int CHUNK = BITS / (NEIGHBORS + 4);
+  localparam bit [31:0] CMD_FIELDS = 32'h0103_737F;
+  localparam bit [31:0] CONFIG_VALUE = 32'(N) | (32'(SLICES) << 4) | (32'(PORTS) << 8);
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  real drive_ns;
+  real pclk_phase_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  // DUT PORTS
+  logic desc_valid [LANES];
+  wire desc_ready [LANES];
+  logic [DESC_W-1:0] desc_data [LANES];
+  wire copy_valid [PORTS];
+  logic copy_ready [PORTS];
+  wire [COPY_W-1:0] copy_data [PORTS];
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic [11:0] paddr;
+  logic [31:0] pwdata;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  logic scan_en;
+  logic [TOP_CHAINS-1:0] scan_in;
+  wire [TOP_CHAINS-1:0] scan_out;
+
+  bre_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .desc0_valid (desc_valid[0]),
+    .desc0_ready (desc_ready[0]),
+    .desc0_data  (desc_data[0]),
+    .desc1_valid (desc_valid[1]),
+    .desc1_ready (desc_ready[1]),
+    .desc1_data  (desc_data[1]),
+    .copy0_valid (copy_valid[0]),
+    .copy0_ready (copy_ready[0]),
+    .copy0_data  (copy_data[0]),
+    .copy1_valid (copy_valid[1]),
+    .copy1_ready (copy_ready[1]),
+    .copy1_data  (copy_data[1]),
+    .copy2_valid (copy_valid[2]),
+    .copy2_ready (copy_ready[2]),
+    .copy2_data  (copy_data[2]),
+    .copy3_valid (copy_valid[3]),
+    .copy3_ready (copy_ready[3]),
+    .copy3_data  (copy_data[3]),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .paddr       (paddr),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH STATE
+  bre_model model;
+  string test_name;
+  int seed;
+  bit [63:0] random_state;
+  int unsigned bench_errors;
+  longint cycle;
+  longint watchdog_cycles;
+  longint pclk_count;
+  longint apb_last_count;
+  realtime last_clk_edge;
+  realtime last_pclk_edge;
+  bit checks_on;
+  bit apb_checks_on;
+  int unsigned next_handle;
+
+  // ERRORS
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%0.3f ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  // RANDOM NUMBERS
+  // A bench generator keeps every run repeatable whatever the simulator seeds.
+  function automatic bit [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  function automatic bit [BITS-1:0] random_bits();
+    bit [BITS-1:0] value;
+    for (int k = 0; k < BITS / 32; k++)
+      value[32*k +: 32] = random32();
+    return value;
+  endfunction
+
+  // Density in steps: 0 none, 1 one in 64, 2 one in 16, 3 one in 4, 4 one in 2
+  function automatic bit [BITS-1:0] sparse_bits(int density);
+    case (density)
+      0: return '0;
+      1: return random_bits() & random_bits() & random_bits() & random_bits() & random_bits() & random_bits();
+      2: return random_bits() & random_bits() & random_bits() & random_bits();
+      3: return random_bits() & random_bits();
+      default: return random_bits();
+    endcase
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.888;
+    drive_ns = period_ns / 8.0;
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  // The APB clock starts at an offset that is not a multiple of the core
+  // clock's period, so the two clocks' edges never coincide.
+  initial begin
+    pclk = 0;
+    pclk_phase_ns = 3.1416;
+    #(pclk_phase_ns);
+    forever begin
+      pclk = 1;
+      #5.0;
+      pclk = 0;
+      #5.0;
+    end
+  end
+
+  // Distance to the nearest rising edge of clk, as a fraction of the period
+  function automatic real clk_phase();
+    real position;
+    position = ($realtime - period_ns / 2.0) / period_ns;
+    return position - $floor(position);
+  endfunction
+
+  function automatic real pclk_phase();
+    real position;
+    position = ($realtime - pclk_phase_ns) / 10.0;
+    return position - $floor(position);
+  endfunction
+
+  // SAMPLED PORTS
+  // Outputs are sampled at the falling edge, half a period after they were
+  // registered, so the bench never races the rising edge.
+  bit s_desc_valid [LANES];
+  bit s_desc_ready [LANES];
+  bit [DESC_W-1:0] s_desc_data [LANES];
+  bit s_copy_valid [PORTS];
+  bit s_copy_ready [PORTS];
+  bit [COPY_W-1:0] s_copy_data [PORTS];
+  bit s_unknown;
+  string s_unknown_name;
+
+  always @(negedge clk) begin
+    s_unknown = 0;
+    for (int i = 0; i < LANES; i++) begin
+      s_desc_valid[i] = desc_valid[i] === 1'b1;
+      s_desc_ready[i] = desc_ready[i] === 1'b1;
+      s_desc_data[i] = desc_data[i];
+      if ($isunknown(desc_ready[i])) begin
+        s_unknown = 1;
+        s_unknown_name = $sformatf("desc%0d_ready", i);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      s_copy_valid[p] = copy_valid[p] === 1'b1;
+      s_copy_ready[p] = copy_ready[p] === 1'b1;
+      s_copy_data[p] = copy_data[p];
+      if ($isunknown(copy_valid[p]) || (copy_valid[p] === 1'b1 && $isunknown(copy_data[p]))) begin
+        s_unknown = 1;
+        s_unknown_name = $sformatf("copy%0d_valid or data", p);
+      end
+    end
+  end
+
+  // CORE MONITOR
+  bit pin_low_before;              // rst_n was low at the previous edge
+  bit in_reset_before;             // the core was in reset after the previous edge
+  int since_release;               // edges since the core left reset
+  longint accepted_count;
+  longint copy_count;
+  longint both_stalled_edges;      // edges in a row with both lanes not ready
+  bit held_valid [PORTS];
+  bit [COPY_W-1:0] held_data [PORTS];
+  bit cmd_outstanding;
+  bit cmd_reset_seen;
+  longint core_resets;
+
+  // Probe of one descriptor's acceptance and first copy
+  bit [HANDLE_W-1:0] probe_handle;
+  bit probe_armed;
+  longint probe_accepted;
+  longint probe_copied;
+  longint accepted_at [int unsigned];
+  bit record_accepts;
+
+  always @(posedge clk) begin : core_monitor
+    bit pin_low;
+    bit in_reset;
+    bit lost;
+    bit [DESC_W-1:0] data;
+
+    cycle++;
+    model.cycle = cycle;
+    last_clk_edge = $realtime;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
+      $finish;
+    end
+
+    pin_low = rst_n !== 1'b1;
+    in_reset = pin_low_before;
+
+    if (checks_on) begin
+      if (s_unknown && !in_reset_before)
+        fail($sformatf("%s unknown", s_unknown_name));
+
+      // Ready and valid stay low while the core is in reset.
+      if (in_reset_before) begin
+        for (int i = 0; i < LANES; i++)
+          if (s_desc_ready[i])
+            fail($sformatf("desc%0d_ready high while the core is in reset", i));
+        for (int p = 0; p < PORTS; p++)
+          if (s_copy_valid[p])
+            fail($sformatf("copy%0d_valid high while the core is in reset", p));
+      end
+
+      // Lanes are ready on the first edge after the reset ends.
+      if (since_release == 1)
+        for (int i = 0; i < LANES; i++)
+          if (!s_desc_ready[i])
+            fail($sformatf("desc%0d_ready still low on the first edge after the core reset ended", i));
+
+      // The engine holds a copy and its data until the transfer.
+      for (int p = 0; p < PORTS; p++) begin
+        if (held_valid[p] && !pin_low && !in_reset_before) begin
+          if (!s_copy_valid[p])
+            fail($sformatf("copy%0d_valid fell before the transfer", p));
+          else if (s_copy_data[p] != held_data[p])
+            fail($sformatf("copy%0d_data changed before the transfer", p));
+        end
+        held_valid[p] = s_copy_valid[p] && !s_copy_ready[p];
+        held_data[p] = s_copy_data[p];
+      end
+
+      if (pin_low && !pin_low_before)
+        model.core_reset_begins();
+
+      // Copies
+      for (int p = 0; p < PORTS; p++)
+        if (s_copy_valid[p] && s_copy_ready[p]) begin
+          copy_count++;
+          model.check_copy(p, s_copy_data[p]);
+          if (probe_armed && s_copy_data[p][DESC_W-1 -: HANDLE_W] == probe_handle && probe_copied < 0)
+            probe_copied = cycle;
+        end
+
+      if (in_reset)
+        model.core_reset();
+
+      // Descriptors taken on an edge where the reset is on its way are lost.
+      lost = pin_low || pin_low_before || in_reset_before;
+      for (int i = 0; i < LANES; i++)
+        if (s_desc_valid[i] && s_desc_ready[i]) begin
+          accepted_count++;
+          data = s_desc_data[i];
+          if (probe_armed && data[DESC_W-1 -: HANDLE_W] == probe_handle)
+            probe_accepted = cycle;
+          if (record_accepts)
+            accepted_at[int'(data[DESC_W-1 -: HANDLE_W])] = cycle;
+        end
+      if (!lost)
+        model.accept(s_desc_valid[0] && s_desc_ready[0], s_desc_data[0],
+                     s_desc_valid[1] && s_desc_ready[1], s_desc_data[1]);
+
+      if (!s_desc_ready[0] && !s_desc_ready[1])
+        both_stalled_edges++;
+      else
+        both_stalled_edges = 0;
+    end
+
+    // A command that a core reset overlaps may be answered dropped.
+    if (cmd_outstanding && (pin_low || in_reset_before || since_release < 6))
+      cmd_reset_seen = 1;
+
+    if (in_reset)
+      since_release = -1;
+    else if (since_release < 1000)
+      since_release++;
+    if (in_reset && !in_reset_before)
+      core_resets++;
+    pin_low_before = pin_low;
+    in_reset_before = in_reset;
+  end
+
+  // Ready and valid are registers: they change only at a rising edge of clk,
+  // even when rst_n falls between edges.
+  always @(desc_ready[0], desc_ready[1], copy_valid[0], copy_valid[1], copy_valid[2], copy_valid[3])
+    if (checks_on && $realtime != last_clk_edge)
+      fail("desc*_ready or copy*_valid changed away from a rising edge of clk");
+
+  // APB MONITOR
+  bit p_pin_low_before;
+  bit p_in_reset;
+
+  always @(posedge pclk) begin
+    pclk_count++;
+    last_pclk_edge = $realtime;
+    p_in_reset = p_pin_low_before;
+    p_pin_low_before = presetn !== 1'b1;
+  end
+
+  always @(negedge pclk)
+    if (apb_checks_on && p_in_reset)
+      if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'd0)
+        fail($sformatf("APB in reset: pready %b pslverr %b prdata %h, expected 0", pready, pslverr, prdata));
+
+  always @(pready, pslverr, prdata)
+    if (apb_checks_on && $realtime != last_pclk_edge)
+      fail("pready, pslverr or prdata changed away from a rising edge of pclk");
+
+  // LANE DRIVERS
+  bit [DESC_W-1:0] lane_queue [LANES][$];
+  int lane_gap [LANES];            // percent of cycles a lane holds back a new descriptor
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_driver
+    initial begin
+      bit taken;
+      desc_valid[lane] = 0;
+      desc_data[lane] = '0;
+      forever begin
+        @(posedge clk);
+        taken = s_desc_valid[lane] && s_desc_ready[lane];
+        #(drive_ns);
+        if (taken)
+          void'(lane_queue[lane].pop_front());
+        // A sender holds valid and data until the transfer.
+        if (!desc_valid[lane] || taken) begin
+          if (lane_queue[lane].size() > 0 && !(lane_gap[lane] > 0 && chance(lane_gap[lane]))) begin
+            desc_valid[lane] = 1;
+            desc_data[lane] = lane_queue[lane][0];
+          end else begin
+            desc_valid[lane] = 0;
+          end
+        end
+      end
+    end
+  end
+
+  // COPY PORT DRIVERS
+  int port_ready [PORTS];          // percent of cycles a port is ready
+
+  for (genvar port = 0; port < PORTS; port++) begin : port_driver
+    initial begin
+      copy_ready[port] = 0;
+      forever begin
+        @(posedge clk);
+        #(drive_ns);
+        copy_ready[port] = port_ready[port] >= 100 || (port_ready[port] > 0 && chance(port_ready[port]));
+      end
+    end
+  end
+
+  function automatic void ports_ready(int percent);
+    for (int p = 0; p < PORTS; p++)
+      port_ready[p] = percent;
+  endfunction
+
+  function automatic void lanes_gap(int percent);
+    for (int i = 0; i < LANES; i++)
+      lane_gap[i] = percent;
+  endfunction
+
+  // TRAFFIC
+  typedef enum int {
+    KIND_FEW,                      // parity alternates by lane, few_percent hit one target
+    KIND_ALL,                      // parity alternates by lane, every target hit
+    KIND_SPLIT,                    // parity alternates by lane, each lane its own targets
+    KIND_RANDOM                    // random sets and bitstrings
+  } traffic_kind_t;
+
+  traffic_kind_t traffic_kind;
+  bit traffic_on;
+  int few_percent;
+  bit [NEIGHBORS-1:0] traffic_targets;
+  bit [NEIGHBORS-1:0] odd_lane_targets;
+  int even_sets [$];
+  int odd_sets [$];
+  int used_sets [$];
+  int traffic_depth;
+
+  function automatic bit [DESC_W-1:0] descriptor(int set, bit [BITS-1:0] bits);
+    next_handle++;
+    return {HANDLE_W'(next_handle), SET_W'(set), bits};
+  endfunction
+
+  function automatic int handle_of(bit [DESC_W-1:0] data);
+    return int'(data[DESC_W-1 -: HANDLE_W]);
+  endfunction
+
+  function automatic bit [BITS-1:0] chunk(int g);
+    bit [BITS-1:0] value;
+    value = '0;
+    for (int b = 0; b < CHUNK; b++)
+      value[g * CHUNK + b] = 1;
+    return value;
+  endfunction
+
+  // A bitstring that hits each target and adds bits no mask holds
+  function automatic bit [BITS-1:0] hit_bits(int set, bit [NEIGHBORS-1:0] targets, int noise);
+    bit [BITS-1:0] bits;
+    bit [BITS-1:0] mask;
+    bit [BITS-1:0] pick;
+    bits = sparse_bits(noise) & ~model.owned_by_others(-1, set);
+    for (int g = 0; g < NEIGHBORS; g++)
+      if (targets[g]) begin
+        mask = model.mask_union(g, set);
+        pick = mask & sparse_bits(range(2, 4));
+        if (pick == '0)
+          pick = mask & (~mask + 1'b1);
+        bits |= pick;
+      end
+    return bits;
+  endfunction
+
+  function automatic int pick_set(int parity);
+    if (parity == 0 && even_sets.size() == 0 || parity == 1 && odd_sets.size() == 0)
+      parity = 2;
+    if (parity == 0)
+      return even_sets[range(0, even_sets.size() - 1)];
+    if (parity == 1)
+      return odd_sets[range(0, odd_sets.size() - 1)];
+    return used_sets[range(0, used_sets.size() - 1)];
+  endfunction
+
+  function automatic int pick_target(bit [NEIGHBORS-1:0] targets);
+    int g;
+    for (int k = 0; k < 64; k++) begin
+      g = range(0, NEIGHBORS - 1);
+      if (targets[g])
+        return g;
+    end
+    for (g = 0; g < NEIGHBORS; g++)
+      if (targets[g])
+        return g;
+    return 0;
+  endfunction
+
+  function automatic bit [DESC_W-1:0] next_descriptor(int lane);
+    int set;
+    bit [NEIGHBORS-1:0] hit;
+    case (traffic_kind)
+      KIND_FEW: begin
+        set = pick_set(lane);
+        hit = '0;
+        if (chance(few_percent))
+          hit[pick_target(traffic_targets)] = 1;
+        return descriptor(set, hit_bits(set, hit, 3));
+      end
+      KIND_ALL: begin
+        set = pick_set(lane);
+        return descriptor(set, hit_bits(set, traffic_targets, 3));
+      end
+      KIND_SPLIT: begin
+        set = pick_set(lane);
+        return descriptor(set, hit_bits(set, lane == 0 ? traffic_targets : odd_lane_targets, 3));
+      end
+      default: begin
+        set = pick_set(chance(70) ? lane : 2);
+        if (chance(30))
+          return descriptor(set, sparse_bits(range(0, 4)));
+        hit = '0;
+        for (int g = 0; g < NEIGHBORS; g++)
+          hit[g] = traffic_targets[g] && chance(range(5, 60));
+        return descriptor(set, hit_bits(set, hit, range(0, 3)));
+      end
+    endcase
+  endfunction
+
+  initial begin : feeder
+    traffic_on = 0;
+    traffic_depth = 3;
+    few_percent = 25;
+    forever begin
+      @(negedge clk);
+      if (traffic_on)
+        for (int lane = 0; lane < LANES; lane++)
+          while (lane_queue[lane].size() < traffic_depth)
+            lane_queue[lane].push_back(next_descriptor(lane));
+    end
+  end
+
+  function automatic void traffic(traffic_kind_t kind, bit [NEIGHBORS-1:0] targets);
+    traffic_kind = kind;
+    traffic_targets = targets;
+    traffic_on = 1;
+  endfunction
+
+  function automatic bit [NEIGHBORS-1:0] all_neighbors();
+    return '1;
+  endfunction
+
+  function automatic bit [NEIGHBORS-1:0] neighbor_bit(int g);
+    bit [NEIGHBORS-1:0] value;
+    value = '0;
+    value[g] = 1;
+    return value;
+  endfunction
+
+  // APB ACCESSES
+  bit [31:0] mask_shadow [BITS/32];
+  bit mask_shadow_known;
+  bit [31:0] cmd_shadow;
+
+  function automatic bit [31:0] cmd_word(bit map, int slice, int target, int set, int port);
+    return (32'(map) << 24) | (32'(port & 3) << 16) | (32'(target & 7) << 12) | (32'(slice & 3) << 8) | 32'(set & 127);
+  endfunction
+
+  // COMMANDS
+  localparam int ANSWER_ANY = 0;
+  localparam int ANSWER_DONE = 1;
+  localparam int ANSWER_DROPPED = 2;
+
+  // A new mask for g that keeps the set's masks disjoint
+  function automatic bit [BITS-1:0] fresh_mask(int g, int set);
+    return ~model.owned_by_others(g, set) & sparse_bits(range(1, 3));
+  endfunction
+
+  function automatic void use_sets(int sets [$]);
+    even_sets.delete();
+    odd_sets.delete();
+    used_sets = sets;
+    foreach (sets[k])
+      if (sets[k] % 2 == 0)
+        even_sets.push_back(sets[k]);
+      else
+        odd_sets.push_back(sets[k]);
+  endfunction
+
+  // MEASUREMENT
+  function automatic string rate_text(longint count, int window);
+    return $sformatf("%0d in %0d cycles (%0.3f a cycle)", count, window, real'(count) / real'(window));
+  endfunction
+
+  // SEQUENCES
+  // Tasks live in a class so that the simulator does not inline every
+  // nested call into the main process.
+  class bre_sequence;
+
+    // RESETS AND WAITS
+    // Moves a pin change off the rising edges of both clocks
+    task automatic step_off_edges();
+      for (int k = 0; k < 4; k++) begin
+        if (clk_phase() > 0.1 && clk_phase() < 0.9 && pclk_phase() > 0.05 && pclk_phase() < 0.95)
+          return;
+        #(period_ns * 0.17);
+      end
+    endtask
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_lanes_empty(int limit);
+      for (int k = 0; k < limit; k++) begin
+        @(negedge clk);
+        if (lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && !desc_valid[0] && !desc_valid[1])
+          return;
+      end
+      fail("lanes did not empty in time");
+    endtask
+
+    // Stops the traffic and waits until every copy due has left.
+    task automatic drain(int limit);
+      int quiet;
+      traffic_on = 0;
+      quiet = 0;
+      for (int k = 0; k < limit; k++) begin
+        @(negedge clk);
+        if (lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && !desc_valid[0] && !desc_valid[1]
+            && model.copies_due() == 0 && !s_copy_valid[0] && !s_copy_valid[1] && !s_copy_valid[2] && !s_copy_valid[3])
+          quiet++;
+        else
+          quiet = 0;
+        if (quiet >= 16)
+          return;
+      end
+      fail($sformatf("engine did not drain in %0d cycles: %0d copies due, lanes hold %0d and %0d",
+                     limit, model.copies_due(), lane_queue[0].size(), lane_queue[1].size()));
+      model.check_drained();
+    endtask
+
+    // Stalls every port and offers lookups until both lanes stay not ready.
+    task automatic fill_engine(int set_even, int set_odd);
+      ports_ready(0);
+      lanes_gap(0);
+      traffic_on = 0;
+      for (int k = 0; k < 2000; k++) begin
+        @(negedge clk);
+        if (lane_queue[0].size() < 2)
+          lane_queue[0].push_back(descriptor(set_even, hit_bits(set_even, '1, 2)));
+        if (lane_queue[1].size() < 2)
+          lane_queue[1].push_back(descriptor(set_odd, hit_bits(set_odd, '1, 2)));
+        if (both_stalled_edges > 30)
+          return;
+      end
+      fail("fill_engine: the lanes never stalled with every port stalled");
+    endtask
+
+    // APB ACCESSES
+    task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                              input bit expect_error, output bit [31:0] rdata);
+      bit got_ready;
+      bit got_error;
+      if (pclk_count != apb_last_count) begin
+        @(posedge pclk);
+        #1;
+      end
+      psel = 1;
+      penable = 0;
+      pwrite = write;
+      paddr = address;
+      pwdata = wdata;
+      @(posedge pclk);
+      #1;
+      penable = 1;
+      @(negedge pclk);
+      got_ready = pready === 1'b1;
+      got_error = pslverr === 1'b1;
+      rdata = prdata;
+      @(posedge pclk);
+      #1;
+      apb_last_count = pclk_count;
+      psel = 0;
+      penable = 0;
+      if (!got_ready)
+        fail($sformatf("APB %s %03h: pready low in the access phase", write ? "write" : "read", address));
+      if (got_error != expect_error)
+        fail($sformatf("APB %s %03h: pslverr %b, expected %b", write ? "write" : "read", address, got_error, expect_error));
+      if (!write && $isunknown(rdata))
+        fail($sformatf("APB read %03h: prdata unknown", address));
+      if (!write && expect_error && rdata != 0)
+        fail($sformatf("APB read %03h with pslverr: prdata %h, expected 0", address, rdata));
+    endtask
+
+    task automatic apb_write(bit [11:0] address, bit [31:0] value, bit expect_error);
+      bit [31:0] ignored;
+      apb_access(1, address, value, expect_error, ignored);
+    endtask
+
+    task automatic apb_read(input bit [11:0] address, input bit expect_error, output bit [31:0] value);
+      apb_access(0, address, 32'd0, expect_error, value);
+    endtask
+
+    task automatic apb_expect(bit [11:0] address, bit [31:0] expected);
+      bit [31:0] value;
+      apb_read(address, 0, value);
+      if (value != expected)
+        fail($sformatf("APB read %03h: %h, expected %h", address, value, expected));
+    endtask
+
+    task automatic read_status(output bit busy, output bit done, output bit dropped);
+      bit [31:0] value;
+      apb_read(ADDR_STATUS, 0, value);
+      if (value[31:3] != 0)
+        fail($sformatf("STATUS %h: unused bits set", value));
+      busy = value[0];
+      done = value[1];
+      dropped = value[2];
+      if (done && dropped)
+        fail("STATUS: DONE and DROPPED both set");
+    endtask
+
+    task automatic expect_status(bit busy, bit done, bit dropped, string context_text);
+      bit got_busy;
+      bit got_done;
+      bit got_dropped;
+      read_status(got_busy, got_done, got_dropped);
+      if ({got_busy, got_done, got_dropped} != {busy, done, dropped})
+        fail($sformatf("%s: STATUS BUSY %b DONE %b DROPPED %b, expected %b %b %b", context_text,
+                       got_busy, got_done, got_dropped, busy, done, dropped));
+    endtask
+
+    task automatic wait_not_busy(int limit);
+      bit busy;
+      bit done;
+      bit dropped;
+      for (int k = 0; k < limit; k++) begin
+        read_status(busy, done, dropped);
+        if (!busy)
+          return;
+      end
+      fail($sformatf("BUSY still set after %0d reads", limit));
+    endtask
+
+    task automatic write_mask_words(bit [BITS-1:0] mask);
+      for (int k = 0; k < BITS / 32; k++)
+        if (!mask_shadow_known || mask_shadow[k] != mask[32*k +: 32]) begin
+          apb_write(ADDR_MASK0 + 12'(4 * k), mask[32*k +: 32], 0);
+          mask_shadow[k] = mask[32*k +: 32];
+        end
+      mask_shadow_known = 1;
+    endtask
+
+    // COMMANDS
+    task automatic command_start(bit map, int slice, int target, int set, bit [BITS-1:0] mask, int port);
+      wait_not_busy(5000);
+      if (!map)
+        write_mask_words(mask);
+      cmd_reset_seen = rst_n !== 1'b1 || in_reset_before || since_release < 6;
+      cmd_outstanding = 1;
+      model.command_issue(map, slice, target, set, mask, port);
+      apb_write(ADDR_CMD, cmd_word(map, slice, target, set, port), 0);
+      cmd_shadow = cmd_word(map, slice, target, set, port);
+      expect_status(1, 0, 0, "first read after a CMD write");
+    endtask
+
+    task automatic command_finish(input int expect_answer, input int limit, output int answer);
+      bit busy;
+      bit done;
+      bit dropped;
+      int reads;
+      reads = 0;
+      do begin
+        read_status(busy, done, dropped);
+        reads++;
+      end while (busy && reads < limit);
+      answer = ANSWER_ANY;
+      if (busy) begin
+        fail($sformatf("command %h not answered after %0d STATUS reads", cmd_shadow, limit));
+        model.command_lost();
+        cmd_outstanding = 0;
+        return;
+      end
+      if (!done && !dropped)
+        fail($sformatf("command %h: BUSY fell with neither DONE nor DROPPED", cmd_shadow));
+      answer = done ? ANSWER_DONE : ANSWER_DROPPED;
+      if (dropped && !cmd_reset_seen)
+        fail($sformatf("command %h answered DROPPED without a core reset", cmd_shadow));
+      if (expect_answer != ANSWER_ANY && answer != expect_answer)
+        fail($sformatf("command %h answered %s, expected %s", cmd_shadow, done ? "DONE" : "DROPPED",
+                       expect_answer == ANSWER_DONE ? "DONE" : "DROPPED"));
+      model.command_answer(done, cmd_reset_seen);
+      cmd_outstanding = 0;
+    endtask
+
+    task automatic command(bit map, int slice, int target, int set, bit [BITS-1:0] mask, int port, int expect_answer);
+      int answer;
+      command_start(map, slice, target, set, mask, port);
+      command_finish(expect_answer, 5000, answer);
+    endtask
+
+    task automatic write_mask(int g, int set, bit [BITS-1:0] mask);
+      command(0, g / N, g % N, set, mask, 0, ANSWER_DONE);
+    endtask
+
+    task automatic write_map(int g, int port);
+      if (model.map_port(g) != port)
+        command(1, g / N, g % N, 0, '0, port, ANSWER_DONE);
+    endtask
+
+    task automatic default_map();
+      for (int g = 0; g < NEIGHBORS; g++)
+        write_map(g, g % PORTS);
+    endtask
+
+    // Neighbor g owns its own chunk of every set; the top bits belong to nobody.
+    task automatic write_chunk_masks(int sets [$]);
+      for (int g = 0; g < NEIGHBORS; g++)
+        foreach (sets[k])
+          write_mask(g, sets[k], chunk(g));
+    endtask
+
+    task automatic write_random_masks(int sets [$]);
+      bit [BITS-1:0] masks [NEIGHBORS];
+      int owner;
+      foreach (sets[k]) begin
+        for (int g = 0; g < NEIGHBORS; g++)
+          masks[g] = '0;
+        for (int b = 0; b < BITS; b++) begin
+          owner = range(0, NEIGHBORS + NEIGHBORS / 2 - 1);
+          if (owner < NEIGHBORS)
+            masks[owner][b] = 1;
+        end
+        for (int g = 0; g < NEIGHBORS; g++) begin
+          if (chance(10))
+            masks[g] = '0;
+          write_mask(g, sets[k], masks[g]);
+        end
+      end
+    endtask
+
+    // RESET PULSES
+    // rst_n low for low_ns, falling at the given phase after a rising edge
+    task automatic core_reset_pulse(real phase, real low_ns);
+      @(posedge clk);
+      #(period_ns * phase);
+      step_off_edges();
+      rst_n = 0;
+      #(low_ns);
+      step_off_edges();
+      rst_n = 1;
+    endtask
+
+    task automatic apb_reset_pulse(int low_cycles);
+      @(posedge pclk);
+      #3.3;
+      presetn = 0;
+      if (cmd_outstanding) begin
+        model.command_lost();
+        cmd_outstanding = 0;
+      end
+      repeat (low_cycles) @(posedge pclk);
+      #4.1;
+      presetn = 1;
+      // The APB side leaves reset at the second edge; the next access starts at once.
+      @(posedge pclk);
+      @(posedge pclk);
+      #1;
+      apb_last_count = pclk_count;
+    endtask
+
+    // MEASUREMENT
+    task automatic check_rate(string name, longint count, int window, real promised);
+      note($sformatf("rate %s: %s, specified %0.1f", name, rate_text(count, window), promised));
+      if (real'(count) < 0.98 * promised * real'(window))
+        fail($sformatf("rate %s: %s, below the specified %0.1f a cycle", name, rate_text(count, window), promised));
+    endtask
+
+    task automatic measure_copies(int warm, int window, output longint count);
+      longint start;
+      wait_cycles(warm);
+      start = copy_count;
+      wait_cycles(window);
+      count = copy_count - start;
+    endtask
+
+    task automatic measure_both(input int warm, input int window, output longint lookups, output longint copies);
+      longint lookup_start;
+      longint copy_start;
+      wait_cycles(warm);
+      lookup_start = accepted_count;
+      copy_start = copy_count;
+      wait_cycles(window);
+      lookups = accepted_count - lookup_start;
+      copies = copy_count - copy_start;
+    endtask
+
+    task automatic measure_lookups(int warm, int window, output longint count);
+      longint start;
+      wait_cycles(warm);
+      start = accepted_count;
+      wait_cycles(window);
+      count = accepted_count - start;
+    endtask
+
+    // Acceptance edge to first transfer edge of one descriptor on an idle engine
+    task automatic measure_latency(int lane, int g, int set, output longint latency);
+      bit [DESC_W-1:0] data;
+      data = descriptor(set, hit_bits(set, neighbor_bit(g), 2));
+      probe_handle = HANDLE_W'(handle_of(data));
+      probe_accepted = -1;
+      probe_copied = -1;
+      probe_armed = 1;
+      lane_queue[lane].push_back(data);
+      for (int k = 0; k < 200 && probe_copied < 0; k++)
+        @(negedge clk);
+      probe_armed = 0;
+      if (probe_copied < 0 || probe_accepted < 0) begin
+        fail($sformatf("latency probe for neighbor %0d: no copy", g));
+        latency = 9999;
+      end else begin
+        latency = probe_copied - probe_accepted;
+      end
+    endtask
+
+    // TEST: WORKLOAD
+    // Figures are counted over 1,000-cycle windows that open 200 cycles after
+    // the traffic starts. In the lookup phase a quarter of the lookups hit one
+    // neighbor, half a copy a cycle. The latency is the worst of eight probes
+    // on an idle engine.
+    task automatic test_workload();
+      int sets [$];
+      longint count;
+      longint lookups;
+      longint latency;
+      longint worst;
+      bit [NEIGHBORS-1:0] targets;
+      int g;
+
+      sets = '{20, 21, 84, 85};
+      use_sets(sets);
+      write_chunk_masks(sets);
+      ports_ready(100);
+      lanes_gap(0);
+
+      // LOOKUP RATE
+      traffic(KIND_FEW, all_neighbors());
+      measure_lookups(200, 1000, count);
+      $display("FIGURE lookups_per_kcycle %0d", count);
+      drain(2000);
+
+      // COPY RATE
+      traffic(KIND_ALL, all_neighbors());
+      measure_copies(200, 1000, count);
+      $display("FIGURE copies_per_kcycle %0d", count);
+      drain(4000);
+
+      // FIRST-COPY LATENCY
+      worst = 0;
+      for (int k = 0; k < 8; k++) begin
+        wait_cycles(20);
+        g = (k % SLICES) * N + range(0, N - 1);
+        measure_latency(k % LANES, g, sets[k % 4], latency);
+        note($sformatf("latency neighbor %0d lane %0d: %0d cycles", g, k % LANES, latency));
+        if (latency > worst)
+          worst = latency;
+      end
+      $display("FIGURE first_copy_latency_cycles %0d", worst);
+      if (worst > 8)
+        fail($sformatf("first-copy latency %0d cycles, specified 8", worst));
+      drain(1000);
+
+      // LOCAL NEIGHBORS 0 AND 2 OF ONE SLICE
+      targets = neighbor_bit(0) | neighbor_bit(2);
+      traffic(KIND_ALL, targets);
+      measure_copies(150, 500, count);
+      check_rate("local neighbors 0 and 2 of slice 0", count, 500, 2.0);
+      drain(2000);
+
+      // LOCAL NEIGHBORS 0 AND 2 OF EVERY SLICE, SPREAD OVER THE PORTS
+      targets = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        write_map(s * N, s % PORTS);
+        write_map(s * N + 2, (s + 2) % PORTS);
+        targets |= neighbor_bit(s * N) | neighbor_bit(s * N + 2);
+      end
+      traffic(KIND_ALL, targets);
+      measure_copies(150, 500, count);
+      check_rate("local neighbors 0 and 2 of every slice", count, 500, 4.0);
+      drain(2000);
+      default_map();
+
+      // LOCAL NEIGHBORS 0 AND 2 AT BOTH FULL RATES
+      // Even lookups hit neighbor 0 of slices 0 and 1 and odd ones their
+      // neighbor 2, each of the four on a port of its own.
+      write_map(0, 0);
+      write_map(2, 1);
+      write_map(N, 2);
+      write_map(N + 2, 3);
+      odd_lane_targets = neighbor_bit(2) | neighbor_bit(N + 2);
+      traffic(KIND_SPLIT, neighbor_bit(0) | neighbor_bit(N));
+      measure_both(150, 500, lookups, count);
+      check_rate("lookups, local neighbors 0 and 2 of two slices", lookups, 500, 2.0);
+      check_rate("copies, local neighbors 0 and 2 of two slices", count, 500, 4.0);
+      drain(2000);
+      default_map();
+
+      // COPIES FROM TWO SLICES
+      targets = '0;
+      if (N >= 4) begin
+        for (int s = 0; s < 2; s++)
+          for (int l = 0; l < 4; l++) begin
+            write_map(s * N + l, l);
+            targets |= neighbor_bit(s * N + l);
+          end
+      end else begin
+        for (int s = 0; s < 2; s++)
+          for (int l = 0; l < 2; l++) begin
+            write_map(s * N + l, 2 * s + l);
+            targets |= neighbor_bit(s * N + l);
+          end
+      end
+      traffic(KIND_ALL, targets);
+      measure_copies(150, 500, count);
+      check_rate("copies from slices 0 and 1", count, 500, 4.0);
+      drain(2000);
+      default_map();
+
+      // MIXED TRAFFIC
+      ports_ready(90);
+      lanes_gap(15);
+      traffic(KIND_RANDOM, all_neighbors());
+      wait_cycles(1500);
+      drain(4000);
+    endtask
+
+    // TEST: RANDOM
+    task automatic test_random();
+      int sets [$];
+      int g;
+      int set;
+      int phase_end;
+
+      for (int k = 0; k < 3; k++) begin
+        sets.push_back(2 * range(0, 63));
+        sets.push_back(2 * range(0, 63) + 1);
+      end
+      sets = sets.unique();
+      use_sets(sets);
+      write_random_masks(sets);
+      for (int k = 0; k < 6; k++)
+        write_map(range(0, NEIGHBORS - 1), range(0, PORTS - 1));
+
+      traffic(KIND_RANDOM, all_neighbors());
+      fork
+        begin : stress
+          for (int phase = 0; phase < 14; phase++) begin
+            for (int p = 0; p < PORTS; p++)
+              port_ready[p] = chance(30) ? 100 : (chance(15) ? 0 : range(20, 95));
+            for (int i = 0; i < LANES; i++)
+              lane_gap[i] = chance(40) ? 0 : range(5, 90);
+            traffic_targets = chance(50) ? all_neighbors() : NEIGHBORS'(random32());
+            wait_cycles(range(100, 400));
+          end
+          ports_ready(100);
+        end
+        begin : software
+          for (int k = 0; k < 12; k++) begin
+            wait_cycles(range(50, 300));
+            g = range(0, NEIGHBORS - 1);
+            set = sets[range(0, sets.size() - 1)];
+            if (chance(75))
+              write_mask(g, set, fresh_mask(g, set));
+            else
+              write_map(g, range(0, PORTS - 1));
+          end
+        end
+      join
+      drain(10000);
+    endtask
+
+    // TEST: CORE RESET
+    task automatic test_core_reset();
+      int sets [$];
+      int g;
+      int set;
+      int answer;
+      bit [BITS-1:0] old_mask;
+      bit [BITS-1:0] new_mask;
+      bit [31:0] value;
+      bit stop;
+      bit busy;
+      bit done;
+      bit dropped;
+
+      sets = '{6, 7, 70, 71};
+      use_sets(sets);
+      write_random_masks(sets);
+
+      // RANDOM RESETS IN TRAFFIC, BOTH LANES VALID
+      stop = 0;
+      ports_ready(80);
+      lanes_gap(0);
+      traffic(KIND_RANDOM, all_neighbors());
+      fork
+        begin : resets
+          for (int k = 0; k < 10; k++) begin
+            wait_cycles(range(30, 400));
+            core_reset_pulse(0.05 + 0.9 * real'(range(0, 100)) / 100.0, period_ns * real'(range(3, 40)));
+          end
+          stop = 1;
+        end
+        begin : software
+          while (!stop) begin
+            g = range(0, NEIGHBORS - 1);
+            set = sets[range(0, sets.size() - 1)];
+            command_start(0, g / N, g % N, set, fresh_mask(g, set), 0);
+            command_finish(ANSWER_ANY, 5000, answer);
+            apb_expect(ADDR_CONFIG, CONFIG_VALUE);
+          end
+        end
+      join
+      drain(5000);
+
+      // PENDING MASK WRITE, 4 NS AND 1 US RESETS
+      foreach (sets[k]) begin
+        set = sets[k];
+        g = range(0, NEIGHBORS - 1);
+        old_mask = model.mask_union(g, set);
+        new_mask = fresh_mask(g, set);
+        fill_engine(sets[0], sets[1]);
+        command_start(0, g / N, g % N, set, new_mask, 0);
+        wait_cycles(60);
+        expect_status(1, 0, 0, "mask write held by stalled ports");
+        if (k % 2 == 0) begin
+          core_reset_pulse(0.3, 4.0);
+        end else begin
+          fork
+            core_reset_pulse(0.6, 1000.0);
+            begin
+              wait_cycles(100);
+              expect_status(1, 0, 0, "during a 1 us core reset");
+              apb_expect(ADDR_CONFIG, CONFIG_VALUE);
+              apb_read(ADDR_MASK0, 0, value);
+            end
+          join
+        end
+        read_status(busy, done, dropped);
+        ports_ready(100);
+        command_finish(ANSWER_DROPPED, 5000, answer);
+        expect_status(0, 0, 1, "status after a dropped command");
+        drain(3000);
+        // Software repeats the write, and lookups check it.
+        write_mask(g, set, new_mask);
+        traffic(KIND_ALL, all_neighbors());
+        wait_cycles(100);
+        drain(3000);
+      end
+
+      // COMMAND WRITTEN DURING A CORE RESET
+      ports_ready(100);
+      traffic(KIND_RANDOM, all_neighbors());
+      fork
+        core_reset_pulse(0.4, 400.0);
+        begin
+          wait_cycles(40);
+          g = range(0, NEIGHBORS - 1);
+          set = sets[0];
+          command_start(0, g / N, g % N, set, fresh_mask(g, set), 0);
+          command_finish(ANSWER_ANY, 5000, answer);
+          note($sformatf("command written during a core reset answered %s", answer == ANSWER_DONE ? "DONE" : "DROPPED"));
+        end
+      join
+      wait_cycles(200);
+      drain(5000);
+      g = range(0, NEIGHBORS - 1);
+      write_mask(g, sets[0], fresh_mask(g, sets[0]));
+      traffic(KIND_ALL, all_neighbors());
+      wait_cycles(100);
+    endtask
+
+    // TEST: APB RESET
+    task automatic test_apb_reset();
+      int sets [$];
+      int g;
+      int set;
+      bit [BITS-1:0] mask_a;
+      bit [BITS-1:0] mask_b;
+      bit [31:0] words [BITS/32];
+      int answer;
+
+      sets = '{30, 31, 94, 95};
+      use_sets(sets);
+      write_random_masks(sets);
+
+      // IN TRAFFIC, NO COMMAND
+      ports_ready(70);
+      traffic(KIND_RANDOM, all_neighbors());
+      for (int k = 0; k < 4; k++) begin
+        wait_cycles(range(50, 200));
+        apb_reset_pulse(range(2, 12));
+        // First access in the first pclk cycle after the reset
+        expect_status(0, 0, 0, "first access after an APB reset");
+        for (int w = 0; w < BITS / 32; w++)
+          apb_expect(ADDR_MASK0 + 12'(4 * w), mask_shadow[w]);
+        apb_expect(ADDR_CMD, cmd_shadow & CMD_FIELDS);
+        apb_expect(ADDR_CONFIG, CONFIG_VALUE);
+      end
+      drain(4000);
+
+      // DONE IS CLEARED
+      g = range(0, NEIGHBORS - 1);
+      write_mask(g, sets[0], fresh_mask(g, sets[0]));
+      expect_status(0, 1, 0, "after a command");
+      apb_reset_pulse(3);
+      expect_status(0, 0, 0, "DONE after an APB reset");
+
+      // PENDING COMMAND WITH NO CREDITS
+      for (int k = 0; k < 2; k++) begin
+        set = sets[k];
+        g = range(0, NEIGHBORS - 1);
+        mask_a = fresh_mask(g, set);
+        fill_engine(sets[0], sets[1]);
+        command_start(0, g / N, g % N, set, mask_a, 0);
+        wait_cycles(60);
+        apb_reset_pulse(range(2, 5));
+        // The core took the command, so it is still performed.
+        expect_status(1, 0, 0, "first access after an APB reset with a command in the core");
+        for (int r = 0; r < 5; r++)
+          expect_status(1, 0, 0, "old command still in the core");
+        apb_write(ADDR_MASK0, ~mask_shadow[0], 1);
+        apb_write(ADDR_CMD, cmd_word(0, 0, 0, set, 0), 1);
+        apb_expect(ADDR_MASK0, mask_shadow[0]);
+        apb_expect(ADDR_CMD, cmd_shadow & CMD_FIELDS);
+        ports_ready(100);
+        wait_not_busy(5000);
+        expect_status(0, 0, 0, "after the old command finished");
+        model.command_issue(0, g / N, g % N, set, mask_a, 0);
+        model.command_answer(1, 0);
+        drain(3000);
+
+        // A new command must wait for its own answer.
+        mask_b = fresh_mask(g, set);
+        fill_engine(sets[0], sets[1]);
+        command_start(0, g / N, g % N, set, mask_b, 0);
+        for (int r = 0; r < 5; r++)
+          expect_status(1, 0, 0, "new command with every port stalled");
+        ports_ready(100);
+        command_finish(ANSWER_DONE, 5000, answer);
+        traffic(KIND_ALL, all_neighbors());
+        wait_cycles(60);
+        drain(3000);
+      end
+
+      // IN TRAFFIC WITH COMMANDS
+      ports_ready(90);
+      traffic(KIND_RANDOM, all_neighbors());
+      for (int k = 0; k < 3; k++) begin
+        g = range(0, NEIGHBORS - 1);
+        set = sets[range(0, 3)];
+        command_start(0, g / N, g % N, set, fresh_mask(g, set), 0);
+        apb_reset_pulse(range(2, 6));
+        wait_not_busy(5000);
+        expect_status(0, 0, 0, "after an APB reset in traffic");
+        write_mask(g, set, fresh_mask(g, set));
+      end
+      wait_cycles(200);
+      drain(4000);
+    endtask
+
+    // TEST: RACES
+    task automatic test_races();
+      int sets [$];
+      int one_set [$];
+      int g;
+      int set;
+      bit [BITS-1:0] masks [2];
+      bit [DESC_W-1:0] data;
+      bit busy;
+      bit done;
+      bit dropped;
+      int answer;
+
+      sets = '{40, 41, 104, 105};
+      use_sets(sets);
+      write_chunk_masks(sets);
+      default_map();
+
+      // MASK WRITES RACING LOOKUPS ON ONE SET
+      ports_ready(100);
+      lanes_gap(0);
+      for (int k = 0; k < 8; k++) begin
+        g = range(0, NEIGHBORS - 1);
+        set = sets[k % 4];
+        masks[0] = chunk(g);
+        masks[1] = chunk(g) & random_bits();
+        one_set.delete();
+        one_set.push_back(set);
+        use_sets(one_set);
+        traffic(KIND_ALL, neighbor_bit(g) | neighbor_bit((g + 5) % NEIGHBORS));
+        for (int r = 0; r < 6; r++) begin
+          wait_cycles(range(0, 30));
+          write_mask(g, set, masks[r % 2]);
+        end
+        write_mask(g, set, chunk(g));
+        drain(3000);
+      end
+      use_sets(sets);
+
+      // MAP WRITE WITH A COPY HELD AT THE OLD PORT
+      for (int s = 0; s < SLICES; s++) begin
+        g = s * N + (4 - s * N % 4) % 4;       // first neighbor of slice s on port 0
+        if (g < (s + 1) * N) begin
+          set = sets[s];
+          port_ready[0] = 0;
+          data = descriptor(set, hit_bits(set, neighbor_bit(g), 2));
+          lane_queue[0].push_back(data);
+          wait_cycles(30);
+          command_start(1, s, g % N, 0, '0, 1);
+          wait_cycles(60);
+          model.command_taken();
+          lane_queue[1].push_back(descriptor(set, hit_bits(set, neighbor_bit(g), 2)));
+          lane_queue[0].push_back(descriptor(sets[(s + 1) % 4], hit_bits(sets[(s + 1) % 4], neighbor_bit(g), 2)));
+          wait_cycles(100);
+          read_status(busy, done, dropped);
+          if (!busy)
+            fail("map write finished while a copy for its neighbor was held at port 0");
+          if (model.copies_due_to(g) != 3)
+            fail($sformatf("neighbor %0d: %0d copies due while port 0 stalls, expected 3", g, model.copies_due_to(g)));
+          port_ready[0] = 100;
+          command_finish(ANSWER_DONE, 5000, answer);
+          drain(2000);
+          write_map(g, 0);
+        end
+      end
+
+      // ONE COPY A DESCRIPTOR, NEVER TWO
+      ports_ready(100);
+      for (int k = 0; k < 300; k++) begin
+        g = range(0, NEIGHBORS - 1);
+        set = sets[range(0, 3)];
+        lane_queue[range(0, 1)].push_back(descriptor(set, hit_bits(set, neighbor_bit(g), 2)));
+        if (chance(30))
+          lane_queue[range(0, 1)].push_back(descriptor(set, hit_bits(set, neighbor_bit(g), 2)));
+        wait_cycles(range(0, 12));
+      end
+      drain(3000);
+
+      // MAP WRITES IN TRAFFIC
+      ports_ready(85);
+      traffic(KIND_RANDOM, all_neighbors());
+      for (int k = 0; k < 6; k++) begin
+        wait_cycles(range(20, 100));
+        write_map(range(0, NEIGHBORS - 1), range(0, PORTS - 1));
+      end
+      drain(4000);
+      default_map();
+    endtask
+
+    // TEST: ORDER
+    task automatic order_pair(int s, int first_lane, int rep);
+      bit [DESC_W-1:0] a;
+      bit [DESC_W-1:0] b;
+      bit [DESC_W-1:0] c;
+      bit [NEIGHBORS-1:0] hit;
+      int g;
+      g = s * N + rep % N;
+      hit = neighbor_bit(g) | neighbor_bit(s * N + (rep + 1) % N);
+      a = descriptor(5, hit_bits(5, hit, 2));
+      b = descriptor(7, hit_bits(7, hit, 2));
+      c = descriptor(4, hit_bits(4, hit, 2));
+      drain(2000);
+      record_accepts = 1;
+      @(negedge clk);
+      lane_queue[first_lane].push_back(a);
+      lane_queue[first_lane].push_back(c);
+      lane_queue[1 - first_lane].push_back(b);
+      wait_lanes_empty(200);
+      drain(2000);
+      record_accepts = 0;
+      if (!accepted_at.exists(handle_of(a)) || !accepted_at.exists(handle_of(b)) || !accepted_at.exists(handle_of(c)))
+        fail("order: a descriptor of the sequence was not accepted");
+      else if (accepted_at[handle_of(a)] != accepted_at[handle_of(b)] || accepted_at[handle_of(c)] != accepted_at[handle_of(a)] + 1)
+        fail($sformatf("order: A, B and C accepted at cycles %0d, %0d and %0d, not as the sequence needs",
+                       accepted_at[handle_of(a)], accepted_at[handle_of(b)], accepted_at[handle_of(c)]));
+      accepted_at.delete();
+    endtask
+
+    task automatic test_order();
+      int sets [$];
+      int pair_sets [$];
+      int g;
+      bit [NEIGHBORS-1:0] hit;
+      bit [BITS-1:0] new_mask;
+      int answer;
+
+      sets = '{4, 5, 6, 7};
+      use_sets(sets);
+      write_chunk_masks(sets);
+      ports_ready(100);
+      lanes_gap(0);
+
+      // A AND B ODD ON ONE EDGE, THEN C EVEN
+      // Each sequence adds one same-edge pair, so consecutive ones meet both alternation states.
+      for (int s = 0; s < SLICES; s++)
+        for (int rep = 0; rep < 4; rep++)
+          order_pair(s, rep / 2, rep);
+
+      // YOUNGER SAME-PARITY LOOKUPS ON THE OTHER LANE
+      for (int s = 0; s < SLICES; s++)
+        for (int rep = 0; rep < 2; rep++) begin
+          g = s * N + range(0, N - 1);
+          hit = neighbor_bit(g);
+          drain(2000);
+          port_ready[g % PORTS] = rep == 0 ? 100 : 30;
+          for (int k = 0; k < 6; k++)
+            lane_queue[rep].push_back(descriptor(k % 2 ? 5 : 7, hit_bits(k % 2 ? 5 : 7, hit, 2)));
+          @(negedge clk);
+          for (int k = 0; k < 5; k++)
+            lane_queue[1 - rep].push_back(descriptor(k % 2 ? 7 : 5, hit_bits(k % 2 ? 7 : 5, hit, 2)));
+          wait_cycles(3);
+          lane_queue[rep].push_back(descriptor(4, hit_bits(4, hit, 2)));
+          lane_queue[1 - rep].push_back(descriptor(6, hit_bits(6, hit, 2)));
+          wait_lanes_empty(500);
+          ports_ready(100);
+          drain(2000);
+        end
+
+      // A WAITING LOOKUP AND A LATER MASK WRITE
+      for (int s = 0; s < SLICES; s++) begin
+        g = s * N + range(0, N - 1);
+        new_mask = chunk(g) & sparse_bits(3);
+        if (new_mask == chunk(g) || new_mask == '0)
+          new_mask = chunk(g) & (chunk(g) >> 1);
+        fill_engine(4 + 2 * (s % 2), 5 + 2 * (s % 2));
+        command_start(0, s, g % N, 4 + 2 * (s % 2), new_mask, 0);
+        wait_cycles(40);
+        expect_status(1, 0, 0, "mask write behind waiting lookups");
+        ports_ready(100);
+        command_finish(ANSWER_DONE, 5000, answer);
+        traffic(KIND_ALL, all_neighbors());
+        pair_sets.delete();
+        pair_sets.push_back(4 + 2 * (s % 2));
+        pair_sets.push_back(5 + 2 * (s % 2));
+        use_sets(pair_sets);
+        wait_cycles(50);
+        drain(3000);
+        use_sets(sets);
+        write_mask(g, 4 + 2 * (s % 2), chunk(g));
+      end
+    endtask
+
+    // TEST: RESERVED TARGETS AND ERRORS
+    task automatic test_reserved();
+      int sets [$];
+      int set;
+      int g;
+      bit [31:0] value;
+      bit [31:0] saved [BITS/32];
+      bit [BITS-1:0] new_mask;
+      int answer;
+      bit [11:0] unmapped [$];
+
+      sets = '{8, 9};
+      use_sets(sets);
+      write_chunk_masks(sets);
+      ports_ready(100);
+
+      // MASK WRITES TO RESERVED TARGETS
+      for (int target = N; target < 8; target++)
+        for (int s = 0; s < SLICES; s++)
+          foreach (sets[k])
+            command(0, s, target, sets[k], '1, 0, ANSWER_DONE);
+      traffic(KIND_ALL, all_neighbors());
+      wait_cycles(200);
+      drain(3000);
+
+      // MAP WRITES TO RESERVED TARGETS
+      for (int target = N; target < 8; target++)
+        for (int s = 0; s < SLICES; s++)
+          command(1, s, target, 0, '0, (s + target + 1) % PORTS, ANSWER_DONE);
+      traffic(KIND_ALL, all_neighbors());
+      wait_cycles(200);
+      drain(3000);
+
+      // CMD KEEPS ITS FIELDS ONLY
+      command(1, 3, 7, 127, '0, 3, ANSWER_DONE);
+      wait_not_busy(100);
+      apb_write(ADDR_CMD, 32'hFFFF_FFFF, 0);
+      cmd_shadow = 32'hFFFF_FFFF;
+      cmd_reset_seen = 0;
+      cmd_outstanding = 1;
+      model.command_issue(1, 3, 7, 127, '0, 3);
+      command_finish(ANSWER_DONE, 1000, answer);
+      apb_expect(ADDR_CMD, CMD_FIELDS);
+      cmd_shadow = CMD_FIELDS;
+
+      // CONFIG AND STATUS
+      apb_expect(ADDR_CONFIG, CONFIG_VALUE);
+      expect_status(0, 1, 0, "after a reserved map write");
+
+      // UNMAPPED OFFSETS
+      for (int w = 0; w < BITS / 32; w++)
+        apb_expect(ADDR_MASK0 + 12'(4 * w), mask_shadow[w]);
+      unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC, 12'h820, 12'h424};
+      foreach (unmapped[k]) begin
+        apb_read(unmapped[k], 1, value);
+        apb_write(unmapped[k], 32'hA5A5_5A5A ^ 32'(k), 1);
+      end
+      for (int w = 0; w < BITS / 32; w++)
+        apb_expect(ADDR_MASK0 + 12'(4 * w), mask_shadow[w]);
+      apb_expect(ADDR_CMD, CMD_FIELDS);
+      expect_status(0, 1, 0, "after writes to unmapped offsets");
+
+      // READ-ONLY REGISTERS
+      apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1);
+      apb_write(ADDR_CONFIG, 32'h0000_0000, 1);
+      expect_status(0, 1, 0, "after a write to STATUS");
+      apb_expect(ADDR_CONFIG, CONFIG_VALUE);
+
+      // MASK AND CMD WRITES WHILE BUSY
+      g = range(0, NEIGHBORS - 1);
+      set = sets[0];
+      new_mask = chunk(g) & sparse_bits(3);
+      fill_engine(sets[0], sets[1]);
+      command_start(0, g / N, g % N, set, new_mask, 0);
+      for (int w = 0; w < BITS / 32; w++)
+        saved[w] = mask_shadow[w];
+      for (int w = 0; w < BITS / 32; w++)
+        apb_write(ADDR_MASK0 + 12'(4 * w), ~saved[w], 1);
+      apb_write(ADDR_CMD, cmd_word(0, (g / N + 1) % SLICES, g % N, set ^ 2, 0), 1);
+      apb_write(ADDR_CMD, cmd_word(1, g / N, g % N, 0, 3), 1);
+      for (int w = 0; w < BITS / 32; w++)
+        apb_expect(ADDR_MASK0 + 12'(4 * w), saved[w]);
+      apb_expect(ADDR_CMD, cmd_shadow & CMD_FIELDS);
+      expect_status(1, 0, 0, "after writes refused while BUSY");
+      ports_ready(100);
+      command_finish(ANSWER_DONE, 5000, answer);
+      traffic(KIND_ALL, all_neighbors());
+      wait_cycles(100);
+      drain(3000);
+    endtask
+
+    // TEST: FAIRNESS
+    // Neighbors 0 and 1 of slice 0 keep both of its return lanes busy; a single
+    // copy for neighbor 2 must still leave within 64 cycles.
+    task automatic fairness_probe(int g, bit [NEIGHBORS-1:0] load, int set);
+      longint waited;
+      bit [DESC_W-1:0] data;
+      traffic(KIND_ALL, load);
+      wait_cycles(300);
+      for (int k = 0; k < 6; k++) begin
+        data = descriptor(set, hit_bits(set, neighbor_bit(g), 2));
+        probe_handle = HANDLE_W'(handle_of(data));
+        probe_accepted = -1;
+        probe_copied = -1;
+        probe_armed = 1;
+        lane_queue[set % 2].push_back(data);
+        for (int c = 0; c < 400 && probe_copied < 0; c++)
+          @(negedge clk);
+        probe_armed = 0;
+        waited = probe_copied - probe_accepted;
+        note($sformatf("fairness: neighbor %0d copy %0d cycles after acceptance", g, waited));
+        if (probe_copied < 0 || probe_accepted < 0 || waited > 64)
+          fail($sformatf("fairness: copy for neighbor %0d waited %0d cycles (accepted %0d, copied %0d), limit 64",
+                         g, waited, probe_accepted, probe_copied));
+        wait_cycles(range(10, 60));
+      end
+      drain(4000);
+    endtask
+
+    task automatic test_fairness();
+      int sets [$];
+      sets = '{10, 11};
+      use_sets(sets);
+      write_chunk_masks(sets);
+      default_map();
+      ports_ready(100);
+      lanes_gap(0);
+
+      // Slice step: three ports want two return lanes of slice 0.
+      fairness_probe(2, neighbor_bit(0) | neighbor_bit(1), 11);
+      fairness_probe(2, neighbor_bit(0) | neighbor_bit(1), 10);
+
+      // Port step: four neighbors of different slices share port 0.
+      for (int s = 0; s < SLICES; s++)
+        write_map(s * N + 1, 0);
+      fairness_probe(3 * N + 1, neighbor_bit(1) | neighbor_bit(N + 1) | neighbor_bit(2 * N + 1), 10);
+      default_map();
+    endtask
+
+    // TEST: DIRECTED
+    // Lookups that make no copy show a receive credit lost in a reset.
+    task automatic rates_after_reset(string text);
+      longint count;
+      few_percent = 0;
+      traffic(KIND_FEW, all_neighbors());
+      measure_lookups(60, 300, count);
+      check_rate({"lookups ", text}, count, 300, 2.0);
+      traffic(KIND_ALL, all_neighbors());
+      measure_copies(100, 300, count);
+      check_rate({"copies ", text}, count, 300, 4.0);
+      drain(3000);
+      few_percent = 25;
+    endtask
+
+    task automatic test_directed();
+      int sets [$];
+      real phases [$];
+      int g;
+      int answer;
+
+      sets = '{12, 13, 76, 77};
+      use_sets(sets);
+      write_chunk_masks(sets);
+      ports_ready(100);
+      lanes_gap(0);
+      rates_after_reset("after the first reset");
+
+      // RESET PIN BETWEEN EDGES, BOTH LANES VALID
+      phases = '{0.1, 0.3, 0.45, 0.55, 0.7, 0.9};
+      foreach (phases[k]) begin
+        ports_ready(k % 2 ? 60 : 100);
+        traffic(k % 3 == 0 ? KIND_ALL : KIND_RANDOM, all_neighbors());
+        wait_cycles(range(20, 120));
+        core_reset_pulse(phases[k], period_ns * (3.0 + real'(k) * 1.37));
+        wait_cycles(30);
+      end
+      ports_ready(100);
+      drain(4000);
+      rates_after_reset("after resets in traffic");
+
+      // RESET WITH THE ENGINE FULL AND EVERY CREDIT OUT
+      fill_engine(sets[0], sets[1]);
+      core_reset_pulse(0.35, 6.0);
+      ports_ready(100);
+      wait_cycles(20);
+      drain(4000);
+      rates_after_reset("after a reset of a full engine");
+
+      // MAP WRITE AT A CORE RESET
+      g = range(0, NEIGHBORS - 1);
+      ports_ready(0);
+      lane_queue[0].push_back(descriptor(12, hit_bits(12, neighbor_bit(g), 2)));
+      wait_cycles(30);
+      command_start(1, g / N, g % N, 0, '0, (g + 1) % PORTS);
+      core_reset_pulse(0.5, 20.0);
+      ports_ready(100);
+      command_finish(ANSWER_DROPPED, 5000, answer);
+      traffic(KIND_ALL, all_neighbors());
+      wait_cycles(100);
+      drain(3000);
+
+      // MAP BACK AT ITS DEFAULT AFTER A CORE RESET
+      for (int k = 0; k < 6; k++) begin
+        g = range(0, NEIGHBORS - 1);
+        write_map(g, (g + 1 + k % 3) % PORTS);
+      end
+      traffic(KIND_ALL, all_neighbors());
+      wait_cycles(50);
+      core_reset_pulse(0.65, 10.0);
+      wait_cycles(100);
+      drain(3000);
+
+      // MAP WRITES WHILE LOOKUPS KEEP ARRIVING
+      ports_ready(70);
+      traffic(KIND_ALL, all_neighbors());
+      for (int k = 0; k < 4; k++) begin
+        wait_cycles(range(10, 50));
+        write_map(range(0, NEIGHBORS - 1), range(0, PORTS - 1));
+      end
+      ports_ready(100);
+      drain(4000);
+      default_map();
+      rates_after_reset("after map writes");
+    endtask
+
+  endclass
+
+  bre_sequence run;
+
+  // MAIN
+  initial begin : main
+    model = new();
+    run = new();
+    bench_errors = 0;
+    cycle = 0;
+    watchdog_cycles = 150000;
+    checks_on = 0;
+    apb_checks_on = 0;
+    next_handle = 0;
+    pclk_count = 0;
+    apb_last_count = -1;
+    mask_shadow_known = 0;
+    cmd_shadow = 0;
+    cmd_outstanding = 0;
+    cmd_reset_seen = 0;
+    accepted_count = 0;
+    copy_count = 0;
+    both_stalled_edges = 0;
+    core_resets = 0;
+    probe_armed = 0;
+    record_accepts = 0;
+    since_release = 1000;
+    pin_low_before = 1;
+    in_reset_before = 1;
+    p_pin_low_before = 1;
+    p_in_reset = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      port_ready[p] = 100;
+      held_valid[p] = 0;
+    end
+    lanes_gap(0);
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = '0;
+    pwdata = '0;
+    scan_en = 0;
+    scan_in = '0;
+    rst_n = 0;
+    presetn = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    void'(random32());
+    note($sformatf("test %s seed %0d, N = %0d, clk period %0.3f ns", test_name, seed, N, period_ns));
+
+    // POWER-UP RESET
+    repeat (6) @(posedge clk);
+    checks_on = 1;
+    repeat (4) @(posedge pclk);
+    apb_checks_on = 1;
+    #2.3;
+    presetn = 1;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    repeat (4) @(posedge pclk);
+    #1;
+    apb_last_count = pclk_count;
+    run.apb_expect(ADDR_CONFIG, CONFIG_VALUE);
+    run.expect_status(0, 0, 0, "after power-up");
+
+    case (test_name)
+      "workload": run.test_workload();
+      "random": run.test_random();
+      "core_reset": run.test_core_reset();
+      "apb_reset": run.test_apb_reset();
+      "races": run.test_races();
+      "order": run.test_order();
+      "reserved": run.test_reserved();
+      "fairness": run.test_fairness();
+      "directed": run.test_directed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // FINAL DRAIN
+    ports_ready(100);
+    lanes_gap(0);
+    run.drain(10000);
+    model.check_drained();
+    run.wait_cycles(4);
+    for (int i = 0; i < LANES; i++)
+      if (!s_desc_ready[i])
+        fail($sformatf("desc%0d_ready low on an idle engine", i));
+    run.wait_not_busy(100);
+    note($sformatf("%0d lookups accepted, %0d copies checked, %0d core resets, %0d cycles",
+                   model.lookups, model.copies, core_resets, cycle));
+    if (bench_errors + model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", bench_errors + model.errors);
+      $error("bench failed");
+    end
+    $finish;
+  end
+
+endmodule
