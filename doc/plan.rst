@@ -132,10 +132,13 @@ its target slice. Local targets N to 7 match no RAM and are ignored. The head is
 popped, and the RAMs enabled, only when every neighbor queue has room for the
 worst case:
 
-  count(n) + lookups in the stage-3 register + lookups in the head <= 5
+  count(n) + lookups in the stage-3 register + lookups in the head <= 6
 
-for every neighbor n. Copies that leave in the same cycle are not counted, so
-the rule is conservative and needs no late signal.
+for every neighbor n, or <= 7 for a neighbor whose copy is granted in this
+cycle and so leaves at the same edge. The hits are not known before the RAM
+read, so every lookup ahead is charged to every neighbor. The counts and
+lookups are registers, and the late grant only selects between two sums that
+are formed early.
 
 The beat's fields are registered beside the RAM read. Between edges 3 and 4
 ``bre_match`` ANDs each slot's bitstring with the RAM output of each neighbor
@@ -197,13 +200,17 @@ cycles, so a depth of four keeps one beat a cycle.
 
 Neighbor queue. An entry written at edge t appears in ``req_count`` at t, is
 granted at t + 1 and leaves at t + 2. The head is popped at edge u only if the
-count seen before u leaves room for the beat in the stage-3 register and the
-head, and its entries land at u + 1. We stepped this loop cycle by cycle for
-one neighbor that every lookup hits, draining on a port of its own. With two
-entries a beat, a depth of four drains 0.8 copies a cycle, and a depth of five
-drains one (the count cycles between 2 and 3, so the subtraction above never
-stops a grant). With one entry a beat, four is already enough. The queues are
-five deep, and the 3-bit count holds that.
+count seen before u leaves room for the lookups in the stage-3 register and
+the head, and its entries land at u + 1. We stepped this loop cycle by cycle
+for one neighbor that every lookup hits, draining on a port of its own. With
+the rule charging two lookups for each of the two beats ahead, a depth of five
+drains 0.75 copies a cycle if the grant of the current cycle is ignored and
+one copy a cycle if it is counted, so the rule counts it. The bench then
+showed a second limit: with two lookups a cycle of which a quarter hit some
+neighbor, a depth of five still stalled intake on about 0.6% of cycles (1,988
+lookups per 1,000 cycles), because a neighbor holding two copies that are not
+yet granted blocks the pop. At a depth of six the same phase takes 2,000. The
+queues are six deep, and the 3-bit count holds that.
 
 Copy builder. A grant at edge g takes a builder credit. The copy is loaded at
 g + 2 and transferred at g + 3 at the earliest, and the credit is usable for a
@@ -266,7 +273,7 @@ Units
    * - ``bre_match``
      - stage-3 register, AND, 256-bit reduction, hit vector
    * - ``bre_neighbor_queue``
-     - five-entry queue of one neighbor and its pending count
+     - six-entry queue of one neighbor and its pending count
    * - ``bre_drain``
      - grant decode, two return registers
    * - ``bre_clock_gate``
@@ -341,6 +348,72 @@ inputs. The budgets are set in the slice's constraints and in its sign-off
 configuration. The top is timed with the slice's own timing views, so a top
 path that breaks the split shows there as a missed path.
 
+Floorplan
+---------
+
+The strip is, west to east, ``u_slice0`` (R0), a channel, ``u_slice1`` (R0),
+the spine, ``u_slice2`` (MY), a channel and ``u_slice3`` (MY). One slice view
+serves all four, mirrored on the east. Descriptor pins are on the north edge
+and copy pins on the south edge, both within the spine's width, on M5 and M7.
+APB, scan, ``pclk`` and ``presetn`` pins are on the west edge on M6, and
+``clk`` and ``rst_n`` enter at the north edge by the spine. Slices route on M2
+to M5, the top on M2 to M7.
+
+The slice is laid out from its RAM pins, which all sit on the RAM's left edge
+on M4. The even RAMs form a row near the north edge and the odd RAMs a row near
+the south edge (mirrored in X, so the read-data pins of both rows face the
+band between them). Each row is set 5 um in from the edge behind a placement
+blockage, so every pin channel opens at both ends and M5 over the RAMs can be
+reached from M4 in the gap. In each row the RAMs stand in facing pairs (MY and
+R0) around a pin channel. The channels open into the central band, which holds
+the neighbor queues and runs east to a logic column on the pin edge with the
+receive FIFO and the return registers. All slice pins are on the east edge
+(R0 view), the even slot's bus to the north and the odd slot's to the south.
+
+Pin channel width. A facing pair's channel carries 779 nets: 2 x 256 read
+data, 256 shared write data, 6 address, 2 enable, 2 write enable and the clock.
+The global router takes all of them through the channel's band-side mouth,
+because their drivers and loads are in the band and the column, and it did not
+route any round by the gap even with the mouth's capacity cut. M3 and M5 give
+about 49 vertical tracks a micron, so keeping the mouth under 70% needs
+779 / (0.7 x 49) = 22.7 um. The channels are 24 um, against about 14 um in the
+first plan, which overflowed by 720 tracks (``runs/``). Soft blockages keep
+logic out of the channels, since the receive FIFO otherwise settles there and
+brings about 250 more nets through the mouths.
+
+The width follows from the RAMs and the channels, and the height from 53%
+utilization (cells, taps and RAMs over the core, as the layout tools count
+them). At N = 5 the fifth RAM pair stands in the band, so the slice grows in
+height and not in width.
+
+.. list-table:: Outlines from the floorplan script
+   :header-rows: 1
+
+   * - N
+     - slice (um)
+     - slice aspect
+     - strip (um)
+     - strip aspect
+   * - 3
+     - 162.9 x 158.8
+     - 1.03
+     - 744.4 x 163.1
+     - 4.56
+   * - 4
+     - 196.1 x 171.2
+     - 1.15
+     - 877.4 x 175.5
+     - 5.00
+   * - 5
+     - 196.1 x 210.1
+     - 0.93
+     - 877.4 x 214.4
+     - 4.09
+
+At N = 4 the wider channels stretch the strip to 5.0 to 1, against about 4 to 1
+in the requirements and 4.5 to 1 in the first plan. The pin channels decide it.
+This is listed as an open item.
+
 Power grid
 ----------
 
@@ -360,3 +433,45 @@ The static drop of 3% is split between the levels, because a slice's own drop
 adds to the drop of the top grid that feeds it: 1% inside a slice and 2% at the
 top, with each RAM taken at 4 mW. The RAM figure is an estimate, so the drop
 figures that rest on it are estimates too.
+
+Size and the choice of N
+------------------------
+
+We counted cells at the first synthesis of the full RTL (commit 9b38e12, both
+levels synthesized at the slow corner with the slice as a black box at the
+top). Buffers and inverters are counted separately, because repair and the
+clock tree change them most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - slice cells
+     - slice without buffers
+     - top's own cells
+     - top without buffers
+     - four slices and top
+   * - 3
+     - 20,032
+     - 17,430
+     - 22,683
+     - 18,352
+     - 102,811
+   * - 4
+     - 25,331
+     - 22,031
+     - 22,982
+     - 18,600
+     - 124,306
+   * - 5
+     - 28,791
+     - 26,089
+     - 23,240
+     - 18,867
+     - 138,404
+
+N = 4 comes nearest the planned 118,000 cells, and is the design's N. The spine
+is larger than its planned 18,000 cells, mostly because of the crossbar mux
+(about 4,800 cells) and the four copy builders (about 8,500). The slice's 9,352
+flops are 2,375 in the receive FIFO, 579 in the stage-3 register, 5,812 in the
+queues and 586 in the return lanes.

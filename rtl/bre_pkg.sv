@@ -17,7 +17,7 @@ package bre_pkg;
 
   // BUFFER DEPTHS
   localparam int RX_DEPTH = 4;
-  localparam int QUEUE_DEPTH = 5;
+  localparam int QUEUE_DEPTH = 6;
   localparam int BUILDER_DEPTH = 4;
   localparam int COUNT_W = 3;
 

@@ -60,6 +60,7 @@ module bre_slice
     .bc_older     (bc_older),
     .bc_credit    (bc_credit),
     .queue_count  (queue_count),
+    .queue_leaving (queue_pop),
     .stage_lookup (stage_lookup),
     .pop          (pop),
     .head_lookup  (head_lookup),

@@ -17,6 +17,7 @@ module bre_slice_rx
   output logic                            bc_credit,
 
   input  logic [N-1:0][COUNT_W-1:0]       queue_count,
+  input  logic [N-1:0]                    queue_leaving,  // granted, leaves at this edge
   input  logic [1:0]                      stage_lookup,   // lookups in the stage-3 register
 
   output logic                            pop,
@@ -147,16 +148,26 @@ module bre_slice_rx
   end
 
   // QUEUE ROOM
-  // Counts, stage-3 lookups and head lookups are all registers, so the pop
-  // is settled early in the cycle. Copies that leave in this cycle are not
-  // counted, which only makes the test conservative.
+  // Counts, stage-3 lookups and head lookups are registers, so both sums are
+  // settled early. Every lookup ahead is charged to every neighbor, because
+  // the hits are known only after the RAM read. A copy granted in this cycle
+  // frees its entry at the same edge, and counting it keeps a neighbor that
+  // every lookup hits draining a copy a cycle. The grant arrives late, so it
+  // only selects between the two sums.
   logic [2:0]       lookups_ahead;
   logic [N-1:0]     room;
 
   assign lookups_ahead = 3'(stage_lookup[0]) + 3'(stage_lookup[1]) + 3'(head_lookup[0]) + 3'(head_lookup[1]);
 
   for (genvar n = 0; n < N; n++) begin : gen_room
-    assign room[n] = (SUM_W'(queue_count[n]) + SUM_W'(lookups_ahead)) <= SUM_W'(QUEUE_DEPTH);
+    logic [SUM_W-1:0] needed;
+    logic             room_now;
+    logic             room_after_leave;
+
+    assign needed = SUM_W'(queue_count[n]) + SUM_W'(lookups_ahead);
+    assign room_now = needed <= SUM_W'(QUEUE_DEPTH);
+    assign room_after_leave = needed <= SUM_W'(QUEUE_DEPTH + 1);
+    assign room[n] = room_now | (room_after_leave & queue_leaving[n]);
   end
 
   assign pop = head_present & (&room);
