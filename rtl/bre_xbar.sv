@@ -19,18 +19,18 @@ module bre_xbar
 );
 
   localparam int LANES = SLICES * 2;
-  localparam int CREDIT_W = $clog2(BUILDER_DEPTH + 1);
 
   // REGISTERS
-  logic [2*NEIGHBORS-1:0] grant_q;
-  logic [1:0]             map_q [NEIGHBORS];
-  logic [NEIGHBORS-1:0]   port_pointer_q [PORTS];    // thermometer, neighbors at or after the pointer
-  logic [PORTS-1:0]       slice_pointer_q [SLICES];  // thermometer, ports at or after the pointer
-  logic [CREDIT_W-1:0]    credit_q [PORTS];
-  logic [PORTS-1:0]       has_credit_q;
-  logic                   credit_loaded_q;
-  logic [LANES-1:0]       select_q [PORTS];          // one-hot slice and lane of the grant
-  logic [LANES-1:0]       select_delay_q [PORTS];    // the same, while the lane holds the copy
+  logic [2*NEIGHBORS-1:0]   grant_q;                   // for the pending counts, kept beside the allocator
+  logic [2*NEIGHBORS-1:0]   grant_out_q;               // the same grants, placed toward the slices
+  logic [1:0]               map_q [NEIGHBORS];
+  logic [NEIGHBORS-1:0]     port_pointer_q [PORTS];    // thermometer, neighbors at or after the pointer
+  logic [PORTS-1:0]         slice_pointer_q [SLICES];  // thermometer, ports at or after the pointer
+  logic [BUILDER_DEPTH-1:0] credit_q [PORTS];          // thermometer, bit k set above k credits
+  logic [PORTS-1:0]         has_credit_q;              // bit 0 of the count, for the port masks
+  logic                     credit_loaded_q;
+  logic [LANES-1:0]         select_q [PORTS];          // one-hot slice and lane of the grant
+  logic [LANES-1:0]         select_delay_q [PORTS];    // the same, while the lane holds the copy
 
   // NEIGHBOR-TO-PORT MAP
   logic map_clk;
@@ -56,24 +56,34 @@ module bre_xbar
   // A count of one with a grant in the register is the copy that the slice pops at the next
   // edge, so that neighbor has nothing left to grant.
   logic [NEIGHBORS-1:0] pending;
+  logic [NEIGHBORS-1:0] count_many;  // two or more, pending whatever the grant
+  logic [NEIGHBORS-1:0] count_one;
+  logic [NEIGHBORS-1:0] granted;
 
   for (genvar i = 0; i < NEIGHBORS; i++) begin : g_pending
     logic [COUNT_W-1:0] count;
-    logic granted;
 
     assign count = req_count[i*COUNT_W +: COUNT_W];
-    assign granted = grant_q[2*i] | grant_q[2*i+1];
-    assign pending[i] = (|count[COUNT_W-1:1]) | (count[0] & ~granted);
+    assign count_many[i] = |count[COUNT_W-1:1];
+    assign count_one[i] = count[0];
+    assign granted[i] = grant_q[2*i] | grant_q[2*i+1];
+    assign pending[i] = count_many[i] | (count_one[i] & ~granted[i]);
   end
 
   // PORT MASKS FROM REGISTERS
-  logic [NEIGHBORS-1:0] eligible [PORTS];        // mapped to the port, which has a credit
-  logic [NEIGHBORS-1:0] eligible_upper [PORTS];  // and at or after the port pointer
+  // Each mask comes in two forms, with and without the neighbors granted at the last edge, so
+  // that the late count only selects between them.
+  logic [NEIGHBORS-1:0] eligible [PORTS];              // mapped to the port, which has a credit
+  logic [NEIGHBORS-1:0] eligible_upper [PORTS];        // and at or after the port pointer
+  logic [NEIGHBORS-1:0] eligible_free [PORTS];         // and not granted at the last edge
+  logic [NEIGHBORS-1:0] eligible_upper_free [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_mask
     for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor
       assign eligible[p][i] = has_credit_q[p] & (map_q[i] == 2'(p));
       assign eligible_upper[p][i] = eligible[p][i] & port_pointer_q[p][i];
+      assign eligible_free[p][i] = eligible[p][i] & ~granted[i];
+      assign eligible_upper_free[p][i] = eligible_upper[p][i] & ~granted[i];
     end
   end
 
@@ -96,8 +106,8 @@ module bre_xbar
     logic [SLICES-1:0]    every_before;
     logic                 upper_found;
 
-    assign upper = pending & eligible_upper[p];
-    assign every = pending & eligible[p];
+    assign upper = (eligible_upper[p] & count_many) | (eligible_upper_free[p] & count_one);
+    assign every = (eligible[p] & count_many) | (eligible_free[p] & count_one);
 
     assign upper_found = |upper_in;
 
@@ -106,8 +116,8 @@ module bre_xbar
       assign every_in[s] = |every[s*N +: N];
       assign upper_before[s] = |(upper_in & SLICES'((1 << s) - 1));
       assign every_before[s] = |(every_in & SLICES'((1 << s) - 1));
-      assign request[s][p] = (upper_in[s] & ~upper_before[s])
-                           | (~upper_found & every_in[s] & ~every_before[s]);
+
+      assign request[s][p] = ~upper_before[s] & (upper_in[s] | (~upper_found & every_in[s] & ~every_before[s]));
 
       for (genvar n = 0; n < N; n++) begin : g_neighbor
         localparam int I = s * N + n;
@@ -128,24 +138,29 @@ module bre_xbar
   // and on lane 1 when exactly one does. The order terms come from the pointer register alone.
   logic [SLICES-1:0][PORTS-1:0] accept_first;
   logic [SLICES-1:0][PORTS-1:0] accept_second;
+  logic [SLICES-1:0][PORTS-1:0] accept_any;
+  logic [SLICES-1:0][PORTS-1:0] refuse;
   logic [SLICES-1:0]            refused;         // a port lost at the slice
   logic [PORTS-1:0]             slice_pointer_next [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_accept
     for (genvar p = 0; p < PORTS; p++) begin : g_port
+      logic [PORTS-1:0] order;  // ports served before port p
       logic [PORTS-1:0] ahead;  // requesting ports served before port p
       logic             some_ahead;
       logic             two_ahead;
 
       for (genvar a = 0; a < PORTS; a++) begin : g_other
         if (a < p) begin : g_lower
-          assign ahead[a] = request[s][a] & (slice_pointer_q[s][a] | ~slice_pointer_q[s][p]);
+          assign order[a] = slice_pointer_q[s][a] | ~slice_pointer_q[s][p];
         end else if (a > p) begin : g_higher
-          assign ahead[a] = request[s][a] & slice_pointer_q[s][a] & ~slice_pointer_q[s][p];
+          assign order[a] = slice_pointer_q[s][a] & ~slice_pointer_q[s][p];
         end else begin : g_self
-          assign ahead[a] = 1'b0;
+          assign order[a] = 1'b0;
         end
       end
+
+      assign ahead = request[s] & order;
 
       always_comb begin
         two_ahead = 1'b0;
@@ -159,12 +174,14 @@ module bre_xbar
       assign some_ahead = |ahead;
       assign accept_first[s][p] = request[s][p] & ~some_ahead;
       assign accept_second[s][p] = request[s][p] & some_ahead & ~two_ahead;
+      assign accept_any[s][p] = request[s][p] & ~two_ahead;
+      assign refuse[s][p] = request[s][p] & two_ahead;
     end
 
     // The pointer moves only when a port lost, and then past the port on lane 1. Moving it
     // after a slice served every request as well would hand the priority back to ports that
     // just won, and at N = 3 and 5 ports then collide at one slice in a fixed cycle.
-    assign refused[s] = |(request[s] & ~accept_first[s] & ~accept_second[s]);
+    assign refused[s] = |refuse[s];
 
     for (genvar p = 0; p < PORTS; p++) begin : g_pointer
       assign slice_pointer_next[s][p] = |(accept_second[s] & PORTS'((1 << p) - 1));
@@ -186,12 +203,20 @@ module bre_xbar
       assign select_next[p][2*s] = accept_first[s][p];
       assign select_next[p][2*s+1] = accept_second[s][p];
     end
-    assign accepted[p] = |select_next[p];
+
+    // A port requests at most one slice.
+    always_comb begin
+      accepted[p] = 1'b0;
+      for (int s = 0; s < SLICES; s++) begin
+        accepted[p] = accepted[p] | accept_any[s][p];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_q <= '0;
+      grant_out_q <= '0;
       for (int p = 0; p < PORTS; p++) begin
         port_pointer_q[p] <= '1;
         select_q[p] <= '0;
@@ -202,6 +227,7 @@ module bre_xbar
       end
     end else begin
       grant_q <= grant_next;
+      grant_out_q <= grant_next;
       for (int p = 0; p < PORTS; p++) begin
         if (accepted[p]) begin
           port_pointer_q[p] <= pointer_next[p];
@@ -217,21 +243,17 @@ module bre_xbar
     end
   end
 
-  assign grant = grant_q;
+  assign grant = grant_out_q;
 
   // BUILDER CREDITS
   // The counters reset to zero and take the builder depth in the first cycle after reset. Both
   // next counts are formed ahead of the late accept, which only selects one of them.
-  logic [CREDIT_W-1:0] credit_kept [PORTS];     // next count without a grant
-  logic [CREDIT_W-1:0] credit_taken [PORTS];    // next count with a grant
-  logic [PORTS-1:0]    credit_spare;            // a credit left after a grant
-  logic [PORTS-1:0]    credit_some;             // a credit left without a grant
+  logic [BUILDER_DEPTH-1:0] credit_kept [PORTS];   // next count without a grant
+  logic [BUILDER_DEPTH-1:0] credit_taken [PORTS];  // next count with a grant
 
   for (genvar p = 0; p < PORTS; p++) begin : g_credit
-    assign credit_kept[p] = credit_q[p] + CREDIT_W'(transfer[p]);
-    assign credit_taken[p] = credit_q[p] + CREDIT_W'(transfer[p]) - CREDIT_W'(1);
-    assign credit_spare[p] = (credit_q[p] > CREDIT_W'(1)) | ((credit_q[p] == CREDIT_W'(1)) & transfer[p]);
-    assign credit_some[p] = (credit_q[p] != '0) | transfer[p];
+    assign credit_kept[p] = transfer[p] ? {credit_q[p][BUILDER_DEPTH-2:0], 1'b1} : credit_q[p];
+    assign credit_taken[p] = transfer[p] ? credit_q[p] : {1'b0, credit_q[p][BUILDER_DEPTH-1:1]};
   end
 
   always_ff @(posedge clk) begin
@@ -245,12 +267,12 @@ module bre_xbar
       credit_loaded_q <= 1'b1;
       has_credit_q <= '1;
       for (int p = 0; p < PORTS; p++) begin
-        credit_q[p] <= CREDIT_W'(BUILDER_DEPTH);
+        credit_q[p] <= '1;
       end
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         credit_q[p] <= accepted[p] ? credit_taken[p] : credit_kept[p];
-        has_credit_q[p] <= accepted[p] ? credit_spare[p] : credit_some[p];
+        has_credit_q[p] <= accepted[p] ? credit_taken[p][0] : credit_kept[p][0];
       end
     end
   end
@@ -260,7 +282,7 @@ module bre_xbar
   always_comb begin
     idle = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
-      idle = idle & (credit_q[p] == CREDIT_W'(BUILDER_DEPTH));
+      idle = idle & credit_q[p][BUILDER_DEPTH-1];
     end
   end
 
@@ -302,12 +324,14 @@ module bre_xbar
       end
       for (int p = 0; p < PORTS; p++) begin
         assert ((select_next[p] & (select_next[p] - LANES'(1))) == '0);
-        assert (!accepted[p] || has_credit_q[p]);
-        assert (credit_q[p] <= CREDIT_W'(BUILDER_DEPTH));
+        assert (!accepted[p] || credit_q[p][0]);
+        assert (has_credit_q[p] == credit_q[p][0]);
+        assert ((credit_q[p] & (credit_q[p] + BUILDER_DEPTH'(1))) == '0);
         assert (!load[p] || (|(select_delay_q[p] & ret_valid)));
         assert (!idle || ((select_q[p] == '0) && (select_delay_q[p] == '0)));
       end
       assert (!idle || (grant_q == '0));
+      assert (grant_out_q == grant_q);
     end
   end
 
