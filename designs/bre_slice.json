@@ -13,9 +13,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888}
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "bre_tb",
     "instance": "dut.u_slice0",
@@ -34,15 +42,39 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=apb_reset +seed=4",
+      "+test=races +seed=5",
+      "+test=order",
+      "+test=reserved",
+      "+test=fairness",
+      "+test=directed"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/bre_model.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bre_slice.func.sdc"]},
-  "goal": {"figure": "bench_copies_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bre_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_copies_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -259,7 +259,8 @@ Units
      - allocator, builder credits, neighbor-to-port map, grant and select
        registers, 8-to-1 crossbar mux
    * - ``bre_copy_builder``
-     - four-entry copy FIFO per port, registered outputs
+     - per port, a head register that drives the copy port and a
+       three-entry queue behind it
    * - ``bre_apb_regs``
      - APB slave, mask and command registers, status
    * - ``bre_cmd_sync``
