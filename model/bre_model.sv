@@ -234,7 +234,7 @@ package bre_model_pkg;
       lookups++;
 
       for (int g = 0; g < NEIGHBORS; g++) begin
-        index = g * SETS + set;
+        index = g * SETS + int'(set);
         if (mask_count[index] == 0)
           error($sformatf("bench: lookup %0h on set %0d before the mask of neighbor %0d was written", handle, set, g));
         entry = null;

@@ -207,9 +207,15 @@ module bre_tb;
   end
 
   // CORE MONITOR
-  bit pin_low_before;              // rst_n was low at the previous edge
-  bit in_reset_before;             // the core was in reset after the previous edge
-  int since_release;               // edges since the core left reset
+  // The bench keeps its own copy of the core's two-stage reset synchronizer.
+  // A reset edge is one where its second stage was low: ready and valid are
+  // low after it, and the engine's contents are gone. Transfers on the edges
+  // from the first one that samples rst_n low through the first reset edge
+  // still take place but are lost.
+  bit sync_first;                  // rst_n as the first stage took it at the previous edge
+  bit sync_second;                 // second stage after the previous edge
+  bit reset_edge_before;           // the previous edge was a reset edge
+  int since_release;               // edges since the last reset edge
   longint accepted_count;
   longint copy_count;
   longint both_stalled_edges;      // edges in a row with both lanes not ready
@@ -218,6 +224,7 @@ module bre_tb;
   bit cmd_outstanding;
   bit cmd_reset_seen;
   longint core_resets;
+  longint first_cycle_pairs;       // both lanes offered in the first cycle after a core reset
 
   // Probe of one descriptor's acceptance and first copy
   bit [HANDLE_W-1:0] probe_handle;
@@ -228,8 +235,8 @@ module bre_tb;
   bit record_accepts;
 
   always @(posedge clk) begin : core_monitor
-    bit pin_low;
-    bit in_reset;
+    bit pin_high;
+    bit reset_edge;
     bit lost;
     bit [DESC_W-1:0] data;
 
@@ -241,15 +248,16 @@ module bre_tb;
       $finish;
     end
 
-    pin_low = rst_n !== 1'b1;
-    in_reset = pin_low_before;
+    pin_high = rst_n === 1'b1;
+    reset_edge = !sync_second;
+    lost = !pin_high || !sync_first || !sync_second;
 
     if (checks_on) begin
-      if (s_unknown && !in_reset_before)
+      if (s_unknown)
         fail($sformatf("%s unknown", s_unknown_name));
 
-      // Ready and valid stay low while the core is in reset.
-      if (in_reset_before) begin
+      // Ready and valid are low after a reset edge.
+      if (reset_edge_before) begin
         for (int i = 0; i < LANES; i++)
           if (s_desc_ready[i])
             fail($sformatf("desc%0d_ready high while the core is in reset", i));
@@ -258,15 +266,20 @@ module bre_tb;
             fail($sformatf("copy%0d_valid high while the core is in reset", p));
       end
 
-      // Lanes are ready on the first edge after the reset ends.
-      if (since_release == 1)
+      // Ready rises on the third edge after rst_n rises, so a descriptor
+      // offered in the next cycle is taken on this edge.
+      if (since_release == 1) begin
         for (int i = 0; i < LANES; i++)
           if (!s_desc_ready[i])
-            fail($sformatf("desc%0d_ready still low on the first edge after the core reset ended", i));
+            fail($sformatf("desc%0d_ready still low in the cycle after the third edge since rst_n rose", i));
+        if (s_desc_valid[0] && s_desc_valid[1] && !lost)
+          first_cycle_pairs++;
+      end
 
-      // The engine holds a copy and its data until the transfer.
+      // The engine holds a copy and its data until the transfer, and only a
+      // reset edge may take it away.
       for (int p = 0; p < PORTS; p++) begin
-        if (held_valid[p] && !pin_low && !in_reset_before) begin
+        if (held_valid[p] && !reset_edge_before) begin
           if (!s_copy_valid[p])
             fail($sformatf("copy%0d_valid fell before the transfer", p));
           else if (s_copy_data[p] != held_data[p])
@@ -276,10 +289,10 @@ module bre_tb;
         held_data[p] = s_copy_data[p];
       end
 
-      if (pin_low && !pin_low_before)
+      if (!pin_high && sync_first)
         model.core_reset_begins();
 
-      // Copies
+      // Copies, those on the reset edge included
       for (int p = 0; p < PORTS; p++)
         if (s_copy_valid[p] && s_copy_ready[p]) begin
           copy_count++;
@@ -288,15 +301,17 @@ module bre_tb;
             probe_copied = cycle;
         end
 
-      if (in_reset)
+      if (reset_edge)
         model.core_reset();
 
-      // Descriptors taken on an edge where the reset is on its way are lost.
-      lost = pin_low || pin_low_before || in_reset_before;
+      // Descriptors, lost ones included, only on sets whose masks are all written
       for (int i = 0; i < LANES; i++)
         if (s_desc_valid[i] && s_desc_ready[i]) begin
           accepted_count++;
           data = s_desc_data[i];
+          if (!model.set_known(int'(data[BITS +: SET_W])))
+            fail($sformatf("bench: lookup %0h on set %0d before every mask of the set was written",
+                           data[DESC_W-1 -: HANDLE_W], data[BITS +: SET_W]));
           if (probe_armed && data[DESC_W-1 -: HANDLE_W] == probe_handle)
             probe_accepted = cycle;
           if (record_accepts)
@@ -312,18 +327,20 @@ module bre_tb;
         both_stalled_edges = 0;
     end
 
-    // A command that a core reset overlaps may be answered dropped.
-    if (cmd_outstanding && (pin_low || in_reset_before || since_release < 6))
+    // A command that a core reset overlaps may be answered dropped. The core
+    // looks at the synchronized request once when it leaves reset.
+    if (cmd_outstanding && (lost || since_release < 6))
       cmd_reset_seen = 1;
 
-    if (in_reset)
-      since_release = -1;
+    if (reset_edge)
+      since_release = 0;
     else if (since_release < 1000)
       since_release++;
-    if (in_reset && !in_reset_before)
+    if (reset_edge && !reset_edge_before)
       core_resets++;
-    pin_low_before = pin_low;
-    in_reset_before = in_reset;
+    reset_edge_before = reset_edge;
+    sync_second = sync_first;
+    sync_first = pin_high;
   end
 
   // Ready and valid are registers: they change only at a rising edge of clk,
@@ -333,18 +350,25 @@ module bre_tb;
       fail("desc*_ready or copy*_valid changed away from a rising edge of clk");
 
   // APB MONITOR
-  bit p_pin_low_before;
-  bit p_in_reset;
+  // Likewise for presetn on pclk: the response is quiet from the first reset
+  // edge until an access is set up after the last one.
+  bit p_sync_first;
+  bit p_sync_second;
+  bit p_quiet;
 
   always @(posedge pclk) begin
     pclk_count++;
     last_pclk_edge = $realtime;
-    p_in_reset = p_pin_low_before;
-    p_pin_low_before = presetn !== 1'b1;
+    if (!p_sync_second)
+      p_quiet = 1;
+    else if (psel === 1'b1 && penable === 1'b0)
+      p_quiet = 0;
+    p_sync_second = p_sync_first;
+    p_sync_first = presetn === 1'b1;
   end
 
   always @(negedge pclk)
-    if (apb_checks_on && p_in_reset)
+    if (apb_checks_on && p_quiet)
       if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'd0)
         fail($sformatf("APB in reset: pready %b pslverr %b prdata %h, expected 0", pready, pslverr, prdata));
 
@@ -544,6 +568,8 @@ module bre_tb;
   bit [31:0] mask_shadow [BITS/32];
   bit mask_shadow_known;
   bit [31:0] cmd_shadow;
+  bit [1:0] answer_held;           // DONE and DROPPED as they must stay
+  bit answer_held_known;
 
   function automatic bit [31:0] cmd_word(bit map, int slice, int target, int set, int port);
     return (32'(map) << 24) | (32'(port & 3) << 16) | (32'(target & 7) << 12) | (32'(slice & 3) << 8) | 32'(set & 127);
@@ -667,9 +693,11 @@ module bre_tb;
       psel = 0;
       penable = 0;
       if (!got_ready)
-        fail($sformatf("APB %s %03h: pready low in the access phase", write ? "write" : "read", address));
+        fail($sformatf("APB %s %03h: pready low in the access phase", string'(write ? "write" : "read"), address));
+      if (write && address == ADDR_CMD && !got_error)
+        answer_held_known = 0;
       if (got_error != expect_error)
-        fail($sformatf("APB %s %03h: pslverr %b, expected %b", write ? "write" : "read", address, got_error, expect_error));
+        fail($sformatf("APB %s %03h: pslverr %b, expected %b", string'(write ? "write" : "read"), address, got_error, expect_error));
       if (!write && $isunknown(rdata))
         fail($sformatf("APB read %03h: prdata unknown", address));
       if (!write && expect_error && rdata != 0)
@@ -702,6 +730,19 @@ module bre_tb;
       dropped = value[2];
       if (done && dropped)
         fail("STATUS: DONE and DROPPED both set");
+      // The answer clears BUSY as it sets DONE or DROPPED.
+      if (busy && done)
+        fail($sformatf("STATUS %h: BUSY set together with DONE", value));
+      if (busy && dropped)
+        fail($sformatf("STATUS %h: BUSY set together with DROPPED", value));
+      // DONE and DROPPED hold until the next command starts or presetn.
+      if (answer_held_known && {done, dropped} != answer_held)
+        fail($sformatf("STATUS %h: DONE %b DROPPED %b changed to %b %b without a new command or APB reset",
+                       value, answer_held[1], answer_held[0], done, dropped));
+      if (done || dropped) begin
+        answer_held = {done, dropped};
+        answer_held_known = 1;
+      end
     endtask
 
     task automatic expect_status(bit busy, bit done, bit dropped, string context_text);
@@ -740,7 +781,7 @@ module bre_tb;
       wait_not_busy(5000);
       if (!map)
         write_mask_words(mask);
-      cmd_reset_seen = rst_n !== 1'b1 || in_reset_before || since_release < 6;
+      cmd_reset_seen = rst_n !== 1'b1 || !sync_first || !sync_second || since_release < 6;
       cmd_outstanding = 1;
       model.command_issue(map, slice, target, set, mask, port);
       apb_write(ADDR_CMD, cmd_word(map, slice, target, set, port), 0);
@@ -771,8 +812,8 @@ module bre_tb;
       if (dropped && !cmd_reset_seen)
         fail($sformatf("command %h answered DROPPED without a core reset", cmd_shadow));
       if (expect_answer != ANSWER_ANY && answer != expect_answer)
-        fail($sformatf("command %h answered %s, expected %s", cmd_shadow, done ? "DONE" : "DROPPED",
-                       expect_answer == ANSWER_DONE ? "DONE" : "DROPPED"));
+        fail($sformatf("command %h answered %s, expected %s", cmd_shadow, string'(done ? "DONE" : "DROPPED"),
+                       string'(expect_answer == ANSWER_DONE ? "DONE" : "DROPPED")));
       model.command_answer(done, cmd_reset_seen);
       cmd_outstanding = 0;
     endtask
@@ -839,6 +880,8 @@ module bre_tb;
       @(posedge pclk);
       #3.3;
       presetn = 0;
+      answer_held = 2'b00;
+      answer_held_known = 1;
       if (cmd_outstanding) begin
         model.command_lost();
         cmd_outstanding = 0;
@@ -846,9 +889,8 @@ module bre_tb;
       repeat (low_cycles) @(posedge pclk);
       #4.1;
       presetn = 1;
-      // The APB side leaves reset at the second edge; the next access starts at once.
-      @(posedge pclk);
-      @(posedge pclk);
+      // The APB side leaves reset at the third edge; the next access starts in the cycle after it.
+      repeat (3) @(posedge pclk);
       #1;
       apb_last_count = pclk_count;
     endtask
@@ -931,12 +973,15 @@ module bre_tb;
       traffic(KIND_FEW, all_neighbors());
       measure_lookups(200, 1000, count);
       $display("FIGURE lookups_per_kcycle %0d", count);
+      if (count < 2000)
+        fail($sformatf("lookups_per_kcycle %0d with a quarter of the lookups hitting, specified 2 a cycle", count));
       drain(2000);
 
       // COPY RATE
       traffic(KIND_ALL, all_neighbors());
       measure_copies(200, 1000, count);
       $display("FIGURE copies_per_kcycle %0d", count);
+      check_rate("copies, every neighbor hit", count, 1000, 4.0);
       drain(4000);
 
       // FIRST-COPY LATENCY
@@ -1152,7 +1197,7 @@ module bre_tb;
           set = sets[0];
           command_start(0, g / N, g % N, set, fresh_mask(g, set), 0);
           command_finish(ANSWER_ANY, 5000, answer);
-          note($sformatf("command written during a core reset answered %s", answer == ANSWER_DONE ? "DONE" : "DROPPED"));
+          note($sformatf("command written during a core reset answered %s", string'(answer == ANSWER_DONE ? "DONE" : "DROPPED")));
         end
       join
       wait_cycles(200);
@@ -1398,10 +1443,10 @@ module bre_tb;
           drain(2000);
           port_ready[g % PORTS] = rep == 0 ? 100 : 30;
           for (int k = 0; k < 6; k++)
-            lane_queue[rep].push_back(descriptor(k % 2 ? 5 : 7, hit_bits(k % 2 ? 5 : 7, hit, 2)));
+            lane_queue[rep].push_back(descriptor(k % 2 == 1 ? 5 : 7, hit_bits(k % 2 == 1 ? 5 : 7, hit, 2)));
           @(negedge clk);
           for (int k = 0; k < 5; k++)
-            lane_queue[1 - rep].push_back(descriptor(k % 2 ? 7 : 5, hit_bits(k % 2 ? 7 : 5, hit, 2)));
+            lane_queue[1 - rep].push_back(descriptor(k % 2 == 1 ? 7 : 5, hit_bits(k % 2 == 1 ? 7 : 5, hit, 2)));
           wait_cycles(3);
           lane_queue[rep].push_back(descriptor(4, hit_bits(4, hit, 2)));
           lane_queue[1 - rep].push_back(descriptor(6, hit_bits(6, hit, 2)));
@@ -1486,7 +1531,9 @@ module bre_tb;
       // UNMAPPED OFFSETS
       for (int w = 0; w < BITS / 32; w++)
         apb_expect(ADDR_MASK0 + 12'(4 * w), mask_shadow[w]);
-      unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC, 12'h820, 12'h424};
+      // Offsets inside a listed word are not listed either.
+      unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC, 12'h820, 12'h424,
+                   12'h002, 12'h01F, 12'h026, 12'h029};
       foreach (unmapped[k]) begin
         apb_read(unmapped[k], 1, value);
         apb_write(unmapped[k], 32'hA5A5_5A5A ^ 32'(k), 1);
@@ -1604,7 +1651,7 @@ module bre_tb;
       // RESET PIN BETWEEN EDGES, BOTH LANES VALID
       phases = '{0.1, 0.3, 0.45, 0.55, 0.7, 0.9};
       foreach (phases[k]) begin
-        ports_ready(k % 2 ? 60 : 100);
+        ports_ready(k % 2 == 1 ? 60 : 100);
         traffic(k % 3 == 0 ? KIND_ALL : KIND_RANDOM, all_neighbors());
         wait_cycles(range(20, 120));
         core_reset_pulse(phases[k], period_ns * (3.0 + real'(k) * 1.37));
@@ -1677,19 +1724,24 @@ module bre_tb;
     apb_last_count = -1;
     mask_shadow_known = 0;
     cmd_shadow = 0;
+    answer_held = 2'b00;
+    answer_held_known = 1;
     cmd_outstanding = 0;
     cmd_reset_seen = 0;
     accepted_count = 0;
     copy_count = 0;
     both_stalled_edges = 0;
     core_resets = 0;
+    first_cycle_pairs = 0;
     probe_armed = 0;
     record_accepts = 0;
-    since_release = 1000;
-    pin_low_before = 1;
-    in_reset_before = 1;
-    p_pin_low_before = 1;
-    p_in_reset = 1;
+    since_release = 0;
+    sync_first = 0;
+    sync_second = 0;
+    reset_edge_before = 1;
+    p_sync_first = 0;
+    p_sync_second = 0;
+    p_quiet = 1;
     for (int p = 0; p < PORTS; p++) begin
       port_ready[p] = 100;
       held_valid[p] = 0;
@@ -1752,8 +1804,10 @@ module bre_tb;
       if (!s_desc_ready[i])
         fail($sformatf("desc%0d_ready low on an idle engine", i));
     run.wait_not_busy(100);
-    note($sformatf("%0d lookups accepted, %0d copies checked, %0d core resets, %0d cycles",
-                   model.lookups, model.copies, core_resets, cycle));
+    note($sformatf("%0d lookups accepted, %0d copies checked, %0d core resets (%0d with both lanes offered in the first cycle after), %0d cycles",
+                   model.lookups, model.copies, core_resets, first_cycle_pairs, cycle));
+    if ((test_name == "core_reset" || test_name == "directed") && first_cycle_pairs == 0)
+      fail("no core reset ended with descriptors offered on both lanes in its first cycle");
     if (bench_errors + model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
