@@ -89,7 +89,9 @@ module bre_apb_regs
 
   // READ DATA
   assign cmd_read = {7'd0, cmd_op, 6'd0, cmd_port, 1'b0, cmd_target, 2'd0, cmd_slice, 1'b0, cmd_set};
-  assign status_read = {29'd0, status_dropped, status_done, busy};
+  // The answer is latched when the core gives it, but shows only once the
+  // handshake has closed, so BUSY is never read together with DONE or DROPPED.
+  assign status_read = {29'd0, status_dropped & ~busy, status_done & ~busy, busy};
   assign config_read = {20'd0, 4'(PORTS), 4'(SLICES), 4'(N)};
 
   always_comb begin
