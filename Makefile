@@ -50,6 +50,8 @@ endef
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/back.mk
+-include checks/checks.mk
 
 all: lint synth-slice synth-top
 

@@ -1,0 +1,83 @@
+# PROJECT CHECKS
+# The checks read what the flow has left in build/ and build nothing, so
+# `make signoff` runs them after the layout. A missing input fails a check.
+# A *_CASE variable names a bad input from tests/cases, to see a check fail.
+-include tools/sim.mk
+
+CHECKS_OUT ?= build/checks$(VARIANT)
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+OWN_CHECKS := check-scan-slice check-scan-top check-fourstate check-slvt check-utilization
+
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks:
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed checks:$$failures"; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SCAN SHIFT
+# Every chain of a placed netlist is traced, then shifted at 10 ns with
+# scan_en high from an unknown start. The top's slices stand empty, so only
+# its own chains 16 to 20 are checked.
+SCAN_CASE ?=
+SCAN_TIMEOUT_S ?= 1800
+TOP_PLACED_NETLIST ?= $(TOP_PLACE)/place.v
+
+# $(call scan_shift,level,netlist,chains,clocks,resets[,black boxes])
+define scan_shift
+@test -n '$(SIMULATE)' || { echo "FAIL  scan shift $(1): no simulator command (tools/sim.mk)"; exit 1; }
+@test -f $(2) || { echo "FAIL  scan shift $(1): no placed netlist $(2)"; exit 1; }
+@mkdir -p $(CHECKS_OUT)/scan_$(1)
+$(if $(SCAN_CASE),python3 $(SCAN_CASE) $(2) $(CHECKS_OUT)/scan_$(1)/case.v)
+python3 checks/scan_shift.py --netlist $(if $(SCAN_CASE),$(CHECKS_OUT)/scan_$(1)/case.v,$(2)) --top $(1) \
+    --chains $(3) $(addprefix --clock ,$(4)) $(addprefix --reset ,$(5)) $(addprefix --blackbox ,$(6)) \
+    --model $(RAM_MODEL) --kit-cells $(KIT_CELL_MODELS) --simulate '$(SIMULATE)' --timeout $(SCAN_TIMEOUT_S) \
+    --out $(CHECKS_OUT)/scan_$(1)
+endef
+
+check-scan-slice:
+	$(call scan_shift,bre_slice,$(SLICE_NETLIST),0-3,clk,rst_n)
+
+check-scan-top:
+	$(call scan_shift,bre_top,$(TOP_PLACED_NETLIST),16-20,clk pclk,rst_n presetn,$(SLICE_NETLIST))
+
+# FOUR-STATE RESET
+# The top's RTL from an unknown start: both resets held for eight cycles of
+# their clocks, then idle inputs and three APB reads.
+FOURSTATE_CASE ?=
+
+check-fourstate:
+	@test -n '$(SIMULATE)' || { echo "FAIL  four-state reset: no simulator command (tools/sim.mk)"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/fourstate
+	python3 checks/fourstate.py --design design.json --model $(RAM_MODEL) --kit-cells $(KIT_CELL_MODELS) \
+	    $(if $(FOURSTATE_CASE),--case $(FOURSTATE_CASE)) --simulate '$(SIMULATE)' --out $(CHECKS_OUT)/fourstate
+
+# SLVT SHARE
+# Each level's synthesized netlist, and its placed one where it exists.
+SLVT_CASE ?=
+
+check-slvt:
+	python3 checks/slvt_share.py --limit-percent 32 bre_slice=$(SLICE_SYNTH)/synth.v bre_top=$(TOP_SYNTH)/synth.v \
+	    $(addprefix bre_slice=,$(wildcard $(SLICE_NETLIST))) $(addprefix bre_top=,$(wildcard $(TOP_PLACED_NETLIST))) \
+	    $(if $(SLVT_CASE),slvt_bad=$(SLVT_CASE))
+	@test -f $(SLICE_NETLIST) || echo "note: the slice is not placed yet ($(SLICE_NETLIST))"
+	@test -f $(TOP_PLACED_NETLIST) || echo "note: the top has no placed netlist yet ($(TOP_PLACED_NETLIST))"
+
+# SLICE UTILIZATION
+# From the floorplan DEF and the LEF views. The floorplan sets the height on a
+# 0.54 um grid from an estimate of the tap area, so the figure may sit up to
+# one point from the target.
+UTILIZATION_CASE ?=
+UTILIZATION_DEF = $(if $(UTILIZATION_CASE),$(CHECKS_OUT)/utilization/case.def,$(SLICE_FLOORPLAN)/floorplan.def)
+
+check-utilization:
+	@test -f $(SLICE_FLOORPLAN)/floorplan.def || { echo "FAIL  utilization: no floorplan $(SLICE_FLOORPLAN)/floorplan.def"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/utilization
+	$(if $(UTILIZATION_CASE),python3 $(UTILIZATION_CASE) $(SLICE_FLOORPLAN)/floorplan.def $(UTILIZATION_DEF))
+	python3 checks/utilization.py --def $(UTILIZATION_DEF) $(addprefix --lef ,$(KIT_LEF)) \
+	    --target-percent 53 --tolerance-percent 1
