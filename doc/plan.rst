@@ -71,7 +71,7 @@ of its first copy, with no contention.
      - beat written into each slice's receive FIFO
      - ``bre_slice_rx``
    * - 3
-     - RAM read, address from the FIFO head; beat fields registered beside it
+     - RAM read, address from the FIFO head; stage pointer to the popped entry
      - ``bre_mask_ram``, ``bre_match``
    * - 4
      - AND results written into the neighbor queues, pending counts registered
@@ -140,7 +140,11 @@ read, so every lookup ahead is charged to every neighbor. The counts and
 lookups are registers, and the late grant only selects between two sums that
 are formed early.
 
-The beat's fields are registered beside the RAM read. Between edges 3 and 4
+The popped beat stays in its FIFO entry for one more cycle, and a stage
+pointer registered at the pop selects it for the AND, so the beat needs no
+stage register of its own. Its credit leaves at the pop, but the entry cannot
+be written again before the credit has reached the spine, been spent on a beat
+and that beat has crossed back, three edges later. Between edges 3 and 4
 ``bre_match`` ANDs each slot's bitstring with the RAM output of each neighbor
 and reduces the result to a hit bit. At edge 4 each neighbor queue takes up to
 two entries, the older slot first. An entry holds the AND result, the set and
@@ -268,11 +272,11 @@ Units
    * - ``bre_slice``
      - the slice units below and its 2N RAMs
    * - ``bre_slice_rx``
-     - receive FIFO, credit return, write decode
+     - receive FIFO, credit return, write decode, pop rule, stage pointer
    * - ``bre_mask_ram``
      - wrapper of one ``fakeram7_64x256``
    * - ``bre_match``
-     - stage-3 register, AND, 256-bit reduction, hit vector
+     - stage-3 lookup bits, AND, 256-bit reduction, hit vector
    * - ``bre_neighbor_queue``
      - six-entry queue of one neighbor and its pending count
    * - ``bre_drain``
@@ -286,10 +290,11 @@ Clock gating and scan
 ---------------------
 
 Wide register banks (lane FIFO entries, beat registers, receive FIFO entries,
-queue entries, return registers, builder entries, the command copy and the
-APB mask words) load through ``bre_clock_gate`` with their write enable, so they
+queue entries, builder entries, the command copy and the APB mask words) load through ``bre_clock_gate`` with their write enable, so they
 need no hold mux. The gate's test enable is ``scan_en``, so every bank shifts in
-``shift`` mode.
+``shift`` mode. The slice's return registers load at every edge instead,
+because a gate enabled by the grant would need the late grant long before the
+edge.
 
 Flops are swapped for SDFH scan flops after the floorplan and stitched by
 placement after global placement. Each slice has four chains. At the top, chains

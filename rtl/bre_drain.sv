@@ -4,7 +4,6 @@ module bre_drain
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       scan_en,
   input  logic [1:0]                 slice_id,
 
   input  logic [2*N-1:0]             grant,      // grant[2n + lane]
@@ -34,7 +33,6 @@ module bre_drain
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
     logic [N-1:0]      select;
-    logic              lane_clk;
     logic [COPY_W-1:0] selected;
     logic [COPY_W-1:0] data_q;
 
@@ -49,14 +47,10 @@ module bre_drain
       end
     end
 
-    bre_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (|select),
-      .scan_en   (scan_en),
-      .gated_clk (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
+    // The data loads at every edge, with zeros when the lane is idle. A clock
+    // gate enabled by the grant would need the late grant well before the
+    // edge.
+    always_ff @(posedge clk) begin
       data_q <= selected;
     end
 

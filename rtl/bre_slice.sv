@@ -33,7 +33,7 @@ module bre_slice
   logic                           pop;
   logic [1:0]                     head_lookup;
   logic [1:0][DESC_W-1:0]         head_data;
-  logic                           head_older;
+  logic [1:0][DESC_W-1:0]         stage_data;
   logic [1:0][N-1:0]              ram_enable;
   logic [1:0][N-1:0]              ram_write;
   logic [1:0][N-1:0][BITS-1:0]    ram_data;
@@ -65,7 +65,8 @@ module bre_slice
     .pop          (pop),
     .head_lookup  (head_lookup),
     .head_data    (head_data),
-    .head_older   (head_older),
+    .stage_data   (stage_data),
+    .stage_older  (stage_older),
     .ram_enable   (ram_enable),
     .ram_write    (ram_write)
   );
@@ -110,14 +111,11 @@ module bre_slice
   bre_match u_match (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .pop          (pop),
     .head_lookup  (head_lookup),
-    .head_data    (head_data),
-    .head_older   (head_older),
+    .stage_data   (stage_data),
     .ram_data     (ram_data),
     .stage_lookup (stage_lookup),
-    .stage_older  (stage_older),
     .hit          (hit),
     .result       (result)
   );
@@ -126,7 +124,6 @@ module bre_slice
   bre_drain u_drain (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .slice_id   (slice_id),
     .grant      (grant),
     .head       (queue_head),

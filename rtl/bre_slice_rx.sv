@@ -23,7 +23,8 @@ module bre_slice_rx
   output logic                            pop,
   output logic [1:0]                      head_lookup,
   output logic [1:0][DESC_W-1:0]          head_data,
-  output logic                            head_older,
+  output logic [1:0][DESC_W-1:0]          stage_data,     // the beat popped at the last edge
+  output logic                            stage_older,
   output logic [1:0][N-1:0]               ram_enable,     // [parity][neighbor]
   output logic [1:0][N-1:0]               ram_write
 );
@@ -140,10 +141,33 @@ module bre_slice_rx
   // HEAD SELECT
   always_comb begin
     head_data = '0;
-    head_older = 1'b0;
     for (int k = 0; k < RX_DEPTH; k++) begin
       head_data |= entry_data[k] & {2 * DESC_W{read_pointer[k]}};
-      head_older |= entry_older[k] & read_pointer[k];
+    end
+  end
+
+  // STAGE-3 SELECT
+  // The beat read from the RAMs at a pop stays in its entry for the next
+  // cycle, where the AND reads it, so it needs no register of its own. Its
+  // credit leaves at the pop, but the entry cannot be written again before
+  // the credit has reached the spine, been spent on a beat and that beat has
+  // crossed back, three edges later.
+  logic [RX_DEPTH-1:0] stage_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_pointer <= '0;
+    end else begin
+      stage_pointer <= read_pointer & {RX_DEPTH{pop}};
+    end
+  end
+
+  always_comb begin
+    stage_data = '0;
+    stage_older = 1'b0;
+    for (int k = 0; k < RX_DEPTH; k++) begin
+      stage_data |= entry_data[k] & {2 * DESC_W{stage_pointer[k]}};
+      stage_older |= entry_older[k] & stage_pointer[k];
     end
   end
 
@@ -212,6 +236,8 @@ module bre_slice_rx
     if (rst_n) begin
       assert (!(beat_in && (occupied & write_pointer) != '0))
         else $error("receive FIFO overflow");
+      assert ((write_entry & stage_pointer) == '0)
+        else $error("receive FIFO entry written while the AND reads it");
       assert (head_present == |(occupied & read_pointer))
         else $error("receive FIFO head presence out of step");
       assert (!head_present || (head_lookup == head_lookup_check && head_target == head_target_check))
