@@ -5,8 +5,8 @@ PNR_THREADS ?= 4
 PNR_TIMEOUT ?= 3h
 PICTURE ?= openroad -no_splash -exit
 
-.PHONY: floorplan-slice place-slice check-floorplan-slice picture-slice
-.PHONY: floorplan-top place-top picture-top
+.PHONY: floorplan-slice place-slice views-slice check-floorplan-slice picture-slice
+.PHONY: floorplan-top place-top check-constraints-top picture-top
 
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef \
@@ -14,6 +14,11 @@ KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef \
     $(KIT)/lef/fakeram7_64x256.lef
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+# Liberty of one corner (SS, TT or FF) for the slice's timing views, in the
+# order of LIBERTY. The first file of a group is taken where the kit has two.
+corner_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+    $(firstword $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) $(NLDM)/fakeram7_64x256.lib
 
 SLICE_FLOORPLAN := build/bre_slice/floorplan$(VARIANT)
 SLICE_PLACE := build/bre_slice/place$(VARIANT)
@@ -26,15 +31,15 @@ TOP_PLACE := build/bre_top/place$(VARIANT)
 SLICE_NETLIST = $(SLICE_PLACE)/place.v
 SLICE_EARLY = $(SLICE_PLACE)/place.def
 
-# $(call layout,level,stage,netlist,constraints,LEF files,Liberty files)
+# $(call layout,level,stage,netlist,constraints,LEF files,Liberty files[,more variables,log suffix])
 define layout
 @mkdir -p build/$(1)/$(2)$(VARIANT)
 FLOW_BUILD=build/$(1) FLOW_VARIANT=$(VARIANT) FLOW_NETLIST=$(3) FLOW_SDC=$(4) PLATFORM_DIR=$(KIT) \
-    FLOW_LEF_FILES='$(5)' FLOW_SLOW_LIB_FILES='$(6)' \
-    timeout $(PNR_TIMEOUT) $(PNR) flow/$(1)/$(2).tcl > build/$(1)/$(2)$(VARIANT)/$(2).log 2>&1 \
-    || { tail -n 40 build/$(1)/$(2)$(VARIANT)/$(2).log; exit 1; }
-@grep -hE '^(outline|utilization|height|slice|strip|scan|  chain|check_setup|macros|supplies|worst|tns|Design area|scan_en|route )' \
-    build/$(1)/$(2)$(VARIANT)/$(2).log || true
+    FLOW_LEF_FILES='$(5)' FLOW_LIB_FILES='$(6)' $(7) \
+    timeout $(PNR_TIMEOUT) $(PNR) flow/$(1)/$(2).tcl > build/$(1)/$(2)$(VARIANT)/$(2)$(8).log 2>&1 \
+    || { tail -n 40 build/$(1)/$(2)$(VARIANT)/$(2)$(8).log; exit 1; }
+@grep -hE '^(outline|utilization|height|slice|strip|scan|  chain|check_setup|macros|supplies|worst|tns|Design area|scan_en|route |timing view)' \
+    build/$(1)/$(2)$(VARIANT)/$(2)$(8).log || true
 endef
 
 # $(call picture,DEF,LEF files,picture[,width in pixels])
@@ -55,9 +60,33 @@ $(SLICE_FLOORPLAN)/floorplan.odb: $(SLICE_SYNTH)/synth.v constraints/bre_slice.f
 
 # Placement stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an open supply pin.
-$(SLICE_PLACE)/place.odb $(SLICE_PLACE)/place.def $(SLICE_PLACE)/place.v $(SLICE_VIEWS)/bre_slice.lef \
-$(SLICE_VIEWS)/bre_slice_slow.lib &: $(SLICE_FLOORPLAN)/floorplan.odb flow/bre_slice/place.tcl flow/scan/stitch.tcl
+$(SLICE_PLACE)/place.odb $(SLICE_PLACE)/place.def $(SLICE_PLACE)/place.v $(SLICE_VIEWS)/bre_slice.lef &: \
+    $(SLICE_FLOORPLAN)/floorplan.odb flow/bre_slice/place.tcl flow/scan/stitch.tcl
 	$(call layout,bre_slice,place,,constraints/bre_slice.func.sdc,$(KIT_LEF),$(LIBERTY))
+
+# TIMING VIEWS
+# One session for each corner, with that corner's Liberty alone: with several
+# loaded, every view gets the slow corner's clock-to-output. The views are
+# written from a copy of the functional constraints without the driving cell,
+# which the model would otherwise count into every arc, and without the case
+# analysis on scan_en. The slice gates its chains' ends with scan_en, so with
+# it held at 0 the view would have no scan arcs, and the top's shift mode,
+# which times the same view, would find the slices' scan outputs unconstrained.
+# The top's functional constraints hold the slices' scan pins off instead.
+views-slice: $(foreach corner,slow typical fast,$(SLICE_VIEWS)/bre_slice_$(corner).lib)
+
+view_constraints_dropped := ^set_driving_cell|^set_case_analysis 0 \[get_ports scan_en\]$$
+
+$(SLICE_VIEWS)/bre_slice.views.sdc: constraints/bre_slice.func.sdc flow/flow.mk
+	@mkdir -p $(@D)
+	test $$(grep -Ec '$(view_constraints_dropped)' $<) -eq 2
+	{ echo "# Made by flow/flow.mk from $< without set_driving_cell and the case analysis on scan_en, for the timing views."; \
+	    grep -Ev '$(view_constraints_dropped)' $<; } > $@
+
+view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+
+$(SLICE_VIEWS)/bre_slice_%.lib: $(SLICE_PLACE)/place.odb $(SLICE_VIEWS)/bre_slice.views.sdc flow/bre_slice/views.tcl
+	$(call layout,bre_slice,views,,$(SLICE_VIEWS)/bre_slice.views.sdc,$(KIT_LEF),$(call corner_liberty,$(call view_corner,$*)),FLOW_CORNER=$*,_$*)
 
 $(SLICE_PLACE)/place.png: $(SLICE_PLACE)/place.def
 	$(call picture,$<,$(KIT_LEF),$@)
@@ -90,6 +119,15 @@ $(TOP_FLOORPLAN)/floorplan.odb: $(TOP_SYNTH)/synth.v constraints/bre_top.func.sd
 $(TOP_PLACE)/place.odb $(TOP_PLACE)/place.def &: $(TOP_FLOORPLAN)/floorplan.odb flow/bre_top/place.tcl \
     flow/scan/stitch.tcl
 	$(call layout,bre_top,place,,constraints/bre_top.func.sdc,$(TOP_LEF),$(TOP_LIBERTY))
+
+# The constraint check of placement, on the floorplan alone. CONSTRAINTS_CASE
+# names constraints to check instead, as the cases in tests/cases do, to see
+# the check fail.
+CONSTRAINTS_CASE ?=
+check-constraints-top: $(TOP_FLOORPLAN)/floorplan.odb
+	FLOW_BUILD=build/bre_top FLOW_VARIANT=$(VARIANT) FLOW_LEF_FILES='$(TOP_LEF)' FLOW_LIB_FILES='$(TOP_LIBERTY)' \
+	    FLOW_CHECK_DB=$< FLOW_SDC=$(or $(CONSTRAINTS_CASE),constraints/bre_top.func.sdc) FLOW_RESET_PORTS='rst_n presetn' \
+	    timeout 10m $(PNR) flow/check/constraints_check.tcl
 
 $(TOP_PLACE)/place.png: $(TOP_PLACE)/place.def
 	$(call picture,$<,$(TOP_LEF),$@)

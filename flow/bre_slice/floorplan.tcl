@@ -37,12 +37,14 @@ puts "slice with N = $neighbors: [expr {2 * $neighbors}] RAMs of $ram_width x $r
 # stands in the band.
 set edge_gap 5.0              ;# RAM row to the north or south edge
 # A facing pair's channel carries 779 nets: 512 rd_out, 256 shared wd_in,
-# 6 addr_in, 2 ce_in, 2 we_in and clk. The global router takes all of them
-# through the band-side mouth, the shortest way to their drivers and loads,
-# and even with that mouth's capacity cut it sent none round by the gap. M3
-# and M5 give 49 tracks a micron, so under 70 % needs 22.7 um; 24 um leaves
-# room for the few other nets that pass.
-set channel 24.0              ;# pin channel of a facing pair
+# 6 addr_in, 2 ce_in, 2 we_in and clk. Left to itself the global router takes
+# all of them through the band-side mouth. A waist in each channel, closed to
+# vertical routes at placement, sends wd_in and the controls, whose pins lie
+# in the RAM's outer half, round by the edge gap, so the band-side mouth
+# carries the 512 rd_out nets and the band's own wiring. M3 and M5 give 49
+# tracks a micron, so rd_out takes 48 % of a 22 um mouth; routes over the
+# RAMs to the gap and the band's wiring at the mouth add up to 16 % more.
+set channel 22.0              ;# pin channel of a facing pair
 set column 15.0               ;# logic column on the pin edge
 set band_min 20.0             ;# central band at N = 3 and 4
 set band_margin 10.0          ;# band above and below the fifth pair
@@ -116,13 +118,13 @@ place_blockage {*}$south_gap
 cut_rows {*}$north_gap
 cut_rows {*}$south_gap
 
-# The channels are kept clear of logic in global placement. The receive FIFO
-# and the beat register, pulled in by the shared RAM inputs, otherwise bring
-# about 250 nets of their own through each band-side mouth. The keep-out
-# reaches a little into the band, where the channel's nets fan out and the
-# band's own wiring would add about 100 more. Repair and legalization may
-# still use these areas for buffers at the RAM pins.
-set mouth_apron 2.0
+# The channels hold no cells and have no rows, so that the pins' escape has
+# the whole channel: with soft keep-outs, repair and legalization had put about
+# 170 buffers into each east channel. The keep-out reaches 4 um into the band
+# in front of each band-side mouth, where the channel's nets fan out. The
+# receive FIFO and the beat register, pulled in by the shared RAM inputs,
+# would otherwise bring their own wiring into the mouth.
+set mouth_apron 4.0
 set middle [expr {$height / 2}]
 foreach pin_channel [pin_channels [macros_of $ram_master] $channel] {
   lassign $pin_channel name x1 y1 x2 y2
@@ -132,7 +134,8 @@ foreach pin_channel [pin_channels [macros_of $ram_master] $channel] {
   if {$y2 < $middle || $y2 > $middle && $y1 < $middle} {
     set y2 [expr {$y2 + $mouth_apron}]
   }
-  place_blockage $x1 $y1 $x2 $y2 1
+  place_blockage $x1 $y1 $x2 $y2
+  cut_rows $x1 $y1 $x2 $y2
 }
 
 # SCAN FLOPS
@@ -140,7 +143,7 @@ source $flow_dir/scan/swap.tcl
 
 # TAPS
 # Rows stop 1 um short of each RAM for pin access; every row piece gets a tap
-# at both ends, so the short rows in the channels are covered.
+# at both ends.
 set ram_halo 1.0
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -distance 25 -halo_width_x $ram_halo -halo_width_y $ram_halo

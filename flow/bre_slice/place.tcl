@@ -6,6 +6,11 @@ read_db [stage_dir floorplan]/floorplan.odb
 set_routing_layers -signal $slice_signal_layers
 read_constraints $::env(FLOW_SDC)
 
+# ROUTING PLAN
+# Global placement already reads global routes, so the channel waists are
+# set before it.
+close_channel_waists [macros_of fakeram7_64x256] 30.0 13.0 19.0
+
 # CHECKS BEFORE PLACEMENT
 # Any of these stops the flow: an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or a supply pin left open.
@@ -41,6 +46,7 @@ puts [format "utilization %.1f %% (cells, taps and RAMs over the core)" [core_ut
 report_buffer_tree scan_en
 report_worst_slack -max
 report_tns
+report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CONGESTION AT THE CHANNEL MOUTHS
@@ -91,18 +97,14 @@ puts [format "worst mouth use %.0f %%, M5 over the RAMs %.0f %%, gaps %.0f %%, o
 save_stage place
 write_verilog [stage_dir place]/place.v
 
-# ABSTRACT AND TIMING VIEW
-# The top places this LEF and times against this estimate until the slice
-# has its routed views.
+# ABSTRACT
+# The top places this LEF. The abstract comes without SYMMETRY; the top
+# mirrors two of the four slices, so the view declares it.
 set views [stage_dir views]
 write_abstract_lef -bloat_occupied_layers $views/bre_slice.lef
-
-# The abstract comes without SYMMETRY; the top mirrors two of the four
-# slices, so the view declares it.
 set lef_file [open $views/bre_slice.lef]
 set lef [read $lef_file]
 close $lef_file
 set lef_file [open $views/bre_slice.lef w]
 puts -nonewline $lef_file [regsub {(\n\s*CLASS BLOCK ;\n)} $lef "\\1  SYMMETRY X Y ;\n"]
 close $lef_file
-write_timing_model -library_name bre_slice_slow $views/bre_slice_slow.lib

@@ -7,7 +7,7 @@ set_routing_layers -signal $top_signal_layers
 read_constraints $::env(FLOW_SDC)
 
 # CHECKS BEFORE PLACEMENT
-check_constraints -before_scan
+check_constraints -before_scan -reset_ports {rst_n presetn}
 check_macros
 check_supplies
 
@@ -29,15 +29,16 @@ foreach slice [macros_of bre_slice] {
 set scan_sync_first {*.stage1* */stage1*}
 set scan_chain_limit 2500
 source $flow_dir/scan/stitch.tcl
-check_constraints
+check_constraints -reset_ports {rst_n presetn}
 
 # CHAIN ENDS
-# Each spine chain is followed back from its scan_out through buffers and
-# inverters to the flop that ends it, which must not be a synchronizer's
-# first stage.
+# Each spine chain is followed back from its scan_out through its scan_en
+# gate, buffers and inverters to the flop that ends it, which must not be a
+# synchronizer's first stage. The gate must be there.
 foreach {chain port} $scan_chains {
   set net [[[ord::get_db_block] findBTerm scan_out\[$chain\]] getNet]
   set last ""
+  set gated 0
   while {$last eq ""} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -51,6 +52,9 @@ foreach {chain port} $scan_chains {
     set master [[$driver getMaster] getName]
     if {[regexp {^(BUF|HB|INV)} $master]} {
       set net [[$driver findITerm A] getNet]
+    } elseif {[string match AND2* $master] && [[$driver findITerm B] getNet] eq [[[ord::get_db_block] findBTerm scan_en] getNet]} {
+      set net [[$driver findITerm A] getNet]
+      set gated 1
     } else {
       set last $driver
     }
@@ -58,15 +62,28 @@ foreach {chain port} $scan_chains {
   if {[is_sync_first_stage $last]} {
     error "chain $chain ends on [$last getName], a synchronizer's first stage"
   }
-  puts "scan chain $chain ends on [$last getName]"
+  if {!$gated} {
+    error "scan_out\[$chain\] is not gated by scan_en"
+  }
+  puts "scan chain $chain ends on [$last getName], gated by scan_en"
 }
 
 # REPAIR
 # The functional constraints hold scan_en at 0, and its net still needs a
-# buffer tree.
+# buffer tree. Setup repair keeps the buffers that the slew repair put in:
+# removing them left slice outputs with 590 ps of slew against 320. Repair
+# puts buffers over the slices too, where there are no rows, and legalization
+# moved them up to 97 um into the channels and the spine, which undid part of
+# the repair (setup from +6 to -59 ps, 72 slew violations). A second round
+# repairs from legal places, and the slew repair has the last word.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  repair_design -case_ports
+  repair_timing -setup -skip_buffer_removal
+  detailed_placement
+}
 estimate_parasitics -placement
 repair_design -case_ports
-repair_timing -setup
 detailed_placement
 check_placement -verbose
 check_supplies
@@ -78,7 +95,18 @@ puts [format "utilization %.1f %% (cells, taps and slices over the core)" [core_
 report_buffer_tree scan_en
 report_worst_slack -max
 report_tns
+report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Ten worst setup paths, one an endpoint
+set path_ends [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+set path_ends [lsort -command {apply {{a b} {
+  expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+}}} $path_ends]
+foreach path_end [lrange $path_ends 0 9] {
+  puts [format "worst path %8.1f ps  %s -> %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
 
 # CONGESTION OVER THE INNER SLICES
 # M6 over u_slice1 and u_slice2 carries the outer slices' buses and the

@@ -12,29 +12,64 @@ if {[info exists ::env(FLOW_CHECK_CASE)]} {
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
-# Loads of a net behind any buffers and inverters, with the inversions on
-# the way to each.
-proc loads_behind_buffers {net} {
-  set loads {}
+# Nets of a buffer tree that carry its root's value (behind an even number
+# of inverters).
+proc tree_nets {net} {
+  set nets {}
   set queue [list [list $net 0]]
   while {[llength $queue] > 0} {
     lassign [lindex $queue 0] net inversions
     set queue [lrange $queue 1 end]
+    if {$inversions % 2 == 0} {
+      lappend nets $net
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inversions + [string match INV* [$master getName]]}]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Loads of a net behind any buffers and inverters, with the inversions on
+# the way to each. An AND2 whose other input is on one of the gate nets (the
+# scan_en tree) is passed too, and counted as a gate.
+proc loads_behind_buffers {net {gate_nets {}}} {
+  set loads {}
+  set queue [list [list $net 0 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net inversions gates
+    set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
-      lappend loads [list $bterm $inversions]
+      lappend loads [list $bterm $inversions $gates]
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set output [$inst findITerm Y]
+      set gated 0
+      if {[string match AND2* [$master getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && $other ne $iterm && [$other getNet] in $gate_nets} {
+            set gated 1
+          }
+        }
+      }
+      if {[regexp {^(BUF|HB|INV)} [$master getName]] || $gated} {
         if {[$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] [expr {$inversions + [string match INV* [$master getName]]}]]
+          lappend queue [list [$output getNet] [expr {$inversions + [string match INV* [$master getName]]}] \
+            [expr {$gates + $gated}]]
         }
       } else {
-        lappend loads [list $iterm $inversions]
+        lappend loads [list $iterm $inversions $gates]
       }
     }
   }
@@ -65,7 +100,7 @@ report_outline
 # RAM ROWS AND ORIENTATIONS
 # Even RAMs stand in the north row (MY, R0 from the west), odd RAMs in the
 # south row (R180, MX); at N = 5 the last pair stands in the band (MY, R0).
-# A pair faces a channel of 22 to 26 um.
+# A pair faces a channel of 21 to 25 um.
 set rams [macros_of fakeram7_64x256]
 set even {}
 set odd {}
@@ -95,7 +130,7 @@ foreach side {even odd} orients {{MY R0} {R180 MX}} {
     if {$index % 2 == 1} {
       set partner [lindex $row [expr {$index - 1}]]
       set channel [to_microns [expr {[$box xMin] - [[$partner getBBox] xMax]}]]
-      judge [expr {$channel >= 22.0 && $channel <= 26.0}] [format "channel of %.2f um beside [$ram getName]" $channel]
+      judge [expr {$channel >= 21.0 && $channel <= 25.0}] [format "channel of %.2f um beside [$ram getName]" $channel]
     }
     incr index
   }
@@ -213,7 +248,9 @@ judge [expr {[$block getMaxRoutingLayer] == 5}] "signal routing up to M5 (routin
 # SCAN CHAINS
 # Four chains from scan_in[c] to scan_out[c], each of one clock domain and
 # under 2,500 flops, together holding every scan flop once, none ending on a
-# synchronizer's first stage, and every scan enable on scan_en.
+# synchronizer's first stage, and every scan enable on scan_en. Each chain's
+# start and end pass an AND2 with scan_en, so that the ports are constant in
+# functional mode.
 if {$::env(FLOW_CHECK_STAGE) ne "floorplan"} {
   set scan_flops 0
   foreach inst [$block getInsts] {
@@ -221,6 +258,7 @@ if {$::env(FLOW_CHECK_STAGE) ne "floorplan"} {
       incr scan_flops
     }
   }
+  set enable_nets [tree_nets [[$block findBTerm scan_en] getNet]]
   set sync_first {*.stage1* */stage1*}
   set chained 0
   for {set chain 0} {$chain < 4} {incr chain} {
@@ -229,16 +267,22 @@ if {$::env(FLOW_CHECK_STAGE) ne "floorplan"} {
     set domains {}
     set last ""
     set reached 0
+    set start_gated 0
+    set end_gated 0
     while {$length <= 3000} {
       set next ""
-      foreach load [loads_behind_buffers $net] {
-        lassign $load pin inversions
+      foreach load [loads_behind_buffers $net $enable_nets] {
+        lassign $load pin inversions gates
         if {[string match *BTerm* $pin]} {
           if {[$pin getName] eq "scan_out\[$chain\]"} {
             set reached 1
+            set end_gated [expr {$gates == 1}]
           }
         } elseif {[[$pin getMTerm] getName] eq "SI" && [is_scan_flop [[[$pin getInst] getMaster] getName]]} {
           set next [$pin getInst]
+          if {$length == 0} {
+            set start_gated [expr {$gates == 1}]
+          }
         }
       }
       if {$next eq ""} {
@@ -259,8 +303,9 @@ if {$::env(FLOW_CHECK_STAGE) ne "floorplan"} {
         set ends_on_sync 1
       }
     }
-    judge [expr {$reached && $length > 0 && $length < 2500 && [dict size $domains] == 1 && !$ends_on_sync}] \
-      "chain $chain: $length flops, clock [dict keys $domains], [expr {$reached ? {reaches} : {does not reach}}] scan_out\[$chain\][expr {$ends_on_sync ? {, ends on a synchronizer} : {}}]"
+    judge [expr {$reached && $length > 0 && $length < 2500 && [dict size $domains] == 1 && !$ends_on_sync &&
+        $start_gated && $end_gated}] \
+      "chain $chain: $length flops (fewer than 2500 allowed), clock [dict keys $domains], [expr {$reached ? {reaches} : {does not reach}}] scan_out\[$chain\][expr {$ends_on_sync ? {, ends on a synchronizer} : {}}], [expr {$start_gated ? {start gated} : {start not gated}}], [expr {$end_gated ? {end gated} : {end not gated}}] by scan_en"
   }
   judge [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in the four chains"
 

@@ -14,12 +14,71 @@ proc read_constraints {sdc} {
   }
 }
 
+# An asynchronous reset pin has no input delay. Its path to the first stage of
+# its synchronizer is bounded by a set_max_delay without hold instead, which
+# check_setup still lists as unconstrained. Such an endpoint is let pass only
+# when the query shows exactly that: a register D pin whose only start point is
+# the reset port, reached under a set_max_delay from it, and whose register
+# feeds a second register on the same clock.
+proc reset_sync_first_stages {ports} {
+  set accepted {}
+  foreach port_name $ports {
+    set port [get_ports -quiet $port_name]
+    if {[llength $port] == 0} {
+      error "no reset port $port_name"
+    }
+    foreach pin [get_fanout -from $port -endpoints_only] {
+      set name [get_full_name $pin]
+      if {[get_full_name [get_fanin -to $pin -startpoints_only]] ne $port_name} {
+        continue
+      }
+      set bounded 0
+      foreach path_end [find_timing_paths -from $port -to $pin -path_delay max] {
+        if {[$path_end is_path_delay]} {
+          set bounded 1
+        }
+      }
+      if {!$bounded} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        continue
+      }
+      set clock [get_full_name [get_property [get_pins -of_objects $cell -filter is_register_clock] clocks]]
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      set second_stage 0
+      foreach load [get_fanout -from $outputs -endpoints_only] {
+        set load_cell [get_cells -of_objects $load]
+        if {[get_property $load name] ne "D"} {
+          continue
+        }
+        set load_clock [get_pins -of_objects $load_cell -filter is_register_clock]
+        if {[llength $load_clock] == 1 && [get_full_name [get_property $load_clock clocks]] eq $clock} {
+          set second_stage 1
+        }
+      }
+      if {$second_stage} {
+        lappend accepted $name
+      }
+    }
+  }
+  return $accepted
+}
+
 # Before stitching, the scan inputs of the flops are still open, and are let
-# pass with -before_scan.
+# pass with -before_scan. -reset_ports names the asynchronous reset pins.
 proc check_constraints {args} {
   set before_scan [expr {"-before_scan" in $args}]
+  set reset_ports {}
+  set option [lsearch -exact $args -reset_ports]
+  if {$option >= 0} {
+    set reset_ports [lindex $args [expr {$option + 1}]]
+  }
+  set first_stages [reset_sync_first_stages $reset_ports]
   tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
   set faults {}
+  set passed {}
   set heading ""
   foreach line [split $messages \n] {
     if {[regexp {^Warning: There (is|are) \d+ (.*)$} $line -> verb heading]} {
@@ -32,12 +91,19 @@ proc check_constraints {args} {
     if {$before_scan && [string match "unconstrained*" $heading] && [regexp {/(SI|SE)$} $item]} {
       continue
     }
+    if {[string match "unconstrained*" $heading] && $item in $first_stages} {
+      lappend passed $item
+      continue
+    }
     lappend faults "$heading: $item"
   }
   if {[llength $faults] > 0} {
     error "the constraints leave [llength $faults] gaps (check_setup), such as\n[join [lrange $faults 0 19] \n]"
   }
   puts "check_setup: no unconstrained endpoint, unclocked register or loop"
+  foreach item $passed {
+    puts "check_setup: $item is a reset synchronizer's first stage, bounded by set_max_delay"
+  }
 }
 
 # MACROS

@@ -3,7 +3,7 @@ proc read_kit {} {
   foreach lef $::env(FLOW_LEF_FILES) {
     read_lef $lef
   }
-  foreach lib $::env(FLOW_SLOW_LIB_FILES) {
+  foreach lib $::env(FLOW_LIB_FILES) {
     read_liberty $lib
   }
 }
@@ -119,6 +119,27 @@ proc pin_channels {rams width} {
     lappend channels [list $name $x1 [to_microns [$box yMin]] $x2 [to_microns [$box yMax]]]
   }
   return $channels
+}
+
+# Each pin channel is closed to vertical routes across a waist between the
+# RAMs' rd_out pins (0 to 12.3 um from the RAM's band side) and their wd_in
+# pins (19.5 to 31.8 um). rd_out then leaves through the band-side mouth, and
+# wd_in, addr_in, ce_in, we_in and clk come in from the edge gap. The waist
+# is given in um from the band side of the RAMs.
+proc close_channel_waists {rams width waist_start waist_end} {
+  set die [[ord::get_db_block] getDieArea]
+  set middle [to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+  foreach pin_channel [pin_channels $rams $width] {
+    lassign $pin_channel name x1 y1 x2 y2
+    if {$y1 > $middle} {
+      set box [list $x1 [expr {$y1 + $waist_start}] $x2 [expr {$y1 + $waist_end}]]
+    } else {
+      set box [list $x1 [expr {$y2 - $waist_end}] $x2 [expr {$y2 - $waist_start}]]
+    }
+    foreach layer {M3 M5} {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+    }
+  }
 }
 
 # Ports of one bus or scalar, in bit order from the highest bit down.

@@ -146,11 +146,40 @@ proc output_net {flop} {
   return $net
 }
 
+# Each chain's ends are gated with scan_en: an AND2 of scan_in and scan_en
+# drives the first SI, and an AND2 of the last flop's output and scan_en drives
+# scan_out. With scan_en held at 0 in functional mode the scan ports then carry
+# constants and have no paths to time against the core budgets; in shift mode
+# the gates pass the chain. The gates stand at their port, so that the long
+# wire of a chain's end lies behind the gate, where repair buffers it, and not
+# between the level's pin and a cell far inside. They are set dont_touch,
+# since repair, which sees scan_en held at 0, could take them for constants.
 set enable [port_net scan_en]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_gates {}
+proc scan_gate {name input port} {
+  global block gate_master enable scan_gates
+  set gate [odb::dbInst_create $block $gate_master $name]
+  [$gate findITerm A] connect $input
+  [$gate findITerm B] connect $enable
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$gate_master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend scan_gates $name
+  return $gate
+}
+
 foreach chain [lsort -integer [dict keys $chain_flops]] {
   set order [dict get $chain_flops $chain]
-  set previous [port_net scan_in\[$chain\]]
+  if {[llength $order] == 0} {
+    error "chain $chain has no flops"
+  }
+  set first_gate [scan_gate scan_in_${chain}_gate [port_net scan_in\[$chain\]] scan_in\[$chain\]]
+  set previous [odb::dbNet_create $block scan_in_${chain}_gated]
+  [$first_gate findITerm Y] connect $previous
   foreach flop $order {
     [$flop findITerm SI] connect $previous
     [$flop findITerm SE] connect $enable
@@ -158,17 +187,14 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
   }
   set out [port_net scan_out\[$chain\]]
   free_output $out
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_${chain}_buffer]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out
-  if {[llength $order] > 0} {
-    lassign [[lindex $order end] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
+  set last_gate [scan_gate scan_out_${chain}_gate $previous scan_out\[$chain\]]
+  [$last_gate findITerm Y] connect $out
 }
 
 global_connect
+foreach name $scan_gates {
+  set_dont_touch [get_cells $name]
+}
 
 # CHAINS THROUGH BLOCKS
 # Top chains that belong to a hardened block only pass through the top.
