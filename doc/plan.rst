@@ -378,14 +378,20 @@ receive FIFO and the return registers. All slice pins are on the east edge
 
 Pin channel width. A facing pair's channel carries 779 nets: 2 x 256 read
 data, 256 shared write data, 6 address, 2 enable, 2 write enable and the clock.
-The global router takes all of them through the channel's band-side mouth,
-because their drivers and loads are in the band and the column, and it did not
-route any round by the gap even with the mouth's capacity cut. M3 and M5 give
-about 49 vertical tracks a micron, so keeping the mouth under 70% needs
-779 / (0.7 x 49) = 22.7 um. The channels are 24 um, against about 14 um in the
-first plan, which overflowed by 720 tracks (``runs/``). Soft blockages keep
-logic out of the channels, since the receive FIFO otherwise settles there and
-brings about 250 more nets through the mouths.
+Along the RAM's pin edge, counted from the band, the read data lies at 0 to
+12.3 um, the write data at 19.5 to 31.8 um and the address and controls at 39
+to 46.6 um. With an open channel the global router took all of them through
+the band-side mouth, where their drivers and loads stand, and a 14 um channel
+overflowed by 720 tracks. M3 and M5 give about 49 vertical tracks a micron, so
+all 779 nets under 70% would need 22.7 um. Instead, each channel has a waist
+13 to 19 um from the band side, between the read and write data pins, that is
+closed to vertical M3 and M5 routes. The write data and controls then enter
+from the edge gap, over the RAMs on M5 and along the gap on M2 and M4, and the
+band-side mouth carries the 512 read-data nets and the band's own wiring. The
+channels are 22 um wide, hold no cells, and have a hard keep-out reaching 4 um
+into the band in front of each mouth. At global route the band-side mouths use
+48 to 65% of their tracks, the edge-side mouths 21 to 39% and the gaps 28 to
+37%, with no overflow (``runs/``).
 
 The width follows from the RAMs and the channels, and the height from 53%
 utilization (cells, taps and RAMs over the core, as the layout tools count
@@ -401,24 +407,27 @@ height and not in width.
      - strip (um)
      - strip aspect
    * - 3
-     - 162.9 x 158.8
-     - 1.03
-     - 744.4 x 163.1
-     - 4.56
+     - 159.0 x 168.5
+     - 0.94
+     - 728.9 x 172.8
+     - 4.22
    * - 4
-     - 196.1 x 171.2
-     - 1.15
-     - 877.4 x 175.5
-     - 5.00
+     - 192.2 x 180.9
+     - 1.06
+     - 861.9 x 185.2
+     - 4.65
    * - 5
-     - 196.1 x 210.1
-     - 0.93
-     - 877.4 x 214.4
-     - 4.09
+     - 192.2 x 223.0
+     - 0.86
+     - 861.9 x 227.3
+     - 3.79
 
-At N = 4 the wider channels stretch the strip to 5.0 to 1, against about 4 to 1
-in the requirements and 4.5 to 1 in the first plan. The pin channels decide it.
-This is listed as an open item.
+The slice outlines come from the floorplan script at each N (commit f753de2
+RTL). The strips add the spine, the two 12 um channels and the top's margins
+(93.0 um of width and 4.3 um of height, as the top floorplan at N = 4 has
+them). At N = 4 the pin channels stretch the strip to 4.65 to 1, against about
+4 to 1 in the requirements and 4.5 to 1 in the first plan. At N = 5 the slice
+would hold 11,694 scan flops, more than four chains of 2,500 can take.
 
 Power grid
 ----------
