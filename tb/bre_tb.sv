@@ -231,6 +231,8 @@ module bre_tb;
   bit probe_armed;
   longint probe_accepted;
   longint probe_copied;
+  longint probe_copied_for [NEIGHBORS];     // first copy of the probe for each neighbor
+  longint copies_to [NEIGHBORS];
   longint accepted_at [int unsigned];
   bit record_accepts;
 
@@ -297,8 +299,14 @@ module bre_tb;
         if (s_copy_valid[p] && s_copy_ready[p]) begin
           copy_count++;
           model.check_copy(p, s_copy_data[p]);
-          if (probe_armed && s_copy_data[p][DESC_W-1 -: HANDLE_W] == probe_handle && probe_copied < 0)
-            probe_copied = cycle;
+          if (s_copy_data[p][COPY_W-1:DESC_W] < NEIGHBORS)
+            copies_to[s_copy_data[p][COPY_W-1:DESC_W]]++;
+          if (probe_armed && s_copy_data[p][DESC_W-1 -: HANDLE_W] == probe_handle) begin
+            if (probe_copied < 0)
+              probe_copied = cycle;
+            if (s_copy_data[p][COPY_W-1:DESC_W] < NEIGHBORS && probe_copied_for[s_copy_data[p][COPY_W-1:DESC_W]] < 0)
+              probe_copied_for[s_copy_data[p][COPY_W-1:DESC_W]] = cycle;
+          end
         end
 
       if (reset_edge)
@@ -446,9 +454,11 @@ module bre_tb;
   int used_sets [$];
   int traffic_depth;
 
+  // Handles are the count times an odd number, a bijection on 25 bits, so
+  // that every handle bit toggles in the copies while handles stay unique.
   function automatic bit [DESC_W-1:0] descriptor(int set, bit [BITS-1:0] bits);
     next_handle++;
-    return {HANDLE_W'(next_handle), SET_W'(set), bits};
+    return {HANDLE_W'(next_handle * 32'h0259_C3B5), SET_W'(set), bits};
   endfunction
 
   function automatic int handle_of(bit [DESC_W-1:0] data);
@@ -524,8 +534,10 @@ module bre_tb;
       end
       default: begin
         set = pick_set(chance(70) ? lane : 2);
+        if (chance(35))
+          return descriptor(set, random_bits());
         if (chance(30))
-          return descriptor(set, sparse_bits(range(0, 4)));
+          return descriptor(set, sparse_bits(range(0, 3)));
         hit = '0;
         for (int g = 0; g < NEIGHBORS; g++)
           hit[g] = traffic_targets[g] && chance(range(5, 60));
@@ -564,6 +576,14 @@ module bre_tb;
     return value;
   endfunction
 
+  function automatic bit [NEIGHBORS-1:0] slice_neighbors(int s);
+    bit [NEIGHBORS-1:0] value;
+    value = '0;
+    for (int n = 0; n < N; n++)
+      value[s * N + n] = 1;
+    return value;
+  endfunction
+
   // APB ACCESSES
   bit [31:0] mask_shadow [BITS/32];
   bit mask_shadow_known;
@@ -580,9 +600,25 @@ module bre_tb;
   localparam int ANSWER_DONE = 1;
   localparam int ANSWER_DROPPED = 2;
 
+  // In a shared set every slice splits all 256 bits among its own neighbors,
+  // so masks of different slices overlap.
+  bit shared_set [128];
+
+  // Bits that another neighbor of g holds and a new mask of g must avoid
+  function automatic bit [BITS-1:0] taken_bits(int g, int set);
+    bit [BITS-1:0] all;
+    if (!shared_set[set])
+      return model.owned_by_others(g, set);
+    all = '0;
+    for (int other = g / N * N; other < g / N * N + N; other++)
+      if (other != g)
+        all |= model.mask_union(other, set);
+    return all;
+  endfunction
+
   // A new mask for g that keeps the set's masks disjoint
   function automatic bit [BITS-1:0] fresh_mask(int g, int set);
-    return ~model.owned_by_others(g, set) & sparse_bits(range(1, 3));
+    return ~taken_bits(g, set) & sparse_bits(shared_set[set] ? range(3, 4) : range(1, 3));
   endfunction
 
   function automatic void use_sets(int sets [$]);
@@ -650,16 +686,16 @@ module bre_tb;
     endtask
 
     // Stalls every port and offers lookups until both lanes stay not ready.
-    task automatic fill_engine(int set_even, int set_odd);
+    task automatic fill_engine(int set_even, int set_odd, bit [NEIGHBORS-1:0] targets = '1);
       ports_ready(0);
       lanes_gap(0);
       traffic_on = 0;
       for (int k = 0; k < 2000; k++) begin
         @(negedge clk);
         if (lane_queue[0].size() < 2)
-          lane_queue[0].push_back(descriptor(set_even, hit_bits(set_even, '1, 2)));
+          lane_queue[0].push_back(descriptor(set_even, hit_bits(set_even, targets, 2)));
         if (lane_queue[1].size() < 2)
-          lane_queue[1].push_back(descriptor(set_odd, hit_bits(set_odd, '1, 2)));
+          lane_queue[1].push_back(descriptor(set_odd, hit_bits(set_odd, targets, 2)));
         if (both_stalled_edges > 30)
           return;
       end
@@ -789,15 +825,26 @@ module bre_tb;
       expect_status(1, 0, 0, "first read after a CMD write");
     endtask
 
-    task automatic command_finish(input int expect_answer, input int limit, output int answer);
+    // A command still busy after the deadline cycle fails, and the traffic
+    // stops so that the bench can go on.
+    task automatic command_finish(input int expect_answer, input int limit, output int answer,
+                                  input longint deadline = -1, input string context_text = "");
       bit busy;
       bit done;
       bit dropped;
+      bit late;
       int reads;
       reads = 0;
+      late = 0;
       do begin
         read_status(busy, done, dropped);
         reads++;
+        if (busy && deadline >= 0 && cycle > deadline && !late) begin
+          fail($sformatf("command %h (%s): still BUSY at cycle %0d, past its bound at cycle %0d",
+                         cmd_shadow, context_text, cycle, deadline));
+          late = 1;
+          traffic_on = 0;
+        end
       end while (busy && reads < limit);
       answer = ANSWER_ANY;
       if (busy) begin
@@ -861,6 +908,43 @@ module bre_tb;
             masks[g] = '0;
           write_mask(g, sets[k], masks[g]);
         end
+      end
+    endtask
+
+    // Dense masks that overlap between slices. For every slice and bit, the
+    // owner rotates through the slice's neighbors from one set to the next, so
+    // four shared sets give every neighbor every bit once. Copies then depend
+    // on every data bit of every receive FIFO slot and neighbor queue entry.
+    task automatic write_shared_masks(int sets [$]);
+      bit [BITS-1:0] masks [NEIGHBORS];
+      int offset [SLICES][BITS];
+      int order [NEIGHBORS];
+      int pick;
+      int swap;
+
+      for (int s = 0; s < SLICES; s++)
+        for (int b = 0; b < BITS; b++)
+          offset[s][b] = range(0, N - 1);
+      foreach (sets[k]) begin
+        shared_set[sets[k]] = 1;
+        for (int g = 0; g < NEIGHBORS; g++)
+          masks[g] = '0;
+        for (int s = 0; s < SLICES; s++)
+          for (int b = 0; b < BITS; b++)
+            masks[s * N + (offset[s][b] + k) % N][b] = 1;
+
+        // Written in a shuffled order, so each neighbor's writes pass
+        // different receive FIFO entries
+        for (int g = 0; g < NEIGHBORS; g++)
+          order[g] = g;
+        for (int g = NEIGHBORS - 1; g > 0; g--) begin
+          pick = range(0, g);
+          swap = order[g];
+          order[g] = order[pick];
+          order[pick] = swap;
+        end
+        for (int g = 0; g < NEIGHBORS; g++)
+          write_mask(order[g], sets[k], masks[order[g]]);
       end
     endtask
 
@@ -956,6 +1040,7 @@ module bre_tb;
     // on an idle engine.
     task automatic test_workload();
       int sets [$];
+      int shared [$];
       longint count;
       longint lookups;
       longint latency;
@@ -1056,6 +1141,12 @@ module bre_tb;
       default_map();
 
       // MIXED TRAFFIC
+      // Half of the sets are shared, where dense bitstrings hit every slice.
+      shared = '{22, 23, 86, 87};
+      write_shared_masks(shared);
+      foreach (shared[k])
+        sets.push_back(shared[k]);
+      use_sets(sets);
       ports_ready(90);
       lanes_gap(15);
       traffic(KIND_RANDOM, all_neighbors());
@@ -1066,19 +1157,26 @@ module bre_tb;
     // TEST: RANDOM
     task automatic test_random();
       int sets [$];
+      int shared [$];
       int g;
       int set;
       int phase_end;
 
-      for (int k = 0; k < 3; k++) begin
-        sets.push_back(2 * range(0, 63));
-        sets.push_back(2 * range(0, 63) + 1);
+      // Two sets of each parity with disjoint masks and two shared ones
+      while (sets.size() < 8) begin
+        set = 2 * range(0, 63) + sets.size() % 2;
+        if (!(set inside {sets}))
+          sets.push_back(set);
       end
-      sets = sets.unique();
-      use_sets(sets);
+      shared = sets[4:7];
+      sets = sets[0:3];
       write_random_masks(sets);
-      for (int k = 0; k < 6; k++)
-        write_map(range(0, NEIGHBORS - 1), range(0, PORTS - 1));
+      write_shared_masks(shared);
+      foreach (shared[k])
+        sets.push_back(shared[k]);
+      use_sets(sets);
+      for (int g = 0; g < NEIGHBORS; g++)
+        write_map(g, range(0, PORTS - 1));
 
       traffic(KIND_RANDOM, all_neighbors());
       fork
@@ -1298,6 +1396,130 @@ module bre_tb;
     endtask
 
     // TEST: RACES
+    // A mask write is behind at most the lookups in the two-entry lane FIFOs
+    // and those in the beats that hold receive credits (RX_DEPTH beats of
+    // two). The copies they make, and those already in the neighbor queues
+    // and copy builders, leave at the ports' full rate. The bound doubles that
+    // time plus 80 ns for the request crossing, the answer crossing and the
+    // STATUS read.
+    function automatic longint answer_bound(int hits, int copies_per_cycle);
+      int lookups_ahead;
+      int copies_ahead;
+      lookups_ahead = LANES * 2 + 2 * RX_DEPTH;
+      copies_ahead = lookups_ahead * hits + NEIGHBORS * QUEUE_DEPTH + PORTS * (BUILDER_DEPTH + 1);
+      return 2 * (longint'(copies_ahead / copies_per_cycle) + longint'(80.0 / period_ns));
+    endfunction
+
+    // Variant 0 hits every neighbor with every port ready, variant 1 stalls
+    // the ports around the CMD write, variant 2 hits the target slice alone,
+    // which returns two copies a cycle.
+    task automatic mask_write_in_traffic(int s, int variant, int sets [$]);
+      int g;
+      int set;
+      int answer;
+      longint start;
+      longint bound;
+      longint lookups;
+      bit [NEIGHBORS-1:0] load;
+
+      g = s * N + range(0, N - 1);
+      set = sets[range(0, sets.size() - 1)];
+      load = variant == 2 ? slice_neighbors(s) : all_neighbors();
+      bound = variant == 2 ? answer_bound(N, 2) : answer_bound(NEIGHBORS, PORTS);
+      ports_ready(variant == 1 ? 0 : 100);
+      traffic(KIND_ALL, load);
+      wait_cycles(200);
+      command_start(0, s, g % N, set, chunk(g) & random_bits(), 0);
+      if (variant == 1) begin
+        wait_cycles(100);
+        ports_ready(100);
+      end
+      start = cycle;
+      lookups = accepted_count;
+      command_finish(ANSWER_DONE, 5000, answer, start + bound,
+                     $sformatf("mask write to neighbor %0d set %0d under traffic, variant %0d", g, set, variant));
+      note($sformatf("mask write to neighbor %0d under traffic (variant %0d): DONE read %0d cycles after %s, bound %0d",
+                     g, variant, cycle - start, string'(variant == 1 ? "the ports were released" : "the CMD write"), bound));
+      if (traffic_on && accepted_count - lookups < 8)
+        fail($sformatf("mask write under traffic: only %0d lookups accepted while it waited", accepted_count - lookups));
+      wait_cycles(100);
+      write_mask(g, set, chunk(g));
+      drain(3000);
+    endtask
+
+    // Lookups that hit the target slice on ports 0 and 1 and the next slice
+    // on ports 2 and 3 fill the engine. With ports 2 and 3 stalled, the next
+    // slice holds the lookups ahead of the write while the target slice
+    // drains. The write may be answered only once it has been performed, so
+    // a second command started after an early answer must not disturb it.
+    task automatic mask_write_held(int s, int sets [$]);
+      int other;
+      int g;
+      int g2;
+      int set;
+      int set2;
+      int k;
+      int answer;
+      bit [NEIGHBORS-1:0] load;
+      bit [NEIGHBORS-1:0] mine;
+      bit [BITS-1:0] mask;
+      bit busy;
+      bit done;
+      bit dropped;
+      int one_set [$];
+
+      other = (s + 1) % SLICES;
+      mine = '0;
+      load = '0;
+      for (int n = 0; n < N; n++) begin
+        if (model.map_port(s * N + n) < 2)
+          mine[s * N + n] = 1;
+        if (model.map_port(other * N + n) >= 2)
+          load[other * N + n] = 1;
+      end
+      if (mine == '0 || load == '0)
+        return;
+      load |= mine;
+      g = pick_target(mine);
+      k = range(0, sets.size() - 1);
+      set = sets[k];
+      mask = ~model.owned_by_others(g, set) & random_bits();
+
+      fill_engine(sets[0], sets[1], load);
+      command_start(0, s, g % N, set, mask, 0);
+      port_ready[0] = 100;
+      port_ready[1] = 100;
+      wait_cycles(150);
+      read_status(busy, done, dropped);
+      note($sformatf("mask write to neighbor %0d held behind slice %0d: %s with ports 0 and 1 released",
+                     g, other, string'(busy ? "BUSY" : "answered")));
+      if (busy) begin
+        ports_ready(100);
+        command_finish(ANSWER_DONE, 5000, answer);
+      end else begin
+        command_finish(ANSWER_DONE, 1, answer);
+      end
+
+      // Second command, then every port released
+      g2 = other * N + range(0, N - 1);
+      set2 = sets[(k + range(1, sets.size() - 1)) % sets.size()];
+      command_start(0, other, g2 % N, set2, ~model.owned_by_others(g2, set2) & random_bits(), 0);
+      ports_ready(100);
+      command_finish(ANSWER_DONE, 5000, answer);
+
+      // Lookups check both masks
+      one_set.delete();
+      one_set.push_back(set);
+      one_set.push_back(set2);
+      use_sets(one_set);
+      traffic(KIND_ALL, neighbor_bit(g) | neighbor_bit(g2));
+      wait_cycles(150);
+      drain(3000);
+      use_sets(sets);
+      write_mask(g, set, chunk(g));
+      write_mask(g2, set2, chunk(g2));
+    endtask
+
     task automatic test_races();
       int sets [$];
       int one_set [$];
@@ -1335,6 +1557,17 @@ module bre_tb;
         drain(3000);
       end
       use_sets(sets);
+
+      // MASK WRITE UNDER SUSTAINED TRAFFIC
+      // Lookups keep the target slice's receive FIFO from ever emptying, and
+      // the write must still be answered within a bound while they go on.
+      for (int s = 0; s < SLICES; s++)
+        for (int variant = 0; variant < 3; variant++)
+          mask_write_in_traffic(s, variant, sets);
+
+      // MASK WRITE HELD BEHIND A STALLED SLICE
+      for (int trial = 0; trial < 2 * SLICES; trial++)
+        mask_write_held(trial % SLICES, sets);
 
       // MAP WRITE WITH A COPY HELD AT THE OLD PORT
       for (int s = 0; s < SLICES; s++) begin
@@ -1600,6 +1833,111 @@ module bre_tb;
       drain(4000);
     endtask
 
+    // Every other neighbor keeps all ports busy, and a single lookup hits the
+    // neighbor at the given place on each port. The probe is behind at most
+    // the lookups in the lane FIFOs and in the beats that hold receive
+    // credits, each adding a copy for every other neighbor of the port, and
+    // behind the copies already queued for those neighbors and in the
+    // builder. Each probe copy must leave within twice that many cycles plus
+    // the first-copy latency.
+    task automatic port_sweep_probe(int place, int set);
+      bit [NEIGHBORS-1:0] probes;
+      bit [DESC_W-1:0] data;
+      int seen [PORTS];
+      int port;
+      int on_port;
+      longint waited;
+      longint limit;
+      bit all_copied;
+
+      probes = '0;
+      for (int p = 0; p < PORTS; p++)
+        seen[p] = 0;
+      for (int g = 0; g < NEIGHBORS; g++) begin
+        port = model.map_port(g);
+        if (seen[port] == place)
+          probes |= neighbor_bit(g);
+        seen[port] = seen[port] + 1;
+      end
+
+      // Copies left from the last load must drain within the same bound.
+      traffic(KIND_ALL, ~probes);
+      limit = 2 * ((LANES * 2 + 2 * RX_DEPTH) * (NEIGHBORS / PORTS - 1) + NEIGHBORS / PORTS * QUEUE_DEPTH + BUILDER_DEPTH + 1 + 8);
+      for (int c = 0; c < limit; c++) begin
+        @(negedge clk);
+        all_copied = 1;
+        for (int g = 0; g < NEIGHBORS; g++)
+          if (probes[g] && model.copies_due_to(g) > 0)
+            all_copied = 0;
+        if (all_copied && c >= 100)
+          break;
+      end
+      for (int g = 0; g < NEIGHBORS; g++)
+        if (probes[g] && model.copies_due_to(g) > 0)
+          fail($sformatf("fairness: neighbor %0d on port %0d still has %0d copies due %0d cycles after its last lookup",
+                         g, model.map_port(g), model.copies_due_to(g), limit));
+      data = descriptor(set, hit_bits(set, probes, 2));
+      probe_handle = HANDLE_W'(handle_of(data));
+      probe_accepted = -1;
+      for (int g = 0; g < NEIGHBORS; g++)
+        probe_copied_for[g] = -1;
+      probe_armed = 1;
+      lane_queue[set % 2].push_back(data);
+      for (int c = 0; c < 400; c++) begin
+        @(negedge clk);
+        all_copied = probe_accepted >= 0;
+        for (int g = 0; g < NEIGHBORS; g++)
+          if (probes[g] && probe_copied_for[g] < 0)
+            all_copied = 0;
+        if (all_copied)
+          break;
+      end
+      probe_armed = 0;
+      for (int g = 0; g < NEIGHBORS; g++)
+        if (probes[g]) begin
+          on_port = seen[model.map_port(g)];
+          limit = 2 * ((LANES * 2 + 2 * RX_DEPTH) * (on_port - 1) + on_port * QUEUE_DEPTH + BUILDER_DEPTH + 1 + 8);
+          waited = probe_copied_for[g] - probe_accepted;
+          if (probe_copied_for[g] < 0 || probe_accepted < 0)
+            fail($sformatf("fairness: no copy for neighbor %0d, place %0d on port %0d, within 400 cycles (accepted %0d), limit %0d",
+                           g, place, model.map_port(g), probe_accepted, limit));
+          else if (waited > limit)
+            fail($sformatf("fairness: copy for neighbor %0d, place %0d on port %0d, waited %0d cycles (accepted %0d, copied %0d), limit %0d",
+                           g, place, model.map_port(g), waited, probe_accepted, probe_copied_for[g], limit));
+          if (waited > worst_probe_wait)
+            worst_probe_wait = waited;
+        end
+      traffic_on = 0;
+    endtask
+
+    // Two busy neighbors of one slice on two ports use both return lanes, so
+    // each takes a copy every cycle.
+    task automatic slice_pair_rate(int s, int port_a, int port_b, int set);
+      longint start [2];
+      longint count;
+      int g [2];
+
+      drain(3000);
+      g[0] = s * N;
+      g[1] = s * N + 1;
+      write_map(g[0], port_a);
+      write_map(g[1], port_b);
+      traffic(KIND_ALL, neighbor_bit(g[0]) | neighbor_bit(g[1]));
+      wait_cycles(60);
+      for (int k = 0; k < 2; k++)
+        start[k] = copies_to[g[k]];
+      wait_cycles(200);
+      for (int k = 0; k < 2; k++) begin
+        count = copies_to[g[k]] - start[k];
+        if (count < 196)
+          fail($sformatf("slice %0d: neighbor %0d on port %0d took %0d copies in 200 cycles beside neighbor %0d on port %0d, expected one a cycle",
+                         s, g[k], k == 0 ? port_a : port_b, count, g[1 - k], k == 0 ? port_b : port_a));
+      end
+      traffic_on = 0;
+    endtask
+
+    longint worst_probe_wait;
+
     task automatic test_fairness();
       int sets [$];
       sets = '{10, 11};
@@ -1617,6 +1955,26 @@ module bre_tb;
       for (int s = 0; s < SLICES; s++)
         write_map(s * N + 1, 0);
       fairness_probe(3 * N + 1, neighbor_bit(1) | neighbor_bit(N + 1) | neighbor_bit(2 * N + 1), 10);
+      default_map();
+
+      // Port step, every neighbor at every place of every port
+      worst_probe_wait = 0;
+      for (int shift = 0; shift < PORTS; shift++) begin
+        for (int g = 0; g < NEIGHBORS; g++)
+          write_map(g, (g + shift) % PORTS);
+        for (int place = 0; place < (NEIGHBORS + PORTS - 1) / PORTS; place++)
+          port_sweep_probe(place, sets[place % 2]);
+        drain(4000);
+      end
+      note($sformatf("fairness: longest wait of a probe copy behind busy neighbors on its port %0d cycles", worst_probe_wait));
+      default_map();
+
+      // Slice step, two neighbors of one slice on every pair of ports
+      if (N >= 2)
+        for (int s = 0; s < SLICES; s++)
+          for (int a = 0; a < PORTS; a++)
+            for (int b = a + 1; b < PORTS; b++)
+              slice_pair_rate(s, a, b, sets[(a + b) % 2]);
       default_map();
     endtask
 
