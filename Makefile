@@ -129,7 +129,7 @@ early-top: $(TOP_EARLY) $(TOP_EARLY_VIEW)
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := build/ci
 CI_STEPS := bench-top bench-slice place-slice eq-slice early-slice early-top check-floorplan-slice
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci: check-tools
