@@ -81,3 +81,20 @@ check-utilization:
 	$(if $(UTILIZATION_CASE),python3 $(UTILIZATION_CASE) $(SLICE_FLOORPLAN)/floorplan.def $(UTILIZATION_DEF))
 	python3 checks/utilization.py --def $(UTILIZATION_DEF) $(addprefix --lef ,$(KIT_LEF)) \
 	    --target-percent 53 --tolerance-percent 1
+
+# FLAT TIMING
+# Each level's final netlist and parasitics from its sign-off run, the top
+# linked with the slices flat, for each corner and mode in a session of its
+# own. The script compares the result with both levels' sign-off slacks.
+SIGNOFF_SLICE_OUT ?= build/signoff/bre_slice
+SIGNOFF_TOP_OUT ?= build/signoff/bre_top
+FLAT_OUT ?= $(CHECKS_OUT)/flat
+NLDM_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+    $(wildcard $(NLDM_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) $(NLDM_DIR)/fakeram7_64x256.lib
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	python3 checks/flat_timing.py --slice $(SIGNOFF_SLICE_OUT) --top $(SIGNOFF_TOP_OUT) --out $(FLAT_OUT) \
+	    --run '$(PNR) checks/flat_timing.tcl' \
+	    --liberty slow='$(call flat_liberty,SS)' --liberty fast='$(call flat_liberty,FF)'

@@ -64,6 +64,14 @@ module bre_top #(
   logic [SLICES*2*N-1:0] grant;
   logic [SLICES*2-1:0] ret_valid;
   logic [SLICES*2*COPY_W-1:0] ret_data;
+  logic [SLICES*CHAINS-1:0] slice_scan_in;
+  logic [SLICES*CHAINS-1:0] slice_scan_out;
+
+  // SLICE SCAN ENDS
+  // The slices' chains pass through the top gated by scan_en at both ends, so that in functional mode the
+  // slices' scan pins and the top's scan ports of their chains carry constants.
+  assign slice_scan_in = scan_in[SLICES*CHAINS-1:0] & {SLICES*CHAINS{scan_en}};
+  assign scan_out[SLICES*CHAINS-1:0] = slice_scan_out & {SLICES*CHAINS{scan_en}};
 
   // SPINE
   bre_spine u_spine (
@@ -135,8 +143,8 @@ module bre_top #(
     .ret1_valid (ret_valid[1]),
     .ret1_data  (ret_data[1*COPY_W +: COPY_W]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[0*CHAINS +: CHAINS]),
-    .scan_out   (scan_out[0*CHAINS +: CHAINS])
+    .scan_in    (slice_scan_in[0*CHAINS +: CHAINS]),
+    .scan_out   (slice_scan_out[0*CHAINS +: CHAINS])
   );
 
   // SLICE 1
@@ -159,8 +167,8 @@ module bre_top #(
     .ret1_valid (ret_valid[3]),
     .ret1_data  (ret_data[3*COPY_W +: COPY_W]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[1*CHAINS +: CHAINS]),
-    .scan_out   (scan_out[1*CHAINS +: CHAINS])
+    .scan_in    (slice_scan_in[1*CHAINS +: CHAINS]),
+    .scan_out   (slice_scan_out[1*CHAINS +: CHAINS])
   );
 
   // SLICE 2
@@ -183,8 +191,8 @@ module bre_top #(
     .ret1_valid (ret_valid[5]),
     .ret1_data  (ret_data[5*COPY_W +: COPY_W]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[2*CHAINS +: CHAINS]),
-    .scan_out   (scan_out[2*CHAINS +: CHAINS])
+    .scan_in    (slice_scan_in[2*CHAINS +: CHAINS]),
+    .scan_out   (slice_scan_out[2*CHAINS +: CHAINS])
   );
 
   // SLICE 3
@@ -207,8 +215,8 @@ module bre_top #(
     .ret1_valid (ret_valid[7]),
     .ret1_data  (ret_data[7*COPY_W +: COPY_W]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3*CHAINS +: CHAINS]),
-    .scan_out   (scan_out[3*CHAINS +: CHAINS])
+    .scan_in    (slice_scan_in[3*CHAINS +: CHAINS]),
+    .scan_out   (slice_scan_out[3*CHAINS +: CHAINS])
   );
 
 endmodule
