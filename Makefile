@@ -51,6 +51,7 @@ endef
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/back.mk
+-include flow/top_back.mk
 -include checks/checks.mk
 
 all: lint synth-slice synth-top
@@ -163,3 +164,31 @@ ci-early-top: $(TOP_EARLY)
 	    --out $(CI_OUT)/bre_top.early
 
 ci-check-floorplan-slice: check-floorplan-slice
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level, the slice first, and the project's own checks. Every step runs even
+# when one before it failed, and the last line counts them.
+SIGNOFF_STEPS := layout-slice layout-top signoff-slice signoff-top own-checks check-flat-timing
+
+.PHONY: signoff layout-slice layout-top signoff-slice signoff-top
+signoff: check-tools
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+layout-slice: gds-slice views-routed-slice timing-slice
+
+layout-top: gds-top timing-top picture-top-final
+
+signoff-slice:
+	signoff run signoff/bre_slice.toml -j $(THREADS)
+
+signoff-top:
+	signoff run signoff/bre_top.toml -j $(THREADS)

@@ -116,7 +116,7 @@ $(TOP_FLOORPLAN)/floorplan.odb: $(TOP_SYNTH)/synth.v constraints/bre_top.func.sd
     flow/bre_top/setup.tcl flow/bre_top/floorplan.tcl flow/bre_top/pdn.tcl flow/scan/swap.tcl
 	$(call layout,bre_top,floorplan,$(TOP_SYNTH)/synth.v,constraints/bre_top.func.sdc,$(TOP_LEF),$(TOP_LIBERTY))
 
-$(TOP_PLACE)/place.odb $(TOP_PLACE)/place.def &: $(TOP_FLOORPLAN)/floorplan.odb flow/bre_top/place.tcl \
+$(TOP_PLACE)/place.odb $(TOP_PLACE)/place.def $(TOP_PLACE)/place.v &: $(TOP_FLOORPLAN)/floorplan.odb flow/bre_top/place.tcl \
     flow/scan/stitch.tcl
 	$(call layout,bre_top,place,,constraints/bre_top.func.sdc,$(TOP_LEF),$(TOP_LIBERTY))
 

@@ -2,12 +2,13 @@ Runs
 ====
 
 Every layout run that decided something, in order. Slack is setup at SS
-(WNS, TNS) and hold at SS, from placement estimates with ideal clocks. The
-area is that of cells and macros (slices included at the top). Overflow is
-from global route after placement. No run has been detail routed yet, so no
-run has a DRC count. Commits name the RTL and flow that the run used; runs
-marked "+" used the flow changes that their record describes, before they
-were committed.
+(WNS, TNS) and hold at SS, from placement estimates with ideal clocks. From
+the clock tree on the clocks are propagated, hold is the worse of SS and FF,
+and routed runs give slack on extracted wires. The area is that of cells and
+macros (slices included at the top). Overflow is from global route. The DRC
+count is the detailed router's. Commits name the RTL and flow that the run
+used; runs marked "+" used the flow changes that their record describes,
+before they were committed.
 
 .. list-table::
    :header-rows: 1
@@ -163,10 +164,91 @@ were committed.
      - none
      - 145,430
      - a712bb2 +
+   * - `slice chains gated <top-grant-band.rst>`_
+     - top
+     - global route
+     - -43.8
+     - -510
+     - +0.03
+     - 0
+     - none
+     - 145,544
+     - e2d1dab +
+   * - `grant registers in the spine <top-grant-band.rst>`_
+     - top
+     - global route
+     - +14.8
+     - 0
+     - +0.6
+     - 0
+     - none
+     - 145,547
+     - e2d1dab +
+   * - `LVT clock tree <top-back-end.rst>`_
+     - top
+     - clock tree
+     - -77.9
+     - -1,858
+     - +7.9
+     - not routed
+     - none
+     - 146,000
+     - e2d1dab +
+   * - `SLVT clock tree, grant band <top-back-end.rst>`_
+     - top
+     - clock tree
+     - -0.6
+     - -0.6
+     - +7.6
+     - not routed
+     - none
+     - 145,940
+     - e2d1dab +
+   * - `routed, margins open <top-back-end.rst>`_
+     - top
+     - detailed route
+     - +17.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 146,196
+     - e2d1dab +
+   * - `M2 and M4 closed beside the slices, ECO <top-back-end.rst>`_
+     - top
+     - ECO
+     - +23.7
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 146,254
+     - e2d1dab +
+   * - `all horizontal layers closed beside the slices, ECO <top-back-end.rst>`_
+     - top
+     - ECO
+     - +7.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 146,247
+     - e2d1dab +
+   * - `slices' clock pins balanced in the ECO <top-back-end.rst>`_
+     - top
+     - ECO
+     - +21.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 146,247
+     - e2d1dab +
 
 The pictures show the placed slice of the last slice run (channels and the
-aprons in front of their band-side mouths hatched as keep-outs) and the placed
-strip of the last top run.
+aprons in front of their band-side mouths hatched as keep-outs), the placed
+strip of the last top placement, and the routed strip after the top's ECO.
 
 .. image:: slice-placement.png
 .. image:: top-placement.png
+.. image:: top_small.png

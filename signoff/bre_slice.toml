@@ -3,6 +3,8 @@ design = "designs/bre_slice.json"
 
 [files]
 synth = "build/bre_slice/synth/synth.v"
+def = "build/bre_slice/eco/bre_slice.def"
+gds = "build/bre_slice/gds/bre_slice.gds"
 
 [[mode]]
 name = "func"

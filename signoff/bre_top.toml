@@ -2,10 +2,12 @@ include = "signoff/bre_top.limits.toml"
 design = "design.json"
 
 [vars]
-slice_views = "build/bre_slice/views"
+slice_views = "build/bre_slice/views-routed"
 
 [files]
 synth = "build/bre_top/synth/synth.v"
+def = "build/bre_top/eco/bre_top.def"
+gds = "build/bre_top/gds/bre_top.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +20,7 @@ sdc = ["constraints/bre_top.shift.sdc"]
 [[macro]]
 name = "bre_slice"
 lef = "$slice_views/bre_slice.lef"
-gds = "$slice_views/bre_slice.gds"
+gds = "build/bre_slice/gds/bre_slice.gds"
 lib = { slow = "$slice_views/bre_slice_slow.lib", typical = "$slice_views/bre_slice_typical.lib", fast = "$slice_views/bre_slice_fast.lib" }
 
 [[macro]]

@@ -11,6 +11,43 @@ check_constraints -before_scan -reset_ports {rst_n presetn}
 check_macros
 check_supplies
 
+# GRANT REGISTERS IN THE SPINE
+# The allocator's grant registers (grant_out_q to the slices, grant_q kept
+# for the allocator itself) share their inputs. Left free, the placer put
+# both copies for the outer slices next to those slices' pins, so the path
+# from a slice's pending count through the allocator crossed the strip twice
+# and missed by 56 ps after the tree. They are held in a band across the
+# spine at the height of the slices' count and grant pins, so that the count
+# path crosses the strip once, and so does the grant wire to an outer slice.
+# The placer closes a region to every other cell, so the band is kept
+# narrow. Moving the registers after placement instead left the placer's
+# buffers behind at the slices (-417 ps).
+set block [ord::get_db_block]
+set slices [macros_of bre_slice]
+set slice_boxes [lsort -integer -index 0 [lmap slice $slices {
+  list [[$slice getBBox] xMin] [[$slice getBBox] xMax]
+}]]
+set pin_ys {}
+foreach slice $slices {
+  foreach iterm [$slice getITerms] {
+    if {[regexp {^(grant|req_count)\[} [[$iterm getMTerm] getName]]} {
+      lappend pin_ys [lindex [$iterm getAvgXY] 2]
+    }
+  }
+}
+set band_margin [to_dbu 3.0]
+set grant_region [odb::dbRegion_create $block grant_registers]
+odb::dbBox_create $grant_region [lindex $slice_boxes 1 1] [expr {[tcl::mathfunc::min {*}$pin_ys] - $band_margin}] \
+  [lindex $slice_boxes 2 0] [expr {[tcl::mathfunc::max {*}$pin_ys] + $band_margin}]
+set grant_registers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_spine\.u_xbar\.grant(_out)?_q\\?\[} [$inst getName]]} {
+    $grant_region addInst $inst
+    incr grant_registers
+  }
+}
+puts "grant registers: $grant_registers held in the spine"
+
 # GLOBAL PLACEMENT
 set density 0.60
 global_placement -timing_driven -density $density
@@ -32,14 +69,35 @@ source $flow_dir/scan/stitch.tcl
 check_constraints -reset_ports {rst_n presetn}
 
 # CHAIN ENDS
-# Each spine chain is followed back from its scan_out through its scan_en
-# gate, buffers and inverters to the flop that ends it, which must not be a
-# synchronizer's first stage. The gate must be there.
-foreach {chain port} $scan_chains {
-  set net [[[ord::get_db_block] findBTerm scan_out\[$chain\]] getNet]
-  set last ""
+# Each chain is followed back from its scan_out through its scan_en gate,
+# buffers and inverters to the flop or slice that ends it. The gates may sit
+# behind the buffer tree of scan_en. A spine chain must
+# not end on a synchronizer's first stage, and a slice's chain must also enter
+# the slice through a scan_en gate. Both gates must be there.
+set enable_nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend enable_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+proc scan_gate_input {inst} {
+  global enable_nets
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach {enable_pin other_pin} {B A A B} {
+    if {[[$inst findITerm $enable_pin] getNet] in $enable_nets} {
+      return [[$inst findITerm $other_pin] getNet]
+    }
+  }
+  return ""
+}
+proc chain_source {net} {
   set gated 0
-  while {$last eq ""} {
+  while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -47,23 +105,42 @@ foreach {chain port} $scan_chains {
       }
     }
     if {$driver eq ""} {
-      error "scan_out\[$chain\] has no driving flop"
+      return [list "" $gated]
     }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
+    if {[regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
       set net [[$driver findITerm A] getNet]
-    } elseif {[string match AND2* $master] && [[$driver findITerm B] getNet] eq [[[ord::get_db_block] findBTerm scan_en] getNet]} {
-      set net [[$driver findITerm A] getNet]
+    } elseif {[scan_gate_input $driver] ne ""} {
+      set net [scan_gate_input $driver]
       set gated 1
     } else {
-      set last $driver
+      return [list $driver $gated]
     }
   }
-  if {[is_sync_first_stage $last]} {
-    error "chain $chain ends on [$last getName], a synchronizer's first stage"
+}
+
+set through_pins {}
+foreach {chain inst_name pin_index} $scan_through {
+  dict set through_pins $chain $pin_index
+}
+foreach chain [lsort -integer [concat [dict keys $scan_chains] [dict keys $through_pins]]] {
+  lassign [chain_source [[[ord::get_db_block] findBTerm scan_out\[$chain\]] getNet]] last gated
+  if {$last eq ""} {
+    error "scan_out\[$chain\] has no driving flop or slice"
   }
   if {!$gated} {
     error "scan_out\[$chain\] is not gated by scan_en"
+  }
+  if {[[$last getMaster] getName] eq "bre_slice"} {
+    set pin_index [dict get $through_pins $chain]
+    lassign [chain_source [[$last findITerm scan_in\[$pin_index\]] getNet]] first gated_in
+    if {$first ne "" || !$gated_in} {
+      error "[$last getName]/scan_in\[$pin_index\] is not fed from a scan_en gate"
+    }
+    puts "scan chain $chain passes through [$last getName], gated by scan_en at both ends"
+    continue
+  }
+  if {[is_sync_first_stage $last]} {
+    error "chain $chain ends on [$last getName], a synchronizer's first stage"
   }
   puts "scan chain $chain ends on [$last getName], gated by scan_en"
 }

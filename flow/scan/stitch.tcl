@@ -191,29 +191,122 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
   [$last_gate findITerm Y] connect $out
 }
 
-global_connect
-foreach name $scan_gates {
-  set_dont_touch [get_cells $name]
+# CHAINS THROUGH BLOCKS
+# Timing-driven placement may have buffered the connections between the ports
+# and a hardened block's scan pins. Those buffers are taken out first, so that
+# the gates sit right at the ports.
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
-# CHAINS THROUGH BLOCKS
-# Top chains that belong to a hardened block only pass through the top.
+proc merge_buffer {buffer kept} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set other [expr {$input eq $kept ? $output : $input}]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$other getITerms] {
+    $iterm disconnect
+    $iterm connect $kept
+  }
+  odb::dbNet_destroy $other
+}
+
+proc unbuffer_net {net} {
+  while {1} {
+    set buffer ""
+    set driver [net_driver_inst $net]
+    if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      set buffer $driver
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq ""} {
+      return
+    }
+    merge_buffer $buffer $net
+  }
+}
+
+# An AND2 of the given net and scan_en, in either pin order, with scan_en
+# perhaps behind buffers.
+proc enable_nets {} {
+  global enable
+  set nets [list $enable]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc is_enable_gate {inst net} {
+  if {$inst eq "" || ![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set inputs [list [[$inst findITerm A] getNet] [[$inst findITerm B] getNet]]
+  set enabled [llength [lmap input $inputs {expr {$input in [enable_nets] ? 1 : [continue]}}]]
+  return [expr {$net in $inputs && $enabled == 1}]
+}
+
+# Top chains that belong to a hardened block only pass through the top, gated
+# at both ends like the level's own: the block's scan_in takes the AND2 of the
+# top's scan_in and scan_en, and the top's scan_out the AND2 of the block's
+# scan_out and scan_en. Functional mode then sees constants on both sides of
+# the block's scan pins and needs no exception for them. Where the netlist
+# brings these gates already, they are checked and kept.
 if {[info exists scan_through]} {
   foreach {chain inst_name pin_index} $scan_through {
     set inst [$block findInst $inst_name]
     set in_iterm [$inst findITerm scan_in\[$pin_index\]]
     set out_iterm [$inst findITerm scan_out\[$pin_index\]]
-    set in_net [port_net scan_in\[$chain\]]
-    if {[$in_iterm getNet] ne $in_net} {
-      $in_iterm connect $in_net
-    }
-    set out_net [port_net scan_out\[$chain\]]
-    if {[$out_iterm getNet] ne $out_net} {
-      free_output $out_net
-      $out_iterm connect $out_net
+    set in_port [port_net scan_in\[$chain\]]
+    set out_port [port_net scan_out\[$chain\]]
+    unbuffer_net $in_port
+    unbuffer_net $out_port
+    unbuffer_net [$in_iterm getNet]
+    unbuffer_net [$out_iterm getNet]
+
+    if {[$in_iterm getNet] eq $in_port && [$out_iterm getNet] eq $out_port} {
+      set in_gate [scan_gate scan_in_${chain}_gate $in_port scan_in\[$chain\]]
+      set gated_in [odb::dbNet_create $block scan_in_${chain}_gated]
+      $in_iterm disconnect
+      [$in_gate findITerm Y] connect $gated_in
+      $in_iterm connect $gated_in
+
+      $out_iterm disconnect
+      set block_out [odb::dbNet_create $block scan_out_${chain}_block]
+      $out_iterm connect $block_out
+      set out_gate [scan_gate scan_out_${chain}_gate $block_out scan_out\[$chain\]]
+      [$out_gate findITerm Y] connect $out_port
+    } else {
+      set in_gate [net_driver_inst [$in_iterm getNet]]
+      set out_gate [net_driver_inst $out_port]
+      if {![is_enable_gate $in_gate $in_port] || ![is_enable_gate $out_gate [$out_iterm getNet]]} {
+        set found [lmap gate [list $in_gate $out_gate] {expr {$gate eq "" ? "nothing" : "[$gate getName] ([[$gate getMaster] getName])"}}]
+        error "$inst_name scan pins $pin_index are neither wired to the top's chain $chain nor gated by scan_en: driven by [join $found { and }]"
+      }
+      lappend scan_gates [$in_gate getName] [$out_gate getName]
     }
     dict set chain_flops $chain [list "through $inst_name scan_in\[$pin_index\]"]
   }
+}
+
+global_connect
+foreach name $scan_gates {
+  set_dont_touch [get_cells $name]
 }
 
 # REPORT
