@@ -20,7 +20,11 @@ SLOW_LIBERTY = $(call corner_liberty,SS)
 FAST_LIBERTY = $(call corner_liberty,FF)
 BACK_CORNERS = FLOW_SLOW_LIB_FILES='$(SLOW_LIBERTY)' FLOW_FAST_LIB_FILES='$(FAST_LIBERTY)'
 BACK_SCRIPTS = flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl flow/bre_slice/setup.tcl
-BACK_SETTINGS = $(PNR_THREADS) $(KIT_LEF) $(SLOW_LIBERTY) $(FAST_LIBERTY)
+# ALLOW_DIRTY_ROUTE=1 takes a first pass through global-route overflow and an
+# unfinished detailed route (flow/lib/back.tcl).
+ALLOW_DIRTY_ROUTE ?= 0
+export FLOW_ALLOW_DIRTY = $(ALLOW_DIRTY_ROUTE)
+BACK_SETTINGS = $(PNR_THREADS) $(KIT_LEF) $(SLOW_LIBERTY) $(FAST_LIBERTY) dirty=$(ALLOW_DIRTY_ROUTE)
 
 # $(call back_stage,stage,constraints,Liberty files[,more variables,log suffix])
 back_stage = $(call layout,bre_slice,$(1),,$(2),$(KIT_LEF),$(3),$(4),$(5))

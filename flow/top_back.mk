@@ -23,7 +23,7 @@ TOP_CORNERS = FLOW_SLOW_LIB_FILES='$(TOP_SLOW_LIBERTY)' FLOW_FAST_LIB_FILES='$(T
 TOP_BACK_LEF = $(KIT_LEF) $(TOP_SLICE_LEF)
 TOP_BACK_SCRIPTS = flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl \
     flow/bre_top/setup.tcl flow/bre_top/clock_report.tcl
-TOP_BACK_SETTINGS = $(PNR_THREADS) $(TOP_BACK_LEF) $(TOP_SLOW_LIBERTY) $(TOP_FAST_LIBERTY)
+TOP_BACK_SETTINGS = $(PNR_THREADS) $(TOP_BACK_LEF) $(TOP_SLOW_LIBERTY) $(TOP_FAST_LIBERTY) dirty=$(ALLOW_DIRTY_ROUTE)
 
 # $(call top_stage,stage[,more variables,log suffix])
 top_stage = $(call layout,bre_top,$(1),,constraints/bre_top.func.sdc,$(TOP_BACK_LEF),,$(TOP_CORNERS) $(2),$(3))

@@ -99,7 +99,7 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file [stage_dir eco]/congestion.rpt
+global_route -end_incremental {*}[congestion_flags] -congestion_report_file [stage_dir eco]/congestion.rpt
 
 # ROUTING AND FILL
 # The fill of the finish stage, one filler of each threshold and size.
@@ -108,7 +108,7 @@ foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set eco_dir [stage_dir eco]
-detailed_route -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+detailed_route {*}[detailed_route_flags] -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
 check_antennas -report_file $eco_dir/antennas.rpt
 filler_placement $fillers
 global_connect
@@ -126,7 +126,7 @@ puts [format "utilization %.1f %% (cells, taps and RAMs over the core)" [core_ut
 write_db $eco_dir/bre_slice.odb
 write_def $eco_dir/bre_slice.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $eco_dir/bre_slice.v
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics {*}[extraction_flags] -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $eco_dir/bre_slice.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_dir/bre_slice.spef

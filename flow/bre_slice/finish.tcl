@@ -36,6 +36,6 @@ puts [format "utilization %.1f %% (cells, taps and RAMs over the core)" [core_ut
 write_db $finish_dir/bre_slice.odb
 write_def $finish_dir/bre_slice.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $finish_dir/bre_slice.v
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics {*}[extraction_flags] -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $finish_dir/bre_slice.spef
 puts "saved $finish_dir/bre_slice.odb, .def, .v and .spef"

@@ -17,7 +17,7 @@ free_delay_cells
 # stops the flow.
 close_channel_waists [macros_of fakeram7_64x256] 30.0 13.0 19.0
 set route_dir [stage_dir route]
-global_route -congestion_report_file $route_dir/congestion.rpt
+global_route {*}[congestion_flags] -congestion_report_file $route_dir/congestion.rpt
 report_channel_mouths $route_dir
 estimate_parasitics -global_routing
 report_slack "global route"
@@ -41,7 +41,7 @@ set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt
+global_route -end_incremental {*}[congestion_flags] -congestion_report_file $route_dir/congestion_repaired.rpt
 check_placement -verbose
 report_channel_mouths $route_dir
 estimate_parasitics -global_routing
@@ -57,7 +57,7 @@ if {[check_antennas -report_file $route_dir/antennas_global.rpt] > 0} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $route_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+detailed_route {*}[detailed_route_flags] -output_drc $route_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
 check_antennas -report_file $route_dir/antennas.rpt
 
 # REPORTS

@@ -36,6 +36,6 @@ puts [format "utilization %.1f %% (cells, taps and slices over the core)" [core_
 write_db $finish_dir/bre_top.odb
 write_def $finish_dir/bre_top.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $finish_dir/bre_top.v
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics {*}[extraction_flags] -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $finish_dir/bre_top.spef
 puts "saved $finish_dir/bre_top.odb, .def, .v and .spef"

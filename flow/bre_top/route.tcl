@@ -48,7 +48,7 @@ foreach slice [macros_of bre_slice] {
 # GLOBAL ROUTE
 # Overflow stops the flow here.
 set route_dir [stage_dir route]
-global_route -congestion_report_file $route_dir/congestion.rpt
+global_route {*}[congestion_flags] -congestion_report_file $route_dir/congestion.rpt
 report_slices $route_dir/congestion_slices.tsv
 estimate_parasitics -global_routing
 report_slack "global route"
@@ -66,7 +66,7 @@ free_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 detailed_placement
-global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt
+global_route -end_incremental {*}[congestion_flags] -congestion_report_file $route_dir/congestion_repaired.rpt
 check_placement -verbose
 report_slices $route_dir/congestion_slices_repaired.tsv
 estimate_parasitics -global_routing
@@ -83,7 +83,7 @@ if {[check_antennas -report_file $route_dir/antennas_global.rpt] > 0} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $route_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route {*}[detailed_route_flags] -output_drc $route_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_antennas -report_file $route_dir/antennas.rpt
 
 # REPORTS

@@ -237,3 +237,25 @@ proc report_wire_length {} {
   }
   puts [format "wire length %.0f um on %d signal nets" [to_microns $total] $nets]
 }
+
+# FIRST PASS
+# make's ALLOW_DIRTY_ROUTE=1 takes a layout through global-route overflow and
+# an unfinished detailed route, so that every later stage and the sign-off
+# report can be seen. Without it, overflow stops the flow.
+proc dirty_route {} {
+  return [expr {[info exists ::env(FLOW_ALLOW_DIRTY)] && $::env(FLOW_ALLOW_DIRTY) eq "1"}]
+}
+
+proc congestion_flags {} {
+  return [expr {[dirty_route] ? {-allow_congestion} : {}}]
+}
+
+proc extraction_flags {} {
+  return [expr {[dirty_route] ? {-allow_connection_faults} : {}}]
+}
+
+# A first pass stops the detailed router after eight rounds, where a
+# congested layout has shown its faults.
+proc detailed_route_flags {} {
+  return [expr {[dirty_route] ? {-droute_end_iter 8} : {}}]
+}
