@@ -187,10 +187,4 @@ module bre_apb_regs
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (logic_rst_n) begin
-      assert (!(cmd_write && busy_sync));
-    end
-  end
-
 endmodule

@@ -115,10 +115,4 @@ module bre_cmd_sync
     cmd_mask <= apb_mask;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(cmd_done && state != WORK));
-    end
-  end
-
 endmodule

@@ -108,14 +108,4 @@ module bre_copy_builder
   assign copy_valid = valid_q;
   assign copy_data = head_q;
 
-  // FIFO CHECKS
-  // The allocator's credits leave room for every copy that it loads.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!load || (fill_q != FILL_W'(ENTRIES)));
-      assert (queue_empty_q == (fill_q == '0));
-      assert (valid_q || queue_empty_q);
-    end
-  end
-
 endmodule

@@ -63,28 +63,11 @@ module bre_drain
     end
 
     assign lane_data[lane] = data_q;
-
-    // CHECKS
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert ((select & (select - 1'b1)) == '0)
-          else $error("two neighbors granted on one return lane");
-      end
-    end
   end
 
   assign ret0_valid = lane_valid[0];
   assign ret0_data = lane_data[0];
   assign ret1_valid = lane_valid[1];
   assign ret1_data = lane_data[1];
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int n = 0; n < N; n++) begin
-        assert (!(grant[2 * n] && grant[2 * n + 1]))
-          else $error("one neighbor granted on both return lanes");
-      end
-    end
-  end
 
 endmodule

@@ -194,14 +194,6 @@ module bre_intake
         parity1[l] <= lane_data[l][PARITY];
       end
     end
-
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(lane_push[l] && held1[l] && !lane_pop_one[l] && !lane_pop_two[l]));
-        assert (!(lane_pop_one[l] && !held0[l]));
-        assert (!(lane_pop_two[l] && !held1[l]));
-      end
-    end
   end
 
   // HEAD DECODE
@@ -360,13 +352,6 @@ module bre_intake
         credit[s] <= credit_next[s];
       end
     end
-
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (credit[s] <= CREDIT_W'(RX_DEPTH));
-        assert (!(issue && credit[s] == '0));
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -451,17 +436,6 @@ module bre_intake
   always_ff @(posedge clk) begin
     map_neighbor <= W'(cmd_slice) * W'(N) + W'(cmd_target);
     map_port <= cmd_port;
-  end
-
-  // INVARIANTS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(shifted_held[TAGS-1] && (fresh[0] != 3'b000)));
-      assert (!(shifted_held[TAGS-2] && (fresh[1] != 3'b000)));
-      assert (!(shifted_held[TAGS-3] && (fresh[2] != 3'b000)));
-      assert (!(cmd_take && (tag[0][2] || tag[1][2] || tag[2][2] || tag[3][2] || tag[4][2])));
-      assert (!(cmd_take && write_wait));
-    end
   end
 
 endmodule

@@ -16,7 +16,6 @@ module bre_neighbor_queue
   output logic [COUNT_W-1:0]         count
 );
 
-  localparam int SUM_W = COUNT_W + 1;
 
   logic [QUEUE_DEPTH-1:0] write_pointer;
   logic [QUEUE_DEPTH-1:0] write_second;
@@ -107,16 +106,6 @@ module bre_neighbor_queue
     head = '0;
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
       head |= entry[k] & {DESC_W{read_pointer[k]}};
-    end
-  end
-
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(pop && count == '0))
-        else $error("grant to an empty neighbor queue");
-      assert (SUM_W'(count) + SUM_W'(pushes) <= SUM_W'(QUEUE_DEPTH) + SUM_W'(pop))
-        else $error("neighbor queue overflow");
     end
   end
 

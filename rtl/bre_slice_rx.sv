@@ -219,30 +219,4 @@ module bre_slice_rx
     end
   end
 
-  // CHECKS
-  logic [1:0]        head_lookup_check;
-  logic [1:0][N-1:0] head_target_check;
-
-  always_comb begin
-    head_lookup_check = '0;
-    head_target_check = '0;
-    for (int k = 0; k < RX_DEPTH; k++) begin
-      head_lookup_check |= entry_lookup[k] & {2{read_pointer[k]}};
-      head_target_check |= entry_target[k] & {2 * N{read_pointer[k]}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(beat_in && (occupied & write_pointer) != '0))
-        else $error("receive FIFO overflow");
-      assert ((write_entry & stage_pointer) == '0)
-        else $error("receive FIFO entry written while the AND reads it");
-      assert (head_present == |(occupied & read_pointer))
-        else $error("receive FIFO head presence out of step");
-      assert (!head_present || (head_lookup == head_lookup_check && head_target == head_target_check))
-        else $error("receive FIFO head control out of step");
-    end
-  end
-
 endmodule

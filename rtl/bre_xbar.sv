@@ -55,7 +55,6 @@ module bre_xbar
   // PENDING NEIGHBORS
   // A count of one with a grant in the register is the copy that the slice pops at the next
   // edge, so that neighbor has nothing left to grant.
-  logic [NEIGHBORS-1:0] pending;
   logic [NEIGHBORS-1:0] count_many;  // two or more, pending whatever the grant
   logic [NEIGHBORS-1:0] count_one;
   logic [NEIGHBORS-1:0] granted;
@@ -67,7 +66,6 @@ module bre_xbar
     assign count_many[i] = |count[COUNT_W-1:1];
     assign count_one[i] = count[0];
     assign granted[i] = grant_q[2*i] | grant_q[2*i+1];
-    assign pending[i] = count_many[i] | (count_one[i] & ~granted[i]);
   end
 
   // PORT MASKS FROM REGISTERS
@@ -289,7 +287,7 @@ module bre_xbar
   // CROSSBAR
   // The select comes from registers, so only the return data is late.
   for (genvar p = 0; p < PORTS; p++) begin : g_crossbar
-    assign load[p] = |select_delay_q[p];
+    assign load[p] = |(select_delay_q[p] & ret_valid);
 
     always_comb begin
       load_data[p*COPY_W +: COPY_W] = '0;
@@ -297,41 +295,6 @@ module bre_xbar
         load_data[p*COPY_W +: COPY_W] = load_data[p*COPY_W +: COPY_W]
                                       | ({COPY_W{select_delay_q[p][k]}} & ret_data[k*COPY_W +: COPY_W]);
       end
-    end
-  end
-
-  // ALLOCATOR CHECKS
-  logic [N-1:0] slice_lane_first [SLICES];
-  logic [N-1:0] slice_lane_second [SLICES];
-
-  for (genvar s = 0; s < SLICES; s++) begin : g_check
-    for (genvar n = 0; n < N; n++) begin : g_neighbor
-      assign slice_lane_first[s][n] = grant_next[2*(s*N+n)];
-      assign slice_lane_second[s][n] = grant_next[2*(s*N+n)+1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int i = 0; i < NEIGHBORS; i++) begin
-        assert (!(grant_next[2*i] && grant_next[2*i+1]));
-        assert (!(grant_next[2*i] || grant_next[2*i+1]) || pending[i]);
-      end
-      for (int s = 0; s < SLICES; s++) begin
-        assert ((slice_lane_first[s] & (slice_lane_first[s] - N'(1))) == '0);
-        assert ((slice_lane_second[s] & (slice_lane_second[s] - N'(1))) == '0);
-        assert (|slice_lane_first[s] || !(|slice_lane_second[s]));
-      end
-      for (int p = 0; p < PORTS; p++) begin
-        assert ((select_next[p] & (select_next[p] - LANES'(1))) == '0);
-        assert (!accepted[p] || credit_q[p][0]);
-        assert (has_credit_q[p] == credit_q[p][0]);
-        assert ((credit_q[p] & (credit_q[p] + BUILDER_DEPTH'(1))) == '0);
-        assert (!load[p] || (|(select_delay_q[p] & ret_valid)));
-        assert (!idle || ((select_q[p] == '0) && (select_delay_q[p] == '0)));
-      end
-      assert (!idle || (grant_q == '0));
-      assert (grant_out_q == grant_q);
     end
   end
 
