@@ -69,7 +69,7 @@ $(SLICE_FINISH)/bre_slice.odb $(SLICE_FINISH)/bre_slice.def $(SLICE_FINISH)/bre_
 eco-slice: $(SLICE_ECO)/bre_slice.odb
 
 $(SLICE_ECO)/inputs.md5: $(SLICE_FINISH)/bre_slice.odb $(SLICE_FINISH)/bre_slice.spef FORCE
-	$(call stamp,$^ flow/bre_slice/eco.tcl $(BACK_SCRIPTS) constraints/bre_slice.func.sdc $(SIGNOFF_SDC) $(KIT)/rcx_patterns.rules,$(BACK_SETTINGS))
+	$(call stamp,$(filter-out FORCE,$^) flow/bre_slice/eco.tcl $(BACK_SCRIPTS) constraints/bre_slice.func.sdc $(SIGNOFF_SDC) $(KIT)/rcx_patterns.rules,$(BACK_SETTINGS))
 
 $(SLICE_ECO)/bre_slice.odb $(SLICE_ECO)/bre_slice.def $(SLICE_ECO)/bre_slice.v $(SLICE_ECO)/bre_slice.spef &: \
     $(SLICE_ECO)/inputs.md5

@@ -244,6 +244,26 @@ before they were committed.
      - 0
      - 146,247
      - e2d1dab +
+   * - `first route pass, committed flow <slice-routability.rst>`_
+     - slice
+     - detailed route, 8 rounds
+     - -236.4
+     - -319,033
+     - +3.3
+     - 5
+     - 36,633
+     - 19,789
+     - before 4a20658
+   * - `band density 0.50, routing capacity cut <slice-routability.rst>`_
+     - slice
+     - detailed route, 8 rounds
+     - -240.0
+     - -714,681
+     - -0.8
+     - 2 gcell edges
+     - 189
+     - 19,589
+     - 4a20658 +
 
 The pictures show the placed slice of the last slice run (channels and the
 aprons in front of their band-side mouths hatched as keep-outs), the placed

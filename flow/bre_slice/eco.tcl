@@ -12,6 +12,7 @@ set finish_dir [stage_dir finish]
 read_db $finish_dir/bre_slice.odb
 set_routing_layers -signal $slice_signal_layers -clock $slice_signal_layers
 close_channel_waists [macros_of fakeram7_64x256] 30.0 13.0 19.0
+set_routing_capacity
 foreach corner {slow fast} {
   read_spef -corner $corner $finish_dir/bre_slice.spef
 }

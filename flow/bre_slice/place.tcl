@@ -10,6 +10,37 @@ read_constraints $::env(FLOW_SDC)
 # Global placement already reads global routes, so the channel waists are
 # set before it.
 close_channel_waists [macros_of fakeram7_64x256] 30.0 13.0 19.0
+set_routing_capacity
+
+# BAND ROWS IN FRONT OF THE RAMS
+# Each channel's read data leaves its mouth upright and turns along the band
+# within about 20 um of the RAM row, where the first-stage logic also stands.
+# A density cap there keeps tracks free for those turns and moves the rest of
+# the band's logic toward its middle and its empty west end. The caps are
+# taken off after global placement, because the rows' taps and end caps lie
+# under them and the placement check refuses fixed cells under a blockage.
+set turn_depth 20.0
+set turn_density 45
+set die [[ord::get_db_block] getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set ram_rows {}
+set turn_blockages {}
+foreach ram [macros_of fakeram7_64x256] {
+  set box [$ram getBBox]
+  dict lappend ram_rows [$box yMin] $box
+}
+dict for {y boxes} $ram_rows {
+  set x1 [to_microns [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]]
+  set x2 [to_microns [$die xMax]]
+  if {$y > $middle} {
+    set y2 [to_microns $y]
+    set y1 [expr {$y2 - $turn_depth}]
+  } else {
+    set y1 [to_microns [[lindex $boxes 0] yMax]]
+    set y2 [expr {$y1 + $turn_depth}]
+  }
+  lappend turn_blockages [create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $turn_density]
+}
 
 # CHECKS BEFORE PLACEMENT
 # Any of these stops the flow: an unconstrained endpoint, a constraint that
@@ -19,8 +50,15 @@ check_macros
 check_supplies
 
 # GLOBAL PLACEMENT
-set density 0.60
+# Cells and taps fill about 44 % of the rows that are left between the RAMs,
+# channels and gaps, and about 47 % once the tree and repairs are in. A
+# target near that spreads the band evenly; at 0.60 the band east of the
+# west channel was packed and its west end left empty.
+set density 0.50
 global_placement -timing_driven -density $density
+foreach blockage $turn_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # SCAN CHAINS
 set scan_chains {0 clk 1 clk 2 clk 3 clk}

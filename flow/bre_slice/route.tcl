@@ -16,6 +16,7 @@ free_delay_cells
 # database, so they are closed again here with placement's sizes. Overflow
 # stops the flow.
 close_channel_waists [macros_of fakeram7_64x256] 30.0 13.0 19.0
+set_routing_capacity
 set route_dir [stage_dir route]
 global_route {*}[congestion_flags] -congestion_report_file $route_dir/congestion.rpt
 report_channel_mouths $route_dir
@@ -23,17 +24,14 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # REPAIR ON GLOBAL ROUTES
-# Global routes read setup 100 to 200 ps worse than the tree's estimate. With
-# hold met only narrowly, the setup repair took itself back because it cost
-# hold (-203 ps left). Hold is therefore padded first, with a margin of 5 ps
-# and the repair's own allowance for coupling, which gave the setup repair
-# room (-73 ps left, 3,100 hold cells). Moved and new cells are routed again
-# incrementally.
+# Global routes read setup 100 to 250 ps worse than the tree's estimate.
+# Setup is repaired first and hold after it, only where it misses. A first
+# hold pass with 5 ps in hand padded about 1,400 ends, mostly scan hops, with
+# 3,000 delay cells, and the setup repair after it ended 114 ps worse than
+# without it. Moved and new cells are routed again incrementally.
 set hold_margin -1
-set hold_room 5
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $hold_room
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 # Shift paths, as in the clock stage
