@@ -192,3 +192,21 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/bre_top.toml -j $(THREADS)
+
+# BENCH AT ANOTHER NEIGHBOR COUNT
+# The sign-off command runs the bench at the package's N. make bench N=3 (or
+# 5) runs every run of design.json once more with the patched package.
+BENCH_OUT := build/bench$(VARIANT)
+
+.PHONY: bench
+bench: $(if $(N),$(TOP_SYNTH)/bre_pkg.sv)
+	@mkdir -p $(BENCH_OUT)
+	sed $(if $(N),'s#^rtl/bre_pkg.sv#$(TOP_SYNTH)/bre_pkg.sv#','') tb/bre_tb.f > $(BENCH_OUT)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bre_tb \
+	    -f $(BENCH_OUT)/files.f -j $(THREADS) -o bench -Mdir $(BENCH_OUT)/obj > $(BENCH_OUT)/build.log 2>&1 \
+	    || { tail -n 20 $(BENCH_OUT)/build.log; exit 1; }
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_OUT)/runs.txt
+	@failed=0; while read -r run; do \
+	    result=$$(timeout 120 $(BENCH_OUT)/obj/bench $$run +period_ns=0.888 2>&1 | grep -E '^BENCH (PASS|FAIL)' | tail -n 1); \
+	    echo "$$run: $$result"; [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done < $(BENCH_OUT)/runs.txt; echo "bench: $$failed runs failed"; test $$failed -eq 0
