@@ -64,6 +64,7 @@ SLVT_CASE ?=
 check-slvt:
 	python3 checks/slvt_share.py --limit-percent 32 bre_slice=$(SLICE_SYNTH)/synth.v bre_top=$(TOP_SYNTH)/synth.v \
 	    $(addprefix bre_slice=,$(wildcard $(SLICE_NETLIST))) $(addprefix bre_top=,$(wildcard $(TOP_PLACED_NETLIST))) \
+	    $(addprefix bre_slice=,$(wildcard $(SLICE_ECO)/bre_slice.v)) $(addprefix bre_top=,$(wildcard $(TOP_ECO)/bre_top.v)) \
 	    $(if $(SLVT_CASE),slvt_bad=$(SLVT_CASE))
 	@test -f $(SLICE_NETLIST) || echo "note: the slice is not placed yet ($(SLICE_NETLIST))"
 	@test -f $(TOP_PLACED_NETLIST) || echo "note: the top has no placed netlist yet ($(TOP_PLACED_NETLIST))"
@@ -89,12 +90,11 @@ check-utilization:
 SIGNOFF_SLICE_OUT ?= build/signoff/bre_slice
 SIGNOFF_TOP_OUT ?= build/signoff/bre_top
 FLAT_OUT ?= $(CHECKS_OUT)/flat
-NLDM_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-flat_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
-    $(wildcard $(NLDM_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) $(NLDM_DIR)/fakeram7_64x256.lib
+FLAT_CASE ?=
 
 .PHONY: check-flat-timing
 check-flat-timing:
 	python3 checks/flat_timing.py --slice $(SIGNOFF_SLICE_OUT) --top $(SIGNOFF_TOP_OUT) --out $(FLAT_OUT) \
 	    --run '$(PNR) checks/flat_timing.tcl' \
-	    --liberty slow='$(call flat_liberty,SS)' --liberty fast='$(call flat_liberty,FF)'
+	    --liberty slow='$(call corner_liberty,SS)' --liberty fast='$(call corner_liberty,FF)' \
+	    $(if $(FLAT_CASE),--sdc-folder $(FLAT_CASE))

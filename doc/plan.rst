@@ -490,3 +490,28 @@ is larger than its planned 18,000 cells, mostly because of the crossbar mux
 (about 4,800 cells) and the four copy builders (about 8,500). The slice's 9,352
 flops are 2,375 in the receive FIFO, 579 in the stage-3 register, 5,812 in the
 queues and 586 in the return lanes.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that took the invariant assertions out of the
+RTL (commit "Take the invariant assertions out of the RTL"). From there on an
+RTL change needs a reason from a report, a review or a failing test, and its
+commit names it. The outlines below come from the floorplan scripts at 53%
+utilization in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+   * - ``bre_slice``
+     - 0, 0 to 192.24, 181.44
+     - 0, 0.27 to 192.24, 181.17
+   * - ``bre_top``
+     - 0, 0 to 861.894, 185.76
+     - 194.94, 2.16 to 666.954, 183.6
+
+The top's core holds the rows between the two outer slices, which stand in
+the die outside it, west and east.

@@ -1,0 +1,41 @@
+# FLAT TIMING
+# Both levels' final netlists are linked into one design, the top's SPEF is
+# read for its own nets and each slice's SPEF under its instance path, and
+# the top's constraints are timed with propagated clocks for one corner and
+# one mode.
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set out $::env(FLAT_OUT)
+
+# LIBRARIES
+foreach library $::env(FLAT_LIBERTY) {
+  read_liberty $library
+}
+
+# NETLISTS
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design bre_top
+
+# PARASITICS
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC_FOLDER)/bre_top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# SLACK
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+report_checks -path_delay max -group_path_count 10 -format end > $out/setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -format end > $out/hold_ends.txt
+report_checks -path_delay max -fields {slew cap input_pins} -digits 1 > $out/setup_path.txt
+report_checks -path_delay min -fields {slew cap input_pins} -digits 1 > $out/hold_path.txt
+set report [open $out/slack.txt w]
+puts $report [format "corner %s mode %s setup_ps %.1f hold_ps %.1f" $corner $mode $setup $hold]
+close $report
+puts [format "flat %s %s: setup %.1f ps, hold %.1f ps" $corner $mode $setup $hold]
