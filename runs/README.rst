@@ -264,6 +264,36 @@ before they were committed.
      - 189
      - 19,589
      - 4a20658 +
+   * - `first whole sign-off, slice <slice-first-signoff.rst>`_
+     - slice
+     - sign-off
+     - -74.9
+     - not kept
+     - +0.2
+     - 0
+     - 45,213
+     - 19,789
+     - 4a20658, RTL f26209f
+   * - `first full pass, slice <first-full-pass.rst>`_
+     - slice
+     - sign-off
+     - -302.0
+     - -439,100
+     - -1.7
+     - 0
+     - 275
+     - 19,589
+     - 3aac5a2, RTL c826edb
+   * - `first full pass, top <first-full-pass.rst>`_
+     - top
+     - sign-off
+     - -59.0
+     - -1,782
+     - +12.2
+     - 0
+     - 0
+     - 160,105 (die)
+     - 3aac5a2, RTL c826edb
 
 The pictures show the placed slice of the last slice run (channels and the
 aprons in front of their band-side mouths hatched as keep-outs), the placed
