@@ -29,8 +29,8 @@ their typical-only view and are estimates.
 | copies per 1,000 cycles | at least 4,000 | 4,000 | bench `workload`, commit ffb2dc1 |
 | first-copy latency | at most 12 cycles | 8 | bench `workload`, commit ffb2dc1 |
 | bench at N = 3, 4, 5 | every run passes | 10 of 10 at each | `make bench N=3`, `N=5` ([record](runs/bench-n3-n5.rst)) |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants`, commit 84a8ac6 |
-| coverage | 90% of lines and branches | 100% and 99.5% | sign-off `coverage`, commit 84a8ac6 |
+| mutants | 26 of 30, 14 of 20 | passed at both levels (30 of 30, 20 of 20 on commit 84a8ac6) | whole sign-off runs, commit 3aac5a2 |
+| coverage | 90% of lines and branches | 100% and 99.5% | sign-off `coverage`, commit 84a8ac6, and the whole runs |
 | cells, all levels | about 118,000 | 141,997 at synthesis (slice 29,217, top 25,129) | [cell counts](runs/cell-counts.rst) |
 | slice utilization at the floorplan | 53% | 52.7% | `make check-utilization`, commit 3aac5a2 |
 | SLVT share | at most 32% at each level | slice 32.0% placed and 31.6% routed, top 9.1% placed and 24.9% routed | `make check-slvt`, commit 3aac5a2 |
@@ -38,8 +38,8 @@ their typical-only view and are estimates.
 | M6 over the inner slices (R10) | under 70% | 50% and 46%, no overflow | `make route-top`, commit 3aac5a2 |
 | scan chains | four a slice, under 2,500 flops | 4 x 2,485 | `make place-slice`, commit 3aac5a2 |
 | placed setup slack at SS (issue target) | no worse than -44 ps | slice +45.0 ps, top +33.7 ps | `make place-slice`, `make place-top`, commit 3aac5a2 |
-| setup slack at SS, extracted, after the ECO | at least 0 | slice -304 ps, top -24.3 ps | `make timing-slice`, `make timing-top`, commit 3aac5a2 |
-| hold slack at SS and FF, extracted | at least 0 | slice +0.6 ps, top +8.1 ps | the same runs |
+| setup slack at SS, sign-off | at least 0 | slice -302.0 ps, top -59.0 ps, flat -302.4 ps | whole sign-off runs and `make check-flat-timing`, commit 3aac5a2 |
+| hold slack at SS and FF, sign-off | at least 0 | slice -1.7 ps, top +12.2 ps, flat -1.7 ps | the same runs |
 | detailed-route violations | none | slice 189, top 0 | `make route-slice`, `make route-top` (`ALLOW_DIRTY_ROUTE=1`), commit 3aac5a2 |
 | static IR drop | slice 1%, top 2% | slice 0.35% (2.5 mV), top 2.17% (15.2 mV) | whole sign-off runs, commit 3aac5a2 |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan, commit 3aac5a2 |
@@ -87,14 +87,14 @@ Closed:
   trees, routing, GDS and the slice's routed views, through `make signoff`.
 - First whole sign-off runs of both levels in both modes: `bre_slice`
   SIGNOFF FAIL (21 checks passed; routing, drc, lvs, parasitics, slack and
-  electrical failed), `bre_top` SIGNOFF FAIL (24 checks passed, LVS and routing among them; ir,
-  drc, slack, electrical and levels failed)
+  electrical failed), `bre_top` SIGNOFF FAIL (24 checks passed, LVS and
+  routing among them; ir, drc, slack, electrical and levels failed)
   ([record](runs/first-full-pass.rst)).
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- The slice does not route clean: 189 router faults and one open net in the
-  first-pass route, and setup misses by 302 ps at SS on the write data that
+- The slice does not route clean: 275 markers of the sign-off router check
+  (189 by the flow's router) and one open net in the first-pass route, and setup misses by 302 ps at SS on the write data that
   the channel waists send round by the edge gap, with the RAM clocks about
   130 ps early after routing.
 - The top misses setup by 59 ps at SS on the return lanes of the far east
@@ -106,6 +106,8 @@ Open (each stands in [signoff/pending](signoff/pending)):
 - Flat timing across both levels (`make check-flat-timing`) fails with the
   slice's own misses: setup -302.4 ps at SS and hold -1.7 ps at FF, equal to
   the slice's sign-off figures.
+- `make signoff` has not been run whole from a clean checkout: its stages
+  were run one by one for the first full pass (same targets, same order).
 - The per-neighbor disable ECO and the hand-off to the router's top-level
   team have not started.
 
