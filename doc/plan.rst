@@ -125,12 +125,22 @@ descriptor unchanged. A mask write carries the mask in bits 255:0, the set in
 Slice
 ~~~~~
 
-The receive FIFO holds four beats. Its head drives the RAMs directly: slot 0
-reads the N even RAMs and slot 1 the N odd RAMs at address ``set[6:1]``. A
-write slot enables ``we_in`` only on the RAM of its local target, and only in
-its target slice. Local targets N to 7 match no RAM and are ignored. The head is
-popped, and the RAMs enabled, only when every neighbor queue has room for the
-worst case:
+The receive FIFO holds four beats. Its head drives the RAM addresses and
+enables directly: slot 0 reads the N even RAMs and slot 1 the N odd RAMs at
+address ``set[6:1]``. A write slot enables ``we_in`` only on the RAM of its
+local target, and only in its target slice. Local targets N to 7 match no RAM
+and are ignored.
+
+The write data does not come from the head select. A write waits one cycle at
+the head while its mask is loaded into a 256-bit register of its slot, and is
+popped, writing the RAM, one edge later at the earliest. The write data wires
+to the RAM rows then start at a register and have a whole cycle. In the first
+full pass they hung behind the head select and missed setup by 302 ps at SS
+(``runs/first-full-pass.rst``). A mask write is rare, and the lost cycle does
+not change the order of lookups and writes.
+
+The head is popped, and the RAMs enabled, only when every neighbor queue has
+room for the worst case:
 
   count(n) + lookups in the stage-3 register + lookups in the head <= 6
 
@@ -235,7 +245,8 @@ raises no new request until both are low.
 
 - A mask write is done when the target slice has returned every credit that
   was out at its issue plus its own. The RAM is written at the pop that frees
-  the credit, so done follows the write.
+  the credit, one cycle after the write reached the head, so done follows the
+  write.
 - A map write is done when the map register is written.
 - After its own reset the core looks at the synchronized request once. If it is
   high, the command is answered dropped and not performed.

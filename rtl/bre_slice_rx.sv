@@ -26,7 +26,8 @@ module bre_slice_rx
   output logic [1:0][DESC_W-1:0]          stage_data,     // the beat popped at the last edge
   output logic                            stage_older,
   output logic [1:0][N-1:0]               ram_enable,     // [parity][neighbor]
-  output logic [1:0][N-1:0]               ram_write
+  output logic [1:0][N-1:0]               ram_write,
+  output logic [1:0][BITS-1:0]            write_data
 );
 
   localparam int CREDIT_W = $clog2(RX_DEPTH + 1);
@@ -194,7 +195,43 @@ module bre_slice_rx
     assign room[n] = room_now | (room_after_leave & queue_leaving[n]);
   end
 
-  assign pop = head_present & (&room);
+  // WRITE DATA
+  // A mask write waits one cycle at the head while its mask is loaded into a
+  // register of its own, and the RAM is written at the pop one edge later.
+  // The wires to the RAM rows then start at a register instead of behind the
+  // head select, and have the whole cycle.
+  logic       write_loaded;
+  logic [1:0] head_writes;
+
+  for (genvar s = 0; s < 2; s++) begin : gen_write_data
+    logic                  data_clk;
+    logic [BITS-1:0]       data_q;
+
+    assign head_writes[s] = |head_target[s];
+
+    bre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (head_writes[s] & ~write_loaded),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_q <= head_data[s][BITS-1:0];
+    end
+
+    assign write_data[s] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_loaded <= 1'b0;
+    end else begin
+      write_loaded <= (|head_writes) & ~pop;
+    end
+  end
+
+  assign pop = head_present & (&room) & (~(|head_writes) | write_loaded);
 
   // RAM ENABLES
   for (genvar s = 0; s < 2; s++) begin : gen_slot
