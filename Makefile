@@ -210,3 +210,22 @@ bench: $(if $(N),$(TOP_SYNTH)/bre_pkg.sv)
 	    result=$$(timeout 120 $(BENCH_OUT)/obj/bench $$run +period_ns=0.888 2>&1 | grep -E '^BENCH (PASS|FAIL)' | tail -n 1); \
 	    echo "$$run: $$result"; [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done < $(BENCH_OUT)/runs.txt; echo "bench: $$failed runs failed"; test $$failed -eq 0
+
+# WRITE WAIT CHECK ON A BAD INPUT
+# The bench with the receive FIFO's write wait taken out: the write-wait
+# checker must fire, and the target fails if it does not.
+WRITE_WAIT_BAD := build/cases/write_wait_bad
+
+.PHONY: check-write-wait-bad
+check-write-wait-bad:
+	rm -rf $(WRITE_WAIT_BAD) && mkdir -p $(WRITE_WAIT_BAD)
+	cp -r rtl $(WRITE_WAIT_BAD)/rtl
+	patch -s -d $(WRITE_WAIT_BAD) -p1 < tests/cases/write_wait_bad/no_wait.patch
+	sed 's#^rtl/#$(WRITE_WAIT_BAD)/rtl/#' tb/bre_tb.f > $(WRITE_WAIT_BAD)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bre_tb \
+	    -f $(WRITE_WAIT_BAD)/files.f -j $(THREADS) -o bench -Mdir $(WRITE_WAIT_BAD)/obj > $(WRITE_WAIT_BAD)/build.log 2>&1 \
+	    || { tail -n 20 $(WRITE_WAIT_BAD)/build.log; exit 1; }
+	timeout 120 $(WRITE_WAIT_BAD)/obj/bench +test=directed +period_ns=0.888 > $(WRITE_WAIT_BAD)/run.log 2>&1 || true
+	@if grep -q 'one cycle after its head changed' $(WRITE_WAIT_BAD)/run.log; then \
+	    echo "write-wait check fired on the bad case, as it must"; \
+	else echo "FAIL  write-wait check did not fire on the bad case"; exit 1; fi

@@ -7,6 +7,16 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Functional mode holds the scan enable low, so the scan muxes and clock gate test pins stay off.
 set_case_analysis 0 [get_ports scan_en]
 
+# RAM WRITE DATA
+# A mask write waits a cycle at the receive FIFO's head before its RAM write
+# (bre_slice_rx), so the head select reaches wd_in over two cycles. The data
+# only counts at a write. tb/bre_write_wait_check.sv checks in every bench run
+# that no RAM write follows a pop or a write into the head entry at the edge
+# before.
+set ram_write_data [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x256" *] -filter "name =~ wd_in*"]
+set_multicycle_path -setup 2 -to $ram_write_data
+set_multicycle_path -hold 1 -to $ram_write_data
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -36,7 +36,6 @@ module bre_slice
   logic [1:0][DESC_W-1:0]         stage_data;
   logic [1:0][N-1:0]              ram_enable;
   logic [1:0][N-1:0]              ram_write;
-  logic [1:0][BITS-1:0]           write_data;
   logic [1:0][N-1:0][BITS-1:0]    ram_data;
   logic [1:0]                     stage_lookup;
   logic                           stage_older;
@@ -69,8 +68,7 @@ module bre_slice
     .stage_data   (stage_data),
     .stage_older  (stage_older),
     .ram_enable   (ram_enable),
-    .ram_write    (ram_write),
-    .write_data   (write_data)
+    .ram_write    (ram_write)
   );
 
   // MASK RAMS AND NEIGHBOR QUEUES
@@ -80,7 +78,7 @@ module bre_slice
       .enable     (ram_enable[0][n]),
       .write      (ram_write[0][n]),
       .address    (head_data[0][BITS+1 +: SET_W-1]),
-      .write_data (write_data[0]),
+      .write_data (head_data[0][BITS-1:0]),
       .read_data  (ram_data[0][n])
     );
 
@@ -89,7 +87,7 @@ module bre_slice
       .enable     (ram_enable[1][n]),
       .write      (ram_write[1][n]),
       .address    (head_data[1][BITS+1 +: SET_W-1]),
-      .write_data (write_data[1]),
+      .write_data (head_data[1][BITS-1:0]),
       .read_data  (ram_data[1][n])
     );
 

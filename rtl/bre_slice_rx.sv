@@ -26,8 +26,7 @@ module bre_slice_rx
   output logic [1:0][DESC_W-1:0]          stage_data,     // the beat popped at the last edge
   output logic                            stage_older,
   output logic [1:0][N-1:0]               ram_enable,     // [parity][neighbor]
-  output logic [1:0][N-1:0]               ram_write,
-  output logic [1:0][BITS-1:0]            write_data
+  output logic [1:0][N-1:0]               ram_write
 );
 
   localparam int CREDIT_W = $clog2(RX_DEPTH + 1);
@@ -195,43 +194,25 @@ module bre_slice_rx
     assign room[n] = room_now | (room_after_leave & queue_leaving[n]);
   end
 
-  // WRITE DATA
-  // A mask write waits one cycle at the head while its mask is loaded into a
-  // register of its own, and the RAM is written at the pop one edge later.
-  // The wires to the RAM rows then start at a register instead of behind the
-  // head select, and have the whole cycle.
+  // WRITE WAIT
+  // A mask write waits one cycle at the head before it can pop, so its RAM
+  // write comes two edges or more after the head select settles. The write
+  // data wires to the RAM rows go round by the edge gaps and are timed over
+  // two cycles (a multicycle path in the constraints, checked in the bench).
   logic       write_loaded;
-  logic [1:0] head_writes;
+  logic       head_write;
 
-  for (genvar s = 0; s < 2; s++) begin : gen_write_data
-    logic                  data_clk;
-    logic [BITS-1:0]       data_q;
-
-    assign head_writes[s] = |head_target[s];
-
-    bre_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (head_writes[s] & ~write_loaded),
-      .scan_en   (scan_en),
-      .gated_clk (data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-      data_q <= head_data[s][BITS-1:0];
-    end
-
-    assign write_data[s] = data_q;
-  end
+  assign head_write = |head_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_loaded <= 1'b0;
     end else begin
-      write_loaded <= (|head_writes) & ~pop;
+      write_loaded <= head_write & ~pop;
     end
   end
 
-  assign pop = head_present & (&room) & (~(|head_writes) | write_loaded);
+  assign pop = head_present & (&room) & (~head_write | write_loaded);
 
   // RAM ENABLES
   for (genvar s = 0; s < 2; s++) begin : gen_slot
