@@ -131,13 +131,19 @@ address ``set[6:1]``. A write slot enables ``we_in`` only on the RAM of its
 local target, and only in its target slice. Local targets N to 7 match no RAM
 and are ignored.
 
-The write data does not come from the head select. A write waits one cycle at
-the head while its mask is loaded into a 256-bit register of its slot, and is
-popped, writing the RAM, one edge later at the earliest. The write data wires
-to the RAM rows then start at a register and have a whole cycle. In the first
-full pass they hung behind the head select and missed setup by 302 ps at SS
-(``runs/first-full-pass.rst``). A mask write is rare, and the lost cycle does
-not change the order of lookups and writes.
+A write waits one cycle at the head before it can pop, so its RAM write comes
+at least two edges after the head select settles, and the write data is timed
+to ``wd_in`` over two cycles (a multicycle path, with its reason in the
+constraints). The write data wires go round by the edge gaps (below), and in
+the first full pass they missed setup by 302 ps at SS over one cycle
+(``runs/first-full-pass.rst``). The two cycles hold only if no RAM write
+follows a pop or a write into the head entry at the edge before, and a
+checker bound into every run of ``make bench`` (``tb/bre_write_wait_check.sv``)
+fails the run if one does. It fires on the FIFO without the wait
+(``make check-write-wait-bad``). A register for the write data was tried
+first, but its 512 flops took the slice's scan chains over 2,500 flops each,
+and the slice has four chain ports. Mask writes are rare, and the lost cycle
+does not change the order of lookups and writes.
 
 The head is popped, and the RAMs enabled, only when every neighbor queue has
 room for the worst case:
@@ -245,8 +251,8 @@ raises no new request until both are low.
 
 - A mask write is done when the target slice has returned every credit that
   was out at its issue plus its own. The RAM is written at the pop that frees
-  the credit, one cycle after the write reached the head, so done follows the
-  write.
+  the credit, at least one cycle after the write reached the head, so done
+  follows the write.
 - A map write is done when the map register is written.
 - After its own reset the core looks at the synchronized request once. If it is
   high, the command is answered dropped and not performed.
@@ -501,6 +507,38 @@ is larger than its planned 18,000 cells, mostly because of the crossbar mux
 (about 4,800 cells) and the four copy builders (about 8,500). The slice's 9,352
 flops are 2,375 in the receive FIFO, 579 in the stage-3 register, 5,812 in the
 queues and 586 in the return lanes.
+
+The design has grown since N was chosen, and the planned size is now the
+measured one below, not 118,000. Every step was a change of function or
+timing with its own reason, and none of them was taken to reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - slice cells
+     - top's own cells
+     - four slices and top
+   * - first full RTL, N = 4 (9b38e12)
+     - 25,331
+     - 22,982
+     - 124,306
+   * - queues six deep, stage register out, copy ports registered (c826edb)
+     - 29,217
+     - 25,129
+     - 141,997
+   * - write wait at the receive FIFO's head (this change)
+     - 29,272
+     - 25,129
+     - 142,217
+
+The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
+four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
+taking the stage register out saved its 579 flops but moved the beat's select
+into the FIFO (f753de2). The spine grew by 2,147 cells when the copy ports were registered
+at their pins (dfd8cdb). The requirements give 118,000 as an estimate and
+accept N from 3 to 5 once trial synthesis gives the area, so the design keeps
+N = 4 at 142,217 cells, 1.21 times the estimate.
 
 RTL freeze
 ----------
