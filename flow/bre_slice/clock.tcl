@@ -41,8 +41,13 @@ estimate_parasitics -placement
 # goes on the early tree net that brings the pair nearest the aim at the worse
 # of the two. Only nets ahead of every clock gate and with an even number of
 # inversions qualify.
+# The aim is set at the registers' mean here, although about 50 ps early is
+# wanted after routing. In the first full pass the branches met their aim of
+# 50 ps to within 26 to 42 ps on this stage's estimate, but after routing the
+# registers' mean had grown by about 65 ps more than the branches, and the RAMs
+# were clocked 130 ps early.
 set ::clock_tree_built 1
-set ram_early 50.0
+set ram_early 0.0
 set driver_inset 6.0           ;# into the band from the RAM row's inner edge
 set pair_reach 30.0
 set repeater_spacing 30.0
@@ -166,6 +171,14 @@ report_clock_tree $rams
 report_slack "after the tree"
 report_checks -path_delay min -scene fast -group_path_count 3 -endpoint_path_count 1
 report_checks -path_delay max -scene slow -group_path_count 2 -endpoint_path_count 1
+
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by place before the tree stood, so neighbouring
+# flops in a chain often hang on leaves whose arrivals differ by more than a
+# scan flop's clock-to-output, and hold repair then padded thousands of hops.
+# Each chain now runs from its latest leaves to its earliest.
+source $flow_dir/scan/restitch.tcl
+estimate_parasitics -placement
 
 # PORT BUFFERS
 # Every switching port gets a buffer beside its pin. A broadcast data bit

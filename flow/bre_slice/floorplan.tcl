@@ -70,6 +70,19 @@ if {$height_min > $height_util} {
   puts "height set by the RAM rows ([format %.1f $height_min] um), not by utilization"
 }
 
+# FROZEN OUTLINE
+# At N = 4 the outline was frozen with the RTL, and the top and its pin plan
+# are built on it. Later RTL changes fill it a little more rather than move it.
+set frozen_outline {4 {192.24 181.44}}
+if {[dict exists $frozen_outline $neighbors]} {
+  lassign [dict get $frozen_outline $neighbors] frozen_width frozen_height
+  if {abs($frozen_width - $width) > 0.001} {
+    error "the RAM rows need a width of $width um, not the frozen $frozen_width um"
+  }
+  puts [format "frozen outline: height %.2f um kept, where the utilization would give %.2f um" $frozen_height $height]
+  set height $frozen_height
+}
+
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $core_margin $width [expr {$height - $core_margin}]] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

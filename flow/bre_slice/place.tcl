@@ -61,9 +61,6 @@ foreach blockage $turn_blockages {
 }
 
 # SCAN CHAINS
-set scan_chains {0 clk 1 clk 2 clk 3 clk}
-set scan_sync_first {*.stage1* */stage1*}
-set scan_chain_limit 2500
 source $flow_dir/scan/stitch.tcl
 check_constraints
 
@@ -93,44 +90,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # on M2 and M4, and M5 over each RAM row is counted too.
 global_route -allow_congestion -congestion_report_file [stage_dir place]/congestion.rpt
 
-set mouth_depth 1.0
-set rams [macros_of fakeram7_64x256]
-set die [[ord::get_db_block] getDieArea]
-set middle [to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
-set mouths {}
-foreach pin_channel [pin_channels $rams 30.0] {
-  lassign $pin_channel name x1 y1 x2 y2
-  set width [format %.1f [expr {$x2 - $x1}]]
-  set south_end [expr {$y1 > $middle ? "band" : "edge"}]
-  set north_end [expr {$y2 < $middle ? "band" : "edge"}]
-  lappend mouths [list "$name $width um, $south_end end" $x1 [expr {$y1 - $mouth_depth}] $x2 [expr {$y1 + $mouth_depth}]]
-  lappend mouths [list "$name $width um, $north_end end" $x1 [expr {$y2 - $mouth_depth}] $x2 [expr {$y2 + $mouth_depth}]]
-}
-
-set row_spans {}
-foreach ram $rams {
-  set box [$ram getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
-}
-set ram_rows {}
-set gaps {}
-dict for {y1 spans} $row_spans {
-  set x1 [to_microns [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]]]
-  set x2 [to_microns [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]]]
-  set y2 [to_microns [lindex $spans 0 2]]
-  set y1 [to_microns $y1]
-  lappend ram_rows [list "over the RAMs at y = [format %.1f $y1]" $x1 $y1 $x2 $y2]
-  if {$y1 > $middle} {
-    lappend gaps [list "north gap" $x1 $y2 $x2 [to_microns [$die yMax]]]
-  } elseif {$y2 < $middle} {
-    lappend gaps [list "south gap" $x1 [to_microns [$die yMin]] $x2 $y1]
-  }
-}
-set worst [report_regions $mouths {M3 M5} 0.70 [stage_dir place]/congestion_mouths.tsv]
-set worst_over_rams [report_regions $ram_rows {M5} 0.70 [stage_dir place]/congestion_rams.tsv]
-set worst_gaps [report_regions $gaps {M2 M4} 0.70 [stage_dir place]/congestion_gaps.tsv]
-puts [format "worst mouth use %.0f %%, M5 over the RAMs %.0f %%, gaps %.0f %%, overflow %.0f tracks on M2 to M5" \
-  [expr {100 * $worst}] [expr {100 * $worst_over_rams}] [expr {100 * $worst_gaps}] [routing_overflow {M2 M3 M4 M5}]]
+report_channel_mouths [stage_dir place]
 
 save_stage place
 write_verilog [stage_dir place]/place.v

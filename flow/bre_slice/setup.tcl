@@ -24,6 +24,11 @@ proc set_routing_capacity {} {
   }
 }
 
+# SCAN CHAINS
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
+set scan_sync_first {*.stage1* */stage1*}
+set scan_chain_limit 2500
+
 # CELLS KEPT OUT
 # Repairs keep to the cells that synthesis was allowed.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC* SDF* DFFASRHQN*}

@@ -69,3 +69,25 @@ proc clock_port {net} {
   }
   return ""
 }
+
+# CHAIN HELPERS
+proc is_sync_first_stage {flop} {
+  global scan_sync_first
+  foreach pattern $scan_sync_first {
+    if {[string match $pattern [$flop getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# SDFH and SDFL give only QN: a flop's output net, made where QN is unused.
+proc output_net {flop} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$flop getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}

@@ -55,16 +55,6 @@ proc band_order {flops} {
   return $order
 }
 
-proc is_sync_first_stage {flop} {
-  global scan_sync_first
-  foreach pattern $scan_sync_first {
-    if {[string match $pattern [$flop getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set chain_flops {}
 dict for {port chains} $chains_by_port {
   set flops {}
@@ -134,16 +124,6 @@ proc free_output {net} {
       }
     }
   }
-}
-
-proc output_net {flop} {
-  set iterm [$flop findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$flop getName]_scan]
-    $iterm connect $net
-  }
-  return $net
 }
 
 # Each chain's ends are gated with scan_en: an AND2 of scan_in and scan_en
