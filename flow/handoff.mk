@@ -139,17 +139,17 @@ $(HANDOFF)/spef/bre_top_%.spef: $(HANDOFF_TOP_DB)/bre_top.odb $(KIT)/rcx_pattern
 	$(call handoff_session,bre_top,extract,$(HANDOFF_TOP_LEF),$(HANDOFF_TOP_SLOW),FLOW_CORNER=$* FLOW_DB=$<,extract_bre_top_$*)
 
 # CONSTRAINTS
-# Each mode's constraints as read on the routed database, with the port
-# delays resolved.
-$(HANDOFF)/sdc/bre_slice.%.sdc: $(HANDOFF_SLICE_DB)/bre_slice.odb constraints/bre_slice.%.sdc $(SIGNOFF_SDC) \
-    flow/handoff/constraints.tcl
+# Each mode's constraints as read on the routed database and its
+# extraction, with the port delays resolved.
+$(HANDOFF)/sdc/bre_slice.%.sdc: $(HANDOFF_SLICE_DB)/bre_slice.odb $(HANDOFF_SLICE_DB)/bre_slice.spef \
+    constraints/bre_slice.%.sdc $(SIGNOFF_SDC) flow/handoff/constraints.tcl
 	$(call handoff_session,bre_slice,constraints,$(KIT_LEF),$(HANDOFF_SLICE_SLOW),\
-	    FLOW_MODE=$* FLOW_DB=$< FLOW_SDC=$(word 2,$^),constraints_bre_slice_$*)
+	    FLOW_MODE=$* FLOW_DB=$< FLOW_SPEF=$(word 2,$^) FLOW_SDC=$(word 3,$^),constraints_bre_slice_$*)
 
-$(HANDOFF)/sdc/bre_top.%.sdc: $(HANDOFF_TOP_DB)/bre_top.odb constraints/bre_top.%.sdc $(SIGNOFF_SDC) \
-    flow/handoff/constraints.tcl $(HANDOFF_SLICE_VIEWS)/bre_slice_slow.lib
+$(HANDOFF)/sdc/bre_top.%.sdc: $(HANDOFF_TOP_DB)/bre_top.odb $(HANDOFF_TOP_DB)/bre_top.spef \
+    constraints/bre_top.%.sdc $(SIGNOFF_SDC) flow/handoff/constraints.tcl $(HANDOFF_SLICE_VIEWS)/bre_slice_slow.lib
 	$(call handoff_session,bre_top,constraints,$(HANDOFF_TOP_LEF),$(HANDOFF_TOP_SLOW),\
-	    FLOW_MODE=$* FLOW_DB=$< FLOW_SDC=$(word 2,$^),constraints_bre_top_$*)
+	    FLOW_MODE=$* FLOW_DB=$< FLOW_SPEF=$(word 2,$^) FLOW_SDC=$(word 3,$^),constraints_bre_top_$*)
 
 # PIN ORDER
 # The pin tables in doc/ come from the same routed DEFs.
