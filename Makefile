@@ -53,6 +53,7 @@ include tools/tools.mk
 -include flow/back.mk
 -include flow/top_back.mk
 -include checks/checks.mk
+-include eco/eco.mk
 
 all: lint synth-slice synth-top
 
