@@ -36,3 +36,31 @@ lint-eco: $(ECO_BUILD)/rtl.applied
 	    $(ECO_SLICE_RTL) $(ECO_RAM_MODEL) -v $(KIT_CELLS)
 	verilator --lint-only -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module bre_top \
 	    $(ECO_TOP_RTL) $(ECO_RAM_MODEL) -v $(KIT_CELLS)
+
+# SYNTHESIS
+# The patched slice goes through the frozen slice's synthesis recipe, into folders of its own.
+.PHONY: synth-slice-eco eq-slice-eco
+
+ECO_SLICE_SYNTH := build/bre_slice_eco/synth
+
+synth-slice-eco: $(ECO_SLICE_SYNTH)/synth.v
+
+$(ECO_SLICE_SYNTH)/inputs.md5: $(ECO_BUILD)/rtl.applied FORCE
+	$(call stamp,$(ECO_SLICE_RTL) constraints/bre_slice.func.sdc $(SIGNOFF_SDC) tools/synth.tcl tools/tools.mk $(LIBERTY),$(SYNTHESIS_VERSION) $(SLVT_LIMIT))
+
+$(ECO_SLICE_SYNTH)/synth.v: $(ECO_SLICE_SYNTH)/inputs.md5
+	$(call synthesize,bre_slice,$(ECO_SLICE_SYNTH),constraints/bre_slice.func.sdc,$(ECO_SLICE_RTL),,rst_n)
+	@cat $(ECO_SLICE_SYNTH)/cells.txt
+
+# EQUIVALENCE
+# The patched RTL is the reference. The layout ECO names its own netlist here once it has one.
+ECO_SLICE_NETLIST ?= $(ECO_SLICE_SYNTH)/synth.v
+ECO_SLICE_EQ := build/bre_slice_eco/eq
+
+eq-slice-eco: $(ECO_SLICE_EQ)/equivalent
+
+$(ECO_SLICE_EQ)/inputs.md5: $(ECO_SLICE_NETLIST) $(ECO_SLICE_SYNTH)/synth.v FORCE
+	$(call stamp,$(ECO_SLICE_NETLIST) $(ECO_SLICE_SYNTH)/inputs.md5 $(ECO_SLICE_RTL) $(LIBERTY) tools/tools.mk $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
+
+$(ECO_SLICE_EQ)/equivalent: $(ECO_SLICE_EQ)/inputs.md5
+	$(call prove,bre_slice,$(ECO_SLICE_EQ),$(ECO_SLICE_NETLIST),$(ECO_SLICE_RTL),,clk,$(ECO_SLICE_SYNTH)/hints)
