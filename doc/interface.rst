@@ -231,7 +231,8 @@ so each access takes two ``pclk`` cycles. Unused fields read as zero.
      - target slice
    * - 14:12
      - ``TARGET``
-     - local neighbor in the slice; values N to 7 are reserved
+     - local neighbor in the slice; 7 in a mask write selects the neighbor
+       disable, and the other values from N up are reserved
    * - 17:16
      - ``PORT``
      - copy port of a map write
@@ -265,8 +266,9 @@ A **mask write** (``OP`` = 0) writes ``MASK0`` to ``MASK7`` as the mask of
 neighbor ``TARGET`` of slice ``SLICE`` for set ``SET``. The core issues it behind
 every descriptor that was accepted before the core took the command, on the
 same edge included. It is answered done after the target slice has written the
-RAM. With ``TARGET`` at N or above, no RAM is written and the command is
-answered done once it has passed the target slice.
+RAM. With ``TARGET`` from N to 6, no RAM is written and the command is
+answered done once it has passed the target slice. ``TARGET`` = 7 makes it a
+disable write (below).
 
 A **map write** (``OP`` = 1) moves global neighbor ``SLICE`` * N + ``TARGET``
 to copy port ``PORT``. The core stops issuing descriptors at the command's place
@@ -281,6 +283,74 @@ outstanding. A dropped mask write may or may not have reached the RAM: the mask
 is either the old or the new one, and software must repeat the write. A dropped
 map write has not changed the map, which the core reset has set to its default
 anyway.
+
+Neighbor disable
+----------------
+
+This command was added after sign-off, as an ECO of the slice. The slice as
+signed off treats ``TARGET`` = 7 as reserved.
+
+Every neighbor has a disable bit, held in its slice. While the bit is set, the
+neighbor receives no new copies, so that software can stop the traffic to a
+neighbor that is down without rewriting its masks. The other neighbors are not
+affected, and throughput, latency and copy order stay as specified above.
+
+A **disable write** is a mask write (``OP`` = 0) with ``TARGET`` = 7. It
+writes all N disable bits of slice ``SLICE`` at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - disable write
+   * - ``CMD.OP``
+     - 0
+   * - ``CMD.TARGET``
+     - 7
+   * - ``CMD.SLICE``
+     - slice whose bits are written
+   * - ``CMD.SET``
+     - ignored
+   * - ``MASK0`` bits N-1:0
+     - new disable bits: bit n for local neighbor n, which is global neighbor
+       ``SLICE`` * N + n. 1 disables the neighbor, 0 enables it.
+   * - other bits of ``MASK0`` to ``MASK7``
+     - ignored
+
+The command is issued, ordered and answered exactly like a mask write. The
+core issues it behind every descriptor accepted before the core took the
+command, and it is answered done after the target slice has taken the new bits.
+A map write (``OP`` = 1) with ``TARGET`` = 7 is still a write to a reserved
+target.
+
+Whether a lookup is replicated to a neighbor depends on its acceptance:
+
+- A lookup accepted before the disable write is issued is replicated with the
+  old bit.
+- A lookup accepted after the command's answer is read as done is replicated
+  with the new bit: no copy for a disabled neighbor, copies as usual for an
+  enabled one.
+- A lookup accepted in between sees either.
+
+Copies made before a neighbor is disabled are not removed. A copy waiting in
+the neighbor's queue, in a slice return lane, in the crossbar or in a copy
+builder leaves on the neighbor's port in order, and the queue drains at its
+usual rate. Clearing the bit with another disable write enables the neighbor
+again for lookups accepted after its answer. The bit belongs to the neighbor,
+not to its port, so a map write that moves a disabled neighbor leaves it
+disabled.
+
+A disable write needs no room in a neighbor queue and does not wait for a
+copy port. It waits only behind the descriptors accepted before it, which may
+themselves wait while a port stalls.
+
+The bits cannot be read back. No APB register shows them, so software keeps its
+own copy, and ``DONE`` tells it that a write has taken effect. ``MASK0`` to
+``MASK7`` and ``CMD`` read back what software wrote, as for any command.
+
+After a core reset every neighbor is enabled (see Resets), so a dropped
+disable write leaves every neighbor enabled and software must write the bits
+again. ``presetn`` alone does not change them.
 
 Resets
 ------
@@ -301,9 +371,10 @@ working.
        third rising edge of ``clk`` after ``rst_n`` falls, and the logic
        behind them is reset from the next edge, so a transfer made while
        ready was still high lands before the reset and is then lost with the
-       rest of the engine's contents. The map returns to its default. The
-       masks in the RAMs are kept. A command already taken by the core is
-       lost and its answer is dropped. The APB side keeps working.
+       rest of the engine's contents. The map returns to its default, and
+       every neighbor disable bit is cleared. The masks in the RAMs are
+       kept. A command already taken by the core is lost and its answer is
+       dropped. The APB side keeps working.
    * - ``presetn``
      - ``presetn`` passes through a two-stage synchronizer on ``pclk``.
        ``pready`` and ``pslverr`` are low, and ``prdata`` is zero, from the
@@ -345,9 +416,16 @@ Requests that meet
      - waits until the engine is empty, then moves the neighbor
    * - map write and mask write
      - a single command is outstanding at a time, so they never meet
+   * - disable write and a lookup of the same neighbor
+     - decided by acceptance order, as under Neighbor disable
+   * - disable write and a mask or map write of the same neighbor
+     - a single command is outstanding at a time, so they never meet
+   * - disable write while the neighbor's port stalls
+     - taken once the descriptors ahead of it are taken; copies already made
+       wait for the port
    * - ``CMD`` write while ``BUSY``
      - ``pslverr``, ignored
-   * - mask or map write to a reserved ``TARGET``
+   * - mask write to ``TARGET`` N to 6, map write to ``TARGET`` N to 7
      - nothing changes, answered done
    * - ``rst_n`` alone during traffic or a command
      - as under Resets; the command is answered dropped
