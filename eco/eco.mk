@@ -65,3 +65,20 @@ $(ECO_SLICE_EQ)/inputs.md5: $(ECO_SLICE_NETLIST) $(ECO_SLICE_SYNTH)/synth.v FORC
 $(ECO_SLICE_EQ)/equivalent: $(ECO_SLICE_EQ)/inputs.md5
 	$(call prove,bre_slice,$(ECO_SLICE_EQ),$(ECO_SLICE_NETLIST),$(ECO_SLICE_RTL),,clk,$(ECO_SLICE_SYNTH)/hints)
 
+# BENCH
+# The bench of the patched copy, built from its own file list, runs every run of design_eco.json.
+.PHONY: bench-eco
+
+ECO_BENCH := build/bench-eco
+
+bench-eco: $(ECO_BUILD)/applied
+	@mkdir -p $(ECO_BENCH)
+	sed -E 's#^(rtl|tb|model)/#$(ECO_BUILD)/\1/#' $(ECO_BUILD)/tb/bre_tb.f > $(ECO_BENCH)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bre_tb \
+	    -f $(ECO_BENCH)/files.f -j $(THREADS) -o bench -Mdir $(ECO_BENCH)/obj > $(ECO_BENCH)/build.log 2>&1 \
+	    || { tail -n 20 $(ECO_BENCH)/build.log; exit 1; }
+	python3 -c 'import json; print("\n".join(json.load(open("design_eco.json"))["bench"]["plusargs"]))' > $(ECO_BENCH)/runs.txt
+	@failed=0; while read -r run; do \
+	    result=$$(timeout 120 $(ECO_BENCH)/obj/bench $$run +period_ns=0.888 2>&1 | grep -E '^BENCH (PASS|FAIL)' | tail -n 1); \
+	    echo "$$run: $$result"; [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done < $(ECO_BENCH)/runs.txt; echo "bench-eco: $$failed runs failed"; test $$failed -eq 0
