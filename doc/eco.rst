@@ -167,8 +167,9 @@ Sign-off configurations
 -----------------------
 
 Each level gets an ECO configuration beside the frozen one, with the same
-limits. The slice's names ``designs/bre_slice_eco.json``, the top's
-``design_eco.json``. Both descriptions take every RTL, model and bench file
+limits. The slice's configuration names the design description
+``designs/bre_slice_eco.json`` and the top's names ``design_eco.json``. Both
+descriptions take every RTL, model and bench file
 from ``build/eco``, which make builds by copying ``rtl/``, ``tb/`` and
 ``model/`` and applying every patch in ``eco/`` (``make rtl-eco``). Their
 bench runs are the ten existing runs, followed by the ECO's own runs. A bench
@@ -187,10 +188,10 @@ final netlist register by register.
      - keep
    * - slice
      - ``build/bre_slice/eco/bre_slice.def`` (frozen, routed)
-     - ports, pins, pin order, outline
+     - ``ports``, ``pins``, ``pin_order``, ``outline``
    * - top
      - ``build/bre_top/eco/bre_top.def`` (frozen, routed)
-     - netlist, placement, pins, pin order, outline
+     - ``netlist``, ``placement``, ``pins``, ``pin_order``, ``outline``
 
 The slice cannot keep its logic, because the ECO adds registers and gates.
 The top keeps its netlist and placement, since nothing in it changes. If the
@@ -199,9 +200,8 @@ before the top's database changes.
 
 The ECO configurations have these targets on the figures of the frozen
 check. The bounds follow from the count above: about 60 cells of logic and
-flops, up to 90 buffers for hold and fanout, about three nets touched or added
-per new cell, and about two nets rerouted for each cell that legalization
-moves.
+flops, up to 90 buffers for hold and fanout, three nets touched or added for
+each new cell, and two nets rerouted for each cell that legalization moves.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ moves.
      - 300
      - 0
    * - ``nets_rerouted``
-     - 1,000
+     - 1,050
      - 0
 
 What is rerun
@@ -244,7 +244,7 @@ Open points
 - The frozen RTL has 10,452 flops in the slice, 512 more than the 4 x 2,485
   of the first full pass, because of the write-data register. Four chains of
   fewer than 2,500 flops cannot hold them, with or without the ECO's 12. This
-  is settled in the frozen slice, before the ECO.
+  must be settled in the frozen slice, before the ECO.
 - The existing bench run ``+test=reserved`` writes target 7 with every mask
   bit set and then expects copies to every neighbor. On the patched RTL every
   neighbor is disabled, and the run fails (80,115 errors). The ECO's bench
