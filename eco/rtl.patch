@@ -1,11 +1,11 @@
 --- a/rtl/bre_slice_rx.sv
 +++ b/rtl/bre_slice_rx.sv
-@@ -27,20 +27,24 @@
+@@ -26,20 +26,24 @@
+   output logic [1:0][DESC_W-1:0]          stage_data,     // the beat popped at the last edge
    output logic                            stage_older,
    output logic [1:0][N-1:0]               ram_enable,     // [parity][neighbor]
-   output logic [1:0][N-1:0]               ram_write,
--  output logic [1:0][BITS-1:0]            write_data
-+  output logic [1:0][BITS-1:0]            write_data,
+-  output logic [1:0][N-1:0]               ram_write
++  output logic [1:0][N-1:0]               ram_write,
 +  output logic [N-1:0]                    neighbor_disable  // 1: the neighbor gets no copies
  );
  
@@ -27,7 +27,7 @@
  
    assign beat_in = bc0_valid | bc1_valid;
    assign incoming_lookup = {bc1_valid & ~bc1_write, bc0_valid & ~bc0_write};
-@@ -50,12 +54,16 @@
+@@ -49,12 +53,16 @@
      assign incoming_target[1][n] = bc1_valid & bc1_write & (bc1_data[SLICE_LSB +: 2] == slice_id) & (bc1_data[TARGET_LSB +: 3] == 3'(n));
    end
  
@@ -44,7 +44,7 @@
    logic [RX_DEPTH-1:0][1:0][DESC_W-1:0]   entry_data;
    logic [RX_DEPTH-1:0]                    entry_older;
  
-@@ -63,6 +71,7 @@
+@@ -62,6 +70,7 @@
      logic                   entry_clk;
      logic [1:0]             lookup_q;
      logic [1:0][N-1:0]      target_q;
@@ -52,7 +52,7 @@
      logic [1:0][DESC_W-1:0] data_q;
      logic                   older_q;
  
-@@ -76,12 +85,14 @@
+@@ -75,12 +84,14 @@
      always_ff @(posedge entry_clk) begin
        lookup_q <= incoming_lookup;
        target_q <= incoming_target;
@@ -67,7 +67,7 @@
      assign entry_data[k] = data_q;
      assign entry_older[k] = older_q;
    end
-@@ -163,12 +174,29 @@
+@@ -162,12 +173,29 @@
      end
    end
  
@@ -122,8 +122,8 @@
    end
 --- a/rtl/bre_slice.sv
 +++ b/rtl/bre_slice.sv
-@@ -39,6 +39,8 @@
-   logic [1:0][BITS-1:0]           write_data;
+@@ -38,6 +38,8 @@
+   logic [1:0][N-1:0]              ram_write;
    logic [1:0][N-1:0][BITS-1:0]    ram_data;
    logic [1:0]                     stage_lookup;
 +  logic [N-1:0]                   neighbor_disable;
@@ -131,17 +131,17 @@
    logic                           stage_older;
    logic [N-1:0][1:0]              hit;
    logic [N-1:0][1:0][DESC_W-1:0]  result;
-@@ -70,7 +72,8 @@
+@@ -68,7 +70,8 @@
+     .stage_data   (stage_data),
      .stage_older  (stage_older),
      .ram_enable   (ram_enable),
-     .ram_write    (ram_write),
--    .write_data   (write_data)
-+    .write_data   (write_data),
+-    .ram_write    (ram_write)
++    .ram_write    (ram_write),
 +    .neighbor_disable (neighbor_disable)
    );
  
    // MASK RAMS AND NEIGHBOR QUEUES
-@@ -97,7 +100,7 @@
+@@ -95,7 +98,7 @@
        .clk      (clk),
        .rst_n    (rst_n),
        .scan_en  (scan_en),
@@ -150,7 +150,7 @@
        .hit      (hit[n]),
        .older    (stage_older),
        .incoming (result[n]),
-@@ -117,7 +120,9 @@
+@@ -115,7 +118,9 @@
      .head_lookup  (head_lookup),
      .stage_data   (stage_data),
      .ram_data     (ram_data),
