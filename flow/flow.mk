@@ -20,6 +20,22 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 corner_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
     $(firstword $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) $(NLDM)/fakeram7_64x256.lib
 
+# RAM ARRANGEMENT
+# The slice's RAMs stand in rows along its north and south edges.
+# SLICE_RAMS=columns builds the trial with a RAM column on the west edge
+# instead, from its own floorplan script and into folders of its own; the
+# synthesized netlist is shared.
+SLICE_RAMS ?= rows
+ifeq ($(SLICE_RAMS),columns)
+VARIANT := $(VARIANT)-columns
+SLICE_FLOORPLAN_SCRIPT := flow/bre_slice/floorplan_columns.tcl
+else ifeq ($(SLICE_RAMS),rows)
+SLICE_FLOORPLAN_SCRIPT := flow/bre_slice/floorplan.tcl
+else
+$(error SLICE_RAMS must be rows or columns)
+endif
+export FLOW_SLICE_RAMS = $(SLICE_RAMS)
+
 SLICE_FLOORPLAN := build/bre_slice/floorplan$(VARIANT)
 SLICE_PLACE := build/bre_slice/place$(VARIANT)
 SLICE_VIEWS := build/bre_slice/views$(VARIANT)
@@ -31,12 +47,12 @@ TOP_PLACE := build/bre_top/place$(VARIANT)
 SLICE_NETLIST = $(SLICE_PLACE)/place.v
 SLICE_EARLY = $(SLICE_PLACE)/place.def
 
-# $(call layout,level,stage,netlist,constraints,LEF files,Liberty files[,more variables,log suffix])
+# $(call layout,level,stage,netlist,constraints,LEF files,Liberty files[,more variables,log suffix,script])
 define layout
 @mkdir -p build/$(1)/$(2)$(VARIANT)
 FLOW_BUILD=build/$(1) FLOW_VARIANT=$(VARIANT) FLOW_NETLIST=$(3) FLOW_SDC=$(4) PLATFORM_DIR=$(KIT) \
     FLOW_LEF_FILES='$(5)' FLOW_LIB_FILES='$(6)' $(7) \
-    timeout $(PNR_TIMEOUT) $(PNR) flow/$(1)/$(2).tcl > build/$(1)/$(2)$(VARIANT)/$(2)$(8).log 2>&1 \
+    timeout $(PNR_TIMEOUT) $(PNR) $(or $(9),flow/$(1)/$(2).tcl) > build/$(1)/$(2)$(VARIANT)/$(2)$(8).log 2>&1 \
     || { tail -n 40 build/$(1)/$(2)$(VARIANT)/$(2)$(8).log; exit 1; }
 @grep -hE '^(outline|utilization|height|slice|strip|scan|  chain|check_setup|macros|supplies|worst|tns|Design area|scan_en|route |timing view)' \
     build/$(1)/$(2)$(VARIANT)/$(2)$(8).log || true
@@ -55,8 +71,8 @@ place-slice: $(SLICE_PLACE)/place.odb
 picture-slice: $(SLICE_PLACE)/place.png
 
 $(SLICE_FLOORPLAN)/floorplan.odb: $(SLICE_SYNTH)/synth.v constraints/bre_slice.func.sdc $(FLOW_LIB) \
-    flow/bre_slice/setup.tcl flow/bre_slice/floorplan.tcl flow/bre_slice/pdn.tcl flow/scan/swap.tcl
-	$(call layout,bre_slice,floorplan,$(SLICE_SYNTH)/synth.v,constraints/bre_slice.func.sdc,$(KIT_LEF),$(LIBERTY))
+    flow/bre_slice/setup.tcl $(SLICE_FLOORPLAN_SCRIPT) flow/bre_slice/pdn.tcl flow/scan/swap.tcl
+	$(call layout,bre_slice,floorplan,$(SLICE_SYNTH)/synth.v,constraints/bre_slice.func.sdc,$(KIT_LEF),$(LIBERTY),,,$(SLICE_FLOORPLAN_SCRIPT))
 
 # Placement stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an open supply pin.

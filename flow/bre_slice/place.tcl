@@ -8,8 +8,10 @@ read_constraints $::env(FLOW_SDC)
 
 # ROUTING PLAN
 # Global placement already reads global routes, so the channel waists are
-# set before it.
-close_channel_waists [macros_of fakeram7_64x256] 30.0 13.0 19.0
+# set before it. RAMs in columns face the logic directly and have neither
+# channels nor band rows to plan for.
+set channel_rams [expr {$::env(FLOW_SLICE_RAMS) eq "columns" ? {} : [macros_of fakeram7_64x256]}]
+close_channel_waists $channel_rams 30.0 13.0 19.0
 set_routing_capacity
 
 # BAND ROWS IN FRONT OF THE RAMS
@@ -25,7 +27,7 @@ set die [[ord::get_db_block] getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set ram_rows {}
 set turn_blockages {}
-foreach ram [macros_of fakeram7_64x256] {
+foreach ram $channel_rams {
   set box [$ram getBBox]
   dict lappend ram_rows [$box yMin] $box
 }
