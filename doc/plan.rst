@@ -440,6 +440,44 @@ them). At N = 4 the pin channels stretch the strip to 4.65 to 1, against about
 4 to 1 in the requirements and 4.5 to 1 in the first plan. At N = 5 the slice
 would hold 11,694 scan flops, more than four chains of 2,500 can take.
 
+Outline for a strip of 4 to 1. With slices W wide and H high the strip is
+
+- 4 W + 93.0 um wide: four slices, the spine (65.3 um), two channels of
+  11.7 um (12 um on the 0.432 um grid) and two margins of 2.16 um,
+- H + 4.32 um high: the slice and the top's margins above and below it,
+
+so a ratio of 4 to 1 needs 4 W + 93.0 = 4 (H + 4.32), that is H = W + 18.9
+um. At 53 % the slice RTL of commit fe5ea2e (with the write-data register)
+needs a core of about 35,100 um2, and the core is the die less 0.54 um of
+height, so W (W + 18.4) = 35,100. That gives W = 178.4 um on the width grid,
+and H = 197.6 um once the core is rounded up to pairs of rows.
+
+.. list-table:: Slice outlines at N = 4 on the RTL of commit fe5ea2e
+   :header-rows: 1
+
+   * - floorplan
+     - slice (um)
+     - slice die (um2)
+     - strip (um)
+     - strip aspect
+   * - RAM rows
+     - 192.2 x 183.1
+     - 35,191
+     - 861.9 x 187.4
+     - 4.60
+   * - 4 to 1
+     - 178.4 x 197.6
+     - 35,262
+     - 806.6 x 202.0
+     - 3.99
+
+The RAM rows cannot reach 178.4 um, because two facing pairs and their 22 um
+channels alone take 177.0 um before the pin column. Either outline is above
+the specification's goal of 34,900 um2 of die, because at this RTL the cells
+at 53 % need more core than that in any shape. The outline of 4 to 1 was
+tried with the RAMs in a column and two corner pairs, which face the logic
+directly (``runs/slice-strip-aspect.rst``).
+
 Power grid
 ----------
 
