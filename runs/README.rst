@@ -294,6 +294,16 @@ before they were committed.
      - 0
      - 160,105 (die)
      - 3aac5a2, RTL c826edb
+   * - `RAM columns at a 4:1 strip <slice-strip-aspect.rst>`_
+     - slice
+     - clock tree
+     - +31.9
+     - 0
+     - +1.5
+     - 2
+     - none
+     - 19,419
+     - 7534572 +, RTL fe5ea2e
 
 The pictures show the placed slice of the last slice run (channels and the
 aprons in front of their band-side mouths hatched as keep-outs), the placed
