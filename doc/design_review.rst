@@ -166,3 +166,157 @@ Second review
        the last port accepted, and a port's own pointer moves only on a
        grant.
      - ``fairness``: the copy for neighbor 2 leaves within a bounded time.
+
+Closure
+-------
+
+Faults found in the layout of the first full pass (``runs/first-full-pass.rst``)
+that changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - C1
+     - major
+     - A mask write pops as soon as it reaches the FIFO head, so its RAM
+       write comes one edge after the head select settles. The write data
+       leaves the band round by the edge gap (the channel waist closes the
+       band-side route), and the path from the head pointer to an odd RAM's
+       ``wd_in`` missed setup by 302 ps at SS over a 420 ps wire.
+     - A write waits one cycle at the head, so the write data has two cycles,
+       and the constraints say so. A register for the write data was tried
+       first and took the slice to 2,613 flops a chain, over the 2,500 that
+       the four chain ports allow.
+     - ``make bench`` with ``tb/bre_write_wait_check.sv`` bound in every
+       run; ``make check-write-wait-bad`` shows the checker firing.
+   * - C2
+     - major
+     - Chains stitched by location before the clock tree put neighbouring
+       flops on leaves up to 60 ps apart, and hold repair padded 5,047 scan
+       hops, growing the slice by 10,000 instances in the band that did not
+       route.
+     - After the tree each chain is reordered by falling leaf arrival in
+       5 ps bins, and by distance within a bin.
+     - The clock stage's report (hops to a later clock) and the hold cell
+       counts in the slice's run records.
+   * - C3
+     - major
+     - The RAM clock branches met their aim on the tree's estimate but the
+       RAMs were clocked 130 ps before the registers' mean after routing.
+     - The branches aim at the mean on the tree's estimate, and a project
+       check reports every RAM clock arrival after routing against the
+       window in the plan.
+     - The RAM clock check on each routed slice.
+
+Neighbor disable ECO
+--------------------
+
+The ECO's plan (``doc/eco.rst``) with the interface note, worked through
+case by case with only the requirements at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - major
+     - The target-7 decode reads ``bc*_data`` command bits, which carry the
+       300 ps input budget. The resynthesized patched slice misses the path
+       from ``bc1_data[264]`` to ``head_target`` by 14.7 ps on ideal clocks.
+     - The layout ECO does not resynthesize: it adds the decode on the
+       buffered port nets, behind the port buffers, and leaves the existing
+       decode alone. Decoding from stored fields at the stage would still
+       need a stored write flag per entry and slot.
+     - Slack of every ``bc*`` endpoint at SS and FF before and after the ECO
+       (``runs/slice-eco.rst``), and flat timing on the ECO'd design.
+   * - E2
+     - major
+     - A load of ``stage_lookup`` that reaches neighbor n's queue and also
+       other logic fits none of the plan's three classes and would stay
+       ungated.
+     - In the RTL a hit reaches only its own queue: the room rule charges
+       every lookup without hits and the drain reads queue heads. The script
+       gates loads that reach one queue, copies loads that reach several
+       queues and nothing else once per queue, and stops on any other load.
+     - ``make eq-slice-eco`` on the ECO'd netlist; the script's class counts
+       in the run record.
+   * - E3
+     - none
+     - After ``rst_n`` alone the entry flags keep a held disable write, and
+       the stage select could reload it.
+     - No fault: the stage pointer is one-hot and reset to zero, so no entry
+       is selected until a beat pops.
+     - Bench run with ``rst_n`` alone while a disable write waits in the
+       FIFO; the four-state reset check.
+   * - E4
+     - critical
+     - 10,452 flops cannot fit four chains of 2,500.
+     - Fixed in the frozen design by C1: 2,485 flops a chain, 2,488 with the
+       ECO's twelve.
+     - The scan shift check on the frozen and the ECO'd slice.
+   * - E5
+     - minor
+     - Limiting the reserved run to targets N to 6 loses the map write to
+       target 7.
+     - The reserved run keeps the map write to target 7. Map writes never
+       travel in a beat, so the slice needs no ``OP`` bit.
+     - ``+test=reserved`` on the patched copy.
+   * - E6
+     - minor
+     - The ECO's bench runs had no stated content; the slot-1-first branch of
+       the select cannot be reached.
+     - Two runs: set and clear at full load with full queues, stalled ports
+       and a map move; and each reset alone with a bit set and with a
+       disable write outstanding, with an access in the first cycle after.
+       The unreachable branch stays, since the spine issues one command at
+       a time.
+     - The ECO's bench, coverage and mutants in its sign-off configuration.
+   * - E7
+     - minor
+     - N = 3 and 5 still build the frozen RTL, where target 7 is reserved.
+     - The ECO is built at N = 4 only, and the interface note says so.
+     - None.
+   * - E8
+     - minor
+     - New flops on existing clock leaves move other flops' arrivals, which
+       a repair of touched paths alone would miss.
+     - The ECO stage times the whole slice at both corners before and after
+       its repair.
+     - The ECO stage's slack report.
+   * - E9
+     - minor
+     - The layout script would hold the synthesizer's register name
+       suffixes.
+     - The script takes the new registers' names from the resynthesized
+       netlist by their RTL path.
+     - Equivalence pairing of the new registers.
+   * - E10
+     - minor
+     - The ECO's routing names no layers and no antenna repair.
+     - The ECO script sets M2 to M5 as the slice's layers. The kit's LEF has
+       no antenna rules, so repair finds nothing, and sign-off checks the
+       antennas.
+     - The floorplan check's routing layers and sign-off's antenna and DRC
+       on the ECO'd slice.
+   * - E11
+     - minor
+     - The bound on added cells has no margin.
+     - The bounds are set from the counted cells with their margin.
+     - The ECO configuration's frozen figures.
+
+Open points from the same review: the answer of a disable write comes at its
+pop, one edge before the bits load, which software cannot see because the
+answer takes several cycles to reach the APB side; copies of a disabled
+neighbor already made still leave, and a stalled port of that neighbor still
+stalls the engine once its queue is full.

@@ -287,8 +287,9 @@ anyway.
 Neighbor disable
 ----------------
 
-This command was added after sign-off, as an ECO of the slice. The slice as
-signed off treats ``TARGET`` = 7 as reserved.
+This command was added after sign-off, as an ECO of the slice at N = 4. The
+slice as signed off, and builds at N = 3 and 5, treat ``TARGET`` = 7 as
+reserved.
 
 Every neighbor has a disable bit, held in its slice. While the bit is set, the
 neighbor receives no new copies, so that software can stop the traffic to a
@@ -319,7 +320,9 @@ writes all N disable bits of slice ``SLICE`` at once.
 
 The command is issued, ordered and answered exactly like a mask write. The
 core issues it behind every descriptor accepted before the core took the
-command, and it is answered done after the target slice has taken the new bits.
+command, and it is answered done once the target slice has popped it. The
+bits take effect one edge after the pop, for every lookup popped after it,
+and the answer takes several cycles to reach the APB side.
 A map write (``OP`` = 1) with ``TARGET`` = 7 is still a write to a reserved
 target.
 
