@@ -40,6 +40,12 @@ set core_area [expr {$cell_area / ($utilization - $tap_share)}]
 set b [expr {$strip_extra_width - $strip_aspect * ($strip_extra_height + 2 * $core_margin)}]
 set width [snap_up [expr {(-$b + sqrt($b * $b + 16 * $strip_aspect * $core_area)) / 8}] $width_grid]
 set height [expr {[snap_up [expr {$core_area / $width}] $height_grid] + 2 * $core_margin}]
+# The specification's goal on the die area caps the outline: trim whole row
+# pairs off the height until it fits.
+set die_area_max 34900.0
+while {$width * $height > $die_area_max} {
+  set height [expr {$height - $height_grid}]
+}
 if {$height < 4 * $ram_height + 2 * $edge_gap_min} {
   error [format "height %.2f um cannot hold a column of four RAMs" $height]
 }

@@ -162,8 +162,11 @@ proc drop_dead_buffers {nets} {
   }
 }
 
-set hops_before 0
-set hops_after 0
+# The gates at the chain ends are dont_touch against repair, which would take
+# them for constants, and are freed while their pins move.
+dict for {chain order} $new_order {
+  unset_dont_touch [get_cells [list scan_in_${chain}_gate scan_out_${chain}_gate]]
+}
 dict for {chain order} $new_order {
   set freed {}
   foreach flop $order {
@@ -183,6 +186,7 @@ dict for {chain order} $new_order {
   }
   $out_pin connect $previous
   drop_dead_buffers [lsort -unique $freed]
+  set_dont_touch [get_cells [list scan_in_${chain}_gate scan_out_${chain}_gate]]
 }
 
 # REPORT
