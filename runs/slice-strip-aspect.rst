@@ -166,9 +166,10 @@ the RAM nets need. The taken run keeps 0.50, as committed.
 Decision
 --------
 
-The columns floorplan meets the strip of 4 to 1. At global route it is better
-than the rows on every congestion figure and on wire length, and the worst
-gcell is the same. After the tree the router reports no over-asked area for
+The columns floorplan meets the strip of 4 to 1. At the global route of
+placement it is better than the rows on every congestion figure and on wire
+length, and the worst gcell is the same. The route stage later failed on it
+(below), so it was not taken. After the tree the router reports no over-asked area for
 it, against 18 % for the rows, its wires are a tenth shorter, and its setup
 after repair is 2.3 ps worse. We recommend it as the slice's floorplan, once a
 route pass confirms it. Before it becomes the default:
@@ -192,3 +193,29 @@ Not checked
   2,613, over the limit of 2,500, and placement stops at the chain stitching
   on either floorplan. For these runs the limit in the place script was
   raised to 2,700 by hand, the same in every run, and not committed.
+
+Route stage on the columns
+--------------------------
+
+The route stage was then run on the columns floorplan from the RTL with the
+write wait (commit 51a0d55, 9,940 scan flops, outline 177.552 x 196.560 um,
+34,900 um2), after the tree with the chains reordered by clock leaf (setup
++31.5 ps and hold +27.5 ps at SS after repair). Its global route stopped on
+overflow::
+
+  [WARNING GRT-9012] 18% of the die asks for more than detailed routing can fill, up to 419% near (30.8, 125.4) um.
+    With 7379 tracks over 115% and 7692 gcell edges short of free tracks ...
+  [WARNING GRT-1285] 2697 nets must cross the edge of the area from (0.0, 0.0) to (130.5, 196.6) um,
+    but at these settings the router counts 2485 tracks across it, so the route can't finish.
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The rows floorplan passed the same step on the same RTL with 10 tracks of
+overflow. The columns floorplan fails because everything west of the pin
+edge must cross one north-south line: the read and write data of the four
+column RAMs and the logic's nets toward the east pins, 2,697 nets against
+2,485 horizontal tracks on M2 and M4 after the capacity cuts, since M3 and
+M5 run north to south. Its worst gcell sits just east of the column's pin
+edges. The estimate at placement and after the tree, which counted edges
+over capacity, did not show this cut. The rows floorplan stays the slice's
+floorplan, and the strip stays at 4.64 to 1 (``strip_aspect`` in
+``signoff/pending``).
