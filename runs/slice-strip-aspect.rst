@@ -171,16 +171,8 @@ placement it is better than the rows on every congestion figure and on wire
 length, and the worst gcell is the same. The route stage later failed on it
 (below), so it was not taken. After the tree the router reports no over-asked area for
 it, against 18 % for the rows, its wires are a tenth shorter, and its setup
-after repair is 2.3 ps worse. We recommend it as the slice's floorplan, once a
-route pass confirms it. Before it becomes the default:
-
-- The route stage must be run through detailed routing on it, against the
-  same stage of the rows on this RTL.
-- The floorplan and scan check describes the rows (RAM rows, channel widths,
-  edge keep-outs) and would fail on it, and the place stage's mouth report
-  would need regions at the pairs' corners instead.
-- The top must be placed with the new slice views. Only its floorplan was
-  built.
+after repair is 2.3 ps worse. It was to replace the rows once a route pass
+confirmed it, and that pass failed.
 
 Not checked
 -----------
