@@ -1,0 +1,2 @@
++test=disable +seed=6
++test=disable_reset +seed=7
