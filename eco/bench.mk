@@ -1,0 +1,31 @@
+# ECO BENCH
+# make bench-eco runs every run of design_eco.json and those of eco/bench_runs.txt on the patched copy,
+# like make bench on the frozen sources. N=3 (or 5) sizes the copy's package as make bench does.
+.PHONY: bench-eco
+
+ECO_BENCH_OUT := build/eco/bench$(VARIANT)
+ECO_BENCH_RUNS := eco/bench_runs.txt
+
+$(ECO_BENCH_OUT)/bre_pkg.sv: $(ECO_BUILD)/applied
+	@mkdir -p $(@D)
+	sed -E 's/^([[:space:]]*localparam[[:space:]]+(int[[:space:]]+)?N[[:space:]]*=[[:space:]]*)[0-9]+/\1$(N)/' \
+	    $(ECO_BUILD)/rtl/bre_pkg.sv > $@
+	grep -Eq '^[[:space:]]*localparam[[:space:]]+(int[[:space:]]+)?N[[:space:]]*=[[:space:]]*$(N);' $@
+
+bench-eco: $(ECO_BUILD)/applied $(if $(N),$(ECO_BENCH_OUT)/bre_pkg.sv)
+	@mkdir -p $(ECO_BENCH_OUT)/logs
+	sed -E -e 's#^(rtl|tb|model)/#$(ECO_BUILD)/\1/#' \
+	    $(if $(N),-e 's#^$(ECO_BUILD)/rtl/bre_pkg.sv#$(ECO_BENCH_OUT)/bre_pkg.sv#') \
+	    $(ECO_BUILD)/tb/bre_tb.f > $(ECO_BENCH_OUT)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bre_tb \
+	    -f $(ECO_BENCH_OUT)/files.f -j $(THREADS) -o bench -Mdir $(ECO_BENCH_OUT)/obj > $(ECO_BENCH_OUT)/build.log 2>&1 \
+	    || { tail -n 20 $(ECO_BENCH_OUT)/build.log; exit 1; }
+	python3 -c 'import json, sys; runs = json.load(open("design_eco.json"))["bench"]["plusargs"]; \
+	    runs += [line.strip() for line in open(sys.argv[1]) if line.strip() and line.strip() not in runs]; \
+	    print("\n".join(runs))' $(ECO_BENCH_RUNS) > $(ECO_BENCH_OUT)/runs.txt
+	@failed=0; while read -r run; do \
+	    log=$(ECO_BENCH_OUT)/logs/$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; \
+	    timeout 120 $(ECO_BENCH_OUT)/obj/bench $$run +period_ns=0.888 > $$log 2>&1; \
+	    result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	    echo "$$run: $$result"; [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done < $(ECO_BENCH_OUT)/runs.txt; echo "bench-eco: $$failed runs failed"; test $$failed -eq 0
