@@ -265,7 +265,7 @@ index cbd1593..efc748b 100644
                              g, lists[g].due[i].handle, lists[g].due[i].set, lists[g].due[i].accepted));
              shown++;
 diff --git a/tb/bre_tb.sv b/tb/bre_tb.sv
-index 474e7f0..b73afa2 100644
+index 474e7f0..e12cc41 100644
 --- a/tb/bre_tb.sv
 +++ b/tb/bre_tb.sv
 @@ -590,6 +590,7 @@ module bre_tb;
@@ -287,11 +287,10 @@ index 474e7f0..b73afa2 100644
          for (int s = 0; s < SLICES; s++)
            foreach (sets[k])
              command(0, s, target, sets[k], '1, 0, ANSWER_DONE);
-@@ -2064,6 +2067,507 @@ module bre_tb;
+@@ -2064,6 +2067,506 @@ module bre_tb;
        rates_after_reset("after map writes");
      endtask
  
-+
 +    // DISABLE WRITES
 +    // MASK0 bits N-1:0 carry the slice's disable bits. The rest of the mask
 +    // words and SET are ignored, so they get random values and a set in use,
@@ -795,7 +794,7 @@ index 474e7f0..b73afa2 100644
    endclass
  
    bre_sequence run;
-@@ -2084,6 +2588,8 @@ module bre_tb;
+@@ -2084,6 +2587,8 @@ module bre_tb;
      cmd_shadow = 0;
      answer_held = 2'b00;
      answer_held_known = 1;
@@ -804,7 +803,7 @@ index 474e7f0..b73afa2 100644
      cmd_outstanding = 0;
      cmd_reset_seen = 0;
      accepted_count = 0;
-@@ -2149,6 +2655,8 @@ module bre_tb;
+@@ -2149,6 +2654,8 @@ module bre_tb;
        "reserved": run.test_reserved();
        "fairness": run.test_fairness();
        "directed": run.test_directed();
@@ -813,7 +812,7 @@ index 474e7f0..b73afa2 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2157,6 +2665,9 @@ module bre_tb;
+@@ -2157,6 +2664,9 @@ module bre_tb;
      lanes_gap(0);
      run.drain(10000);
      model.check_drained();
