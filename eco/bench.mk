@@ -1,9 +1,9 @@
-# ECO BENCH
-# make bench-eco runs every run of design_eco.json and those of eco/bench_runs.txt on the patched copy,
-# like make bench on the frozen sources. N=3 (or 5) sizes the copy's package as make bench does.
-.PHONY: bench-eco
+# ECO BENCH WITH THE DISABLE RUNS
+# make bench-eco-all runs every run of design_eco.json and those of eco/bench_runs.txt on the patched
+# copy, keeping a log of each. N=3 (or 5) sizes the copy's package as make bench does.
+.PHONY: bench-eco-all
 
-ECO_BENCH_OUT := build/eco/bench$(VARIANT)
+ECO_BENCH_OUT := build/bench-eco-all$(VARIANT)
 ECO_BENCH_RUNS := eco/bench_runs.txt
 
 $(ECO_BENCH_OUT)/bre_pkg.sv: $(ECO_BUILD)/applied
@@ -12,7 +12,7 @@ $(ECO_BENCH_OUT)/bre_pkg.sv: $(ECO_BUILD)/applied
 	    $(ECO_BUILD)/rtl/bre_pkg.sv > $@
 	grep -Eq '^[[:space:]]*localparam[[:space:]]+(int[[:space:]]+)?N[[:space:]]*=[[:space:]]*$(N);' $@
 
-bench-eco: $(ECO_BUILD)/applied $(if $(N),$(ECO_BENCH_OUT)/bre_pkg.sv)
+bench-eco-all: $(ECO_BUILD)/applied $(if $(N),$(ECO_BENCH_OUT)/bre_pkg.sv)
 	@mkdir -p $(ECO_BENCH_OUT)/logs
 	sed -E -e 's#^(rtl|tb|model)/#$(ECO_BUILD)/\1/#' \
 	    $(if $(N),-e 's#^$(ECO_BUILD)/rtl/bre_pkg.sv#$(ECO_BENCH_OUT)/bre_pkg.sv#') \
@@ -28,4 +28,4 @@ bench-eco: $(ECO_BUILD)/applied $(if $(N),$(ECO_BENCH_OUT)/bre_pkg.sv)
 	    timeout 120 $(ECO_BENCH_OUT)/obj/bench $$run +period_ns=0.888 > $$log 2>&1; \
 	    result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	    echo "$$run: $$result"; [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
-	done < $(ECO_BENCH_OUT)/runs.txt; echo "bench-eco: $$failed runs failed"; test $$failed -eq 0
+	done < $(ECO_BENCH_OUT)/runs.txt; echo "bench-eco-all: $$failed runs failed"; test $$failed -eq 0

@@ -265,7 +265,7 @@ index cbd1593..efc748b 100644
                              g, lists[g].due[i].handle, lists[g].due[i].set, lists[g].due[i].accepted));
              shown++;
 diff --git a/tb/bre_tb.sv b/tb/bre_tb.sv
-index 474e7f0..e12cc41 100644
+index 474e7f0..8dd530b 100644
 --- a/tb/bre_tb.sv
 +++ b/tb/bre_tb.sv
 @@ -590,6 +590,7 @@ module bre_tb;
@@ -287,7 +287,7 @@ index 474e7f0..e12cc41 100644
          for (int s = 0; s < SLICES; s++)
            foreach (sets[k])
              command(0, s, target, sets[k], '1, 0, ANSWER_DONE);
-@@ -2064,6 +2067,506 @@ module bre_tb;
+@@ -2064,6 +2067,511 @@ module bre_tb;
        rates_after_reset("after map writes");
      endtask
  
@@ -723,9 +723,14 @@ index 474e7f0..e12cc41 100644
 +        command_finish(ANSWER_DROPPED, 5000, answer);
 +        expect_status(0, 0, 1, "status after a dropped disable write");
 +        drain(3000);
++        for (g = 0; g < NEIGHBORS; g++)
++          copies_before[g] = copies_to[g];
 +        traffic(KIND_ALL, all_neighbors());
 +        wait_cycles(150);
 +        drain(3000);
++        for (int n = 0; n < N; n++)
++          if (bits[n])
++            note($sformatf("neighbor %0d after a dropped disable write: %0d copies", s * N + n, copies_to[s * N + n] - copies_before[s * N + n]));
 +        write_disable(s, bits);
 +        traffic(KIND_ALL, all_neighbors());
 +        wait_cycles(100);
@@ -794,7 +799,7 @@ index 474e7f0..e12cc41 100644
    endclass
  
    bre_sequence run;
-@@ -2084,6 +2587,8 @@ module bre_tb;
+@@ -2084,6 +2592,8 @@ module bre_tb;
      cmd_shadow = 0;
      answer_held = 2'b00;
      answer_held_known = 1;
@@ -803,7 +808,7 @@ index 474e7f0..e12cc41 100644
      cmd_outstanding = 0;
      cmd_reset_seen = 0;
      accepted_count = 0;
-@@ -2149,6 +2654,8 @@ module bre_tb;
+@@ -2149,6 +2659,8 @@ module bre_tb;
        "reserved": run.test_reserved();
        "fairness": run.test_fairness();
        "directed": run.test_directed();
@@ -812,7 +817,7 @@ index 474e7f0..e12cc41 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2157,6 +2664,9 @@ module bre_tb;
+@@ -2157,6 +2669,9 @@ module bre_tb;
      lanes_gap(0);
      run.drain(10000);
      model.check_drained();
