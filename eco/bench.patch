@@ -265,7 +265,7 @@ index cbd1593..efc748b 100644
                              g, lists[g].due[i].handle, lists[g].due[i].set, lists[g].due[i].accepted));
              shown++;
 diff --git a/tb/bre_tb.sv b/tb/bre_tb.sv
-index 474e7f0..8dd530b 100644
+index 474e7f0..f82dc6d 100644
 --- a/tb/bre_tb.sv
 +++ b/tb/bre_tb.sv
 @@ -590,6 +590,7 @@ module bre_tb;
@@ -287,7 +287,7 @@ index 474e7f0..8dd530b 100644
          for (int s = 0; s < SLICES; s++)
            foreach (sets[k])
              command(0, s, target, sets[k], '1, 0, ANSWER_DONE);
-@@ -2064,6 +2067,511 @@ module bre_tb;
+@@ -2064,6 +2067,510 @@ module bre_tb;
        rates_after_reset("after map writes");
      endtask
  
@@ -361,9 +361,8 @@ index 474e7f0..8dd530b 100644
 +      return value;
 +    endfunction
 +
-+    // Copy rate with the current bits at full load. Every port and the
-+    // neighbors that are still enabled must take four copies a cycle, and the
-+    // disabled ones none.
++    // Copy rate with the current bits at full load. The ports must take four
++    // copies a cycle, one each, and the disabled neighbors none.
 +    task automatic disabled_rate(string name);
 +      longint copies_before [NEIGHBORS];
 +      longint count;
@@ -497,8 +496,8 @@ index 474e7f0..8dd530b 100644
 +      // WRITE WHILE THE NEIGHBOR'S PORT STALLS
 +      // Copies already queued for g wait at the stalled port. The write must
 +      // still be answered, and the queued copies must leave once the port is
-+      // ready. In odd rounds a map write moves g while its copies wait; it
-+      // must wait for them, so they still leave on the old port.
++      // ready. In odd rounds a map write moves g while its copies wait. The map
++      // write must wait for them, so they still leave on the old port.
 +      for (int k = 0; k < 4; k++) begin
 +        g = range(0, NEIGHBORS - 1);
 +        p = model.map_port(g);
@@ -799,7 +798,7 @@ index 474e7f0..8dd530b 100644
    endclass
  
    bre_sequence run;
-@@ -2084,6 +2592,8 @@ module bre_tb;
+@@ -2084,6 +2591,8 @@ module bre_tb;
      cmd_shadow = 0;
      answer_held = 2'b00;
      answer_held_known = 1;
@@ -808,7 +807,7 @@ index 474e7f0..8dd530b 100644
      cmd_outstanding = 0;
      cmd_reset_seen = 0;
      accepted_count = 0;
-@@ -2149,6 +2659,8 @@ module bre_tb;
+@@ -2149,6 +2658,8 @@ module bre_tb;
        "reserved": run.test_reserved();
        "fairness": run.test_fairness();
        "directed": run.test_directed();
@@ -817,7 +816,7 @@ index 474e7f0..8dd530b 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2157,6 +2669,9 @@ module bre_tb;
+@@ -2157,6 +2668,9 @@ module bre_tb;
      lanes_gap(0);
      run.drain(10000);
      model.check_drained();
