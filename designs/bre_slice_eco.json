@@ -54,7 +54,9 @@
       "+test=order",
       "+test=reserved",
       "+test=fairness",
-      "+test=directed"
+      "+test=directed",
+      "+test=disable +seed=6",
+      "+test=disable_reset +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -82,3 +82,4 @@ bench-eco: $(ECO_BUILD)/applied
 	    result=$$(timeout 120 $(ECO_BENCH)/obj/bench $$run +period_ns=0.888 2>&1 | grep -E '^BENCH (PASS|FAIL)' | tail -n 1); \
 	    echo "$$run: $$result"; [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done < $(ECO_BENCH)/runs.txt; echo "bench-eco: $$failed runs failed"; test $$failed -eq 0
+-include eco/bench.mk
