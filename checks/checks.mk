@@ -6,7 +6,7 @@
 
 CHECKS_OUT ?= build/checks$(VARIANT)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-OWN_CHECKS := check-scan-slice check-scan-top check-fourstate check-slvt check-utilization
+OWN_CHECKS := check-scan-slice check-scan-top check-fourstate check-slvt check-utilization check-ram-clock
 
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:
@@ -98,3 +98,31 @@ check-flat-timing:
 	    --run '$(PNR) checks/flat_timing.tcl' \
 	    --liberty slow='$(call corner_liberty,SS)' --liberty fast='$(call corner_liberty,FF)' \
 	    $(if $(FLAT_CASE),--sdc-folder $(FLAT_CASE))
+
+# RAM CLOCK ARRIVAL
+# The routed slice after its ECO, one corner in each session, against the
+# window of the plan. The kit's extraction rules have a single corner, so one
+# SPEF serves both unless RAM_CLOCK_SPEF_FAST names another.
+RAM_CLOCK_NETLIST ?= $(SLICE_ECO)/bre_slice.v
+RAM_CLOCK_SPEF_SLOW ?= $(SLICE_ECO)/bre_slice.spef
+RAM_CLOCK_SPEF_FAST ?= $(RAM_CLOCK_SPEF_SLOW)
+RAM_CLOCK_WINDOW ?= doc/plan.rst
+RAM_CLOCK_OUT ?= $(CHECKS_OUT)/ram_clock
+SLICE_NEIGHBORS := $(or $(N),$(shell sed -nE 's/^ *localparam +int +N *= *([0-9]+);.*/\1/p' rtl/bre_pkg.sv))
+
+.PHONY: check-ram-clock check-ram-clock-case
+check-ram-clock:
+	python3 checks/ram_clock.py --netlist $(RAM_CLOCK_NETLIST) \
+	    --spef slow=$(RAM_CLOCK_SPEF_SLOW) --spef fast=$(RAM_CLOCK_SPEF_FAST) \
+	    --liberty slow='$(call corner_liberty,SS)' --liberty fast='$(call corner_liberty,FF)' \
+	    --sdc constraints/bre_slice.func.sdc --window $(RAM_CLOCK_WINDOW) --count $$((2 * $(SLICE_NEIGHBORS))) \
+	    --run '$(PNR) checks/ram_clock.tcl' --out $(RAM_CLOCK_OUT)
+
+# The same layout against a window that no RAM can meet must fail on the
+# window, not on a missing input.
+check-ram-clock-case:
+	@$(MAKE) --no-print-directory check-ram-clock RAM_CLOCK_WINDOW=tests/cases/ram_clock_window_bad.rst \
+	    RAM_CLOCK_OUT=$(CHECKS_OUT)/ram_clock_case > $(CHECKS_OUT)/ram_clock_case.log 2>&1; \
+	    status=$$?; cat $(CHECKS_OUT)/ram_clock_case.log; \
+	    test $$status -ne 0 && grep -q '^FAIL  RAM clock: .* outside' $(CHECKS_OUT)/ram_clock_case.log \
+	    && echo "PASS  RAM clock case: the check failed on the bad window"

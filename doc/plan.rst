@@ -48,6 +48,60 @@ the synchronized reset clears, so no combinational path runs from a reset pin
 to an output. The spine passes the core reset to each slice through a register
 of its own, so a slice leaves reset one cycle after the spine.
 
+RAM clock
+~~~~~~~~~
+
+The slice clocks its RAMs ahead of its registers. The offset is taken at each
+RAM's ``clk`` pin against the mean arrival at every flip-flop of ``clk`` in
+the slice (RAMs and clock gates left out), both midway between the early and
+the late arrival, which is the mean that the clock tree stage aims from and
+the port budgets count from. A negative offset is a RAM clocked early.
+
+Every RAM input (address, enables and write data) now starts at a register.
+The write data has a 256-bit register per slot and the rest comes from the
+receive FIFO head. The bounds come from these figures:
+
+- The RAM's view is typical only. It asks for 50 ps of setup and 50 ps of
+  hold on every input, and gives its read data 218 ps after the clock, which
+  the 10% derate makes 240 ps.
+- A flip-flop's least clock-to-output (SDFHx1, lightest load, early derate)
+  is 33 ps at FF and 67 ps at SS.
+- The slice's registers lie within about 15 ps of their mean (29.5 ps of
+  clock skew at sign-off in the first full pass).
+- The longest input path is the enable, through the pop rule. It took 726 ps
+  at SS from a head register in the first full pass (commit 3aac5a2), and at
+  FF 558 ps from the mean through the late grant and its 300 ps input budget.
+
+With the RAM clocked at offset d, the bounds are:
+
+- Earliest, from setup at the RAM inputs: the launching register at most
+  15 ps late, 726 ps of path and 50 ps of setup must fit in 888 - 27 + d ps,
+  so d >= -70 ps at SS. At FF the enable gives d >= -253 ps.
+- Latest, from hold at the RAM inputs with no hold buffers: a launching
+  register's clock-to-output must cover the RAM's hold and the 8 ps of hold
+  uncertainty, so d <= 33 - 58 = -25 ps at FF and d <= 67 - 58 = +9 ps at SS.
+
+.. list-table:: RAM clock window
+   :header-rows: 1
+
+   * - corner
+     - earliest (ps)
+     - latest (ps)
+   * - SS
+     - -70
+     - 9
+   * - FF
+     - -253
+     - -25
+
+The read side then has 599 - d ps from the RAM's read data to the D pins of
+the neighbor queues (888 - 27 - 22 ps of setup - 240 ps), which is 590 to
+669 ps across the SS window. In the first full pass the worst read path took
+787 ps, 250 ps of it on one read-data wire, which no offset in the window
+covers. The clock tree stage aims at -50 ps at both corners. ``make
+check-ram-clock`` reports every RAM at SS and FF on the routed slice with
+extracted parasitics and fails outside the window.
+
 Pipeline
 --------
 
