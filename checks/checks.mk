@@ -86,18 +86,30 @@ check-utilization:
 # FLAT TIMING
 # Each level's final netlist and parasitics from its sign-off run, the top
 # linked with the slices flat, for each corner and mode in a session of its
-# own. The script compares the result with both levels' sign-off slacks.
+# own. The script compares the result with both levels' sign-off slacks, and
+# holds the clock arrivals on both sides of every slice interface to the
+# window of the plan.
 SIGNOFF_SLICE_OUT ?= build/signoff/bre_slice
 SIGNOFF_TOP_OUT ?= build/signoff/bre_top
 FLAT_OUT ?= $(CHECKS_OUT)/flat
 FLAT_CASE ?=
+FLAT_WINDOW ?= doc/plan.rst
 
-.PHONY: check-flat-timing
+.PHONY: check-flat-timing check-flat-timing-case
 check-flat-timing:
 	python3 checks/flat_timing.py --slice $(SIGNOFF_SLICE_OUT) --top $(SIGNOFF_TOP_OUT) --out $(FLAT_OUT) \
 	    --run '$(PNR) checks/flat_timing.tcl' \
 	    --liberty slow='$(call corner_liberty,SS)' --liberty fast='$(call corner_liberty,FF)' \
-	    $(if $(FLAT_CASE),--sdc-folder $(FLAT_CASE))
+	    $(if $(FLAT_CASE),--sdc-folder $(FLAT_CASE)) --window $(FLAT_WINDOW)
+
+# The same databases against a port register window that no interface meets
+# must fail on the interfaces, not on a missing input.
+check-flat-timing-case:
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_WINDOW=tests/cases/flat_timing_window_bad.rst \
+	    FLAT_OUT=$(CHECKS_OUT)/flat_case > $(CHECKS_OUT)/flat_case.log 2>&1; \
+	    status=$$?; cat $(CHECKS_OUT)/flat_case.log; \
+	    test $$status -ne 0 && grep -q '^FAIL  flat timing interfaces: .* outside' $(CHECKS_OUT)/flat_case.log \
+	    && echo "PASS  flat timing case: the check failed on the bad window"
 
 # RAM CLOCK ARRIVAL
 # The routed slice after its ECO, one corner in each session, against the

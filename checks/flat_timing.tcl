@@ -39,3 +39,9 @@ set report [open $out/slack.txt w]
 puts $report [format "corner %s mode %s setup_ps %.1f hold_ps %.1f" $corner $mode $setup $hold]
 close $report
 puts [format "flat %s %s: setup %.1f ps, hold %.1f ps" $corner $mode $setup $hold]
+
+# CLOCK AT THE SLICE PORTS
+# The tree is the same in both modes, so only func reports it.
+if {$mode eq "func"} {
+  source [file dirname [info script]]/flat_ports.tcl
+}

@@ -419,6 +419,45 @@ inputs. The budgets are set in the slice's constraints and in its sign-off
 configuration. The top is timed with the slice's own timing views, so a top
 path that breaks the split shows there as a missed path.
 
+The budgets count from the mean clock arrival, so they hold only while the
+registers on both sides of a slice pin stay near it. Across both levels the
+mean is that of every flip-flop of ``clk`` in the strip, spine and slices
+together (RAMs and clock gates left out), each midway between its early and
+late arrival.
+
+- A late launching register or an early capturing register takes from setup.
+  The top-level part of an input path needs about 250 ps of its 300 ps, so the
+  two together may take 50 ps at SS.
+- An early launching register or a late capturing register takes from hold.
+  Every min budget is 0 ps at the mean, so between the levels the only room
+  is about the launching flip-flop's clock-to-output, 33 ps at FF with the
+  early derate, of which we keep 30 ps.
+
+Each end gets half of each room. The window holds at SS and at FF, for the
+broadcast lanes (with ``rst_n``) and the grants into every slice, and for
+``bc_credit``, ``req_count`` and the return lanes out of it.
+
+.. list-table:: Port register window
+   :header-rows: 1
+
+   * - clock arrival against the mean
+     - earliest (ps)
+     - latest (ps)
+   * - launching register
+     - -15
+     - 25
+   * - capturing register
+     - -25
+     - 15
+   * - capturing less launching register
+     - -50
+     - 30
+
+The counts have no room in their budgets (260 ps and 600 ps of 861 ps), so a
+skew that takes from their setup shows in the flat slack before it leaves
+this window. ``make check-flat-timing`` reports the arrivals on both sides of
+every interface at SS and FF and fails outside the window.
+
 Floorplan
 ---------
 
