@@ -48,6 +48,60 @@ the synchronized reset clears, so no combinational path runs from a reset pin
 to an output. The spine passes the core reset to each slice through a register
 of its own, so a slice leaves reset one cycle after the spine.
 
+RAM clock
+~~~~~~~~~
+
+The slice clocks its RAMs ahead of its registers. The offset is taken at each
+RAM's ``clk`` pin against the mean arrival at every flip-flop of ``clk`` in
+the slice (RAMs and clock gates left out), both midway between the early and
+the late arrival, which is the mean that the clock tree stage aims from and
+the port budgets count from. A negative offset is a RAM clocked early.
+
+Every RAM input (address, enables and write data) now starts at a register.
+The write data has a 256-bit register per slot and the rest comes from the
+receive FIFO head. The bounds come from these figures:
+
+- The RAM's view is typical only. It asks for 50 ps of setup and 50 ps of
+  hold on every input, and gives its read data 218 ps after the clock, which
+  the 10% derate makes 240 ps.
+- A flip-flop's least clock-to-output (SDFHx1, lightest load, early derate)
+  is 33 ps at FF and 67 ps at SS.
+- The slice's registers lie within about 15 ps of their mean (29.5 ps of
+  clock skew at sign-off in the first full pass).
+- The longest input path is the enable, through the pop rule. It took 726 ps
+  at SS from a head register in the first full pass (commit 3aac5a2), and at
+  FF 558 ps from the mean through the late grant and its 300 ps input budget.
+
+With the RAM clocked at offset d, the bounds are:
+
+- Earliest, from setup at the RAM inputs: the launching register at most
+  15 ps late, 726 ps of path and 50 ps of setup must fit in 888 - 27 + d ps,
+  so d >= -70 ps at SS. At FF the enable gives d >= -253 ps.
+- Latest, from hold at the RAM inputs with no hold buffers: a launching
+  register's clock-to-output must cover the RAM's hold and the 8 ps of hold
+  uncertainty, so d <= 33 - 58 = -25 ps at FF and d <= 67 - 58 = +9 ps at SS.
+
+.. list-table:: RAM clock window
+   :header-rows: 1
+
+   * - corner
+     - earliest (ps)
+     - latest (ps)
+   * - SS
+     - -70
+     - 9
+   * - FF
+     - -253
+     - -25
+
+The read side then has 599 - d ps from the RAM's read data to the D pins of
+the neighbor queues (888 - 27 - 22 ps of setup - 240 ps), which is 590 to
+669 ps across the SS window. In the first full pass the worst read path took
+787 ps, 250 ps of it on one read-data wire, which no offset in the window
+covers. The clock tree stage aims at -50 ps at both corners. ``make
+check-ram-clock`` reports every RAM at SS and FF on the routed slice with
+extracted parasitics and fails outside the window.
+
 Pipeline
 --------
 
@@ -370,6 +424,45 @@ register, so the slice gets only the clock-to-output and its output buffer
 inputs. The budgets are set in the slice's constraints and in its sign-off
 configuration. The top is timed with the slice's own timing views, so a top
 path that breaks the split shows there as a missed path.
+
+The budgets count from the mean clock arrival, so they hold only while the
+registers on both sides of a slice pin stay near it. Across both levels the
+mean is that of every flip-flop of ``clk`` in the strip, spine and slices
+together (RAMs and clock gates left out), each midway between its early and
+late arrival.
+
+- A late launching register or an early capturing register takes from setup.
+  The top-level part of an input path needs about 250 ps of its 300 ps, so the
+  two together may take 50 ps at SS.
+- An early launching register or a late capturing register takes from hold.
+  Every min budget is 0 ps at the mean, so between the levels the only room
+  is about the launching flip-flop's clock-to-output, 33 ps at FF with the
+  early derate, of which we keep 30 ps.
+
+Each end gets half of each room. The window holds at SS and at FF, for the
+broadcast lanes (with ``rst_n``) and the grants into every slice, and for
+``bc_credit``, ``req_count`` and the return lanes out of it.
+
+.. list-table:: Port register window
+   :header-rows: 1
+
+   * - clock arrival against the mean
+     - earliest (ps)
+     - latest (ps)
+   * - launching register
+     - -15
+     - 25
+   * - capturing register
+     - -25
+     - 15
+   * - capturing less launching register
+     - -50
+     - 30
+
+The counts have no room in their budgets (260 ps and 600 ps of 861 ps), so a
+skew that takes from their setup shows in the flat slack before it leaves
+this window. ``make check-flat-timing`` reports the arrivals on both sides of
+every interface at SS and FF and fails outside the window.
 
 Floorplan
 ---------
