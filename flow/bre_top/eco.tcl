@@ -76,7 +76,8 @@ repair_design
 # A wire across a slice can get no repeater, since no rows stand over the
 # slices. Where slew repair left such a wire over the limit, the buffer that
 # drives it takes the kit's strongest size of its threshold. A slice's own
-# output is left to the slice.
+# output is left to the slice, and the fixed repeaters across the slices
+# keep their size.
 tee -quiet -variable slew_report {report_check_types -max_slew -violators}
 set strongest 0
 foreach line [split $slew_report \n] {
@@ -92,6 +93,9 @@ foreach line [split $slew_report \n] {
     continue
   }
   set inst [$driver getInst]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt] && ![string match BUFx24_* [[$inst getMaster] getName]]} {
     $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_$vt]
     incr strongest

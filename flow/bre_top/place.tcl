@@ -48,6 +48,138 @@ foreach inst [$block getInsts] {
 }
 puts "grant registers: $grant_registers held in the spine"
 
+# REPEATERS ACROSS THE INNER SLICES
+# Every net between an outer slice and the spine crosses the inner slice on
+# M6, where no repeater can stand. It gets two, on the row of the outer
+# slice's pin: one in the channel beside the pin and one at the spine's edge.
+# The one that drives the crossing is a BUFx12f, the other a BUFx4f. Both are
+# fixed, and repair leaves them and the crossing alone. Repair used to buffer
+# these nets on the placement's average wire (32 ohm/um, against 12 on M6),
+# with buffers over the slice that legalization then threw to the ends of the
+# channel: the worst return lane from u_slice3 climbed to the top edge, ran
+# in the margin on M2 and came back down the spine (-59 ps at SS).
+set crossing_driver BUFx12f_ASAP7_75t_L
+set crossing_receiver BUFx4f_ASAP7_75t_L
+set slice_order [lmap entry [lsort -integer -index 0 [lmap slice $slices {
+  list [[$slice getBBox] xMin] $slice
+}]] {lindex $entry 1}]
+lassign $slice_order west_outer west_inner east_inner east_outer
+
+# Free row space, per row, as a list of free intervals in DBU.
+set row_free {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_free [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [$inst isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y [$box yMin]
+  if {![dict exists $row_free $y]} {
+    continue
+  }
+  set pieces {}
+  foreach piece [dict get $row_free $y] {
+    lassign $piece x1 x2 orient
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      lappend pieces $piece
+      continue
+    }
+    if {[$box xMin] > $x1} {
+      lappend pieces [list $x1 [$box xMin] $orient]
+    }
+    if {[$box xMax] < $x2} {
+      lappend pieces [list [$box xMax] $x2 $orient]
+    }
+  }
+  dict set row_free $y $pieces
+}
+
+# Takes the place nearest the edge at x_edge, searching away from it (step
+# +1 or -1) within reach, on the row nearest y or the rows next to it.
+proc take_place {x_edge step y width reach} {
+  global row_free
+  set rows [lsort -integer [dict keys $row_free]]
+  set rows [lsort -command [list apply {{y a b} {
+    expr {abs($a - $y) < abs($b - $y) ? -1 : (abs($a - $y) > abs($b - $y) ? 1 : 0)}
+  }} $y] $rows]
+  foreach row_y [lrange $rows 0 8] {
+    set pieces [dict get $row_free $row_y]
+    foreach piece $pieces {
+      lassign $piece x1 x2 orient
+      if {$x2 - $x1 < $width} {
+        continue
+      }
+      set x [expr {$step > 0 ? $x1 : $x2 - $width}]
+      if {abs($x - $x_edge) > $reach && abs($x + $width - $x_edge) > $reach} {
+        continue
+      }
+      if {($step > 0 && $x1 < $x_edge) || ($step < 0 && $x2 > $x_edge)} {
+        continue
+      }
+      set rest [lsearch -all -inline -not -exact $pieces $piece]
+      if {$step > 0} {
+        lappend rest [list [expr {$x1 + $width}] $x2 $orient]
+      } else {
+        lappend rest [list $x1 [expr {$x2 - $width}] $orient]
+      }
+      dict set row_free $row_y $rest
+      return [list $x $row_y $orient]
+    }
+  }
+  error "no room for a repeater near ([to_microns $x_edge], [to_microns $y])"
+}
+
+proc fix_repeater {inst_name place} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+set reach [to_dbu 8.0]
+set crossings 0
+foreach {outer inner} [list $west_outer $west_inner $east_outer $east_inner] {
+  set step [expr {[[$outer getBBox] xMin] < [[$inner getBBox] xMin] ? 1 : -1}]
+  set channel_edge [expr {$step > 0 ? [[$outer getBBox] xMax] : [[$outer getBBox] xMin]}]
+  set spine_edge [expr {$step > 0 ? [[$inner getBBox] xMax] : [[$inner getBBox] xMin]}]
+  foreach iterm [$outer getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || ![regexp {^(bc|ret|req_count|grant|rst_n)} $pin_name]} {
+      continue
+    }
+    set pin "[$outer getName]/$pin_name"
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set tag [string map {[ _ ] {}} "[$outer getName]_$pin_name"]
+    if {[$iterm isOutputSignal]} {
+      set near [get_full_name [insert_buffer -buffer_cell $crossing_driver -net [get_nets -of_objects [get_pins $pin]] \
+        -buffer_name ${tag}_drive -net_name ${tag}_pin]]
+      set far [get_full_name [insert_buffer -buffer_cell $crossing_receiver -net [get_nets -of_objects [get_pins $near/Y]] \
+        -buffer_name ${tag}_take -net_name ${tag}_cross]]
+      set cross [[[[ord::get_db_block] findInst $near] findITerm Y] getNet]
+    } else {
+      set near [get_full_name [insert_buffer -buffer_cell $crossing_receiver -load_pins [get_pins $pin] \
+        -buffer_name ${tag}_take -net_name ${tag}_pin]]
+      set far [get_full_name [insert_buffer -buffer_cell $crossing_driver -load_pins [get_pins $near/A] \
+        -buffer_name ${tag}_drive -net_name ${tag}_cross]]
+      set cross [[[[ord::get_db_block] findInst $far] findITerm Y] getNet]
+    }
+    foreach inst_name [list $near $far] edge [list $channel_edge $spine_edge] {
+      set inst [[ord::get_db_block] findInst $inst_name]
+      set width [[$inst getMaster] getWidth]
+      fix_repeater $inst_name [take_place $edge $step $pin_y $width $reach]
+      set_dont_touch [get_cells $inst_name]
+    }
+    set_dont_touch [get_nets [$cross getName]]
+    incr crossings
+  }
+}
+puts "repeaters: $crossings nets across the inner slices, each with a driver and a receiver"
+
 # GLOBAL PLACEMENT
 set density 0.60
 global_placement -timing_driven -density $density
