@@ -36,6 +36,55 @@ report_slack "after the tree"
 # Every switching port gets a buffer beside its pin. scan_en is held by case
 # analysis in both modes and keeps the buffer tree that placement gave it.
 buffer_ports -inputs -outputs
+
+# The scan ports carry constants in func, where scan_en holds their gates,
+# so buffer_ports passes them by and 34 of them met their gates directly.
+# Each one that has no buffer yet gets one on the first row east of the
+# west edge, in the channel beside u_slice0. The gates are dont_touch, which
+# insert_buffer refuses to reconnect, so the buffers are wired in the
+# database with the gate's mark lifted for the move.
+set block [ord::get_db_block]
+set first_row_x [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
+set scan_port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> kind index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $scan_port_buffer scan_${kind}_${index}_port]
+  set inner [odb::dbNet_create $block scan_${kind}_${index}_port]
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    set held [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner
+    $gate setDoNotTouch $held
+  }
+  if {$kind eq "in"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [expr {$first_row_x + [to_dbu 1.0]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr scan_buffers
+}
+puts "scan ports: $scan_buffers buffered at the ports"
+global_connect
 detailed_placement
 
 # TIMING REPAIR
