@@ -28,19 +28,23 @@ proc report_slices {file_name} {
 
 # MARGINS BESIDE THE SLICES
 # The margin above and below each slice lies outside the slice's
-# obstructions, and the router took it as a lane along the strip: on M2 and
-# M4 first, where about 200 um behind a BUFx12f gave 436 ps of slew on
-# extracted wires, against 320, on about a hundred nets. With those closed,
-# the nets that remained there ran on M6 with a jog to M5 or M7 every few
-# microns (352 ps behind a BUFx24). Every horizontal layer is closed there,
-# so that such nets cross over the slices.
-set die [[ord::get_db_block] getDieArea]
+# obstructions, and the router took it as a lane along the strip on M2, M4
+# and M6: about 200 um behind a BUFx12 gave up to 423 ps of slew on extracted
+# wires, against 320. A global-route adjustment there was not enough, since
+# the margin shares its routing cells with the slice's edge, so every layer up
+# to M6 is obstructed there and such nets cross over the slices. The
+# obstructions stop 1 um short of the slice's sides, since the copy and
+# descriptor pins at the spine's corners stand on the inner slices' edges.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set margin_layers {M2 M3 M4 M5 M6}
+set margin_inset [to_dbu 1.0]
 foreach slice [macros_of bre_slice] {
   set box [$slice getBBox]
   foreach {y1 y2} [list [$die yMin] [$box yMin] [$box yMax] [$die yMax]] {
-    foreach layer {M2 M4 M6} {
-      set_global_routing_region_adjustment [list [to_microns [$box xMin]] [to_microns $y1] \
-        [to_microns [$box xMax]] [to_microns $y2]] -layer $layer -adjustment 1.0
+    foreach layer $margin_layers {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {[$box xMin] + $margin_inset}] $y1 [expr {[$box xMax] - $margin_inset}] $y2
     }
   }
 }
