@@ -61,8 +61,8 @@ foreach bterm [$block getBTerms] {
   if {$buffered} {
     continue
   }
-  set buffer [odb::dbInst_create $block $scan_port_buffer scan_${kind}_${index}_port]
-  set inner [odb::dbNet_create $block scan_${kind}_${index}_port]
+  set buffer [odb::dbInst_create $block $scan_port_buffer scan_${kind}_${index}_buffer]
+  set inner [odb::dbNet_create $block scan_${kind}_${index}_inner]
   foreach iterm [$net getITerms] {
     set gate [$iterm getInst]
     set held [$gate isDoNotTouch]
