@@ -141,6 +141,12 @@ proc fix_repeater {inst_name place} {
   return $inst
 }
 
+# The grant and count wires have the least room for the crossing in their
+# budgets, and at the least width it took 127 ps of the grant path to
+# u_slice3 (-3.9 ps at SS). They are drawn at twice the width on M6.
+create_ndr -name crossing_wide -width {M6 *2} -spacing {M6 *2}
+set wide_crossings {^(grant|req_count|bc_credit)}
+
 set reach [to_dbu 8.0]
 set crossings 0
 foreach {outer inner} [list $west_outer $west_inner $east_outer $east_inner] {
@@ -175,6 +181,9 @@ foreach {outer inner} [list $west_outer $west_inner $east_outer $east_inner] {
       set_dont_touch [get_cells $inst_name]
     }
     set_dont_touch [get_nets [$cross getName]]
+    if {[regexp $wide_crossings $pin_name]} {
+      assign_ndr -ndr crossing_wide -net [$cross getName]
+    }
     incr crossings
   }
 }
