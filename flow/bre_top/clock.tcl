@@ -9,6 +9,26 @@ read_db [stage_dir place]/place.odb
 set_routing_layers -signal $top_signal_layers
 read_sdc $::env(FLOW_SDC)
 
+# SCAN_EN TREE
+# scan_en is held by case analysis in both modes, so its nets carry no
+# timing, and repair after the tree shrank the buffers that placement gave
+# it (BUFx5 to BUFx2 at the route stage), which broke the slew limit on 60
+# SE pins. The tree is kept as placement left it.
+set block [ord::get_db_block]
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enable_buffers 0
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend enable_nets [[$inst findITerm Y] getNet]
+      incr enable_buffers
+    }
+  }
+}
+puts "scan_en: $enable_buffers buffers kept as placed"
+
 # CLOCK TREE
 # The slices' clock pins carry the insertion delay of the slice's own tree in
 # their timing views (max_clock_tree_path), which the tree builder counts, so
@@ -43,7 +63,6 @@ buffer_ports -inputs -outputs
 # west edge, in the channel beside u_slice0. The gates are dont_touch, which
 # insert_buffer refuses to reconnect, so the buffers are wired in the
 # database with the gate's mark lifted for the move.
-set block [ord::get_db_block]
 set first_row_x [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
 set scan_port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set scan_buffers 0
