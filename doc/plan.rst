@@ -376,6 +376,27 @@ APB, scan, ``pclk`` and ``presetn`` pins are on the west edge on M6, and
 ``clk`` and ``rst_n`` enter at the north edge by the spine. Slices route on M2
 to M5, the top on M2 to M7.
 
+The top's floorplan sets its core over the whole strip inside a 2.16 um
+margin (2.16 to 859.734 um across, 2.16 to 183.6 um up), and the power grid
+covers all of it. Rows are cut under each slice with a 0.5 um halo, so cells
+stand only in the two channels and the spine. The outer slices reach the
+core's west and east edges, so no row is left beside them, and a reader that
+takes the core from the rows (the sign-off command, from the DEF) sees 194.94
+to 666.954 um and counts the outer slices against it (171% utilization in
+the first full pass). We keep it so. A row beside an outer slice would widen
+the strip, and the only cells that could use one, the buffers of the west
+edge's ports, serve as well in the channel beside ``u_slice0``.
+
+Every net between an outer slice and the spine crosses the inner slice on M6,
+where no cell can stand. It gets two repeaters on the row of the outer slice's
+pin, one in the channel and one at the spine's edge, and the wire between them
+runs straight over the inner slice (about 204 um). A BUFx12f drives the
+crossing and a BUFx4f takes it, and repair leaves all three alone. The grant,
+count and credit wires, whose budgets leave the crossing the least room, are
+drawn at twice the M6 width. The margins above and below the slices are
+closed to routing on M2 to M6, so that no net runs along the strip outside
+the slices' obstructions.
+
 The slice is laid out from its RAM pins, which all sit on the RAM's left edge
 on M4. The even RAMs form a row near the north edge and the odd RAMs a row near
 the south edge (mirrored in X, so the read-data pins of both rows face the
@@ -447,18 +468,65 @@ The supply is VDD and VSS only. Cells take their supply from M1 and M2 rails.
 The slice carries M5 straps (0.12 um wide, 5.4 um pitch), which are its supply
 pins, and joins each RAM's M4 rails from the M5 straps that cross it. The top
 adds M5 straps in the spine and channels, M6 straps over everything (they land
-on the slices' M5 straps), M7 straps, and an M8 and M9 mesh fed at the bump
-positions. The layers are stacked so that vias line up from the mesh down to
-the rails, which keeps the number of squares low for the DC drop (EE 371
-Lecture 17, Low Power Circuits and Power Delivery, "Chip DC current
-requirements"). A regular grid rather than routed supply trunks suits a block
-whose current is spread over four equal slices (EE241 Lecture 15, Power
-Distribution, "Option 2: The Power Grid").
+on the slices' M5 straps), M7 straps, and an M8 and M9 mesh whose M9 straps
+are the top's supply pins. The layers are stacked so that vias line up from
+the mesh down to the rails, which keeps the number of squares low for the DC
+drop (EE 371 Lecture 17, Low Power Circuits and Power Delivery, "Chip DC
+current requirements"). A regular grid rather than routed supply trunks suits
+a block whose current is spread over four equal slices (EE241 Lecture 15,
+Power Distribution, "Option 2: The Power Grid").
+
+.. list-table:: Top grid (one VDD and one VSS strap in each pitch)
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - where
+   * - M5
+     - 0.12
+     - 10.8
+     - spine and channels
+   * - M6
+     - 0.288
+     - 10.8
+     - whole strip, one pair on the slices' centre line, and one more pair
+       0.3 um inside each slice's north and south edge
+   * - M7
+     - 0.544
+     - 10.8
+     - whole strip
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - whole strip
+
+The M6 straps are placed for the slices. The drop analysis draws a slice's
+current at the middle and at both ends of each of its M5 strap pins, and a
+0.12 um strap (0.46 ohm a square, so 3.9 ohm/um) carries it from there to the
+nearest M6 via. With pairs every 10.8 um from the core's edge, the north ends
+of the straps lay 6.2 um and the middles 1.9 um from a via, and the top
+dropped 2.17% in the first full pass. The straps on the centre line and along
+the edges put a via within 0.7 um of each of those points.
 
 The static drop of 3% is split between the levels, because a slice's own drop
 adds to the drop of the top grid that feeds it: 1% inside a slice and 2% at the
 top, with each RAM taken at 4 mW. The RAM figure is an estimate, so the drop
 figures that rest on it are estimates too.
+
+The top's drop rests on an assumption about the feed. We assume that the top
+is fed over its M9 pin shapes along the whole length of every strap, which is
+what the sign-off command does when the configuration names no power
+sources, and which stands for the router's own grid landing on every M9
+strap of the block. The router's bump positions are not known. When they are,
+they go into the sign-off configuration as power sources (``[power]``
+``sources``), and the drop is taken again.
+
+With bumps instead, the drop grows. On the floorplan, with the slices alone
+drawing current and VDD pads of 16 um on a 43.2 by 46 um array, it came to
+1.9%, and to 1.4% with M8 and M9 at half their pitch, which costs no signal
+track. Both figures depend on how a pad is modelled
+(``runs/top-closure.rst``).
 
 Size and the choice of N
 ------------------------
@@ -524,5 +592,5 @@ utilization in the slice.
      - 0, 0 to 861.894, 185.76
      - 194.94, 2.16 to 666.954, 183.6
 
-The top's core holds the rows between the two outer slices, which stand in
-the die outside it, west and east.
+The top's core is given as its rows span it. The floorplan's core covers the
+whole strip (Floorplan).

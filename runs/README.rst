@@ -294,6 +294,26 @@ before they were committed.
      - 0
      - 160,105 (die)
      - 3aac5a2, RTL c826edb
+   * - `repeaters across the inner slices, margins obstructed <top-closure.rst>`_
+     - top
+     - sign-off slack, electrical
+     - -3.9
+     - -3.9
+     - +10.8
+     - 0
+     - 5
+     - 146,298
+     - ec81f70 +, netlist and slice views of 3aac5a2
+   * - `grant crossings widened, scan_en tree kept <top-closure.rst>`_
+     - top
+     - sign-off slack, electrical, ir
+     - +9.9
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 146,209
+     - 19ca1e2, netlist and slice views of 3aac5a2
 
 The pictures show the placed slice of the last slice run (channels and the
 aprons in front of their band-side mouths hatched as keep-outs), the placed

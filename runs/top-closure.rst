@@ -1,0 +1,192 @@
+Top: return lanes, supply grid and ports after the first full pass
+=================================================================
+
+The first full pass left four items at the top: setup at SS on the return
+lanes of the outer slices, the static drop, slew and port buffers, and the
+core that leaves out the outer slices. These runs take the top from its
+floorplan to GDS again (``make gds-top`` on three threads), on the first
+pass's slice views (routed views and GDS of commit 3aac5a2) and with the top
+netlist of that pass. Each layout is judged with the sign-off command's
+slack, electrical and ir checks alone (``--only slack,electrical,ir``). The
+slice is being laid out again with the same outline and pins, so none of the
+fixes looks inside it.
+
+Return lanes
+------------
+
+The first pass missed by 59 ps on 57 endpoints, all behind a few nets::
+
+  fail setup/func/SS: -0.058999 ns (at least 0), u_slice3/ret0_data[89] to
+  u_spine.g_port[0].u_builder.head_q[89]$_DFF_P_/D; 57 of 18292 endpoints miss
+
+The path left the slice at 875 ps and spent 398 ps on ten buffers and their
+wires before the crossbar mux. The pin stands at y = 105 um, the mux cells at
+y = 45 um. The buffers climbed the channel to its top row (y = 183 um), and
+the wire across ``u_slice2`` ran in the margin above it, on M6 with jogs to
+M4 and M7 (``net20308``, 204 um, 155 ps for its BUFx3 load). It came down the
+spine from there to the mux. The repair had buffered the net on the
+placement's average wire (32 ohm/um against 12 on M6), put the buffers over
+the slice, and legalization moved them to the ends of the channel. The global
+route adjustment that was meant to keep nets out of the margins left them
+usable, since a margin shares its routing cells with the slice's edge.
+
+The fix has two parts:
+
+- Every net between an outer slice and the spine gets two fixed repeaters on
+  the row of the outer slice's pin, one in the channel and one at the spine's
+  edge, before global placement. A BUFx12f drives the crossing and a BUFx4f
+  takes it, and repair leaves the crossing alone (2,378 nets).
+- The margins beside the slices are obstructed on M2 to M6.
+
+The slice budget is unchanged. Run 1 met the return lanes, and one grant
+wire to ``u_slice3`` missed by 3.9 ps. Its crossing was straight on M6
+(203.5 um) and still took 127 ps, so run 2 draws the grant, count and credit
+crossings at twice the M6 width. Run 1 had marked the output lanes'
+crossings on the wrong side of their receivers, and repair had added two
+buffers to each. Run 2 corrects that.
+
+Slew and port buffers
+---------------------
+
+The 12 slew faults of the first pass were all at the end of wires of 204 to
+271 um that crossed an inner slice at its north or south edge. The worst,
+``net15856``, ran 196 um on M2 in the margin (y = 184.6 um) behind a BUFx12,
+and gave 423 ps at ``load_slew15857/A``. The obstructions removed them. Run 1
+then broke the limit on 60 SE pins (up to 369 ps). The route stage's repair
+had shrunk a buffer of the scan_en tree from BUFx5 to BUFx2, since the case
+analysis leaves those nets without timing. Run 2 keeps the tree as placement
+built it.
+
+The 34 scan ports met their scan_en gates directly, because port buffering
+passes by ports that carry constants. The clock stage now gives each
+unbuffered scan port a BUFx4f; 26 needed one, the other 8 had one from
+placement. Run 1 named each new buffer like its net, which stopped the
+netlist's reader in the ir check, and run 2 names them apart.
+
+Supply grid
+-----------
+
+The drop built up in the slices' own M5 strap pins. The analysis draws a
+slice's current at the middle and both ends of each strap pin, and the
+straps are 0.12 um wide (3.9 ohm/um). In the first pass the worst node was
+the middle of a strap of ``u_slice1``, 1.9 um above the M6 via at y = 90.9
+um, and the north ends lay 6.2 um from theirs. The top grid beside the
+slices dropped 2 to 6 mV, the slices' nodes 15.2 mV.
+
+The grid was tried on the floorplan database, with each slice drawing its own
+run's 61.67 mW and no other cell, fed over the M9 pins (VDD; VSS within
+0.1% of it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 over the slices
+     - M7, M8, M9 pitch (um)
+     - drop
+   * - pairs every 10.8 um from the core's edge (first pass)
+     - 10.8, 21.6, 21.6
+     - 2.16%
+   * - pairs every 5.4 um
+     - 10.8, 21.6, 21.6
+     - 1.36%
+   * - every 5.4 um, on the centre line
+     - 10.8, 21.6, 21.6
+     - 1.44%
+   * - every 10.8 um, pairs along the north and south edges
+     - 10.8, 21.6, 21.6
+     - 1.22%
+   * - every 10.8 um on the centre line, pairs along the edges
+     - 10.8, 21.6, 21.6
+     - 0.98%
+   * - every 5.4 um on the centre line, pairs along the edges
+     - 10.8, 21.6, 21.6
+     - 0.94%
+   * - every 10.8 um on the centre line, pairs along the edges
+     - 5.4, 21.6, 21.6
+     - 0.63%
+   * - every 10.8 um on the centre line, pairs along the edges
+     - 10.8, 10.8, 21.6
+     - 0.92%
+
+The flow now sets the M6 pairs on the slices' centre line and one pair 0.3 um
+inside each slice's north and south edge, at the same 10.8 um pitch (the
+fifth row). On the floorplan of run 1 that gave 1.00% (VDD) and 0.93% (VSS).
+M7 at half its pitch would take a further third off, at the cost of M7
+tracks, and is not needed for the limit.
+
+The feed was then changed to VDD bumps: 16 um pads on a 43.2 um by 46 um
+array, each a set of points every 2 um along the M9 strap under the pad. On
+the run-1 grid the drop was 1.88%, with M8 and M9 at 10.8 um 1.40%, and with
+M7 at 5.4 um as well 1.04%. These are not sign-off figures. With three or
+five points under each pad instead of nine the figure rose by 0.3% and 0.6%,
+so it rests on how a pad is modelled. The runs below keep the feed over the
+M9 pins.
+
+Results
+-------
+
+.. list-table:: Sign-off checks slack, electrical and ir
+   :header-rows: 1
+
+   * - run
+     - setup SS (ps)
+     - hold FF (ps)
+     - slew faults SS
+     - port buffers
+     - static drop VDD, VSS
+     - router violations
+   * - first full pass
+     - -59.0 (57 endpoints)
+     - +12.2
+     - 12
+     - 34 ports unbuffered
+     - 2.17%, 1.95%
+     - 0
+   * - run 1
+     - -3.9 (1)
+     - +10.8
+     - 60
+     - pass
+     - not run (netlist)
+     - 5
+   * - run 2
+     - +9.9 (0)
+     - +12.8
+     - 0
+     - pass
+     - 1.22%, 0.94%
+     - 0
+
+In run 2 the worst setup path is the grant wire to ``u_slice3`` again, at
++9.9 ps. The wide crossing has 28 fF against 41 fF and its receiver's stage
+took 93 ps against 127 ps. The slack check now fails only on the slices'
+min_period items at SS and TT, which are the slice's own miss as its timing
+view carries it::
+
+  fail min_period/func/SS: -0.30436 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss
+  drop/VDD: 1.2164 % (at most 2), 8.51 mV at clkbuf_leaf_2_clk (399.438, 91.53)
+  drop/VSS: 0.93857 % (at most 2), 6.57 mV at clkbuf_2_1_0_clk (399.438, 91.8)
+
+The worst drop is no longer in a slice but at the spine's west edge, where a
+clock buffer beside ``u_slice1`` stands 4.4 um from the nearest M5 strap of
+the spine and draws its current through the M1 and M2 rails. A strap along
+the spine's edges would take most of it, if the limit ever needs it.
+
+Run 1's five router violations were at the copy and descriptor pins in the
+spine's corners, which stand on the inner slices' edges, where the margin
+obstructions began. Run 2 stops the obstructions 1 um short of the slices'
+sides. Signal wire fell from 1,157,530 um to 1,068,303 um (run 1) and
+1,074,580 um (run 2).
+
+Core
+----
+
+The floorplan's core already covers the strip (2.16 to 859.734 um), and the
+grid covers all of it. Rows are cut under each slice, so none is left beside
+the outer slices, and the DEF, which carries no core, shows the rows' extent
+(194.94 to 666.954 um). A row beside an outer slice would widen the strip,
+and the only cells it could take, the west edge's port buffers, serve as well
+in the channel, so the reason stands in the plan (Floorplan).
+
+Not run: drc, lvs, routing and the rest of the sign-off command, flat
+timing, and the top on the slice's new views.
