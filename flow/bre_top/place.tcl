@@ -57,7 +57,7 @@ puts "grant registers: $grant_registers held in the spine"
 # these nets on the placement's average wire (32 ohm/um, against 12 on M6),
 # with buffers over the slice that legalization then threw to the ends of the
 # channel: the worst return lane from u_slice3 climbed to the top edge, ran
-# in the margin on M2 and came back down the spine (-59 ps at SS).
+# along the margin and came back down the spine (-59 ps at SS).
 set crossing_driver BUFx12f_ASAP7_75t_L
 set crossing_receiver BUFx4f_ASAP7_75t_L
 set slice_order [lmap entry [lsort -integer -index 0 [lmap slice $slices {
@@ -65,7 +65,7 @@ set slice_order [lmap entry [lsort -integer -index 0 [lmap slice $slices {
 }]] {lindex $entry 1}]
 lassign $slice_order west_outer west_inner east_inner east_outer
 
-# Free row space, per row, as a list of free intervals in DBU.
+# Free row space, as intervals in DBU for each row
 set row_free {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -97,8 +97,8 @@ foreach inst [$block getInsts] {
   dict set row_free $y $pieces
 }
 
-# Takes the place nearest the edge at x_edge, searching away from it (step
-# +1 or -1) within reach, on the row nearest y or the rows next to it.
+# Nearest free place to x_edge, away from it by step, within reach, on the
+# row nearest y or the rows next to it
 proc take_place {x_edge step y width reach} {
   global row_free
   set rows [lsort -integer [dict keys $row_free]]
