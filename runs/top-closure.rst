@@ -1,5 +1,5 @@
 Top: return lanes, supply grid and ports after the first full pass
-=================================================================
+==================================================================
 
 The first full pass left four items at the top: setup at SS on the return
 lanes of the outer slices, the static drop, slew and port buffers, and the
