@@ -55,6 +55,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include flow/pictures.mk
 
 all: lint synth-slice synth-top
 
