@@ -1,13 +1,15 @@
 # PICTURES
-# Pictures of the layouts that the flow saved, drawn by the open layout viewer
-# from DEF. Each picture input may be given on the command line, to draw
-# another run's layout.
-.PHONY: pictures picture-slice-routed picture-top-routed
+# Pictures of the layouts that the flow saved. Layouts are drawn by the open
+# layout viewer from DEF, the congestion map from a global route in the layout
+# tool. Each picture input may be given on the command line, to draw another
+# run's layout.
+.PHONY: pictures picture-slice-routed picture-slice-congestion picture-top-routed
 
 PICTURE_PYTHON ?= python3
 PICTURE_GUI ?= openroad -no_splash -gui -exit
 PICTURE_WIDTH ?= 800
 PICTURE_SLICE_DEF ?= $(SLICE_ECO)/bre_slice.def
+PICTURE_SLICE_DB ?= $(SLICE_CLOCK)/clock.odb
 PICTURE_TOP_DEF ?= $(TOP_ECO)/bre_top.def
 PICTURE_TOP_LEF ?= $(TOP_BACK_LEF)
 SLICE_PICTURES := build/bre_slice/pictures$(VARIANT)
@@ -15,8 +17,9 @@ TOP_PICTURES := build/bre_top/pictures$(VARIANT)
 SLICE_SIGNAL_LAYERS := $(shell sed -n 's/^set slice_signal_layers //p' flow/bre_slice/setup.tcl)
 TOP_SIGNAL_LAYERS := $(shell sed -n 's/^set top_signal_layers //p' flow/bre_top/setup.tcl)
 
-pictures: picture-slice-routed picture-top-routed
+pictures: picture-slice-routed picture-slice-congestion picture-top-routed
 picture-slice-routed: $(SLICE_PICTURES)/routed.png
+picture-slice-congestion: $(SLICE_PICTURES)/congestion.png
 picture-top-routed: $(TOP_PICTURES)/routed.png
 
 # $(call layout_picture,DEF,LEF files,picture,signal layers,columns,panels)
@@ -39,3 +42,20 @@ $(SLICE_PICTURES)/routed.png: $(PICTURE_SLICE_DEF) flow/lib/picture_layout.tcl f
 
 $(TOP_PICTURES)/routed.png: $(PICTURE_TOP_DEF) flow/lib/picture_layout.tcl flow/pictures/join_panels.py
 	$(call layout_picture,$<,$(PICTURE_TOP_LEF),$@,$(TOP_SIGNAL_LAYERS),1,cells wires)
+
+# CONGESTION
+# The clock-stage database is routed globally again with the route stage's
+# settings, and the use of each gcell against its capacity is drawn per layer.
+$(SLICE_PICTURES)/gcells.tsv $(SLICE_PICTURES)/floorplan.tsv &: $(PICTURE_SLICE_DB) flow/pictures/slice_gcells.tcl \
+    flow/bre_slice/route.tcl $(BACK_SCRIPTS) constraints/bre_slice.func.sdc
+	@mkdir -p $(@D)
+	FLOW_PICTURE_DB=$< FLOW_PICTURE_DIR=$(@D) FLOW_SDC=constraints/bre_slice.func.sdc PLATFORM_DIR=$(KIT) \
+	    FLOW_LEF_FILES='$(KIT_LEF)' $(BACK_CORNERS) \
+	    timeout 30m $(PNR) flow/pictures/slice_gcells.tcl > $(@D)/gcells.log 2>&1 \
+	    || { rm -f $(@D)/gcells.tsv; tail -n 30 $(@D)/gcells.log; exit 1; }
+	@grep -hE '^(worst mouth|wrote .*gcells)' $(@D)/gcells.log
+
+$(SLICE_PICTURES)/congestion.png: $(SLICE_PICTURES)/gcells.tsv $(SLICE_PICTURES)/floorplan.tsv flow/pictures/congestion_map.py
+	$(PICTURE_PYTHON) flow/pictures/congestion_map.py --gcells $< --floorplan $(SLICE_PICTURES)/floorplan.tsv \
+	    --title "bre_slice, global route of the clock-stage database with the route stage's settings" \
+	    --width $(PICTURE_WIDTH) --out $@

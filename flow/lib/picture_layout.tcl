@@ -8,25 +8,12 @@ set tech [ord::get_db_tech]
 
 # SIGNAL LAYERS
 # Given as a range (M2-M5) or a list, as the setup files give them.
-set layers {}
-if {[regexp {^(\S+)-(\S+)$} $::env(FLOW_PICTURE_LAYERS) -> lowest highest]} {
-  set inside 0
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} {
-      continue
-    }
-    if {[$layer getName] eq $lowest} {
-      set inside 1
-    }
-    if {$inside} {
-      lappend layers [$layer getName]
-    }
-    if {[$layer getName] eq $highest} {
-      break
-    }
+set layers $::env(FLOW_PICTURE_LAYERS)
+if {[regexp {^(\S+)-(\S+)$} $layers -> lowest highest]} {
+  set layers {}
+  for {set level [[$tech findLayer $lowest] getRoutingLevel]} {$level <= [[$tech findLayer $highest] getRoutingLevel]} {incr level} {
+    lappend layers [[$tech findRoutingLayer $level] getName]
   }
-} else {
-  set layers $::env(FLOW_PICTURE_LAYERS)
 }
 set colors {#4070ff #ff4040 #30c030 #ffa000 #d050ff #00c8c8}
 if {[llength $layers] == 0 || [llength $layers] > [llength $colors]} {
