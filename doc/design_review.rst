@@ -213,6 +213,19 @@ that changed the design.
        check reports every RAM clock arrival after routing against the
        window in the plan.
      - The RAM clock check on each routed slice.
+   * - C4
+     - major
+     - Uniform traffic to every neighbor but one (disabled, or simply not
+       hit), every port ready: port 3, with three neighbors left in slices 1
+       to 3, idles 2 cycles in 8 while its neighbors have copies pending and
+       their slices have free return lanes, so the engine sends 3.75 copies
+       a cycle against 4 (3.67 at N = 3, 3.80 at N = 5). The allocator runs
+       one round a cycle, and a port refused at the slice it picked stays
+       idle for that cycle.
+     - Open. A second round for refused ports would close it, inside the
+       allocator's cycle; the frozen spine is not changed in this release.
+     - ``+test=disable`` of the ECO's bench fails on it, and stays in as a
+       listed miss (``signoff/pending``).
 
 Neighbor disable ECO
 --------------------
