@@ -37,7 +37,7 @@ $(SLICE_CLOCK)/inputs.md5: $(SLICE_PLACE)/place.odb FORCE
 
 $(SLICE_CLOCK)/clock.odb $(SLICE_CLOCK)/clock.def &: $(SLICE_CLOCK)/inputs.md5
 	$(call back_stage,clock,constraints/bre_slice.func.sdc,,$(BACK_CORNERS))
-	@grep -hE '^(clock (slow|fast)|RAM clock branch|after)' $(SLICE_CLOCK)/clock.log
+	@grep -hE '^(clock (slow|fast)|RAM clock branch|after|.*hold cells)' $(SLICE_CLOCK)/clock.log
 
 # ROUTING
 # Global routing stops on overflow. The detailed router takes 20 to 40
@@ -49,7 +49,7 @@ $(SLICE_ROUTE)/inputs.md5: $(SLICE_CLOCK)/clock.odb FORCE
 
 $(SLICE_ROUTE)/route.odb $(SLICE_ROUTE)/route.def &: $(SLICE_ROUTE)/inputs.md5
 	$(call back_stage,route,constraints/bre_slice.func.sdc,,$(BACK_CORNERS))
-	@grep -hE '^(global route|wire length|worst mouth)' $(SLICE_ROUTE)/route.log
+	@grep -hE '^(global route|wire length|worst mouth|route hold cells)' $(SLICE_ROUTE)/route.log
 	@echo "router violations: $$(grep -c '^violation type' $(SLICE_ROUTE)/route_drc.rpt || true)"
 
 # FILL AND OUTPUTS

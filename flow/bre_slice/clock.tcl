@@ -233,6 +233,7 @@ estimate_parasitics -placement
 report_clock_tree $rams
 report_slack "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_hold_cells "clock stage"
 report_design_area
 puts [format "utilization %.1f %% (cells, taps and RAMs over the core)" [core_utilization]]
 

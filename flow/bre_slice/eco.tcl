@@ -119,6 +119,7 @@ check_supplies
 
 # REPORTS
 report_wire_length
+report_hold_cells "eco"
 report_design_area
 puts [format "utilization %.1f %% (cells, taps and RAMs over the core)" [core_utilization]]
 

@@ -60,6 +60,7 @@ check_antennas -report_file $route_dir/antennas.rpt
 
 # REPORTS
 report_wire_length
+report_hold_cells "route"
 report_design_area
 puts [format "utilization %.1f %% (cells, taps and RAMs over the core)" [core_utilization]]
 save_stage route

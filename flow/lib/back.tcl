@@ -215,3 +215,39 @@ proc extraction_flags {} {
 proc detailed_route_flags {} {
   return [expr {[dirty_route] ? {-droute_end_iter 8} : {}}]
 }
+
+# HOLD CELLS
+# Hold buffers from the repair, split by what they feed: a scan hop (only SI
+# pins behind them, through other hold cells) or a functional path.
+proc report_hold_cells {stage} {
+  set scan 0
+  set functional 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set nets [list [[$inst findITerm Y] getNet]]
+    set scan_pins 0
+    set other_pins 0
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match hold* [[$iterm getInst] getName]]} {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          incr scan_pins
+        } else {
+          incr other_pins
+        }
+      }
+    }
+    if {$scan_pins > 0 && $other_pins == 0} {
+      incr scan
+    } else {
+      incr functional
+    }
+  }
+  puts "$stage hold cells: [expr {$scan + $functional}], $scan on scan hops, $functional on functional paths"
+}
