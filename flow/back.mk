@@ -19,7 +19,7 @@ SLICE_VIEWS_ROUTED := build/bre_slice/views-routed$(VARIANT)
 SLOW_LIBERTY = $(call corner_liberty,SS)
 FAST_LIBERTY = $(call corner_liberty,FF)
 BACK_CORNERS = FLOW_SLOW_LIB_FILES='$(SLOW_LIBERTY)' FLOW_FAST_LIB_FILES='$(FAST_LIBERTY)'
-BACK_SCRIPTS = flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl flow/lib/scan.tcl flow/scan/restitch.tcl flow/bre_slice/setup.tcl
+BACK_SCRIPTS = flow/lib/finish.tcl flow/lib/extracted.tcl flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl flow/lib/scan.tcl flow/scan/restitch.tcl flow/bre_slice/setup.tcl
 # ALLOW_DIRTY_ROUTE=1 takes a first pass through global-route overflow and an
 # unfinished detailed route (flow/lib/back.tcl).
 ALLOW_DIRTY_ROUTE ?= 0
@@ -100,7 +100,7 @@ corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 # $(call timing_report,stage folder,stage,mode,corner)
 define timing_report
-$(SLICE_TIMING)/$(2)/$(3)_$(4).rpt: $(1)/bre_slice.odb $(1)/bre_slice.spef flow/bre_slice/extracted.tcl \
+$(SLICE_TIMING)/$(2)/$(3)_$(4).rpt: $(1)/bre_slice.odb $(1)/bre_slice.spef flow/bre_slice/extracted.tcl flow/lib/extracted.tcl \
     constraints/bre_slice.$(3).sdc $(SIGNOFF_SDC)
 	@mkdir -p $$(@D)
 	$$(call layout,bre_slice,extracted,,constraints/bre_slice.$(3).sdc,$$(KIT_LEF),$$(call corner_liberty,$(call corner_code,$(4))),\

@@ -21,7 +21,7 @@ TOP_SLOW_LIBERTY = $(call corner_liberty,SS) $(TOP_SLICE_VIEWS)/bre_slice_slow.l
 TOP_FAST_LIBERTY = $(call corner_liberty,FF) $(TOP_SLICE_VIEWS)/bre_slice_fast.lib
 TOP_CORNERS = FLOW_SLOW_LIB_FILES='$(TOP_SLOW_LIBERTY)' FLOW_FAST_LIB_FILES='$(TOP_FAST_LIBERTY)'
 TOP_BACK_LEF = $(KIT_LEF) $(TOP_SLICE_LEF)
-TOP_BACK_SCRIPTS = flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl \
+TOP_BACK_SCRIPTS = flow/lib/finish.tcl flow/lib/extracted.tcl flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl \
     flow/bre_top/setup.tcl flow/bre_top/clock_report.tcl
 TOP_BACK_SETTINGS = $(PNR_THREADS) $(TOP_BACK_LEF) $(TOP_SLOW_LIBERTY) $(TOP_FAST_LIBERTY) dirty=$(ALLOW_DIRTY_ROUTE)
 
@@ -100,7 +100,7 @@ top_corner_liberty = $(call corner_liberty,$(call corner_code,$(1))) $(TOP_SLICE
 
 # $(call top_timing_report,stage folder,stage,mode,corner)
 define top_timing_report
-$(TOP_TIMING)/$(2)/$(3)_$(4).rpt: $(1)/bre_top.odb $(1)/bre_top.spef flow/bre_top/extracted.tcl \
+$(TOP_TIMING)/$(2)/$(3)_$(4).rpt: $(1)/bre_top.odb $(1)/bre_top.spef flow/bre_top/extracted.tcl flow/lib/extracted.tcl \
     constraints/bre_top.$(3).sdc $(SIGNOFF_SDC)
 	@mkdir -p $$(@D)
 	$$(call layout,bre_top,extracted,,constraints/bre_top.$(3).sdc,$$(TOP_BACK_LEF),$$(call top_corner_liberty,$(4)),\

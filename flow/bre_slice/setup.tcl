@@ -9,6 +9,7 @@ set platform $::env(PLATFORM_DIR)
 # LAYERS AND WIRES
 # The slice routes on M2 to M5 only, so the top owns M6 and M7 over it.
 set slice_signal_layers M2-M5
+set signal_layers $slice_signal_layers
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 

@@ -12,6 +12,7 @@ set platform $::env(PLATFORM_DIR)
 # carry the supply mesh. The kit gives M8 and M9 no resistance, which the
 # grid checks need.
 set top_signal_layers M2-M7
+set signal_layers $top_signal_layers
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
