@@ -40,8 +40,12 @@ python3 checks/scan_shift.py --netlist $(if $(SCAN_CASE),$(CHECKS_OUT)/scan_$(1)
     --out $(CHECKS_OUT)/scan_$(1)
 endef
 
+# The slice's chains are reordered after the tree, so its routed netlist is
+# the one to shift.
+SCAN_SLICE_NETLIST ?= $(SLICE_ECO)/bre_slice.v
+
 check-scan-slice:
-	$(call scan_shift,bre_slice,$(SLICE_NETLIST),0-3,clk,rst_n)
+	$(call scan_shift,bre_slice,$(SCAN_SLICE_NETLIST),0-3,clk,rst_n)
 
 check-scan-top:
 	$(call scan_shift,bre_top,$(TOP_PLACED_NETLIST),16-20,clk pclk,rst_n presetn,$(SLICE_NETLIST))
