@@ -19,4 +19,5 @@ rtl/bre_xbar.sv
 rtl/macros/fakeram7_64x256.sv
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 model/bre_model.sv
+tb/bre_invariants.sv
 tb/bre_tb.sv
