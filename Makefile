@@ -210,3 +210,17 @@ bench: $(if $(N),$(TOP_SYNTH)/bre_pkg.sv)
 	    result=$$(timeout 120 $(BENCH_OUT)/obj/bench $$run +period_ns=0.888 2>&1 | grep -E '^BENCH (PASS|FAIL)' | tail -n 1); \
 	    echo "$$run: $$result"; [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done < $(BENCH_OUT)/runs.txt; echo "bench: $$failed runs failed"; test $$failed -eq 0
+
+# INVARIANT CHECKERS ON BAD RTL
+# The file list of make bench binds the invariant checkers into the RTL units.
+# The sign-off command's bench may not reach inside the design, so its runs go
+# without them. Each case breaks one invariant, by a patch to a copy of the RTL
+# or by a force file, and passes when the checker that it names fires first,
+# both in Verilator and in the simulator of tools/sim.mk.
+INVARIANT_CASES ?= $(wildcard tests/cases/invariant_*.patch tests/cases/invariant_*.sv)
+
+.PHONY: check-invariants-bad
+check-invariants-bad: SIM_THREADS = $(THREADS)
+check-invariants-bad:
+	@test -n '$(SIMULATE)' || { echo "FAIL  invariant cases: no simulator command (tools/sim.mk)"; exit 1; }
+	python3 tb/invariant_cases.py --threads $(THREADS) --simulate '$(SIMULATE)' --out build/invariants $(INVARIANT_CASES)
