@@ -163,8 +163,8 @@ output.
 
 A grant on ``grant[2n]`` or ``grant[2n+1]`` pops neighbor n's head into return
 lane 0 or 1 at the next edge. The return data gets the global neighbor number
-``slice_id * N + n``. A grant to an empty queue is a spine fault, caught by an
-assertion in the slice.
+``slice_id * N + n``. A grant to an empty queue is a spine fault, reported by
+the testbench checker that ``make bench`` binds into every neighbor queue.
 
 Port allocation
 ~~~~~~~~~~~~~~~
