@@ -224,3 +224,22 @@ check-invariants-bad: SIM_THREADS = $(THREADS)
 check-invariants-bad:
 	@test -n '$(SIMULATE)' || { echo "FAIL  invariant cases: no simulator command (tools/sim.mk)"; exit 1; }
 	python3 tb/invariant_cases.py --threads $(THREADS) --simulate '$(SIMULATE)' --out build/invariants $(INVARIANT_CASES)
+
+# REDUNDANT GRANTED TERM
+# The sign-off's second mutant draw (--seed 2) leaves '~granted[i]' stuck at 1
+# in the crossbar's eligible_upper_free alive. The proof shows that the term
+# never changes that net once the crossbar has been reset, provided the map is
+# written only while no copy is pending, and covers the mutant's own neighbor
+# and port so that the proof is not empty.
+GRANTED_TERM_CASE ?=
+GRANTED_TERM_OUT := build/proofs/granted_term
+
+.PHONY: prove-granted-term
+prove-granted-term:
+	rm -rf $(GRANTED_TERM_OUT)
+	mkdir -p $(GRANTED_TERM_OUT)/rtl $(GRANTED_TERM_OUT)/tb/formal
+	cp rtl/bre_pkg.sv rtl/bre_clock_gate.sv rtl/bre_xbar.sv $(GRANTED_TERM_OUT)/rtl/
+	cp tb/formal/granted_term.sby tb/formal/granted_term.sv $(GRANTED_TERM_OUT)/tb/formal/
+	$(if $(GRANTED_TERM_CASE),patch -p1 -d $(GRANTED_TERM_OUT) -i $(abspath $(GRANTED_TERM_CASE)))
+	cd $(GRANTED_TERM_OUT)/tb/formal && sby -f granted_term.sby > sby.log 2>&1; status=$$?; \
+	    grep -E 'summary: .*(returned|reached cover|failed assertion)|DONE' sby.log; exit $$status
