@@ -32,9 +32,9 @@ module bre_queue_invariants
 
   string scope;
   int reset_edges = 0;
+  int held = 0;
 
   initial scope = $sformatf("%m");
-  int held = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
@@ -65,19 +65,19 @@ endmodule
 module bre_receive_invariants
   import bre_pkg::*;
 (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       beat_in,
-  input logic       pop,
+  input logic                          clk,
+  input logic                          rst_n,
+  input logic                          beat_in,
+  input logic                          pop,
   input logic [$clog2(RX_DEPTH+1)-1:0] initial_credits
 );
 
   string scope;
   int reset_edges = 0;
+  int held = 0;                    // beats in entries not yet popped
+  int staged = 0;                  // the beat popped at the last edge
 
   initial scope = $sformatf("%m");
-  int held = 0;
-  int staged = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
@@ -109,9 +109,9 @@ endmodule
 module bre_intake_invariants
   import bre_pkg::*;
 (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       issue,
+  input logic                          clk,
+  input logic                          rst_n,
+  input logic                          issue,
   input logic [$clog2(RX_DEPTH+1)-1:0] credit [SLICES]
 );
 
@@ -226,9 +226,9 @@ module bre_builder_invariants
 
   string scope;
   int reset_edges = 0;
+  int held = 0;
 
   initial scope = $sformatf("%m");
-  int held = 0;
 
   always @(posedge clk) begin
     int leaving;
