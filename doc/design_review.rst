@@ -135,8 +135,8 @@ Second review
        before it forms a request. The rate of one neighbor stays one copy a
        cycle.
      - ``races``, one copy per descriptor for one neighbor, repeated; the
-       allocator's assertion that no grant goes to a neighbor with no
-       effective count.
+       invariant checker that ``make bench`` binds into the allocator (no
+       grant to a neighbor with no effective count).
    * - S2
      - major
      - With a port stalled, a mask write acknowledged when the core takes it

@@ -20,4 +20,5 @@ rtl/macros/fakeram7_64x256.sv
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 model/bre_model.sv
 tb/bre_write_wait_check.sv
+tb/bre_invariants.sv
 tb/bre_tb.sv
