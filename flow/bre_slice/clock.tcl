@@ -28,18 +28,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
 estimate_parasitics -placement
 
 # RAM CLOCK PINS ON THE TREE
-# Each RAM is clocked early by design, about 50 ps before the registers' mean,
-# so that the hold of its write data and address needs no buffers and the read
-# path gains the same. The clock pins of a facing pair lie together at the
-# outer end of its pin channel, where no cell can stand, and the tree nets
-# ahead of the clock gates lie in the middle of the band. Each pair gets a
-# branch of its own: a tap beside the driver of a tree net, repeaters every
-# 30 um, and a driver for each RAM in the band in front of the channel.
-# Hanging the pins straight on the tree put long wires on its nets and moved
-# their registers by up to 45 ps. The last wire, about 50 um up the channel,
-# stays slow at every corner, so the branch is tuned at both corners: the tap
-# goes on the early tree net that brings the pair nearest the aim at the worse
-# of the two. Only nets ahead of every clock gate and with an even number of
+# The clock pins of a facing pair lie together at the outer end of its pin
+# channel, and the tree nets ahead of the clock gates lie in the middle of the
+# band. Each pair gets a branch of its own: a tap beside the driver of a tree
+# net, repeaters every 30 um, and a driver for each RAM in the edge gap's
+# pocket at the channel's end, a few microns from the pins. Hanging the pins
+# straight on the tree put long wires on its nets and moved their registers
+# by up to 45 ps. The branch is tuned at both corners: the tap goes on the
+# early tree net that brings the pair nearest the aim at the worse of the
+# two. Only nets ahead of every clock gate and with an even number of
 # inversions qualify.
 # The aim is set at the registers' mean here, although about 50 ps early is
 # wanted after routing. In the first full pass the branches met their aim of
@@ -48,11 +45,11 @@ estimate_parasitics -placement
 # were clocked 130 ps early.
 set ::clock_tree_built 1
 set ram_early 0.0
-set driver_inset 6.0           ;# into the band from the RAM row's inner edge
+set driver_inset 1.5           ;# into the edge gap's pocket from the RAM row's outer edge
 set pair_reach 30.0
 set repeater_spacing 30.0
 set stage_delay 25.0           ;# a branch buffer at the slow corner, for the first choice of tap
-set last_wire 60.0             ;# driver to RAM pin at the slow corner, for the first choice of tap
+set last_wire 15.0             ;# driver to RAM pin at the slow corner, for the first choice of tap
 set branch_buffer BUFx12f_ASAP7_75t_L
 set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
 
@@ -90,9 +87,9 @@ dict for {key members} $pairs {
   set driver_x [expr {round([tcl::mathop::+ {*}[lmap ram $members {lindex [[$ram findITerm clk] getAvgXY] 1}]] / double([llength $members]))}]
   set box [[lindex $members 0] getBBox]
   if {[$box yMin] > $middle} {
-    set driver_y [expr {[$box yMin] - [to_dbu $driver_inset]}]
+    set driver_y [expr {[$box yMax] + [to_dbu $driver_inset]}]  ;# north row, north gap
   } else {
-    set driver_y [expr {[$box yMax] + [to_dbu $driver_inset]}]
+    set driver_y [expr {[$box yMin] - [to_dbu $driver_inset]}]  ;# south row, south gap
   }
 
   # First choice of tap by arrival and distance

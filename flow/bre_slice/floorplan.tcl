@@ -124,12 +124,33 @@ if {$neighbors == 5} {
 # KEEP-OUTS
 # The gap between each RAM row and its edge holds no cells, so every pin
 # channel opens at both ends and M5 over the RAMs is reached from M4 there.
-set north_gap [list 0 [expr {$north_y + $ram_height}] $row_end $height]
-set south_gap [list 0 0 $row_end $south_y]
-place_blockage {*}$north_gap
-place_blockage {*}$south_gap
-cut_rows {*}$north_gap
-cut_rows {*}$south_gap
+# Each channel's clk, ce_in and we_in pins lie at its outer end, though, which
+# the band reaches only over a RAM or round by the gap. A pocket of rows in
+# the gap at that end takes the RAM clock drivers and any repair buffers on
+# those pins, so that their last wires are a few microns long. In the first
+# full pass a driver in the band reached its RAMs' clock pins over about
+# 80 um of gap wiring, with 200 ps of slew.
+set pocket_width 6.0
+set pockets {}
+foreach pin_channel [pin_channels [macros_of $ram_master] $channel] {
+  lassign $pin_channel name x1 y1 x2 y2
+  set centre [expr {($x1 + $x2) / 2}]
+  lappend pockets [list [snap_down [expr {$centre - $pocket_width / 2}] $site_grid] \
+    [snap_up [expr {$centre + $pocket_width / 2}] $site_grid]]
+}
+set pockets [lsort -unique -real -index 0 $pockets]
+foreach gap [list [list [expr {$north_y + $ram_height}] $height] [list 0 $south_y]] {
+  lassign $gap y1 y2
+  set x1 0
+  foreach pocket $pockets {
+    lassign $pocket pocket_x1 pocket_x2
+    place_blockage $x1 $y1 $pocket_x1 $y2
+    cut_rows $x1 $y1 $pocket_x1 $y2
+    set x1 $pocket_x2
+  }
+  place_blockage $x1 $y1 $row_end $y2
+  cut_rows $x1 $y1 $row_end $y2
+}
 
 # The channels hold no cells and have no rows, so that the pins' escape has
 # the whole channel: with soft keep-outs, repair and legalization had put about
