@@ -33,13 +33,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only sizes and new buffers: no pin swaps, copies, removed buffers or rebuilt
-# logic, which would touch many routed nets. A hold margin of 0 or more also
-# pads every end that meets hold narrowly (at 5 ps, 3,100 cells to route in a
-# full die), so the margin is just under 0 and only real misses are mended.
+# Hold only. A setup repair here resized or added 4,018 cells and routed 7,509
+# nets again, and setup on the new routes came out 34 ps worse (-88.6 to
+# -122.9 ps at SS), so setup is left as the route stage's extraction gives
+# it. A hold margin of 0 or more also pads every end that meets hold narrowly
+# (at 5 ps, 3,100 cells to route in a full die), so the margin is just under
+# 0 and only real misses are mended.
 set hold_margin -0.1
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 # Shift paths, as in the clock stage
 set_case_analysis 1 [get_ports scan_en]
