@@ -137,8 +137,14 @@ foreach side {even odd} orients {{MY R0} {R180 MX}} {
 }
 
 # KEEP-OUTS
-# Each RAM row has a hard blockage between it and its edge, at least 4 um
-# deep, and no cell stands there.
+# Each RAM row has hard blockages between it and its edge, at least 4 um
+# deep, that cover the row's length except one pocket of at most 6.2 um at the
+# outer end of each pin channel, where the RAM clock drivers stand. No cell
+# stands under the blockages.
+set pocket_limit [to_dbu 6.2]
+set channel_spans [lmap channel [pin_channels $rams 30.0] {
+  list [to_dbu [lindex $channel 1]] [to_dbu [lindex $channel 3]]
+}]
 foreach side {north south} {
   set row_box {}
   foreach ram $rams {
@@ -147,7 +153,10 @@ foreach side {north south} {
       lappend row_box $box
     }
   }
-  set covered 0
+  set row_x1 [tcl::mathfunc::min {*}[lmap ram_box $row_box {$ram_box xMin}]]
+  set row_x2 [tcl::mathfunc::max {*}[lmap ram_box $row_box {$ram_box xMax}]]
+  set spans {}
+  set gaps {}
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$blockage isSoft]} {
@@ -155,31 +164,60 @@ foreach side {north south} {
     }
     if {$side eq "north"} {
       set edge_ok [expr {[$box yMax] >= [$die yMax] && [$box yMin] <= [tcl::mathfunc::min {*}[lmap ram_box $row_box {$ram_box yMax}]] + 10}]
-      set depth [expr {[$box yMax] - [$box yMin]}]
     } else {
       set edge_ok [expr {[$box yMin] <= [$die yMin] && [$box yMax] >= [tcl::mathfunc::max {*}[lmap ram_box $row_box {$ram_box yMin}]] - 10}]
-      set depth [expr {[$box yMax] - [$box yMin]}]
     }
-    set spans [expr {[$box xMin] <= [tcl::mathfunc::min {*}[lmap ram_box $row_box {$ram_box xMin}]] &&
-      [$box xMax] >= [tcl::mathfunc::max {*}[lmap ram_box $row_box {$ram_box xMax}]]}]
-    if {$edge_ok && $spans && $depth >= [to_dbu 4.0]} {
-      set covered 1
-      set gap $box
+    if {$edge_ok && [$box yMax] - [$box yMin] >= [to_dbu 4.0]} {
+      lappend spans [list [$box xMin] [$box xMax]]
+      lappend gaps $box
     }
   }
-  judge $covered "keep-out between the $side RAM row and the $side edge"
-  if {$covered} {
-    set inside 0
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {![[$inst getMaster] isBlock] && [$inst isPlaced] &&
-          [$box xMin] < [$gap xMax] && [$box xMax] > [$gap xMin] &&
-          [$box yMin] < [$gap yMax] && [$box yMax] > [$gap yMin]} {
-        incr inside
+
+  # Uncovered stretches of the row, each of which must be a pocket
+  set covered_to $row_x1
+  set holes {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x1 x2
+    if {$x1 > $covered_to} {
+      lappend holes [list $covered_to $x1]
+    }
+    set covered_to [expr {max($covered_to, $x2)}]
+  }
+  if {$covered_to < $row_x2} {
+    lappend holes [list $covered_to $row_x2]
+  }
+  set stray 0
+  foreach hole $holes {
+    lassign $hole x1 x2
+    set centre [expr {($x1 + $x2) / 2}]
+    set at_channel 0
+    foreach channel $channel_spans {
+      if {$centre > [lindex $channel 0] && $centre < [lindex $channel 1]} {
+        set at_channel 1
       }
     }
-    judge [expr {$inside == 0}] "$inside cells in the $side keep-out"
+    if {$x2 - $x1 > $pocket_limit || !$at_channel} {
+      incr stray
+    }
   }
+  judge [expr {[llength $spans] > 0 && $stray == 0}] \
+    "keep-out between the $side RAM row and the $side edge ([llength $holes] pockets, $stray not at a channel end or too wide)"
+
+  set inside 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    foreach gap $gaps {
+      if {[$box xMin] < [$gap xMax] && [$box xMax] > [$gap xMin] &&
+          [$box yMin] < [$gap yMax] && [$box yMax] > [$gap yMin]} {
+        incr inside
+        break
+      }
+    }
+  }
+  judge [expr {$inside == 0}] "$inside cells in the $side keep-out"
 }
 
 # PINS
