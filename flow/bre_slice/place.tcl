@@ -44,58 +44,6 @@ dict for {y boxes} $ram_rows {
   lappend turn_blockages [create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $turn_density]
 }
 
-# READ DATA GATES
-# The gates that take the RAMs' read data stand in a region in front of their
-# pair's band-side mouth, just past its keep-out. Left free, the placer pulled
-# them toward the neighbor queues and the receive FIFO: the read data then ran
-# up to 80 um through the band on M2 and M4, and loaded each RAM output with
-# about 46 fF, which cost 165 to 245 ps at SS on the worst setup paths of the
-# route stage. The region holds the gates that read an rd_out pin directly,
-# about 560 to 1,560 a pair, since synthesis gives some bits one gate for the
-# hit and others for the copy data as well. Other cells may stand in it too.
-set gate_region_depth 12.0
-set gate_region_reach 20.0     ;# beyond the channel on each side, in front of the RAMs
-set mouth_apron 4.0
-set block [ord::get_db_block]
-set index 0
-foreach pin_channel [pin_channels $channel_rams 30.0] {
-  lassign $pin_channel name x1 y1 x2 y2
-  if {$y1 > [to_microns $middle]} {
-    set region_y2 [expr {$y1 - $mouth_apron}]
-    set region_y1 [expr {$region_y2 - $gate_region_depth}]
-  } else {
-    set region_y1 [expr {$y2 + $mouth_apron}]
-    set region_y2 [expr {$region_y1 + $gate_region_depth}]
-  }
-  set region [odb::dbRegion_create $block read_gates_$index]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [to_dbu [expr {$x1 - $gate_region_reach}]] [to_dbu $region_y1] \
-    [to_dbu [expr {$x2 + $gate_region_reach}]] [to_dbu $region_y2]
-  set group [odb::dbGroup_create $region read_gates_$index]
-  set members 0
-  foreach ram $channel_rams {
-    lassign [[$ram findITerm clk] getAvgXY] found pin_x pin_y
-    if {[to_microns $pin_x] < $x1 - 1.0 || [to_microns $pin_x] > $x2 + 1.0 || \
-        ($pin_y > $middle) != ($y1 > [to_microns $middle])} {
-      continue
-    }
-    foreach iterm [$ram getITerms] {
-      if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        set inst [$load getInst]
-        if {[$load isInputSignal] && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
-          $group addInst $inst
-          incr members
-        }
-      }
-    }
-  }
-  puts [format "read data gates: %d in front of %s, %.1f to %.1f um" $members $name $region_y1 $region_y2]
-  incr index
-}
-
 # CHECKS BEFORE PLACEMENT
 # Any of these stops the flow: an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or a supply pin left open.
