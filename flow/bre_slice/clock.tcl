@@ -38,13 +38,13 @@ estimate_parasitics -placement
 # early tree net that brings the pair nearest the aim at the worse of the
 # two. Only nets ahead of every clock gate and with an even number of
 # inversions qualify.
-# The aim is set at the registers' mean here, although about 50 ps early is
-# wanted after routing. In the first full pass the branches met their aim of
-# 50 ps to within 26 to 42 ps on this stage's estimate, but after routing the
-# registers' mean had grown by about 65 ps more than the branches, and the RAMs
-# were clocked 130 ps early.
+# The aim is 35 ps early at both corners. The plan's window asks for 25 to
+# 253 ps early at FF (RAM input hold without buffers) and 70 ps early to 9 ps
+# late at SS (RAM input setup), and the routed arrivals spread by about 30 ps
+# around the aim. With the aim at the mean, the routed slice of commit 95db8c6
+# had its RAMs 8 to 39 ps early at SS and 13 ps early to 12 ps late at FF.
 set ::clock_tree_built 1
-set ram_early 0.0
+set ram_early 35.0
 set driver_inset 1.5           ;# into the edge gap's pocket from the RAM row's outer edge
 set pair_reach 30.0
 set repeater_spacing 30.0
