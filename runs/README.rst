@@ -324,6 +324,76 @@ before they were committed.
      - 0
      - 146,209
      - 19ca1e2, netlist and slice views of 3aac5a2
+   * - `A: write wait, scan by clock leaf <slice-closure.rst>`_
+     - slice
+     - detailed route, stopped
+     - -273.0
+     - -908,341
+     - +2.9
+     - 10
+     - 6,538 (5 rounds)
+     - not kept
+     - c31e887, RTL 51a0d55
+   * - `B: RAM columns, route stage <slice-strip-aspect.rst>`_
+     - slice
+     - global route, stopped on overflow
+     - not reached
+     - not reached
+     - +27.5
+     - 2,697 nets on 2,485 tracks
+     - none
+     - not kept
+     - 95db8c6, RTL 51a0d55
+   * - `C: run A to the end of the flow <slice-closure.rst>`_
+     - slice
+     - timing views
+     - -88.6
+     - -215,089
+     - +2.1
+     - 10
+     - 2,138
+     - 19,657
+     - 95db8c6, RTL 51a0d55
+   * - `D: RAM clock drivers in pockets <slice-closure.rst>`_
+     - slice
+     - global route
+     - -238.5
+     - -630,996
+     - +4.4
+     - 7
+     - not run
+     - not kept
+     - 1c1f8d7, RTL 51a0d55
+   * - `E: D with read gate regions <slice-closure.rst>`_
+     - slice
+     - global route
+     - -319.5
+     - -915,985
+     - -23.8
+     - 30
+     - not run
+     - not kept
+     - 2d87786, RTL 51a0d55
+   * - `F: pockets, RAM clocks 35 ps early <slice-closure.rst>`_
+     - slice
+     - timing views
+     - -109.5
+     - -39,023
+     - +2.2
+     - 9
+     - 159
+     - 19,552
+     - bc23876, RTL 51a0d55
+   * - `top on the slice views of run C <top-closure.rst>`_
+     - top
+     - timing, ECO
+     - -39.8
+     - -486
+     - +12.3
+     - 0
+     - 0
+     - 146,269
+     - c0e4637, RTL c826edb
 
 The pictures show the placed slice of the last slice run (channels and the
 aprons in front of their band-side mouths hatched as keep-outs), the placed

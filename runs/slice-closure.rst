@@ -110,3 +110,62 @@ after the hold repair, and fell to -238.5 ps only after legalization and the
 incremental global route. On that estimate the RAM clock branch of the pocket
 came 85 ps after the capturing registers; its wire from the band to the pocket
 crosses the RAM row.
+
+Run F: pockets, RAM clocks aimed 35 ps early (taken)
+----------------------------------------------------
+
+Run D's flow (commit 1c1f8d7) with the RAM clock aim moved to 35 ps early,
+inside the plan's window at both corners (commit bc23876 on the run's
+branch, merged as bb4ca69), ``ALLOW_DIRTY_ROUTE=1``, to GDS and timing
+views. The ECO stage repairs hold alone.
+
+::
+
+  after repair setup slow: worst 14.8 ps, total 0.0 ps
+  global route setup slow: worst -210.4 ps, total -729722.3 ps
+  global route, repaired setup slow: worst -249.3 ps, total -670013.3 ps
+  router violations: 159
+  wire length 858356 um on 45667 signal nets
+  eco before setup slow: worst -108.3 ps, total -38750.5 ps
+  eco: 2 new or resized cells, 4 nets routed again
+  extracted func slow setup: worst -109.5 ps, total -39023.3 ps
+  extracted func fast hold: worst 2.2 ps, total 0.0 ps
+
+The detailed router fell from 22,145 violations after its first round to 159
+after its last, against 2,138 in run C, and the wire is 49 mm shorter. Setup
+on extracted wires misses by 109.5 ps, but by 39 ns in all against 215 ns in
+run C. The worst paths now start at the ``grant`` inputs: the 300 ps budget
+leaves 561 ps for the room check, the pop and the next head's lookups and
+targets (``u_rx.head_lookup``, ``u_rx.head_target``, the RAM enables), and
+the grant's fan-out alone takes seven inverters and 165 ps. The next group
+runs from the stage pointer through the stage select into the queue entries
+(-74 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - router violations
+     - wire (mm)
+     - setup SS, extracted
+     - TNS (ns)
+     - hold FF
+   * - C, band drivers, aim at the mean
+     - 2,138
+     - 907.5
+     - -88.6 ps (-144.9 ps after its ECO)
+     - -215.1
+     - +2.1 ps
+   * - F, pockets, aim 35 ps early
+     - 159
+     - 858.4
+     - -109.5 ps
+     - -39.0
+     - +2.2 ps
+
+Run F is the slice's layout for sign-off and for the disable ECO. Neither
+routing nor setup is closed. What is left for the next runs: the grant's
+path into the pop (a shorter fan-out tree placed at the pins, or taking the
+grant term out of the room check, which costs the full-rate case of a
+neighbor that every lookup hits), the stage select into the queues, and the
+router's last 159 violations.
