@@ -209,10 +209,12 @@ that changed the design.
      - major
      - The RAM clock branches met their aim on the tree's estimate but the
        RAMs were clocked 130 ps before the registers' mean after routing.
-     - The branches aim at the mean on the tree's estimate, and a project
-       check reports every RAM clock arrival after routing against the
-       window in the plan.
-     - The RAM clock check on each routed slice.
+     - The RAM clock drivers stand in pockets of the edge gaps next to the
+       clock pins, the branches aim 35 ps early, and a project check reports
+       every RAM clock arrival after routing against the window in the plan.
+     - ``make check-ram-clock``: all 16 pins inside the window on run F
+       (``runs/slice-closure.rst``), 63 to 67 ps early at SS and 30 to 33 ps
+       early at FF.
    * - C4
      - major
      - Uniform traffic to every neighbor but one (disabled, or simply not
