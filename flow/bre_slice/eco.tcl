@@ -41,6 +41,53 @@ foreach inst [$block getInsts] {
 # 0 and only real misses are mended.
 set hold_margin -0.1
 global_route -start_incremental
+
+# SCAN PORT BUFFERS
+# The scan ports carry constants in func, where scan_en holds their gates at
+# the pins, so port buffering passed them by and each met its gate directly.
+# Each gets a buffer at its pin, wired in the database because the gates are
+# dont_touch, which insert_buffer refuses to reconnect.
+set scan_port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set core [$block getCoreArea]
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> kind index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {[llength [lmap iterm [$net getITerms] {expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]] > 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $scan_port_buffer scan_${kind}_${index}_buffer]
+  set inner [odb::dbNet_create $block scan_${kind}_${index}_inner]
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    set held [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner
+    $gate setDoNotTouch $held
+  }
+  if {$kind eq "in"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [expr {[$core xMax] - [$scan_port_buffer getWidth]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr scan_buffers
+}
+global_connect
+puts "eco: $scan_buffers scan ports buffered"
+
+# SLEW AND CAPACITANCE
+# On extracted wires a few long nets and the scan_en tree's clock-gate pins
+# exceed 0.32 ns of slew; sizes and buffers on those nets mend them.
+repair_design
+
 repair_timing -hold -hold_margin $hold_margin
 # Shift paths, as in the clock stage
 set_case_analysis 1 [get_ports scan_en]
