@@ -85,8 +85,10 @@ puts "eco: $scan_buffers scan ports buffered"
 
 # SLEW AND CAPACITANCE
 # On extracted wires a few long nets and the scan_en tree's clock-gate pins
-# exceed 0.32 ns of slew; sizes and buffers on those nets mend them.
-repair_design
+# exceed 0.32 ns of slew; sizes and buffers on those nets mend them. The
+# sign-off extraction adds via resistance, which this stage's does not, so
+# the repair keeps 5 % in hand.
+repair_design -slew_margin 5 -cap_margin 5
 
 repair_timing -hold -hold_margin $hold_margin
 # Shift paths, as in the clock stage
