@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Hold only. A setup repair here resized or added 4,018 cells and routed 7,509
+# Design rules and hold only. A setup repair here resized or added 4,018 cells and routed 7,509
 # nets again, and setup on the new routes came out 34 ps worse (-88.6 to
 # -122.9 ps at SS), so setup is left as the route stage's extraction gives
 # it. A hold margin of 0 or more also pads every end that meets hold narrowly
@@ -87,8 +87,13 @@ puts "eco: $scan_buffers scan ports buffered"
 # On extracted wires a few long nets and the scan_en tree's clock-gate pins
 # exceed 0.32 ns of slew; sizes and buffers on those nets mend them. The
 # sign-off extraction adds via resistance, which this stage's does not, so
-# the repair keeps 5 % in hand.
+# the repair keeps 5 % in hand. The functional constraints hold scan_en at
+# 0, and the repair passes over nets that carry a constant, so it runs once
+# more with scan_en free: the scan_en tree kept 31 pins over the limit.
 repair_design -slew_margin 5 -cap_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -hold -hold_margin $hold_margin
 # Shift paths, as in the clock stage
