@@ -54,6 +54,7 @@ include tools/tools.mk
 -include flow/top_back.mk
 -include checks/checks.mk
 -include eco/eco.mk
+-include flow/eco_disable.mk
 
 all: lint synth-slice synth-top
 

@@ -1,0 +1,972 @@
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/lib/common.tcl
+source $flow_dir/lib/back.tcl
+read_corners
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/scan.tcl
+
+set out_dir $::env(FLOW_OUT)
+file mkdir $out_dir
+
+# ROUTED DATABASE AND ITS PARASITICS
+# As in the timing ECO: the SPEF is read again after the constraints.
+read_db $::env(FLOW_DB)
+set_routing_layers -signal $slice_signal_layers -clock $slice_signal_layers
+close_channel_waists [macros_of fakeram7_64x256] 30.0 13.0 19.0
+set_routing_capacity
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_SPEF)
+}
+free_delay_cells
+report_slack "disable before"
+
+# CELLS AND WIRES BEFORE THE EDIT
+set block [ord::get_db_block]
+set db [ord::get_db]
+remove_fillers
+set before {}
+set kept_dont_touch {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getPlacementStatus]]
+  if {[$inst isDoNotTouch]} {
+    lappend kept_dont_touch [$inst getName]
+  }
+}
+set wire_lengths {}
+foreach net [$block getNets] {
+  dict set wire_lengths [$net getName] [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
+}
+global_route -start_incremental
+
+# NETS AND CELLS OF THE EDIT
+# Every net whose pins change loses its wires later, and every new cell is
+# listed, so that only they are placed and routed again.
+set touched {}
+set added {}
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] 1
+  }
+}
+
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+proc new_cell {master_name name} {
+  global block db added
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "$name is in the database already"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added $inst
+  return $inst
+}
+
+proc new_net {name} {
+  global block
+  if {[$block findNet $name] ne "NULL"} {
+    error "net $name is in the database already"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc location_of {inst} {
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc is_register {master} {
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} [$master getName]]}]
+}
+
+proc is_repeater {master_name} {
+  return [regexp {^(BUF|HB|INV|CKINV)} $master_name]
+}
+
+proc inverts {master_name} {
+  return [regexp {^(INV|CKINV)} $master_name]
+}
+
+# Nets of a repeater tree from its root, each with its inversions from the
+# root and the place of its driver.
+proc repeater_tree {root} {
+  set found [list [list $root 0]]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    lassign [lindex $found $index] net parity
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![is_repeater $master_name]} {
+        continue
+      }
+      set output [[output_pin $inst] getNet]
+      if {$output ne "NULL"} {
+        lappend found [list $output [expr {($parity + [inverts $master_name]) % 2}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [location_of [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "net [$net getName] has no driver"
+}
+
+# A net of the root's repeater tree with the given polarity, nearest to a
+# place. Where the tree has none, one inverter is added at the root.
+set inverted_roots {}
+proc tap {root parity place} {
+  global inverted_roots places
+  set best ""
+  foreach entry [repeater_tree $root] {
+    lassign $entry net inversions
+    if {$inversions != $parity} {
+      continue
+    }
+    set gap [distance [driver_location $net] $place]
+    if {$best eq "" || $gap < [lindex $best 1]} {
+      set best [list $net $gap]
+    }
+  }
+  if {$best ne ""} {
+    return [lindex $best 0]
+  }
+  set key [$root getName]
+  if {![dict exists $inverted_roots $key]} {
+    set index [dict size $inverted_roots]
+    set inverter [new_cell INVx2_ASAP7_75t_R disable_invert_$index]
+    set net [new_net disable_invert_${index}_y]
+    attach $inverter A $root
+    attach $inverter Y $net
+    dict set places $inverter $place
+    dict set inverted_roots $key $net
+  }
+  return [dict get $inverted_roots $key]
+}
+
+# PATCHED NETLIST
+# The synthesized netlist of the patched RTL gives the new registers, their
+# names and the logic in front of them. Its names are Verilog's, escaped;
+# the database escapes the brackets of a flattened name instead.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} [string trimleft $name \\]]
+}
+
+set netlist_file [open $::env(FLOW_ECO_NETLIST)]
+set netlist_text [read $netlist_file]
+close $netlist_file
+set netlist_cells {}
+set netlist_drivers {}
+set master_outputs {}
+foreach {match master name body} [regexp -all -inline {\n\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);} $netlist_text] {
+  if {$master in {module input output inout wire}} {
+    continue
+  }
+  set pins {}
+  foreach {match pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]*)\s*\)} $body] {
+    dict set pins $pin $net
+  }
+  set name [database_name $name]
+  if {![dict exists $master_outputs $master]} {
+    set liberty_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$liberty_cell eq ""} {
+      error "the patched netlist uses $master, which no library holds"
+    }
+    dict set master_outputs $master [lmap port [get_lib_pins -of_objects $liberty_cell] {
+      expr {[get_property $port direction] eq "output" ? [get_property $port name] : [continue]}
+    }]
+  }
+  set outputs [lmap pin [dict get $master_outputs $master] {expr {[dict exists $pins $pin] ? $pin : [continue]}}]
+  foreach pin $outputs {
+    dict set netlist_drivers [dict get $pins $pin] [list $name $pin]
+  }
+  dict set netlist_cells $name [list $master $pins $outputs]
+}
+unset netlist_text
+puts "disable: patched netlist with [dict size $netlist_cells] cells"
+
+# NEW REGISTERS
+# The registers of the patched netlist that the database lacks. Any other
+# difference means that the netlist and the database are not of the same RTL.
+set new_registers {}
+set unknown {}
+dict for {name cell} $netlist_cells {
+  lassign $cell master pins
+  if {![regexp {^(DFF|SDF)} $master] || [$block findInst $name] ne "NULL"} {
+    continue
+  }
+  if {[regexp {^u_rx\.(gen_entry\\\[\d+\\\]\.disable_q|neighbor_disable)\\\[\d+\\\]} $name]} {
+    lappend new_registers $name
+  } else {
+    lappend unknown $name
+  }
+}
+if {[llength $unknown] > 0} {
+  error "[llength $unknown] registers of the patched netlist are neither in the database nor new disable registers, such as [lrange $unknown 0 4]"
+}
+set disable_registers [lsort -dictionary [lmap name $new_registers {
+  expr {[string match u_rx.neighbor_disable* $name] ? $name : [continue]}
+}]]
+if {[llength $new_registers] != 12 || [llength $disable_registers] != 4} {
+  error "expected 8 entry disable flops and 4 neighbor disable flops, found [llength $new_registers] new registers"
+}
+
+# LOGIC IN FRONT OF THE NEW REGISTERS
+# Each input of a new register is followed back through the patched netlist
+# to registers and ports. Buffers are dropped and inverters folded into the
+# polarity at which a net is used, so that only the logic gates are copied.
+# A source is {kind name parity}: a copied gate, a register or a port.
+set copied {}
+proc source_of {net} {
+  global netlist_cells netlist_drivers copied
+  if {![dict exists $netlist_drivers $net]} {
+    return [list port $net 0]
+  }
+  lassign [dict get $netlist_drivers $net] name pin
+  lassign [dict get $netlist_cells $name] master pins outputs
+  if {[llength $outputs] != 1} {
+    error "$name ($master) has [llength $outputs] outputs, where copied logic may have one"
+  }
+  if {[regexp {^(BUF|HB)} $master]} {
+    return [source_of [dict get $pins A]]
+  }
+  if {[regexp {^(INV|CKINV)} $master]} {
+    lassign [source_of [dict get $pins A]] kind origin parity
+    return [list $kind $origin [expr {1 - $parity}]]
+  }
+  if {[regexp {^(DFF|SDF|ICG)} $master]} {
+    return [list register $name 0]
+  }
+  if {![dict exists $copied $name]} {
+    dict set copied $name {}
+    set inputs {}
+    dict for {input input_net} $pins {
+      if {$input ne $pin} {
+        dict set inputs $input [source_of $input_net]
+      }
+    }
+    dict set copied $name $inputs
+  }
+  return [list gate $name 0]
+}
+
+set register_inputs {}
+foreach name $new_registers {
+  lassign [dict get $netlist_cells $name] master pins
+  dict set register_inputs $name D [source_of [dict get $pins D]]
+}
+puts "disable: [dict size $copied] gates in front of [llength $new_registers] new registers"
+
+# CELLS
+# The new registers are scan flops, spliced into the chains below. Copied
+# gates keep the master that synthesis chose.
+set cell_of {}
+foreach name $new_registers {
+  lassign [dict get $netlist_cells $name] master pins
+  set twin [scan_twin $master]
+  if {$twin eq "" || [scan_twin_inverts $master]} {
+    error "$name is a $master, which has no scan twin of the same polarity"
+  }
+  dict set cell_of $name [new_cell $twin $name]
+}
+set index 0
+dict for {name inputs} $copied {
+  lassign [dict get $netlist_cells $name] master pins
+  dict set cell_of $name [new_cell $master disable_logic_$index]
+  incr index
+}
+set output_net {}
+dict for {name inst} $cell_of {
+  if {[dict exists $copied $name]} {
+    set net [new_net [$inst getName]_y]
+    attach $inst [[[output_pin $inst] getMTerm] getName] $net
+  } else {
+    set net [new_net [$inst getName]_qn]
+    attach $inst QN $net
+  }
+  dict set output_net $name $net
+}
+
+# LOOKUP LOADS BY NEIGHBOR
+# Each load of a stage_lookup register, through its repeater tree, is judged
+# by the registers that its forward cone reaches. A cone that reaches only
+# gen_neighbor[n].u_queue is neighbor n's, and its lookup input is gated
+# with neighbor_disable[n]. A cone without queues (the receive FIFO's own
+# lookups_ahead and the lookup registers' next state) stays. Scan inputs
+# stay on the chain. A gate whose inputs are all lookups and whose cone
+# spans several queues becomes a root of its own, gated at its output.
+proc owner {inst pin} {
+  if {$pin in {SI SE}} {
+    return scan
+  }
+  if {[regexp {^gen_neighbor\\\[(\d+)\\\]\.u_queue\.} [$inst getName] -> neighbor]} {
+    return $neighbor
+  }
+  return [$inst getName]
+}
+
+set cone_owners {}
+proc net_owners {net} {
+  global cone_owners
+  set key [$net getName]
+  if {[dict exists $cone_owners $key]} {
+    return [dict get $cone_owners $key]
+  }
+  dict set cone_owners $key {}
+  set owners [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend owners {*}[pin_owners $iterm]
+    }
+  }
+  set owners [lsort -unique $owners]
+  dict set cone_owners $key $owners
+  return $owners
+}
+
+proc pin_owners {iterm} {
+  set inst [$iterm getInst]
+  if {[is_register [$inst getMaster]]} {
+    return [list [owner $inst [[$iterm getMTerm] getName]]]
+  }
+  set owners {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend owners {*}[net_owners [$output getNet]]
+    }
+  }
+  return [lsort -unique $owners]
+}
+
+# Value of a cell's output from the constant values of its inputs, by the
+# function in its Liberty.
+proc cell_value {inst values} {
+  set output [output_pin $inst]
+  set liberty_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$output getMTerm] getName]] 0]
+  set function [get_property $liberty_pin function]
+  set expression [regsub -all {\m([A-Za-z]\w*)\M} $function {[dict get $values \1]}]
+  set expression [string map {* && + || ^ ^ ! !} $expression]
+  return [expr [subst $expression]]
+}
+
+set lookup_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_match\.stage_lookup\\\[(\d+)\\\]} [$inst getName] -> slot]} {
+    dict set lookup_registers $slot $inst
+  }
+}
+if {[lsort [dict keys $lookup_registers]] ne {0 1}} {
+  error "expected the stage_lookup registers of slots 0 and 1, found [dict size $lookup_registers]"
+}
+
+# Every net of the lookup trees with its value while lookups are off (QN of
+# the register is then 1).
+set idle_values {}
+set roots {}
+proc note_idle_values {root value} {
+  global idle_values
+  foreach entry [repeater_tree $root] {
+    lassign $entry net parity
+    dict set idle_values [$net getName] [expr {$value ^ $parity}]
+  }
+}
+dict for {slot inst} $lookup_registers {
+  lappend roots [list [[$inst findITerm QN] getNet] 1]
+  note_idle_values [[$inst findITerm QN] getNet] 1
+}
+set gated_pins {}
+set kept_loads 0
+set shared_roots 0
+for {set index 0} {$index < [llength $roots]} {incr index} {
+  lassign [lindex $roots $index] root root_value
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set owners [pin_owners $iterm]
+      set neighbors [lmap item $owners {expr {[string is integer $item] ? $item : [continue]}}]
+      set others [lmap item $owners {expr {[string is integer $item] || $item eq "scan" ? [continue] : $item}}]
+      if {[llength $neighbors] == 0} {
+        incr kept_loads
+        continue
+      }
+      if {[llength $neighbors] == 1 && [llength $others] == 0 && !("scan" in $owners && [is_repeater $master_name])} {
+        dict lappend gated_pins [list [$net getName] [lindex $neighbors 0]] $iterm
+        continue
+      }
+      if {[is_repeater $master_name]} {
+        lappend queue [[output_pin $inst] getNet]
+        continue
+      }
+      if {[llength $others] > 0} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] reaches neighbor queues [join $neighbors {, }] and also [lrange $others 0 2]"
+      }
+      set values {}
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [[$input getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set input_net [$input getNet]
+        if {$input_net eq "NULL" || ![dict exists $idle_values [$input_net getName]]} {
+          error "[$inst getName] is shared by neighbor queues [join $neighbors {, }] and reads more than lookups on [[$input getMTerm] getName]"
+        }
+        dict set values [[$input getMTerm] getName] [dict get $idle_values [$input_net getName]]
+      }
+      set output [[output_pin $inst] getNet]
+      if {[lsearch -exact -index 0 $roots $output] < 0} {
+        lappend roots [list $output [cell_value $inst $values]]
+        note_idle_values $output [cell_value $inst $values]
+        incr shared_roots
+      }
+    }
+  }
+}
+puts "disable: [dict size $gated_pins] groups of lookup loads to gate, $kept_loads loads kept, $shared_roots shared gates gated at their outputs"
+
+# GATES ON THE LOOKUPS
+# One gate for each tree net and neighbor: AND with QN of the disable flop
+# where the net is 0 while lookups are off, OR with the disable bit itself
+# where it is 1. The gate takes over that neighbor's loads of the net.
+set disable_inverters {}
+set lookup_gates {}
+set index 0
+dict for {key iterms} $gated_pins {
+  lassign $key net_name neighbor
+  set net [$block findNet $net_name]
+  set register [dict get $cell_of [lindex $disable_registers $neighbor]]
+  set disable_qn [dict get $output_net [lindex $disable_registers $neighbor]]
+  set vt [lindex [split [[[[lindex $iterms 0] getInst] getMaster] getName] _] end]
+  if {[dict get $idle_values $net_name] == 0} {
+    set gate [new_cell AND2x2_ASAP7_75t_$vt neighbor_lookup_gate_$index]
+    attach $gate B $disable_qn
+  } else {
+    if {![dict exists $disable_inverters $neighbor]} {
+      set inverter [new_cell INVx2_ASAP7_75t_R neighbor_disable_invert_$neighbor]
+      attach $inverter A $disable_qn
+      set disabled [new_net neighbor_disable_invert_${neighbor}_y]
+      attach $inverter Y $disabled
+      dict set disable_inverters $neighbor $disabled
+    }
+    set gate [new_cell OR2x2_ASAP7_75t_$vt neighbor_lookup_gate_$index]
+    attach $gate B [dict get $disable_inverters $neighbor]
+  }
+  attach $gate A $net
+  set gated [new_net neighbor_lookup_gate_${index}_y]
+  attach $gate Y $gated
+  foreach iterm $iterms {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $gated
+  }
+  dict set lookup_gates $gate [lmap iterm $iterms {$iterm getInst}]
+  incr index
+}
+
+# FIRST PLACES
+# Each new cell starts at the mean place of the existing cells and ports that
+# it connects to, and of the other new cells, in a few rounds. Lookup gates
+# are held at their loads.
+proc source_place {source} {
+  global block cell_of
+  lassign $source kind name parity
+  switch $kind {
+    gate {
+      return [list cell [dict get $cell_of $name]]
+    }
+    register {
+      if {[dict exists $cell_of $name]} {
+        return [list cell [dict get $cell_of $name]]
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "the patched netlist reads register $name, which the database lacks"
+      }
+      return [list point [location_of $inst]]
+    }
+    port {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "the patched netlist reads port $name, which the database lacks"
+      }
+      return [list point [driver_location [$bterm getNet]]]
+    }
+  }
+}
+
+set links {}
+proc link {a b} {
+  global links
+  dict lappend links $a $b
+  dict lappend links $b $a
+}
+dict for {name inputs} [dict merge $copied $register_inputs] {
+  set inst [dict get $cell_of $name]
+  dict for {pin source} $inputs {
+    lassign [source_place $source] kind target
+    if {$kind eq "cell"} {
+      link $inst $target
+    } else {
+      dict lappend links $inst [list point $target]
+    }
+  }
+}
+dict for {gate loads} $lookup_gates {
+  foreach load $loads {
+    dict lappend links $gate [list point [location_of $load]]
+  }
+  foreach iterm [[[$gate findITerm B] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      link $gate [$iterm getInst]
+    }
+  }
+}
+dict for {neighbor net} $disable_inverters {
+  set inverter [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  foreach iterm [[[$inverter findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      link $inverter [$iterm getInst]
+    }
+  }
+}
+
+set core [$block getCoreArea]
+set places {}
+foreach inst $added {
+  dict set places $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $added {
+    if {![dict exists $links $inst]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set anchored 0
+    foreach item [dict get $links $inst] {
+      if {[lindex $item 0] eq "point"} {
+        lassign [lindex $item 1] x y
+        incr anchored
+      } else {
+        lassign [dict get $places $item] x y
+      }
+      set weight [expr {[dict exists $lookup_gates $inst] && [lindex $item 0] eq "point" ? 4 : 1}]
+      set sum_x [expr {$sum_x + $weight * $x}]
+      set sum_y [expr {$sum_y + $weight * $y}]
+      incr count $weight
+    }
+    dict set places $inst [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+  }
+}
+
+# CONNECTIONS
+# Inputs from existing registers and ports tap their repeater trees at the
+# polarity wanted, nearest the new cell. A copied gate's output that is
+# wanted inverted gets one inverter.
+set inverted_outputs {}
+proc source_net {source place} {
+  global block cell_of output_net inverted_outputs netlist_cells places
+  lassign $source kind name parity
+  if {$kind eq "port"} {
+    return [tap [[$block findBTerm $name] getNet] $parity $place]
+  }
+  if {[dict exists $output_net $name]} {
+    set net [dict get $output_net $name]
+    if {$parity == 0} {
+      return $net
+    }
+    if {![dict exists $inverted_outputs $name]} {
+      set inverter [new_cell INVx2_ASAP7_75t_R "[[dict get $cell_of $name] getName]_invert"]
+      set inverted [new_net "[[dict get $cell_of $name] getName]_invert_y"]
+      attach $inverter A $net
+      attach $inverter Y $inverted
+      dict set places $inverter $place
+      dict set inverted_outputs $name $inverted
+    }
+    return [dict get $inverted_outputs $name]
+  }
+  lassign [dict get $netlist_cells $name] master pins
+  set output [lindex [lmap {pin net} $pins {expr {$pin in {QN Q GCLK} ? $pin : [continue]}}] 0]
+  if {$output ne "QN"} {
+    error "the patched netlist reads $name through $output, where only QN is expected"
+  }
+  return [tap [[[$block findInst $name] findITerm QN] getNet] $parity $place]
+}
+
+dict for {name inputs} [dict merge $copied $register_inputs] {
+  set inst [dict get $cell_of $name]
+  dict for {pin source} $inputs {
+    attach $inst $pin [source_net $source [dict get $places $inst]]
+  }
+}
+
+# CLOCKS
+# An entry disable flop takes the gated clock of its own entry, and a
+# neighbor disable flop the ungated clock, each from the leaf of that
+# clock's tree nearest to it.
+proc clock_leaf {root place} {
+  set best ""
+  foreach entry [repeater_tree $root] {
+    lassign $entry net parity
+    if {$parity != 0} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_register [[$iterm getInst] getMaster]]} {
+        lappend sinks [location_of [$iterm getInst]]
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set gap [tcl::mathfunc::min {*}[lmap sink $sinks {distance $sink $place}]]
+    if {$best eq "" || $gap < [lindex $best 1]} {
+      set best [list $net $gap]
+    }
+  }
+  if {$best eq ""} {
+    error "the clock tree from [$root getName] has no register leaf"
+  }
+  return [lindex $best 0]
+}
+
+foreach name $new_registers {
+  lassign [dict get $netlist_cells $name] master pins
+  set clock [dict get $pins CLK]
+  set inst [dict get $cell_of $name]
+  if {[dict exists $netlist_drivers $clock]} {
+    lassign [dict get $netlist_drivers $clock] gate_name gate_pin
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "$name is clocked by $gate_name, which is no clock gate of the database"
+    }
+    set root [[$gate findITerm $gate_pin] getNet]
+  } else {
+    set root [[$block findBTerm $clock] getNet]
+  }
+  attach $inst CLK [clock_leaf $root [dict get $places $inst]]
+}
+
+# PLACEMENT OF THE NEW CELLS
+# Existing cells are locked while the legalizer runs, so only the new cells
+# move, into the free sites nearest their first places.
+foreach inst $added {
+  set master [$inst getMaster]
+  lassign [dict get $places $inst] x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 3]
+}
+check_placement -verbose
+set farthest 0
+foreach inst $added {
+  lassign [dict get $places $inst] x y
+  set farthest [expr {max($farthest, [distance [location_of $inst] [list $x $y]])}]
+}
+puts [format "disable: %d new cells placed, farthest %.1f um from its first place" [llength $added] [to_microns $farthest]]
+
+# SCAN
+# Each new flop goes into the chain just ahead of the nearest existing scan
+# flop, taking over that flop's scan input and enable. The chain file of
+# placement is copied with the new flops in their places.
+set chain_file [open $::env(FLOW_SCAN_CHAINS)]
+set chain_lines [lrange [split [string trimright [read $chain_file] \n] \n] 1 end]
+close $chain_file
+set chain_entries {}
+foreach line $chain_lines {
+  lassign [split $line \t] chain position name
+  dict lappend chain_entries $chain $name
+}
+set chain_of {}
+dict for {chain names} $chain_entries {
+  foreach name $names {
+    dict set chain_of $name $chain
+  }
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[dict exists $chain_of [$inst getName]]} {
+    lappend scan_flops [list $inst [location_of $inst]]
+  }
+}
+set spliced {}
+foreach name $new_registers {
+  set flop [dict get $cell_of $name]
+  set place [location_of $flop]
+  set best ""
+  foreach entry $scan_flops {
+    lassign $entry inst location
+    set gap [distance $location $place]
+    if {$best eq "" || $gap < [lindex $best 1]} {
+      set best [list $inst $gap]
+    }
+  }
+  set next [lindex $best 0]
+  set next_name [$next getName]
+  attach $flop SI [[$next findITerm SI] getNet]
+  attach $flop SE [[$next findITerm SE] getNet]
+  attach $next SI [dict get $output_net $name]
+  set chain [dict get $chain_of $next_name]
+  set names [dict get $chain_entries $chain]
+  set position [lsearch -exact $names $next_name]
+  dict set chain_entries $chain [linsert $names $position $name]
+  dict set chain_of $name $chain
+  lappend scan_flops [list $flop $place]
+  lappend spliced "$name ahead of $next_name in chain $chain"
+}
+set lines {}
+dict for {chain names} $chain_entries {
+  set position 0
+  foreach name $names {
+    lappend lines "$chain\t$position\t$name"
+    incr position
+  }
+  puts "disable: chain $chain now [llength $names] flops"
+}
+set chain_file [open $out_dir/scan_chains.tsv w]
+puts $chain_file "chain\tposition\tinstance"
+puts $chain_file [join $lines \n]
+close $chain_file
+foreach line $spliced {
+  puts "disable: scan $line"
+}
+
+# TIMING OF THE CHANGED PATHS
+# Repair may size and buffer only the new cells and nets: every other cell
+# and net is held, so the frozen layout stays as it is. It runs only where a
+# path through a new cell misses. Nets whose parasitics lack the new pins are
+# estimated, the others keep their extracted values.
+proc new_cell_slack {side} {
+  global added
+  set worst 1e9
+  foreach inst $added {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc report_new_paths {stage} {
+  puts [format "disable %s: paths through new cells, setup %.1f ps, hold %.1f ps" $stage [new_cell_slack max] [new_cell_slack min]]
+}
+
+report_new_paths "placed"
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set scan_nets [lmap name $new_registers {[[[dict get $cell_of $name] findITerm SI] getNet] getName}]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $wire_lengths [$net getName]] && [$net getName] ni $scan_nets && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set hold_margin 0.0
+if {[new_cell_slack max] < 0} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
+}
+if {[new_cell_slack min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+}
+# Shift paths, as in the clock stage
+set_case_analysis 1 [get_ports scan_en]
+if {[new_cell_slack min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+}
+set_case_analysis 0 [get_ports scan_en]
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+report_new_paths "repaired"
+
+# PLACEMENT OF THE REPAIR CELLS
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+    lappend added $inst
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 3]
+}
+check_placement -verbose
+
+# CHANGES TO THE FROZEN LAYOUT
+# No existing cell may have moved, changed or gone.
+set moved {}
+foreach name [dict keys $before] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$name was removed"
+  }
+  lassign [dict get $before $name] master x y status
+  if {[[$inst getMaster] getName] ne $master || [list $x $y] ne [$inst getOrigin]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  error "[llength $moved] existing cells moved or changed, such as [lrange $moved 0 4]"
+}
+
+# NETS TO ROUTE AGAIN
+# Every net of a new cell and every net whose pins changed loses its wires.
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "disable: [llength $added] cells added, 0 cells moved, [dict size $touched] nets routed again"
+global_route -end_incremental {*}[congestion_flags] -congestion_report_file $out_dir/congestion.rpt
+
+# ROUTING AND FILL
+# The router can stop on a pin without access point (DRT-1231) on a net that
+# was not touched. That net loses its wires too, and the route runs again.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route {*}[detailed_route_flags] -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set blocked {}
+  foreach {match inst_name pin} [regexp -all -inline {(\S+)/(\w+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+      lappend blocked [[$inst findITerm $pin] getNet]
+    }
+  }
+  if {[llength $blocked] == 0} {
+    error $message
+  }
+  foreach net $blocked {
+    touch $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "disable: route stopped on [llength $blocked] pins without access, their nets are routed again"
+}
+check_antennas -report_file $out_dir/antennas.rpt
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+
+# REPORTS
+# Nets whose wire length changed count as rerouted, whether this stage took
+# their wires or the router moved them to make way.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set length [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
+  if {![dict exists $wire_lengths [$net getName]] || [dict get $wire_lengths [$net getName]] != $length} {
+    incr rerouted
+  }
+}
+report_wire_length
+report_design_area
+puts [format "utilization %.1f %% (cells, taps and RAMs over the core)" [core_utilization]]
+puts "disable: [llength $added] cells added, [llength $moved] existing cells moved, $rerouted nets with new wires ([dict size $touched] taken by this stage)"
+
+# OUTPUTS
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $out_dir/bre_slice.odb
+write_def $out_dir/bre_slice.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $out_dir/bre_slice.v
+extract_parasitics {*}[extraction_flags] -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out_dir/bre_slice.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/bre_slice.spef
+}
+report_slack "disable after"
+report_new_paths "after"
+puts "saved $out_dir/bre_slice.odb, .def, .v, .spef and scan_chains.tsv"
