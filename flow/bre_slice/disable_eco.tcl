@@ -153,36 +153,69 @@ proc driver_location {net} {
   error "net [$net getName] has no driver"
 }
 
-# A net of the root's repeater tree with the given polarity, nearest to a
-# place. Where the tree has none, one inverter is added at the root.
-set inverted_roots {}
-proc tap {root parity place} {
-  global inverted_roots places
-  set best ""
-  foreach entry [repeater_tree $root] {
-    lassign $entry net inversions
-    if {$inversions != $parity} {
-      continue
+# A net with the value of a source net at the given polarity. Sources feed
+# critical paths, so the new logic adds no load to their nets beyond one
+# buffer or inverter of its own: at a port, on the port's net; on a
+# repeater tree, on an early net of the tree whose loads have slack to give.
+# A plain register output is read directly, or through one inverter.
+proc load_slack {net} {
+  set worst 1e9
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
     }
-    set gap [distance [driver_location $net] $place]
-    if {$best eq "" || $gap < [lindex $best 1]} {
-      set best [list $net $gap]
+  }
+  return $worst
+}
+
+proc net_arrival {net} {
+  set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  set pin [get_pins [$driver getName]/[[[output_pin $driver] getMTerm] getName]]
+  return [tcl::mathfunc::max {*}[get_property $pin arrival_max_rise] {*}[get_property $pin arrival_max_fall]]
+}
+
+# Of the tree's nets with this much slack at their loads (ps), the earliest.
+set tap_slack 30.0
+set taps {}
+proc tap {root parity} {
+  global taps places
+  set key [list [$root getName] $parity]
+  if {[dict exists $taps $key]} {
+    return [dict get $taps $key]
+  }
+  set tree [repeater_tree $root]
+  if {[llength [$root getBTerms]] == 0 && [llength $tree] == 1 && $parity == 0} {
+    return $root
+  }
+  set best [list $root 0]
+  if {[llength [$root getBTerms]] == 0} {
+    set best_slack -1e9
+    set best_arrival 1e9
+    foreach entry $tree {
+      set net [lindex $entry 0]
+      set slack [load_slack $net]
+      set arrival [net_arrival $net]
+      if {$slack >= $::tap_slack && ($best_slack < $::tap_slack || $arrival < $best_arrival) ||
+          $slack < $::tap_slack && $slack > $best_slack} {
+        set best $entry
+        set best_slack $slack
+        set best_arrival $arrival
+      }
     }
   }
-  if {$best ne ""} {
-    return [lindex $best 0]
-  }
-  set key [$root getName]
-  if {![dict exists $inverted_roots $key]} {
-    set index [dict size $inverted_roots]
-    set inverter [new_cell INVx2_ASAP7_75t_R disable_invert_$index]
-    set net [new_net disable_invert_${index}_y]
-    attach $inverter A $root
-    attach $inverter Y $net
-    dict set places $inverter $place
-    dict set inverted_roots $key $net
-  }
-  return [dict get $inverted_roots $key]
+  lassign $best net inversions
+  set index [dict size $taps]
+  set master [expr {($parity ^ $inversions) ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set cell [new_cell $master disable_tap_$index]
+  set output [new_net disable_tap_${index}_y]
+  attach $cell A $net
+  attach $cell Y $output
+  dict set places $cell [driver_location $net]
+  dict set taps $key $output
+  return $output
 }
 
 # PATCHED NETLIST
@@ -508,9 +541,8 @@ dict for {key iterms} $gated_pins {
 }
 
 # FIRST PLACES
-# Each new cell starts at the mean place of the existing cells and ports that
-# it connects to, and of the other new cells, in a few rounds. Lookup gates
-# are held at their loads.
+# Each new cell starts at the weighted mean place of the existing cells and
+# ports that it connects to, and of the other new cells, in a few rounds.
 proc source_place {source} {
   global block cell_of
   lassign $source kind name parity
@@ -538,30 +570,35 @@ proc source_place {source} {
   }
 }
 
+# A link is {cell or point, target, weight}. A new register is drawn to the
+# logic at its data input, so that the long wire to its loads lies behind
+# the flop, where the whole cycle is left. Lookup gates are drawn to their
+# loads.
 set links {}
-proc link {a b} {
+proc link {a b weight} {
   global links
-  dict lappend links $a $b
-  dict lappend links $b $a
+  dict lappend links $a [list cell $b $weight]
+  dict lappend links $b [list cell $a $weight]
 }
 dict for {name inputs} [dict merge $copied $register_inputs] {
   set inst [dict get $cell_of $name]
+  set weight [expr {[dict exists $register_inputs $name] ? 4 : 1}]
   dict for {pin source} $inputs {
     lassign [source_place $source] kind target
     if {$kind eq "cell"} {
-      link $inst $target
+      link $inst $target $weight
     } else {
-      dict lappend links $inst [list point $target]
+      dict lappend links $inst [list point $target $weight]
     }
   }
 }
 dict for {gate loads} $lookup_gates {
   foreach load $loads {
-    dict lappend links $gate [list point [location_of $load]]
+    dict lappend links $gate [list point [location_of $load] 4]
   }
   foreach iterm [[[$gate findITerm B] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      link $gate [$iterm getInst]
+      link $gate [$iterm getInst] 1
     }
   }
 }
@@ -569,7 +606,7 @@ dict for {neighbor net} $disable_inverters {
   set inverter [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
   foreach iterm [[[$inverter findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      link $inverter [$iterm getInst]
+      link $inverter [$iterm getInst] 1
     }
   }
 }
@@ -587,15 +624,9 @@ for {set round 0} {$round < 30} {incr round} {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    set anchored 0
     foreach item [dict get $links $inst] {
-      if {[lindex $item 0] eq "point"} {
-        lassign [lindex $item 1] x y
-        incr anchored
-      } else {
-        lassign [dict get $places $item] x y
-      }
-      set weight [expr {[dict exists $lookup_gates $inst] && [lindex $item 0] eq "point" ? 4 : 1}]
+      lassign $item kind target weight
+      lassign [expr {$kind eq "point" ? $target : [dict get $places $target]}] x y
       set sum_x [expr {$sum_x + $weight * $x}]
       set sum_y [expr {$sum_y + $weight * $y}]
       incr count $weight
@@ -605,15 +636,13 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # CONNECTIONS
-# Inputs from existing registers and ports tap their repeater trees at the
-# polarity wanted, nearest the new cell. A copied gate's output that is
-# wanted inverted gets one inverter.
+# A copied gate's output that is wanted inverted gets one inverter.
 set inverted_outputs {}
 proc source_net {source place} {
   global block cell_of output_net inverted_outputs netlist_cells places
   lassign $source kind name parity
   if {$kind eq "port"} {
-    return [tap [[$block findBTerm $name] getNet] $parity $place]
+    return [tap [[$block findBTerm $name] getNet] $parity]
   }
   if {[dict exists $output_net $name]} {
     set net [dict get $output_net $name]
@@ -635,7 +664,7 @@ proc source_net {source place} {
   if {$output ne "QN"} {
     error "the patched netlist reads $name through $output, where only QN is expected"
   }
-  return [tap [[[$block findInst $name] findITerm QN] getNet] $parity $place]
+  return [tap [[[$block findInst $name] findITerm QN] getNet] $parity]
 }
 
 dict for {name inputs} [dict merge $copied $register_inputs] {
@@ -648,7 +677,8 @@ dict for {name inputs} [dict merge $copied $register_inputs] {
 # CLOCKS
 # An entry disable flop takes the gated clock of its own entry, and a
 # neighbor disable flop the ungated clock, each from the leaf of that
-# clock's tree nearest to it.
+# clock's tree nearest to it. A leaf drives flops and nothing else, which
+# keeps the new flops off the early RAM branch and the trunk.
 proc clock_leaf {root place} {
   set best ""
   foreach entry [repeater_tree $root] {
@@ -658,9 +688,14 @@ proc clock_leaf {root place} {
     }
     set sinks {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_register [[$iterm getInst] getMaster]]} {
-        lappend sinks [location_of [$iterm getInst]]
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set sinks {}
+        break
+      }
+      lappend sinks [location_of [$iterm getInst]]
     }
     if {[llength $sinks] == 0} {
       continue
@@ -792,8 +827,10 @@ foreach line $spliced {
 # TIMING OF THE CHANGED PATHS
 # Repair may size and buffer only the new cells and nets: every other cell
 # and net is held, so the frozen layout stays as it is. It runs only where a
-# path through a new cell misses. Nets whose parasitics lack the new pins are
-# estimated, the others keep their extracted values.
+# path through a new cell misses. The extracted parasitics know nothing of
+# the new nets, and estimates from placement alone came out 140 ps better
+# than extraction on the new cells' long nets, so the edit is routed
+# globally first and every net is timed on its global route.
 proc new_cell_slack {side} {
   global added
   set worst 1e9
@@ -812,7 +849,10 @@ proc report_new_paths {stage} {
   puts [format "disable %s: paths through new cells, setup %.1f ps, hold %.1f ps" $stage [new_cell_slack max] [new_cell_slack min]]
 }
 
+global_route -end_incremental {*}[congestion_flags]
+estimate_parasitics -global_routing
 report_new_paths "placed"
+global_route -start_incremental
 set held_cells {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -828,9 +868,15 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+# Global routes came out about 50 ps better than extraction on the new
+# nets, so setup is repaired to that margin. No new cell is made smaller:
+# on a layout that misses elsewhere, repair would shrink the source buffers
+# to ease the failing paths of their trees, at the new paths' cost.
+set setup_margin 50.0
 set hold_margin 0.0
-if {[new_cell_slack max] < 0} {
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
+if {[new_cell_slack max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_cell_moves -skip_size_down
 }
 if {[new_cell_slack min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
@@ -954,7 +1000,18 @@ foreach net [$block getNets] {
 report_wire_length
 report_design_area
 puts [format "utilization %.1f %% (cells, taps and RAMs over the core)" [core_utilization]]
-puts "disable: [llength $added] cells added, [llength $moved] existing cells moved, $rerouted nets with new wires ([dict size $touched] taken by this stage)"
+set kinds {}
+foreach inst $added {
+  set name [$inst getName]
+  set kind [expr {[lsearch -exact $new_registers $name] >= 0 ? "flops" :
+    [string match *invert* $name] ? "inverters" :
+    [string match disable_logic_* $name] ? "copied gates" :
+    [string match disable_tap_* $name] ? "source buffers" :
+    [string match neighbor_lookup_gate_* $name] ? "lookup gates" : "repair cells"}]
+  dict incr kinds $kind
+}
+puts "disable: [llength $added] cells added ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }])"
+puts "disable: [llength $moved] existing cells moved, $rerouted nets with new wires ([dict size $touched] taken by this stage)"
 
 # OUTPUTS
 # The database and the DEF are written ahead of extraction, which drops the
