@@ -18,8 +18,11 @@ DISABLE_OUTPUTS := $(addprefix $(DISABLE_LAYOUT)/,bre_slice.odb bre_slice.def br
 
 # LAYOUT
 # The stage's log stands with the frozen stages' logs, in
-# build/bre_slice/disable_eco.
+# build/bre_slice/disable_eco. The calls of the frozen recipes below point
+# SLICE_ECO at this stage's folder, and then leave its rule out.
 eco-disable-slice: $(DISABLE_LAYOUT)/bre_slice.odb
+
+ifneq ($(SLICE_ECO),$(DISABLE_LAYOUT))
 
 $(DISABLE_LAYOUT)/inputs.md5: $(SLICE_ECO)/bre_slice.odb $(SLICE_ECO)/bre_slice.spef $(DISABLE_NETLIST) \
     $(SLICE_PLACE)/scan_chains.tsv FORCE
@@ -31,6 +34,7 @@ $(DISABLE_OUTPUTS) &: $(DISABLE_LAYOUT)/inputs.md5
 	    FLOW_SPEF=$(SLICE_ECO)/bre_slice.spef FLOW_ECO_NETLIST=$(DISABLE_NETLIST) \
 	    FLOW_SCAN_CHAINS=$(SLICE_PLACE)/scan_chains.tsv FLOW_OUT=$(DISABLE_LAYOUT))
 	@grep -hE '^disable (before|after)|^disable: [0-9]+ cells added' build/bre_slice/disable_eco/disable_eco.log
+endif
 
 # FROZEN FLOW'S RECIPES ON THE ECO'S FOLDERS
 # The ECO's database is taken as it is (-o), so these calls never remake it
@@ -52,8 +56,10 @@ eco-disable-views-slice: $(DISABLE_OUTPUTS)
 # EQUIVALENCE AND SCAN
 # The routed netlist is proved against the patched RTL by the ECO's own
 # equivalence recipe, and its chains are shifted by the slice's scan check.
+# -o is not passed down to a second make, so each call names the netlist
+# that this one has made.
 eco-disable-eq-slice: $(DISABLE_LAYOUT)/bre_slice.v
-	$(MAKE) --no-print-directory ECO_SLICE_NETLIST=$< ECO_SLICE_EQ=$(DISABLE_BUILD)/eq-layout eq-slice-eco
+	$(MAKE) --no-print-directory ECO_SLICE_NETLIST=$< ECO_SLICE_EQ=$(DISABLE_BUILD)/eq-layout -o $< eq-slice-eco
 
 eco-disable-scan-slice: $(DISABLE_LAYOUT)/bre_slice.v
 	$(MAKE) --no-print-directory SLICE_NETLIST=$< CHECKS_OUT=$(DISABLE_BUILD)/checks check-scan-slice

@@ -31,12 +31,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 remove_fillers
 set before {}
-set kept_dont_touch {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getPlacementStatus]]
-  if {[$inst isDoNotTouch]} {
-    lappend kept_dont_touch [$inst getName]
-  }
 }
 set wire_lengths {}
 foreach net [$block getNets] {
@@ -120,7 +116,7 @@ proc inverts {master_name} {
 }
 
 # Nets of a repeater tree from its root, each with its inversions from the
-# root and the place of its driver.
+# root.
 proc repeater_tree {root} {
   set found [list [list $root 0]]
   for {set index 0} {$index < [llength $found]} {incr index} {
@@ -177,7 +173,8 @@ proc net_arrival {net} {
   return [tcl::mathfunc::max {*}[get_property $pin arrival_max_rise] {*}[get_property $pin arrival_max_fall]]
 }
 
-# Of the tree's nets with this much slack at their loads (ps), the earliest.
+# Of the tree's nets with this much slack at their loads (ps), the earliest,
+# else the one with the most slack.
 set tap_slack 30.0
 set taps {}
 proc tap {root parity} {
@@ -192,18 +189,16 @@ proc tap {root parity} {
   }
   set best [list $root 0]
   if {[llength [$root getBTerms]] == 0} {
-    set best_slack -1e9
-    set best_arrival 1e9
+    set ranked {}
     foreach entry $tree {
       set net [lindex $entry 0]
-      set slack [load_slack $net]
-      set arrival [net_arrival $net]
-      if {$slack >= $::tap_slack && ($best_slack < $::tap_slack || $arrival < $best_arrival) ||
-          $slack < $::tap_slack && $slack > $best_slack} {
-        set best $entry
-        set best_slack $slack
-        set best_arrival $arrival
-      }
+      lappend ranked [list $entry [load_slack $net] [net_arrival $net]]
+    }
+    set roomy [lmap item $ranked {expr {[lindex $item 1] >= $::tap_slack ? $item : [continue]}}]
+    if {[llength $roomy] > 0} {
+      set best [lindex [lsort -real -index 2 $roomy] 0 0]
+    } else {
+      set best [lindex [lsort -real -decreasing -index 1 $ranked] 0 0]
     }
   }
   lassign $best net inversions
@@ -278,11 +273,14 @@ dict for {name cell} $netlist_cells {
 if {[llength $unknown] > 0} {
   error "[llength $unknown] registers of the patched netlist are neither in the database nor new disable registers, such as [lrange $unknown 0 4]"
 }
-set disable_registers [lsort -dictionary [lmap name $new_registers {
-  expr {[string match u_rx.neighbor_disable* $name] ? $name : [continue]}
-}]]
-if {[llength $new_registers] != 12 || [llength $disable_registers] != 4} {
-  error "expected 8 entry disable flops and 4 neighbor disable flops, found [llength $new_registers] new registers"
+set disable_registers {}
+foreach name $new_registers {
+  if {[regexp {^u_rx\.neighbor_disable\\\[(\d+)\\\]} $name -> neighbor]} {
+    dict set disable_registers $neighbor $name
+  }
+}
+if {[dict size $disable_registers] == 0 || [dict size $disable_registers] == [llength $new_registers]} {
+  error "the patched netlist lacks the entry or the neighbor disable registers"
 }
 
 # LOGIC IN FRONT OF THE NEW REGISTERS
@@ -513,8 +511,10 @@ set index 0
 dict for {key iterms} $gated_pins {
   lassign $key net_name neighbor
   set net [$block findNet $net_name]
-  set register [dict get $cell_of [lindex $disable_registers $neighbor]]
-  set disable_qn [dict get $output_net [lindex $disable_registers $neighbor]]
+  if {![dict exists $disable_registers $neighbor]} {
+    error "neighbor queue $neighbor has lookup loads but no neighbor_disable\[$neighbor\] register"
+  }
+  set disable_qn [dict get $output_net [dict get $disable_registers $neighbor]]
   set vt [lindex [split [[[[lindex $iterms 0] getInst] getMaster] getName] _] end]
   if {[dict get $idle_values $net_name] == 0} {
     set gate [new_cell AND2x2_ASAP7_75t_$vt neighbor_lookup_gate_$index]
