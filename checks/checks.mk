@@ -6,7 +6,7 @@
 
 CHECKS_OUT ?= build/checks$(VARIANT)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-OWN_CHECKS := check-scan-slice check-scan-top check-fourstate check-slvt check-utilization
+OWN_CHECKS := check-scan-slice check-scan-top check-fourstate check-slvt check-utilization check-ram-clock
 
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:
@@ -86,15 +86,55 @@ check-utilization:
 # FLAT TIMING
 # Each level's final netlist and parasitics from its sign-off run, the top
 # linked with the slices flat, for each corner and mode in a session of its
-# own. The script compares the result with both levels' sign-off slacks.
+# own. The script compares the result with both levels' sign-off slacks, and
+# holds the clock arrivals on both sides of every slice interface to the
+# window of the plan.
 SIGNOFF_SLICE_OUT ?= build/signoff/bre_slice
 SIGNOFF_TOP_OUT ?= build/signoff/bre_top
 FLAT_OUT ?= $(CHECKS_OUT)/flat
 FLAT_CASE ?=
+FLAT_WINDOW ?= doc/plan.rst
 
-.PHONY: check-flat-timing
+.PHONY: check-flat-timing check-flat-timing-case
 check-flat-timing:
 	python3 checks/flat_timing.py --slice $(SIGNOFF_SLICE_OUT) --top $(SIGNOFF_TOP_OUT) --out $(FLAT_OUT) \
 	    --run '$(PNR) checks/flat_timing.tcl' \
 	    --liberty slow='$(call corner_liberty,SS)' --liberty fast='$(call corner_liberty,FF)' \
-	    $(if $(FLAT_CASE),--sdc-folder $(FLAT_CASE))
+	    $(if $(FLAT_CASE),--sdc-folder $(FLAT_CASE)) --window $(FLAT_WINDOW)
+
+# The same databases against a port register window that no interface meets
+# must fail on the interfaces, not on a missing input.
+check-flat-timing-case:
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_WINDOW=tests/cases/flat_timing_window_bad.rst \
+	    FLAT_OUT=$(CHECKS_OUT)/flat_case > $(CHECKS_OUT)/flat_case.log 2>&1; \
+	    status=$$?; cat $(CHECKS_OUT)/flat_case.log; \
+	    test $$status -ne 0 && grep -q '^FAIL  flat timing interfaces: .* outside' $(CHECKS_OUT)/flat_case.log \
+	    && echo "PASS  flat timing case: the check failed on the bad window"
+
+# RAM CLOCK ARRIVAL
+# The routed slice after its ECO, one corner in each session, against the
+# window of the plan. The kit's extraction rules have a single corner, so one
+# SPEF serves both unless RAM_CLOCK_SPEF_FAST names another.
+RAM_CLOCK_NETLIST ?= $(SLICE_ECO)/bre_slice.v
+RAM_CLOCK_SPEF_SLOW ?= $(SLICE_ECO)/bre_slice.spef
+RAM_CLOCK_SPEF_FAST ?= $(RAM_CLOCK_SPEF_SLOW)
+RAM_CLOCK_WINDOW ?= doc/plan.rst
+RAM_CLOCK_OUT ?= $(CHECKS_OUT)/ram_clock
+SLICE_NEIGHBORS := $(or $(N),$(shell sed -nE 's/^ *localparam +int +N *= *([0-9]+);.*/\1/p' rtl/bre_pkg.sv))
+
+.PHONY: check-ram-clock check-ram-clock-case
+check-ram-clock:
+	python3 checks/ram_clock.py --netlist $(RAM_CLOCK_NETLIST) \
+	    --spef slow=$(RAM_CLOCK_SPEF_SLOW) --spef fast=$(RAM_CLOCK_SPEF_FAST) \
+	    --liberty slow='$(call corner_liberty,SS)' --liberty fast='$(call corner_liberty,FF)' \
+	    --sdc constraints/bre_slice.func.sdc --window $(RAM_CLOCK_WINDOW) --count $$((2 * $(SLICE_NEIGHBORS))) \
+	    --run '$(PNR) checks/ram_clock.tcl' --out $(RAM_CLOCK_OUT)
+
+# The same layout against a window that no RAM can meet must fail on the
+# window, not on a missing input.
+check-ram-clock-case:
+	@$(MAKE) --no-print-directory check-ram-clock RAM_CLOCK_WINDOW=tests/cases/ram_clock_window_bad.rst \
+	    RAM_CLOCK_OUT=$(CHECKS_OUT)/ram_clock_case > $(CHECKS_OUT)/ram_clock_case.log 2>&1; \
+	    status=$$?; cat $(CHECKS_OUT)/ram_clock_case.log; \
+	    test $$status -ne 0 && grep -q '^FAIL  RAM clock: .* outside' $(CHECKS_OUT)/ram_clock_case.log \
+	    && echo "PASS  RAM clock case: the check failed on the bad window"

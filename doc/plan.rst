@@ -48,6 +48,60 @@ the synchronized reset clears, so no combinational path runs from a reset pin
 to an output. The spine passes the core reset to each slice through a register
 of its own, so a slice leaves reset one cycle after the spine.
 
+RAM clock
+~~~~~~~~~
+
+The slice clocks its RAMs ahead of its registers. The offset is taken at each
+RAM's ``clk`` pin against the mean arrival at every flip-flop of ``clk`` in
+the slice (RAMs and clock gates left out), both midway between the early and
+the late arrival, which is the mean that the clock tree stage aims from and
+the port budgets count from. A negative offset is a RAM clocked early.
+
+Every RAM input (address, enables and write data) now starts at a register.
+The write data has a 256-bit register per slot and the rest comes from the
+receive FIFO head. The bounds come from these figures:
+
+- The RAM's view is typical only. It asks for 50 ps of setup and 50 ps of
+  hold on every input, and gives its read data 218 ps after the clock, which
+  the 10% derate makes 240 ps.
+- A flip-flop's least clock-to-output (SDFHx1, lightest load, early derate)
+  is 33 ps at FF and 67 ps at SS.
+- The slice's registers lie within about 15 ps of their mean (29.5 ps of
+  clock skew at sign-off in the first full pass).
+- The longest input path is the enable, through the pop rule. It took 726 ps
+  at SS from a head register in the first full pass (commit 3aac5a2), and at
+  FF 558 ps from the mean through the late grant and its 300 ps input budget.
+
+With the RAM clocked at offset d, the bounds are:
+
+- Earliest, from setup at the RAM inputs: the launching register at most
+  15 ps late, 726 ps of path and 50 ps of setup must fit in 888 - 27 + d ps,
+  so d >= -70 ps at SS. At FF the enable gives d >= -253 ps.
+- Latest, from hold at the RAM inputs with no hold buffers: a launching
+  register's clock-to-output must cover the RAM's hold and the 8 ps of hold
+  uncertainty, so d <= 33 - 58 = -25 ps at FF and d <= 67 - 58 = +9 ps at SS.
+
+.. list-table:: RAM clock window
+   :header-rows: 1
+
+   * - corner
+     - earliest (ps)
+     - latest (ps)
+   * - SS
+     - -70
+     - 9
+   * - FF
+     - -253
+     - -25
+
+The read side then has 599 - d ps from the RAM's read data to the D pins of
+the neighbor queues (888 - 27 - 22 ps of setup - 240 ps), which is 590 to
+669 ps across the SS window. In the first full pass the worst read path took
+787 ps, 250 ps of it on one read-data wire, which no offset in the window
+covers. The clock tree stage aims at -50 ps at both corners. ``make
+check-ram-clock`` reports every RAM at SS and FF on the routed slice with
+extracted parasitics and fails outside the window.
+
 Pipeline
 --------
 
@@ -131,13 +185,19 @@ address ``set[6:1]``. A write slot enables ``we_in`` only on the RAM of its
 local target, and only in its target slice. Local targets N to 7 match no RAM
 and are ignored.
 
-The write data does not come from the head select. A write waits one cycle at
-the head while its mask is loaded into a 256-bit register of its slot, and is
-popped, writing the RAM, one edge later at the earliest. The write data wires
-to the RAM rows then start at a register and have a whole cycle. In the first
-full pass they hung behind the head select and missed setup by 302 ps at SS
-(``runs/first-full-pass.rst``). A mask write is rare, and the lost cycle does
-not change the order of lookups and writes.
+A write waits one cycle at the head before it can pop, so its RAM write comes
+at least two edges after the head select settles, and the write data is timed
+to ``wd_in`` over two cycles (a multicycle path, with its reason in the
+constraints). The write data wires go round by the edge gaps (below), and in
+the first full pass they missed setup by 302 ps at SS over one cycle
+(``runs/first-full-pass.rst``). The two cycles hold only if no RAM write
+follows a pop or a write into the head entry at the edge before, and a
+checker bound into every run of ``make bench`` (``tb/bre_write_wait_check.sv``)
+fails the run if one does. It fires on the FIFO without the wait
+(``make check-write-wait-bad``). A register for the write data was tried
+first, but its 512 flops took the slice's scan chains over 2,500 flops each,
+and the slice has four chain ports. Mask writes are rare, and the lost cycle
+does not change the order of lookups and writes.
 
 The head is popped, and the RAMs enabled, only when every neighbor queue has
 room for the worst case:
@@ -245,8 +305,8 @@ raises no new request until both are low.
 
 - A mask write is done when the target slice has returned every credit that
   was out at its issue plus its own. The RAM is written at the pop that frees
-  the credit, one cycle after the write reached the head, so done follows the
-  write.
+  the credit, at least one cycle after the write reached the head, so done
+  follows the write.
 - A map write is done when the map register is written.
 - After its own reset the core looks at the synchronized request once. If it is
   high, the command is answered dropped and not performed.
@@ -365,6 +425,45 @@ inputs. The budgets are set in the slice's constraints and in its sign-off
 configuration. The top is timed with the slice's own timing views, so a top
 path that breaks the split shows there as a missed path.
 
+The budgets count from the mean clock arrival, so they hold only while the
+registers on both sides of a slice pin stay near it. Across both levels the
+mean is that of every flip-flop of ``clk`` in the strip, spine and slices
+together (RAMs and clock gates left out), each midway between its early and
+late arrival.
+
+- A late launching register or an early capturing register takes from setup.
+  The top-level part of an input path needs about 250 ps of its 300 ps, so the
+  two together may take 50 ps at SS.
+- An early launching register or a late capturing register takes from hold.
+  Every min budget is 0 ps at the mean, so between the levels the only room
+  is about the launching flip-flop's clock-to-output, 33 ps at FF with the
+  early derate, of which we keep 30 ps.
+
+Each end gets half of each room. The window holds at SS and at FF, for the
+broadcast lanes (with ``rst_n``) and the grants into every slice, and for
+``bc_credit``, ``req_count`` and the return lanes out of it.
+
+.. list-table:: Port register window
+   :header-rows: 1
+
+   * - clock arrival against the mean
+     - earliest (ps)
+     - latest (ps)
+   * - launching register
+     - -15
+     - 25
+   * - capturing register
+     - -25
+     - 15
+   * - capturing less launching register
+     - -50
+     - 30
+
+The counts have no room in their budgets (260 ps and 600 ps of 861 ps), so a
+skew that takes from their setup shows in the flat slack before it leaves
+this window. ``make check-flat-timing`` reports the arrivals on both sides of
+every interface at SS and FF and fails outside the window.
+
 Floorplan
 ---------
 
@@ -375,6 +474,27 @@ and copy pins on the south edge, both within the spine's width, on M5 and M7.
 APB, scan, ``pclk`` and ``presetn`` pins are on the west edge on M6, and
 ``clk`` and ``rst_n`` enter at the north edge by the spine. Slices route on M2
 to M5, the top on M2 to M7.
+
+The top's floorplan sets its core over the whole strip inside a 2.16 um
+margin (2.16 to 859.734 um across, 2.16 to 183.6 um up), and the power grid
+covers all of it. Rows are cut under each slice with a 0.5 um halo, so cells
+stand only in the two channels and the spine. The outer slices reach the
+core's west and east edges, so no row is left beside them, and a reader that
+takes the core from the rows (the sign-off command, from the DEF) sees 194.94
+to 666.954 um and counts the outer slices against it (171% utilization in
+the first full pass). We keep it so. A row beside an outer slice would widen
+the strip, and the only cells that could use one, the buffers of the west
+edge's ports, serve as well in the channel beside ``u_slice0``.
+
+Every net between an outer slice and the spine crosses the inner slice on M6,
+where no cell can stand. It gets two repeaters on the row of the outer slice's
+pin, one in the channel and one at the spine's edge, and the wire between them
+runs straight over the inner slice (about 204 um). A BUFx12f drives the
+crossing and a BUFx4f takes it, and repair leaves all three alone. The grant,
+count and credit wires, whose budgets leave the crossing the least room, are
+drawn at twice the M6 width. The margins above and below the slices are
+closed to routing on M2 to M6, so that no net runs along the strip outside
+the slices' obstructions.
 
 The slice is laid out from its RAM pins, which all sit on the RAM's left edge
 on M4. The even RAMs form a row near the north edge and the odd RAMs a row near
@@ -440,6 +560,44 @@ them). At N = 4 the pin channels stretch the strip to 4.65 to 1, against about
 4 to 1 in the requirements and 4.5 to 1 in the first plan. At N = 5 the slice
 would hold 11,694 scan flops, more than four chains of 2,500 can take.
 
+Outline for a strip of 4 to 1. With slices W wide and H high the strip is
+
+- 4 W + 93.0 um wide: four slices, the spine (65.3 um), two channels of
+  11.7 um (12 um on the 0.432 um grid) and two margins of 2.16 um,
+- H + 4.32 um high: the slice and the top's margins above and below it,
+
+so a ratio of 4 to 1 needs 4 W + 93.0 = 4 (H + 4.32), that is H = W + 18.9
+um. At 53 % the slice RTL of commit fe5ea2e (with the write-data register)
+needs a core of about 35,100 um2, and the core is the die less 0.54 um of
+height, so W (W + 18.4) = 35,100. That gives W = 178.4 um on the width grid,
+and H = 197.6 um once the core is rounded up to pairs of rows.
+
+.. list-table:: Slice outlines at N = 4 on the RTL of commit fe5ea2e
+   :header-rows: 1
+
+   * - floorplan
+     - slice (um)
+     - slice die (um2)
+     - strip (um)
+     - strip aspect
+   * - RAM rows
+     - 192.2 x 183.1
+     - 35,191
+     - 861.9 x 187.4
+     - 4.60
+   * - 4 to 1
+     - 178.4 x 197.6
+     - 35,262
+     - 806.6 x 202.0
+     - 3.99
+
+The RAM rows cannot reach 178.4 um, because two facing pairs and their 22 um
+channels alone take 177.0 um before the pin column. Either outline is above
+the specification's goal of 34,900 um2 of die, because at this RTL the cells
+at 53 % need more core than that in any shape. The outline of 4 to 1 was
+tried with the RAMs in a column and two corner pairs, which face the logic
+directly (``runs/slice-strip-aspect.rst``).
+
 Power grid
 ----------
 
@@ -447,18 +605,65 @@ The supply is VDD and VSS only. Cells take their supply from M1 and M2 rails.
 The slice carries M5 straps (0.12 um wide, 5.4 um pitch), which are its supply
 pins, and joins each RAM's M4 rails from the M5 straps that cross it. The top
 adds M5 straps in the spine and channels, M6 straps over everything (they land
-on the slices' M5 straps), M7 straps, and an M8 and M9 mesh fed at the bump
-positions. The layers are stacked so that vias line up from the mesh down to
-the rails, which keeps the number of squares low for the DC drop (EE 371
-Lecture 17, Low Power Circuits and Power Delivery, "Chip DC current
-requirements"). A regular grid rather than routed supply trunks suits a block
-whose current is spread over four equal slices (EE241 Lecture 15, Power
-Distribution, "Option 2: The Power Grid").
+on the slices' M5 straps), M7 straps, and an M8 and M9 mesh whose M9 straps
+are the top's supply pins. The layers are stacked so that vias line up from
+the mesh down to the rails, which keeps the number of squares low for the DC
+drop (EE 371 Lecture 17, Low Power Circuits and Power Delivery, "Chip DC
+current requirements"). A regular grid rather than routed supply trunks suits
+a block whose current is spread over four equal slices (EE241 Lecture 15,
+Power Distribution, "Option 2: The Power Grid").
+
+.. list-table:: Top grid (one VDD and one VSS strap in each pitch)
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - where
+   * - M5
+     - 0.12
+     - 10.8
+     - spine and channels
+   * - M6
+     - 0.288
+     - 10.8
+     - whole strip, one pair on the slices' centre line, and one more pair
+       0.3 um inside each slice's north and south edge
+   * - M7
+     - 0.544
+     - 10.8
+     - whole strip
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - whole strip
+
+The M6 straps are placed for the slices. The drop analysis draws a slice's
+current at the middle and at both ends of each of its M5 strap pins, and a
+0.12 um strap (0.46 ohm a square, so 3.9 ohm/um) carries it from there to the
+nearest M6 via. With pairs every 10.8 um from the core's edge, the north ends
+of the straps lay 6.2 um and the middles 1.9 um from a via, and the top
+dropped 2.17% in the first full pass. The straps on the centre line and along
+the edges put a via within 0.7 um of each of those points.
 
 The static drop of 3% is split between the levels, because a slice's own drop
 adds to the drop of the top grid that feeds it: 1% inside a slice and 2% at the
 top, with each RAM taken at 4 mW. The RAM figure is an estimate, so the drop
 figures that rest on it are estimates too.
+
+The top's drop rests on an assumption about the feed. We assume that the top
+is fed over its M9 pin shapes along the whole length of every strap, which is
+what the sign-off command does when the configuration names no power
+sources, and which stands for the router's own grid landing on every M9
+strap of the block. The router's bump positions are not known. When they are,
+they go into the sign-off configuration as power sources (``[power]``
+``sources``), and the drop is taken again.
+
+With bumps instead, the drop grows. On the floorplan, with the slices alone
+drawing current and VDD pads of 16 um on a 43.2 by 46 um array, it came to
+1.9%, and to 1.4% with M8 and M9 at half their pitch, which costs no signal
+track. Both figures depend on how a pad is modelled
+(``runs/top-closure.rst``).
 
 Size and the choice of N
 ------------------------
@@ -502,6 +707,38 @@ is larger than its planned 18,000 cells, mostly because of the crossbar mux
 flops are 2,375 in the receive FIFO, 579 in the stage-3 register, 5,812 in the
 queues and 586 in the return lanes.
 
+The design has grown since N was chosen, and the planned size is now the
+measured one below, not 118,000. Every step was a change of function or
+timing with its own reason, and none of them was taken to reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - slice cells
+     - top's own cells
+     - four slices and top
+   * - first full RTL, N = 4 (9b38e12)
+     - 25,331
+     - 22,982
+     - 124,306
+   * - queues six deep, stage register out, copy ports registered (c826edb)
+     - 29,217
+     - 25,129
+     - 141,997
+   * - write wait at the receive FIFO's head (this change)
+     - 29,272
+     - 25,129
+     - 142,217
+
+The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
+four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
+taking the stage register out saved its 579 flops but moved the beat's select
+into the FIFO (f753de2). The spine grew by 2,147 cells when the copy ports were registered
+at their pins (dfd8cdb). The requirements give 118,000 as an estimate and
+accept N from 3 to 5 once trial synthesis gives the area, so the design keeps
+N = 4 at 142,217 cells, 1.21 times the estimate.
+
 RTL freeze
 ----------
 
@@ -524,5 +761,5 @@ utilization in the slice.
      - 0, 0 to 861.894, 185.76
      - 194.94, 2.16 to 666.954, 183.6
 
-The top's core holds the rows between the two outer slices, which stand in
-the die outside it, west and east.
+The top's core is given as its rows span it. The floorplan's core covers the
+whole strip (Floorplan).

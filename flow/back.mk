@@ -19,7 +19,7 @@ SLICE_VIEWS_ROUTED := build/bre_slice/views-routed$(VARIANT)
 SLOW_LIBERTY = $(call corner_liberty,SS)
 FAST_LIBERTY = $(call corner_liberty,FF)
 BACK_CORNERS = FLOW_SLOW_LIB_FILES='$(SLOW_LIBERTY)' FLOW_FAST_LIB_FILES='$(FAST_LIBERTY)'
-BACK_SCRIPTS = flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl flow/bre_slice/setup.tcl
+BACK_SCRIPTS = flow/lib/finish.tcl flow/lib/extracted.tcl flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl flow/lib/scan.tcl flow/scan/restitch.tcl flow/bre_slice/setup.tcl
 # ALLOW_DIRTY_ROUTE=1 takes a first pass through global-route overflow and an
 # unfinished detailed route (flow/lib/back.tcl).
 ALLOW_DIRTY_ROUTE ?= 0
@@ -37,7 +37,7 @@ $(SLICE_CLOCK)/inputs.md5: $(SLICE_PLACE)/place.odb FORCE
 
 $(SLICE_CLOCK)/clock.odb $(SLICE_CLOCK)/clock.def &: $(SLICE_CLOCK)/inputs.md5
 	$(call back_stage,clock,constraints/bre_slice.func.sdc,,$(BACK_CORNERS))
-	@grep -hE '^(clock (slow|fast)|RAM clock branch|after)' $(SLICE_CLOCK)/clock.log
+	@grep -hE '^(clock (slow|fast)|RAM clock branch|after|.*hold cells)' $(SLICE_CLOCK)/clock.log
 
 # ROUTING
 # Global routing stops on overflow. The detailed router takes 20 to 40
@@ -49,7 +49,7 @@ $(SLICE_ROUTE)/inputs.md5: $(SLICE_CLOCK)/clock.odb FORCE
 
 $(SLICE_ROUTE)/route.odb $(SLICE_ROUTE)/route.def &: $(SLICE_ROUTE)/inputs.md5
 	$(call back_stage,route,constraints/bre_slice.func.sdc,,$(BACK_CORNERS))
-	@grep -hE '^(global route|wire length|worst mouth)' $(SLICE_ROUTE)/route.log
+	@grep -hE '^(global route|wire length|worst mouth|route hold cells)' $(SLICE_ROUTE)/route.log
 	@echo "router violations: $$(grep -c '^violation type' $(SLICE_ROUTE)/route_drc.rpt || true)"
 
 # FILL AND OUTPUTS
@@ -100,7 +100,7 @@ corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 # $(call timing_report,stage folder,stage,mode,corner)
 define timing_report
-$(SLICE_TIMING)/$(2)/$(3)_$(4).rpt: $(1)/bre_slice.odb $(1)/bre_slice.spef flow/bre_slice/extracted.tcl \
+$(SLICE_TIMING)/$(2)/$(3)_$(4).rpt: $(1)/bre_slice.odb $(1)/bre_slice.spef flow/bre_slice/extracted.tcl flow/lib/extracted.tcl \
     constraints/bre_slice.$(3).sdc $(SIGNOFF_SDC)
 	@mkdir -p $$(@D)
 	$$(call layout,bre_slice,extracted,,constraints/bre_slice.$(3).sdc,$$(KIT_LEF),$$(call corner_liberty,$(call corner_code,$(4))),\

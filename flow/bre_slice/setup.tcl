@@ -9,6 +9,7 @@ set platform $::env(PLATFORM_DIR)
 # LAYERS AND WIRES
 # The slice routes on M2 to M5 only, so the top owns M6 and M7 over it.
 set slice_signal_layers M2-M5
+set signal_layers $slice_signal_layers
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -23,6 +24,11 @@ proc set_routing_capacity {} {
     set_global_routing_layer_adjustment $layer $cut
   }
 }
+
+# SCAN CHAINS
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
+set scan_sync_first {*.stage1* */stage1*}
+set scan_chain_limit 2500
 
 # CELLS KEPT OUT
 # Repairs keep to the cells that synthesis was allowed.

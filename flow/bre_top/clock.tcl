@@ -9,6 +9,26 @@ read_db [stage_dir place]/place.odb
 set_routing_layers -signal $top_signal_layers
 read_sdc $::env(FLOW_SDC)
 
+# SCAN_EN TREE
+# scan_en is held by case analysis in both modes, so its nets carry no
+# timing, and repair after the tree shrank the buffers that placement gave
+# it (BUFx5 to BUFx2 at the route stage), which broke the slew limit on 60
+# SE pins. The tree is kept as placement left it.
+set block [ord::get_db_block]
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enable_buffers 0
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend enable_nets [[$inst findITerm Y] getNet]
+      incr enable_buffers
+    }
+  }
+}
+puts "scan_en: $enable_buffers buffers kept as placed"
+
 # CLOCK TREE
 # The slices' clock pins carry the insertion delay of the slice's own tree in
 # their timing views (max_clock_tree_path), which the tree builder counts, so
@@ -36,6 +56,54 @@ report_slack "after the tree"
 # Every switching port gets a buffer beside its pin. scan_en is held by case
 # analysis in both modes and keeps the buffer tree that placement gave it.
 buffer_ports -inputs -outputs
+
+# The scan ports carry constants in func, where scan_en holds their gates,
+# so buffer_ports passes them by and 34 of them met their gates directly.
+# Each one that has no buffer yet gets one on the first row east of the
+# west edge, in the channel beside u_slice0. The gates are dont_touch, which
+# insert_buffer refuses to reconnect, so the buffers are wired in the
+# database with the gate's mark lifted for the move.
+set first_row_x [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
+set scan_port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> kind index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $scan_port_buffer scan_${kind}_${index}_buffer]
+  set inner [odb::dbNet_create $block scan_${kind}_${index}_inner]
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    set held [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner
+    $gate setDoNotTouch $held
+  }
+  if {$kind eq "in"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [expr {$first_row_x + [to_dbu 1.0]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr scan_buffers
+}
+puts "scan ports: $scan_buffers buffered at the ports"
+global_connect
 detailed_placement
 
 # TIMING REPAIR
