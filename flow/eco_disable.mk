@@ -14,6 +14,9 @@ DISABLE_GDS := $(DISABLE_BUILD)/gds
 DISABLE_TIMING := $(DISABLE_BUILD)/timing
 DISABLE_VIEWS := $(DISABLE_BUILD)/views-routed
 DISABLE_NETLIST ?= $(ECO_SLICE_SYNTH)/synth.v
+# The chains as the clock stage stitched them again, which the routed slice
+# keeps.
+DISABLE_CHAINS ?= $(SLICE_CLOCK)/scan_chains.tsv
 DISABLE_OUTPUTS := $(addprefix $(DISABLE_LAYOUT)/,bre_slice.odb bre_slice.def bre_slice.v bre_slice.spef scan_chains.tsv)
 
 # LAYOUT
@@ -25,14 +28,14 @@ eco-disable-slice: $(DISABLE_LAYOUT)/bre_slice.odb
 ifneq ($(SLICE_ECO),$(DISABLE_LAYOUT))
 
 $(DISABLE_LAYOUT)/inputs.md5: $(SLICE_ECO)/bre_slice.odb $(SLICE_ECO)/bre_slice.spef $(DISABLE_NETLIST) \
-    $(SLICE_PLACE)/scan_chains.tsv FORCE
+    $(DISABLE_CHAINS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/bre_slice/disable_eco.tcl flow/lib/scan.tcl $(BACK_SCRIPTS) \
 	    constraints/bre_slice.func.sdc $(SIGNOFF_SDC) $(KIT)/rcx_patterns.rules,$(BACK_SETTINGS))
 
 $(DISABLE_OUTPUTS) &: $(DISABLE_LAYOUT)/inputs.md5
 	$(call back_stage,disable_eco,constraints/bre_slice.func.sdc,,$(BACK_CORNERS) FLOW_DB=$(SLICE_ECO)/bre_slice.odb \
 	    FLOW_SPEF=$(SLICE_ECO)/bre_slice.spef FLOW_ECO_NETLIST=$(DISABLE_NETLIST) \
-	    FLOW_SCAN_CHAINS=$(SLICE_PLACE)/scan_chains.tsv FLOW_OUT=$(DISABLE_LAYOUT))
+	    FLOW_SCAN_CHAINS=$(DISABLE_CHAINS) FLOW_OUT=$(DISABLE_LAYOUT))
 	@grep -hE '^disable (before|after)|^disable: [0-9]+ cells added' build/bre_slice/disable_eco/disable_eco.log
 endif
 
