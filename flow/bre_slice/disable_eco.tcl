@@ -365,8 +365,9 @@ dict for {name inst} $cell_of {
 # gen_neighbor[n].u_queue is neighbor n's, and its lookup input is gated
 # with neighbor_disable[n]. A cone without queues (the receive FIFO's own
 # lookups_ahead and the lookup registers' next state) stays. Scan inputs
-# stay on the chain. A gate whose inputs are all lookups and whose cone
-# spans several queues becomes a root of its own, gated at its output.
+# stay on the chain. A gate whose cone spans several queues, and whose
+# output is fixed while lookups are off, becomes a root of its own, gated at
+# its output.
 proc owner {inst pin} {
   if {$pin in {SI SE}} {
     return scan
@@ -419,6 +420,37 @@ proc cell_value {inst values} {
   set expression [regsub -all {\m([A-Za-z]\w*)\M} $function {[dict get $values \1]}]
   set expression [string map {* && + || ^ ^ ! !} $expression]
   return [expr [subst $expression]]
+}
+
+# Output of a cell while lookups are off: its lookup inputs take their idle
+# values, and the output counts only if no other input can change it (an
+# AND whose lookup input is idle at 0, say). Empty where one can.
+proc idle_output {inst} {
+  global idle_values
+  set values {}
+  set free {}
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [[$input getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$input getMTerm] getName]
+    set net [$input getNet]
+    if {$net ne "NULL" && [dict exists $idle_values [$net getName]]} {
+      dict set values $pin [dict get $idle_values [$net getName]]
+    } else {
+      lappend free $pin
+    }
+  }
+  set outputs {}
+  for {set combination 0} {$combination < (1 << [llength $free])} {incr combination} {
+    set index 0
+    foreach pin $free {
+      dict set values $pin [expr {($combination >> $index) & 1}]
+      incr index
+    }
+    dict set outputs [cell_value $inst $values] 1
+  }
+  return [expr {[dict size $outputs] == 1 ? [dict keys $outputs] : ""}]
 }
 
 set lookup_registers {}
@@ -479,21 +511,14 @@ for {set index 0} {$index < [llength $roots]} {incr index} {
       if {[llength $others] > 0} {
         error "[$inst getName]/[[$iterm getMTerm] getName] reaches neighbor queues [join $neighbors {, }] and also [lrange $others 0 2]"
       }
-      set values {}
-      foreach input [$inst getITerms] {
-        if {![$input isInputSignal] || [[$input getMTerm] getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set input_net [$input getNet]
-        if {$input_net eq "NULL" || ![dict exists $idle_values [$input_net getName]]} {
-          error "[$inst getName] is shared by neighbor queues [join $neighbors {, }] and reads more than lookups on [[$input getMTerm] getName]"
-        }
-        dict set values [[$input getMTerm] getName] [dict get $idle_values [$input_net getName]]
-      }
       set output [[output_pin $inst] getNet]
       if {[lsearch -exact -index 0 $roots $output] < 0} {
-        lappend roots [list $output [cell_value $inst $values]]
-        note_idle_values $output [cell_value $inst $values]
+        set value [idle_output $inst]
+        if {$value eq ""} {
+          error "[$inst getName] is shared by neighbor queues [join $neighbors {, }], and its output follows its other inputs while lookups are off"
+        }
+        lappend roots [list $output $value]
+        note_idle_values $output $value
         incr shared_roots
       }
     }
@@ -868,12 +893,15 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-# Global routes came out about 50 ps better than extraction on the new
-# nets, so setup is repaired to that margin. No new cell is made smaller:
+# Slew and load are repaired first: a source buffer may have to reach the
+# stage data of both slots, at opposite edges of the slice. Global routes
+# came out about 50 ps better than extraction on the new nets, so setup is
+# repaired to that margin. No new cell is made smaller:
 # on a layout that misses elsewhere, repair would shrink the source buffers
 # to ease the failing paths of their trees, at the new paths' cost.
 set setup_margin 50.0
 set hold_margin 0.0
+repair_design
 if {[new_cell_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
     -skip_cell_moves -skip_size_down
