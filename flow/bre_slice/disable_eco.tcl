@@ -852,10 +852,11 @@ foreach line $spliced {
 # TIMING OF THE CHANGED PATHS
 # Repair may size and buffer only the new cells and nets: every other cell
 # and net is held, so the frozen layout stays as it is. It runs only where a
-# path through a new cell misses. The extracted parasitics know nothing of
-# the new nets, and estimates from placement alone came out 140 ps better
-# than extraction on the new cells' long nets, so the edit is routed
-# globally first and every net is timed on its global route.
+# path through a new cell is short of the margin below. The extracted
+# parasitics know nothing of the new nets, and estimates from placement
+# alone came out 140 ps better than extraction on the new cells' long nets,
+# so the edit is routed globally first and every net is timed on its global
+# route.
 proc new_cell_slack {side} {
   global added
   set worst 1e9
@@ -896,9 +897,9 @@ foreach net [$block getNets] {
 # Slew and load are repaired first: a source buffer may have to reach the
 # stage data of both slots, at opposite edges of the slice. Global routes
 # came out about 50 ps better than extraction on the new nets, so setup is
-# repaired to that margin. No new cell is made smaller:
-# on a layout that misses elsewhere, repair would shrink the source buffers
-# to ease the failing paths of their trees, at the new paths' cost.
+# repaired to that margin. No new cell is made smaller: on a layout that
+# misses elsewhere, repair would shrink the source buffers to ease the
+# failing paths of their trees, at the new paths' cost.
 set setup_margin 50.0
 set hold_margin 0.0
 repair_design
