@@ -15,8 +15,10 @@ DISABLE_TIMING := $(DISABLE_BUILD)/timing
 DISABLE_VIEWS := $(DISABLE_BUILD)/views-routed
 DISABLE_NETLIST ?= $(ECO_SLICE_SYNTH)/synth.v
 # The chains as the clock stage stitched them again, which the routed slice
-# keeps.
+# keeps. That stage writes the file beside its database.
 DISABLE_CHAINS ?= $(SLICE_CLOCK)/scan_chains.tsv
+
+$(SLICE_CLOCK)/scan_chains.tsv: $(SLICE_CLOCK)/clock.odb ;
 DISABLE_OUTPUTS := $(addprefix $(DISABLE_LAYOUT)/,bre_slice.odb bre_slice.def bre_slice.v bre_slice.spef scan_chains.tsv)
 
 # LAYOUT
