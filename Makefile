@@ -56,6 +56,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 -include flow/pictures.mk
+-include flow/eco_disable.mk
 
 all: lint synth-slice synth-top
 
