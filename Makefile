@@ -173,7 +173,8 @@ ci-check-floorplan-slice: check-floorplan-slice
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level, the slice first, and the project's own checks. Every step runs even
 # when one before it failed, and the last line counts them.
-SIGNOFF_STEPS := layout-slice layout-top signoff-slice signoff-top own-checks check-flat-timing
+SIGNOFF_STEPS := layout-slice layout-top layout-eco signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
+    own-checks check-flat-timing checks-eco
 
 .PHONY: signoff layout-slice layout-top signoff-slice signoff-top
 signoff: check-tools
@@ -196,6 +197,32 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/bre_top.toml -j $(THREADS)
+
+# NEIGHBOR DISABLE ECO
+# The ECO's stage on the frozen routed slice, its GDS, views and timing, and
+# the top's GDS and timing again with the ECO's slice; then its own sign-off
+# configurations and the project's checks on the ECO'd design: equivalence
+# of the routed netlist, scan shift, four-state reset of the patched RTL and
+# flat timing with the interface clocks.
+.PHONY: layout-eco signoff-slice-eco signoff-top-eco checks-eco
+layout-eco: eco-disable-slice eco-disable-gds-slice eco-disable-views-slice eco-disable-timing-slice \
+    eco-disable-gds-top eco-disable-timing-top
+
+signoff-slice-eco: rtl-eco synth-slice-eco
+	signoff run signoff/bre_slice_eco.toml -j $(THREADS)
+
+signoff-top-eco: rtl-eco
+	signoff run signoff/bre_top_eco.toml -j $(THREADS)
+
+checks-eco: rtl-eco
+	@failed=0; \
+	for step in eco-disable-eq-slice eco-disable-scan-slice; do \
+	    $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); done; \
+	$(MAKE) --no-print-directory check-fourstate FOURSTATE_DESIGN=design_eco.json CHECKS_OUT=build/checks-eco \
+	    || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-flat-timing SIGNOFF_SLICE_OUT=build/signoff/bre_slice-eco \
+	    SIGNOFF_TOP_OUT=build/signoff/bre_top-eco FLAT_OUT=build/checks-eco/flat || failed=$$((failed + 1)); \
+	echo "checks on the ECO'd design: $$failed failed"; test $$failed -eq 0
 
 # BENCH AT ANOTHER NEIGHBOR COUNT
 # The sign-off command runs the bench at the package's N. make bench N=3 (or

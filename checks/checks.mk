@@ -54,11 +54,12 @@ check-scan-top:
 # The top's RTL from an unknown start: both resets held for eight cycles of
 # their clocks, then idle inputs and three APB reads.
 FOURSTATE_CASE ?=
+FOURSTATE_DESIGN ?= design.json
 
 check-fourstate:
 	@test -n '$(SIMULATE)' || { echo "FAIL  four-state reset: no simulator command (tools/sim.mk)"; exit 1; }
 	@mkdir -p $(CHECKS_OUT)/fourstate
-	python3 checks/fourstate.py --design design.json --model $(RAM_MODEL) --kit-cells $(KIT_CELL_MODELS) \
+	python3 checks/fourstate.py --design $(FOURSTATE_DESIGN) --model $(RAM_MODEL) --kit-cells $(KIT_CELL_MODELS) \
 	    $(if $(FOURSTATE_CASE),--case $(FOURSTATE_CASE)) --simulate '$(SIMULATE)' --out $(CHECKS_OUT)/fourstate
 
 # SLVT SHARE

@@ -67,7 +67,7 @@ eco-disable-eq-slice: $(DISABLE_LAYOUT)/bre_slice.v
 	$(MAKE) --no-print-directory ECO_SLICE_NETLIST=$< ECO_SLICE_EQ=$(DISABLE_BUILD)/eq-layout -o $< eq-slice-eco
 
 eco-disable-scan-slice: $(DISABLE_LAYOUT)/bre_slice.v
-	$(MAKE) --no-print-directory SLICE_NETLIST=$< CHECKS_OUT=$(DISABLE_BUILD)/checks check-scan-slice
+	$(MAKE) --no-print-directory SCAN_SLICE_NETLIST=$< CHECKS_OUT=$(DISABLE_BUILD)/checks check-scan-slice
 
 # TOP WITH THE ECO'S SLICE
 # The top's layout stays as it is. Its GDS is merged again with the ECO's
