@@ -8,6 +8,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
 import simulation
 
+# A scan output port by name; nets named after it (a port buffer's inner net) are not ports.
+SCAN_OUT_PORT = re.compile(r"scan_out(\[\d+\])?")
+
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
 MATCH_WINDOW = 256
 LENGTH_LIMIT = 2500
@@ -69,7 +72,7 @@ class Tracer:
             if net in seen:
                 continue
             seen.add(net)
-            if net.startswith("scan_out"):
+            if SCAN_OUT_PORT.fullmatch(net):
                 found.append(("port", net, inversions))
             for index, pin in self.loads.get(net, []):
                 master, name, pins = self.module.instances[index]

@@ -163,6 +163,21 @@ runs from the stage pointer through the stage select into the queue entries
      - -39.0
      - +2.2 ps
 
+After run F's first sign-off run (setup -106.8 ps, 16 LVS shorts, 40 pins
+over 0.32 ns of slew at SS, 8 scan ports with no buffer), the routed ECO
+stage was extended and run again on the same route: a buffer at each scan
+port, the design-rule repair with 5 % in hand, and a second pass of it with
+scan_en free, since the first passed over the scan_en tree while the
+functional constraints held it at 0 (commits 76cb857, 5afe016, 94d01a0)::
+
+  eco: 8 scan ports buffered
+  eco: 44 new or resized cells, 70 nets routed again
+  eco hold cells: 370, 330 on scan hops, 40 on functional paths
+  eco after setup slow: worst -108.6 ps, total -39266.9 ps
+  eco after hold fast: worst 2.4 ps, total 0.0 ps
+
+Sign-off then found no electrical fault in the slice.
+
 Run F is the slice's layout for sign-off and for the disable ECO. Neither
 routing nor setup is closed. What is left for the next runs: the grant's
 path into the pop (a shorter fan-out tree placed at the pins, or taking the
