@@ -98,7 +98,10 @@ The read side then has 599 - d ps from the RAM's read data to the D pins of
 the neighbor queues (888 - 27 - 22 ps of setup - 240 ps), which is 590 to
 669 ps across the SS window. In the first full pass the worst read path took
 787 ps, 250 ps of it on one read-data wire, which no offset in the window
-covers. The clock tree stage aims at -50 ps at both corners. ``make
+covers. The clock tree stage aims at -35 ps at both corners, from drivers
+that stand in pockets of the edge gaps beside the RAMs' clock pins (see
+Floorplan). On the routed slice of run F the RAMs came 63 to 67 ps early at
+SS and 30 to 33 ps early at FF (``runs/slice-closure.rst``). ``make
 check-ram-clock`` reports every RAM at SS and FF on the routed slice with
 extracted parasitics and fails outside the window.
 
@@ -501,7 +504,10 @@ on M4. The even RAMs form a row near the north edge and the odd RAMs a row near
 the south edge (mirrored in X, so the read-data pins of both rows face the
 band between them). Each row is set 5 um in from the edge behind a placement
 blockage, so every pin channel opens at both ends and M5 over the RAMs can be
-reached from M4 in the gap. In each row the RAMs stand in facing pairs (MY and
+reached from M4 in the gap. The blockage leaves a pocket of rows 6 um wide at
+the outer end of every channel, where the RAMs' clock, enable and write
+enable pins lie: the RAM clock drivers stand there, and repair may buffer the
+enables there. In each row the RAMs stand in facing pairs (MY and
 R0) around a pin channel. The channels open into the central band, which holds
 the neighbor queues and runs east to a logic column on the pin edge with the
 receive FIFO and the return registers. All slice pins are on the east edge
