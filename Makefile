@@ -53,10 +53,10 @@ include tools/tools.mk
 -include flow/back.mk
 -include flow/top_back.mk
 -include checks/checks.mk
--include flow/handoff.mk
 -include eco/eco.mk
 -include flow/pictures.mk
 -include flow/eco_disable.mk
+-include flow/handoff.mk
 
 all: lint synth-slice synth-top
 

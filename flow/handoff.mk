@@ -5,14 +5,15 @@
 .PHONY: handoff check-handoff pin-order
 
 # SOURCE DATABASES
-# Each level's final database, its GDS and the slice's routed views. The
-# release after the ECO names its own folders here, on the command line or
-# before this file is read.
-HANDOFF_SLICE_DB ?= $(SLICE_ECO)
-HANDOFF_SLICE_GDS ?= $(SLICE_GDS)
-HANDOFF_SLICE_VIEWS ?= $(TOP_SLICE_VIEWS)
+# Each level's final database, its GDS and the slice's routed views: the
+# slice after the disable ECO, its views, and the top's layout merged with
+# it (flow/eco_disable.mk). The frozen design's views are built with
+# HANDOFF_SLICE_DB=$(SLICE_ECO) and the rest set to match.
+HANDOFF_SLICE_DB ?= $(DISABLE_LAYOUT)
+HANDOFF_SLICE_GDS ?= $(DISABLE_GDS)
+HANDOFF_SLICE_VIEWS ?= $(DISABLE_VIEWS)
 HANDOFF_TOP_DB ?= $(TOP_ECO)
-HANDOFF_TOP_GDS ?= $(TOP_GDS)
+HANDOFF_TOP_GDS ?= $(DISABLE_BUILD)/top-gds
 
 HANDOFF ?= build/handoff$(VARIANT)
 HANDOFF_WORK := build/handoff-work$(VARIANT)
