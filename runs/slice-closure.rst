@@ -169,3 +169,350 @@ path into the pop (a shorter fan-out tree placed at the pins, or taking the
 grant term out of the room check, which costs the full-rate case of a
 neighbor that every lookup hits), the stage select into the queues, and the
 router's last 159 violations.
+
+Open after run F
+----------------
+
+The figures below come from the sign-off run on run F's slice as its ECO
+stage left it (flow of commit 5afe016, with the scan port buffers and the
+slew repair), timed by the sign-off command on its own extraction. That ECO
+routed 64 nets again and left 64 router violations. For the breakdowns we
+timed the same database in a session of our own with the sign-off's
+parasitics, which reads the worst path 1.9 ps worse (-108.5 ps).
+
+::
+
+  slack max setup 0 -0.106580 u_rx.head_lookup[1]$_SDFF_PP0_/D grant[3]
+  slack max setup 0 -0.060099 gen_neighbor[0].u_queue.gen_entry[1].data_q[65]$_DFF_P_/D u_rx.stage_pointer[2]$_SDFF_PP0_/QN
+  reference clk u_rx.gen_entry[3].data_q[106]$_DFF_P_/CLK 0.326164
+
+Setup at SS
+~~~~~~~~~~~
+
+884 ends miss setup in ``func`` at SS (TNS -13.48 ns), and every one of them
+starts at a ``grant`` input or at the stage pointer. No output misses, and
+FF and TT meet (+137.6 and +76.6 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - end
+     - ends
+     - worst (ps)
+     - TNS (ns)
+   * - ``grant``
+     - ``u_rx.head_lookup``, ``u_rx.head_target``
+     - 10
+     - -106.6
+     - -0.71
+   * - ``grant``
+     - RAM ``ce_in``
+     - 6
+     - -67.1
+     - -0.17
+   * - ``grant``
+     - ``u_match.stage_lookup``
+     - 1
+     - -4.5
+     - -0.00
+   * - ``u_rx.stage_pointer``
+     - queue entries
+     - 858
+     - -60.1
+     - -12.40
+   * - ``u_rx.stage_pointer``
+     - queue counts
+     - 9
+     - -24.9
+     - -0.19
+
+The worst grant path runs from ``grant[3]`` through the room check and the
+pop into the odd slot's head lookup register. The capturing register is
+6.3 ps before the mean arrival, well inside the plan's port register window,
+so the reference pin is the right one. The path still loses 50.8 ps to the
+clock, because the input delay counts from the reference register's late
+arrival (349.9 ps) and the capture from its own early arrival (299.1 ps),
+and no common path is credited. That is 5 % of a 326 ps insertion at each
+end, which the plan's split of the input budget does not count.
+
+.. list-table:: Worst grant path, ``grant[3]`` to ``u_rx.head_lookup[1]`` (our session, -108.5 ps)
+   :header-rows: 1
+
+   * - part
+     - where
+     - time (ps)
+   * - clock, reference late against capture early
+     -
+     - 50.8
+   * - input delay
+     -
+     - 300.0
+   * - port and input buffer
+     - 191.2, 135.5 (1 um from the pin)
+     - 27.6
+   * - grant fan-out tree, 6 inverters and a buffer
+     - out to x = 153, y = 92 um and back
+     - 142.7
+   * - room check and pop, 3 gates
+     - 189 to 190, 136 to 139
+     - 95.5
+   * - next head state, 7 gates and a 135 um trip south
+     - register at 187.1, 11.9
+     - 321.4
+   * - setup and uncertainty
+     -
+     - 58.4
+
+Each grant bit has 291 to 308 loads. All but two or three are the drain's lane data
+selects, which follow the queue entries and so cover the band from x = 11 to
+191 um. The other three are the room check gate (an ``OR3`` or ``NOR2`` at
+x = 190, y = 136 to 138), the queue's pop gate and ``lane_valid``, all within
+60 um of the pins. Repair built one tree per bit over all of them, and the
+room check sits wherever the tree left it. On run F that decides the grant
+group alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grant
+     - loads
+     - tree cells, depth
+     - room check at depth
+     - pin to room check (ps)
+     - pop ends (ps)
+     - lane data ends (ps)
+   * - 0
+     - 292
+     - 19, 7
+     - 4
+     - 122.4
+     - -61.5
+     - +79.3
+   * - 1
+     - 294
+     - 16, 7
+     - 1
+     - 24.5
+     - +40.5
+     - +54.8
+   * - 2
+     - 293
+     - 25, 7
+     - 5
+     - 145.5
+     - -87.5
+     - +81.5
+   * - 3
+     - 292
+     - 27, 8
+     - 8
+     - 167.3
+     - -108.5
+     - +39.4
+   * - 4
+     - 303
+     - 22, 8
+     - 1
+     - 29.1
+     - +25.1
+     - +88.6
+   * - 5
+     - 308
+     - 22, 9
+     - 5
+     - 130.3
+     - -74.9
+     - +12.2
+   * - 6
+     - 291
+     - 21, 8
+     - 6
+     - 122.8
+     - -80.3
+     - +93.6
+   * - 7
+     - 292
+     - 24, 10
+     - 1
+     - 27.2
+     - +16.2
+     - +36.6
+
+The pop then travels to the head registers of the odd slot and its RAMs.
+The odd slot's head registers stand at the south end of the pin column
+(y = 2 to 12 um) beside the odd slot's pins, 135 um from the pop. The
+enable and write enable gates of the odd RAMs of neighbors 0 and 1 stand in
+the pocket of the east channel (x = 131 to 132 um) and reach their pins at
+the west channel over 81 to 105 um of gap wiring, where every other RAM's
+gates are within 16 um of its pins. That RAM's ``ce_in`` is the worst of the
+six (-67.1 ps), and its last gate alone takes 112 ps.
+
+The stage group starts at the four stage pointer flops (x = 159 to 171 um).
+Every queue entry's data input is selected by the hit bits of its neighbor,
+and the hits are known only after the AND and the 256-bit reduction at that
+neighbor's channel mouth. Each queue's 1,728 entry flops are spread over the
+whole band (x = 0 to 191 um), so the hits of neighbors 0 and 1, formed at
+x = 57 to 67 um, cross the band back to entries at the pin column. Neighbors
+0 and 1 hold 818 of the 867 failing ends.
+
+.. list-table:: Worst stage path in our session, ``u_rx.stage_pointer[2]`` to ``gen_neighbor[0].u_queue.gen_entry[0].data_q[279]`` (arrival 1,200.6 ps, required 1,136.5 ps)
+   :header-rows: 1
+
+   * - part
+     - where
+     - time (ps)
+   * - launch clock and clock-to-output
+     - 171.3, 89.4
+     - 391.9
+   * - stage pointer fan-out, 5 buffers and a delay cell
+     -
+     - 139.1
+   * - stage select of the bitstring, 2 gates
+     - 177.0, 57.0
+     - 51.9
+   * - west to the mouth of neighbor 0, 4 inverters
+     - 110 um
+     - 143.0
+   * - AND and reduction to the hit, 9 gates
+     - 57 to 67, 60 to 71
+     - 203.6
+   * - hit buffer and slot choice
+     - 67 to 71, 71 to 88
+     - 60.9
+   * - east again, 5 inverters
+     - 107 um
+     - 80.8
+   * - slot select fan-out, 3 buffers, and the entry mux
+     - entry at 185.4, 125.8
+     - 129.3
+
+For the next runs, ranked by what we expect them to gain:
+
+#. Split each grant's fan-out at the pin. The lane data selects go behind a
+   buffer of their own, and the room check, the queue pop and ``lane_valid``
+   stay on the input buffer's net, which repair must then leave alone. We
+   moved those loads onto the input buffers' nets in a timing session on
+   run F. Every grant's pop ends then met, by +15.4 ps (``grant[7]``) to
+   +43.7 ps, and the lane data ends lost at most 4 ps. The 18 moved pins had
+   no extracted wire, so these figures are estimates. The group gains about 120 ps and the
+   worst path becomes the stage group's.
+#. Clock the four stage pointer flops later. Their data inputs have
+   +147 ps of setup, but the grant reaches them through the pop, so the
+   plan's port register window caps the delay at 24 ps (they are 9 ps
+   before the mean now). That would mend 686 of the 858 entry ends and
+   eight of the nine counts, and leave 172 entry ends below -24 ps.
+#. Keep each pair's queues on its own side of the band, neighbors 0 and 1
+   west of x = 96 um and 2 and 3 east of it, with placement regions. That
+   shortens the hits' trip back (81 ps) and their 288-bit select trees
+   (101 ps) for the ends that fail most. The drain's lane selects then
+   reach across half the band from registers, over a full cycle. We have
+   not tried it and do not know its cost in congestion at the mouths.
+#. Keep the delay cells out of setup repair. They are freed for hold, and
+   setup repair also took them as buffers, three times on the worst stage
+   and count paths (25 to 31 ps each, where the buffers on the same paths
+   take 18 to 27 ps).
+#. Place each RAM's ``ce_in`` and ``we_in`` gates in its own channel's
+   pocket, as the RAM clock drivers are. After the split this no longer
+   sets slack, but it takes about 370 um of wire out of the south gap.
+
+RTL changes, separately:
+
+- Make the pop the last select of the next head state, as the grant is for
+  the room check: form the head lookups and targets for a pop and for no
+  pop from registers and choose with the pop in front of the registers.
+  This costs about twenty gates and no cycle, and takes most of the 321 ps
+  behind the pop off the grant paths.
+- Copy the stage pointer, for example eight copies of each bit for 72 data
+  bits each. This costs 28 flops and no cycle, and should take about half
+  of the 139 ps fan-out. Synthesis must be told to keep the copies.
+- Bring back a stage register for the two bitstrings, loaded at every edge
+  without an enable so that the pop does not reach it. It removes the
+  pointer fan-out and the select (191 ps) from the stage paths and costs no
+  cycle, but its 512 flops take the four scan chains over 2,500 flops, as
+  the write data register did, so it needs a fifth chain port.
+- Taking the grant term out of the room check costs the full rate of a
+  neighbor that every lookup hits (0.75 copies a cycle instead of 1), and
+  the split gives the same time, so we do not propose it.
+
+Routing
+~~~~~~~
+
+The route stage left 159 router violations and the ECO stage, which routed
+64 nets again, left 64. The sign-off's own router check finds 68 markers on
+the ECO database, 48 in front of the south RAM row and 20 under the north
+row. Nearly all of them sit at one place in each row: the west corner of the
+east channel's band-side mouth, against the pin edge of neighbor 2's RAM
+(x = 119.5 to 122.5 um, y = 51.8 to 56 and 126 to 130 um).
+
+.. list-table:: Router violations by place
+   :header-rows: 1
+
+   * - place
+     - route stage
+     - after the ECO
+   * - east channel mouths, west corner
+     - 105
+     - 47
+   * - east channel mouths, elsewhere
+     - 9
+     - 3
+   * - inside the channels, at the RAMs' write data pins
+     - 29
+     - 0
+   * - 14 nm sliver between the RAMs of neighbors 1 and 2
+     - 8
+     - 8
+   * - west channel mouths
+     - 1
+     - 2
+   * - band
+     - 7
+     - 4
+
+At that corner the read data of neighbor 2's RAMs leaves the mouth and turns
+on M2 and M4 into the first ``AND2`` gates, and the shorts pair those nets
+with write data nets (``wd_in``) and receive FIFO entry nets that pass the
+same corner. Of the 2,048 ``wd_in`` pins, 1,420 are driven from the band and
+only 589 from the edge gaps, so most write data wires climb to M5 near the
+rows instead of entering from the gap as the floorplan intends. The west
+channel, with less logic east of it, is nearly clean. The sliver markers are
+metal spacing between the two RAMs' own obstructions on M1 to M4, because
+the row script snaps the second RAM of a back-to-back pair to the site grid
+(55.296 + 33.25 = 88.546 um against 88.560 um). The RAMs there should abut
+exactly or stand a spacing apart, and the ``wd_in`` drivers should be held
+in the gaps or pockets. The router stopped with its rounds spent, and the
+ECO's extraction warned of 36 nets that touch another net's metal.
+
+Electrical
+~~~~~~~~~~
+
+The sign-off finds no capacitance or fan-out fault. Slew misses the 320 ps
+limit on 31 pins at SS in both modes (6 at TT), all on two nets of the
+``scan_en`` tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - wire
+     - loads
+     - worst slew (ps)
+   * - ``net8243``
+     - ``INVx1`` at 190.1, 89.4
+     - 116 um
+     - 4 queue entry clock gates (``SE``), a buffer
+     - 501
+   * - ``net12226``
+     - ``BUFx2`` at 188.6, 148.8
+     - 130 um
+     - 3 receive FIFO clock gates, 21 flops (``SE``)
+     - 419
+
+``scan_en`` is held constant by case analysis in both modes, so the flow's
+timer sees no slew on its tree and no stage repairs it, the ECO's 5 % margin
+included. The sign-off checks the limit on those pins all the same. With the
+case analysis lifted, our session on run F lists exactly these 31 pins. The
+fix is to repair the ``scan_en`` tree with its case analysis lifted, in the
+ECO stage and at the tree stage, where it is built.
