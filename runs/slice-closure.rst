@@ -471,12 +471,17 @@ east channel's band-side mouth, against the pin edge of neighbor 2's RAM
      - 4
 
 At that corner the read data of neighbor 2's RAMs leaves the mouth and turns
-on M2 and M4 into the first ``AND2`` gates, and the shorts pair those nets
-with write data nets (``wd_in``) and receive FIFO entry nets that pass the
-same corner. Of the 2,048 ``wd_in`` pins, 1,420 are driven from the band and
-only 589 from the edge gaps, so most write data wires climb to M5 near the
-rows instead of entering from the gap as the floorplan intends. The west
-channel, with less logic east of it, is nearly clean. The sliver markers are
+on M2 and M4 into its first ``AND2`` gates. The shorts pair those nets with
+write data nets (``wd_in``), receive FIFO entry nets and stage data nets
+that pass the same corner. The write data drivers in the shorts stand at the
+corner itself (x = 119.6 to 121.4 um, y = 52.9 to 53.5 and 128.2 um), with
+29 to 105 um of wire each into the channel. Write data drivers stand beside
+every mouth corner (19 to 37 of them in the 6 um square there), and 1,459 of
+the 2,048 ``wd_in`` pins are driven from the band rather than from the edge
+gaps that the floorplan meant them to come from. We did not find why the
+east channel's west corners fail and the other six corners hardly do,
+beyond the traffic between the pin column and the west half of the slice
+that passes in front of them. The sliver markers are
 metal spacing between the two RAMs' own obstructions on M1 to M4, because
 the row script snaps the second RAM of a back-to-back pair to the site grid
 (55.296 + 33.25 = 88.546 um against 88.560 um). The RAMs there should abut
