@@ -269,8 +269,8 @@ selects, which follow the queue entries and so cover the band from x = 11 to
 191 um. The other three are the room check gate (an ``OR3`` or ``NOR2`` at
 x = 190, y = 136 to 138), the queue's pop gate and ``lane_valid``, all within
 60 um of the pins. Repair built one tree per bit over all of them, and the
-room check sits wherever the tree left it. On run F that decides the grant
-group alone:
+room check sits wherever the tree left it. In our session on run F that
+alone decides the grant group:
 
 .. list-table::
    :header-rows: 1
@@ -344,8 +344,8 @@ The odd slot's head registers stand at the south end of the pin column
 (y = 2 to 12 um) beside the odd slot's pins, 135 um from the pop. The
 enable and write enable gates of the odd RAMs of neighbors 0 and 1 stand in
 the pocket of the east channel (x = 131 to 132 um) and reach their pins at
-the west channel over 81 to 105 um of gap wiring, where every other RAM's
-gates are within 16 um of its pins. That RAM's ``ce_in`` is the worst of the
+the west channel over 81 to 105 um of gap wiring, where the other six
+enable gates stand within 16 um of their pins. That RAM's ``ce_in`` is the worst of the
 six (-67.1 ps), and its last gate alone takes 112 ps.
 
 The stage group starts at the four stage pointer flops (x = 159 to 171 um).
