@@ -234,7 +234,10 @@ so the reference pin is the right one. The path still loses 50.8 ps to the
 clock, because the input delay counts from the reference register's late
 arrival (349.9 ps) and the capture from its own early arrival (299.1 ps),
 and no common path is credited. That is 5 % of a 326 ps insertion at each
-end, which the plan's split of the input budget does not count.
+end. The plan's budgets leave the slice the cycle less 300 ps, uncertainty
+and setup (530 ps here), and the derate takes 50.8 ps more of it on every
+input path, so the logic behind a ``grant`` pin has 479 ps. A shallower
+slice tree would give some of it back.
 
 .. list-table:: Worst grant path, ``grant[3]`` to ``u_rx.head_lookup[1]`` (our session, -108.5 ps)
    :header-rows: 1
