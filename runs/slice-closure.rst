@@ -174,24 +174,24 @@ Open after run F
 ----------------
 
 The figures below come from the sign-off run on run F's slice as its ECO
-stage left it (flow of commit 5afe016, with the scan port buffers and the
-slew repair), timed by the sign-off command on its own extraction. That ECO
-routed 64 nets again and left 64 router violations. For the breakdowns we
-timed the same database in a session of our own with the sign-off's
-parasitics, which reads the worst path 1.9 ps worse (-108.5 ps).
+stage leaves it since commit 94d01a0, which also repairs the ``scan_en``
+tree for slew. That ECO resized or added 44 cells, routed 70 nets again and
+left 50 router violations. For the breakdowns we timed the same database in
+a session of our own with the sign-off's parasitics, which reads the worst
+path 1.0 ps better (-107.3 ps).
 
 ::
 
-  slack max setup 0 -0.106580 u_rx.head_lookup[1]$_SDFF_PP0_/D grant[3]
-  slack max setup 0 -0.060099 gen_neighbor[0].u_queue.gen_entry[1].data_q[65]$_DFF_P_/D u_rx.stage_pointer[2]$_SDFF_PP0_/QN
-  reference clk u_rx.gen_entry[3].data_q[106]$_DFF_P_/CLK 0.326164
+  slack max setup 0 -0.108311 u_rx.head_lookup[1]$_SDFF_PP0_/D grant[3]
+  slack max setup 0 -0.059980 gen_neighbor[0].u_queue.gen_entry[1].data_q[65]$_DFF_P_/D u_rx.stage_pointer[2]$_SDFF_PP0_/QN
+  reference clk gen_neighbor[1].u_queue.gen_entry[2].data_q[125]$_DFF_P_/CLK 0.326323
 
 Setup at SS
 ~~~~~~~~~~~
 
-884 ends miss setup in ``func`` at SS (TNS -13.48 ns), and every one of them
-starts at a ``grant`` input or at the stage pointer. No output misses, and
-FF and TT meet (+137.6 and +76.6 ps).
+869 ends miss setup in ``func`` at SS (TNS -13.17 ns), and every one of them
+starts at a ``grant`` input or at the stage pointer. No output misses, FF
+and TT meet (+137.6 and +76.5 ps), and hold meets (+2.2 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -204,42 +204,43 @@ FF and TT meet (+137.6 and +76.6 ps).
    * - ``grant``
      - ``u_rx.head_lookup``, ``u_rx.head_target``
      - 10
-     - -106.6
-     - -0.71
+     - -108.3
+     - -0.73
    * - ``grant``
      - RAM ``ce_in``
      - 6
-     - -67.1
-     - -0.17
+     - -68.8
+     - -0.18
    * - ``grant``
      - ``u_match.stage_lookup``
      - 1
-     - -4.5
-     - -0.00
+     - -5.2
+     - -0.01
    * - ``u_rx.stage_pointer``
      - queue entries
-     - 858
-     - -60.1
-     - -12.40
+     - 843
+     - -60.0
+     - -12.06
    * - ``u_rx.stage_pointer``
      - queue counts
      - 9
-     - -24.9
+     - -25.9
      - -0.19
 
 The worst grant path runs from ``grant[3]`` through the room check and the
 pop into the odd slot's head lookup register. The capturing register is
-6.3 ps before the mean arrival, well inside the plan's port register window,
-so the reference pin is the right one. The path still loses 50.8 ps to the
+6.5 ps before the mean arrival, well inside the plan's port register window,
+so the reference pin is the right one. The path still loses 52.4 ps to the
 clock, because the input delay counts from the reference register's late
-arrival (349.9 ps) and the capture from its own early arrival (299.1 ps),
-and no common path is credited. That is 5 % of a 326 ps insertion at each
-end. The plan's budgets leave the slice the cycle less 300 ps, uncertainty
-and setup (530 ps here), and the derate takes 50.8 ps more of it on every
-input path, so the logic behind a ``grant`` pin has 479 ps. A shallower
-slice tree would give some of it back.
+arrival (351.5 ps) and the capture from its own early arrival (299.1 ps),
+and no common path is credited. That is the spread between early and late
+arrival on a 326 ps insertion, taken at both ends. The plan's budgets leave
+the slice the cycle less 300 ps, uncertainty and setup (530 ps here), and
+the clock takes 52.4 ps more of it on every input path, so the logic behind
+a ``grant`` pin has 477 ps. A shallower slice tree would give some of it
+back.
 
-.. list-table:: Worst grant path, ``grant[3]`` to ``u_rx.head_lookup[1]`` (our session, -108.5 ps)
+.. list-table:: Worst grant path, ``grant[3]`` to ``u_rx.head_lookup[1]`` (our session, -107.3 ps)
    :header-rows: 1
 
    * - part
@@ -247,25 +248,25 @@ slice tree would give some of it back.
      - time (ps)
    * - clock, reference late against capture early
      -
-     - 50.8
+     - 50.9
    * - input delay
      -
      - 300.0
    * - port and input buffer
      - 191.2, 135.5 (1 um from the pin)
-     - 27.6
+     - 26.2
    * - grant fan-out tree, 6 inverters and a buffer
      - out to x = 153, y = 92 um and back
-     - 142.7
+     - 142.8
    * - room check and pop, 3 gates
      - 189 to 190, 136 to 139
-     - 95.5
+     - 95.4
    * - next head state, 7 gates and a 135 um trip south
      - register at 187.1, 11.9
-     - 321.4
+     - 321.5
    * - setup and uncertainty
      -
-     - 58.4
+     - 58.5
 
 Each grant bit has 291 to 308 loads. All but two or three are the drain's lane data
 selects, which follow the queue entries and so cover the band from x = 11 to
@@ -290,57 +291,57 @@ alone decides the grant group:
      - 19, 7
      - 4
      - 122.4
-     - -61.5
-     - +79.3
+     - -60.2
+     - +80.6
    * - 1
      - 294
      - 16, 7
      - 1
      - 24.5
-     - +40.5
-     - +54.8
+     - +41.8
+     - +56.2
    * - 2
      - 293
      - 25, 7
      - 5
-     - 145.5
-     - -87.5
-     - +81.5
+     - 145.8
+     - -86.5
+     - +86.0
    * - 3
      - 292
      - 27, 8
      - 8
-     - 167.3
-     - -108.5
-     - +39.4
+     - 167.4
+     - -107.3
+     - +39.9
    * - 4
      - 303
      - 22, 8
      - 1
      - 29.1
-     - +25.1
-     - +88.6
+     - +26.4
+     - +91.0
    * - 5
      - 308
      - 22, 9
      - 5
-     - 130.3
-     - -74.9
-     - +12.2
+     - 130.0
+     - -73.4
+     - +13.5
    * - 6
      - 291
      - 21, 8
      - 6
      - 122.8
-     - -80.3
-     - +93.6
+     - -79.0
+     - +94.4
    * - 7
      - 292
      - 24, 10
      - 1
      - 27.2
-     - +16.2
-     - +36.6
+     - +17.5
+     - +38.2
 
 The pop then travels to the head registers of the odd slot and its RAMs.
 The odd slot's head registers stand at the south end of the pin column
@@ -349,7 +350,7 @@ enable and write enable gates of the odd RAMs of neighbors 0 and 1 stand in
 the pocket of the east channel (x = 131 to 132 um) and reach their pins at
 the west channel over 81 to 105 um of gap wiring, where the other six
 enable gates stand within 16 um of their pins. That RAM's ``ce_in`` is the worst of the
-six (-67.1 ps), and its last gate alone takes 112 ps.
+six (-68.8 ps), and its last gate alone takes 112 ps.
 
 The stage group starts at the four stage pointer flops (x = 159 to 171 um).
 Every queue entry's data input is selected by the hit bits of its neighbor,
@@ -357,9 +358,9 @@ and the hits are known only after the AND and the 256-bit reduction at that
 neighbor's channel mouth. Each queue's 1,728 entry flops are spread over the
 whole band (x = 0 to 191 um), so the hits of neighbors 0 and 1, formed at
 x = 57 to 67 um, cross the band back to entries at the pin column. Neighbors
-0 and 1 hold 818 of the 867 failing ends.
+0 and 1 hold 802 of the 852 failing ends.
 
-.. list-table:: Worst stage path in our session, ``u_rx.stage_pointer[2]`` to ``gen_neighbor[0].u_queue.gen_entry[0].data_q[279]`` (arrival 1,200.6 ps, required 1,136.5 ps)
+.. list-table:: Worst stage path in our session, ``u_rx.stage_pointer[2]`` to ``gen_neighbor[0].u_queue.gen_entry[0].data_q[279]`` (arrival 1,200.8 ps, required 1,136.8 ps)
    :header-rows: 1
 
    * - part
@@ -370,22 +371,22 @@ x = 57 to 67 um, cross the band back to entries at the pin column. Neighbors
      - 391.9
    * - stage pointer fan-out, 5 buffers and a delay cell
      -
-     - 139.1
+     - 139.3
    * - stage select of the bitstring, 2 gates
      - 177.0, 57.0
      - 51.9
    * - west to the mouth of neighbor 0, 4 inverters
      - 110 um
-     - 143.0
+     - 143.1
    * - AND and reduction to the hit, 9 gates
      - 57 to 67, 60 to 71
      - 203.6
    * - hit buffer and slot choice
      - 67 to 71, 71 to 88
-     - 60.9
+     - 60.8
    * - east again, 5 inverters
      - 107 um
-     - 80.8
+     - 80.9
    * - slot select fan-out, 3 buffers, and the entry mux
      - entry at 185.4, 125.8
      - 129.3
@@ -396,15 +397,15 @@ For the next runs, ranked by what we expect them to gain:
    buffer of their own, and the room check, the queue pop and ``lane_valid``
    stay on the input buffer's net, which repair must then leave alone. We
    moved those loads onto the input buffers' nets in a timing session on
-   run F. Every grant's pop ends then met, by +15.4 ps (``grant[7]``) to
-   +43.7 ps, and the lane data ends lost at most 4 ps. The 18 moved pins had
+   run F. Every grant's pop ends then met, by +16.7 ps (``grant[7]``) to
+   +45.0 ps, and the lane data ends lost at most 4 ps. The 18 moved pins had
    no extracted wire, so these figures are estimates. The group gains about 120 ps and the
    worst path becomes the stage group's.
 #. Clock the four stage pointer flops later. Their data inputs have
    +147 ps of setup, but the grant reaches them through the pop, so the
    plan's port register window caps the delay at 24 ps (they are 9 ps
-   before the mean now). That would mend 686 of the 858 entry ends and
-   eight of the nine counts, and leave 172 entry ends below -24 ps.
+   before the mean now). That would mend 675 of the 843 entry ends and four
+   of the nine counts, and leave 168 entry ends below -24 ps.
 #. Keep each pair's queues on its own side of the band, neighbors 0 and 1
    west of x = 96 um and 2 and 3 east of it, with placement regions. That
    shortens the hits' trip back (81 ps) and their 288-bit select trees
@@ -495,9 +496,9 @@ ECO's extraction warned of 36 nets that touch another net's metal.
 Electrical
 ~~~~~~~~~~
 
-The sign-off finds no capacitance or fan-out fault. Slew misses the 320 ps
-limit on 31 pins at SS in both modes (6 at TT), all on two nets of the
-``scan_en`` tree:
+The sign-off run on the ECO of commit 5afe016 found slew over the 320 ps
+limit on 31 pins at SS in both modes (6 at TT), and no capacitance or
+fan-out fault. All 31 pins were on two nets of the ``scan_en`` tree:
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +520,12 @@ limit on 31 pins at SS in both modes (6 at TT), all on two nets of the
      - 419
 
 ``scan_en`` is held constant by case analysis in both modes, so the flow's
-timer sees no slew on its tree and no stage repairs it, the ECO's 5 % margin
-included. The sign-off checks the limit on those pins all the same. With the
-case analysis lifted, our session on run F lists exactly these 31 pins. The
-fix is to repair the ``scan_en`` tree with its case analysis lifted, in the
-ECO stage and at the tree stage, where it is built.
+timer saw no slew on its tree and no stage repaired it, the ECO's 5 %
+margin included, while the sign-off checks the limit on those pins all the
+same. With the case analysis lifted, our session on that database listed
+exactly these 31 pins. The ECO stage now runs its slew repair a second time
+with ``scan_en`` free (commit 94d01a0), which mended three nets with five
+resized cells and two buffers. On its database the sign-off finds no slew,
+capacitance or fan-out fault, and the worst slew is 286 ps against 320 ps.
+The tree stage builds the ``scan_en`` tree with the same blind spot, so the
+ECO stage mends it after the route each time.
