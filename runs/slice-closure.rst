@@ -442,12 +442,18 @@ RTL changes, separately:
 Routing
 ~~~~~~~
 
-The route stage left 159 router violations and the ECO stage, which routed
-64 nets again, left 64. The sign-off's own router check finds 68 markers on
-the ECO database, 48 in front of the south RAM row and 20 under the north
-row. Nearly all of them sit at one place in each row: the west corner of the
-east channel's band-side mouth, against the pin edge of neighbor 2's RAM
-(x = 119.5 to 122.5 um, y = 51.8 to 56 and 126 to 130 um).
+The route stage left 159 router violations and the ECO stage, which routes
+again only the nets that it touched, left 50. Most of them sit at one place
+in each RAM row: the west corner of the east channel's band-side mouth,
+against the pin edge of neighbor 2's RAM (x = 119.5 to 122.5 um, y = 51.8
+to 56 and 126 to 130 um). The ECO's router names it:
+
+::
+
+  13 at ( 120.95 51.83 ) - ( 122.24 52.63 ): more nets than tracks
+  7 at ( 120.95 53.30 ) - ( 121.88 54.67 ): more nets than tracks
+  4 at ( 88.55 5.02 ) - ( 88.56 51.82 ): pins or wires hemmed in by obstructions or supply wires
+  4 at ( 88.55 129.60 ) - ( 88.56 176.40 ): pins or wires hemmed in by obstructions or supply wires
 
 .. list-table:: Router violations by place
    :header-rows: 1
@@ -457,10 +463,10 @@ east channel's band-side mouth, against the pin edge of neighbor 2's RAM
      - after the ECO
    * - east channel mouths, west corner
      - 105
-     - 47
+     - 30
    * - east channel mouths, elsewhere
      - 9
-     - 3
+     - 0
    * - inside the channels, at the RAMs' write data pins
      - 29
      - 0
@@ -469,15 +475,20 @@ east channel's band-side mouth, against the pin edge of neighbor 2's RAM
      - 8
    * - west channel mouths
      - 1
-     - 2
+     - 5
    * - band
      - 7
-     - 4
+     - 7
+
+After the ECO they are 26 shorts (14 on M2, 6 on M3, 5 on M4, one on M5)
+and 24 spacing and end-of-line faults on M1 to M4 and V3.
 
 At that corner the read data of neighbor 2's RAMs leaves the mouth and turns
-on M2 and M4 into its first ``AND2`` gates. The shorts pair those nets with
-write data nets (``wd_in``), receive FIFO entry nets and stage data nets
-that pass the same corner. The write data drivers in the shorts stand at the
+on M2 and M4 into its first ``AND2`` gates. The shorts pair those nets (16
+of them, all from the odd RAM) with write data nets (``wd_in``), receive
+FIFO entry nets and stage data nets that pass the same corner. The five at
+the west channel are the same kind, on five read data nets of neighbor 1's
+even RAM. The write data drivers in the shorts stand at the
 corner itself (x = 119.6 to 121.4 um, y = 52.9 to 53.5 and 128.2 um), with
 29 to 105 um of wire each into the channel. Write data drivers stand beside
 every mouth corner (19 to 37 of them in the 6 um square there), and 1,459 of
@@ -485,13 +496,15 @@ the 2,048 ``wd_in`` pins are driven from the band rather than from the edge
 gaps that the floorplan meant them to come from. We did not find why the
 east channel's west corners fail and the other six corners hardly do,
 beyond the traffic between the pin column and the west half of the slice
-that passes in front of them. The sliver markers are
-metal spacing between the two RAMs' own obstructions on M1 to M4, because
+that passes in front of them.
+
+The sliver markers are metal spacing between the two RAMs' own obstructions
+on M1 to M4, because
 the row script snaps the second RAM of a back-to-back pair to the site grid
 (55.296 + 33.25 = 88.546 um against 88.560 um). The RAMs there should abut
 exactly or stand a spacing apart, and the ``wd_in`` drivers should be held
 in the gaps or pockets. The router stopped with its rounds spent, and the
-ECO's extraction warned of 36 nets that touch another net's metal.
+ECO's extraction warned of 44 nets that touch another net's metal.
 
 Electrical
 ~~~~~~~~~~
@@ -527,5 +540,5 @@ exactly these 31 pins. The ECO stage now runs its slew repair a second time
 with ``scan_en`` free (commit 94d01a0), which mended three nets with five
 resized cells and two buffers. On its database the sign-off finds no slew,
 capacitance or fan-out fault, and the worst slew is 286 ps against 320 ps.
-The tree stage builds the ``scan_en`` tree with the same blind spot, so the
-ECO stage mends it after the route each time.
+The clock and route stages also repair design rules with ``scan_en`` held,
+so only the ECO stage mends the tree.
