@@ -488,9 +488,9 @@ on M2 and M4 into its first ``AND2`` gates. The shorts pair those nets (16
 of them, all from the odd RAM) with write data nets (``wd_in``), receive
 FIFO entry nets and stage data nets that pass the same corner. The five at
 the west channel are the same kind, on five read data nets of neighbor 1's
-even RAM. The write data drivers in the shorts stand at the
-corner itself (x = 119.6 to 121.4 um, y = 52.9 to 53.5 and 128.2 um), with
-29 to 105 um of wire each into the channel. Write data drivers stand beside
+even RAM. The write data drivers in the shorts stand at or beside
+a mouth (within 14 um of a channel's band-side end), and their nets, which
+serve the same bit of up to four RAMs in a row, have 29 to 400 um of wire. Write data drivers stand beside
 every mouth corner (19 to 37 of them in the 6 um square there), and 1,459 of
 the 2,048 ``wd_in`` pins are driven from the band rather than from the edge
 gaps that the floorplan meant them to come from. We did not find why the
