@@ -268,11 +268,11 @@ back.
      -
      - 58.5
 
-Each grant bit has 291 to 308 loads. All but two or three are the drain's lane data
-selects, which follow the queue entries and so cover the band from x = 11 to
-191 um. The other three are the room check gate (an ``OR3`` or ``NOR2`` at
-x = 190, y = 136 to 138), the queue's pop gate and ``lane_valid``, all within
-60 um of the pins. Repair built one tree per bit over all of them, and the
+Each grant bit has 291 to 308 loads. All but two or three of them are the
+drain's lane data selects, which follow the queue entries and so cover the
+band from x = 11 to 191 um. The others are the room check gate (an ``OR3``
+or ``NOR2`` at x = 190, y = 136 to 138), the queue's pop gate and
+``lane_valid``, all within 60 um of the pins. Repair built one tree per bit over all of them, and the
 room check sits wherever the tree left it. In our session on run F that
 alone decides the grant group:
 
@@ -349,8 +349,9 @@ The odd slot's head registers stand at the south end of the pin column
 enable and write enable gates of the odd RAMs of neighbors 0 and 1 stand in
 the pocket of the east channel (x = 131 to 132 um) and reach their pins at
 the west channel over 81 to 105 um of gap wiring, where the other six
-enable gates stand within 16 um of their pins. That RAM's ``ce_in`` is the worst of the
-six (-68.8 ps), and its last gate alone takes 112 ps.
+enable gates stand within 16 um of their pins. The odd RAM of neighbor 0
+has the worst ``ce_in`` of the six (-68.8 ps), and its last gate alone
+takes 112 ps.
 
 The stage group starts at the four stage pointer flops (x = 159 to 171 um).
 Every queue entry's data input is selected by the hit bits of its neighbor,
@@ -398,9 +399,9 @@ For the next runs, ranked by what we expect them to gain:
    stay on the input buffer's net, which repair must then leave alone. We
    moved those loads onto the input buffers' nets in a timing session on
    run F. Every grant's pop ends then met, by +16.7 ps (``grant[7]``) to
-   +45.0 ps, and the lane data ends lost at most 4 ps. The 18 moved pins had
-   no extracted wire, so these figures are estimates. The group gains about 120 ps and the
-   worst path becomes the stage group's.
+   +45.0 ps, and the lane data ends lost at most 4 ps. The 18 moved pins
+   had no extracted wire, so these figures are estimates. The group gains
+   about 120 ps and the worst path becomes the stage group's.
 #. Clock the four stage pointer flops later. Their data inputs have
    +147 ps of setup, but the grant reaches them through the pop, so the
    plan's port register window caps the delay at 24 ps (they are 9 ps
@@ -488,23 +489,24 @@ on M2 and M4 into its first ``AND2`` gates. The shorts pair those nets (16
 of them, all from the odd RAM) with write data nets (``wd_in``), receive
 FIFO entry nets and stage data nets that pass the same corner. The five at
 the west channel are the same kind, on five read data nets of neighbor 1's
-even RAM. The write data drivers in the shorts stand at or beside
-a mouth (within 14 um of a channel's band-side end), and their nets, which
-serve the same bit of up to four RAMs in a row, have 29 to 400 um of wire. Write data drivers stand beside
-every mouth corner (19 to 37 of them in the 6 um square there), and 1,459 of
-the 2,048 ``wd_in`` pins are driven from the band rather than from the edge
-gaps that the floorplan meant them to come from. We did not find why the
-east channel's west corners fail and the other six corners hardly do,
-beyond the traffic between the pin column and the west half of the slice
-that passes in front of them.
+even RAM. The write data drivers in the shorts stand at or beside a mouth
+(within 14 um of a channel's band-side end), and their nets, which serve
+the same bit of up to four RAMs in a row, have 29 to 400 um of wire. Write
+data drivers stand beside every mouth corner (19 to 37 of them in the 6 um
+square there), and 1,459 of the 2,048 ``wd_in`` pins are driven from the
+band rather than from the edge gaps that the floorplan meant them to come
+from. Holding the write data drivers in the gaps, or at least out of a
+band strip in front of each mouth, is the next thing to try. We did not find
+why the east channel's west corners fail and the other six corners hardly
+do, beyond the traffic between the pin column and the west half of the
+slice that passes in front of them.
 
 The sliver markers are metal spacing between the two RAMs' own obstructions
-on M1 to M4, because
-the row script snaps the second RAM of a back-to-back pair to the site grid
-(55.296 + 33.25 = 88.546 um against 88.560 um). The RAMs there should abut
-exactly or stand a spacing apart, and the ``wd_in`` drivers should be held
-in the gaps or pockets. The router stopped with its rounds spent, and the
-ECO's extraction warned of 44 nets that touch another net's metal.
+on M1 to M4, because the row script snaps the second RAM of a back-to-back
+pair to the site grid (55.296 + 33.25 = 88.546 um against 88.560 um). The
+RAMs there should abut exactly or stand a spacing apart. The router stopped
+with its rounds spent, and the ECO's extraction warned of 44 nets that
+touch another net's metal.
 
 Electrical
 ~~~~~~~~~~
