@@ -406,7 +406,8 @@ For the next runs, ranked by what we expect them to gain:
    +147 ps of setup, but the grant reaches them through the pop, so the
    plan's port register window caps the delay at 24 ps (they are 9 ps
    before the mean now). That would mend 675 of the 843 entry ends and four
-   of the nine counts, and leave 168 entry ends below -24 ps.
+   of the nine counts, and leave 168 entry ends below -24 ps. Hold at their
+   inputs has 36 ps or more at FF.
 #. Keep each pair's queues on its own side of the band, neighbors 0 and 1
    west of x = 96 um and 2 and 3 east of it, with placement regions. That
    shortens the hits' trip back (81 ps) and their 288-bit select trees
