@@ -445,10 +445,14 @@ Routing
 ~~~~~~~
 
 The route stage left 159 router violations and the ECO stage, which routes
-again only the nets that it touched, left 50. Most of them sit at one place
-in each RAM row: the west corner of the east channel's band-side mouth,
-against the pin edge of neighbor 2's RAM (x = 119.5 to 122.5 um, y = 51.8
-to 56 and 126 to 130 um). The ECO's router names it:
+again only the nets that it touched, left 50. Most of them sit at one
+place: the west corner of the east channel's band-side mouth in the south
+row, against the pin edge of neighbor 2's odd RAM (x = 119.5 to 122.5 um,
+y = 51.8 to 56 um), with 95 of the route stage's violations and 29 of the
+ECO's. The same corner in the north row had 10 and has one. The sign-off's
+own router check finds 46 markers on the ECO's database (27 of them
+shorts), 33 at that corner, 5 at the west channel's mouths and 8 in the
+band. The ECO's router names the corner:
 
 ::
 
