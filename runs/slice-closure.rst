@@ -506,6 +506,18 @@ why the east channel's west corners fail and the other six corners hardly
 do, beyond the traffic between the pin column and the west half of the
 slice that passes in front of them.
 
+The sign-off's trace of the GDS metal finds 18 shorted net pairs and no
+open. The five that it names are router shorts on M2 at the same mouths:
+four at the east channel's west corners (x = 119.5 to 121.8 um, y = 53.3
+to 58.9 and 127.3 um) and one at the west channel's south mouth (55.4,
+53.6). Its DRC deck, on 76 of the die's 380 windows, finds no marker beyond
+the 26,304 in the ten rules that stock blocks break too.
+
+::
+
+  shorts  18 shorts: net14008 to net21206, _16479_ to net22267, net19213 to net22590, _12144_ to net894, _12395_ to net23208 and 13 more
+  drc     26304 markers lie in 10 rules that stock blocks break too, and are not judged
+
 The sliver markers are metal spacing between the two RAMs' own obstructions
 on M1 to M4, because the row script snaps the second RAM of a back-to-back
 pair to the site grid (55.296 + 33.25 = 88.546 um against 88.560 um). The
@@ -549,3 +561,12 @@ resized cells and two buffers. On its database the sign-off finds no slew,
 capacitance or fan-out fault, and the worst slew is 286 ps against 320 ps.
 The clock and route stages also repair design rules with ``scan_en`` held,
 so only the ECO stage mends the tree.
+
+Not checked
+~~~~~~~~~~~
+
+None of the proposals above has been through a layout. The grant split was
+timed only by moving pins in a session, with estimated wires on the moved
+pins, and the later stage pointer clock, the queue regions and the RTL
+changes are estimates from the paths above. The sign-off's DRC covered 76
+of 380 windows, and its trace names only five of the 18 shorts.
