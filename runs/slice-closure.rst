@@ -230,7 +230,9 @@ and TT meet (+137.6 and +76.5 ps), and hold meets (+2.2 ps at FF).
 The worst grant path runs from ``grant[3]`` through the room check and the
 pop into the odd slot's head lookup register. The capturing register is
 6.5 ps before the mean arrival, well inside the plan's port register window,
-so the reference pin is the right one. The path still loses 52.4 ps to the
+so the reference pin is the right one (the sign-off's port skew check puts
+all 3,028 port registers within 16.0 ps of the mean, against 44.4 ps). The
+path still loses 52.4 ps to the
 clock, because the input delay counts from the reference register's late
 arrival (351.5 ps) and the capture from its own early arrival (299.1 ps),
 and no common path is credited. That is the spread between early and late
