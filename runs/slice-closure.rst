@@ -184,3 +184,406 @@ path into the pop (a shorter fan-out tree placed at the pins, or taking the
 grant term out of the room check, which costs the full-rate case of a
 neighbor that every lookup hits), the stage select into the queues, and the
 router's last 159 violations.
+
+Open after run F
+----------------
+
+The figures below come from the sign-off run on run F's slice as its ECO
+stage leaves it since commit 94d01a0, which also repairs the ``scan_en``
+tree for slew. That ECO resized or added 44 cells, routed 70 nets again and
+left 50 router violations. For the breakdowns we timed the same database in
+a session of our own with the sign-off's parasitics, which reads the worst
+path 1.0 ps better (-107.3 ps).
+
+::
+
+  slack max setup 0 -0.108311 u_rx.head_lookup[1]$_SDFF_PP0_/D grant[3]
+  slack max setup 0 -0.059980 gen_neighbor[0].u_queue.gen_entry[1].data_q[65]$_DFF_P_/D u_rx.stage_pointer[2]$_SDFF_PP0_/QN
+  reference clk gen_neighbor[1].u_queue.gen_entry[2].data_q[125]$_DFF_P_/CLK 0.326323
+
+Setup at SS
+~~~~~~~~~~~
+
+869 ends miss setup in ``func`` at SS (TNS -13.17 ns), and every one of them
+starts at a ``grant`` input or at the stage pointer. No output misses, FF
+and TT meet (+137.6 and +76.5 ps), and hold meets (+2.2 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - end
+     - ends
+     - worst (ps)
+     - TNS (ns)
+   * - ``grant``
+     - ``u_rx.head_lookup``, ``u_rx.head_target``
+     - 10
+     - -108.3
+     - -0.73
+   * - ``grant``
+     - RAM ``ce_in``
+     - 6
+     - -68.8
+     - -0.18
+   * - ``grant``
+     - ``u_match.stage_lookup``
+     - 1
+     - -5.2
+     - -0.01
+   * - ``u_rx.stage_pointer``
+     - queue entries
+     - 843
+     - -60.0
+     - -12.06
+   * - ``u_rx.stage_pointer``
+     - queue counts
+     - 9
+     - -25.9
+     - -0.19
+
+The worst grant path runs from ``grant[3]`` through the room check and the
+pop into the odd slot's head lookup register. The capturing register is
+6.5 ps before the mean arrival, well inside the plan's port register window,
+so the reference pin is the right one (the sign-off's port skew check puts
+all 3,028 port registers within 16.0 ps of the mean, against 44.4 ps). The
+path still loses 52.4 ps to the
+clock, because the input delay counts from the reference register's late
+arrival (351.5 ps) and the capture from its own early arrival (299.1 ps),
+and no common path is credited. That is the spread between early and late
+arrival on a 326 ps insertion, taken at both ends. The plan's budgets leave
+the slice the cycle less 300 ps, uncertainty and setup (530 ps here), and
+the clock takes 52.4 ps more of it on every input path, so the logic behind
+a ``grant`` pin has 477 ps. A shallower slice tree would give some of it
+back.
+
+.. list-table:: Worst grant path, ``grant[3]`` to ``u_rx.head_lookup[1]`` (our session, -107.3 ps)
+   :header-rows: 1
+
+   * - part
+     - where
+     - time (ps)
+   * - clock, reference late against capture early
+     -
+     - 50.9
+   * - input delay
+     -
+     - 300.0
+   * - port and input buffer
+     - 191.2, 135.5 (1 um from the pin)
+     - 26.2
+   * - grant fan-out tree, 6 inverters and a buffer
+     - out to x = 153, y = 92 um and back
+     - 142.8
+   * - room check and pop, 3 gates
+     - 189 to 190, 136 to 139
+     - 95.4
+   * - next head state, 7 gates and a 135 um trip south
+     - register at 187.1, 11.9
+     - 321.5
+   * - setup and uncertainty
+     -
+     - 58.5
+
+Each grant bit has 291 to 308 loads. All but two or three of them are the
+drain's lane data selects, which follow the queue entries and so cover the
+band from x = 11 to 191 um. The others are the room check gate (an ``OR3``
+or ``NOR2`` at x = 190, y = 136 to 138), the queue's pop gate and
+``lane_valid``, all within 60 um of the pins. Repair built one tree per bit over all of them, and the
+room check sits wherever the tree left it. In our session on run F that
+alone decides the grant group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grant
+     - loads
+     - tree cells, depth
+     - room check at depth
+     - pin to room check (ps)
+     - pop ends (ps)
+     - lane data ends (ps)
+   * - 0
+     - 292
+     - 19, 7
+     - 4
+     - 122.4
+     - -60.2
+     - +80.6
+   * - 1
+     - 294
+     - 16, 7
+     - 1
+     - 24.5
+     - +41.8
+     - +56.2
+   * - 2
+     - 293
+     - 25, 7
+     - 5
+     - 145.8
+     - -86.5
+     - +86.0
+   * - 3
+     - 292
+     - 27, 8
+     - 8
+     - 167.4
+     - -107.3
+     - +39.9
+   * - 4
+     - 303
+     - 22, 8
+     - 1
+     - 29.1
+     - +26.4
+     - +91.0
+   * - 5
+     - 308
+     - 22, 9
+     - 5
+     - 130.0
+     - -73.4
+     - +13.5
+   * - 6
+     - 291
+     - 21, 8
+     - 6
+     - 122.8
+     - -79.0
+     - +94.4
+   * - 7
+     - 292
+     - 24, 10
+     - 1
+     - 27.2
+     - +17.5
+     - +38.2
+
+The pop then travels to the head registers of the odd slot and its RAMs.
+The odd slot's head registers stand at the south end of the pin column
+(y = 2 to 12 um) beside the odd slot's pins, 135 um from the pop. The
+enable and write enable gates of the odd RAMs of neighbors 0 and 1 stand in
+the pocket of the east channel (x = 131 to 132 um) and reach their pins at
+the west channel over 81 to 105 um of gap wiring, where the other six
+enable gates stand within 16 um of their pins. The odd RAM of neighbor 0
+has the worst ``ce_in`` of the six (-68.8 ps), and its last gate alone
+takes 112 ps.
+
+The stage group starts at the four stage pointer flops (x = 159 to 171 um).
+Every queue entry's data input is selected by the hit bits of its neighbor,
+and the hits are known only after the AND and the 256-bit reduction at that
+neighbor's channel mouth. Each queue's 1,728 entry flops are spread over the
+whole band (x = 0 to 191 um), so the hits of neighbors 0 and 1, formed at
+x = 57 to 67 um, cross the band back to entries at the pin column. Neighbors
+0 and 1 hold 802 of the 852 failing ends.
+
+.. list-table:: Worst stage path in our session, ``u_rx.stage_pointer[2]`` to ``gen_neighbor[0].u_queue.gen_entry[0].data_q[279]`` (arrival 1,200.8 ps, required 1,136.8 ps)
+   :header-rows: 1
+
+   * - part
+     - where
+     - time (ps)
+   * - launch clock and clock-to-output
+     - 171.3, 89.4
+     - 391.9
+   * - stage pointer fan-out, 5 buffers and a delay cell
+     -
+     - 139.3
+   * - stage select of the bitstring, 2 gates
+     - 177.0, 57.0
+     - 51.9
+   * - west to the mouth of neighbor 0, 4 inverters
+     - 110 um
+     - 143.1
+   * - AND and reduction to the hit, 9 gates
+     - 57 to 67, 60 to 71
+     - 203.6
+   * - hit buffer and slot choice
+     - 67 to 71, 71 to 88
+     - 60.8
+   * - east again, 5 inverters
+     - 107 um
+     - 80.9
+   * - slot select fan-out, 3 buffers, and the entry mux
+     - entry at 185.4, 125.8
+     - 129.3
+
+For the next runs, ranked by what we expect them to gain:
+
+#. Split each grant's fan-out at the pin. The lane data selects go behind a
+   buffer of their own, and the room check, the queue pop and ``lane_valid``
+   stay on the input buffer's net, which repair must then leave alone. We
+   moved those loads onto the input buffers' nets in a timing session on
+   run F. Every grant's pop ends then met, by +16.7 ps (``grant[7]``) to
+   +45.0 ps, and the lane data ends lost at most 4 ps. The 18 moved pins
+   had no extracted wire, so these figures are estimates. The group gains
+   about 120 ps and the worst path becomes the stage group's.
+#. Clock the four stage pointer flops later. Their data inputs have
+   +147 ps of setup, but the grant reaches them through the pop, so the
+   plan's port register window caps the delay at 24 ps (they are 9 ps
+   before the mean now). That would mend 675 of the 843 entry ends and four
+   of the nine counts, and leave 168 entry ends below -24 ps. Hold at their
+   inputs has 36 ps or more at FF.
+#. Keep each pair's queues on its own side of the band, neighbors 0 and 1
+   west of x = 96 um and 2 and 3 east of it, with placement regions. That
+   shortens the hits' trip back (81 ps) and their 288-bit select trees
+   (101 ps) for the ends that fail most. The drain's lane selects then
+   reach across half the band from registers, over a full cycle. We have
+   not tried it and do not know its cost in congestion at the mouths.
+#. Keep the delay cells out of setup repair. They are freed for hold, and
+   setup repair also took them as buffers, three times on the worst stage
+   and count paths (25 to 31 ps each, where the buffers on the same paths
+   take 18 to 27 ps).
+#. Place each RAM's ``ce_in`` and ``we_in`` gates in its own channel's
+   pocket, as the RAM clock drivers are. After the split this no longer
+   sets slack, but it takes about 370 um of wire out of the south gap.
+
+RTL changes, separately:
+
+- Make the pop the last select of the next head state, as the grant is for
+  the room check: form the head lookups and targets for a pop and for no
+  pop from registers and choose with the pop in front of the registers.
+  This costs about twenty gates and no cycle, and takes most of the 321 ps
+  behind the pop off the grant paths.
+- Copy the stage pointer, for example eight copies of each bit for 72 data
+  bits each. This costs 28 flops and no cycle, and should take about half
+  of the 139 ps fan-out. Synthesis must be told to keep the copies.
+- Bring back a stage register for the two bitstrings, loaded at every edge
+  without an enable so that the pop does not reach it. It removes the
+  pointer fan-out and the select (191 ps) from the stage paths and costs no
+  cycle, but its 512 flops take the four scan chains over 2,500 flops, as
+  the write data register did, so it needs a fifth chain port.
+- Taking the grant term out of the room check costs the full rate of a
+  neighbor that every lookup hits (0.75 copies a cycle instead of 1), and
+  the split gives the same time, so we do not propose it.
+
+Routing
+~~~~~~~
+
+The route stage left 159 router violations and the ECO stage, which routes
+again only the nets that it touched, left 50. Most of them sit at one
+place: the west corner of the east channel's band-side mouth in the south
+row, against the pin edge of neighbor 2's odd RAM (x = 119.5 to 122.5 um,
+y = 51.8 to 56 um), with 95 of the route stage's violations and 29 of the
+ECO's. The same corner in the north row had 10 and has one. The sign-off's
+own router check finds 46 markers on the ECO's database (27 of them
+shorts), 33 at that corner, 5 at the west channel's mouths and 8 in the
+band. The ECO's router names the corner:
+
+::
+
+  13 at ( 120.95 51.83 ) - ( 122.24 52.63 ): more nets than tracks
+  7 at ( 120.95 53.30 ) - ( 121.88 54.67 ): more nets than tracks
+  4 at ( 88.55 5.02 ) - ( 88.56 51.82 ): pins or wires hemmed in by obstructions or supply wires
+  4 at ( 88.55 129.60 ) - ( 88.56 176.40 ): pins or wires hemmed in by obstructions or supply wires
+
+.. list-table:: Router violations by place
+   :header-rows: 1
+
+   * - place
+     - route stage
+     - after the ECO
+   * - east channel mouths, west corner
+     - 105
+     - 30
+   * - east channel mouths, elsewhere
+     - 9
+     - 0
+   * - inside the channels, at the RAMs' write data pins
+     - 29
+     - 0
+   * - 14 nm sliver between the RAMs of neighbors 1 and 2
+     - 8
+     - 8
+   * - west channel mouths
+     - 1
+     - 5
+   * - band
+     - 7
+     - 7
+
+After the ECO they are 26 shorts (14 on M2, 6 on M3, 5 on M4, one on M5)
+and 24 spacing and end-of-line faults on M1 to M4 and V3.
+
+At that corner the read data of neighbor 2's RAMs leaves the mouth and turns
+on M2 and M4 into its first ``AND2`` gates. The shorts pair those nets (16
+of them, all from the odd RAM) with write data nets (``wd_in``), receive
+FIFO entry nets and stage data nets that pass the same corner. The five at
+the west channel are the same kind, on five read data nets of neighbor 1's
+even RAM. The write data drivers in the shorts stand at or beside a mouth
+(within 14 um of a channel's band-side end), and their nets, which serve
+the same bit of up to four RAMs in a row, have 29 to 400 um of wire. Write
+data drivers stand beside every mouth corner (19 to 37 of them in the 6 um
+square there), and 1,459 of the 2,048 ``wd_in`` pins are driven from the
+band rather than from the edge gaps that the floorplan meant them to come
+from. Holding the write data drivers in the gaps, or at least out of a
+band strip in front of each mouth, is the next thing to try. We did not find
+why the east channel's west corners fail and the other six corners hardly
+do, beyond the traffic between the pin column and the west half of the
+slice that passes in front of them.
+
+The sign-off's trace of the GDS metal finds 18 shorted net pairs and no
+open. The five that it names are router shorts on M2 at the same mouths:
+four at the east channel's west corners (x = 119.5 to 121.8 um, y = 53.3
+to 58.9 and 127.3 um) and one at the west channel's south mouth (55.4,
+53.6). Its DRC deck, on 76 of the die's 380 windows, finds no marker beyond
+the 26,304 in the ten rules that stock blocks break too.
+
+::
+
+  shorts  18 shorts: net14008 to net21206, _16479_ to net22267, net19213 to net22590, _12144_ to net894, _12395_ to net23208 and 13 more
+  drc     26304 markers lie in 10 rules that stock blocks break too, and are not judged
+
+The sliver markers are metal spacing between the two RAMs' own obstructions
+on M1 to M4, because the row script snaps the second RAM of a back-to-back
+pair to the site grid (55.296 + 33.25 = 88.546 um against 88.560 um). The
+RAMs there should abut exactly or stand a spacing apart. The router stopped
+with its rounds spent, and the ECO's extraction warned of 44 nets that
+touch another net's metal.
+
+Electrical
+~~~~~~~~~~
+
+The sign-off run on the ECO of commit 5afe016 found slew over the 320 ps
+limit on 31 pins at SS in both modes (6 at TT), and no capacitance or
+fan-out fault. All 31 pins were on two nets of the ``scan_en`` tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - wire
+     - loads
+     - worst slew (ps)
+   * - ``net8243``
+     - ``INVx1`` at 190.1, 89.4
+     - 116 um
+     - 4 queue entry clock gates (``SE``), a buffer
+     - 501
+   * - ``net12226``
+     - ``BUFx2`` at 188.6, 148.8
+     - 130 um
+     - 3 receive FIFO clock gates, 21 flops (``SE``)
+     - 419
+
+``scan_en`` is held constant by case analysis in both modes, so the flow's
+timer saw no slew on its tree and no stage repaired it, the ECO's 5 %
+margin included, while the sign-off checks the limit on those pins all the
+same. With the case analysis lifted, our session on that database listed
+exactly these 31 pins. The ECO stage now runs its slew repair a second time
+with ``scan_en`` free (commit 94d01a0), which mended three nets with five
+resized cells and two buffers. On its database the sign-off finds no slew,
+capacitance or fan-out fault, and the worst slew is 286 ps against 320 ps.
+The clock and route stages also repair design rules with ``scan_en`` held,
+so only the ECO stage mends the tree.
+
+Not checked
+~~~~~~~~~~~
+
+None of the proposals above has been through a layout. The grant split was
+timed only by moving pins in a session, with estimated wires on the moved
+pins, and the later stage pointer clock, the queue regions and the RTL
+changes are estimates from the paths above. The sign-off's DRC covered 76
+of 380 windows, and its trace names only five of the 18 shorts.
