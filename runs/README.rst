@@ -394,6 +394,26 @@ before they were committed.
      - 0
      - 146,269
      - c0e4637, RTL c826edb
+   * - `F after its routed ECO, sign-off <slice-closure.rst>`_
+     - slice
+     - sign-off
+     - -108.3
+     - -13,170
+     - +2.2
+     - 9
+     - 46 (sign-off markers)
+     - 19,552 + 44 cells
+     - 94d01a0, RTL 51a0d55
+   * - `disable ECO on run F <slice-eco.rst>`_
+     - slice
+     - ECO'd layout, timing views
+     - -114.0
+     - -43,315
+     - +2.3
+     - none
+     - 50 (router)
+     - 132 cells added
+     - 61ac8e4, RTL 51a0d55 + eco/
 
 The pictures show the placed slice of the last slice run (channels and the
 aprons in front of their band-side mouths hatched as keep-outs), the placed
