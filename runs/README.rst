@@ -415,10 +415,14 @@ before they were committed.
      - 132 cells added
      - 61ac8e4, RTL 51a0d55 + eco/
 
-The pictures show the placed slice of the last slice run (channels and the
-aprons in front of their band-side mouths hatched as keep-outs), the placed
-strip of the last top placement, and the routed strip after the top's ECO.
+The pictures show the routed slice of run F by cell kind, clock nets and
+each routing layer (``make picture-slice-routed``), its congestion on the
+global route of its clock-stage database with the route stage's settings
+(``make picture-slice-congestion``), and the routed strip with the slices as
+blocks (``make picture-top-routed``), all from the databases of
+``runs/slice-closure.rst`` and ``runs/top-closure.rst`` at commit 61ac8e4.
+The pictures of earlier runs stay beside them under their own names.
 
-.. image:: slice-placement.png
-.. image:: top-placement.png
-.. image:: top_small.png
+.. image:: slice-routed-run-f.png
+.. image:: slice-congestion-run-f.png
+.. image:: top-routed-run-f.png
