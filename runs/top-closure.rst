@@ -188,5 +188,36 @@ the outer slices, and the DEF, which carries no core, shows the rows' extent
 and the only cells it could take, the west edge's port buffers, serve as well
 in the channel, so the reason stands in the plan (Floorplan).
 
-Not run: drc, lvs, routing and the rest of the sign-off command, flat
-timing, and the top on the slice's new views.
+Runs 1 and 2 used the first pass's slice views and netlist.
+
+Top on the new slice views
+--------------------------
+
+The top was then laid out again from its synthesis with the flow above (commit
+c0e4637), around the placed views of run C's slice, and its routed ECO stage
+was run again on the routed views of run F with 5 % of slew and capacitance
+in hand (commit 5afe016)::
+
+  eco before setup slow: worst -91.8 ps, total -236.5 ps
+  eco: 1781 new or resized cells, 3617 nets routed again
+  eco after setup slow: worst -91.7 ps, total -905.7 ps
+  eco after hold fast: worst 12.3 ps, total 0.0 ps
+
+The worst path ends at ``u_slice3/grant[3]``: the slice's timing view gives
+that pin the setup of the slice's own grant path, which misses by 108 ps
+inside the slice (``runs/slice-closure.rst``), so no top repair can meet it.
+The setup repair of the ECO stage only spent cells on it. The router finished
+with no violation.
+
+The whole sign-off run of the top was stopped after its first checks, because
+its GDS still held run C's slice. After the GDS was merged again with run F's
+slice, lvs and routing were run alone::
+
+  PASS  routing      6 of 6 items passed, 464 s
+  PASS  lvs          7 of 7 items passed, 504 s
+
+The checks that had run before the stop gave setup -83.0 ps at SS on the
+grant into ``u_slice3`` (53 endpoints), hold +11.4 ps at FF, and two pins
+at 0.327 ns of slew against 0.32 ns at SS; the 5 % margin of the ECO stage's
+repair did not reach them. The top's whole run with the ECO'd slice is in the
+README.
