@@ -327,8 +327,11 @@ case by case with only the requirements at hand.
    * - E11
      - minor
      - The bound on added cells has no margin.
-     - The bounds are set from the counted cells with their margin.
-     - The ECO configuration's frozen figures.
+     - The bounds are 150 cells added, none moved and 600 nets rerouted.
+     - ``bre_slice-eco`` on run F: 132 cells added and none moved; the stage
+       routed 217 nets again, but sign-off counts 4,145, because the router
+       reworked run F's unfinished spots, so the net bound is missed until
+       the frozen route is clean.
 
 Open points from the same review: the answer of a disable write comes at its
 pop, one edge before the bits load, which software cannot see because the
