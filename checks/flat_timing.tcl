@@ -28,6 +28,22 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC_FOLDER)/bre_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
+# SLICE EXCEPTIONS
+# The slice's own constraints time its RAMs' write data over two cycles
+# (constraints/bre_slice.func.sdc, with its reason there). The top's
+# constraints see each slice as a block, so the flat design takes the same
+# exception on every slice's RAMs.
+if {$mode eq "func"} {
+  set rams [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
+  set ram_write_data [get_pins -of_objects $rams -filter "name =~ wd_in*"]
+  if {[llength $ram_write_data] == 0} {
+    error "no RAM write data pins in the flat design"
+  }
+  set_multicycle_path -setup 2 -to $ram_write_data
+  set_multicycle_path -hold 1 -to $ram_write_data
+  puts "flat: write data of [llength $rams] RAMs timed over two cycles"
+}
+
 # SLACK
 set setup [worst_slack -max]
 set hold [worst_slack -min]

@@ -414,6 +414,26 @@ before they were committed.
      - 50 (router)
      - 132 cells added
      - 61ac8e4, RTL 51a0d55 + eco/
+   * - `disable ECO on run F, sign-off <slice-eco.rst>`_
+     - slice
+     - sign-off (bre_slice-eco)
+     - -111.8
+     - -14,520
+     - +2.1
+     - none
+     - 171 (sign-off markers)
+     - 132 cells added
+     - 61ac8e4, RTL 51a0d55 + eco/
+   * - `top with the ECO'd slice, sign-off <top-closure.rst>`_
+     - top
+     - sign-off (bre_top-eco)
+     - -87.0
+     - -1,036
+     - +11.4
+     - 0
+     - 0
+     - 160,105 (die)
+     - 61ac8e4, RTL c826edb
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the

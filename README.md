@@ -10,45 +10,53 @@ The design has two levels: the replication slice `bre_slice`, hardened and
 placed four times, and the top `bre_top`, which holds the spine (intake,
 broadcast, port allocator, crossbar, copy builders and the APB registers) and
 the four slices. Each slice holds four neighbors and their eight 64x256 mask
-RAMs.
+RAMs. A late change, a per-neighbor disable bit, is taken as an ECO on the
+frozen slice ([ECO plan](doc/eco.rst)).
 
-![Routed top level, slices as blocks](runs/top_small.png)
+![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-run-f.png)
 
-**Not signed off.** The slice does not route clean yet (see Status), and no
-level has a SIGNOFF PASS.
+**Not signed off.** No level has a SIGNOFF PASS yet: the slice does not route
+clean and misses setup (see Status).
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given in
-[runs/README.rst](runs/README.rst) for each run. Figures on the RAMs rest on
-their typical-only view and are estimates.
+Figures come from the runs named, on the commit given. Figures on the RAMs
+rest on their typical-only view and are estimates. Run F is the slice layout
+recorded in [runs/slice-closure.rst](runs/slice-closure.rst) (flow commit
+bc23876 with the routed ECO stage of 94d01a0, RTL 51a0d55); the top is
+recorded in [runs/top-closure.rst](runs/top-closure.rst).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `workload`, commit ffb2dc1 |
-| copies per 1,000 cycles | at least 4,000 | 4,000 | bench `workload`, commit ffb2dc1 |
-| first-copy latency | at most 12 cycles | 8 | bench `workload`, commit ffb2dc1 |
-| bench at N = 3, 4, 5 | every run passes | 10 of 10 at each | `make bench N=3`, `N=5` ([record](runs/bench-n3-n5.rst)) |
-| mutants | 26 of 30, 14 of 20 | passed at both levels (30 of 30, 20 of 20 on commit 84a8ac6) | whole sign-off runs, commit 3aac5a2 |
-| coverage | 90% of lines and branches | 100% and 99.5% | sign-off `coverage`, commit 84a8ac6, and the whole runs |
-| cells, all levels | about 118,000 | 141,997 at synthesis (slice 29,217, top 25,129) | [cell counts](runs/cell-counts.rst) |
-| slice utilization at the floorplan | 53% | 52.7% | `make check-utilization`, commit 3aac5a2 |
-| SLVT share | at most 32% at each level | slice 32.0% placed and 31.6% routed, top 9.1% placed and 24.9% routed | `make check-slvt`, commit 3aac5a2 |
-| pin channel mouths (R9) | under 70% at global route | 64% at placement, 70% after repair at the route stage | `make route-slice`, commit 3aac5a2 |
-| M6 over the inner slices (R10) | under 70% | 50% and 46%, no overflow | `make route-top`, commit 3aac5a2 |
-| scan chains | four a slice, under 2,500 flops | 4 x 2,485 | `make place-slice`, commit 3aac5a2 |
-| placed setup slack at SS (issue target) | no worse than -44 ps | slice +45.0 ps, top +33.7 ps | `make place-slice`, `make place-top`, commit 3aac5a2 |
-| setup slack at SS, sign-off | at least 0 | slice -302.0 ps, top -59.0 ps, flat -302.4 ps | whole sign-off runs and `make check-flat-timing`, commit 3aac5a2 |
-| hold slack at SS and FF, sign-off | at least 0 | slice -1.7 ps, top +12.2 ps, flat -1.7 ps | the same runs |
-| detailed-route violations | none | slice 189, top 0 | `make route-slice`, `make route-top` (`ALLOW_DIRTY_ROUTE=1`), commit 3aac5a2 |
-| static IR drop | slice 1%, top 2% | slice 0.35% (2.5 mV), top 2.17% (15.2 mV) | whole sign-off runs, commit 3aac5a2 |
-| strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan, commit 3aac5a2 |
+| lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `workload`, sign-off bench, commit 51a0d55 |
+| copies per 1,000 cycles | at least 4,000 | 4,000 (3,750 with one neighbor without traffic, a miss) | bench `workload`; ECO bench `disable` ([review C4](doc/design_review.rst)) |
+| first-copy latency | at most 12 cycles | 8 | bench `workload`, commit 51a0d55 |
+| bench at N = 3, 4, 5 | every run passes | 10 of 10 at each | `make bench`, `N=3`, `N=5`, RTL 51a0d55 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off `mutants`, commit 51a0d55 ([survivors](runs/mutant-write-wait.rst)) |
+| coverage | 90% of lines and branches | 100% and 99.4% | sign-off `coverage`, commit 51a0d55 |
+| cells, all levels | about 118,000 | 142,217 at synthesis (slice 29,272, top 25,129) | [plan, Size](doc/plan.rst), commit 51a0d55 |
+| die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
+| strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan; a 4:1 column floorplan failed global route ([record](runs/slice-strip-aspect.rst)) |
+| scan chains | four a slice, under 2,500 flops | 4 x 2,485 (after the ECO 2,486 to 2,489) | `make check-scan-slice`, run F |
+| hold cells on scan hops | a few hundred at most | 330 (40 on functional paths) | routed ECO stage of run F |
+| RAM clock arrival | the plan's window | all 16 pins inside (63 to 67 ps early at SS, 30 to 33 at FF) | `make check-ram-clock`, run F |
+| setup slack at SS, sign-off | at least 0 | slice -108.3 ps (run F), -111.8 ps after the ECO; top -87.0 ps with the ECO'd slice, from the slice's grant miss through its view | whole sign-off runs on run F and the top |
+| hold slack at FF, sign-off | at least 0 | slice +2.2 ps (run F), +2.1 ps after the ECO; top +11.4 ps | the same runs |
+| flat timing across both levels, ECO'd design | setup and hold at least 0; interface clocks in the plan's window | setup -86.6 ps at SS, hold +2.1 ps at FF; 8 of 40 interface corners outside the window | `make check-flat-timing` on the ECO's sign-off runs, with the slice's write-data exception applied flat (the commit that adds it to `checks/flat_timing.tcl`) |
+| detailed-route violations | none | slice 159 (sign-off: 46 rule markers), top 0 | run F, the top's ECO |
+| LVS | clean | slice 18 shorts, top clean | the same runs, the top's `--only lvs,routing` |
+| static IR drop | slice 1%, top 2% | slice 0.42% (2.9 mV), top 1.00% (7.0 mV), fed over every M9 pin shape | the same runs |
+| disable ECO: cells added, moved, nets rerouted | at most 150, 0, 600 | 132, 0, 217 by the stage; sign-off counts 4,145 rerouted nets, the router having reworked run F's unfinished spots (a miss) | `make layout-eco` on run F, sign-off `bre_slice-eco` |
+| ECO'd design, sign-off | SIGNOFF PASS | SIGNOFF FAIL at both configurations (below) | whole sign-off runs of the ECO configurations |
+
 
 ## Documents
 
-- [Interface](doc/interface.rst): ports, formats, registers, ordering and resets.
-- [Plan](doc/plan.rst): pipeline, loops and buffer depths, floorplan, power grid, budgets and cell counts.
-- [Design review](doc/design_review.rst): faults found in the plan, their fixes and the tests that cover them.
+- [Interface](doc/interface.rst): ports, formats, registers, ordering, resets and the neighbor disable.
+- [Plan](doc/plan.rst): pipeline, loops and buffer depths, floorplan, clocks and their windows, power grid, budgets and size.
+- [ECO plan](doc/eco.rst): the neighbor disable taken on the frozen slice.
+- [Integration notes](doc/integration.rst): outline, pins, budgets, clocks, supplies, scan, resets and the hand-off views.
+- [Design review](doc/design_review.rst): faults found in the plan, in closure and in the ECO's plan, their fixes and the tests that cover them.
 - [Runs](runs/README.rst): the table of runs and a record of each run that decided something.
 - [Tools](tools/README.rst): the tools that run each step, and their versions.
 
@@ -62,59 +70,78 @@ Verilator, OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: testbench, coverage and mutants through the sign-off command at both levels, the slice flow through global placement with its checks, equivalence of the placed slice with its RTL, early sign-off of both levels and the floorplan check; its last line counts the steps that passed and failed |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, and the project's own checks; `ALLOW_DIRTY_ROUTE=1` takes a first pass through a layout that does not route yet |
+| `make signoff` | every level from a clean checkout to GDS, then the disable ECO on the routed slice, the sign-off command on each level and ECO configuration, and the project's own checks; `ALLOW_DIRTY_ROUTE=1` takes a first pass through a layout that does not route clean |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at each corner, netlists, SPEF at each corner, SDC for each mode) into `build/handoff` |
+| `make bench`, `make bench-eco` | the testbench runs of the frozen RTL, with the project's checkers bound, and of the patched ECO copy |
 | `make lint` | lint of both levels |
 | `make synth-slice`, `make synth-top` | synthesis, with cell counts in `build/<level>/synth/cells.txt` |
 | `make place-slice`, `make place-top` | floorplan, power grid, scan and placement |
-| `make own-checks`, `make check-flat-timing` | the project's own checks (scan shift, four-state reset, SLVT share, utilization) and flat timing across both levels |
+| `make own-checks`, `make check-flat-timing` | the project's own checks (scan shift, four-state reset, SLVT share, utilization, RAM clock arrival) and flat timing across both levels with the interface clocks |
+| `make pictures`, `make pin-order` | layout pictures and congestion map, and the generated pin tables in `doc/` |
 
 `.ci/run` installs what CI needs and runs `make ci`.
 
 ## Status
 
-The figures above come from commit 3aac5a2 (layout) and c826edb (RTL),
-unless the row names another. The RTL is frozen at c826edb (plan, section
-RTL freeze).
+The figures above come from the commits that the table names. No level is
+signed off: no run below ends in SIGNOFF PASS, and every miss stands in
+[signoff/pending](signoff/pending).
+
+Sign-off runs on the final layouts (run F for the slice):
+
+| configuration | verdict | passed | failing or open checks | run |
+| --- | --- | --- | --- | --- |
+| `bre_slice` | SIGNOFF FAIL | 23 | routing (46 markers), lvs (18 shorts), slack (setup -108.3 ps), record; drc and electrical failed only on stale pending rows, and found nothing | run F, commit 94d01a0 |
+| `bre_top` | stopped | 11 of the 14 checks run | slack (setup -83.0 ps on the grant into `u_slice3`, the slice's own miss through its view), electrical (2 pins at 0.327 ns); lvs and routing pass on the top merged with run F (`--only lvs,routing`); drc, ir and the rest not run | commit 61ac8e4 |
+| `bre_slice-eco` | SIGNOFF FAIL | 20 (frozen among them) | bench (`+test=disable`, rate 3.75), and with it coverage, mutants and gatesim; routing, drc (14 markers), lvs (40 shorts), slack (-111.8 ps), goals (nets rerouted 4,145 against 600), record | the ECO on run F, commit 61ac8e4 |
+| `bre_top-eco` | SIGNOFF FAIL | 20 (lvs, routing, ir, clocks among them) | bench (`+test=disable`) and with it coverage, mutants and gatesim; slack (setup -87.0 ps into `u_slice3/grant[3]`, the slice's miss through its view), electrical (2 pins at 0.327 ns), drc (33 markers inside the slices), levels, frozen (the configuration names one DEF as start and final), goals, record | the top with the ECO'd slice, commit 61ac8e4 |
+
+The top's whole run was stopped after its first checks, because its GDS still
+held an older slice; the GDS was merged again and its lvs and routing run
+alone.
 
 Closed:
 
 - Specification, reference model, RTL at full size (N = 4), testbench with
-  ten runs, constraints by mode, synthesis and the layout flow of both levels.
-- CI (`.ci/run`): bench, coverage and mutants, the slice flow through global
-  placement with its checks, equivalence of the placed slice, early sign-off
-  of both levels and the floorplan check.
-- Scan at both levels (four chains in each slice, five in the spine), clock
-  trees, routing, GDS and the slice's routed views, through `make signoff`.
-- First whole sign-off runs of both levels in both modes: `bre_slice`
-  SIGNOFF FAIL (21 checks passed; routing, drc, lvs, parasitics, slack and
-  electrical failed), `bre_top` SIGNOFF FAIL (24 checks passed, LVS and
-  routing among them; ir, drc, slack, electrical and levels failed)
-  ([record](runs/first-full-pass.rst)).
+  ten runs, testbench checkers for the invariants and the write wait, and a
+  proof that the last surviving crossbar mutant is equivalent.
+- The slice's write data timed over two cycles behind a one-cycle write wait
+  (the first pass missed there by 302 ps), scan chains reordered by clock
+  leaf after the tree (hold cells on scan hops from 5,047 to 330), and RAM
+  clock drivers in pockets of the edge gaps (every RAM clock inside its
+  window). The slice routes with 159 router violations against 2,138.
+- The top: repeaters across the inner slices, margins obstructed, scan port
+  buffers, the scan_en tree kept, M6 straps over the slices' centre line and
+  edges (static IR 2.17% to about 1.2%).
+- The neighbor disable as an ECO: specification, review (E1 to E11), patch
+  in `eco/`, model and two bench runs, a scripted stage on the routed slice
+  (132 cells, none moved, equivalent to the patched RTL), its own sign-off
+  configurations, and `make signoff` running all of it.
+- Hand-off views (`make handoff`), pin order tables and integration notes.
 
-Open (each stands in [signoff/pending](signoff/pending)):
+Open:
 
-- The slice does not route clean: 275 markers of the sign-off router check
-  (189 by the flow's router) and one open net in the first-pass route, and setup misses by 302 ps at SS on the write data that
-  the channel waists send round by the edge gap, with the RAM clocks about
-  130 ps early after routing.
-- The top misses setup by 59 ps at SS on the return lanes of the far east
-  slice and static IR by 2.17% against 2% (fed over the M9 pins, with no
-  bump positions given yet), has 12 slew faults, and has no buffer between
-  34 scan ports and their scan_en gates.
-- The design holds 141,997 cells at synthesis against about 118,000, and the
-  strip is 4.64 to 1 against about 4 to 1.
-- Flat timing across both levels (`make check-flat-timing`) fails with the
-  slice's own misses: setup -302.4 ps at SS and hold -1.7 ps at FF, equal to
-  the slice's sign-off figures.
+- The slice misses setup by about 108 ps at SS, from the grant inputs
+  through the pop, and its route leaves short spots at one channel mouth.
+  The top inherits the grant miss through the slice's timing view.
+- The copy rate drops to 3.75 a cycle when one neighbor has no traffic
+  (single-round allocator, review C4); the ECO bench's `disable` run fails on
+  it and stays in as a listed miss.
+- The strip is 4.64 to 1 against about 4 to 1.
+- The routed slice holds 37.7% SLVT cells against 32% (27.0% placed): the
+  timing repairs took them (`make check-slvt`).
 - `make signoff` has not been run whole from a clean checkout: its stages
-  were run one by one for the first full pass (same targets, same order).
-- The per-neighbor disable ECO and the hand-off to the router's top-level
-  team have not started.
+  were run one by one on this commit's flow (with the frozen stages taken as
+  they stood where only their reports changed), and the sign-off command
+  once on each configuration.
+- Release 1.0 waits for closure; these layouts are the best routed
+  databases, not a release.
 
-Checks that the sign-off command does not make run in `make own-checks` and
-`make check-flat-timing`: a scan shift simulation of every chain of the
-placed netlists, a four-state simulation of the reset, the SLVT share of
-every netlist, the slice's utilization at the floorplan, and flat timing
-across both levels. Port skew and insertion delay at the port registers are
-the sign-off command's `clocks` check, so no script of the project repeats
-them.
+On run F and the top, `make own-checks` passed scan shift of both levels,
+four-state reset, utilization and the RAM clock arrival, and failed the SLVT
+share. Checks that the sign-off command does not make run in `make own-checks`,
+`make check-flat-timing` and, for the ECO, `make checks-eco`: scan shift of
+every chain, a four-state simulation of the reset, the SLVT share, the
+slice's utilization, the RAM clock arrival, and flat timing across both
+levels with the clock arrivals at every slice interface.
+
