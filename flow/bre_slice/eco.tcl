@@ -22,6 +22,13 @@ foreach corner {slow fast} {
   read_spef -corner $corner $finish_dir/bre_slice.spef
 }
 free_delay_cells
+# Setup and design-rule repair take the delay cells as buffers once they are
+# free: in run F three of them stood on the worst stage select path at 25 to
+# 31 ps each, where the buffers on the same path took 18 to 27 ps. They are
+# barred for this stage's design-rule repair and freed for hold.
+proc bar_delay_cells {} {
+  set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+}
 report_slack "eco before"
 
 # CELLS BEFORE THE EDIT
@@ -83,6 +90,173 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "eco: $scan_buffers scan ports buffered"
 
+# GRANT LOADS AT THE ROOT
+# Each grant input reaches about 300 loads: all but two or three are the
+# drain's lane data selects, which follow the queue entries over the whole
+# band and have time to spare. The others, the room check, the queue's pop
+# and the lane valid register, start the slice's longest path, through the
+# pop into the next head's lookup, target and RAM enables. Repair built one
+# tree per grant bit over all of them and left the room check as deep as the
+# eighth level (run F: 24 to 167 ps from the pin). Those loads are moved onto
+# the net of the grant's input buffer, beside the pin, through an inverter
+# of their own where the tree inverted the grant on the way. A load counts as
+# a lane data select when every end that it reaches is a lane data register.
+proc lane_data_load {pin} {
+  set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
+  set ends [get_fanout -from $outputs -endpoints_only -flat]
+  if {[llength $ends] == 0} {
+    return 0
+  }
+  foreach end $ends {
+    if {![string match {u_drain.gen_lane*data_q*} [get_full_name $end]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Loads behind buffers and inverters from a net, each with its inversions
+proc tree_leaves {net inversions} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master] && ![$inst isDoNotTouch]} {
+      set inverts [string match INV* $master]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$output getNet] [expr {$inversions + $inverts}]]
+        }
+      }
+    } else {
+      lappend leaves [list $iterm $inversions]
+    }
+  }
+  return $leaves
+}
+
+set root_inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
+set rewired_nets {}
+set root_loads 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^grant\[(\d+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  # The input buffer beside the pin, and its net
+  set port_net [$bterm getNet]
+  set root ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          set root [$output getNet]
+        }
+      }
+    }
+  }
+  if {$root eq ""} {
+    error "grant\[$bit\] has no input buffer"
+  }
+  set inverted_root ""
+  foreach leaf [tree_leaves $root 0] {
+    lassign $leaf iterm inversions
+    if {[$iterm getNet] eq $root || [lane_data_load [iterm_pin $iterm]]} {
+      continue
+    }
+    set old_net [$iterm getNet]
+    dict set rewired_nets [$old_net getName] 1
+    $iterm disconnect
+    if {$inversions % 2 == 0} {
+      $iterm connect $root
+      dict set rewired_nets [$root getName] 1
+    } else {
+      if {$inverted_root eq ""} {
+        set inverter [odb::dbInst_create $block $root_inverter grant_root_inverter_$bit]
+        set inverted_root [odb::dbNet_create $block grant_root_inverted_$bit]
+        [$inverter findITerm A] connect $root
+        [$inverter findITerm Y] connect $inverted_root
+        lassign [[$iterm getInst] getLocation] x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        dict set rewired_nets [$root getName] 1
+      }
+      $iterm connect $inverted_root
+    }
+    incr root_loads
+    puts [format "eco: grant\[%s\] load %s/%s moved to the root from %d inversions deep" $bit \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $inversions]
+  }
+}
+global_connect
+puts "eco: $root_loads grant loads moved to their input buffer's net"
+
+# STAGE POINTER CLOCK
+# The four stage pointer registers launch the stage select into every queue
+# entry, the slice's second longest path, and their own inputs have over
+# 140 ps to spare (run F). Each gets a clock buffer of its own, which makes
+# it later within the port register window (doc/plan.rst): a capturing
+# register may stand up to 15 ps after the mean, and the grant reaches these
+# through the pop. The buffer is the slowest of a few that keeps the flop
+# within the aim at both corners; the new short nets are timed without wire
+# until they are extracted.
+set stage_aim 8.0
+set stage_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+set index 0
+foreach flop [get_cells {u_rx.stage_pointer*}] {
+  set clock_pin [get_pins [get_full_name $flop]/CLK]
+  set stage_before [dict create slow [clock_arrival $clock_pin slow] fast [clock_arrival $clock_pin fast]]
+  set inst [$block findInst [get_name $flop]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $flop]]]
+  }
+  lassign [$inst getLocation] x y
+  set buffer [insert_buffer -buffer_cell [lindex $stage_cells 0] -load_pins [list $clock_pin] \
+    -location [list [to_microns $x] [to_microns $y]] -buffer_name stage_clock_$index -net_name stage_clock_$index]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  set chosen ""
+  set best -1e9
+  foreach cell $stage_cells {
+    $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
+    set late -1e9
+    foreach corner {slow fast} {
+      set late [expr {max($late, [clock_arrival $clock_pin $corner] - [dict get $means $corner])}]
+    }
+    puts [format "eco: stage pointer clock of %s through %s: %.1f ps after the mean at worst" [get_full_name $flop] $cell $late]
+    if {$late <= $stage_aim && $late > $best} {
+      set best $late
+      set chosen $cell
+    }
+  }
+  if {$chosen eq ""} {
+    # No buffer fits: the flop goes back on its leaf net as it was.
+    set flop_clock [$inst findITerm CLK]
+    set leaf [[$buffer_inst findITerm A] getNet]
+    set branch [$flop_clock getNet]
+    $flop_clock disconnect
+    odb::dbInst_destroy $buffer_inst
+    odb::dbNet_destroy $branch
+    $flop_clock connect $leaf
+    dict set rewired_nets [$leaf getName] 1
+    puts [format "eco: stage pointer clock of %s left on its leaf, %.1f ps against the mean at SS" \
+      [get_full_name $flop] [expr {[dict get $stage_before slow] - [dict get $means slow]}]]
+    incr index
+    continue
+  }
+  $buffer_inst swapMaster [[ord::get_db] findMaster $chosen]
+  $buffer_inst setDoNotTouch 1
+  puts [format "eco: stage pointer clock of %s through %s, %.1f to %.1f ps against the mean at SS, %.1f to %.1f at FF" \
+    [get_full_name $flop] $chosen [expr {[dict get $stage_before slow] - [dict get $means slow]}] \
+    [expr {[clock_arrival $clock_pin slow] - [dict get $means slow]}] \
+    [expr {[dict get $stage_before fast] - [dict get $means fast]}] [expr {[clock_arrival $clock_pin fast] - [dict get $means fast]}]]
+  incr index
+}
+global_connect
+report_slack "eco after the grant loads and stage clocks"
+
 # SLEW AND CAPACITANCE
 # On extracted wires a few long nets and the scan_en tree's clock-gate pins
 # exceed 0.32 ns of slew; sizes and buffers on those nets mend them. The
@@ -90,10 +264,12 @@ puts "eco: $scan_buffers scan ports buffered"
 # the repair keeps 5 % in hand. The functional constraints hold scan_en at
 # 0, and the repair passes over nets that carry a constant, so it runs once
 # more with scan_en free: the scan_en tree kept 31 pins over the limit.
+bar_delay_cells
 repair_design -slew_margin 5 -cap_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
+free_delay_cells
 
 repair_timing -hold -hold_margin $hold_margin
 # Shift paths, as in the clock stage
@@ -101,13 +277,95 @@ set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# SLVT SHARE
+# The clock and route stages' setup repairs take SLVT cells (run F: 27 % of
+# the cells at placement, 37.7 % routed, against at most 32 % at each level).
+# SLVT cells with setup slack in hand go back to LVT, the most slack first,
+# in batches; a swapped cell whose slack then falls under the guard goes back
+# to SLVT. The flavors share their footprint and pins, so a swap needs no
+# new wires and is not counted as a resized cell below.
+set slvt_aim 0.31
+set slvt_guard 15.0
+set slvt_batch 400
+proc vt_twin {master vt} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $master "_ASAP7_75t_$vt"]
+}
+proc logic_cells {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    expr {[string match FILLER* $master] || [string match TAPCELL* $master] || [[$inst getMaster] isBlock] ? [continue] : $inst}
+  }
+}
+proc output_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set worst [expr {min($worst, [get_property [iterm_pin $iterm] slack_max])}]
+    }
+  }
+  return $worst
+}
+set clock_cells {}
+foreach entry [ungated_clock_nets clk] {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    dict set clock_cells [[$iterm getInst] getName] 1
+  }
+}
+set swapped {}
+set cells [logic_cells]
+set total [llength $cells]
+for {set round 1} {$round <= 20} {incr round} {
+  set slvt [lmap inst $cells {expr {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] ? $inst : [continue]}}]
+  set excess [expr {[llength $slvt] - int(floor($slvt_aim * $total))}]
+  if {$excess <= 0} {
+    break
+  }
+  set candidates {}
+  foreach inst $slvt {
+    if {[$inst isDoNotTouch] || [dict exists $clock_cells [$inst getName]]} {
+      continue
+    }
+    set slack [output_slack $inst]
+    if {$slack > 3 * $slvt_guard && $slack < 1e8} {
+      lappend candidates [list $inst $slack]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    break
+  }
+  set batch [lrange [lsort -real -decreasing -index 1 $candidates] 0 [expr {min($slvt_batch, $excess) - 1}]]
+  foreach entry $batch {
+    set inst [lindex $entry 0]
+    $inst swapMaster [[ord::get_db] findMaster [vt_twin [[$inst getMaster] getName] L]]
+    dict set swapped [$inst getName] $inst
+  }
+  set reverted 0
+  foreach entry $batch {
+    set inst [lindex $entry 0]
+    if {[output_slack $inst] < $slvt_guard} {
+      $inst swapMaster [[ord::get_db] findMaster [vt_twin [[$inst getMaster] getName] SL]]
+      dict unset swapped [$inst getName]
+      incr reverted
+    }
+  }
+  puts [format "slvt round %d: %d swapped to LVT, %d back, %d SLVT cells of %d" $round [llength $batch] $reverted \
+    [expr {[llength $slvt] - [llength $batch] + $reverted}] $total]
+  if {$reverted == [llength $batch]} {
+    break
+  }
+}
+set slvt_count [llength [lmap inst $cells {expr {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] ? 1 : [continue]}}]]
+puts [format "eco: %d SLVT cells swapped to LVT, SLVT share %.1f %% of %d cells" [dict size $swapped] \
+  [expr {100.0 * $slvt_count / $total}] $total]
+report_slack "eco after the SLVT swap"
+
 # PLACEMENT OF THE NEW AND RESIZED CELLS
 # Unchanged cells are locked while the legalizer runs, so only new and resized
 # cells move.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [vt_twin [lindex [dict get $before $name] 0] R] ne [vt_twin [[$inst getMaster] getName] R]} {
     lappend changed $inst
   } elseif {![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
@@ -147,6 +405,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+foreach name [dict keys $rewired_nets] {
+  dict set touched $name 1
 }
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
