@@ -195,66 +195,54 @@ puts "eco: $root_loads grant loads moved to their input buffer's net"
 
 # STAGE POINTER CLOCK
 # The four stage pointer registers launch the stage select into every queue
-# entry, the slice's second longest path, and their own inputs have over
-# 140 ps to spare (run F). Each gets a clock buffer of its own, which makes
-# it later within the port register window (doc/plan.rst): a capturing
-# register may stand up to 15 ps after the mean, and the grant reaches these
-# through the pop. The buffer is the slowest of a few that keeps the flop
-# within the aim at both corners; the new short nets are timed without wire
-# until they are extracted.
-set stage_aim 8.0
-set stage_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+# entry, the slice's longest path once the grant loads have moved, and
+# their own inputs have over 138 ps to spare (run F). They capture the grant
+# through the pop and launch to no port, so the port register window
+# (doc/plan.rst) lets them stand up to 25 ps before the mean. Each moves from
+# its clock leaf net to the net ahead of the leaf's buffer, one buffer
+# earlier, where that keeps it within 22 ps of the mean at both corners. The
+# new connection is timed without wire until it is extracted. (A later
+# clock, tried first, cost the stage paths what it gave the inputs: setup
+# went from -74.3 to -93.9 ps.)
+set stage_earliest -22.0
 set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
-set index 0
 foreach flop [get_cells {u_rx.stage_pointer*}] {
   set clock_pin [get_pins [get_full_name $flop]/CLK]
-  set stage_before [dict create slow [clock_arrival $clock_pin slow] fast [clock_arrival $clock_pin fast]]
-  set inst [$block findInst [get_name $flop]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $flop]]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $flop]]]
+  set flop_clock [$inst findITerm CLK]
+  set leaf [$flop_clock getNet]
+  set leaf_driver [net_driver $leaf]
+  set parent ""
+  if {$leaf_driver ne "" && [regexp {^BUF} [[[$leaf_driver getInst] getMaster] getName]]} {
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
   }
-  lassign [$inst getLocation] x y
-  set buffer [insert_buffer -buffer_cell [lindex $stage_cells 0] -load_pins [list $clock_pin] \
-    -location [list [to_microns $x] [to_microns $y]] -buffer_name stage_clock_$index -net_name stage_clock_$index]
-  set buffer_inst [$block findInst [get_full_name $buffer]]
-  set chosen ""
-  set best -1e9
-  foreach cell $stage_cells {
-    $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
-    set late -1e9
-    foreach corner {slow fast} {
-      set late [expr {max($late, [clock_arrival $clock_pin $corner] - [dict get $means $corner])}]
-    }
-    puts [format "eco: stage pointer clock of %s through %s: %.1f ps after the mean at worst" [get_full_name $flop] $cell $late]
-    if {$late <= $stage_aim && $late > $best} {
-      set best $late
-      set chosen $cell
-    }
+  set stage_before {}
+  foreach corner {slow fast} {
+    dict set stage_before $corner [expr {[clock_arrival $clock_pin $corner] - [dict get $means $corner]}]
   }
-  if {$chosen eq ""} {
-    # No buffer fits: the flop goes back on its leaf net as it was.
-    set flop_clock [$inst findITerm CLK]
-    set leaf [[$buffer_inst findITerm A] getNet]
-    set branch [$flop_clock getNet]
-    $flop_clock disconnect
-    odb::dbInst_destroy $buffer_inst
-    odb::dbNet_destroy $branch
-    $flop_clock connect $leaf
-    dict set rewired_nets [$leaf getName] 1
-    puts [format "eco: stage pointer clock of %s left on its leaf, %.1f ps against the mean at SS" \
-      [get_full_name $flop] [expr {[dict get $stage_before slow] - [dict get $means slow]}]]
-    incr index
+  if {$parent eq ""} {
+    puts [format "eco: stage pointer clock of %s kept: its leaf has no buffer ahead" [get_full_name $flop]]
     continue
   }
-  $buffer_inst swapMaster [[ord::get_db] findMaster $chosen]
-  $buffer_inst setDoNotTouch 1
-  puts [format "eco: stage pointer clock of %s through %s, %.1f to %.1f ps against the mean at SS, %.1f to %.1f at FF" \
-    [get_full_name $flop] $chosen [expr {[dict get $stage_before slow] - [dict get $means slow]}] \
-    [expr {[clock_arrival $clock_pin slow] - [dict get $means slow]}] \
-    [expr {[dict get $stage_before fast] - [dict get $means fast]}] [expr {[clock_arrival $clock_pin fast] - [dict get $means fast]}]]
-  incr index
+  $flop_clock disconnect
+  $flop_clock connect $parent
+  set stage_after {}
+  foreach corner {slow fast} {
+    dict set stage_after $corner [expr {[clock_arrival $clock_pin $corner] - [dict get $means $corner]}]
+  }
+  if {min([dict get $stage_after slow], [dict get $stage_after fast]) < $stage_earliest} {
+    $flop_clock disconnect
+    $flop_clock connect $leaf
+    puts [format "eco: stage pointer clock of %s kept on its leaf: one buffer earlier is %.1f ps at SS, %.1f at FF" \
+      [get_full_name $flop] [dict get $stage_after slow] [dict get $stage_after fast]]
+    continue
+  }
+  dict set rewired_nets [$leaf getName] 1
+  dict set rewired_nets [$parent getName] 1
+  puts [format "eco: stage pointer clock of %s one buffer earlier: %.1f to %.1f ps against the mean at SS, %.1f to %.1f at FF" \
+    [get_full_name $flop] [dict get $stage_before slow] [dict get $stage_after slow] \
+    [dict get $stage_before fast] [dict get $stage_after fast]]
 }
-global_connect
 report_slack "eco after the grant loads and stage clocks"
 
 # SLEW AND CAPACITANCE
