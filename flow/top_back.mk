@@ -68,7 +68,10 @@ $(TOP_FINISH)/bre_top.odb $(TOP_FINISH)/bre_top.def $(TOP_FINISH)/bre_top.v $(TO
 # extracted from it, and only the changed nets are routed again.
 eco-top: $(TOP_ECO)/bre_top.odb
 
-$(TOP_ECO)/inputs.md5: $(TOP_FINISH)/bre_top.odb $(TOP_FINISH)/bre_top.spef FORCE
+# The slices' views time the top's paths into and out of them, so the repair
+# runs again when they change.
+$(TOP_ECO)/inputs.md5: $(TOP_FINISH)/bre_top.odb $(TOP_FINISH)/bre_top.spef $(TOP_SLICE_VIEWS)/bre_slice_slow.lib \
+    $(TOP_SLICE_VIEWS)/bre_slice_fast.lib FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/bre_top/eco.tcl $(TOP_BACK_SCRIPTS) constraints/bre_top.func.sdc $(SIGNOFF_SDC) \
 	    $(KIT)/rcx_patterns.rules,$(TOP_BACK_SETTINGS))
 

@@ -69,11 +69,11 @@ foreach slice [lsort [lmap inst [macros_of bre_slice] {$inst getName}]] {
 # REPAIR
 # Only sizes and new buffers: no pin swaps, copies, removed buffers or rebuilt
 # logic, which would touch many routed nets. The delay cells serve hold alone.
-# Slew and capacitance keep 5 % in hand, since the sign-off extraction adds
-# via resistance, which this stage's does not: two pins missed 0.32 ns by
-# 7 ps there.
+# Slew and capacitance keep 10 % in hand, since the sign-off extraction adds
+# via resistance, which this stage's does not: with 5 % two pins still
+# missed 0.32 ns by 7 ps there.
 set hold_margin 5
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 10
 
 # LONG WIRES OVER THE SLICES
 # A wire across a slice can get no repeater, since no rows stand over the
