@@ -49,13 +49,24 @@ DISABLE_FOLDERS = VARIANT=-disable SLICE_ECO=$(DISABLE_LAYOUT) SLICE_GDS=$(DISAB
     SLICE_VIEWS_ROUTED=$(DISABLE_VIEWS) SLICE_VIEWS=$(SLICE_VIEWS) $(addprefix -o ,$(DISABLE_OUTPUTS))
 DISABLE_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(DISABLE_TIMING)/eco/$(mode)_$(corner).rpt))
 
-eco-disable-gds-slice: $(DISABLE_OUTPUTS)
+# With -o the second make takes the ECO's database as older than anything
+# made from it, so what it made from an earlier database would stand. The
+# routed views and the timing reports are removed here whenever the ECO's
+# database changes; the GDS has a content stamp of its own.
+DISABLE_DERIVED := $(DISABLE_BUILD)/derived.stamp
+
+$(DISABLE_DERIVED): $(DISABLE_OUTPUTS)
+	rm -rf $(DISABLE_VIEWS) $(DISABLE_TIMING)
+	@mkdir -p $(@D)
+	touch $@
+
+eco-disable-gds-slice: $(DISABLE_DERIVED)
 	$(MAKE) --no-print-directory $(DISABLE_FOLDERS) gds-slice
 
-eco-disable-timing-slice: $(DISABLE_OUTPUTS)
+eco-disable-timing-slice: $(DISABLE_DERIVED)
 	$(MAKE) --no-print-directory $(DISABLE_FOLDERS) $(DISABLE_TIMING_REPORTS)
 
-eco-disable-views-slice: $(DISABLE_OUTPUTS)
+eco-disable-views-slice: $(DISABLE_DERIVED)
 	$(MAKE) --no-print-directory $(DISABLE_FOLDERS) views-routed-slice
 
 # EQUIVALENCE AND SCAN
@@ -77,9 +88,17 @@ DISABLE_TOP_FOLDERS = VARIANT=-disable TOP_SLICE_VIEWS=$(DISABLE_VIEWS) TOP_SLIC
     $(addprefix -o ,$(addprefix $(TOP_ECO)/bre_top.,odb def v spef))
 DISABLE_TOP_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(DISABLE_BUILD)/top-timing/eco/$(mode)_$(corner).rpt))
 
+# The same for the top's timing reports, which the slice's views and the
+# top's own routed database both feed.
+DISABLE_TOP_DERIVED := $(DISABLE_BUILD)/top-derived.stamp
+
+$(DISABLE_TOP_DERIVED): $(DISABLE_DERIVED) $(TOP_ECO)/bre_top.odb $(TOP_ECO)/bre_top.spef
+	rm -rf $(DISABLE_BUILD)/top-timing
+	touch $@
+
 eco-disable-gds-top: eco-disable-gds-slice eco-disable-views-slice
 	$(MAKE) --no-print-directory $(DISABLE_TOP_FOLDERS) gds-top
 
-eco-disable-timing-top: eco-disable-views-slice
+eco-disable-timing-top: eco-disable-views-slice $(DISABLE_TOP_DERIVED)
 	$(MAKE) --no-print-directory $(DISABLE_TOP_FOLDERS) $(DISABLE_TOP_TIMING_REPORTS)
 	@cat $(DISABLE_TOP_TIMING_REPORTS)
