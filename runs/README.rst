@@ -434,6 +434,36 @@ before they were committed.
      - 0
      - 160,105 (die)
      - 61ac8e4, RTL c826edb
+   * - `G: grant split at placement, RAMs abutted <slice-closure.rst>`_
+     - slice
+     - routed ECO stage
+     - -238.4
+     - -392,840
+     - +2.5
+     - 6
+     - 405
+     - 19,548
+     - a branch from 4b69903, not merged
+   * - `Q: queue regions, best of three tries <slice-closure.rst>`_
+     - slice
+     - placement
+     - -54.9
+     - not kept
+     - not measured
+     - 11,145
+     - none
+     - not kept
+     - a branch from 4b69903, not merged
+   * - `F with the grant loads at the root, sign-off <slice-closure.rst>`_
+     - slice
+     - sign-off (bre_slice)
+     - -62.4
+     - -13,750
+     - +1.8
+     - 9
+     - 68 (sign-off markers)
+     - 19,552 + 43 cells
+     - cbfb532, RTL 51a0d55
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the

@@ -587,3 +587,244 @@ timed only by moving pins in a session, with estimated wires on the moved
 pins, and the later stage pointer clock, the queue regions and the RTL
 changes are estimates from the paths above. The sign-off's DRC covered 76
 of 380 windows, and its trace names only five of the 18 shorts.
+
+After the proposals
+===================
+
+The proposals of run F were tried in this order: 1 and 4 in the flow (run
+G), 3 (run Q), then 1 as an edit of the routed database, 2 in both
+directions and a later clock for the queue entries in the routed ECO stage.
+
+Run G: the grant split at placement, back-to-back RAMs abutted
+---------------------------------------------------------------
+
+Proposal 1 put into the flow before global placement, with two smaller
+fixes, on run F's RTL and settings (a branch from commit 4b69903 that was
+not merged; the changes are those listed here), ``ALLOW_DIRTY_ROUTE=1``, to
+the routed ECO stage:
+
+- On each grant net, and on each inverter or buffer that synthesis put
+  between the pin and both kinds of load, the lane data selects hang behind
+  a buffer of their own (``grant split`` in the log: 8 to 281 of them a
+  net), so that the room check, the pop and ``lane_valid`` stay within two
+  or three gates of the pin.
+- The RAMs of a back-to-back pair abut exactly, rather than leave the 14 nm
+  sliver that drew 8 router markers in run F.
+- The delay cells are barred from the design-rule and setup repairs and
+  freed for hold only (proposal 4).
+
+::
+
+  place: worst slack max 64.70 (run F 63.24)
+  after repair setup slow: worst 43.4 ps, total 0.0 ps (run F 14.8 ps)
+  global route setup slow: worst -162.3 ps, total -550612.0 ps (run F -210.4 ps)
+  global route, repaired setup slow: worst -662.8 ps, total -1420803.3 ps (run F -249.3 ps)
+  [WARNING DRT-9910] 405 violations are left after 8 rounds; this call does not close the route.
+  eco before setup slow: worst -238.4 ps, total -392840.2 ps (run F -108.3 ps)
+
+The split did what it was meant to: on extracted wires the worst grant path
+ends at a lane data register (-63.7 ps), the worst path into a RAM enable is
+at -10.1 ps, and the pop paths no longer lead. The stage group is at
+-57.4 ps, as in run F. But the run lost elsewhere. The hit logic of
+neighbor 1's odd RAM was placed at the east channel's mouth: the gate that
+reads ``rd_out[68]`` stood at x = 148.9 um, 94 um east of the RAM's pin
+edge at x = 55.3 um, and its read data net took 481 um of wire and 63.5 fF,
+so the gate took 377 ps (worst path -238.4 ps). The repair on global routes
+was taken back by the repair itself (RSZ-9930, it ended worse than it
+began), and the router left 405 violations, 196 of them at the west
+channel's south mouth (x = 50 to 60 um, y = 50 to 60 um), where run F had
+few. Run G is not taken.
+
+Run Q: queue regions
+--------------------
+
+Proposal 3 on top of run G's flow: each pair's neighbor queues held on its
+own side of the band with placement regions. Three tries, each judged at
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - region contents and extent
+     - result at placement
+   * - 1
+     - queue registers; west and east halves of the die, full height
+     - stopped: the global placer keeps every other cell out of a region,
+       whatever its type (GPL-9040, GPL-0303), so nothing else had room
+   * - 2
+     - queue registers and the gates within three levels before them that
+       serve only their side's queues (8,378 and 8,253 cells); the band's
+       middle, 14 um clear of each RAM row, up to the end of the RAM rows
+     - worst slack -54.9 ps (run G +64.7 ps), worst mouth 79 %, overflow
+       11,145 tracks
+   * - 3
+     - as 2, without the gates that read a RAM output (7,153 and 6,240
+       cells)
+     - worst slack -96.0 ps, worst mouth 94 %, overflow 415,139 tracks
+
+With the queues' own gates in the regions the rest of the band's logic,
+the read data gates and the stage logic among it, had only the strips in
+front of the RAM rows and the pin column, and both the mouths and the
+slack got worse. Queue regions are not pursued: the placer's regions are
+fences, and the queues with their selects are about half of the band's
+cells.
+
+Run F, second routed ECO: grant loads at the root, SLVT back to LVT (taken)
+---------------------------------------------------------------------------
+
+Runs G and Q did not beat run F, so proposal 1 was applied where the brief
+for the last violations puts it: in the routed ECO stage, on run F's
+routed database (commit b0a795c). The stage now
+
+- moves the 20 loads of the grant trees that are not lane data selects
+  (the room checks, the pops and ``lane_valid``, one to six inversions deep)
+  onto the net of each grant's input buffer, through one new inverter for
+  the loads that the tree had inverted, and routes the changed nets again;
+- tries a clock buffer of its own for each of the four stage pointer
+  registers (proposal 2), aimed at most 8 ps after the mean. The lightest
+  of the four cells tried put them 11.9 to 12.8 ps after it, so none was
+  kept;
+- bars the delay cells from its design-rule repair (proposal 4);
+- swaps SLVT cells with over 45 ps of setup slack to LVT, the most slack
+  first, 400 at a time, and swaps back any whose slack then falls under
+  15 ps. The flavors share footprint and pins, so these cells keep their
+  wires.
+
+::
+
+  eco before setup slow: worst -108.3 ps, total -38750.5 ps
+  eco: 20 grant loads moved to their input buffer's net
+  eco after the grant loads and stage clocks setup slow: worst -74.3 ps, total -38071.4 ps
+  eco: 2866 SLVT cells swapped to LVT, SLVT share 31.0 % of 43045 cells
+  eco after the SLVT swap setup slow: worst -74.4 ps, total -38171.3 ps
+  eco: 43 new or resized cells, 92 nets routed again
+  [WARNING DRT-9910] 87 violations are left after 5 rounds; this call does not close the route.
+  eco hold cells: 370, 330 on scan hops, 40 on functional paths
+  eco after setup slow: worst -76.2 ps, total -40160.4 ps
+  eco after hold fast: worst 2.4 ps, total 0.0 ps
+
+On extracted wires, in a session of our own on the stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - run F (ps)
+     - second ECO (ps)
+   * - from ``grant`` (pop, heads, lane data)
+     - -107.3
+     - -16.1 (a lane data register)
+   * - from the stage pointer into the queues
+     - -64.0
+     - -76.2
+   * - from the RAM outputs
+     - met (sign-off run)
+     - -13.6
+   * - into the RAM inputs
+     - -68.8 (sign-off run)
+     - -27.3 (``ce_in``, from ``u_rx.head_lookup``)
+
+The grant group is mended. The stage group now sets the slack: the same
+path as in run F, from ``u_rx.stage_pointer[2]`` to
+``gen_neighbor[0].u_queue.gen_entry[0].data_q[279]``, reads 12.2 ps worse
+than in the same kind of session on run F (-64.0 ps), 10.3 ps of it in the
+AND and reduction to the hit, and its launch clock stands 35.1 ps after its
+capture clock. The router left 87
+violations against 50, 30 of them at the same south-east channel mouth,
+which the stage routes again around the changed grant nets. SLVT is
+31.0 % of the routed slice's cells (``make check-slvt``).
+
+Entry clocks later: tried in the routed ECO stage, not kept
+-----------------------------------------------------------
+
+On the second ECO's database every queue entry's data input missed setup
+(down to -76.2 ps), while the paths that the entries launch had 139 ps or
+more to spare, their data inputs 33 ps or more of hold, and none of their
+registers is a port register. Each entry has a clock gate of its own, so one
+buffer at each of the 24 gates' clock inputs, the slowest that kept 10 ps
+of hold on the entry's data inputs and 20 ps of setup on its outputs, was
+tried (HB1xp67 to HB3xp67)::
+
+  eco: 24 queue entry clocks delayed
+  eco after the entry clocks setup slow: worst -45.4 ps, total -1719.1 ps
+  eco hold cells: 462, 422 on scan hops, 40 on functional paths
+  eco after setup slow: worst -49.3 ps, total -1258.8 ps
+  eco after hold fast: worst -1.0 ps, total -1.0 ps
+
+The entries hold 6,912 of the slice's 9,940 registers, so the mean clock
+arrival, from which the port budgets and the sign-off's port skew count,
+moved with them:
+
+::
+
+  clock slow: 9940 register clock pins, insertion 364.4 ps mean (311.6 to 399.9), skew 88.3 ps
+  clock slow: 3028 port registers within 52.7 ps of the mean
+  clock slow: RAM gen_neighbor\[0\].u_ram_even.u_macro clock at 263.6 ps, 100.8 ps before the mean
+
+against 327.8 ps, 15.6 ps and 64.0 ps on the second ECO. The port registers
+then lie outside the sign-off's 44.4 ps and the plan's window, the RAM
+clocks outside the RAM window, and every input path lost the shift (the
+worst grant path went from -16.1 to -55.9 ps). Keeping the mean within the
+windows allows about 6 ps on average, so the stage stays without it.
+
+Stage pointer clocks: proposal 2 had the direction wrong
+--------------------------------------------------------
+
+Proposal 2 asked for a later clock at the four stage pointer registers, but
+they launch the stage paths: a later clock takes from those paths what it
+gives the pointers' own inputs. With the aim raised to 13 ps, where the
+lightest buffer (``BUFx2_ASAP7_75t_L``) fitted at 11.9 to 12.8 ps after the
+mean, the stage said::
+
+  eco after the grant loads and stage clocks setup slow: worst -93.9 ps, total -100087.3 ps
+
+against -74.3 ps without the buffers. The useful direction is earlier: the
+pointers capture the grant through the pop and launch to no port, so the
+plan's window lets them stand up to 25 ps before the mean, where they now
+stand 8 to 10 ps before it. The stage now moves each pointer's clock pin to
+the net one buffer ahead of its leaf where that keeps it within 22 ps of
+the mean; one buffer earlier is 29.3 to 35.5 ps before the mean at SS
+(19.1 to 24.1 at FF), so none moves, and the stage as committed gives the
+second ECO's database again. An earlier clock within the window would take a tap
+with a buffer of its own, as the RAM clock branches have, for about 15 ps.
+
+Sign-off of the slice with the second ECO
+-----------------------------------------
+
+The routed ECO stage as committed (commit cbfb532) on run F's route, to
+GDS and routed views, then one whole sign-off run (``signoff run
+signoff/bre_slice.toml -j 6``)::
+
+  FAIL  drc          3 of 4 items passed, 1101 s
+          fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (121.16, 125.75) in bre_slice; stock blocks have none
+  OPEN  lvs          6 of 7 items passed, 147 s
+          fail shorts: 18 shorts: _09983_ to _11520_, net17604 to net743, net1205 to net22030, _10522_ to net894, _16246_ to net22101 and 13 more
+  OPEN  slack        35 of 36 items passed, 368 s
+          fail setup/func/SS: -0.062401 ns (at least 0), u_rx.stage_pointer[2]$_SDFF_PP0_/QN to gen_neighbor[0].u_queue.gen_entry[1].data_q[65]$_DFF_P_/D; 947 of 22016 endpoints miss, by 13.75 ns in all
+  PASS  electrical   13 of 13 items passed, 366 s
+  PASS  clocks       10 of 10 items passed, 974 s
+  PASS  ir           2 of 2 items passed, 1062 s
+  SIGNOFF FAIL bre_slice (not signed off): 24 passed; failed: drc; open: routing, lvs, slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup went from -108.3 to -62.4 ps at SS (TNS -13.2 to -13.75 ns: the
+grant ends met and the stage ends, a little worse, stayed), hold is
++1.8 ps at FF, and the sign-off counts 68 router markers and 19 shorts,
+against 46 and 18 on run F's first ECO, nearly all at the same south-east
+mouth. The one DRC marker is new: a V4 spacing fault at the north-east
+mouth's west corner, among the router's unfinished spots there, which the
+stage routed again around the changed grant nets. ``make own-checks``
+passed all six checks, the SLVT share among them (31.0 % in the routed
+slice).
+
+What is left on the slice, in the order we would take it:
+
+- The stage group (-62.4 ps): the stage pointer's fan-out (five buffers and
+  a delay cell, about 140 ps) and the band crossing to the west mouths and
+  back. Copies of the four pointer registers, each driving one subtree of
+  the fan-out from beside it, take out two or three buffer levels; in the
+  routed ECO stage they need a scan place and an equivalence run that
+  allows cloned registers. An earlier pointer clock on a tap with a buffer
+  of its own gives about 15 ps within the window.
+- The south-east mouth: the write data drivers out of the strip in front
+  of the mouth, which needs the flow's placement stages and a new route.

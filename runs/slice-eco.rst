@@ -62,3 +62,37 @@ name begins with ``scan_out`` for the output port, and the buffers that the
 routed ECO stage puts at the scan ports have inner nets named so. It now
 matches the port names exactly, and still fails on its bad case. The whole sign-off runs of the ECO's
 configurations are in ``runs/README.rst`` and the README.
+
+The ECO on the slice of commit cbfb532
+--------------------------------------
+
+The frozen slice's routed ECO stage moved the grant loads and swapped SLVT
+cells (``runs/slice-closure.rst``), so the disable ECO was run again on its
+database, unchanged (``make layout-eco``)::
+
+  disable before setup slow: worst -77.0 ps, total -42052.8 ps
+  disable: 128 cells added, 0 cells moved, 213 nets routed again
+  disable: 128 cells added (12 flops, 36 copied gates, 18 inverters, 20 lookup gates, 25 source buffers, 17 repair cells)
+  disable after setup slow: worst -78.3 ps, total -47616.5 ps
+  disable after hold fast: worst 2.5 ps, total 0.0 ps
+  disable after: paths through new cells, setup 5.5 ps, hold 15.7 ps
+
+``make eco-disable-eq-slice`` again says EQUIVALENT, and the scan check
+shifts the four chains (9,952 scan flops). The whole sign-off run of
+``bre_slice-eco``::
+
+  PASS  frozen       7 of 7 items passed, 174 s
+  OPEN  slack        35 of 36 items passed, 192 s
+          fail setup/func/SS: -0.065043 ns (at least 0), u_rx.stage_pointer[2]$_SDFF_PP0_/QN to gen_neighbor[0].u_queue.gen_entry[1].data_q[65]$_DFF_P_/D; 1078 of 22040 endpoints miss, by 16.56 ns in all
+  OPEN  lvs          6 of 7 items passed, 242 s
+          fail shorts: 39 shorts: _09948_ to net12495, _09956_ to net22197, _10122_ to net244, _16259_ to net22110, _11772_ to _14029_ and 34 more
+  OPEN  drc          3 of 6 items passed, 894 s
+  OPEN  goals        3 of 4 items passed, 0 s
+          fail nets_rerouted: 4130 (at most 600)
+  SIGNOFF OPEN bre_slice-eco (not signed off): 20 passed; open: bench, coverage, mutants, gatesim, routing, drc, lvs, slack, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+Cells added 128, moved 0, resized 0, hold +1.7 ps at FF, IR 0.42 %, 154
+router markers and four DRC markers at the north-east mouth. The bench,
+coverage, mutants and gate simulation stay open on the copy rate of review
+C4 (``+test=disable``, 3.75 copies a cycle). Every miss stands in
+``signoff/pending``.
