@@ -331,7 +331,9 @@ case by case with only the requirements at hand.
      - ``bre_slice-eco`` on run F: 132 cells added and none moved; the stage
        routed 217 nets again, but sign-off counts 4,145, because the router
        reworked run F's unfinished spots, so the net bound is missed until
-       the frozen route is clean.
+       the frozen route is clean. On the slice of commit cbfb532: 128 cells
+       added, none moved, 213 nets routed by the stage and 4,130 by
+       sign-off's count.
 
 Open points from the same review: the answer of a disable write comes at its
 pop, one edge before the bits load, which software cannot see because the

@@ -464,6 +464,36 @@ before they were committed.
      - 68 (sign-off markers)
      - 19,552 + 43 cells
      - cbfb532, RTL 51a0d55
+   * - `top on the slice of commit cbfb532, sign-off <top-closure.rst>`_
+     - top
+     - sign-off (bre_top)
+     - +22.6 (minimum period -77.0)
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 160,105 (die)
+     - 746ca9d, RTL c826edb
+   * - `disable ECO on commit cbfb532, sign-off <slice-eco.rst>`_
+     - slice
+     - sign-off (bre_slice-eco)
+     - -65.0
+     - -16,560
+     - +1.7
+     - 9
+     - 154 (sign-off markers)
+     - 128 cells added
+     - cbfb532, RTL 51a0d55 + eco/
+   * - `top with that ECO'd slice, sign-off <top-closure.rst>`_
+     - top
+     - sign-off (bre_top-eco)
+     - +22.0 (minimum period -78.3)
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 160,105 (die)
+     - 746ca9d, RTL c826edb
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
@@ -471,8 +501,13 @@ global route of its clock-stage database with the route stage's settings
 (``make picture-slice-congestion``), and the routed strip with the slices as
 blocks (``make picture-top-routed``), all from the databases of
 ``runs/slice-closure.rst`` and ``runs/top-closure.rst`` at commit 61ac8e4.
-The pictures of earlier runs stay beside them under their own names.
+``slice-routed-second-eco.png`` and ``top-routed-second-eco.png`` show the
+same after the slice's routed ECO stage of commit cbfb532 and the top's of
+commit 746ca9d. The pictures of earlier runs stay beside them under their
+own names.
 
 .. image:: slice-routed-run-f.png
 .. image:: slice-congestion-run-f.png
 .. image:: top-routed-run-f.png
+.. image:: slice-routed-second-eco.png
+.. image:: top-routed-second-eco.png

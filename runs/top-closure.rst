@@ -221,3 +221,67 @@ grant into ``u_slice3`` (53 endpoints), hold +11.4 ps at FF, and two pins
 at 0.327 ns of slew against 0.32 ns at SS; the 5 % margin of the ECO stage's
 repair did not reach them. The top's whole run with the ECO'd slice is in the
 README.
+
+The top on the slice of commit cbfb532
+--------------------------------------
+
+The slice's routed ECO stage moved the grant loads onto the input buffers
+(``runs/slice-closure.rst``), which changed the setup that the slice's view
+asks at its grant pins. The top's routed ECO stage now runs again when the
+slice's views change, and keeps 10 % of slew in hand (commit 746ca9d)::
+
+  eco: 1734 new or resized cells, 3461 nets routed again
+  eco after setup slow: worst 24.6 ps, total 0.0 ps
+  eco after hold fast: worst 12.3 ps, total 0.0 ps
+
+The whole sign-off run of ``bre_top``::
+
+  OPEN  electrical   11 of 13 items passed, 129 s
+          fail slew/func/SS: 2 pins over; worst load_slew8540/A 0.3273 ns (at most 0.32), u_slice3_bc_credit_take3540/A 0.3267 ns (at most 0.32)
+  OPEN  slack        35 of 36 items passed, 132 s
+          fail min_period/func/SS: -0.077037 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss, by 0.3081 ns in all
+  PASS  lvs          7 of 7 items passed, 514 s
+  PASS  ir           2 of 2 items passed, 534 s
+  PASS  clocks       16 of 16 items passed, 547 s
+  OPEN  drc          3 of 5 items passed, 1131 s
+  FAIL  record       15 of 18 items passed, 0 s
+  SIGNOFF FAIL bre_top (not signed off): 25 passed; failed: record; open: drc, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Setup at SS is +22.6 ps and hold +11.4 ps at FF: the grant miss that the
+slice's view carried (-83.0 ps) is gone. The slices' clock pins keep a
+minimum period 77.0 ps short, which is the slice's own stage select miss
+seen through its view. The 13 DRC markers lie inside the slices, at the
+slice's unfinished channel mouths (u_slice3's at x = 737.8 to 738.5 um is
+the slice's south-east mouth, mirrored). The record check failed because the
+top had no pending row for its changed figures; one was added after the run.
+``bre_top-eco`` on the ECO'd slice's views gave the same top figures (setup
++22.0 ps, hold +11.4 ps, minimum period -78.3 ps, IR 1.00 %) and 25 DRC
+markers, all inside the ECO'd slices.
+
+The two slew pins stay. Both wires cross a slice, where no row takes a
+repeater: ``u_slice3_bc_credit_cross3540``, 370 um across ``u_slice2`` from
+a fixed BUFx12f repeater, which the stage's timer reads at 337 ps too but
+may not touch, and ``net8539``, 249 um across ``u_slice1`` from a BUFx2,
+which the timer reads under 272 ps. Two tries at the stage (not kept):
+every buffer that drives a routed wire over 200 um set to BUFx24 (2,483
+buffers, and the legalizer then failed, DPL-0033), and only those whose
+wire's slew came within 15 % of the limit (the two repeaters at the start
+of ``u_slice3``'s ``bc_credit`` and ``req_count[11]`` crossings, which
+their gap has no room to widen: DPL-0033 again). The crossing repeaters are
+sized when the top is placed, so the fix belongs there: a wider gap or a
+stronger repeater for the crossings of ``u_slice2``.
+
+Flat timing, on the sign-off runs' parasitics (``make check-flat-timing``,
+``make checks-eco``)::
+
+  FAIL  flat timing: worst setup -66.7 ps, worst hold 1.8 ps over 4 corner and mode sessions
+  FAIL  flat timing interfaces: 7 of 40 interface corners outside the window (u_slice0 return, u_slice1 broadcast, u_slice1 grant, u_slice2 broadcast, u_slice2 grant, u_slice3 broadcast, u_slice3 return)
+
+and on the ECO'd design::
+
+  FAIL  flat timing: worst setup -68.4 ps, worst hold 1.7 ps over 4 corner and mode sessions
+  FAIL  flat timing interfaces: 8 of 40 interface corners outside the window (u_slice0 return, u_slice1 broadcast, u_slice1 grant, u_slice2 broadcast, u_slice2 grant, u_slice3 broadcast, u_slice3 count, u_slice3 return)
+
+``make check-top-eco-frozen`` finds the ECO'd design's top layout equal to
+its frozen start (no cell added, moved or resized, no net with other
+wiring), and ``make check-fourstate`` passes on the ECO'd design.

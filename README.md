@@ -13,18 +13,21 @@ the four slices. Each slice holds four neighbors and their eight 64x256 mask
 RAMs. A late change, a per-neighbor disable bit, is taken as an ECO on the
 frozen slice ([ECO plan](doc/eco.rst)).
 
-![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-run-f.png)
+![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-second-eco.png)
 
 **Not signed off.** No level has a SIGNOFF PASS yet: the slice does not route
-clean and misses setup (see Status).
+clean and misses setup by 62 ps at SS (see Status). Release 1.0 is not named.
 
 ## Targets and results
 
 Figures come from the runs named, on the commit given. Figures on the RAMs
 rest on their typical-only view and are estimates. Run F is the slice layout
 recorded in [runs/slice-closure.rst](runs/slice-closure.rst) (flow commit
-bc23876 with the routed ECO stage of 94d01a0, RTL 51a0d55); the top is
-recorded in [runs/top-closure.rst](runs/top-closure.rst).
+bc23876, RTL 51a0d55); its routed ECO stage as of commit cbfb532 moves the
+grant loads to the input buffers and swaps SLVT cells back to LVT, and the
+sign-off figures below come from that database. The top's routed ECO stage
+of commit 746ca9d was run again on that slice's views; the top is recorded
+in [runs/top-closure.rst](runs/top-closure.rst).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -37,17 +40,19 @@ recorded in [runs/top-closure.rst](runs/top-closure.rst).
 | cells, all levels | about 118,000 | 142,217 at synthesis (slice 29,272, top 25,129) | [plan, Size](doc/plan.rst), commit 51a0d55 |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan; a 4:1 column floorplan failed global route ([record](runs/slice-strip-aspect.rst)) |
-| scan chains | four a slice, under 2,500 flops | 4 x 2,485 (after the ECO 2,486 to 2,489) | `make check-scan-slice`, run F |
-| hold cells on scan hops | a few hundred at most | 330 (40 on functional paths) | routed ECO stage of run F |
-| RAM clock arrival | the plan's window | all 16 pins inside (63 to 67 ps early at SS, 30 to 33 at FF) | `make check-ram-clock`, run F |
-| setup slack at SS, sign-off | at least 0 | slice -108.3 ps (run F), -111.8 ps after the ECO; top -87.0 ps with the ECO'd slice, from the slice's grant miss through its view | whole sign-off runs on run F and the top |
-| hold slack at FF, sign-off | at least 0 | slice +2.2 ps (run F), +2.1 ps after the ECO; top +11.4 ps | the same runs |
-| flat timing across both levels, ECO'd design | setup and hold at least 0; interface clocks in the plan's window | setup -86.6 ps at SS, hold +2.1 ps at FF; 8 of 40 interface corners outside the window | `make check-flat-timing` on the ECO's sign-off runs, with the slice's write-data exception applied flat (the commit that adds it to `checks/flat_timing.tcl`) |
-| detailed-route violations | none | slice 159 (sign-off: 46 rule markers), top 0 | run F, the top's ECO |
-| LVS | clean | slice 18 shorts, top clean | the same runs, the top's `--only lvs,routing` |
+| scan chains | four a slice, under 2,500 flops | 4 x 2,485 (after the disable ECO 2,486 to 2,489) | `make check-scan-slice`, `make eco-disable-scan-slice`, commit cbfb532 |
+| hold cells on scan hops | a few hundred at most | 330 (40 on functional paths) | routed ECO stage of run F, commit cbfb532 |
+| RAM clock arrival | the plan's window | all 16 pins inside (62.8 to 67.2 ps early at SS, 29.6 to 33.3 at FF) | `make check-ram-clock`, commit cbfb532 |
+| SLVT share | at most 32% of cells at each level | slice 31.0% routed (27.0% placed), top 8.8% | `make check-slvt`, commit cbfb532 |
+| setup slack at SS, sign-off | at least 0 | slice -62.4 ps (-108.3 ps before the grant loads moved), -65.0 ps after the disable ECO; top +22.6 ps, with a minimum period at the slices' clock pins of -77.0 ps (-78.3 ps with the ECO'd slice) from the slice's own miss | whole sign-off runs of all four configurations, commits cbfb532 and 746ca9d |
+| hold slack at FF, sign-off | at least 0 | slice +1.8 ps, +1.7 ps after the disable ECO; top +11.4 ps | the same runs |
+| flat timing across both levels | setup and hold at least 0; interface clocks in the plan's window | frozen design: setup -66.7 ps at SS, hold +1.8 ps at FF, 7 of 40 interface corners outside the window; ECO'd design: setup -68.4 ps, hold +1.7 ps, 8 of 40 outside | `make check-flat-timing` and `make checks-eco` on the sign-off runs above |
+| detailed-route violations | none | slice 66 after its routed ECO stage (sign-off: 68 rule markers and 19 shorts), top 0 | the sign-off runs above |
+| LVS | clean | slice 18 shorts (39 after the disable ECO), top clean | the same runs |
+| DRC | clean | slice 1 marker (4 after the disable ECO), top 13 markers, all of them the slices' own | the same runs |
 | static IR drop | slice 1%, top 2% | slice 0.42% (2.9 mV), top 1.00% (7.0 mV), fed over every M9 pin shape | the same runs |
-| disable ECO: cells added, moved, nets rerouted | at most 150, 0, 600 | 132, 0, 217 by the stage; sign-off counts 4,145 rerouted nets, the router having reworked run F's unfinished spots (a miss) | `make layout-eco` on run F, sign-off `bre_slice-eco` |
-| ECO'd design, sign-off | SIGNOFF PASS | SIGNOFF FAIL at both configurations (below) | whole sign-off runs of the ECO configurations |
+| disable ECO: cells added, moved, nets rerouted | at most 150, 0, 600 | 128, 0, 213 by the stage; sign-off counts 4,130 rerouted nets, the router having reworked the frozen slice's unfinished spots (a miss) | `make layout-eco`, sign-off `bre_slice-eco`, commit cbfb532 |
+| ECO'd design, sign-off | SIGNOFF PASS | not signed off at either configuration (below) | whole sign-off runs of the ECO configurations |
 
 
 ## Documents
@@ -87,18 +92,22 @@ The figures above come from the commits that the table names. No level is
 signed off: no run below ends in SIGNOFF PASS, and every miss stands in
 [signoff/pending](signoff/pending).
 
-Sign-off runs on the final layouts (run F for the slice):
+Whole sign-off runs on the final layouts, one after another on this
+commit's flow (the slice's routed ECO stage of commit cbfb532, the top's of
+746ca9d):
 
-| configuration | verdict | passed | failing or open checks | run |
-| --- | --- | --- | --- | --- |
-| `bre_slice` | SIGNOFF FAIL | 23 | routing (46 markers), lvs (18 shorts), slack (setup -108.3 ps), record; drc and electrical failed only on stale pending rows, and found nothing | run F, commit 94d01a0 |
-| `bre_top` | stopped | 11 of the 14 checks run | slack (setup -83.0 ps on the grant into `u_slice3`, the slice's own miss through its view), electrical (2 pins at 0.327 ns); lvs and routing pass on the top merged with run F (`--only lvs,routing`); drc, ir and the rest not run | commit 61ac8e4 |
-| `bre_slice-eco` | SIGNOFF FAIL | 20 (frozen among them) | bench (`+test=disable`, rate 3.75), and with it coverage, mutants and gatesim; routing, drc (14 markers), lvs (40 shorts), slack (-111.8 ps), goals (nets rerouted 4,145 against 600), record | the ECO on run F, commit 61ac8e4 |
-| `bre_top-eco` | SIGNOFF FAIL | 20 (lvs, routing, ir, clocks among them) | bench (`+test=disable`) and with it coverage, mutants and gatesim; slack (setup -87.0 ps into `u_slice3/grant[3]`, the slice's miss through its view), electrical (2 pins at 0.327 ns), drc (33 markers inside the slices), levels, frozen (the configuration names one DEF as start and final), goals, record | the top with the ECO'd slice, commit 61ac8e4 |
+| configuration | verdict | passed | failing or open checks |
+| --- | --- | --- | --- |
+| `bre_slice` | SIGNOFF FAIL | 24 | drc (1 V4 marker at a channel mouth), routing (68 markers, 19 shorts), lvs (18 shorts), slack (setup -62.4 ps), record |
+| `bre_top` | SIGNOFF FAIL | 25 | record (figures differ from the first pass's record; the pending row was added after the run), drc (13 markers, all inside the slices), slack (minimum period -77.0 ps at the slices' clock pins, from the slice's miss; setup +22.6 ps), electrical (2 pins at 0.327 ns), levels |
+| `bre_slice-eco` | SIGNOFF OPEN | 20 (frozen among them) | bench (`+test=disable`, rate 3.75), and with it coverage, mutants and gatesim; routing, drc (4 markers), lvs (39 shorts), slack (-65.0 ps), goals (nets rerouted 4,130 against 600), record |
+| `bre_top-eco` | SIGNOFF OPEN | 20 (lvs, routing, ir, clocks among them) | bench (`+test=disable`) and with it coverage, mutants and gatesim; frozen and goals (refused by the command, see below); drc (25 markers, all inside the ECO'd slices), slack (minimum period -78.3 ps at the slices' clock pins; setup +22.0 ps), electrical (2 pins at 0.327 ns), levels, record |
 
-The top's whole run was stopped after its first checks, because its GDS still
-held an older slice; the GDS was merged again and its lvs and routing run
-alone.
+The top's frozen check is one that the sign-off command refuses here: the
+ECO leaves the top's layout as it is, and the command will not compare a
+layout with itself. That row of `signoff/pending` is a `tool:` row, and
+`make check-top-eco-frozen`, part of `make checks-eco`, compares the two
+DEFs in its place (seen to fail on `tests/cases/frozen_def_bad.sed`).
 
 Closed:
 
@@ -107,29 +116,36 @@ Closed:
   proof that the last surviving crossbar mutant is equivalent.
 - The slice's write data timed over two cycles behind a one-cycle write wait
   (the first pass missed there by 302 ps), scan chains reordered by clock
-  leaf after the tree (hold cells on scan hops from 5,047 to 330), and RAM
-  clock drivers in pockets of the edge gaps (every RAM clock inside its
-  window). The slice routes with 159 router violations against 2,138.
+  leaf after the tree (hold cells on scan hops from 5,047 to 330), RAM clock
+  drivers in pockets of the edge gaps (every RAM clock inside its window),
+  and the grant's pop loads moved to the input buffers in the routed ECO
+  stage (setup -108.3 to -62.4 ps). The slice routes with 66 router
+  violations against 2,138.
+- SLVT share: the routed ECO stage swaps slack-rich SLVT cells to LVT
+  (slice 37.7% to 31.0%).
 - The top: repeaters across the inner slices, margins obstructed, scan port
   buffers, the scan_en tree kept, M6 straps over the slices' centre line and
-  edges (static IR 2.17% to about 1.2%).
+  edges (static IR 2.17% to 1.00%); its own paths meet setup and hold.
 - The neighbor disable as an ECO: specification, review (E1 to E11), patch
   in `eco/`, model and two bench runs, a scripted stage on the routed slice
-  (132 cells, none moved, equivalent to the patched RTL), its own sign-off
+  (128 cells, none moved, equivalent to the patched RTL), its own sign-off
   configurations, and `make signoff` running all of it.
-- Hand-off views (`make handoff`), pin order tables and integration notes.
+- Hand-off views (`make handoff`, all 24 built from the databases above),
+  pin order tables and integration notes.
 
 Open:
 
-- The slice misses setup by about 108 ps at SS, from the grant inputs
-  through the pop, and its route leaves short spots at one channel mouth.
-  The top inherits the grant miss through the slice's timing view.
+- The slice misses setup by 62 ps at SS on the stage select into the queue
+  entries, and its route leaves short spots at one channel mouth. The top
+  inherits the miss as a minimum period at the slices' clock pins.
 - The copy rate drops to 3.75 a cycle when one neighbor has no traffic
   (single-round allocator, review C4); the ECO bench's `disable` run fails on
   it and stays in as a listed miss.
+- Two slew pins at the top (0.327 ns against 0.32 ns) on wires across the
+  slices.
+- Seven of the 40 interface corners of flat timing lie outside the plan's
+  window.
 - The strip is 4.64 to 1 against about 4 to 1.
-- The routed slice holds 37.7% SLVT cells against 32% (27.0% placed): the
-  timing repairs took them (`make check-slvt`).
 - `make signoff` has not been run whole from a clean checkout: its stages
   were run one by one on this commit's flow (with the frozen stages taken as
   they stood where only their reports changed), and the sign-off command
@@ -137,11 +153,12 @@ Open:
 - Release 1.0 waits for closure; these layouts are the best routed
   databases, not a release.
 
-On run F and the top, `make own-checks` passed scan shift of both levels,
-four-state reset, utilization and the RAM clock arrival, and failed the SLVT
-share. Checks that the sign-off command does not make run in `make own-checks`,
+On the databases above, `make own-checks` passed scan shift of both levels,
+four-state reset, the SLVT share, utilization and the RAM clock arrival.
+Checks that the sign-off command does not make run in `make own-checks`,
 `make check-flat-timing` and, for the ECO, `make checks-eco`: scan shift of
 every chain, a four-state simulation of the reset, the SLVT share, the
-slice's utilization, the RAM clock arrival, and flat timing across both
-levels with the clock arrivals at every slice interface.
+slice's utilization, the RAM clock arrival, flat timing across both levels
+with the clock arrivals at every slice interface, and the comparison of the
+top's layout under the ECO with its frozen start.
 
