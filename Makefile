@@ -293,3 +293,21 @@ prove-granted-term:
 	$(if $(GRANTED_TERM_CASE),patch -p1 -d $(GRANTED_TERM_OUT) -i $(abspath $(GRANTED_TERM_CASE)))
 	cd $(GRANTED_TERM_OUT)/tb/formal && sby -f granted_term.sby > sby.log 2>&1; status=$$?; \
 	    grep -E 'summary: .*(returned|reached cover|failed assertion)|DONE' sby.log; exit $$status
+
+# RETURN LANE VALIDS
+# The slice's mutant draw leaves a return lane valid stuck at 1 alive. The
+# proof shows that the crossbar reads each lane valid only while its own
+# delayed select for that lane is set, and that the drain's valid is then
+# high, for every port and every lane of the four slices.
+RETURN_VALID_CASE ?=
+RETURN_VALID_OUT := build/proofs/return_valid
+
+.PHONY: prove-return-valid
+prove-return-valid:
+	rm -rf $(RETURN_VALID_OUT)
+	mkdir -p $(RETURN_VALID_OUT)/rtl $(RETURN_VALID_OUT)/tb/formal
+	cp rtl/bre_pkg.sv rtl/bre_clock_gate.sv rtl/bre_drain.sv rtl/bre_xbar.sv $(RETURN_VALID_OUT)/rtl/
+	cp tb/formal/return_valid.sby tb/formal/return_valid.sv $(RETURN_VALID_OUT)/tb/formal/
+	$(if $(RETURN_VALID_CASE),patch -p1 -d $(RETURN_VALID_OUT) -i $(abspath $(RETURN_VALID_CASE)))
+	cd $(RETURN_VALID_OUT)/tb/formal && sby -f return_valid.sby > sby.log 2>&1; status=$$?; \
+	    grep -E 'summary: .*(returned|reached cover|failed assertion)|DONE' sby.log; exit $$status
