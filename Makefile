@@ -244,14 +244,17 @@ bench: $(if $(N),$(TOP_SYNTH)/bre_pkg.sv)
 
 # WRITE WAIT CHECK ON A BAD INPUT
 # The bench with the receive FIFO's write wait taken out: the write-wait
-# checker must fire, and the target fails if it does not.
+# checker must fire, and the target fails if it does not. The other cases in
+# tests/cases/write_wait_bad are the slice's surviving mutants of the wait
+# and of a RAM enable, in slice 0 alone.
+WRITE_WAIT_CASE ?= tests/cases/write_wait_bad/no_wait.patch
 WRITE_WAIT_BAD := build/cases/write_wait_bad
 
 .PHONY: check-write-wait-bad
 check-write-wait-bad:
 	rm -rf $(WRITE_WAIT_BAD) && mkdir -p $(WRITE_WAIT_BAD)
 	cp -r rtl $(WRITE_WAIT_BAD)/rtl
-	patch -s -d $(WRITE_WAIT_BAD) -p1 < tests/cases/write_wait_bad/no_wait.patch
+	patch -s -d $(WRITE_WAIT_BAD) -p1 < $(WRITE_WAIT_CASE)
 	sed 's#^rtl/#$(WRITE_WAIT_BAD)/rtl/#' tb/bre_tb.f > $(WRITE_WAIT_BAD)/files.f
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bre_tb \
 	    -f $(WRITE_WAIT_BAD)/files.f -j $(THREADS) -o bench -Mdir $(WRITE_WAIT_BAD)/obj > $(WRITE_WAIT_BAD)/build.log 2>&1 \
