@@ -35,8 +35,8 @@ in [runs/top-closure.rst](runs/top-closure.rst).
 | copies per 1,000 cycles | at least 4,000 | 4,000 (3,750 with one neighbor without traffic, a miss) | bench `workload`; ECO bench `disable` ([review C4](doc/design_review.rst)) |
 | first-copy latency | at most 12 cycles | 8 | bench `workload`, commit 51a0d55 |
 | bench at N = 3, 4, 5 | every run passes | 10 of 10 at each | `make bench`, `N=3`, `N=5`, RTL 51a0d55 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off `mutants`, commit 51a0d55 ([survivors](runs/mutant-write-wait.rst)) |
-| coverage | 90% of lines and branches | 100% and 99.4% | sign-off `coverage`, commit 51a0d55 |
+| mutants | 26 of 30, 14 of 20 | top 30 of 30, 18 of 20; slice 28 of 30, 19 of 20 | sign-off `mutants` of `bre_top` and `bre_slice`, default draw, on the runs of the Status table ([top survivors](runs/mutant-write-wait.rst), [slice survivors](runs/mutant-slice-survivors.rst), one of them proved equivalent by `make prove-return-valid`) |
+| coverage | 90% of lines and branches | top 100% and 99.4%, slice 100% and 100% | sign-off `coverage` of both levels, the same runs |
 | cells, all levels | about 118,000 | 142,217 at synthesis (slice 29,272, top 25,129) | [plan, Size](doc/plan.rst), commit 51a0d55 |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan; a 4:1 column floorplan failed global route ([record](runs/slice-strip-aspect.rst)) |
