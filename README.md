@@ -112,8 +112,10 @@ DEFs in its place (seen to fail on `tests/cases/frozen_def_bad.sed`).
 Closed:
 
 - Specification, reference model, RTL at full size (N = 4), testbench with
-  ten runs, testbench checkers for the invariants and the write wait, and a
-  proof that the last surviving crossbar mutant is equivalent.
+  ten runs, testbench checkers for the invariants and the write wait, and
+  proofs that the surviving crossbar mutant and the slice's surviving return
+  lane mutant are equivalent (`make prove-granted-term`, `make
+  prove-return-valid`).
 - The slice's write data timed over two cycles behind a one-cycle write wait
   (the first pass missed there by 302 ps), scan chains reordered by clock
   leaf after the tree (hold cells on scan hops from 5,047 to 330), RAM clock
@@ -138,6 +140,11 @@ Open:
 - The slice misses setup by 62 ps at SS on the stage select into the queue
   entries, and its route leaves short spots at one channel mouth. The top
   inherits the miss as a minimum period at the slices' clock pins.
+- Two of the slice's surviving mutants (a RAM enable stuck at 1 and the
+  write wait inverted) change only the timing of a RAM write. The sign-off
+  bench cannot see them; the write-wait checker of `make bench` catches both
+  (`make check-write-wait-bad WRITE_WAIT_CASE=...`), and no formal proof was
+  reached ([record](runs/mutant-slice-survivors.rst)).
 - The copy rate drops to 3.75 a cycle when one neighbor has no traffic
   (single-round allocator, review C4); the ECO bench's `disable` run fails on
   it and stays in as a listed miss.
