@@ -74,15 +74,24 @@ foreach slice [lsort [lmap inst [macros_of bre_slice] {$inst getName}]] {
 # missed 0.32 ns by 7 ps there.
 set hold_margin 5
 repair_design -slew_margin 10 -cap_margin 10
+# The functional constraints hold scan_en at 0, and the repair passes over
+# nets that carry a constant, so it runs once more with scan_en free: a
+# BUFx2 of the scan_en tree drove a 249 um wire across u_slice1 to 0.327 ns.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
 # LONG WIRES OVER THE SLICES
 # A wire across a slice can get no repeater, since no rows stand over the
 # slices. Where slew repair left such a wire over the limit, the buffer that
 # drives it takes the kit's strongest size of its threshold. A slice's own
-# output is left to the slice, and the fixed repeaters across the slices
-# keep their size.
+# output is left to the slice. The fixed repeaters across the slices keep
+# their size, but their wire is routed again on its own: the full route had
+# sent one of them 370 um round the congestion over u_slice2, against
+# 211 um alone.
 tee -quiet -variable slew_report {report_check_types -max_slew -violators}
 set strongest 0
+set held_wires {}
 foreach line [split $slew_report \n] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
     continue
@@ -97,6 +106,7 @@ foreach line [split $slew_report \n] {
   }
   set inst [$driver getInst]
   if {[$inst isDoNotTouch]} {
+    dict set held_wires [get_full_name $net] 1
     continue
   }
   if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt] && ![string match BUFx24_* [[$inst getMaster] getName]]} {
@@ -104,7 +114,7 @@ foreach line [split $slew_report \n] {
     incr strongest
   }
 }
-puts "eco: $strongest buffers before long wires set to BUFx24"
+puts "eco: $strongest buffers before long wires set to BUFx24, [dict size $held_wires] wires of held repeaters to route again"
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_last_gasp
 free_delay_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -150,6 +160,9 @@ foreach inst [$block getInsts] {
       dict set touched [[$iterm getNet] getName] 1
     }
   }
+}
+foreach name [dict keys $held_wires] {
+  dict set touched $name 1
 }
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
