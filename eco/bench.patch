@@ -265,7 +265,7 @@ index cbd1593..efc748b 100644
                              g, lists[g].due[i].handle, lists[g].due[i].set, lists[g].due[i].accepted));
              shown++;
 diff --git a/tb/bre_tb.sv b/tb/bre_tb.sv
-index 474e7f0..f82dc6d 100644
+index 474e7f0..0c62dc0 100644
 --- a/tb/bre_tb.sv
 +++ b/tb/bre_tb.sv
 @@ -590,6 +590,7 @@ module bre_tb;
@@ -287,7 +287,7 @@ index 474e7f0..f82dc6d 100644
          for (int s = 0; s < SLICES; s++)
            foreach (sets[k])
              command(0, s, target, sets[k], '1, 0, ANSWER_DONE);
-@@ -2064,6 +2067,510 @@ module bre_tb;
+@@ -2064,6 +2067,622 @@ module bre_tb;
        rates_after_reset("after map writes");
      endtask
  
@@ -361,22 +361,40 @@ index 474e7f0..f82dc6d 100644
 +      return value;
 +    endfunction
 +
-+    // Copy rate with the current bits at full load. The ports must take four
-+    // copies a cycle, one each, and the disabled neighbors none.
-+    task automatic disabled_rate(string name);
++    // Copies that each port takes in 1000 cycles of KIND_ALL traffic, against
++    // its share of a copy a cycle. The traffic takes the target sets in turn,
++    // 250 cycles each. The disabled neighbors must take none.
++    task automatic port_rates(string name, bit [NEIGHBORS-1:0] target_sets [$], real share [PORTS]);
 +      longint copies_before [NEIGHBORS];
-+      longint count;
 +      longint on_port [PORTS];
++      longint start;
++      longint count;
 +      int p;
++      real expected;
++      string taken;
 +      bit [NEIGHBORS-1:0] off;
 +
 +      off = disabled_neighbors();
-+      traffic(KIND_ALL, all_neighbors());
-+      wait_cycles(200);
-+      for (int g = 0; g < NEIGHBORS; g++)
-+        copies_before[g] = copies_to[g];
-+      measure_copies(0, 1000, count);
-+      check_rate(name, count, 1000, 4.0);
++      expected = 0.0;
++      for (int p = 0; p < PORTS; p++)
++        expected += share[p];
++
++      // 200 cycles to fill the engine, then the window
++      for (int c = 0; c < 1200; c++) begin
++        if (c == 200) begin
++          start = copy_count;
++          for (int g = 0; g < NEIGHBORS; g++)
++            copies_before[g] = copies_to[g];
++        end
++        traffic(KIND_ALL, target_sets[c / 250 % target_sets.size()]);
++        wait_cycles(1);
++      end
++      count = copy_count - start;
++
++      note($sformatf("rate %s: %s, expected %0.2f", name, rate_text(count, 1000), expected));
++      if (real'(count) < 0.98 * expected * 1000.0)
++        fail($sformatf("rate %s: %s, below the expected %0.2f a cycle", name, rate_text(count, 1000), expected));
++
 +      for (int p = 0; p < PORTS; p++)
 +        on_port[p] = 0;
 +      for (int g = 0; g < NEIGHBORS; g++) begin
@@ -385,10 +403,103 @@ index 474e7f0..f82dc6d 100644
 +        if (off[g] && copies_to[g] != copies_before[g])
 +          fail($sformatf("%s: disabled neighbor %0d took %0d copies", name, g, copies_to[g] - copies_before[g]));
 +      end
-+      for (int p = 0; p < PORTS; p++)
-+        if (on_port[p] < 980)
-+          fail($sformatf("%s: port %0d took %0d copies in 1000 cycles, expected one a cycle", name, p, on_port[p]));
++      taken = "";
++      for (int p = 0; p < PORTS; p++) begin
++        taken = {taken, $sformatf(" %0d", on_port[p])};
++        if (real'(on_port[p]) < 0.98 * 1000.0 * share[p])
++          fail($sformatf("%s: port %0d took %0d copies in 1000 cycles, expected %0.2f a cycle", name, p, on_port[p], share[p]));
++      end
++      note($sformatf("%s: copies by port%s", name, taken));
 +      drain(4000);
++    endtask
++
++    // Copy rate with the current bits when every lookup hits every neighbor.
++    // Each enabled neighbor is then offered the same rate. The port with the
++    // most enabled neighbors shares one copy a cycle among them and the slice
++    // with the most shares two, so the rate is the lower of the two shares,
++    // and a port with fewer enabled neighbors idles part of the time.
++    task automatic disabled_rate(string name);
++      int on_port [PORTS];
++      int in_slice [SLICES];
++      real each;
++      real share [PORTS];
++      bit [NEIGHBORS-1:0] target_sets [$];
++      bit [NEIGHBORS-1:0] off;
++
++      off = disabled_neighbors();
++      for (int p = 0; p < PORTS; p++)
++        on_port[p] = 0;
++      for (int s = 0; s < SLICES; s++)
++        in_slice[s] = 0;
++      for (int g = 0; g < NEIGHBORS; g++)
++        if (!off[g]) begin
++          on_port[model.map_port(g)]++;
++          in_slice[g / N]++;
++        end
++
++      each = 1.0;
++      for (int p = 0; p < PORTS; p++)
++        if (on_port[p] > 0 && 1.0 / real'(on_port[p]) < each)
++          each = 1.0 / real'(on_port[p]);
++      for (int s = 0; s < SLICES; s++)
++        if (in_slice[s] > 0 && 2.0 / real'(in_slice[s]) < each)
++          each = 2.0 / real'(in_slice[s]);
++      for (int p = 0; p < PORTS; p++)
++        share[p] = each * real'(on_port[p]);
++
++      target_sets = '{all_neighbors()};
++      port_rates(name, target_sets, share);
++    endtask
++
++    // Every target set hits, on every port, as many enabled neighbors as the
++    // port with the fewest has, taking the others in turn, and hits the
++    // disabled neighbors too. Each lookup then brings every port the same
++    // number of copies, so every port is offered one copy a cycle. With one
++    // neighbor disabled on the default map, the three left on its port are
++    // offered a third of a copy a cycle each and the twelve others a quarter
++    // over the window.
++    //
++    // Each set is held for 250 cycles. After a change of the hit neighbors,
++    // more ports pick one slice than its two return lanes take, and a port
++    // refused at its slice idles for that cycle with copies pending. A set
++    // drawn at random each cycle lost up to 2.5% of the copies that way, and
++    // held sets lose under 0.5%.
++    task automatic loaded_ports_rate(string name);
++      int enabled [PORTS][$];
++      int fewest;
++      int most;
++      real share [PORTS];
++      bit [NEIGHBORS-1:0] targets;
++      bit [NEIGHBORS-1:0] target_sets [$];
++      bit [NEIGHBORS-1:0] off;
++
++      off = disabled_neighbors();
++      for (int g = 0; g < NEIGHBORS; g++)
++        if (!off[g])
++          enabled[model.map_port(g)].push_back(g);
++      fewest = NEIGHBORS;
++      most = 0;
++      for (int p = 0; p < PORTS; p++) begin
++        if (enabled[p].size() < fewest)
++          fewest = enabled[p].size();
++        if (enabled[p].size() > most)
++          most = enabled[p].size();
++      end
++      if (fewest == 0) begin
++        fail($sformatf("%s: a port has no enabled neighbor, so the ports cannot all be loaded", name));
++        return;
++      end
++
++      for (int r = 0; r < most; r++) begin
++        targets = off;
++        for (int p = 0; p < PORTS; p++)
++          for (int k = 0; k < fewest; k++)
++            targets |= neighbor_bit(enabled[p][(r + k) % enabled[p].size()]);
++        target_sets.push_back(targets);
++      end
++      for (int p = 0; p < PORTS; p++)
++        share[p] = 1.0;
++      port_rates(name, target_sets, share);
 +    endtask
 +
 +    // TEST: DISABLE
@@ -427,6 +538,7 @@ index 474e7f0..f82dc6d 100644
 +      apb_expect(ADDR_CMD, cmd_shadow & CMD_FIELDS);
 +      apb_expect(ADDR_CONFIG, CONFIG_VALUE);
 +      disabled_rate($sformatf("copies with neighbor %0d disabled", g));
++      loaded_ports_rate($sformatf("copies with neighbor %0d disabled, every port loaded", g));
 +      few_percent = 25;
 +      traffic(KIND_FEW, all_neighbors());
 +      measure_lookups(200, 1000, count);
@@ -798,7 +910,7 @@ index 474e7f0..f82dc6d 100644
    endclass
  
    bre_sequence run;
-@@ -2084,6 +2591,8 @@ module bre_tb;
+@@ -2084,6 +2703,8 @@ module bre_tb;
      cmd_shadow = 0;
      answer_held = 2'b00;
      answer_held_known = 1;
@@ -807,7 +919,7 @@ index 474e7f0..f82dc6d 100644
      cmd_outstanding = 0;
      cmd_reset_seen = 0;
      accepted_count = 0;
-@@ -2149,6 +2658,8 @@ module bre_tb;
+@@ -2149,6 +2770,8 @@ module bre_tb;
        "reserved": run.test_reserved();
        "fairness": run.test_fairness();
        "directed": run.test_directed();
@@ -816,7 +928,7 @@ index 474e7f0..f82dc6d 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2157,6 +2668,9 @@ module bre_tb;
+@@ -2157,6 +2780,9 @@ module bre_tb;
      lanes_gap(0);
      run.drain(10000);
      model.check_drained();
