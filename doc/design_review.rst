@@ -216,18 +216,44 @@ that changed the design.
        (``runs/slice-closure.rst``), 63 to 67 ps early at SS and 30 to 33 ps
        early at FF.
    * - C4
-     - major
+     - minor
      - Uniform traffic to every neighbor but one (disabled, or simply not
-       hit), every port ready: port 3, with three neighbors left in slices 1
-       to 3, idles 2 cycles in 8 while its neighbors have copies pending and
-       their slices have free return lanes, so the engine sends 3.75 copies
-       a cycle against 4 (3.67 at N = 3, 3.80 at N = 5). The allocator runs
-       one round a cycle, and a port refused at the slice it picked stays
-       idle for that cycle.
-     - Open. A second round for refused ports would close it, inside the
-       allocator's cycle; the frozen spine is not changed in this release.
-     - ``+test=disable`` of the ECO's bench fails on it, and stays in as a
-       listed miss (``signoff/pending``).
+       hit), every port ready: the engine sends 3.75 copies a cycle (3.67 at
+       N = 3, 3.80 at N = 5). A probe bound into the allocator in a copy of
+       the bench found that port 3 had a copy it could be granted in 750 of
+       the 1,000 cycles and was granted in each of them. When every lookup hits
+       every enabled neighbor, each is offered the same rate, the ports with
+       four neighbors hold it to a quarter of a copy a cycle, and port 3, with
+       three left, is offered 0.75. The interface's four copies a cycle hold
+       while copies are pending for every port (Bayard-BRE interface, section
+       Throughput and latency), so 3.75 is what this traffic offers.
+     - Closed, no design change. The ECO bench's rate check expected 4 copies
+       a cycle here; it now expects each port's share of the offered rate, and
+       a new case that keeps copies pending for every port with one neighbor
+       disabled expects 4 (3.992 on seed 6).
+     - ``+test=disable`` of the ECO's bench; bad input
+       ``tests/cases/disabled_rate_stall.patch`` (a copy port ready 95 % of
+       the time) fails every rate check of the run.
+   * - C5
+     - minor
+     - A port refused at the slice it picked stays idle for that cycle, even
+       where another of its neighbors has a copy pending in a slice with a
+       free lane. In the ECO bench's loaded case, drawing the target set anew
+       every cycle instead of every 250 cycles loses up to 2.5 % of a port's
+       copies (975 of 1,000 on seed 9). At N = 3 with a whole slice disabled
+       the engine sends 2.70 copies a cycle against 3.0 offered, and a
+       behavioral model of random disable patterns at N = 4 falls more than
+       0.02 below the offered rate in 21 of 60 patterns. These runs were made
+       in copies of the bench and are not part of it.
+     - Open. A second chance for a refused port (its next slice, on the lane
+       that a refusal always leaves free, in the same cycle) kept every port
+       busy in every case tried, but costs about 15 ps in the allocator at
+       synthesis against about 20 ps that the spine has in hand, so the
+       frozen spine is not changed in this release.
+     - Listed in ``signoff/pending`` as ``copy_rate``. The uniform-traffic
+       runs (``workload``, ``fairness``) keep every port busy; the loaded
+       case of ``+test=disable`` loses 8 copies in 4,000 at its changes of
+       target set (3.992 a cycle, within its 98 % bound).
 
 Neighbor disable ECO
 --------------------
