@@ -152,24 +152,55 @@ module bre_slice_rx
   // credit leaves at the pop, but the entry cannot be written again before
   // the credit has reached the spine, been spent on a beat and that beat has
   // crossed back, three edges later.
-  logic [RX_DEPTH-1:0] stage_pointer;
+  //
+  // The select starts the slice's longest path, through the AND and the hit
+  // into the queue entries. One pointer register for all 576 bits took five
+  // buffer levels to reach its loads, so each group of STAGE_GROUP_W bits has
+  // a copy of its own, loaded alike; stage_pointer itself selects the first
+  // group and the older flag.
+  localparam int STAGE_COPIES = 6;
+  localparam int STAGE_GROUP_W = 2 * DESC_W / STAGE_COPIES;
+
+  logic [STAGE_COPIES-1:0][RX_DEPTH-1:0] stage_select;
+  logic [RX_DEPTH-1:0]                   stage_pointer;
+  logic [RX_DEPTH-1:0]                   stage_copy [1:STAGE_COPIES-1];
+  logic [2*DESC_W-1:0]                   stage_flat;
+  logic [RX_DEPTH-1:0][2*DESC_W-1:0]     entry_flat;
+
+  assign entry_flat = entry_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_pointer <= '0;
+      for (int c = 1; c < STAGE_COPIES; c++) begin
+        stage_copy[c] <= '0;
+      end
     end else begin
       stage_pointer <= read_pointer & {RX_DEPTH{pop}};
+      for (int c = 1; c < STAGE_COPIES; c++) begin
+        stage_copy[c] <= read_pointer & {RX_DEPTH{pop}};
+      end
     end
   end
 
+  assign stage_select[0] = stage_pointer;
+  for (genvar c = 1; c < STAGE_COPIES; c++) begin : gen_stage_copy
+    assign stage_select[c] = stage_copy[c];
+  end
+
   always_comb begin
-    stage_data = '0;
+    stage_flat = '0;
     stage_older = 1'b0;
     for (int k = 0; k < RX_DEPTH; k++) begin
-      stage_data |= entry_data[k] & {2 * DESC_W{stage_pointer[k]}};
+      for (int c = 0; c < STAGE_COPIES; c++) begin
+        stage_flat[c*STAGE_GROUP_W +: STAGE_GROUP_W] |=
+          entry_flat[k][c*STAGE_GROUP_W +: STAGE_GROUP_W] & {STAGE_GROUP_W{stage_select[c][k]}};
+      end
       stage_older |= entry_older[k] & stage_pointer[k];
     end
   end
+
+  assign stage_data = stage_flat;
 
   // QUEUE ROOM
   // Counts, stage-3 lookups and head lookups are registers, so both sums are
