@@ -67,23 +67,28 @@
      assign entry_data[k] = data_q;
      assign entry_older[k] = older_q;
    end
-@@ -162,12 +173,29 @@
-     end
+@@ -188,20 +199,37 @@
+     assign stage_select[c] = stage_copy[c];
    end
  
 +  logic [1:0] stage_disable;
 +
    always_comb begin
-     stage_data = '0;
+     stage_flat = '0;
      stage_older = 1'b0;
 +    stage_disable = '0;
      for (int k = 0; k < RX_DEPTH; k++) begin
-       stage_data |= entry_data[k] & {2 * DESC_W{stage_pointer[k]}};
+       for (int c = 0; c < STAGE_COPIES; c++) begin
+         stage_flat[c*STAGE_GROUP_W +: STAGE_GROUP_W] |=
+           entry_flat[k][c*STAGE_GROUP_W +: STAGE_GROUP_W] & {STAGE_GROUP_W{stage_select[c][k]}};
+       end
        stage_older |= entry_older[k] & stage_pointer[k];
 +      stage_disable |= entry_disable[k] & {2{stage_pointer[k]}};
-+    end
-+  end
-+
+     end
+   end
+ 
+   assign stage_data = stage_flat;
+ 
 +  // NEIGHBOR DISABLE
 +  // A disable write is taken from the stage beat, one edge after its pop, so
 +  // lookups of its own beat and earlier are still replicated with the old bits.
@@ -94,9 +99,12 @@
 +      neighbor_disable <= stage_data[1][N-1:0];
 +    end else if (stage_disable[0]) begin
 +      neighbor_disable <= stage_data[0][N-1:0];
-     end
-   end
- 
++    end
++  end
++
+   // QUEUE ROOM
+   // Counts, stage-3 lookups and head lookups are registers, so both sums are
+   // settled early. Every lookup ahead is charged to every neighbor, because
 --- a/rtl/bre_match.sv
 +++ b/rtl/bre_match.sv
 @@ -9,8 +9,10 @@
