@@ -172,6 +172,29 @@ foreach pin_channel [pin_channels [macros_of $ram_master] $channel] {
   cut_rows $x1 $y1 $x2 $y2
 }
 
+# MOUTH CORNERS
+# The read data of the RAM west of a channel leaves the band-side mouth and
+# turns west at once, over the first gates that it feeds. In runs F and H
+# over a hundred of those gates stood within 4 um of the mouth's west
+# corner, where the router then ran out of M2 and M4 tracks (more nets than
+# tracks, nearly all its unfinished spots). The corner is kept free of cells
+# so that its tracks carry the turn.
+set corner_width 6.0
+set corner_depth 6.0
+foreach pin_channel [pin_channels [macros_of $ram_master] $channel] {
+  lassign $pin_channel name x1 y1 x2 y2
+  set corner_x1 [snap_down [expr {$x1 - $corner_width}] $site_grid]
+  if {$y1 > $middle} {
+    set corner_y1 [expr {$y1 - $corner_depth}]
+    set corner_y2 $y1
+  } else {
+    set corner_y1 $y2
+    set corner_y2 [expr {$y2 + $corner_depth}]
+  }
+  place_blockage $corner_x1 $corner_y1 $x1 $corner_y2
+  cut_rows $corner_x1 $corner_y1 $x1 $corner_y2
+}
+
 # SCAN FLOPS
 source $flow_dir/scan/swap.tcl
 
