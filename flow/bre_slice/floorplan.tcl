@@ -178,11 +178,16 @@ foreach pin_channel [pin_channels [macros_of $ram_master] $channel] {
 # over a hundred of those gates stood within 4 um of the mouth's west
 # corner, where the router then ran out of M2 and M4 tracks (more nets than
 # tracks, nearly all its unfinished spots). The corner is kept free of cells
-# so that its tracks carry the turn.
+# so that its tracks carry the turn. Only the east channel needs it: its
+# mouths also pass the band's traffic to and from the pin edge, and the west
+# channel's corners had a few markers at most.
 set corner_width 6.0
 set corner_depth 6.0
 foreach pin_channel [pin_channels [macros_of $ram_master] $channel] {
   lassign $pin_channel name x1 y1 x2 y2
+  if {$x1 < $width / 2} {
+    continue
+  }
   set corner_x1 [snap_down [expr {$x1 - $corner_width}] $site_grid]
   if {$y1 > $middle} {
     set corner_y1 [expr {$y1 - $corner_depth}]
