@@ -59,6 +59,8 @@ endef
 # LAYOUT (laypnr)
 # flow/flow.mk runs every layout stage as $(PNR) SCRIPT, with PNR_THREADS pinned.
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+# The layout tool's own commands, called by the stages as hooks (flow/lib/common.tcl).
+export FLOW_HOOKS = tools/pnr_hooks.tcl
 
 # TOOL CHECK
 # The design tools come with the machine image and have no package to install.

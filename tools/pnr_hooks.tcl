@@ -1,0 +1,17 @@
+# AFTER THE DETAILED ROUTE
+# finish_route mends markers that the router left, in windows of a few
+# pitches, and reports the count left.
+proc hook_after_detailed_route {} {
+  puts "route markers left after finish_route: [finish_route]"
+}
+
+# ROUTED TIMING
+# repair_routed_timing repairs on extracted wires, routes and extracts each
+# round again and takes back a round that costs violations or a met check.
+# It aims 5 ps past setup and leaves hold to the stage's own repair.
+proc hook_routed_timing {dir} {
+  repair_routed_timing -rounds 6 -more_rounds -all_gains -setup_margin 5 -hold_margin -0.1 \
+    -extract_args [list {*}[extraction_flags] -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M5}
+  puts "route markers left after the routed timing repair: [finish_route]"
+}
