@@ -19,7 +19,7 @@ SLICE_VIEWS_ROUTED := build/bre_slice/views-routed$(VARIANT)
 SLOW_LIBERTY = $(call corner_liberty,SS)
 FAST_LIBERTY = $(call corner_liberty,FF)
 BACK_CORNERS = FLOW_SLOW_LIB_FILES='$(SLOW_LIBERTY)' FLOW_FAST_LIB_FILES='$(FAST_LIBERTY)'
-BACK_SCRIPTS = flow/lib/finish.tcl flow/lib/extracted.tcl flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl flow/lib/scan.tcl flow/scan/restitch.tcl flow/bre_slice/setup.tcl
+BACK_SCRIPTS = $(FLOW_HOOKS) flow/lib/finish.tcl flow/lib/extracted.tcl flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl flow/lib/scan.tcl flow/scan/restitch.tcl flow/bre_slice/setup.tcl
 # ALLOW_DIRTY_ROUTE=1 takes a first pass through global-route overflow and an
 # unfinished detailed route (flow/lib/back.tcl).
 ALLOW_DIRTY_ROUTE ?= 0

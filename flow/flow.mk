@@ -77,7 +77,7 @@ $(SLICE_FLOORPLAN)/floorplan.odb: $(SLICE_SYNTH)/synth.v constraints/bre_slice.f
 # Placement stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an open supply pin.
 $(SLICE_PLACE)/place.odb $(SLICE_PLACE)/place.def $(SLICE_PLACE)/place.v $(SLICE_VIEWS)/bre_slice.lef &: \
-    $(SLICE_FLOORPLAN)/floorplan.odb flow/bre_slice/place.tcl flow/scan/stitch.tcl
+    $(SLICE_FLOORPLAN)/floorplan.odb flow/bre_slice/place.tcl flow/scan/stitch.tcl $(FLOW_HOOKS)
 	$(call layout,bre_slice,place,,constraints/bre_slice.func.sdc,$(KIT_LEF),$(LIBERTY))
 
 # TIMING VIEWS

@@ -5,6 +5,7 @@ read_corners
 source [file dirname [info script]]/setup.tcl
 
 read_db [stage_dir place]/place.odb
+run_hook stage_settings
 set_routing_layers -signal $slice_signal_layers
 read_sdc $::env(FLOW_SDC)
 

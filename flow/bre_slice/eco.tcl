@@ -10,6 +10,7 @@ source $flow_dir/lib/checks.tcl
 # until it is.
 set finish_dir [stage_dir finish]
 read_db $finish_dir/bre_slice.odb
+run_hook stage_settings
 set_routing_layers -signal $slice_signal_layers -clock $slice_signal_layers
 close_channel_waists [macros_of fakeram7_64x256] 30.0 13.0 19.0
 set_routing_capacity
@@ -414,6 +415,15 @@ foreach vt {R L SL} {
 }
 set eco_dir [stage_dir eco]
 detailed_route {*}[detailed_route_flags] -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+run_hook after_detailed_route
+
+# ROUTED TIMING
+# Setup is closed on extracted wires, where a repair can see the routes it
+# changes: sizes, threshold swaps and pin swaps, each round routed, extracted
+# and undone if it costs violations. The delay cells stay out of it.
+bar_delay_cells
+run_hook routed_timing $eco_dir
+free_delay_cells
 check_antennas -report_file $eco_dir/antennas.rpt
 filler_placement $fillers
 global_connect

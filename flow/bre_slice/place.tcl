@@ -3,6 +3,7 @@ source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/congestion.tcl
 
 read_db [stage_dir floorplan]/floorplan.odb
+run_hook stage_settings
 set_routing_layers -signal $slice_signal_layers
 read_constraints $::env(FLOW_SDC)
 

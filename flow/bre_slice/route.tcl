@@ -6,6 +6,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/congestion.tcl
 
 read_db [stage_dir clock]/clock.odb
+run_hook stage_settings
 set_routing_layers -signal $slice_signal_layers -clock $slice_signal_layers
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -56,6 +57,7 @@ if {[check_antennas -report_file $route_dir/antennas_global.rpt] > 0} {
 
 # DETAILED ROUTE
 detailed_route {*}[detailed_route_flags] -output_drc $route_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+run_hook after_detailed_route
 check_antennas -report_file $route_dir/antennas.rpt
 
 # REPORTS

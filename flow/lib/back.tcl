@@ -210,10 +210,11 @@ proc extraction_flags {} {
   return [expr {[dirty_route] ? {-allow_connection_faults} : {}}]
 }
 
-# A first pass stops the detailed router after eight rounds, where a
-# congested layout has shown its faults.
+# The detailed router runs to its end in every pass: on a congested layout
+# the rounds past the eighth cost a few minutes, and a near-clean one closes
+# in them.
 proc detailed_route_flags {} {
-  return [expr {[dirty_route] ? {-droute_end_iter 8} : {}}]
+  return {}
 }
 
 # HOLD CELLS

@@ -252,3 +252,16 @@ proc core_utilization {} {
   set core [$block getCoreArea]
   return [expr {100.0 * $area / ([to_microns [$core dx]] * [to_microns [$core dy]])}]
 }
+
+# TOOL HOOKS
+# FLOW_HOOKS may name a file of procs hook_NAME, which add a tool's own
+# steps where a stage calls run_hook NAME. Without it the stages run the
+# same open commands.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne "" && [info commands run_hook] eq ""} {
+  source $::env(FLOW_HOOKS)
+}
+proc run_hook {name args} {
+  if {[info commands hook_$name] ne ""} {
+    hook_$name {*}$args
+  }
+}
