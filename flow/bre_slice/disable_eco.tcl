@@ -1007,6 +1007,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "disable: route stopped on [llength $blocked] pins without access, their nets are routed again"
 }
+run_hook after_detailed_route
 check_antennas -report_file $out_dir/antennas.rpt
 filler_placement $fillers
 global_connect
