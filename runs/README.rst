@@ -494,6 +494,76 @@ before they were committed.
      - 0
      - 160,105 (die)
      - 746ca9d, RTL c826edb
+   * - `H: stage pointer copies <slice-closure.rst>`_
+     - slice
+     - routed ECO stage
+     - -19.3
+     - -300
+     - +2.4
+     - 9
+     - 406
+     - 19,645
+     - 4716ac3, flow of run F
+   * - `H1: H, every mouth corner kept free <slice-closure.rst>`_
+     - slice
+     - routed ECO stage
+     - -84.0
+     - -61,400
+     - +1.9
+     - 9
+     - 47
+     - 19,336
+     - dfb80e1
+   * - `H3: H1, RAMs a site apart <slice-closure.rst>`_
+     - slice
+     - routed ECO stage
+     - -80.3
+     - -6,200
+     - +2.9
+     - 7
+     - 72
+     - 19,414
+     - dfb80e1 +
+   * - `H5: H3, higher effort, area priced lower <slice-closure.rst>`_
+     - slice
+     - routed ECO stage
+     - -128.7
+     - -285,400
+     - +1.0
+     - 10
+     - 1,544
+     - 19,570
+     - dfb80e1 +
+   * - `H6: H, east mouth corners kept free <slice-closure.rst>`_
+     - slice
+     - routed ECO stage
+     - -70.4
+     - -27,500
+     - +0.9
+     - 9
+     - 8
+     - 19,448
+     - 4a568dd
+   * - `H7: H6, RAMs a site apart <slice-closure.rst>`_
+     - slice
+     - routed ECO stage
+     - -105.7
+     - -152,100
+     - +2.3
+     - 8
+     - not measured
+     - 19,394
+     - 4a568dd +
+   * - `H6b: H6, routed timing repair, route to its end (taken) <slice-closure.rst>`_
+     - slice
+     - routed ECO stage
+     - +6.0
+     - 0
+     - +1.4
+     - 9
+     - 0
+     - 19,454
+     - 0e48805 (merged as c6c5d2d)
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the

@@ -828,3 +828,138 @@ What is left on the slice, in the order we would take it:
   of its own gives about 15 ps within the window.
 - The south-east mouth: the write data drivers out of the strip in front
   of the mouth, which needs the flow's placement stages and a new route.
+
+Runs H to H6: stage pointer copies, mouth corners, routed timing repair
+------------------------------------------------------------------------
+
+Run H copies the stage pointer in the RTL (commit 4716ac3): six copies of
+the four pointer registers, loaded alike, each select 96 of the 576 bits of
+the stage beat, and ``stage_pointer`` itself keeps the first group, the
+older flag and the disable ECO's select. The slice has 9,960 flops, 2,490 a
+chain. The bench passes all ten runs. The flow is run F's. The runs after
+it change the floorplan or the flow's last stages, each from the same
+netlist, at 4 threads with ``ALLOW_DIRTY_ROUTE=1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - route stage violations
+     - routed ECO stage violations
+     - setup at SS after the ECO stage (ps)
+     - TNS (ns)
+   * - F
+     - before
+     - 159
+     - 66
+     - -76.2
+     - -40.2
+   * - H
+     - stage pointer copies
+     - 552
+     - 406
+     - -19.3
+     - -0.30
+   * - H1
+     - H, cells kept out of every band-side mouth's west corner (6 x 6 um)
+     - 179
+     - 47
+     - -84.0
+     - -61.4
+   * - H3
+     - H1, back-to-back RAMs a site apart
+     - 361
+     - 72
+     - -80.3
+     - -6.2
+   * - H5
+     - H3, higher placement and repair effort, area priced lower
+     - 1,451
+     - 1,544
+     - -128.7
+     - -285.4
+   * - H6
+     - H, the east channel's corners alone kept out
+     - 17
+     - 8
+     - -70.4
+     - -27.5
+   * - H7
+     - H6, back-to-back RAMs a site apart
+     - 700
+     - not measured
+     - -105.7
+     - -152.1
+   * - H6b
+     - H6, detailed route to its end, markers mended, routed timing repair
+     - 0
+     - 0
+     - +6.0
+     - 0
+
+The copies took the stage select from the worst group: on run H the worst
+path starts at a receive FIFO entry and the pointers no longer lead. The
+route was worse, though, at the same place as in every run before: the west
+corner of the east channel's band-side mouths. There the read data of
+neighbor 2's RAMs leaves the mouth and turns west at once, into first gates
+that stood within 4 um of the corner (107 of its 327 loads in run H, 112 in
+run F), and the router ran out of M2 and M4 tracks::
+
+  21 at ( 120.81 51.78 ) - ( 122.39 53.21 ): more nets than tracks
+  15 at ( 120.95 53.33 ) - ( 122.57 54.65 ): more nets than tracks
+
+213 nets crossed a 2.8 x 3.5 um box at that corner on M2 and M4, 134 of them
+read data. Routing run H to the end from its ECO database left 223
+violations, and letting wires leave the tracks (``-spread_off_track``) left
+the same. Clearing the corners by moving their 296 cells in the routed ECO
+stage left 858, since the 579 nets of those cells had to be routed again
+through the same place.
+
+A keep-out in the floorplan in front of each corner (H1) took the route stage
+from 552 to 179 violations, and a route to the end with its markers mended
+left 35. Setup went to -84 ps, though, on other paths: the stage copies and
+the FIFO entries into neighbor 1's queue entries, whose wires ran 3.4 to 6.4
+times their distance. In run H3 the same worst group ran from a FIFO entry at
+the pin edge (x = 185 um) to neighbor 1's AND gates at the west channel (x =
+53 um) and back east to that neighbor's queue entries at x = 142 um. Runs H3
+and H7 moved the RAMs of the back-to-back pair by 54 nm to clear the 14 nm
+sliver, and their routes came out at 361 and 700 violations; run H5 raised
+the placement effort and priced area lower, and on global routes its setup
+was 199 ps worse than run H3's (-385.4 against -186.5 ps). The spread
+between runs whose changes touch a few hundred cells (-19 to -106 ps, 8 to
+700 violations) is as large as any effect that we measured, so a run is
+judged on its routed ECO database and not kept on the strength of one
+figure.
+
+Run H6 keeps only the east channel's two corners free, where the markers of
+runs F and H were; the west channel's corners had a few at most. Its route
+stage left 17 violations and its ECO stage 8, with setup at -70.4 ps. On that
+clean route a setup repair on extracted wires works. On run F its one
+round brought router violations and was taken back, and on run H1 it
+stopped at once ("setup is too far from its target for new wires to
+pay"). On run H6 two rounds of sizes, threshold swaps and pin swaps,
+each routed and extracted again, took setup to +5.8 ps::
+
+  [INFO RCX-0911] Round 1 kept: setup slack -6.631, total -457.821, hold slack 0.854, pins at or over limits 0.
+  [INFO RCX-0911] Round 2 kept: setup slack 5.796, total 0.000, hold slack 0.937, pins at or over limits 0.
+
+Run H6b is run H6 with that repair in the routed ECO stage (the layout
+tool's hooks, ``tools/README.rst``), the detailed router left to run to its
+end rather than stop after eight rounds, and the router's markers mended
+after each route. Its stages repeat run H6 exactly up to the route, which
+then ends with 0 markers::
+
+  route markers left after finish_route: 0
+  eco before setup slow: worst -76.0 ps, total -33438.3 ps
+  [INFO RCX-0911] Round 3 kept: setup slack 6.031, total 0.000, hold slack 1.432, pins at or over limits 0.
+  route markers left after the routed timing repair: 0
+  eco after setup slow: worst 6.0 ps, total 0.0 ps
+  eco after hold fast: worst 1.4 ps, total 0.0 ps
+
+The slice has 40,455 cells, 31.3 % of them SLVT, 213 hold cells (179 on scan
+hops), and 55.9 % of the core filled. Global route still reports 6 tracks
+of overflow on M2 to M5 (9 after the repair on global routes), so the route
+stage needs ``ALLOW_DIRTY_ROUTE=1`` to pass global route; the detailed route
+closes.
+Run H6b is the slice of commit c6c5d2d.
