@@ -254,6 +254,21 @@ that changed the design.
        runs (``workload``, ``fairness``) keep every port busy; the loaded
        case of ``+test=disable`` loses 8 copies in 4,000 at its changes of
        target set (3.992 a cycle, within its 98 % bound).
+   * - C6
+     - major
+     - After the grant's pop loads moved, the slice's worst setup path ran
+       from one stage pointer register through five buffer levels and a
+       delay cell (about 140 ps) to the 576 select gates of the stage beat,
+       then through the AND, the hit and the slot select into the queue
+       entries: -62.4 ps at SS at sign-off.
+     - Six copies of the stage pointer, loaded alike, each select 96 bits of
+       the beat, and the original keeps the first group, the older flag and
+       the disable ECO's select (20 more flops, 2,490 a chain). A register
+       for the stage beat itself would have taken 576 flops, over the chain
+       limit.
+     - ``make bench`` (all runs) and ``make eq-slice`` on RTL 4716ac3; run
+       H6b of ``runs/slice-closure.rst``.
+
 
 Neighbor disable ECO
 --------------------

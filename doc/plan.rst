@@ -215,7 +215,9 @@ are formed early.
 
 The popped beat stays in its FIFO entry for one more cycle, and a stage
 pointer registered at the pop selects it for the AND, so the beat needs no
-stage register of its own. Its credit leaves at the pop, but the entry cannot
+stage register of its own. The pointer has six copies, loaded alike, each
+selecting 96 of the beat's 576 bits, so that no register drives all of the
+select. Its credit leaves at the pop, but the entry cannot
 be written again before the credit has reached the spine, been spent on a beat
 and that beat has crossed back, three edges later. Between edges 3 and 4
 ``bre_match`` ANDs each slot's bitstring with the RAM output of each neighbor
@@ -732,18 +734,23 @@ timing with its own reason, and none of them was taken to reach a size.
      - 29,217
      - 25,129
      - 141,997
-   * - write wait at the receive FIFO's head (this change)
+   * - write wait at the receive FIFO's head (51a0d55)
      - 29,272
      - 25,129
      - 142,217
+   * - stage pointer copies (4716ac3)
+     - 29,553
+     - 25,129
+     - 143,341
 
 The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
 four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
 taking the stage register out saved its 579 flops but moved the beat's select
 into the FIFO (f753de2). The spine grew by 2,147 cells when the copy ports were registered
-at their pins (dfd8cdb). The requirements give 118,000 as an estimate and
+at their pins (dfd8cdb). The stage pointer's copies added 20 flops and their select
+buffers (4716ac3). The requirements give 118,000 as an estimate and
 accept N from 3 to 5 once trial synthesis gives the area, so the design keeps
-N = 4 at 142,217 cells, 1.21 times the estimate.
+N = 4 at 143,341 cells, 1.21 times the estimate.
 
 RTL freeze
 ----------
