@@ -573,11 +573,16 @@ blocks (``make picture-top-routed``), all from the databases of
 ``runs/slice-closure.rst`` and ``runs/top-closure.rst`` at commit 61ac8e4.
 ``slice-routed-second-eco.png`` and ``top-routed-second-eco.png`` show the
 same after the slice's routed ECO stage of commit cbfb532 and the top's of
-commit 746ca9d. The pictures of earlier runs stay beside them under their
-own names.
+commit 746ca9d. ``slice-routed-run-h6b.png``, ``slice-congestion-run-h6b.png``
+and ``top-routed-run-h6b.png`` show run H6b (commit 7fd3140), the slice of
+the sign-off runs in the README's Status, and the strip built on it. The pictures
+of earlier runs stay beside them under their own names.
 
 .. image:: slice-routed-run-f.png
 .. image:: slice-congestion-run-f.png
 .. image:: top-routed-run-f.png
 .. image:: slice-routed-second-eco.png
 .. image:: top-routed-second-eco.png
+.. image:: slice-routed-run-h6b.png
+.. image:: slice-congestion-run-h6b.png
+.. image:: top-routed-run-h6b.png
