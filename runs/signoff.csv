@@ -2,18 +2,19 @@ name,figure,value
 bre_slice,bench_copies_per_kcycle,4000
 bre_slice,bench_first_copy_latency_cycles,8
 bre_slice,bench_lookups_per_kcycle,2000
-bre_slice,cell_area_um2,7171.2
+bre_slice,cell_area_um2,6930.3
 bre_slice,core_area_um2,34776.2
 bre_slice,die_area_um2,34880
-bre_slice,excepted_endpoints,0
-bre_slice,exceptions,2
-bre_slice,hold_slack_ns,-0.001681
+bre_slice,excepted_endpoints,4096
+bre_slice,exceptions,4
+bre_slice,hold_slack_ns,0.001654
+bre_slice,multicycles,3
 bre_slice,period_ns,0.888
-bre_slice,power_mw,61.6731
-bre_slice,setup_slack_ns,-0.302022
-bre_slice,synth_cells,29217
-bre_slice,timed_endpoints,45234
-bre_slice,wire_length_um,855600
+bre_slice,power_mw,61.648
+bre_slice,setup_slack_ns,0.010042
+bre_slice,synth_cells,29553
+bre_slice,timed_endpoints,45318
+bre_slice,wire_length_um,826570
 bre_top,bench_copies_per_kcycle,4000
 bre_top,bench_first_copy_latency_cycles,8
 bre_top,bench_lookups_per_kcycle,2000

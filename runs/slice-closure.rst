@@ -963,3 +963,64 @@ of overflow on M2 to M5 (9 after the repair on global routes), so the route
 stage needs ``ALLOW_DIRTY_ROUTE=1`` to pass global route; the detailed route
 closes.
 Run H6b is the slice of commit c6c5d2d.
+
+Sign-off of run H6b
+-------------------
+
+Two whole sign-off runs of the slice on run H6b's database (``signoff run
+signoff/bre_slice.toml -j 6``), one after the other. The first found every
+check met and failed only where ``signoff/pending`` still listed the
+routing, DRC, LVS and setup misses of run F ("nothing fails under the
+pending row"); with those rows taken out, the second, with ``--record``,
+wrote ``runs/signoff.csv``::
+
+  PASS  lvs          7 of 7 items passed, 132 s
+  PASS  slack        36 of 36 items passed, 271 s
+  PASS  routing      6 of 6 items passed, 670 s
+  PASS  drc          3 of 3 items passed, 1084 s
+  PASS  mutants      2 of 2 items passed, 1156 s
+  PASS  ir           2 of 2 items passed, 1165 s
+  PASS  clocks       10 of 10 items passed, 2399 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS bre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run F, second ECO
+     - run H6b
+   * - setup at SS
+     - -62.4 ps (stage select)
+     - +10.0 ps (``grant[2]`` to ``u_rx.head_lookup[1]``)
+   * - hold at FF
+     - +1.8 ps
+     - +1.7 ps (a scan hop)
+   * - router markers, shorts
+     - 68, 19
+     - 0, 0
+   * - LVS shorts
+     - 18
+     - 0
+   * - DRC markers (judged rules)
+     - 1
+     - 0
+   * - static IR drop, VDD
+     - 0.42 %
+     - 0.40 %
+   * - port register skew at SS
+     - not recorded here
+     - 12.1 ps (at most 44.4)
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30 (one more proved equivalent), 19 of 20
+   * - cell area
+     - 7,171 um2 (first pass record)
+     - 6,930 um2
+
+The three surviving mutants are those of ``runs/mutant-slice-survivors.rst``.
+The RAM clock check of the project (``make check-ram-clock``) finds two of
+the 16 RAM clock pins 2.1 and 2.2 ps outside the plan's window at SS (the even
+RAMs of neighbors 0 and 1, 72.1 and 72.2 ps before the registers' mean
+against at most 70.0 ps); the sign-off's setup and hold on every RAM path
+pass, and the miss is listed as ``ram_clock``.
