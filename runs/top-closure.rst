@@ -285,3 +285,39 @@ and on the ECO'd design::
 ``make check-top-eco-frozen`` finds the ECO'd design's top layout equal to
 its frozen start (no cell added, moved or resized, no net with other
 wiring), and ``make check-fourstate`` passes on the ECO'd design.
+
+Top on run H6b's slice
+----------------------
+
+The top's back end ran again on the routed views of run H6b (commit
+7fd3140), with two changes in its routed ECO stage (commit 14d2d22) for the
+two slew pins that the last sign-off found at 0.327 ns:
+
+- ``load_slew8540/A`` sat on the scan_en tree, whose BUFx2 drove a 249 um
+  wire across ``u_slice1``. The functional constraints hold scan_en at 0,
+  and slew repair passes over a constant net, so the stage now repairs once
+  more with scan_en free, as the slice's routed ECO stage does.
+- ``u_slice3_bc_credit_take3540/A`` sat at the end of the wire between two
+  fixed crossing repeaters, which the full route had sent 370 um round the
+  congestion over ``u_slice2`` for a 203 um gap. The stage now routes the
+  wire of a held repeater that misses the limit again on its own; on that
+  database it came to 211 um and 106 ps of slew (337 ps before).
+
+On the new slice views the full route placed that wire directly, so the
+stage found no held wire to route again::
+
+  eco: 0 buffers before long wires set to BUFx24, 0 wires of held repeaters to route again
+  eco: 1314 new or resized cells, 2617 nets routed again
+  eco after setup slow: worst 22.4 ps, total 0.0 ps
+  eco after hold fast: worst 12.6 ps, total 0.0 ps
+
+The inner slices' clock pins still come late against the spine's
+registers, as before::
+
+  clock slow: u_slice0 clock pin 138.4 ps + view 333.2 ps = 471.6 ps, 5484 spine registers at 466.2 ps (spread 20.8), gap +5.4 ps
+  clock slow: u_slice1 clock pin 163.3 ps + view 333.2 ps = 496.5 ps, 5484 spine registers at 466.2 ps (spread 20.8), gap +30.4 ps
+  clock slow: u_slice2 clock pin 165.5 ps + view 333.2 ps = 498.7 ps, 5484 spine registers at 466.1 ps (spread 20.8), gap +32.6 ps
+  clock slow: u_slice3 clock pin 136.5 ps + view 333.2 ps = 469.7 ps, 5484 spine registers at 466.1 ps (spread 20.8), gap +3.6 ps
+
+The stage buffers a slice's clock pin only when it is early; a late one
+would need an earlier tap of the top's tree.
