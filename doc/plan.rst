@@ -740,17 +740,18 @@ timing with its own reason, and none of them was taken to reach a size.
      - 142,217
    * - stage pointer copies (4716ac3)
      - 29,553
-     - 25,129
-     - 143,341
+     - 24,973
+     - 143,185
 
 The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
 four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
 taking the stage register out saved its 579 flops but moved the beat's select
 into the FIFO (f753de2). The spine grew by 2,147 cells when the copy ports were registered
 at their pins (dfd8cdb). The stage pointer's copies added 20 flops and their select
-buffers (4716ac3). The requirements give 118,000 as an estimate and
+buffers (4716ac3); the top's synthesis on that commit gave 24,973 cells for
+the same spine RTL, 156 fewer than before. The requirements give 118,000 as an estimate and
 accept N from 3 to 5 once trial synthesis gives the area, so the design keeps
-N = 4 at 143,341 cells, 1.21 times the estimate.
+N = 4 at 143,185 cells, 1.21 times the estimate.
 
 RTL freeze
 ----------
