@@ -18,16 +18,16 @@ bre_slice,wire_length_um,826570
 bre_top,bench_copies_per_kcycle,4000
 bre_top,bench_first_copy_latency_cycles,8
 bre_top,bench_lookups_per_kcycle,2000
-bre_top,cell_area_um2,7008.96
+bre_top,cell_area_um2,6702.28
 bre_top,core_area_um2,85642.2
 bre_top,die_area_um2,160105
 bre_top,excepted_endpoints,1108
 bre_top,exceptions,14
-bre_top,hold_slack_ns,0.012196
+bre_top,hold_slack_ns,0.012533
 bre_top,max_delays_ns,0.888
 bre_top,period_ns,0.888
-bre_top,power_mw,250.347
-bre_top,setup_slack_ns,-0.058999
+bre_top,power_mw,249.814
+bre_top,setup_slack_ns,0.03137
 bre_top,synth_cells,24973
 bre_top,timed_endpoints,39042
-bre_top,wire_length_um,1.15753e+06
+bre_top,wire_length_um,1.0649e+06
