@@ -13,47 +13,45 @@ the four slices. Each slice holds four neighbors and their eight 64x256 mask
 RAMs. A late change, a per-neighbor disable bit, is taken as an ECO on the
 frozen slice ([ECO plan](doc/eco.rst)).
 
-![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-second-eco.png)
+![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-run-h6b.png)
 
-**Not signed off.** No level has a SIGNOFF PASS yet: the slice does not route
-clean and misses setup by 62 ps at SS (see Status). Release 1.0 is not named.
+**`bre_slice` signs off** (SIGNOFF PASS, run H6b). The top and the two ECO
+configurations are in the Status below. Release 1.0 is not named.
 
 ## Targets and results
 
 Figures come from the runs named, on the commit given. Figures on the RAMs
-rest on their typical-only view and are estimates. Run F is the slice layout
-recorded in [runs/slice-closure.rst](runs/slice-closure.rst) (flow commit
-bc23876, RTL 51a0d55); its routed ECO stage as of commit cbfb532 moves the
-grant loads to the input buffers and swaps SLVT cells back to LVT, and the
-sign-off figures below come from that database. The top's routed ECO stage
-of commit 746ca9d was run again on that slice's views; the top is recorded
-in [runs/top-closure.rst](runs/top-closure.rst).
+rest on their typical-only view and are estimates. Run H6b is the slice
+layout recorded in [runs/slice-closure.rst](runs/slice-closure.rst): RTL
+4716ac3 (stage pointer copies), layout flow of commit c6c5d2d (east mouth
+corners kept free of cells, the detailed route run to its end with its
+markers mended, and a setup repair on extracted wires in the routed ECO
+stage). The top's back end ran again on its views with the routed ECO stage
+of commit 14d2d22 ([runs/top-closure.rst](runs/top-closure.rst)). Sign-off
+figures come from the whole runs of the Status table.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `workload`, sign-off bench, commit 51a0d55 |
-| copies per 1,000 cycles | at least 4,000 | 4,000 (3,750 with one neighbor without traffic, a miss) | bench `workload`; ECO bench `disable` ([review C4](doc/design_review.rst)) |
-| first-copy latency | at most 12 cycles | 8 | bench `workload`, commit 51a0d55 |
-| bench at N = 3, 4, 5 | every run passes | 10 of 10 at each | `make bench`, `N=3`, `N=5`, RTL 51a0d55 |
-| mutants | 26 of 30, 14 of 20 | top 30 of 30, 18 of 20; slice 28 of 30, 19 of 20 | sign-off `mutants` of `bre_top` and `bre_slice`, default draw, on the runs of the Status table ([top survivors](runs/mutant-write-wait.rst), [slice survivors](runs/mutant-slice-survivors.rst), one of them proved equivalent by `make prove-return-valid`) |
-| coverage | 90% of lines and branches | top 100% and 99.4%, slice 100% and 100% | sign-off `coverage` of both levels, the same runs |
-| cells, all levels | about 118,000 | 142,217 at synthesis (slice 29,272, top 25,129) | [plan, Size](doc/plan.rst), commit 51a0d55 |
+| lookups per 1,000 cycles | at least 2,000 | 2,000 | sign-off bench, RTL 4716ac3 |
+| copies per 1,000 cycles | at least 4,000 | 4,000; with a neighbor disabled, each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor), and 3,992 with every port loaded | sign-off bench; ECO bench `disable` ([review C4, C5](doc/design_review.rst)) |
+| first-copy latency | at most 12 cycles | 8 | sign-off bench |
+| bench at N = 3, 4, 5 | every run passes | 10 of 10 at N = 4 on RTL 4716ac3; N = 3 and 5 last run on RTL 51a0d55 | `make bench`, `N=3`, `N=5` |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent), 19 of 20; top 30 of 30, 18 of 20 | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | sign-off `coverage` |
+| cells, all levels | about 118,000 | 143,185 at synthesis (slice 29,553, top 24,973) | [plan, Size](doc/plan.rst), RTL 4716ac3 |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan; a 4:1 column floorplan failed global route ([record](runs/slice-strip-aspect.rst)) |
-| scan chains | four a slice, under 2,500 flops | 4 x 2,485 (after the disable ECO 2,486 to 2,489) | `make check-scan-slice`, `make eco-disable-scan-slice`, commit cbfb532 |
-| hold cells on scan hops | a few hundred at most | 330 (40 on functional paths) | routed ECO stage of run F, commit cbfb532 |
-| RAM clock arrival | the plan's window | all 16 pins inside (62.8 to 67.2 ps early at SS, 29.6 to 33.3 at FF) | `make check-ram-clock`, commit cbfb532 |
-| SLVT share | at most 32% of cells at each level | slice 31.0% routed (27.0% placed), top 8.8% | `make check-slvt`, commit cbfb532 |
-| setup slack at SS, sign-off | at least 0 | slice -62.4 ps (-108.3 ps before the grant loads moved), -65.0 ps after the disable ECO; top +22.6 ps, with a minimum period at the slices' clock pins of -77.0 ps (-78.3 ps with the ECO'd slice) from the slice's own miss | whole sign-off runs of all four configurations, commits cbfb532 and 746ca9d |
-| hold slack at FF, sign-off | at least 0 | slice +1.8 ps, +1.7 ps after the disable ECO; top +11.4 ps | the same runs |
-| flat timing across both levels | setup and hold at least 0; interface clocks in the plan's window | frozen design: setup -66.7 ps at SS, hold +1.8 ps at FF, 7 of 40 interface corners outside the window; ECO'd design: setup -68.4 ps, hold +1.7 ps, 8 of 40 outside | `make check-flat-timing` and `make checks-eco` on the sign-off runs above |
-| detailed-route violations | none | slice 66 after its routed ECO stage (sign-off: 68 rule markers and 19 shorts), top 0 | the sign-off runs above |
-| LVS | clean | slice 18 shorts (39 after the disable ECO), top clean | the same runs |
-| DRC | clean | slice 1 marker (4 after the disable ECO), top 13 markers, all of them the slices' own | the same runs |
-| static IR drop | slice 1%, top 2% | slice 0.42% (2.9 mV), top 1.00% (7.0 mV), fed over every M9 pin shape | the same runs |
-| disable ECO: cells added, moved, nets rerouted | at most 150, 0, 600 | 128, 0, 213 by the stage; sign-off counts 4,130 rerouted nets, the router having reworked the frozen slice's unfinished spots (a miss) | `make layout-eco`, sign-off `bre_slice-eco`, commit cbfb532 |
-| ECO'd design, sign-off | SIGNOFF PASS | not signed off at either configuration (below) | whole sign-off runs of the ECO configurations |
-
+| scan chains | four a slice, under 2,500 flops | 4 x 2,490 (after the disable ECO 2,490 to 2,496) | `make check-scan-slice`, `make eco-disable-scan-slice` |
+| hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
+| RAM clock arrival | the plan's window | 14 of 16 pins inside; the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b |
+| SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 9.5% routed | `make check-slvt` |
+| setup slack at SS, sign-off | at least 0 | slice +10.0 ps; top +31.4 ps, minimum period at the slices' clock pins +7.1 ps | whole sign-off runs (Status) |
+| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +12.5 ps | the same runs |
+| detailed-route violations | none | slice 0, top 0 | the same runs |
+| LVS | clean | slice and top clean | the same runs |
+| DRC | clean | slice and top clean (no marker beyond the rules that stock blocks break) | the same runs |
+| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV), fed over every M9 pin shape | the same runs |
+| flat timing across both levels | setup and hold at least 0; interface clocks in the plan's window | setup +10.8 ps at SS, hold +1.7 ps at FF; 6 of 40 interface corners outside the window (a miss) | `make check-flat-timing` on the sign-off runs |
 
 ## Documents
 
@@ -88,26 +86,31 @@ Verilator, OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
 
 ## Status
 
-The figures above come from the commits that the table names. No level is
-signed off: no run below ends in SIGNOFF PASS, and every miss stands in
-[signoff/pending](signoff/pending).
-
-Whole sign-off runs on the final layouts, one after another on this
-commit's flow (the slice's routed ECO stage of commit cbfb532, the top's of
-746ca9d):
+Whole sign-off runs, one after another, on run H6b's slice (layout flow of
+commit c6c5d2d, RTL 4716ac3) and the top built on its views (routed ECO
+stage of commit 14d2d22):
 
 | configuration | verdict | passed | failing or open checks |
 | --- | --- | --- | --- |
-| `bre_slice` | SIGNOFF FAIL | 24 | drc (1 V4 marker at a channel mouth), routing (68 markers, 19 shorts), lvs (18 shorts), slack (setup -62.4 ps), record |
-| `bre_top` | SIGNOFF FAIL | 25 | record (figures differ from the first pass's record; the pending row was added after the run), drc (13 markers, all inside the slices), slack (minimum period -77.0 ps at the slices' clock pins, from the slice's miss; setup +22.6 ps), electrical (2 pins at 0.327 ns), levels |
-| `bre_slice-eco` | SIGNOFF OPEN | 20 (frozen among them) | bench (`+test=disable`, rate 3.75), and with it coverage, mutants and gatesim; routing, drc (4 markers), lvs (39 shorts), slack (-65.0 ps), goals (nets rerouted 4,130 against 600), record |
-| `bre_top-eco` | SIGNOFF OPEN | 20 (lvs, routing, ir, clocks among them) | bench (`+test=disable`) and with it coverage, mutants and gatesim; frozen and goals (refused by the command, see below); drc (25 markers, all inside the ECO'd slices), slack (minimum period -78.3 ps at the slices' clock pins; setup +22.0 ps), electrical (2 pins at 0.327 ns), levels, record |
+| `bre_slice` | SIGNOFF PASS | 28 | none; setup +10.0 ps at SS, hold +1.7 ps at FF, no router marker, LVS short or judged DRC marker, IR 0.40% |
+| `bre_top` | SIGNOFF PASS | 29 | none; setup +31.4 ps at SS, minimum period at the slices' clock pins +7.1 ps, hold +12.5 ps at FF, worst slew 0.262 ns, IR 1.00% (7.0 mV), mutants 30 of 30 and 18 of 20, coverage 100% and 99.4% |
+| `bre_slice-eco` | running at this commit | | |
+| `bre_top-eco` | not run yet on these layouts | | |
 
-The top's frozen check is one that the sign-off command refuses here: the
-ECO leaves the top's layout as it is, and the command will not compare a
-layout with itself. That row of `signoff/pending` is a `tool:` row, and
-`make check-top-eco-frozen`, part of `make checks-eco`, compares the two
-DEFs in its place (seen to fail on `tests/cases/frozen_def_bad.sed`).
+Both levels were recorded with `--record` into
+[runs/signoff.csv](runs/signoff.csv). The sign-off lines are in
+[runs/slice-closure.rst](runs/slice-closure.rst) and
+[runs/top-closure.rst](runs/top-closure.rst).
+
+The project's own checks on the same databases:
+
+| check | result |
+| --- | --- |
+| `make own-checks` | 5 of 6 pass: scan shift of both levels, four-state reset, SLVT share, utilization; the RAM clock arrival misses the plan's window on 2 of 16 pins by 2.2 ps at most |
+| `make check-flat-timing` | setup +10.8 ps at SS and hold +1.7 ps at FF pass; 6 of 40 interface corners lie outside the port-register window (a miss) |
+| `make eco-disable-eq-slice`, `eco-disable-scan-slice`, `check-top-eco-frozen` | the ECO'd routed slice is equivalent to the patched RTL, its four chains shift, and the top's layout under the ECO equals its frozen start |
+| `make eq-slice` | the placed slice is equivalent to its RTL |
+| `make handoff` | all 24 views rebuilt from these databases |
 
 Closed:
 
@@ -116,56 +119,53 @@ Closed:
   proofs that the surviving crossbar mutant and the slice's surviving return
   lane mutant are equivalent (`make prove-granted-term`, `make
   prove-return-valid`).
-- The slice's write data timed over two cycles behind a one-cycle write wait
-  (the first pass missed there by 302 ps), scan chains reordered by clock
-  leaf after the tree (hold cells on scan hops from 5,047 to 330), RAM clock
-  drivers in pockets of the edge gaps (every RAM clock inside its window),
-  and the grant's pop loads moved to the input buffers in the routed ECO
-  stage (setup -108.3 to -62.4 ps). The slice routes with 66 router
-  violations against 2,138.
-- SLVT share: the routed ECO stage swaps slack-rich SLVT cells to LVT
-  (slice 37.7% to 31.0%).
-- The top: repeaters across the inner slices, margins obstructed, scan port
-  buffers, the scan_en tree kept, M6 straps over the slices' centre line and
-  edges (static IR 2.17% to 1.00%); its own paths meet setup and hold.
+- Slice closure (issue classes 1 to 4 of the closure plan): the write data
+  timed over two cycles behind a one-cycle write wait, scan chains reordered
+  by clock leaf after the tree, RAM clock drivers in pockets of the edge
+  gaps, the grant's pop loads at the input buffers, six copies of the stage
+  pointer (review C6), cells kept out of the east channel's band-side mouth
+  corners, the detailed route run to its end with its markers mended, and a
+  setup repair on extracted wires in the routed ECO stage. The slice routes
+  with no violation and meets setup and hold at sign-off.
+- The top: repeaters across the inner slices, scan port buffers, the
+  scan_en tree, M6 straps over the slices (static IR 2.17% to 1.00%), slew
+  repair with scan_en free and the held crossing wires routed again.
+- Review C4: the ECO bench's rate check expected more than its traffic
+  offers; it now expects each port's share, and a new case keeps every port
+  loaded.
 - The neighbor disable as an ECO: specification, review (E1 to E11), patch
-  in `eco/`, model and two bench runs, a scripted stage on the routed slice
-  (128 cells, none moved, equivalent to the patched RTL), its own sign-off
-  configurations, and `make signoff` running all of it.
-- Hand-off views (`make handoff`, all 24 built from the databases above),
-  pin order tables and integration notes.
+  in `eco/` (rebased on the stage pointer copies), model and bench runs, a
+  scripted stage on the routed slice (143 cells added, none moved, 237 nets
+  routed again, 0 router markers), equivalent to the patched RTL.
+- Hand-off views, pin order tables and integration notes.
 
 Open:
 
-- The slice misses setup by 62 ps at SS on the stage select into the queue
-  entries, and its route leaves short spots at one channel mouth. The top
-  inherits the miss as a minimum period at the slices' clock pins.
+- The ECO configurations' sign-off runs on these layouts (table above).
+- The RAM clock arrival: two RAM clock pins 2.1 and 2.2 ps outside the plan's
+  window at SS (`ram_clock` in `signoff/pending`).
+- Six of the 40 interface corners of flat timing lie outside the plan's
+  window: the inner slices' clock pins come about 30 ps late against the
+  spine's registers at SS (`flat_timing`).
+- The allocator idles a port refused at its slice for that cycle (review C5,
+  `copy_rate`): up to 2.5% of a port's copies under loaded traffic drawn anew
+  every cycle. A second chance for refused ports would close it at about
+  15 ps of the spine's time.
 - Two of the slice's surviving mutants (a RAM enable stuck at 1 and the
   write wait inverted) change only the timing of a RAM write. The sign-off
   bench cannot see them; the write-wait checker of `make bench` catches both
   (`make check-write-wait-bad WRITE_WAIT_CASE=...`), and no formal proof was
   reached ([record](runs/mutant-slice-survivors.rst)).
-- The copy rate drops to 3.75 a cycle when one neighbor has no traffic
-  (single-round allocator, review C4); the ECO bench's `disable` run fails on
-  it and stays in as a listed miss.
-- Two slew pins at the top (0.327 ns against 0.32 ns) on wires across the
-  slices.
-- Seven of the 40 interface corners of flat timing lie outside the plan's
-  window.
-- The strip is 4.64 to 1 against about 4 to 1.
+- The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`).
+- The route stage still needs `ALLOW_DIRTY_ROUTE=1` to pass global route,
+  which reports 6 to 9 tracks of overflow before the detailed route closes.
 - `make signoff` has not been run whole from a clean checkout: its stages
-  were run one by one on this commit's flow (with the frozen stages taken as
-  they stood where only their reports changed), and the sign-off command
-  once on each configuration.
-- Release 1.0 waits for closure; these layouts are the best routed
-  databases, not a release.
+  were run one by one on this commit's flow, and the sign-off command once
+  on each configuration.
+- Release 1.0 waits for the ECO configurations and the misses above.
 
-On the databases above, `make own-checks` passed scan shift of both levels,
-four-state reset, the SLVT share, utilization and the RAM clock arrival.
-Checks that the sign-off command does not make run in `make own-checks`,
-`make check-flat-timing` and, for the ECO, `make checks-eco`: scan shift of
-every chain, a four-state simulation of the reset, the SLVT share, the
-slice's utilization, the RAM clock arrival, flat timing across both levels
-with the clock arrivals at every slice interface, and the comparison of the
-top's layout under the ECO with its frozen start.
-
+The top's frozen check under the ECO is one that the sign-off command
+refuses: the ECO leaves the top's layout as it is, and the command will not
+compare a layout with itself. That row of `signoff/pending` is a `tool:`
+row, and `make check-top-eco-frozen`, part of `make checks-eco`, compares the
+two DEFs in its place (seen to fail on `tests/cases/frozen_def_bad.sed`).
