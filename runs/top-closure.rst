@@ -321,3 +321,25 @@ registers, as before::
 
 The stage buffers a slice's clock pin only when it is early; a late one
 would need an earlier tap of the top's tree.
+
+One whole sign-off run of the top with ``--record`` (``signoff run
+signoff/bre_top.toml -j 6 --record``), after the slice's own run had passed::
+
+  PASS  electrical   13 of 13 items passed, 249 s
+  PASS  slack        36 of 36 items passed, 250 s
+  PASS  routing      6 of 6 items passed, 347 s
+  PASS  lvs          7 of 7 items passed, 395 s
+  PASS  ir           2 of 2 items passed, 552 s
+  PASS  mutants      2 of 2 items passed, 1076 s
+  PASS  drc          3 of 3 items passed, 1774 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS bre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +31.4 ps at SS (``u_slice0/req_count[0]`` into the allocator's
+port pointer), the minimum period at the slices' clock pins +7.1 ps, hold
++12.5 ps at FF, the worst slew 0.262 ns, and static IR drop 1.00 % (7.0 mV).
+Flat timing across both levels (``make check-flat-timing``) meets setup and
+hold; the interface clocks do not all fall in the window::
+
+  PASS  flat timing: worst setup 10.8 ps, worst hold 1.7 ps over 4 corner and mode sessions
+  FAIL  flat timing interfaces: 6 of 40 interface corners outside the window (u_slice0 broadcast, u_slice1 broadcast, u_slice2 broadcast, u_slice3 count, u_slice3 credit, u_slice3 return)
