@@ -51,6 +51,7 @@ figures come from the whole runs of the Status table.
 | LVS | clean | slice and top clean | the same runs |
 | DRC | clean | slice and top clean (no marker beyond the rules that stock blocks break) | the same runs |
 | static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV), fed over every M9 pin shape | the same runs |
+| disable ECO: cells added, moved, nets rerouted | at most 150, 0, 600 | 143, 0, 1,792 (the stage routed 237; a miss) | sign-off `bre_slice-eco` on run H6b |
 | flat timing across both levels | setup and hold at least 0; interface clocks in the plan's window | setup +10.8 ps at SS, hold +1.7 ps at FF; 6 of 40 interface corners outside the window (a miss) | `make check-flat-timing` on the sign-off runs |
 
 ## Documents
@@ -94,10 +95,10 @@ stage of commit 14d2d22):
 | --- | --- | --- | --- |
 | `bre_slice` | SIGNOFF PASS | 28 | none; setup +10.0 ps at SS, hold +1.7 ps at FF, no router marker, LVS short or judged DRC marker, IR 0.40% |
 | `bre_top` | SIGNOFF PASS | 29 | none; setup +31.4 ps at SS, minimum period at the slices' clock pins +7.1 ps, hold +12.5 ps at FF, worst slew 0.262 ns, IR 1.00% (7.0 mV), mutants 30 of 30 and 18 of 20, coverage 100% and 99.4% |
-| `bre_slice-eco` | running at this commit | | |
-| `bre_top-eco` | not run yet on these layouts | | |
+| `bre_slice-eco` | SIGNOFF FAIL | 28 (frozen among them) | goals: 1,792 nets rerouted against at most 600 (143 cells added, none moved); setup +7.5 ps, hold +1.3 ps, routing, LVS and DRC clean |
+| `bre_top-eco` | SIGNOFF FAIL | 27 | levels (the ECO'd slice's run says FAIL on its rerouted net count; the pending row was added after this run); frozen and goals refused by the command (`tool:` rows, below); setup +30.9 ps, hold +12.5 ps, routing, LVS and DRC clean |
 
-Both levels were recorded with `--record` into
+All four runs were made with `--record` into
 [runs/signoff.csv](runs/signoff.csv). The sign-off lines are in
 [runs/slice-closure.rst](runs/slice-closure.rst) and
 [runs/top-closure.rst](runs/top-closure.rst).
@@ -108,7 +109,7 @@ The project's own checks on the same databases:
 | --- | --- |
 | `make own-checks` | 5 of 6 pass: scan shift of both levels, four-state reset, SLVT share, utilization; the RAM clock arrival misses the plan's window on 2 of 16 pins by 2.2 ps at most |
 | `make check-flat-timing` | setup +10.8 ps at SS and hold +1.7 ps at FF pass; 6 of 40 interface corners lie outside the port-register window (a miss) |
-| `make eco-disable-eq-slice`, `eco-disable-scan-slice`, `check-top-eco-frozen` | the ECO'd routed slice is equivalent to the patched RTL, its four chains shift, and the top's layout under the ECO equals its frozen start |
+| `make eco-disable-eq-slice`, `eco-disable-scan-slice`, `check-top-eco-frozen`, `check-fourstate` and `check-flat-timing` on the ECO'd design | the ECO'd routed slice is equivalent to the patched RTL, its four chains shift, the top's layout under the ECO equals its frozen start, the four-state reset passes, and flat timing meets setup (+7.7 ps) and hold (+1.4 ps) with the same 6 of 40 interface corners outside the window |
 | `make eq-slice` | the placed slice is equivalent to its RTL |
 | `make handoff` | all 24 views rebuilt from these databases |
 
@@ -141,7 +142,9 @@ Closed:
 
 Open:
 
-- The ECO configurations' sign-off runs on these layouts (table above).
+- The disable ECO's count of rerouted nets: 1,792 against at most 600
+  (`bre_slice-eco:goals`); the router moves neighbouring wires to make way
+  for the 237 nets that the stage routes again.
 - The RAM clock arrival: two RAM clock pins 2.1 and 2.2 ps outside the plan's
   window at SS (`ram_clock` in `signoff/pending`).
 - Six of the 40 interface corners of flat timing lie outside the plan's
