@@ -564,6 +564,46 @@ before they were committed.
      - 0
      - 19,454
      - 0e48805 (merged as c6c5d2d)
+   * - `H6b, sign-off <slice-closure.rst>`_
+     - slice
+     - sign-off (bre_slice), SIGNOFF PASS
+     - +10.0
+     - 0
+     - +1.7
+     - 9
+     - 0
+     - 6,930 cells
+     - c6c5d2d, RTL 4716ac3
+   * - `top on run H6b, sign-off <top-closure.rst>`_
+     - top
+     - sign-off (bre_top), SIGNOFF PASS
+     - +31.4 (minimum period +7.1)
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 160,105 (die)
+     - 14d2d22
+   * - `disable ECO on run H6b, sign-off <slice-eco.rst>`_
+     - slice
+     - sign-off (bre_slice-eco), goals missed
+     - +7.5
+     - 0
+     - +1.3
+     - 9
+     - 0
+     - 143 cells added
+     - c6c5d2d + eco/
+   * - `top with that ECO'd slice, sign-off <top-closure.rst>`_
+     - top
+     - sign-off (bre_top-eco)
+     - +30.9 (minimum period +5.0)
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 160,105 (die)
+     - 14d2d22
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
