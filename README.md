@@ -15,8 +15,10 @@ frozen slice ([ECO plan](doc/eco.rst)).
 
 ![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-run-h6b.png)
 
-**`bre_slice` signs off** (SIGNOFF PASS, run H6b). The top and the two ECO
-configurations are in the Status below. Release 1.0 is not named.
+**`bre_slice` and `bre_top` sign off** (SIGNOFF PASS on run H6b, figures
+recorded). The disable ECO's configurations do not yet: the ECO'd slice
+passes every check but its count of rerouted nets (see Status). Release 1.0
+is not named.
 
 ## Targets and results
 
