@@ -135,3 +135,13 @@ windows around them, so 1,792 nets differ from the frozen start against at
 most 600. It stands in ``signoff/pending``; keeping the router off the
 frozen wires, for example by routing the ECO's nets alone with the others
 held, is the next thing to try.
+
+Two trials on the rerouted net count, in a scratch build of the same stage
+(the project's DEF comparison, ``checks/def_frozen.py``, counts 1,795 nets
+with other wiring for the committed stage, against the sign-off's 1,792):
+marking every net that the stage does not touch as dont-touch in the
+database during the route, and then also leaving out the mending of the
+router's markers, both gave 1,795 again, the second with 8 router violations
+left. A net that the stage did not touch (``_00009_``) gains an M5 jog and M4
+patches beside the new wires, so the detailed router reworks its neighbours
+whatever the database's flag says. Neither trial was kept.
