@@ -15,3 +15,24 @@ proc hook_routed_timing {dir} {
     -route_args {-bottom_routing_layer M2 -top_routing_layer M5}
   puts "route markers left after the routed timing repair: [finish_route]"
 }
+
+# DISABLE ECO'S ROUTE
+# The nets that the ECO does not touch are routed first and give way last,
+# so that the new nets go round their wires where they can.
+proc hook_eco_route_flags {untouched} {
+  return [list -first_nets $untouched]
+}
+
+# Nets named in the markers of the router's rule check of the routed design,
+# which routes nothing; the report goes to the file given.
+proc hook_marker_nets {report} {
+  detailed_route -check_only -output_drc $report -bottom_routing_layer M2 -top_routing_layer M5 -verbose 0
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set nets $name 1
+  }
+  return [dict keys $nets]
+}
