@@ -172,7 +172,10 @@ ci-check-floorplan-slice: check-floorplan-slice
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level, the slice first, and the project's own checks. Every step runs even
-# when one before it failed, and the last line counts them.
+# when one before it failed, and the last line counts them. SIGNOFF_FLAGS
+# passes options to each sign-off run, such as --record, which writes its
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := layout-slice layout-top layout-eco signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
     own-checks check-flat-timing checks-eco
 
@@ -193,10 +196,10 @@ layout-slice: gds-slice views-routed-slice timing-slice
 layout-top: gds-top timing-top picture-top-final
 
 signoff-slice:
-	signoff run signoff/bre_slice.toml -j $(THREADS)
+	signoff run signoff/bre_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/bre_top.toml -j $(THREADS)
+	signoff run signoff/bre_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # NEIGHBOR DISABLE ECO
 # The ECO's stage on the frozen routed slice, its GDS, views and timing, and
@@ -209,10 +212,10 @@ layout-eco: eco-disable-slice eco-disable-gds-slice eco-disable-views-slice eco-
     eco-disable-gds-top eco-disable-timing-top
 
 signoff-slice-eco: rtl-eco synth-slice-eco
-	signoff run signoff/bre_slice_eco.toml -j $(THREADS)
+	signoff run signoff/bre_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-eco: rtl-eco
-	signoff run signoff/bre_top_eco.toml -j $(THREADS)
+	signoff run signoff/bre_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 checks-eco: rtl-eco
 	@failed=0; \

@@ -145,3 +145,97 @@ router's markers, both gave 1,795 again, the second with 8 router violations
 left. A net that the stage did not touch (``_00009_``) gains an M5 jog and M4
 patches beside the new wires, so the detailed router reworks its neighbours
 whatever the database's flag says. Neither trial was kept.
+
+The rerouted net count: frozen wires put back
+---------------------------------------------
+
+Ten trials of the disable stage on run H6b's routed slice, each in a scratch
+build from the same inputs at four threads, counted by comparing the DEF
+with the frozen start (nets whose wiring differs, new nets included; the
+sign-off counted 1,792 where this count gives 1,795). In the committed
+stage's route, the first pass of the detailed router leaves 1,631 markers,
+nearly all shorts of the new nets against frozen wires, and the passes that
+mend them move the neighbours. Where the moved nets lie: 476 of 1,558
+within 2 um of a new cell, where the cell's pins need Metal2 that frozen
+wires hold, and 1,281 within 1 um of a new or touched net's wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - cells added
+     - nets rerouted
+     - setup / hold after (ps)
+   * - committed stage (ee7bb42)
+     - 143
+     - 1,795
+     - +3.0 / +1.5
+   * - untouched nets routed first and giving way last
+     - 143
+     - 998
+     - +2.8 / +1.5
+   * - and the frozen wires put back where no marker names them
+       (clock nets left out by mistake)
+     - 143
+     - 787
+     - +3.4 / +1.4
+   * - and free sites under 3 or more Metal2 tracks held while the new cells
+       are legalized
+     - 154
+     - 694
+     - +4.7 / +1.4
+   * - the same at 2 or more tracks
+     - 160
+     - 530
+     - +3.4 / +1.4
+   * - 2 tracks, setup margin 30 ps instead of 50
+     - 161
+     - 623
+     - +1.8 / +1.3
+   * - 2 tracks, setup repair without buffers
+     - 151
+     - 595
+     - +3.9 / +1.3
+   * - 2 tracks, no buffers, each new flop spliced ahead of a scan flop on
+       its own clock leaf (committed)
+     - 127
+     - 663
+     - +2.4 / +1.3
+   * - the same at 3 tracks
+     - 125
+     - 649
+     - +3.3 / +1.4
+   * - the committed stage with the two disable inverters placed at their
+       flops
+     - 130
+     - 789
+     - +3.2 / +1.4
+
+What each step changed. Routing the untouched nets first (the router's
+``-first_nets``, through a hook) halves the moved neighbours. Putting back
+the frozen wires works round by round: every untouched net takes its frozen
+wires again, the router's rule check (``detailed_route -check_only``, a
+hook) names the nets in its markers, and those that hold frozen wires take
+their routed ones again, until no marker names one; two frozen wires cannot
+meet in a marker, so the nets left routed anew are exactly those forced by
+the new wires and by the routed wires of other forced nets. The check is
+that of the router, and the sign-off's DRC and routing checks judge the
+result. Holding the busy free sites keeps the new cells off frozen Metal2:
+the moved nets within 2 um of a new cell fell from about 230 to about 80.
+The setup repair's buffers (eleven) left the worst new path where sizing
+alone left it (-10.3 ps on global routes, +33.8 ps once routed), and 23 hold
+buffers mended three scan hops whose new flop stood ahead of a flop on
+another clock leaf; splicing on the same leaf needs none. Both cut cells
+and new nets, and both are kept.
+
+The counts between trials that differ in a few cells spread by about 70
+nets either way (530 to 663 for the last five), as the router's first pass
+and the marker passes differ. The committed stage gives 663 rerouted nets
+against at most 600, with 127 cells added against at most 150. The nets
+left routed anew gather round the lookup gates and the two disable
+inverters in the middle of the band (116 of 443 nearest the inverters):
+the band's routing is full there, and the trial that moved the inverters
+to their flops moved more nets, not fewer. The miss stands in
+``signoff/pending`` with this figure; the next thing to try is fewer new
+nets in the band, such as lookup gates that take the disable bit from a
+register beside them.

@@ -29,6 +29,104 @@ report_slack "disable before"
 # CELLS AND WIRES BEFORE THE EDIT
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# FREE SITES AND THE WIRES OVER THEM
+# A new cell reaches its pins from Metal2 (by a via from Metal1), so a free
+# site under frozen Metal2 wires can only take a cell whose pins push those
+# wires aside, and the router then moves the nets that own them. Before the
+# fillers go, each free site is counted by the Metal2 tracks of signal wires
+# (and the vias that land on Metal2) above it; while the new cells are
+# legalized, the sites under two or more such tracks are held by blockers of
+# the filler's own size, so that the cells go to the nearest free sites with
+# room for their pins (runs/slice-eco.rst).
+set busy_tracks 2
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set rows_bottom [tcl::mathfunc::min {*}[lmap row $rows {lindex [$row getOrigin] 1}]]
+array set metal2_shapes {}
+set shape_itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $shape_itr begin [$net getWire]
+  while {[$shape_itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} {
+        continue
+      }
+    } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+      continue
+    }
+    set middle [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    lappend metal2_shapes([expr {($middle - $rows_bottom) / $row_height}]) [list [$shape xMin] [$shape xMax] $middle]
+  }
+}
+set busy_sites {}
+set free_site_count 0
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr free_site_count
+  set box [$inst getBBox]
+  set row [expr {([$box yMin] - $rows_bottom) / $row_height}]
+  set tracks {}
+  if {[info exists metal2_shapes($row)]} {
+    foreach item $metal2_shapes($row) {
+      lassign $item low high middle
+      if {$low < [$box xMax] && $high > [$box xMin]} {
+        dict set tracks $middle 1
+      }
+    }
+  }
+  if {[dict size $tracks] >= $busy_tracks} {
+    lappend busy_sites [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+array unset metal2_shapes
+puts "disable: [llength $busy_sites] of $free_site_count free sites lie under $busy_tracks or more Metal2 tracks of signal wires"
+
+# Legalizes the new cells with the busy free sites held, but for those under
+# a new cell that is already in place (given), and without them where the
+# new cells do not fit so.
+proc legalize_new_cells {placed} {
+  global block busy_sites db
+  set boxes [lmap inst $placed {$inst getBBox}]
+  set blockers {}
+  foreach site $busy_sites {
+    lassign $site master x y orient x_low y_low x_high y_high
+    set covered 0
+    foreach box $boxes {
+      if {$x_low < [$box xMax] && $x_high > [$box xMin] && $y_low < [$box yMax] && $y_high > [$box yMin]} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set blocker [odb::dbInst_create $block [$db findMaster $master] "disable_busy_site_[llength $blockers]"]
+    $blocker setOrient $orient
+    $blocker setLocation $x $y
+    $blocker setPlacementStatus FIRM
+    lappend blockers $blocker
+  }
+  set failed [catch {detailed_placement} message]
+  foreach blocker $blockers {
+    odb::dbInst_destroy $blocker
+  }
+  if {$failed} {
+    puts "disable: the new cells do not fit the free sites with room for their pins ($message); all free sites taken"
+    detailed_placement
+  } else {
+    puts "disable: new cells legalized with [llength $blockers] busy free sites held"
+  }
+}
+
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -38,6 +136,29 @@ set wire_lengths {}
 foreach net [$block getNets] {
   dict set wire_lengths [$net getName] [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
 }
+
+# COPIES OF THE FROZEN WIRES
+# Each signal net's wires are copied before the edit, so that a net which the
+# router moves to make way can take its frozen wires back where they fit (see
+# RESTORED WIRES). A copy is kept on a net of its own without pins, detached,
+# so that no step sees it, and those nets go before the outputs are written.
+set copy_nets {}
+proc copy_wire {wire} {
+  global block copy_nets
+  set holder [odb::dbNet_create $block "disable_wire_copy_[llength $copy_nets]"]
+  lappend copy_nets $holder
+  set copy [odb::dbWire_create $holder]
+  $copy append $wire
+  $copy detach
+  return $copy
+}
+set frozen_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    dict set frozen_wires [$net getName] [copy_wire [$net getWire]]
+  }
+}
+puts "disable: wires of [dict size $frozen_wires] nets copied"
 global_route -start_incremental
 
 # NETS AND CELLS OF THE EDIT
@@ -770,7 +891,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+legalize_new_cells {}
+set first_cells $added
 foreach inst $locked {
   $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 3]
 }
@@ -783,8 +905,12 @@ foreach inst $added {
 puts [format "disable: %d new cells placed, farthest %.1f um from its first place" [llength $added] [to_microns $farthest]]
 
 # SCAN
-# Each new flop goes into the chain just ahead of the nearest existing scan
-# flop, taking over that flop's scan input and enable. The chain file of
+# Each new flop goes into the chain just ahead of the nearest scan flop on
+# its own clock leaf (the nearest scan flop at all where the leaf has none),
+# taking over that flop's scan input and enable. On one leaf the two hops
+# keep the hold margin that the chain had there; ahead of the nearest flop
+# of another leaf, three hops missed hold by up to 16.5 ps and took 23 hold
+# buffers on the new nets (runs/slice-eco.rst). The chain file of
 # placement is copied with the new flops in their places.
 set chain_file [open $::env(FLOW_SCAN_CHAINS)]
 set chain_lines [lrange [split [string trimright [read $chain_file] \n] \n] 1 end]
@@ -811,12 +937,21 @@ set spliced {}
 foreach name $new_registers {
   set flop [dict get $cell_of $name]
   set place [location_of $flop]
+  set leaf [[$flop findITerm CLK] getNet]
   set best ""
-  foreach entry $scan_flops {
-    lassign $entry inst location
-    set gap [distance $location $place]
-    if {$best eq "" || $gap < [lindex $best 1]} {
-      set best [list $inst $gap]
+  foreach same_leaf {1 0} {
+    foreach entry $scan_flops {
+      lassign $entry inst location
+      if {$same_leaf && [[$inst findITerm CLK] getNet] ne $leaf} {
+        continue
+      }
+      set gap [distance $location $place]
+      if {$best eq "" || $gap < [lindex $best 1]} {
+        set best [list $inst $gap]
+      }
+    }
+    if {$best ne ""} {
+      break
     }
   }
   set next [lindex $best 0]
@@ -899,13 +1034,15 @@ foreach net [$block getNets] {
 # came out about 50 ps better than extraction on the new nets, so setup is
 # repaired to that margin. No new cell is made smaller: on a layout that
 # misses elsewhere, repair would shrink the source buffers to ease the
-# failing paths of their trees, at the new paths' cost.
+# failing paths of their trees, at the new paths' cost. Setup repair sizes
+# and adds no buffer: its eleven buffers left the worst new path where
+# sizing alone left it (-10.3 ps on global routes, +33.8 ps once routed).
 set setup_margin 50.0
 set hold_margin 0.0
 repair_design
 if {[new_cell_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-    -skip_cell_moves -skip_size_down
+    -skip_cell_moves -skip_size_down -skip_buffering
 }
 if {[new_cell_slack min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
@@ -933,7 +1070,7 @@ foreach inst [$block getInsts] {
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
-detailed_placement
+legalize_new_cells $first_cells
 foreach inst $locked {
   $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 3]
 }
@@ -979,9 +1116,19 @@ set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+# The nets that this stage does not touch give way last, where the router
+# has a way to say so (a hook); the new nets then go round them.
+set untouched_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [dict exists $frozen_wires [$net getName]]
+      && ![dict exists $touched [$net getName]]} {
+    lappend untouched_nets [$net getName]
+  }
+}
+set eco_route_flags [run_hook eco_route_flags $untouched_nets]
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
-    detailed_route {*}[detailed_route_flags] -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+    detailed_route {*}[detailed_route_flags] {*}$eco_route_flags -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
   } message]
   if {!$failed} {
     break
@@ -1008,6 +1155,57 @@ for {set attempt 1} {1} {incr attempt} {
   puts "disable: route stopped on [llength $blocked] pins without access, their nets are routed again"
 }
 run_hook after_detailed_route
+
+# RESTORED WIRES
+# The router moves wires of nets that this stage did not touch, to make way
+# for the new ones and to mend its markers. Each such net takes its frozen
+# wires back, and the nets in a marker of the router's rule check that hold
+# their frozen wires take the routed ones again, round by round, until no
+# marker names a net with its frozen wires. Two frozen wires cannot meet in
+# a marker, as the frozen layout was clean. The check is the router's own,
+# through a hook; without one the routed wires stay.
+set routed_wires {}
+set restored {}
+set restore_rounds 0
+if {[info commands hook_marker_nets] eq ""} {
+  puts "disable: no rule check for restored wires, the routed wires stay"
+} else {
+  foreach name $untouched_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set routed_wires $name [copy_wire [$net getWire]]
+    odb::dbWire_destroy [$net getWire]
+    [dict get $frozen_wires $name] attach $net
+    dict set restored $name 1
+  }
+  for {set round 1} {$round <= 20} {incr round} {
+    set marker_nets [run_hook marker_nets $out_dir/restore_check_$round.rpt]
+    set reverted 0
+    foreach name $marker_nets {
+      if {[dict exists $restored $name]} {
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        [dict get $routed_wires $name] attach $net
+        dict unset restored $name
+        incr reverted
+      }
+    }
+    puts "disable: restore round $round, [llength $marker_nets] nets in markers, $reverted take their routed wires again"
+    if {$reverted == 0} {
+      set restore_rounds $round
+      break
+    }
+  }
+  if {$restore_rounds == 0} {
+    error "restored wires still meet markers after 20 rounds"
+  }
+}
+foreach net $copy_nets {
+  odb::dbNet_destroy $net
+}
+puts "disable: [dict size $restored] untouched nets hold their frozen wires after $restore_rounds rounds"
 check_antennas -report_file $out_dir/antennas.rpt
 filler_placement $fillers
 global_connect
