@@ -17,8 +17,10 @@ frozen slice ([ECO plan](doc/eco.rst)).
 
 **`bre_slice` and `bre_top` sign off** (SIGNOFF PASS on run H6b, figures
 recorded). The disable ECO's configurations do not yet: the ECO'd slice
-passes every check but its count of rerouted nets (see Status). Release 1.0
-is not named.
+passed every check but its count of rerouted nets (see Status), and the
+stage of commit e19f2db, which puts back the frozen wires that its route
+moved, still misses that count in a scratch run (663 against 600). Release
+1.0 is not named.
 
 ## Targets and results
 
@@ -53,7 +55,7 @@ figures come from the whole runs of the Status table.
 | LVS | clean | slice and top clean | the same runs |
 | DRC | clean | slice and top clean (no marker beyond the rules that stock blocks break) | the same runs |
 | static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV), fed over every M9 pin shape | the same runs |
-| disable ECO: cells added, moved, nets rerouted | at most 150, 0, 600 | 143, 0, 1,792 (the stage routed 237; a miss) | sign-off `bre_slice-eco` on run H6b |
+| disable ECO: cells added, moved, nets rerouted | at most 150, 0, 600 | 127, 0, 663 (a miss) by the DEF comparison of [runs/slice-eco.rst](runs/slice-eco.rst); the stage of ee7bb42 gave 143, 0, 1,792 at sign-off | scratch run of the stage of e19f2db on run H6b |
 | flat timing across both levels | setup and hold at least 0; interface clocks in the plan's window | setup +10.8 ps at SS, hold +1.7 ps at FF; 6 of 40 interface corners outside the window (a miss) | `make check-flat-timing` on the sign-off runs |
 
 ## Documents
@@ -97,7 +99,7 @@ stage of commit 14d2d22):
 | --- | --- | --- | --- |
 | `bre_slice` | SIGNOFF PASS | 28 | none; setup +10.0 ps at SS, hold +1.7 ps at FF, no router marker, LVS short or judged DRC marker, IR 0.40% |
 | `bre_top` | SIGNOFF PASS | 29 | none; setup +31.4 ps at SS, minimum period at the slices' clock pins +7.1 ps, hold +12.5 ps at FF, worst slew 0.262 ns, IR 1.00% (7.0 mV), mutants 30 of 30 and 18 of 20, coverage 100% and 99.4% |
-| `bre_slice-eco` | SIGNOFF FAIL | 28 (frozen among them) | goals: 1,792 nets rerouted against at most 600 (143 cells added, none moved); setup +7.5 ps, hold +1.3 ps, routing, LVS and DRC clean |
+| `bre_slice-eco` | SIGNOFF FAIL | 28 (frozen among them) | goals: 1,792 nets rerouted against at most 600 (143 cells added, none moved); setup +7.5 ps, hold +1.3 ps, routing, LVS and DRC clean; stage of ee7bb42, since replaced (663 nets in a scratch run) |
 | `bre_top-eco` | SIGNOFF FAIL | 27 | levels (the ECO'd slice's run says FAIL on its rerouted net count; the pending row was added after this run); frozen and goals refused by the command (`tool:` rows, below); setup +30.9 ps, hold +12.5 ps, routing, LVS and DRC clean |
 
 All four runs were made with `--record` into
@@ -144,9 +146,12 @@ Closed:
 
 Open:
 
-- The disable ECO's count of rerouted nets: 1,792 against at most 600
-  (`bre_slice-eco:goals`); the router moves neighbouring wires to make way
-  for the 237 nets that the stage routes again.
+- The disable ECO's count of rerouted nets: 663 against at most 600 in a
+  scratch run of the stage of e19f2db (1,792 at sign-off with the stage of
+  ee7bb42; `bre_slice-eco:goals`). The stage now routes the untouched nets
+  first, keeps new cells off free sites under frozen Metal2, and puts back
+  every frozen wire that the router's rule check finds clear; the nets left
+  routed anew gather in the band, where routing is full.
 - The RAM clock arrival: two RAM clock pins 2.1 and 2.2 ps outside the plan's
   window at SS (`ram_clock` in `signoff/pending`).
 - Six of the 40 interface corners of flat timing lie outside the plan's
