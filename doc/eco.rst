@@ -139,22 +139,28 @@ results into ``build/bre_slice_eco`` and leaves the frozen stages alone.
   column on the pin edge. ``neighbor_disable[n]`` and neighbor n's gates go
   between the stage-3 lookup flops and neighbor n's queue, where the central
   band meets that column. The slice is at 53% utilization, so there is room
-  without moving the outline. Legalization may move nearby cells by a few
-  sites. No cell goes into a RAM pin channel or its keep-out.
+  without moving the outline. The new cells are legalized with every
+  existing cell locked, so none moves, and with the free sites under two or
+  more frozen Metal2 tracks held, so that their pins can be reached without
+  moving frozen wires. No cell goes into a RAM pin channel or its keep-out.
 - The entry flops hang on the leaf nets of their entry clock gates, and
   ``neighbor_disable`` on a nearby leaf buffer of ``clk``. No clock gate or
   clock buffer is added unless the skew check asks for one.
 - Each new flop takes ``scan_en`` from the existing tree and is stitched into
-  a ``clk`` chain by location. The ``scan_out`` pins stay where they are.
+  its chain just ahead of the nearest scan flop on its own clock leaf, so
+  that neither hop needs a hold buffer. The ``scan_out`` pins stay where they
+  are.
 - Setup and hold are repaired on the touched paths only. The decode taps the
   ``bc*_data`` port nets, which carry a 300 ps input budget, so it takes them
   through a buffer at the port net rather than adding loads to the existing
   decode. Like the existing entry flops, the new ones may need hold buffers
   on their data.
 - Only the new and touched nets are rerouted (incremental global route,
-  wires removed from the touched nets, detailed route), followed by fill,
-  extraction and the usual outputs: DEF, netlist, SPEF, GDS and the timing
-  views for each corner.
+  wires removed from the touched nets, detailed route with the untouched
+  nets routed first). The router still moves some untouched nets to make
+  way; each of them then takes its frozen wires back wherever the router's
+  rule check finds no marker on them. Fill, extraction and the usual outputs
+  follow: DEF, netlist, SPEF, GDS and the timing views for each corner.
 
 Outline, pins and pin order are those of the frozen slice, so the LEF view
 keeps its pins. One slice view serves all four instances, ``u_slice2`` and
@@ -199,9 +205,13 @@ top cannot re-close without repair, this plan is revised and reviewed again
 before the top's database changes.
 
 The ECO configurations have these targets on the figures of the frozen
-check. The bounds follow from the count above: about 60 cells of logic and
-flops, up to 90 buffers for hold and fanout, three nets touched or added for
-each new cell, and two nets rerouted for each cell that legalization moves.
+check. The stage moves no existing cell (it legalizes the new cells with
+every existing one locked), so the slice keeps its placement and no cell may
+move or go. The bound on cells follows from the count above: about 60 cells
+of logic and flops and up to 90 buffers for slew, setup and hold. Each new
+cell brings about two nets and touches about one existing one (450 nets at
+150 cells), and the router may move up to 150 neighbouring nets to make way
+for them. The top's layout does not change at all.
 
 .. list-table::
    :header-rows: 1
@@ -212,15 +222,16 @@ each new cell, and two nets rerouted for each cell that legalization moves.
    * - ``cells_added``
      - 150
      - 0
-   * - ``cells_removed``
-     - 10
-     - 0
    * - ``cells_moved``
-     - 300
+     - 0
      - 0
    * - ``nets_rerouted``
-     - 1,050
+     - 600
      - 0
+
+The slice's ``[frozen]`` table keeps ``placement`` and ``clock_tree`` as
+well as the four above, with the twelve new flops, which join the clock
+tree as sinks of existing leaves, as its exceptions.
 
 What is rerun
 -------------
