@@ -343,3 +343,42 @@ hold; the interface clocks do not all fall in the window::
 
   PASS  flat timing: worst setup 10.8 ps, worst hold 1.7 ps over 4 corner and mode sessions
   FAIL  flat timing interfaces: 6 of 40 interface corners outside the window (u_slice0 broadcast, u_slice1 broadcast, u_slice2 broadcast, u_slice3 count, u_slice3 credit, u_slice3 return)
+
+Trial: the inner slices' clock pins one level up the tree (not kept)
+--------------------------------------------------------------------
+
+The top's routed ECO stage, run in a scratch build on the finish database
+of this top with one change: a slice whose clock comes more than 8 ps late
+at the slow corner (and not more than 8 ps early at the fast one) moves its
+clock pin from its leaf buffer's net to the net that feeds that buffer.
+Both inner slices sit on leaves of ``clknet_5_0__f_clk``::
+
+  trial: u_slice1 clk on clknet_leaf_2_clk driven by clkbuf_leaf_2_clk (BUFx12f_ASAP7_75t_SL), 2 pins
+  trial: u_slice2 clk on clknet_leaf_3_clk driven by clkbuf_leaf_3_clk (BUFx6f_ASAP7_75t_SL), 2 pins
+
+On the stage's extracted wires::
+
+  clock slow: u_slice0 clock pin 138.4 ps + view 333.2 ps = 471.6 ps, 5484 spine registers at 477.4 ps (spread 20.8), gap -5.8 ps
+  clock slow: u_slice1 clock pin 151.5 ps + view 333.2 ps = 484.7 ps, 5484 spine registers at 477.4 ps (spread 20.8), gap +7.3 ps
+  clock slow: u_slice2 clock pin 153.8 ps + view 333.2 ps = 487.0 ps, 5484 spine registers at 477.3 ps (spread 20.8), gap +9.7 ps
+  clock slow: u_slice3 clock pin 136.5 ps + view 333.2 ps = 469.7 ps, 5484 spine registers at 477.3 ps (spread 20.8), gap -7.6 ps
+  clock fast: u_slice0 clock pin 92.5 ps + view 212.3 ps = 304.8 ps, 5484 spine registers at 293.0 ps (spread 14.7), gap +11.8 ps
+  clock fast: u_slice1 clock pin 89.7 ps + view 212.3 ps = 302.0 ps, 5484 spine registers at 293.0 ps (spread 14.7), gap +9.1 ps
+  eco after setup slow: worst 34.9 ps, total 0.0 ps
+  eco after hold fast: worst 12.6 ps, total 0.0 ps
+
+The inner slices' gaps fall from +30.4 and +32.6 ps to +7.3 and +9.7 ps,
+but the two heavy pins on the parent net also delay its other leaves, and
+the spine's registers come 11 ps later (466.2 to 477.4 ps). Read against
+the flat report of ``make check-flat-timing`` on the sign-off runs, whose
+mean is four parts slice registers to one part spine, the slices' port
+registers would move by about -8 ps (inner) and +4 ps (outer) against the
+flat mean and the spine's by about +15 ps: the inner slices' broadcast
+captures (+17.9 and +20.6 ps) would come inside the window, but u_slice3's
+return launch (-21.7 ps) would stay outside and the spine's captures of the
+count, credit and return lanes (up to +6.8 ps) would leave it. A slice's own
+port registers spread over about 23 ps at SS, so a shift of the slice alone
+cannot bring every interface of a ±15 ps window in. Not kept; the flat
+check was not run on this trial. The next attempt should take the inner
+slices' pins to an earlier tap that carries no spine registers, and narrow
+the spread of the slices' port registers in the slice's own tree.
