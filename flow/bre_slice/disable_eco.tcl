@@ -825,8 +825,8 @@ dict for {name inputs} [dict merge $copied $register_inputs] {
 # neighbor disable flop the ungated clock, each from the leaf of that
 # clock's tree nearest to it. A leaf drives flops and nothing else, which
 # keeps the new flops off the early RAM branch and the trunk.
-proc clock_leaf {root place} {
-  set best ""
+proc clock_leaves {root place} {
+  set leaves {}
   foreach entry [repeater_tree $root] {
     lassign $entry net parity
     if {$parity != 0} {
@@ -846,17 +846,39 @@ proc clock_leaf {root place} {
     if {[llength $sinks] == 0} {
       continue
     }
-    set gap [tcl::mathfunc::min {*}[lmap sink $sinks {distance $sink $place}]]
-    if {$best eq "" || $gap < [lindex $best 1]} {
-      set best [list $net $gap]
-    }
+    lappend leaves [list $net [tcl::mathfunc::min {*}[lmap sink $sinks {distance $sink $place}]]]
   }
-  if {$best eq ""} {
+  if {[llength $leaves] == 0} {
     error "the clock tree from [$root getName] has no register leaf"
   }
-  return [lindex $best 0]
+  return [lmap entry [lsort -real -index 1 $leaves] {lindex $entry 0}]
 }
 
+proc clock_leaf {root place} {
+  return [lindex [clock_leaves $root $place] 0]
+}
+
+# The slowest edge, rising or falling, at any register clock pin of a leaf,
+# at the slow corner.
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "no timing pin for the clock pin of [[$iterm getInst] getName]"
+    }
+    foreach edge {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $edge])}]
+    }
+  }
+  return $worst
+}
+
+set clock_roots {}
+set touched_before_clocks $touched
 foreach name $new_registers {
   lassign [dict get $netlist_cells $name] master pins
   set clock [dict get $pins CLK]
@@ -871,6 +893,7 @@ foreach name $new_registers {
   } else {
     set root [[$block findBTerm $clock] getNet]
   }
+  dict set clock_roots $name $root
   attach $inst CLK [clock_leaf $root [dict get $places $inst]]
 }
 
@@ -903,6 +926,59 @@ foreach inst $added {
   set farthest [expr {max($farthest, [distance [location_of $inst] [list $x $y]])}]
 }
 puts [format "disable: %d new cells placed, farthest %.1f um from its first place" [llength $added] [to_microns $farthest]]
+
+# CLOCK LEAVES FROM THE LEGAL PLACES
+# The legalizer can put a new flop some way from the leaf chosen at its
+# first place, and the leaf's wire then grows to reach it, which slows the
+# edge at every flop on that leaf: at sign-off of commit 8f6d228 the clock
+# pin of neighbor_disable[0] reached 64.8 ps at the typical corner against
+# the limit of 60 ps. Each new flop now takes, of the six register leaves
+# of its clock nearest its legal place, the one whose slowest clock edge
+# with the flop on it is the least, on wires estimated from placement at
+# the slow corner.
+set leaf_choices 6
+estimate_parasitics -placement
+set frozen_leaves {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [dict exists $before [$inst getName]]} {
+    dict set frozen_leaves [$pin getNet] 1
+  }
+}
+set slowest_edge 0.0
+foreach leaf [dict keys $frozen_leaves] {
+  set slowest_edge [expr {max($slowest_edge, [leaf_slew $leaf])}]
+}
+puts [format "disable: slowest clock edge at a frozen register, estimated from placement: %.1f ps" $slowest_edge]
+foreach name $new_registers {
+  set inst [dict get $cell_of $name]
+  set best ""
+  foreach leaf [lrange [clock_leaves [dict get $clock_roots $name] [location_of $inst]] 0 [expr {$leaf_choices - 1}]] {
+    attach $inst CLK $leaf
+    estimate_parasitics -placement
+    set slew [leaf_slew $leaf]
+    if {$best eq "" || $slew < [lindex $best 1]} {
+      set best [list $leaf $slew]
+    }
+  }
+  attach $inst CLK [lindex $best 0]
+  estimate_parasitics -placement
+  puts [format "disable: clock of %s from leaf %s, slowest edge on it %.1f ps" $name [[lindex $best 0] getName] [lindex $best 1]]
+}
+# A leaf that was only tried, or that a flop has left, has its frozen pins
+# again and keeps its frozen wire.
+set clock_leaves_used {}
+foreach name $new_registers {
+  dict set clock_leaves_used [[[dict get $cell_of $name] findITerm CLK] getNet] 1
+}
+set tried_leaves 0
+foreach net_name [dict keys $touched] {
+  if {![dict exists $touched_before_clocks $net_name] && ![dict exists $clock_leaves_used [$block findNet $net_name]]} {
+    dict unset touched $net_name
+    incr tried_leaves
+  }
+}
+puts "disable: $tried_leaves clock leaves tried and left with their frozen pins"
 
 # SCAN
 # Each new flop goes into the chain just ahead of the nearest scan flop on
