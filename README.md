@@ -15,12 +15,14 @@ frozen slice ([ECO plan](doc/eco.rst)).
 
 ![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-run-h6b.png)
 
-**`bre_slice` and `bre_top` sign off** (SIGNOFF PASS on run H6b, figures
-recorded). The disable ECO's configurations do not yet: the ECO'd slice
-passed every check but its count of rerouted nets (see Status), and the
-stage of commit e19f2db, which puts back the frozen wires that its route
-moved, still misses that count in a scratch run (663 against 600). Release
-1.0 is not named.
+**`bre_slice` and `bre_top` sign off** (SIGNOFF PASS in one `make signoff`
+from a clean checkout of commit 8f6d228, recorded). The disable ECO's
+configurations do not yet: in that run `bre_slice-eco` says SIGNOFF FAIL on
+the clock slew of one new flop (64.8 ps at TT against 60 ps) and its count of
+rerouted nets (663 against 600), and `bre_top-eco` says SIGNOFF OPEN on its
+pending rows. Commit 19cecd4 chooses the new flops' clock leaves from their
+legal places; it has had a scratch run of the stage, not yet a sign-off run
+(see Open). Release 1.0 is not named.
 
 ## Targets and results
 
@@ -91,18 +93,23 @@ Verilator, OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
 
 ## Status
 
-Whole sign-off runs, one after another, on run H6b's slice (layout flow of
-commit c6c5d2d, RTL 4716ac3) and the top built on its views (routed ECO
-stage of commit 14d2d22):
+One `make signoff` from a clean checkout of commit 8f6d228 (empty `build/`,
+`ALLOW_DIRTY_ROUTE=1`, `--record`), the layouts rebuilt to the same DEFs as
+run H6b's:
 
 | configuration | verdict | passed | failing or open checks |
 | --- | --- | --- | --- |
-| `bre_slice` | SIGNOFF PASS | 28 | none; setup +10.0 ps at SS, hold +1.7 ps at FF, no router marker, LVS short or judged DRC marker, IR 0.40% |
-| `bre_top` | SIGNOFF PASS | 29 | none; setup +31.4 ps at SS, minimum period at the slices' clock pins +7.1 ps, hold +12.5 ps at FF, worst slew 0.262 ns, IR 1.00% (7.0 mV), mutants 30 of 30 and 18 of 20, coverage 100% and 99.4% |
-| `bre_slice-eco` | SIGNOFF FAIL | 28 (frozen among them) | goals: 1,792 nets rerouted against at most 600 (143 cells added, none moved); setup +7.5 ps, hold +1.3 ps, routing, LVS and DRC clean; stage of ee7bb42, since replaced (663 nets in a scratch run) |
-| `bre_top-eco` | SIGNOFF FAIL | 27 | levels (the ECO'd slice's run says FAIL on its rerouted net count; the pending row was added after this run); frozen and goals refused by the command (`tool:` rows, below); setup +30.9 ps, hold +12.5 ps, routing, LVS and DRC clean |
+| `bre_slice` | SIGNOFF PASS | 27 | none; setup +10.0 ps at SS, hold +1.7 ps at FF |
+| `bre_top` | SIGNOFF PASS | 28 | none; setup +31.4 ps at SS, hold +12.5 ps at FF |
+| `bre_slice-eco` | SIGNOFF FAIL | 26 | clocks: slew 64.8 ps at TT (at most 60 ps) at the clock pin of `u_rx.neighbor_disable[0]`, in func and shift; goals (open): 663 nets rerouted against at most 600; setup +9.8 ps, hold +1.3 ps, routing, LVS and DRC clean |
+| `bre_top-eco` | SIGNOFF OPEN | 26 | frozen and goals refused by the command (`tool:` rows, below), levels (the ECO'd slice's run says FAIL); setup +30.8 ps, hold +12.5 ps |
 
-All four runs were made with `--record` into
+The earlier whole runs one by one on run H6b gave the same verdicts for the
+two frozen levels. The project's own checks and flat timing below come from
+those earlier runs on the same layouts; in the clean run they were still
+running when this README was written.
+
+The four runs of the clean checkout were made with `--record` into
 [runs/signoff.csv](runs/signoff.csv). The sign-off lines are in
 [runs/slice-closure.rst](runs/slice-closure.rst) and
 [runs/top-closure.rst](runs/top-closure.rst).
@@ -169,9 +176,14 @@ Open:
 - The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`).
 - The route stage still needs `ALLOW_DIRTY_ROUTE=1` to pass global route,
   which reports 6 to 9 tracks of overflow before the detailed route closes.
-- `make signoff` has not been run whole from a clean checkout: its stages
-  were run one by one on this commit's flow, and the sign-off command once
-  on each configuration.
+- The ECO'd slice's clock slew: 64.8 ps at TT against 60 ps at one new
+  flop's clock pin in the clean run of 8f6d228 (`bre_slice-eco:clocks`).
+  The flop had been legalized away from the leaf picked at its first place.
+  Commit 19cecd4 picks each new flop's leaf again from its legal place, by
+  the slowest edge on the leaf: in a scratch run the chosen leaves' slowest
+  edges came to 25.6 to 44.6 ps at SS on placement estimates (the slowest
+  frozen leaf 71.3 ps), 128 cells added, none moved. No sign-off run has
+  judged it yet.
 - Release 1.0 waits for the ECO configurations and the misses above.
 
 The top's frozen check under the ECO is one that the sign-off command
