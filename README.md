@@ -104,23 +104,15 @@ run H6b's:
 | `bre_slice-eco` | SIGNOFF FAIL | 26 | clocks: slew 64.8 ps at TT (at most 60 ps) at the clock pin of `u_rx.neighbor_disable[0]`, in func and shift; goals (open): 663 nets rerouted against at most 600; setup +9.8 ps, hold +1.3 ps, routing, LVS and DRC clean |
 | `bre_top-eco` | SIGNOFF OPEN | 26 | frozen and goals refused by the command (`tool:` rows, below), levels (the ECO'd slice's run says FAIL); setup +30.8 ps, hold +12.5 ps |
 
-The earlier whole runs one by one on run H6b gave the same verdicts for the
-two frozen levels. The project's own checks and flat timing below come from
-those earlier runs on the same layouts; in the clean run they were still
-running when this README was written.
-
-The four runs of the clean checkout were made with `--record` into
-[runs/signoff.csv](runs/signoff.csv). The sign-off lines are in
-[runs/slice-closure.rst](runs/slice-closure.rst) and
-[runs/top-closure.rst](runs/top-closure.rst).
-
-The project's own checks on the same databases:
+The same run ended `signoff: 6 passed, 4 failed` (failed steps:
+signoff-slice-eco, own-checks, check-flat-timing, checks-eco). The
+project's own checks in it:
 
 | check | result |
 | --- | --- |
-| `make own-checks` | 5 of 6 pass: scan shift of both levels, four-state reset, SLVT share, utilization; the RAM clock arrival misses the plan's window on 2 of 16 pins by 2.2 ps at most |
-| `make check-flat-timing` | setup +10.8 ps at SS and hold +1.7 ps at FF pass; 6 of 40 interface corners lie outside the port-register window (a miss) |
-| `make eco-disable-eq-slice`, `eco-disable-scan-slice`, `check-top-eco-frozen`, `check-fourstate` and `check-flat-timing` on the ECO'd design | the ECO'd routed slice is equivalent to the patched RTL, its four chains shift, the top's layout under the ECO equals its frozen start, the four-state reset passes, and flat timing meets setup (+7.7 ps) and hold (+1.4 ps) with the same 6 of 40 interface corners outside the window |
+| `make own-checks` (clean run of 8f6d228) | 5 of 6 pass: scan shift of both levels, four-state reset, SLVT share, utilization; the RAM clock arrival misses the plan's window on 2 of 16 pins by 2.2 ps at most |
+| `make check-flat-timing` (clean run of 8f6d228) | setup +10.8 ps at SS and hold +1.7 ps at FF pass; 6 of 40 interface corners lie outside the port-register window (a miss) |
+| `make checks-eco` (clean run of 8f6d228) | the ECO'd slice's four chains shift, the top's layout under the ECO equals its frozen start, the four-state reset passes, and flat timing of the ECO'd design meets setup (+9.1 ps) and hold (+1.3 ps), but 10 of 40 interface corners lie outside the window (a miss; 6 of 40 before the ECO, the four more are the grant and return interfaces of u_slice1 and u_slice2 at SS) |
 | `make eq-slice` | the placed slice is equivalent to its RTL |
 | `make handoff` | all 24 views rebuilt from these databases |
 
