@@ -22,7 +22,15 @@ the clock slew of one new flop (64.8 ps at TT against 60 ps) and its count of
 rerouted nets (663 against 600), and `bre_top-eco` says SIGNOFF OPEN on its
 pending rows. Commit 19cecd4 chooses the new flops' clock leaves from their
 legal places; it has had a scratch run of the stage, not yet a sign-off run
-(see Open). Release 1.0 is not named.
+(see Open).
+
+**Release 1.0** is the commit that first carries this paragraph: the
+frozen levels, the disable ECO with 19cecd4's clock leaves, the hand-off
+views and the integration notes. The design is not signed off as a whole:
+the ECO configurations and the misses under Open stand. Until one `make
+signoff` from a clean checkout of the release commit has run, the figures
+below are those of the clean run of 8f6d228, whose design files differ
+from the release only in the ECO stage's choice of clock leaves.
 
 ## Targets and results
 
@@ -176,7 +184,7 @@ Open:
   edges came to 25.6 to 44.6 ps at SS on placement estimates (the slowest
   frozen leaf 71.3 ps), 128 cells added, none moved. No sign-off run has
   judged it yet.
-- Release 1.0 waits for the ECO configurations and the misses above.
+- The clean `make signoff` of release 1.0 and its comparison with this README.
 
 The top's frozen check under the ECO is one that the sign-off command
 refuses: the ECO leaves the top's layout as it is, and the command will not
