@@ -604,6 +604,16 @@ before they were committed.
      - 0
      - 160,105 (die)
      - 14d2d22
+   * - `flat window trials <top-flat-window.rst>`_
+     - top
+     - routed ECO stage, trials not kept
+     - +10.8 (flat)
+     - 0
+     - +1.7 (flat)
+     - not run
+     - not counted
+     - 160,105 (die)
+     - 8f55934 + trial edits
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
