@@ -160,10 +160,15 @@ Open:
   every frozen wire that the router's rule check finds clear; the nets left
   routed anew gather in the band, where routing is full.
 - The RAM clock arrival: two RAM clock pins 2.1 and 2.2 ps outside the plan's
-  window at SS (`ram_clock` in `signoff/pending`).
+  window at SS (`ram_clock` in `signoff/pending`), after three recorded
+  attempts (runs C, D and F of [runs/slice-closure.rst](runs/slice-closure.rst)).
 - Six of the 40 interface corners of flat timing lie outside the plan's
-  window: the inner slices' clock pins come about 30 ps late against the
-  spine's registers at SS (`flat_timing`).
+  window (`flat_timing`). The outer slices' clock paths are mostly wire and
+  the inner slices' mostly buffers, so the two part by corner, and each
+  slice's port registers take 24 ps of the 40 ps window. Three attempts on
+  the top's clock pins were recorded and not kept, the best at 4 of 40
+  ([runs/top-flat-window.rst](runs/top-flat-window.rst)); a fix needs a new
+  closure of the frozen levels.
 - The allocator idles a port refused at its slice for that cycle (review C5,
   `copy_rate`): up to 2.5% of a port's copies under loaded traffic drawn anew
   every cycle. A second chance for refused ports would close it at about
@@ -173,9 +178,14 @@ Open:
   bench cannot see them; the write-wait checker of `make bench` catches both
   (`make check-write-wait-bad WRITE_WAIT_CASE=...`), and no formal proof was
   reached ([record](runs/mutant-slice-survivors.rst)).
-- The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`).
+- The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`), after three
+  recorded attempts at a narrower slice (14 um channels, 18 and 20 um
+  channels, RAM columns).
 - The route stage still needs `ALLOW_DIRTY_ROUTE=1` to pass global route,
   which reports 6 to 9 tracks of overflow before the detailed route closes.
+  The pockets, read gate regions, queue regions and channel waists tried
+  for it are recorded in [runs/slice-closure.rst](runs/slice-closure.rst)
+  and [runs/slice-band-mouths.rst](runs/slice-band-mouths.rst).
 - The ECO'd slice's clock slew: 64.8 ps at TT against 60 ps at one new
   flop's clock pin in the clean run of 8f6d228 (`bre_slice-eco:clocks`).
   The flop had been legalized away from the leaf picked at its first place.
