@@ -614,6 +614,16 @@ before they were committed.
      - not counted
      - 160,105 (die)
      - 8f55934 + trial edits
+   * - `copy rate: second chance <copy-rate-second-chance.rst>`_
+     - top
+     - placement, trial not kept
+     - +72.2 (allocator +74.9)
+     - 0
+     - not measured
+     - not run
+     - not run
+     - 145,686
+     - 8f55934 + patch
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
