@@ -4,7 +4,7 @@ Release 1.0: one make signoff from a clean checkout
 Release 1.0 is commit 8f55934. We cloned it into an empty folder, linked an
 empty ``build/`` and ran ``make signoff ALLOW_DIRTY_ROUTE=1
 SIGNOFF_FLAGS=--record`` with an empty ``HOME`` (sign-off command 1.6d, eight
-threads for the sign-off runs, four for the layouts). It took about 3 hours. The
+threads for the sign-off runs, four for the layouts). It took 2 h 48 min. The
 layouts came out as those of the runs before it: the slice's synthesis and
 placement databases are byte for byte those of the main build of the same
 commit. ``runs/signoff.csv`` is the one that run recorded.

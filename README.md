@@ -15,22 +15,17 @@ frozen slice ([ECO plan](doc/eco.rst)).
 
 ![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-run-h6b.png)
 
-**`bre_slice` and `bre_top` sign off** (SIGNOFF PASS in one `make signoff`
-from a clean checkout of commit 8f6d228, recorded). The disable ECO's
-configurations do not yet: in that run `bre_slice-eco` says SIGNOFF FAIL on
-the clock slew of one new flop (64.8 ps at TT against 60 ps) and its count of
-rerouted nets (663 against 600), and `bre_top-eco` says SIGNOFF OPEN on its
-pending rows. Commit 19cecd4 chooses the new flops' clock leaves from their
-legal places; it has had a scratch run of the stage, not yet a sign-off run
-(see Open).
-
-**Release 1.0** is the commit that first carries this paragraph: the
-frozen levels, the disable ECO with 19cecd4's clock leaves, the hand-off
-views and the integration notes. The design is not signed off as a whole:
-the ECO configurations and the misses under Open stand. Until one `make
-signoff` from a clean checkout of the release commit has run, the figures
-below are those of the clean run of 8f6d228, whose design files differ
-from the release only in the ECO stage's choice of clock leaves.
+**Release 1.0 is commit 8f55934**: the frozen levels, the disable ECO, the
+hand-off views and the integration notes. One `make signoff` from a clean
+checkout of it ([record](runs/release-1.0.rst), `--record`) gave
+**SIGNOFF PASS for `bre_slice` and `bre_top`**. The design is not signed off
+as a whole: both ECO configurations say SIGNOFF FAIL. `bre_slice-eco` fails
+on a pending row that no longer names a miss (its clock slew now passes) and
+counts 628 rerouted nets against 600, and `bre_top-eco` fails on the minimum
+period at the slices' clock pins (-31.2 ps), which the ECO'd slice's timing
+view asks after one new flop stretched a clock leaf. The misses under Open
+stand. Commits after the release drop the stale row and give each new flop
+a leaf buffer of its own (see Open); no clean run has judged them.
 
 ## Targets and results
 
@@ -59,14 +54,14 @@ figures come from the whole runs of the Status table.
 | hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
 | RAM clock arrival | the plan's window | 14 of 16 pins inside; the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b |
 | SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 9.5% routed | `make check-slvt` |
-| setup slack at SS, sign-off | at least 0 | slice +10.0 ps; top +31.4 ps, minimum period at the slices' clock pins +7.1 ps | whole sign-off runs (Status) |
-| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +12.5 ps | the same runs |
+| setup slack at SS, sign-off | at least 0 | slice +10.0 ps; top +31.4 ps, minimum period at the slices' clock pins +7.1 ps; with the ECO, slice +0.4 ps, top +30.9 ps but minimum period -31.2 ps (a miss) | whole sign-off runs of release 1.0 (Status) |
+| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +12.5 ps; with the ECO, slice +1.4 ps, top +12.5 ps | the same runs |
 | detailed-route violations | none | slice 0, top 0 | the same runs |
 | LVS | clean | slice and top clean | the same runs |
 | DRC | clean | slice and top clean (no marker beyond the rules that stock blocks break) | the same runs |
 | static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV), fed over every M9 pin shape | the same runs |
-| disable ECO: cells added, moved, nets rerouted | at most 150, 0, 600 | 127, 0, 663 (a miss) by the DEF comparison of [runs/slice-eco.rst](runs/slice-eco.rst); the stage of ee7bb42 gave 143, 0, 1,792 at sign-off | scratch run of the stage of e19f2db on run H6b |
-| flat timing across both levels | setup and hold at least 0; interface clocks in the plan's window | setup +10.8 ps at SS, hold +1.7 ps at FF; 6 of 40 interface corners outside the window (a miss) | `make check-flat-timing` on the sign-off runs |
+| disable ECO: cells added, moved, nets rerouted | at most 150, 0, 600 | 128, 0, 628 (a miss) | sign-off of `bre_slice-eco`, release 1.0 |
+| flat timing across both levels | setup and hold at least 0; interface clocks in the plan's window | frozen design: setup +10.8 ps at SS, hold +1.7 ps at FF; ECO'd design: setup -15.5 ps (a miss), hold +1.4 ps; 6 of 40 interface corners outside the window in both (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.0 |
 
 ## Documents
 
@@ -101,28 +96,29 @@ Verilator, OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
 
 ## Status
 
-One `make signoff` from a clean checkout of commit 8f6d228 (empty `build/`,
-`ALLOW_DIRTY_ROUTE=1`, `--record`), the layouts rebuilt to the same DEFs as
-run H6b's:
+One `make signoff` from a clean checkout of release 1.0, commit 8f55934
+(empty `build/`, `ALLOW_DIRTY_ROUTE=1`, `--record`, [record](runs/release-1.0.rst)):
 
 | configuration | verdict | passed | failing or open checks |
 | --- | --- | --- | --- |
 | `bre_slice` | SIGNOFF PASS | 27 | none; setup +10.0 ps at SS, hold +1.7 ps at FF |
 | `bre_top` | SIGNOFF PASS | 28 | none; setup +31.4 ps at SS, hold +12.5 ps at FF |
-| `bre_slice-eco` | SIGNOFF FAIL | 26 | clocks: slew 64.8 ps at TT (at most 60 ps) at the clock pin of `u_rx.neighbor_disable[0]`, in func and shift; goals (open): 663 nets rerouted against at most 600; setup +9.8 ps, hold +1.3 ps, routing, LVS and DRC clean |
-| `bre_top-eco` | SIGNOFF OPEN | 26 | frozen and goals refused by the command (`tool:` rows, below), levels (the ECO'd slice's run says FAIL); setup +30.8 ps, hold +12.5 ps |
+| `bre_slice-eco` | SIGNOFF FAIL | 26 | clocks: the pending row `bre_slice-eco:clocks` names no miss any more (clock slew 42.9 ps against 60 ps); goals (open): 628 nets rerouted against at most 600, 128 cells added, none moved; setup +0.4 ps, hold +1.4 ps, routing, LVS and DRC clean |
+| `bre_top-eco` | SIGNOFF FAIL | 25 | slack: minimum period at the slices' clock pins -31.2 ps at SS (the ECO'd slice's view asks 919.2 ps); frozen and goals refused by the command (`tool:` rows, below), levels (the ECO'd slice's run says FAIL); setup +30.9 ps, hold +12.5 ps |
 
-The same run ended `signoff: 6 passed, 4 failed` (failed steps:
-signoff-slice-eco, own-checks, check-flat-timing, checks-eco). The
-project's own checks in it:
+The same run ended `signoff: 5 passed, 5 failed` (failed steps:
+signoff-slice-eco, signoff-top-eco, own-checks, check-flat-timing,
+checks-eco). The project's own checks in it:
 
 | check | result |
 | --- | --- |
-| `make own-checks` (clean run of 8f6d228) | 5 of 6 pass: scan shift of both levels, four-state reset, SLVT share, utilization; the RAM clock arrival misses the plan's window on 2 of 16 pins by 2.2 ps at most |
-| `make check-flat-timing` (clean run of 8f6d228) | setup +10.8 ps at SS and hold +1.7 ps at FF pass; 6 of 40 interface corners lie outside the port-register window (a miss) |
-| `make checks-eco` (clean run of 8f6d228) | the ECO'd slice's four chains shift, the top's layout under the ECO equals its frozen start, the four-state reset passes, and flat timing of the ECO'd design meets setup (+9.1 ps) and hold (+1.3 ps), but 10 of 40 interface corners lie outside the window (a miss; 6 of 40 before the ECO, the four more are the grant and return interfaces of u_slice1 and u_slice2 at SS) |
-| `make eq-slice` | the placed slice is equivalent to its RTL |
-| `make handoff` | all 24 views rebuilt from these databases |
+| `make own-checks` | 5 of 6 pass: scan shift of both levels, four-state reset, SLVT share, utilization; the RAM clock arrival misses the plan's window on 2 of 16 pins by 2.2 ps at most |
+| `make check-flat-timing` | setup +10.8 ps at SS and hold +1.7 ps at FF pass; 6 of 40 interface corners lie outside the port-register window (a miss) |
+| `make checks-eco` | the ECO'd routed netlist is equivalent to the patched RTL, its four chains shift, the top's layout under the ECO equals its frozen start and the four-state reset passes; flat timing of the ECO'd design misses setup by 15.5 ps at SS (hold +1.4 ps), and 6 of 40 interface corners lie outside the window |
+
+Run on the main build of the same databases, outside that run: `make
+handoff` rebuilt all 24 views, and `.ci/run` passed 7 of 7 steps with an
+empty `HOME`.
 
 Closed:
 
@@ -153,12 +149,19 @@ Closed:
 
 Open:
 
-- The disable ECO's count of rerouted nets: 663 against at most 600 in a
-  scratch run of the stage of e19f2db (1,792 at sign-off with the stage of
-  ee7bb42; `bre_slice-eco:goals`). The stage now routes the untouched nets
-  first, keeps new cells off free sites under frozen Metal2, and puts back
-  every frozen wire that the router's rule check finds clear; the nets left
-  routed anew gather in the band, where routing is full.
+- The disable ECO's count of rerouted nets: 628 against at most 600 at
+  sign-off of release 1.0 (`bre_slice-eco:goals`). The stage routes the
+  untouched nets first, keeps new cells off free sites under frozen Metal2,
+  and puts back every frozen wire that the router's rule check finds clear;
+  the nets left routed anew gather in the band, where routing is full.
+- The ECO'd slice's timing (release 1.0): a new flop put on a frozen leaf 42
+  um away stretched the leaf's wire and clocked its registers late. Setup
+  came to +0.4 ps at the slice's sign-off, -15.5 ps in flat timing, and the
+  slice's view asked 919.2 ps of the top's clock (`bre_top-eco` slack, -31.2
+  ps). After the release the stage gives each new flop a copy of the leaf
+  buffer nearest it, fed from the same net, and splices it into its chain
+  where the flop that drives the scan input has setup in hand
+  ([runs/slice-eco.rst](runs/slice-eco.rst)).
 - The RAM clock arrival: two RAM clock pins 2.1 and 2.2 ps outside the plan's
   window at SS (`ram_clock` in `signoff/pending`), after three recorded
   attempts (runs C, D and F of [runs/slice-closure.rst](runs/slice-closure.rst)).
@@ -171,8 +174,10 @@ Open:
   closure of the frozen levels.
 - The allocator idles a port refused at its slice for that cycle (review C5,
   `copy_rate`): up to 2.5% of a port's copies under loaded traffic drawn anew
-  every cycle. A second chance for refused ports would close it at about
-  15 ps of the spine's time.
+  every cycle. A trial of a second chance for refused ports kept every port
+  busy in every case tried, at 18.6 ps of the allocator's slack at
+  placement ([record](runs/copy-rate-second-chance.rst)); it is not in the
+  frozen RTL.
 - Two of the slice's surviving mutants (a RAM enable stuck at 1 and the
   write wait inverted) change only the timing of a RAM write. The sign-off
   bench cannot see them; the write-wait checker of `make bench` catches both
@@ -186,15 +191,6 @@ Open:
   The pockets, read gate regions, queue regions and channel waists tried
   for it are recorded in [runs/slice-closure.rst](runs/slice-closure.rst)
   and [runs/slice-band-mouths.rst](runs/slice-band-mouths.rst).
-- The ECO'd slice's clock slew: 64.8 ps at TT against 60 ps at one new
-  flop's clock pin in the clean run of 8f6d228 (`bre_slice-eco:clocks`).
-  The flop had been legalized away from the leaf picked at its first place.
-  Commit 19cecd4 picks each new flop's leaf again from its legal place, by
-  the slowest edge on the leaf: in a scratch run the chosen leaves' slowest
-  edges came to 25.6 to 44.6 ps at SS on placement estimates (the slowest
-  frozen leaf 71.3 ps), 128 cells added, none moved. No sign-off run has
-  judged it yet.
-- The clean `make signoff` of release 1.0 and its comparison with this README.
 
 The top's frozen check under the ECO is one that the sign-off command
 refuses: the ECO leaves the top's layout as it is, and the command will not
