@@ -26,6 +26,20 @@ foreach corner {slow fast} {
 free_delay_cells
 report_slack "disable before"
 
+# Setup slack at each register output on the routed wires, for the scan
+# splice below, which runs on estimates that place no trust in long nets.
+set routed_output_slack {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set routed_output_slack [$inst getName] [get_property [iterm_pin $iterm] slack_max]
+    }
+  }
+}
+
 # CELLS AND WIRES BEFORE THE EDIT
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -877,6 +891,17 @@ proc leaf_slew {net} {
   return $worst
 }
 
+# Each new flop gets a leaf of its own: a copy of the leaf buffer nearest
+# its first place, fed from the same net and placed with the flop. Put on
+# a frozen leaf, a flop that the legalizer set some way off stretched the
+# leaf's wire: with the leaf chosen at the first place one clock pin
+# reached 64.8 ps of slew at the typical corner (limit 60 ps, sign-off of
+# commit 8f6d228), and with the leaf chosen again by its edge after
+# legalization a stretched leaf clocked its launching registers late enough
+# to take setup from +6.0 to -31.5 ps. The copy leaves every frozen leaf's
+# wire as it is.
+set clone_leaves {}
+set cloned {}
 set clock_roots {}
 set touched_before_clocks $touched
 foreach name $new_registers {
@@ -894,7 +919,22 @@ foreach name $new_registers {
     set root [[$block findBTerm $clock] getNet]
   }
   dict set clock_roots $name $root
-  attach $inst CLK [clock_leaf $root [dict get $places $inst]]
+  set leaf [clock_leaf $root [dict get $places $inst]]
+  set leaf_driver [net_driver $leaf]
+  set leaf_master [expr {$leaf_driver eq "" ? "" : [[[$leaf_driver getInst] getMaster] getName]}]
+  if {![regexp {^(BUF|INV)} $leaf_master]} {
+    attach $inst CLK $leaf
+    continue
+  }
+  set clone [new_cell $leaf_master disable_clock_[dict size $clone_leaves]]
+  set clone_net [new_net disable_clock_[dict size $clone_leaves]]
+  $clone_net setSigType CLOCK
+  dict set places $clone [dict get $places $inst]
+  attach $clone A [[[$leaf_driver getInst] findITerm A] getNet]
+  attach $clone Y $clone_net
+  attach $inst CLK $clone_net
+  dict set clone_leaves $clone_net $leaf
+  dict set cloned $name [$clone getName]
 }
 
 # PLACEMENT OF THE NEW CELLS
@@ -928,6 +968,8 @@ foreach inst $added {
 puts [format "disable: %d new cells placed, farthest %.1f um from its first place" [llength $added] [to_microns $farthest]]
 
 # CLOCK LEAVES FROM THE LEGAL PLACES
+# Only a flop whose nearest leaf is driven by a gate, not a buffer, is on a
+# frozen leaf, and it is chosen again here.
 # The legalizer can put a new flop some way from the leaf chosen at its
 # first place, and the leaf's wire then grows to reach it, which slows the
 # edge at every flop on that leaf: at sign-off of commit 8f6d228 the clock
@@ -951,6 +993,9 @@ foreach leaf [dict keys $frozen_leaves] {
 }
 puts [format "disable: slowest clock edge at a frozen register, estimated from placement: %.1f ps" $slowest_edge]
 foreach name $new_registers {
+  if {[dict exists $cloned $name]} {
+    continue
+  }
   set inst [dict get $cell_of $name]
   set best ""
   foreach leaf [lrange [clock_leaves [dict get $clock_roots $name] [location_of $inst]] 0 [expr {$leaf_choices - 1}]] {
@@ -970,6 +1015,9 @@ foreach name $new_registers {
 set clock_leaves_used {}
 foreach name $new_registers {
   dict set clock_leaves_used [[[dict get $cell_of $name] findITerm CLK] getNet] 1
+  if {[dict exists $cloned $name]} {
+    dict set clock_leaves_used [[[$block findInst [dict get $cloned $name]] findITerm A] getNet] 1
+  }
 }
 set tried_leaves 0
 foreach net_name [dict keys $touched] {
@@ -981,9 +1029,15 @@ foreach net_name [dict keys $touched] {
 puts "disable: $tried_leaves clock leaves tried and left with their frozen pins"
 
 # SCAN
-# Each new flop goes into the chain just ahead of the nearest scan flop on
-# its own clock leaf (the nearest scan flop at all where the leaf has none),
-# taking over that flop's scan input and enable. On one leaf the two hops
+# Each new flop goes into the chain just ahead of a scan flop on its own
+# clock leaf (of any leaf where its leaf has none), taking over that flop's
+# scan input and enable. The flop that drove that scan input now drives the
+# new flop too, from an output that is also functional: ahead of the
+# nearest flop, one such output gained 24 um of wire and its path lost
+# 19 ps. So the flop is spliced where the driver of the scan input is
+# nearest, among drivers with 30 ps of setup slack in hand on the routed
+# wires (a new flop counts as such), or where the driver has the most
+# slack if none has. On one leaf the two hops
 # keep the hold margin that the chain had there; ahead of the nearest flop
 # of another leaf, three hops missed hold by up to 16.5 ps and took 23 hold
 # buffers on the new nets (runs/slice-eco.rst). The chain file of
@@ -1014,6 +1068,9 @@ foreach name $new_registers {
   set flop [dict get $cell_of $name]
   set place [location_of $flop]
   set leaf [[$flop findITerm CLK] getNet]
+  if {[dict exists $clone_leaves $leaf]} {
+    set leaf [dict get $clone_leaves $leaf]
+  }
   set best ""
   foreach same_leaf {1 0} {
     foreach entry $scan_flops {
@@ -1021,9 +1078,21 @@ foreach name $new_registers {
       if {$same_leaf && [[$inst findITerm CLK] getNet] ne $leaf} {
         continue
       }
-      set gap [distance $location $place]
-      if {$best eq "" || $gap < [lindex $best 1]} {
-        set best [list $inst $gap]
+      set driver [net_driver [[$inst findITerm SI] getNet]]
+      if {$driver eq ""} {
+        continue
+      }
+      set gap [distance [location_of [$driver getInst]] $place]
+      set driver_name [[$driver getInst] getName]
+      set slack [expr {[dict exists $routed_output_slack $driver_name] ? [dict get $routed_output_slack $driver_name] : 1e30}]
+      if {$slack eq ""} {
+        set slack 1e30
+      }
+      set roomy [expr {$slack >= 30.0}]
+      if {$best eq "" || $roomy > [lindex $best 3]
+          || ($roomy && [lindex $best 3] && $gap < [lindex $best 1])
+          || (!$roomy && ![lindex $best 3] && $slack > [lindex $best 2])} {
+        set best [list $inst $gap $slack $roomy]
       }
     }
     if {$best ne ""} {
