@@ -239,3 +239,60 @@ to their flops moved more nets, not fewer. The miss stands in
 ``signoff/pending`` with this figure; the next thing to try is fewer new
 nets in the band, such as lookup gates that take the disable bit from a
 register beside them.
+
+The new flops' clock leaves
+---------------------------
+
+In the clean ``make signoff`` of commit 8f6d228 one new flop's clock pin
+reached 64.8 ps of slew at TT against 60 ps: the legalizer had set it some
+way from the leaf chosen at its first place, and the leaf's wire grew to
+reach it. Commit 19cecd4 chose each leaf again after legalization, by the
+slowest edge on the leaf. Release 1.0 (``runs/release-1.0.rst``) shows what
+that cost. The clock slew passed (42.9 ps), but the flop of
+``u_rx.gen_entry[3].disable_q[1]`` went to a leaf 42 um from its place, that
+leaf's launching registers were clocked late, and their paths into the
+neighbor queues lost setup::
+
+  disable before setup slow: worst 6.0 ps, total 0.0 ps
+  disable after setup slow: worst -31.5 ps, total -7043.1 ps
+
+At the slice's sign-off that was +0.4 ps, but the slice's timing view takes
+its minimum period from the stage's extraction (919.2 ps), and ``bre_top-eco``
+failed its check of the slices' clock pins by 31.2 ps.
+
+Two trials of the choice, on the same routed start, did not hold: the leaf
+whose registers kept the most setup on placement estimates gave -13.3 ps,
+and the routed slack of the leaf's registers less the delay that the flop
+adds on estimates gave -45.5 ps. The estimates of long routed nets are far
+off (some leaves read -397 ps), and a leaf's added delay on estimates
+did not match the routed one.
+
+The stage now gives each new flop a leaf of its own: a copy of the buffer
+that drives the leaf nearest its first place, fed from the same net and
+placed with the flop, so that no frozen leaf's wire changes. It also
+splices the flop into its chain where the flop that drives the scan input
+has 30 ps of setup in hand on the routed wires, since that output is
+functional too and gains the wire to the new flop (the first splice had
+cost one such path 19 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells added
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - view's minimum period (ps)
+   * - 19cecd4 (release 1.0)
+     - 128
+     - -31.5
+     - +1.4
+     - 919.2
+   * - leaf copies and scan splice by slack (1c37214)
+     - 139
+     - +1.4
+     - +1.4
+     - 883.9
+
+Setup and hold are the stage's own, on its extraction. The sign-off runs of
+the new stage are in the README's Status.
