@@ -926,8 +926,8 @@ foreach name $new_registers {
     attach $inst CLK $leaf
     continue
   }
-  set clone [new_cell $leaf_master disable_clock_[dict size $clone_leaves]]
-  set clone_net [new_net disable_clock_[dict size $clone_leaves]]
+  set clone [new_cell $leaf_master disable_leaf_buffer_[dict size $clone_leaves]]
+  set clone_net [new_net disable_leaf_[dict size $clone_leaves]]
   $clone_net setSigType CLOCK
   dict set places $clone [dict get $places $inst]
   attach $clone A [[[$leaf_driver getInst] findITerm A] getNet]
