@@ -56,8 +56,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [frozen]
 start = "build/bre_slice/eco/bre_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_rx.gen_entry*disable_q*", "u_rx.neighbor_disable*"]
-reason = "the twelve new flops join the clock tree as sinks of existing leaves"
+except = ["u_rx.gen_entry*disable_q*", "u_rx.neighbor_disable*", "disable_leaf_buffer_*"]
+reason = "the twelve new flops join the clock tree, each through a copy of the leaf buffer nearest it (disable_leaf_buffer_*), fed from that leaf's own net, so that no frozen leaf changes"
 
 # ECO TARGETS
 # Twelve flops, about 40 gates copied from the patched netlist, up to 20
