@@ -25,7 +25,9 @@ counts 628 rerouted nets against 600, and `bre_top-eco` fails on the minimum
 period at the slices' clock pins (-31.2 ps), which the ECO'd slice's timing
 view asks after one new flop stretched a clock leaf. The misses under Open
 stand. Commits after the release drop the stale row and give each new flop
-a leaf buffer of its own (see Open); no clean run has judged them.
+a leaf buffer of its own, which brings the top's check of the slices' clock
+pins and the ECO'd design's flat setup back above zero; they were judged by
+sign-off runs on the main build, not by a clean `make signoff` (Status).
 
 ## Targets and results
 
@@ -120,6 +122,18 @@ Run on the main build of the same databases, outside that run: `make
 handoff` rebuilt all 24 views, and `.ci/run` passed 7 of 7 steps with an
 empty `HOME`.
 
+After the release, the disable stage of commit 9e307dd (each new flop on
+a copy of its nearest leaf buffer) on the main build, with the
+configuration of commit c769f68 for the frozen check:
+
+| run | result |
+| --- | --- |
+| `bre_slice-eco`, whole run (configuration before c769f68) | SIGNOFF FAIL, 28 passed: frozen failed only on the twelve leaf copies, which c769f68 lists as exceptions with their reason; goals (open): 657 nets rerouted against 600, 139 cells added, none moved; setup +9.0 ps, hold +0.7 ps, clock slew 50.2 ps |
+| `bre_slice-eco --only frozen,goals` (c769f68) | frozen passes; nets_rerouted 657 stays open |
+| `bre_top-eco --only slack` | passes: setup +30.6 ps, hold +12.5 ps, minimum period at the slices' clock pins +4.1 ps |
+| `make check-flat-timing` on those runs | setup +8.3 ps and hold +0.8 ps pass; 9 of 40 interface corners outside the window (a miss) |
+| `make eco-disable-eq-slice`, `make eco-disable-scan-slice` | the routed netlist is equivalent to the patched RTL; the four chains shift |
+
 Closed:
 
 - Specification, reference model, RTL at full size (N = 4), testbench with
@@ -150,18 +164,21 @@ Closed:
 Open:
 
 - The disable ECO's count of rerouted nets: 628 against at most 600 at
-  sign-off of release 1.0 (`bre_slice-eco:goals`). The stage routes the
+  sign-off of release 1.0, 657 with the stage after it
+  (`bre_slice-eco:goals`). The stage routes the
   untouched nets first, keeps new cells off free sites under frozen Metal2,
   and puts back every frozen wire that the router's rule check finds clear;
   the nets left routed anew gather in the band, where routing is full.
-- The ECO'd slice's timing (release 1.0): a new flop put on a frozen leaf 42
-  um away stretched the leaf's wire and clocked its registers late. Setup
-  came to +0.4 ps at the slice's sign-off, -15.5 ps in flat timing, and the
-  slice's view asked 919.2 ps of the top's clock (`bre_top-eco` slack, -31.2
-  ps). After the release the stage gives each new flop a copy of the leaf
-  buffer nearest it, fed from the same net, and splices it into its chain
-  where the flop that drives the scan input has setup in hand
-  ([runs/slice-eco.rst](runs/slice-eco.rst)).
+- The ECO'd slice's timing in release 1.0: a new flop put on a frozen leaf
+  42 um away stretched the leaf's wire and clocked its registers late.
+  Setup came to +0.4 ps at the slice's sign-off, -15.5 ps in flat timing,
+  and the slice's view asked 919.2 ps of the top's clock (`bre_top-eco`
+  slack, -31.2 ps). After the release the stage gives each new flop a copy
+  of the leaf buffer nearest it and splices it into its chain where the
+  flop that drives the scan input has setup in hand
+  ([runs/slice-eco.rst](runs/slice-eco.rst)). That is judged by the runs
+  above, not by a clean `make signoff`; the window of the interface clocks
+  grew from 6 to 9 of 40 corners outside with it.
 - The RAM clock arrival: two RAM clock pins 2.1 and 2.2 ps outside the plan's
   window at SS (`ram_clock` in `signoff/pending`), after three recorded
   attempts (runs C, D and F of [runs/slice-closure.rst](runs/slice-closure.rst)).
