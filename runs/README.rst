@@ -624,6 +624,26 @@ before they were committed.
      - not run
      - 145,686
      - 8f55934 + patch
+   * - `release 1.0, clean make signoff <release-1.0.rst>`_
+     - both
+     - sign-off, all four configurations
+     - slice +10.0, top +31.4; ECO'd slice +0.4
+     - 0
+     - +1.7, +12.5; ECO'd slice +1.4
+     - global route 6 to 9 (dirty route allowed)
+     - 0
+     - 34,880 and 160,105 (die)
+     - 8f55934
+   * - `disable stage with leaf copies <slice-eco.rst>`_
+     - slice
+     - sign-off (bre_slice-eco) on the main build
+     - +9.0
+     - 0
+     - +0.7
+     - global route 6 to 9 (dirty route allowed)
+     - 0
+     - 139 cells added
+     - 9e307dd, c769f68
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
