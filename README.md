@@ -160,6 +160,11 @@ Closed:
   scripted stage on the routed slice (143 cells added, none moved, 237 nets
   routed again, 0 router markers), equivalent to the patched RTL.
 - Hand-off views, pin order tables and integration notes.
+- Release 1.0 (8f55934): one `make signoff` from a clean checkout of it,
+  compared with this README ([record](runs/release-1.0.rst)).
+- Three recorded attempts on each remaining closure miss: the RAM clock
+  arrival, the flat timing window, the strip aspect and the global route
+  overflow (Open).
 
 Open:
 
