@@ -219,7 +219,7 @@ signoff-top-eco: rtl-eco
 
 checks-eco: rtl-eco
 	@failed=0; \
-	for step in eco-disable-eq-slice eco-disable-scan-slice check-top-eco-frozen; do \
+	for step in eco-disable-eq-slice eco-disable-scan-slice; do \
 	    $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); done; \
 	$(MAKE) --no-print-directory check-fourstate FOURSTATE_DESIGN=design_eco.json CHECKS_OUT=build/checks-eco \
 	    || failed=$$((failed + 1)); \

@@ -143,18 +143,3 @@ check-ram-clock-case:
 	    status=$$?; cat $(CHECKS_OUT)/ram_clock_case.log; \
 	    test $$status -ne 0 && grep -q '^FAIL  RAM clock: .* outside' $(CHECKS_OUT)/ram_clock_case.log \
 	    && echo "PASS  RAM clock case: the check failed on the bad window"
-
-# TOP LAYOUT UNDER THE ECO
-# The sign-off refuses the frozen check of bre_top-eco, whose final layout is
-# the frozen top's own (signoff/pending, bre_top-eco:frozen). This compares
-# the configuration's final DEF with its frozen start: die, components, pins
-# and the wiring of every net, none of which may differ. FROZEN_CASE names a
-# sed script that spoils a copy of the final DEF.
-FROZEN_CASE ?=
-
-check-top-eco-frozen:
-	@mkdir -p $(CHECKS_OUT)/frozen
-	$(if $(FROZEN_CASE),sed -f $(FROZEN_CASE) $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/bre_top_eco.toml","rb"))["files"]["def"])') \
-	    > $(CHECKS_OUT)/frozen/bre_top.def)
-	python3 checks/def_frozen.py --config signoff/bre_top_eco.toml --name bre_top-eco \
-	    $(if $(FROZEN_CASE),--final $(CHECKS_OUT)/frozen/bre_top.def)

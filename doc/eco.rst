@@ -186,48 +186,37 @@ The slice's ``files.synth`` is ``build/bre_slice_eco/synth/synth.v``, the
 resynthesized patched RTL, against which the equivalence check compares the
 final netlist register by register.
 
-.. list-table:: ``[frozen]`` tables
-   :header-rows: 1
+The slice's configuration has the ``[frozen]`` table. Its start is
+``build/bre_slice/eco/bre_slice.def``, the frozen routed slice, and it keeps
+``ports``, ``pins``, ``pin_order`` and ``outline``. The slice cannot keep its
+logic, because the ECO adds registers and gates.
 
-   * - level
-     - start
-     - keep
-   * - slice
-     - ``build/bre_slice/eco/bre_slice.def`` (frozen, routed)
-     - ``ports``, ``pins``, ``pin_order``, ``outline``
-   * - top
-     - ``build/bre_top/eco/bre_top.def`` (frozen, routed)
-     - ``netlist``, ``placement``, ``pins``, ``pin_order``, ``outline``
+The top's configuration has no ``[frozen]`` table and no targets of its own.
+The ECO changes no cell, wire, pin or outline of the top, and its final
+layout is the frozen top's own DEF (``build/bre_top/eco/bre_top.def``), so
+there is nothing to compare. If the top cannot re-close without repair, this
+plan is revised and reviewed again before the top's database changes.
 
-The slice cannot keep its logic, because the ECO adds registers and gates.
-The top keeps its netlist and placement, since nothing in it changes. If the
-top cannot re-close without repair, this plan is revised and reviewed again
-before the top's database changes.
-
-The ECO configurations have these targets on the figures of the frozen
+The slice's configuration has these targets on the figures of the frozen
 check. The stage moves no existing cell (it legalizes the new cells with
 every existing one locked), so the slice keeps its placement and no cell may
 move or go. The bound on cells follows from the count above: about 60 cells
 of logic and flops and up to 90 buffers for slew, setup and hold. Each new
 cell brings about two nets and touches about one existing one (450 nets at
 150 cells), and the router may move up to 150 neighbouring nets to make way
-for them. The top's layout does not change at all.
+for them.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - slice, at most
-     - top, at most
+     - at most
    * - ``cells_added``
      - 150
-     - 0
    * - ``cells_moved``
-     - 0
      - 0
    * - ``nets_rerouted``
      - 600
-     - 0
 
 The slice's ``[frozen]`` table keeps ``placement`` and ``clock_tree`` as
 well as the four above, with the twelve new flops, which join the clock

@@ -137,8 +137,9 @@ frozen wires, for example by routing the ECO's nets alone with the others
 held, is the next thing to try.
 
 Two trials on the rerouted net count, in a scratch build of the same stage
-(the project's DEF comparison, ``checks/def_frozen.py``, counts 1,795 nets
-with other wiring for the committed stage, against the sign-off's 1,792):
+(the project's DEF comparison, ``checks/def_frozen.py``, counted 1,795 nets
+with other wiring for the committed stage, against the sign-off's 1,792, and
+was removed later with the top's frozen check):
 marking every net that the stage does not touch as dont-touch in the
 database during the route, and then also leaving out the mending of the
 router's markers, both gave 1,795 again, the second with 8 router violations

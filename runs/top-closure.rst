@@ -282,9 +282,11 @@ and on the ECO'd design::
   FAIL  flat timing: worst setup -68.4 ps, worst hold 1.7 ps over 4 corner and mode sessions
   FAIL  flat timing interfaces: 8 of 40 interface corners outside the window (u_slice0 return, u_slice1 broadcast, u_slice1 grant, u_slice2 broadcast, u_slice2 grant, u_slice3 broadcast, u_slice3 count, u_slice3 return)
 
-``make check-top-eco-frozen`` finds the ECO'd design's top layout equal to
+``make check-top-eco-frozen`` found the ECO'd design's top layout equal to
 its frozen start (no cell added, moved or resized, no net with other
-wiring), and ``make check-fourstate`` passes on the ECO'd design.
+wiring), and ``make check-fourstate`` passes on the ECO'd design. That
+comparison has since been removed, together with the top's ``[frozen]``
+table, because the ECO changes no cell, wire, pin or outline of the top.
 
 Top on run H6b's slice
 ----------------------

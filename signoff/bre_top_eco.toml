@@ -56,21 +56,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
-# FROZEN TOP
-# The top's own layout does not change: only the slice behind its view does.
-[frozen]
-start = "build/bre_top/eco/bre_top.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-
-# ECO TARGETS
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# FROZEN LAYOUT
+# No [frozen] table and no ECO targets here, because the ECO changes no cell,
+# wire, pin or outline of the top. Both belong to the slice's ECO
+# configuration (signoff/bre_slice_eco.toml), where the layout changes.
