@@ -7,7 +7,7 @@ cells and 9,940 scan flops at synthesis) in the frozen outline, 192.24 x
 ``ALLOW_DIRTY_ROUTE=1`` where it says so, since no run routed clean.
 
 Run A: write wait, scan by clock leaf, RAM aim at the mean
----------------------------------------------------------
+----------------------------------------------------------
 
 Flow of commit c31e887. The scan chains are reordered after the tree, the RAM
 clock branches aim at the registers' mean, and the write data is timed over
@@ -673,9 +673,9 @@ cells.
 Run F, second routed ECO: grant loads at the root, SLVT back to LVT (taken)
 ---------------------------------------------------------------------------
 
-Runs G and Q did not beat run F, so proposal 1 was applied where the brief
-for the last violations puts it: in the routed ECO stage, on run F's
-routed database (commit b0a795c). The stage now
+Runs G and Q did not beat run F, so proposal 1 was applied in the routed
+ECO stage, as an edit of run F's routed database (commit b0a795c). The
+stage now
 
 - moves the 20 loads of the grant trees that are not lane data selects
   (the room checks, the pops and ``lane_valid``, one to six inversions deep)
