@@ -655,8 +655,8 @@ blocks (``make picture-top-routed``), all from the databases of
 same after the slice's routed ECO stage of commit cbfb532 and the top's of
 commit 746ca9d. ``slice-routed-run-h6b.png``, ``slice-congestion-run-h6b.png``
 and ``top-routed-run-h6b.png`` show run H6b (commit 7fd3140), the slice of
-the sign-off runs in the README's Status, and the strip built on it. The pictures
-of earlier runs stay beside them under their own names.
+the sign-off runs of release 1.0 (``release-1.0.rst``), and the strip built
+on it. The pictures of earlier runs stay beside them under their own names.
 
 .. image:: slice-routed-run-f.png
 .. image:: slice-congestion-run-f.png

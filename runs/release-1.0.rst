@@ -78,3 +78,102 @@ timing view takes its minimum period from the stage's extraction, 919.2 ps
 against the 888 ps clock, and the top's check of its slices' clock pins
 fails on it. The fix after the release (``runs/slice-eco.rst``) gives each
 new flop a copy of its leaf buffer.
+
+The README's tables of the release
+----------------------------------
+
+The README gives the status of release 1.0 in short. These are its tables
+of that release, from the run above.
+
+.. list-table:: Sign-off configurations
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - passed
+     - failing or open checks
+   * - ``bre_slice``
+     - SIGNOFF PASS
+     - 27
+     - None. Setup +10.0 ps at SS, hold +1.7 ps at FF.
+   * - ``bre_top``
+     - SIGNOFF PASS
+     - 28
+     - None. Setup +31.4 ps at SS, hold +12.5 ps at FF.
+   * - ``bre_slice-eco``
+     - SIGNOFF FAIL
+     - 26
+     - ``clocks`` failed because the pending row ``bre_slice-eco:clocks``
+       no longer named a miss (clock slew 42.9 ps against 60 ps).
+       ``goals`` was open with 628 nets rerouted against at most 600, 128
+       cells added and none moved. Setup +0.4 ps and hold +1.4 ps, with
+       routing, LVS and DRC clean.
+   * - ``bre_top-eco``
+     - SIGNOFF FAIL
+     - 25
+     - ``slack`` failed on the minimum period at the slices' clock pins,
+       -31.2 ps at SS, because the ECO'd slice's view asks 919.2 ps.
+       ``levels`` was open because the ECO'd slice's run said FAIL.
+       ``frozen`` and ``goals`` were open on two ``tool:`` rows, which were
+       removed later together with the top's ``[frozen]`` table, since the
+       ECO changes nothing of the top's layout. Setup +30.9 ps, hold
+       +12.5 ps.
+
+The run ended ``signoff: 5 passed, 5 failed``, and the failed steps were
+signoff-slice-eco, signoff-top-eco, own-checks, check-flat-timing and
+checks-eco.
+
+.. list-table:: The project's own checks in the same run
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make own-checks``
+     - 5 of 6 pass (scan shift of both levels, four-state reset, SLVT
+       share and utilization). The RAM clock arrival misses the plan's
+       window on 2 of 16 pins, by 2.2 ps at most.
+   * - ``make check-flat-timing``
+     - Setup +10.8 ps at SS and hold +1.7 ps at FF pass. 6 of 40 interface
+       corners lie outside the port-register window (a miss).
+   * - ``make checks-eco``
+     - The ECO'd routed netlist is equivalent to the patched RTL, its four
+       chains shift and the four-state reset passes. The top's layout under
+       the ECO equalled its frozen start, a comparison that was removed
+       later for the same reason as the ``tool:`` rows. Flat timing of the
+       ECO'd design misses setup by 15.5 ps at SS (hold +1.4 ps), and 6 of
+       40 interface corners lie outside the window.
+
+On the main build of the same databases, outside that run, ``make handoff``
+rebuilt all 24 views and ``.ci/run`` passed 7 of 7 steps with an empty
+``HOME``.
+
+After the release
+-----------------
+
+The disable stage of commit 9e307dd, which puts each new flop on a copy of
+its nearest leaf buffer, was judged on the main build with the
+configuration of commit c769f68 for the frozen check. These runs are not a
+clean ``make signoff``. This is the README's table of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``bre_slice-eco``, whole run (configuration before c769f68)
+     - SIGNOFF FAIL with 28 passed. ``frozen`` failed only on the twelve
+       leaf copies, which c769f68 lists as exceptions with their reason.
+       ``goals`` was open with 657 nets rerouted against 600, 139 cells
+       added and none moved. Setup +9.0 ps, hold +0.7 ps, clock slew
+       50.2 ps.
+   * - ``bre_slice-eco --only frozen,goals`` (c769f68)
+     - ``frozen`` passes, and ``nets_rerouted`` (657) stays open.
+   * - ``bre_top-eco --only slack``
+     - Passes with setup +30.6 ps, hold +12.5 ps and the minimum period at
+       the slices' clock pins +4.1 ps.
+   * - ``make check-flat-timing`` on those runs
+     - Setup +8.3 ps and hold +0.8 ps pass. 9 of 40 interface corners lie
+       outside the window (a miss).
+   * - ``make eco-disable-eq-slice``, ``make eco-disable-scan-slice``
+     - The routed netlist is equivalent to the patched RTL, and the four
+       chains shift.

@@ -296,4 +296,4 @@ cost one such path 19 ps).
      - 883.9
 
 Setup and hold are the stage's own, on its extraction. The sign-off runs of
-the new stage are in the README's Status.
+the new stage are in ``runs/release-1.0.rst``, section After the release.
