@@ -16,13 +16,6 @@ proc hook_routed_timing {dir} {
   puts "route markers left after the routed timing repair: [finish_route]"
 }
 
-# DISABLE ECO'S ROUTE
-# The nets that the ECO does not touch are routed first and give way last,
-# so that the new nets go round their wires where they can.
-proc hook_eco_route_flags {untouched} {
-  return [list -first_nets $untouched]
-}
-
 # Nets named in the markers of the router's rule check of the routed design,
 # which routes nothing; the report goes to the file given.
 proc hook_marker_nets {report} {
@@ -35,4 +28,14 @@ proc hook_marker_nets {report} {
     dict set nets $name 1
   }
   return [dict keys $nets]
+}
+
+# Markers of the router's rule check of the routed design, counted, with
+# the top routing layer given; the report goes to the file given.
+proc hook_route_markers {report top_layer} {
+  detailed_route -check_only -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 0
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
 }
