@@ -30,12 +30,20 @@ proc hook_marker_nets {report} {
   return [dict keys $nets]
 }
 
-# Markers of the router's rule check of the routed design, counted, with
-# the top routing layer given; the report goes to the file given.
+# Markers of the router's rule check of the routed design that name a net,
+# counted, with the top routing layer given; the report goes to the file
+# given. Markers between two macros' obstructions alone come from the abstract
+# views of the back-to-back RAMs, and the sign-off's DRC reads their layout.
 proc hook_route_markers {report top_layer} {
   detailed_route -check_only -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 0
   set file [open $report]
-  set count [regexp -all -line {^violation type:} [read $file]]
+  set text [read $file]
   close $file
+  set count 0
+  foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {[string match *net:* $marker]} {
+      incr count
+    }
+  }
   return $count
 }
