@@ -143,9 +143,10 @@ results into ``build/bre_slice_eco`` and leaves the frozen stages alone.
   existing cell locked, so none moves, and with the free sites under two or
   more frozen Metal2 tracks held, so that their pins can be reached without
   moving frozen wires. No cell goes into a RAM pin channel or its keep-out.
-- The entry flops hang on the leaf nets of their entry clock gates, and
-  ``neighbor_disable`` on a nearby leaf buffer of ``clk``. No clock gate or
-  clock buffer is added unless the skew check asks for one.
+- Each new flop is clocked by a copy of the leaf buffer nearest to it
+  (``disable_leaf_buffer_*``), fed from that leaf's own input net, so no
+  frozen leaf net gains a load. The entry flops take the leaves of their
+  entry clock gates, and ``neighbor_disable`` a leaf of ``clk``.
 - Each new flop takes ``scan_en`` from the existing tree and is stitched into
   its chain just ahead of the nearest scan flop on its own clock leaf, so
   that neither hop needs a hold buffer. The ``scan_out`` pins stay where they
@@ -155,12 +156,18 @@ results into ``build/bre_slice_eco`` and leaves the frozen stages alone.
   through a buffer at the port net rather than adding loads to the existing
   decode. Like the existing entry flops, the new ones may need hold buffers
   on their data.
-- Only the new and touched nets are rerouted (incremental global route,
-  wires removed from the touched nets, detailed route with the untouched
-  nets routed first). The router still moves some untouched nets to make
-  way; each of them then takes its frozen wires back wherever the router's
-  rule check finds no marker on them. Fill, extraction and the usual outputs
-  follow: DEF, netlist, SPEF, GDS and the timing views for each corner.
+- Only the new nets and the nets on a changed pin are rerouted (incremental
+  global route, wires removed from those nets, detailed route). The router
+  reworks the wires of any net in its way, so for the detailed route every
+  untouched net is held as a special net whose shapes are special wires,
+  which the router only avoids. Where the router's rule check still finds a
+  new wire against a held one, the held nets in its markers are released
+  to the router and the route runs again. After the route each held net
+  takes its frozen wires back exactly, and a released net takes them back
+  wherever the rule check finds no marker on it. The routed database must
+  end with no marker and no connection fault in extraction. Fill,
+  extraction and the usual outputs follow: DEF, netlist, SPEF, GDS and the
+  timing views for each corner.
 
 Outline, pins and pin order are those of the frozen slice, so the LEF view
 keeps its pins. One slice view serves all four instances, ``u_slice2`` and
@@ -219,8 +226,8 @@ for them.
      - 600
 
 The slice's ``[frozen]`` table keeps ``placement`` and ``clock_tree`` as
-well as the four above, with the twelve new flops, which join the clock
-tree as sinks of existing leaves, as its exceptions.
+well as the four above. Its exceptions are the twelve new flops and their
+leaf buffer copies, which join the clock tree.
 
 What is rerun
 -------------

@@ -606,6 +606,51 @@ at 53 % need more core than that in any shape. The outline of 4 to 1 was
 tried with the RAMs in a column and two corner pairs, which face the logic
 directly (``runs/slice-strip-aspect.rst``).
 
+Routing
+-------
+
+The slice's global route leaves a residual overflow of a few tracks in the
+band, where the neighbor queues, the read-data mouths and the band's own
+wiring meet. Four attempts to remove it are recorded (pockets, read gate
+regions, queue regions and closed waists, ``runs/slice-closure.rst`` and
+``runs/slice-band-mouths.rst``), and none was kept. The
+detailed router closes this residue, so the route stage accepts overflow up
+to a bound and stops above it.
+
+The bound is the largest overflow that the detailed router has closed,
+counted in tracks over all the tracks of M2 to M5:
+
+.. list-table:: Global-route overflow against the detailed route's result
+   :header-rows: 1
+
+   * - run
+     - overflow (tracks)
+     - router markers at the end
+   * - H6b, and release 1.0
+     - 6 before repair, 9 after
+     - 0
+   * - H6
+     - 9
+     - 8
+   * - H3
+     - 7
+     - 72
+   * - A, C and H5
+     - 10
+     - 1,544 to 6,538
+   * - E
+     - 30
+     - not routed
+
+So the slice's route stage goes on to the detailed route with at most 9
+tracks of overflow, before and after its repair on global routes, and stops
+above that. The routed database that goes to sign-off must then have no
+marker of the router's rule check and no connection fault in extraction, or
+the stage that writes it stops. The top routes with no overflow, and a new
+floorplan starts its detailed route only with none. ``ALLOW_DIRTY_ROUTE=1``
+on make's command line lifts all of these for first passes of a new
+floorplan, so that every later stage can be seen.
+
 Power grid
 ----------
 

@@ -20,8 +20,10 @@ SLOW_LIBERTY = $(call corner_liberty,SS)
 FAST_LIBERTY = $(call corner_liberty,FF)
 BACK_CORNERS = FLOW_SLOW_LIB_FILES='$(SLOW_LIBERTY)' FLOW_FAST_LIB_FILES='$(FAST_LIBERTY)'
 BACK_SCRIPTS = $(FLOW_HOOKS) flow/lib/finish.tcl flow/lib/extracted.tcl flow/lib/common.tcl flow/lib/back.tcl flow/lib/checks.tcl flow/lib/congestion.tcl flow/lib/scan.tcl flow/scan/restitch.tcl flow/bre_slice/setup.tcl
-# ALLOW_DIRTY_ROUTE=1 takes a first pass through global-route overflow and an
-# unfinished detailed route (flow/lib/back.tcl).
+# ALLOW_DIRTY_ROUTE=1 takes a new floorplan through global-route overflow, an
+# unfinished detailed route and connection faults in extraction, as a first
+# pass (flow/lib/back.tcl). Without it the slice's route stage accepts only the
+# band's residual overflow up to the plan's bound.
 ALLOW_DIRTY_ROUTE ?= 0
 export FLOW_ALLOW_DIRTY = $(ALLOW_DIRTY_ROUTE)
 BACK_SETTINGS = $(PNR_THREADS) $(KIT_LEF) $(SLOW_LIBERTY) $(FAST_LIBERTY) dirty=$(ALLOW_DIRTY_ROUTE)

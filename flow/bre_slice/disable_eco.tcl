@@ -1155,7 +1155,10 @@ proc report_new_paths {stage} {
   puts [format "disable %s: paths through new cells, setup %.1f ps, hold %.1f ps" $stage [new_cell_slack max] [new_cell_slack min]]
 }
 
-global_route -end_incremental {*}[congestion_flags]
+# On the routed database the global router counts the detailed wires of the
+# band as overflow, so it accepts overflow in this stage, and the router's
+# rule check of the result judges it instead.
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_new_paths "placed"
 global_route -start_incremental
@@ -1252,7 +1255,7 @@ foreach name [dict keys $touched] {
   }
 }
 puts "disable: [llength $added] cells added, 0 cells moved, [dict size $touched] nets routed again"
-global_route -end_incremental {*}[congestion_flags] -congestion_report_file $out_dir/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt
 
 # ROUTING AND FILL
 # The router can stop on a pin without access point (DRT-1231) on a net that
@@ -1261,70 +1264,146 @@ set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-# The nets that this stage does not touch give way last, where the router
-# has a way to say so (a hook); the new nets then go round them.
+
+# HELD WIRES
+# The router reworks the wires of any net in its way, whatever their status,
+# so the nets that this stage does not touch are held as special nets for the
+# route: their shapes become special wires, which the router only avoids.
+# After the route each takes its frozen wires back, exactly as they were.
 set untouched_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [dict exists $frozen_wires [$net getName]]
-      && ![dict exists $touched [$net getName]]} {
+      && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
     lappend untouched_nets [$net getName]
   }
 }
-set eco_route_flags [run_hook eco_route_flags $untouched_nets]
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route {*}[detailed_route_flags] {*}$eco_route_flags -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
-  } message]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set blocked {}
-  foreach {match inst_name pin} [regexp -all -inline {(\S+)/(\w+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
-      lappend blocked [[$inst findITerm $pin] getNet]
+set held {}
+proc hold_net {net} {
+  global held shape_itr shape
+  set swire [odb::dbSWire_create $net ROUTED]
+  $shape_itr begin [$net getWire]
+  while {[$shape_itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
     }
   }
-  if {[llength $blocked] == 0} {
-    error $message
-  }
-  foreach net $blocked {
-    touch $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "disable: route stopped on [llength $blocked] pins without access, their nets are routed again"
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+  dict set held [$net getName] 1
 }
-run_hook after_detailed_route
+proc release_net {net {keep_copy 1}} {
+  global held frozen_wires
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [dict get $frozen_wires [$net getName]] attach $net
+  if {$keep_copy} {
+    dict set frozen_wires [$net getName] [copy_wire [$net getWire]]
+  }
+  dict unset held [$net getName]
+}
+foreach name $untouched_nets {
+  hold_net [$block findNet $name]
+}
+puts "disable: [dict size $held] untouched nets held as special wires for the route"
+
+proc route_touched {} {
+  global block out_dir
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      detailed_route {*}[detailed_route_flags] -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+    } message]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set blocked {}
+    foreach {match inst_name pin} [regexp -all -inline {(\S+)/(\w+)} $message] {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        lappend blocked [[$inst findITerm $pin] getNet]
+      }
+    }
+    if {[llength $blocked] == 0} {
+      error $message
+    }
+    foreach net $blocked {
+      touch $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "disable: route stopped on [llength $blocked] pins without access, their nets are routed again"
+  }
+  run_hook after_detailed_route
+}
+route_touched
+
+# RELEASED WIRES
+# Where the new wires cannot get clear of held ones, the router's rule check
+# names the held nets in its markers. Those nets are released, with their
+# frozen wires as a start, and the route runs again, so that the router may
+# move them; every other net stays held. The check is the router's own,
+# through a hook; without one no net is released.
+set released {}
+if {[info commands hook_marker_nets] ne ""} {
+  for {set round 1} {$round <= 6} {incr round} {
+    set marker_nets [run_hook marker_nets $out_dir/held_check_$round.rpt]
+    set names {}
+    foreach name $marker_nets {
+      if {[dict exists $held $name]} {
+        lappend names $name
+      }
+    }
+    puts "disable: release round $round, [llength $marker_nets] nets in markers, [llength $names] of them held"
+    if {[llength $marker_nets] == 0} {
+      break
+    }
+    if {[llength $names] == 0} {
+      break
+    }
+    foreach name $names {
+      release_net [$block findNet $name]
+      dict set released $name 1
+    }
+    route_touched
+  }
+}
+foreach name [dict keys $held] {
+  release_net [$block findNet $name] 0
+}
+puts "disable: [dict size $released] held nets released to the router"
 
 # RESTORED WIRES
-# The router moves wires of nets that this stage did not touch, to make way
-# for the new ones and to mend its markers. Each such net takes its frozen
-# wires back, and the nets in a marker of the router's rule check that hold
-# their frozen wires take the routed ones again, round by round, until no
-# marker names a net with its frozen wires. Two frozen wires cannot meet in
-# a marker, as the frozen layout was clean. The check is the router's own,
-# through a hook; without one the routed wires stay.
+# A released net that the router moved takes its frozen wires back wherever
+# no marker of the router's rule check names it, round by round.
 set routed_wires {}
 set restored {}
 set restore_rounds 0
-if {[info commands hook_marker_nets] eq ""} {
-  puts "disable: no rule check for restored wires, the routed wires stay"
-} else {
-  foreach name $untouched_nets {
-    set net [$block findNet $name]
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    dict set routed_wires $name [copy_wire [$net getWire]]
-    odb::dbWire_destroy [$net getWire]
-    [dict get $frozen_wires $name] attach $net
-    dict set restored $name 1
+foreach name [dict keys $released] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    continue
   }
+  dict set routed_wires $name [copy_wire [$net getWire]]
+  odb::dbWire_destroy [$net getWire]
+  [dict get $frozen_wires $name] attach $net
+  dict set restored $name 1
+}
+if {[dict size $released] > 0} {
   for {set round 1} {$round <= 20} {incr round} {
     set marker_nets [run_hook marker_nets $out_dir/restore_check_$round.rpt]
     set reverted 0
@@ -1350,12 +1429,13 @@ if {[info commands hook_marker_nets] eq ""} {
 foreach net $copy_nets {
   odb::dbNet_destroy $net
 }
-puts "disable: [dict size $restored] untouched nets hold their frozen wires after $restore_rounds rounds"
+puts "disable: [expr {[llength $untouched_nets] - [dict size $released] + [dict size $restored]}] of [llength $untouched_nets] untouched nets keep their frozen wires"
 check_antennas -report_file $out_dir/antennas.rpt
 filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies
+check_route_clean $out_dir/route_check.rpt M5
 
 # REPORTS
 # Nets whose wire length changed count as rerouted, whether this stage took
@@ -1384,7 +1464,9 @@ foreach inst $added {
   dict incr kinds $kind
 }
 puts "disable: [llength $added] cells added ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }])"
-puts "disable: [llength $moved] existing cells moved, $rerouted nets with new wires ([dict size $touched] taken by this stage)"
+set new_nets [llength [lmap name [dict keys $touched] {expr {[dict exists $wire_lengths $name] ? [continue] : $name}}]]
+puts "disable: [llength $moved] existing cells moved, $rerouted nets with new wires by length"
+puts "disable: nets routed anew: [dict size $touched] taken by this stage ($new_nets new, [expr {[dict size $touched] - $new_nets}] on a changed pin), [expr {[dict size $released] - [dict size $restored]}] untouched nets moved by the router"
 
 # OUTPUTS
 # The database and the DEF are written ahead of extraction, which drops the

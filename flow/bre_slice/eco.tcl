@@ -405,7 +405,10 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
-global_route -end_incremental {*}[congestion_flags] -congestion_report_file [stage_dir eco]/congestion.rpt
+# On a routed database the global router counts the detailed wires of the
+# band as overflow (GRT-1276), so it accepts overflow here, and the router's
+# rule check of the result judges the stage instead.
+global_route -end_incremental -allow_congestion -congestion_report_file [stage_dir eco]/congestion.rpt
 
 # ROUTING AND FILL
 # The fill of the finish stage, one filler of each threshold and size.
@@ -429,6 +432,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies
+check_route_clean $eco_dir/route_check.rpt M5
 
 # REPORTS
 report_wire_length

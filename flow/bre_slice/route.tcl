@@ -14,13 +14,17 @@ free_delay_cells
 
 # GLOBAL ROUTE
 # The channel waists of placement are a setting of the router, not of the
-# database, so they are closed again here with placement's sizes. Overflow
-# stops the flow.
+# database, so they are closed again here with placement's sizes. The band
+# keeps a residual overflow of a few tracks, which the detailed router
+# closes, so the global route accepts overflow up to the bound derived in
+# the plan (section Routing) and stops the flow above it.
 close_channel_waists [macros_of fakeram7_64x256] 30.0 13.0 19.0
 set_routing_capacity
 set route_dir [stage_dir route]
-global_route {*}[congestion_flags] -congestion_report_file $route_dir/congestion.rpt
+set overflow_bound 9
+global_route -allow_congestion -congestion_report_file $route_dir/congestion.rpt
 report_channel_mouths $route_dir
+check_overflow "global route" {M2 M3 M4 M5} $overflow_bound
 estimate_parasitics -global_routing
 report_slack "global route"
 
@@ -40,9 +44,10 @@ set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-global_route -end_incremental {*}[congestion_flags] -congestion_report_file $route_dir/congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $route_dir/congestion_repaired.rpt
 check_placement -verbose
 report_channel_mouths $route_dir
+check_overflow "global route, repaired" {M2 M3 M4 M5} $overflow_bound
 estimate_parasitics -global_routing
 report_slack "global route, repaired"
 

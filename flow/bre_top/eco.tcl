@@ -185,6 +185,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies
+check_route_clean $eco_dir/route_check.rpt M7
 
 # REPORTS
 report_wire_length

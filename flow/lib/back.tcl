@@ -195,9 +195,10 @@ proc report_wire_length {} {
 }
 
 # FIRST PASS
-# make's ALLOW_DIRTY_ROUTE=1 takes a layout through global-route overflow and
-# an unfinished detailed route, so that every later stage and the sign-off
-# report can be seen. Without it, overflow stops the flow.
+# make's ALLOW_DIRTY_ROUTE=1 takes a new floorplan through global-route
+# overflow, an unfinished detailed route and connection faults in extraction,
+# so that every later stage and the sign-off report can be seen. Without it
+# each of them stops the flow.
 proc dirty_route {} {
   return [expr {[info exists ::env(FLOW_ALLOW_DIRTY)] && $::env(FLOW_ALLOW_DIRTY) eq "1"}]
 }
@@ -208,6 +209,37 @@ proc congestion_flags {} {
 
 proc extraction_flags {} {
   return [expr {[dirty_route] ? {-allow_connection_faults} : {}}]
+}
+
+# OVERFLOW BOUND
+# A global route that is given a bound accepts overflow and stops the stage
+# above the bound, counted in tracks over every track of the layers
+# (routing_overflow).
+proc check_overflow {label layers bound} {
+  set overflow [expr {round([routing_overflow $layers])}]
+  puts "$label: overflow $overflow tracks on [lindex $layers 0] to [lindex $layers end], bound $bound"
+  if {$overflow > $bound && ![dirty_route]} {
+    error "$label: global route overflow of $overflow tracks is above the bound of $bound"
+  }
+}
+
+# ROUTE CHECK
+# A routed database that goes on to sign-off must have no marker of the
+# router's rule check. The check is the router's own, through a hook, and
+# without one the stage stops.
+proc check_route_clean {report top_layer} {
+  if {[info commands hook_route_markers] eq ""} {
+    if {[dirty_route]} {
+      puts "route check: no rule check"
+      return
+    }
+    error "no rule check for the routed database"
+  }
+  set count [run_hook route_markers $report $top_layer]
+  puts "route check: $count markers"
+  if {$count > 0 && ![dirty_route]} {
+    error "the routed database has $count markers of the router's rule check ($report)"
+  }
 }
 
 # The detailed router runs to its end in every pass: on a congested layout
