@@ -297,3 +297,75 @@ cost one such path 19 ps).
 
 Setup and hold are the stage's own, on its extraction. The sign-off runs of
 the new stage are in ``runs/release-1.0.rst``, section After the release.
+
+Held wires for the route
+------------------------
+
+The stage of commit 9e307dd left 657 nets with new wires at sign-off on the
+main build, of which 139 were new, 95 were on a changed pin and 423 were
+untouched nets that the router moved to make way and that could not take
+their frozen wires back. Routing the untouched nets first and putting frozen
+wires back had gone as far as it could: a net that gives way in the band
+meets a new wire or another moved net wherever its frozen wires would go.
+
+The stage now holds every untouched net for its detailed route. Each such
+net becomes a special net whose wire shapes and vias are copied as special
+wires, so the router only avoids them, and only the new nets and the nets
+on a changed pin are routed. Where the rule check then finds a new wire
+against a held one, the held nets in its markers are released to the router
+with their frozen wires and the route runs again. After the route every
+held net takes its frozen wires back, and a released net takes them back
+wherever no marker names it. The routed database must end with no marker
+that names a net and no connection fault in extraction, or the stage stops.
+
+Trial on the main build (flow of commit a15995b on the routed slice of
+release 1.0's flow, four threads, ``FLOW_ALLOW_DIRTY=0``)::
+
+  disable: 43012 untouched nets held as special wires for the route
+  [WARNING DRT-9910] 21 violations are left after 21 rounds; this call does not close the route.
+  route markers left after finish_route: 4
+  disable: release round 1, 11 nets in markers, 6 of them held
+  route markers left after finish_route: 0
+  disable: release round 2, 0 nets in markers, 0 of them held
+  disable: restore round 1, 11 nets in markers, 6 take their routed wires again
+  disable: 43006 of 43012 untouched nets keep their frozen wires
+  route check: 0 markers
+  disable: nets routed anew: 234 taken by this stage (139 new, 95 on a changed pin), 6 untouched nets moved by the router
+  disable after setup slow: worst -0.9 ps, total -2.4 ps
+  disable after hold fast: worst 0.7 ps, total 0.0 ps
+
+A comparison of the NETS sections of the frozen DEF and the stage's DEF, net
+by net, gives the same split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets with new wires
+     - commit 9e307dd (sign-off's frozen check)
+     - held wires (DEF comparison)
+   * - new nets
+     - 139
+     - 139
+   * - nets on a changed pin
+     - 95
+     - 95
+   * - untouched nets moved
+     - 423
+     - 6
+   * - total
+     - 657
+     - 240
+
+The new cells' paths keep +38.8 ps of setup. The worst path, -0.9 ps on the
+stage's own extraction (+1.4 ps before), has no changed net on its data
+path: ten of the nets on a changed pin are clock nets that feed the new leaf
+buffer copies, and their new routes, which must go round the held wires,
+move the arrival at some of their leaves. Routing those clock nets first
+(``-first_nets``) gave the same result to the picosecond and was not kept.
+The first trial of the route check stopped on eight markers between the
+obstructions of back-to-back RAMs, which name no net and which the frozen
+slice has too; the check counts only markers that name a net.
+
+A proposal to register the disable bit beside the lookup gates, which would
+take fewer nets through the band, was not tried, since the held wires
+already leave 240 nets against at most 600.

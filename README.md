@@ -88,11 +88,14 @@ rather than a clean `make signoff`
 
 An item that stands in `signoff/pending` names its row in parentheses.
 
-- The disable ECO reroutes 628 nets against at most 600 in release 1.0,
-  and 657 with the stage after the release (`bre_slice-eco:goals`). The nets left routed anew
-  gather in the band, where routing is full ([runs/slice-eco.rst](runs/slice-eco.rst)).
-- The top's ECO configuration stays open while the ECO'd slice's own run
-  fails (`bre_top-eco:levels`).
+- The disable ECO rerouted 628 nets against at most 600 in release 1.0. Its
+  stage now holds every net that it does not touch as special wires while it
+  routes, and releases to the router only the held nets that the rule check
+  finds against a new wire. A trial of the stage on the main build gave 240
+  nets with new wires (139 new, 95 on a changed pin, 6 moved by the router),
+  with setup -0.9 ps at SS on the stage's own extraction
+  ([runs/slice-eco.rst](runs/slice-eco.rst)). The sign-off command has not
+  judged it yet.
 - Flat timing has 6 of its 40 interface corners outside the plan's window
   in release 1.0, and 9 with the stage after the release (`flat_timing`). Three attempts
   were not kept, the best at 4 of 40
@@ -116,11 +119,12 @@ An item that stands in `signoff/pending` names its row in parentheses.
   sign-off bench cannot see them. The write-wait checker of `make bench`
   catches both, and no formal proof was reached
   ([runs/mutant-slice-survivors.rst](runs/mutant-slice-survivors.rst)).
-- The route stage needs `ALLOW_DIRTY_ROUTE=1`, because global route
-  reported 6 to 9 tracks of overflow in release 1.0 ([runs](runs/README.rst))
-  before the detailed route closed. The attempts on it are in
-  [runs/slice-closure.rst](runs/slice-closure.rst) and
-  [runs/slice-band-mouths.rst](runs/slice-band-mouths.rst).
+- The route stage accepts the band's residual overflow of global route up to
+  the bound that the plan derives (9 tracks on M2 to M5, [plan,
+  Routing](doc/plan.rst)) and stops above it, and every routed stage stops on
+  a marker of the router's rule check or a connection fault in extraction.
+  `make signoff` therefore needs no `ALLOW_DIRTY_ROUTE=1`, but no clean run
+  has yet been made without it.
 
 ## Building and testing
 
@@ -134,7 +138,7 @@ ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`, by default
 | command | what it does |
 | --- | --- |
 | `make ci` | The test command, which CI calls through `.ci/run`. It runs the testbench, coverage and mutants through the sign-off command at both levels, the slice flow through global placement with its checks, equivalence of the placed slice with its RTL, early sign-off of both levels and the floorplan check. |
-| `make signoff` | Every level from a clean checkout to GDS, then the disable ECO on the routed slice, the sign-off command on each level and ECO configuration, and the project's own checks. `ALLOW_DIRTY_ROUTE=1` takes a layout that does not route clean through a first pass. |
+| `make signoff` | Every level from a clean checkout to GDS, then the disable ECO on the routed slice, the sign-off command on each level and ECO configuration, and the project's own checks. `ALLOW_DIRTY_ROUTE=1` takes a new floorplan through a first pass, past overflow, router markers and connection faults. |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC for each mode) in `build/handoff`. |
 | `make bench`, `make bench-eco` | The testbench runs of the frozen RTL with the project's checkers bound, and of the patched ECO copy. |
 | `make own-checks`, `make check-flat-timing` | The project's own checks (scan shift, four-state reset, SLVT share, utilization, RAM clock arrival), and flat timing across both levels with the interface clocks. |
