@@ -644,6 +644,16 @@ before they were committed.
      - 0
      - 139 cells added
      - 9e307dd, c769f68
+   * - `disable stage, held wires, trial <slice-eco.rst>`_
+     - slice
+     - ECO'd layout, stage's own extraction
+     - -0.9
+     - -2.4
+     - +0.7
+     - global route 6 and 9 (bound 9)
+     - 0 (route check)
+     - 139 cells added, 240 nets with new wires
+     - a15995b
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
