@@ -366,6 +366,24 @@ The first trial of the route check stopped on eight markers between the
 obstructions of back-to-back RAMs, which name no net and which the frozen
 slice has too; the check counts only markers that name a net.
 
+The main build of commit e06dd56, made without ``ALLOW_DIRTY_ROUTE``, gave
+the same stage figures, and the sign-off command's partial runs on it
+(``--only frozen,goals,slack`` for ``bre_slice-eco`` and ``--only slack`` for
+``bre_top-eco``, each with its own ``--out``) gave::
+
+  PASS  frozen       7 of 7 items passed, 89 s
+  PASS  slack        36 of 36 items passed, 248 s
+  figures: period_ns=0.888 setup_slack_ns=0.007622 hold_slack_ns=0.001349
+  cells_added 139, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 240
+
+  PASS  slack        36 of 36 items passed, 186 s      (bre_top-eco)
+  min_period/func/SS: 0.004211 ns (at least 0), u_slice0/clk
+  figures: period_ns=0.888 setup_slack_ns=0.024036 hold_slack_ns=0.012533
+
+The slice's timing view asks 883.8 ps as its minimum period (883.9 ps before
+the held wires). The partial runs left out every other check; the whole runs
+are those of release 1.1 (``runs/release-1.1.rst``).
+
 A proposal to register the disable bit beside the lookup gates, which would
 take fewer nets through the band, was not tried, since the held wires
 already leave 240 nets against at most 600.
