@@ -654,6 +654,16 @@ before they were committed.
      - 0 (route check)
      - 139 cells added, 240 nets with new wires
      - a15995b
+   * - `release 1.1, clean make signoff <release-1.1.rst>`_
+     - both
+     - sign-off, all four configurations SIGNOFF PASS
+     - slice +10.0, top +31.4; ECO'd slice +7.6, top +24.0
+     - 0
+     - +1.7, +12.5; ECO'd slice +1.3, top +12.5
+     - global route 6 and 9 (bound 9, no dirty-route flag)
+     - 0
+     - 34,880 and 160,105 (die)
+     - e06dd56
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the

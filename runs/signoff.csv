@@ -18,19 +18,19 @@ bre_slice,wire_length_um,826570
 bre_slice-eco,bench_copies_per_kcycle,4000
 bre_slice-eco,bench_first_copy_latency_cycles,8
 bre_slice-eco,bench_lookups_per_kcycle,2000
-bre_slice-eco,cell_area_um2,6947.15
+bre_slice-eco,cell_area_um2,6949.16
 bre_slice-eco,core_area_um2,34776.2
 bre_slice-eco,die_area_um2,34880
 bre_slice-eco,excepted_endpoints,4096
 bre_slice-eco,exceptions,4
-bre_slice-eco,hold_slack_ns,0.001375
+bre_slice-eco,hold_slack_ns,0.001349
 bre_slice-eco,multicycles,3
 bre_slice-eco,period_ns,0.888
-bre_slice-eco,power_mw,61.674
-bre_slice-eco,setup_slack_ns,0.000432
+bre_slice-eco,power_mw,61.713
+bre_slice-eco,setup_slack_ns,0.007622
 bre_slice-eco,synth_cells,29587
 bre_slice-eco,timed_endpoints,45366
-bre_slice-eco,wire_length_um,831818
+bre_slice-eco,wire_length_um,832121
 bre_top,bench_copies_per_kcycle,4000
 bre_top,bench_first_copy_latency_cycles,8
 bre_top,bench_lookups_per_kcycle,2000
@@ -58,8 +58,8 @@ bre_top-eco,exceptions,14
 bre_top-eco,hold_slack_ns,0.012533
 bre_top-eco,max_delays_ns,0.888
 bre_top-eco,period_ns,0.888
-bre_top-eco,power_mw,249.919
-bre_top-eco,setup_slack_ns,0.030924
+bre_top-eco,power_mw,250.075
+bre_top-eco,setup_slack_ns,0.024036
 bre_top-eco,synth_cells,24973
 bre_top-eco,timed_endpoints,39042
 bre_top-eco,wire_length_um,1.0649e+06

@@ -38,35 +38,32 @@ ECO stage of commit 14d2d22 ([runs/top-closure.rst](runs/top-closure.rst)).
 | hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
 | RAM clock arrival | the plan's window | 14 of 16 pins inside, with the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b |
 | SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 9.5% routed | `make check-slvt` |
-| setup slack at SS, sign-off | at least 0 | slice +10.0 ps, top +31.4 ps (minimum period at the slices' clock pins +7.1 ps), and with the ECO slice +0.4 ps, top +30.9 ps but minimum period -31.2 ps (a miss) | whole sign-off runs of [release 1.0](runs/release-1.0.rst) |
-| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +12.5 ps, and with the ECO slice +1.4 ps, top +12.5 ps | the same runs |
-| detailed-route violations | none | slice 0, top 0 | the same runs |
-| LVS | clean | slice and top clean | the same runs |
-| DRC | clean | slice and top clean (no marker beyond the rules that stock blocks break) | the same runs |
-| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV), fed over every M9 pin shape | the same runs |
-| disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 128, 0, 628 (a miss) | sign-off of `bre_slice-eco`, release 1.0 |
-| flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +10.8 ps at SS and hold +1.7 ps at FF, ECO'd design setup -15.5 ps (a miss) and hold +1.4 ps, with 6 of 40 interface corners outside the window in both (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.0 |
+| setup slack at SS, sign-off | at least 0 | slice +10.0 ps, top +31.4 ps (minimum period at the slices' clock pins +7.1 ps), ECO'd slice +7.6 ps, top with it +24.0 ps (minimum period +4.2 ps) | whole sign-off runs of [release 1.1](runs/release-1.1.rst) |
+| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +12.5 ps, ECO'd slice +1.3 ps, top with it +12.5 ps | the same runs |
+| detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | the same runs |
+| LVS | clean | clean at every level and ECO configuration | the same runs |
+| DRC | clean | clean at every level and ECO configuration (no marker beyond the rules that stock blocks break) | the same runs |
+| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV), the same with the ECO'd slice, fed over every M9 pin shape | the same runs |
+| disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 139, 0, 240 | sign-off of `bre_slice-eco`, release 1.1 |
+| flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +10.8 ps at SS and hold +1.7 ps at FF with 6 of 40 interface corners outside the window (a miss), ECO'd design setup +5.8 ps and hold +1.4 ps with 14 of 40 outside (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.1 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 8f55934. It holds the frozen levels, the disable ECO,
-the hand-off views and the integration notes. We ran one `make signoff` from
-a clean checkout of it, and [runs/release-1.0.rst](runs/release-1.0.rst)
-records that run with its tables by configuration and by check.
+Release 1.1 is commit e06dd56. We ran one `make signoff` from a clean
+checkout of it, with an empty `build/` and no flag, and
+[runs/release-1.1.rst](runs/release-1.1.rst) records that run and compares
+it with this README as it stood at the release.
 
-- `bre_slice` and `bre_top` gave SIGNOFF PASS.
-- `bre_slice-eco` gave SIGNOFF FAIL. A pending row for its clock slew no
-  longer named a miss, and it counted 628 rerouted nets against at most 600.
-- `bre_top-eco` gave SIGNOFF FAIL on the minimum period at the slices'
-  clock pins (-31.2 ps), which the ECO'd slice's timing view asks for after
-  one new flop stretched a clock leaf.
+- `bre_slice`, `bre_top`, `bre_slice-eco` and `bre_top-eco` each gave
+  SIGNOFF PASS.
+- Of the project's own checks, the RAM clock arrival and the flat timing
+  window miss, and both stand in `signoff/pending`. Every other check
+  passes, equivalence and scan shift of the ECO'd slice included.
 
-The design is therefore not signed off. The commits after the release drop
-the stale row and give each new flop a leaf buffer of its own. That brings
-the top's minimum period at the slices' clock pins to +4.1 ps and the flat
-setup of the ECO'd design to +8.3 ps, on sign-off runs on the main build
-rather than a clean `make signoff`
-([After the release](runs/release-1.0.rst#after-the-release)).
+The design is therefore not signed off in full: the two misses of the
+project's own checks stay open with their best figures. `make handoff` on
+the run's databases wrote all 24 views. Release 1.0 (commit 8f55934) and the
+work after it are in [runs/release-1.0.rst](runs/release-1.0.rst).
 
 ## Closed
 
@@ -81,26 +78,28 @@ rather than a clean `make signoff`
   patched RTL ([runs/slice-eco.rst](runs/slice-eco.rst)), and review C4 on
   the ECO bench's rate check.
 - Hand-off views, pin order tables and integration notes.
+- The disable ECO within its targets: the stage holds every net that it
+  does not touch as special wires while it routes, so 240 nets get new wires
+  against at most 600 ([runs/slice-eco.rst](runs/slice-eco.rst)).
+- The release build without a dirty-route flag. The route stage accepts the
+  band's residual overflow up to the bound that the plan derives (9 tracks
+  on M2 to M5, [plan, Routing](doc/plan.rst)) and stops above it, and every
+  routed stage stops on a marker of the router's rule check or a connection
+  fault in extraction.
 - Three recorded attempts on each closure miss that is still open (RAM clock
-  arrival, flat timing window, strip aspect and global route overflow).
+  arrival, flat timing window and strip aspect).
 
 ## Open
 
 An item that stands in `signoff/pending` names its row in parentheses.
 
-- The disable ECO rerouted 628 nets against at most 600 in release 1.0. Its
-  stage now holds every net that it does not touch as special wires while it
-  routes, and releases to the router only the held nets that the rule check
-  finds against a new wire. A trial of the stage on the main build gave 240
-  nets with new wires (139 new, 95 on a changed pin, 6 moved by the router),
-  with setup -0.9 ps at SS on the stage's own extraction
-  ([runs/slice-eco.rst](runs/slice-eco.rst)). The sign-off command has not
-  judged it yet.
-- Flat timing has 6 of its 40 interface corners outside the plan's window
-  in release 1.0, and 9 with the stage after the release (`flat_timing`). Three attempts
-  were not kept, the best at 4 of 40
-  ([runs/top-flat-window.rst](runs/top-flat-window.rst)). A fix needs a new
-  closure of the frozen levels.
+- Flat timing has 6 of its 40 interface corners outside the plan's window on
+  the frozen design and 14 on the ECO'd design in release 1.1
+  (`flat_timing`). On the ECO'd design the clock nets that feed the new leaf
+  buffer copies go round the held wires, and the slice's registers are
+  clocked 7.6 ps later on average. Three attempts were not kept, the best at
+  4 of 40 ([runs/top-flat-window.rst](runs/top-flat-window.rst)). A fix
+  needs a new closure of the frozen levels' clock trees.
 - Two RAM clock pins of run H6b lie 2.1 and 2.2 ps outside the plan's
   window at SS (`ram_clock`), after runs C, D and F of
   [runs/slice-closure.rst](runs/slice-closure.rst). Setup and hold on every
@@ -112,19 +111,10 @@ An item that stands in `signoff/pending` names its row in parentheses.
   review C5). A trial of a second chance is recorded
   ([runs/copy-rate-second-chance.rst](runs/copy-rate-second-chance.rst)) and
   is not in the frozen RTL.
-- The ECO'd slice's timing of release 1.0 is mended only on the main build,
-  as above. A clean `make signoff` of the stage after the release has not
-  been run.
 - Two surviving slice mutants change only the timing of a RAM write. The
   sign-off bench cannot see them. The write-wait checker of `make bench`
   catches both, and no formal proof was reached
   ([runs/mutant-slice-survivors.rst](runs/mutant-slice-survivors.rst)).
-- The route stage accepts the band's residual overflow of global route up to
-  the bound that the plan derives (9 tracks on M2 to M5, [plan,
-  Routing](doc/plan.rst)) and stops above it, and every routed stage stops on
-  a marker of the router's rule check or a connection fault in extraction.
-  `make signoff` therefore needs no `ALLOW_DIRTY_ROUTE=1`, but no clean run
-  has yet been made without it.
 
 ## Building and testing
 
