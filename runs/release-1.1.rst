@@ -20,7 +20,13 @@ router's rule check::
   route check: 0 markers                 (disable ECO stage)
   disable: nets routed anew: 234 taken by this stage (139 new, 95 on a changed pin), 6 untouched nets moved by the router
 
-Extraction ran without leave for connection faults at every stage.
+Extraction ran without leave for connection faults at every stage. Both
+stops were seen to act on bad inputs: the bound stopped a stand-in overflow
+of 10.2 tracks (``global route overflow of 10 tracks is above the bound of
+9``), and the route check stopped the first trial of the held-wire stage on
+eight markers between two RAMs' obstructions before it was made to count
+only markers that name a net (``runs/slice-eco.rst``), and counts 311 such
+markers in a rule-check report of the stage before the held wires.
 
 Verdicts
 --------
