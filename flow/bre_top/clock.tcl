@@ -131,6 +131,7 @@ estimate_parasitics -placement
 # REPORTS
 report_top_clock_tree
 report_slack "after repair"
+report_allocator_slack "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 puts [format "utilization %.1f %% (cells, taps and slices over the core)" [core_utilization]]

@@ -205,4 +205,5 @@ foreach corner {slow fast} {
 }
 report_top_clock_tree
 report_slack "eco after"
+report_allocator_slack "eco after"
 puts "saved $eco_dir/bre_top.odb, .def, .v and .spef"

@@ -314,6 +314,7 @@ report_buffer_tree scan_en
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_allocator_slack placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Ten worst setup paths, one an endpoint

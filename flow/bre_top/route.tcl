@@ -76,6 +76,7 @@ report_slices $route_dir/congestion_slices_repaired.tsv
 estimate_parasitics -global_routing
 report_top_clock_tree
 report_slack "global route, repaired"
+report_allocator_slack "global route, repaired"
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so this finds nothing there;

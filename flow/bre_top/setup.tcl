@@ -20,3 +20,23 @@ set_wire_rc -clock -layer M5
 
 # CELLS KEPT OUT
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC* SDF* DFFASRHQN*}
+
+# ALLOCATOR PATHS
+# The allocator's worst setup path, to the data pins of the registers in
+# bre_xbar, so that its slack is seen where it is not among the top's worst.
+proc report_allocator_slack {stage} {
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[regexp {^u_spine\.u_xbar\..*/D$} [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  if {$pins eq {}} {
+    error "no allocator register found"
+  }
+  set path_end [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set line [format "%s allocator setup: worst %.1f ps, %s -> %s" $stage [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  puts $line
+  return $line
+}
