@@ -181,8 +181,44 @@ Ordering
 Port allocation is fair. When more copies are pending than a port or a slice can
 take, a requester that lost in one cycle gets priority over the winner in a
 later cycle, so a pending copy waits a bounded time while its port is ready.
-Under uniform traffic with every port ready, no port stays idle while one of its
-neighbors has a copy pending and its slice has a free return lane.
+A port that its slice refuses asks its next slice with a copy pending for it
+in the same cycle, so it idles only where no slice with a copy for it has a
+return lane left.
+
+Copy rate under load
+~~~~~~~~~~~~~~~~~~~~
+
+A cycle is offered to port p when p's copy builder has a free credit and a
+copy is pending for at least one neighbor that the map gives to p. A copy is
+pending from its lookup until its grant. Seen at the ports, it is pending from
+the first-copy latency (8 cycles) after its descriptor's acceptance edge until
+the edge at which it is transferred. A lookup makes no copy for a disabled
+neighbor, and copies made before the neighbor was disabled stay pending until
+they leave. With a port ready in every cycle its builder has a credit in every
+cycle. A cycle offers the engine as many copies as the offered ports that can
+be served at once, each slice returning at most two: the largest assignment of
+offered ports to slices that hold a copy for them, two ports a slice at most.
+A cycle counts toward a port's figure only when that assignment serves every
+offered port. Where three or more ports have copies pending in one slice
+alone, only two of them can be served, and the engine's figure covers the
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - guaranteed
+     - over
+   * - copies transferred by a port
+     - 99 % of the cycles offered to it
+     - each consecutive window of 1,000 cycles
+   * - copies transferred by the engine
+     - 99 % of the copies offered to it
+     - each consecutive window of 1,000 cycles
+
+The guarantee holds for any map, target sets, disable bits and N from 3 to 5.
+It does not cover the cycles after a reset ends, before the receivers have
+returned their credits.
 
 APB registers
 -------------

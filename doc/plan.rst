@@ -248,6 +248,13 @@ Each cycle runs two steps:
 #. Slice step. Each slice accepts at most two of the ports that picked one of
    its neighbors, by a round-robin pointer over the four ports. The first port
    accepted is given return lane 0 and the second lane 1.
+#. Second chance. A port refused at its slice asks, in the same cycle, the
+   next slice after the one it picked in which it has a candidate, and takes
+   its pick there from the choice that the port step formed for that slice.
+   A refusal means that three or four ports picked one slice, so every other
+   slice has at most one request, on lane 0, and lane 1 is free. A slice with
+   no request takes both ports refused when all four picked one slice, the
+   lower port on lane 0.
 
 A port's pointer moves past its neighbor only when the slice accepts. A
 slice's pointer moves only in a cycle in which it refused a port, and then
@@ -259,6 +266,14 @@ copies from only two slices still fill all four ports. Moving the slice
 pointer after every accept instead locked ports into a repeating collision in
 the allocator's unit simulation (3.0 copies a cycle at N = 3 with two slices,
 3.7 at N = 5 with every neighbor pending).
+
+A retry takes a builder credit and sets the grant and select registers like
+any grant, but leaves the port pointer on the refused pick, so the port asks
+for it again at once. The refused slice's pointer has moved past the port on
+its lane 1, so the port is first in line there in the next cycle. Without the
+second chance a refused port idled for the cycle, which lost up to 2.5 % of a
+port's copies with the target set drawn every cycle and gave 2.70 copies a
+cycle against 3.0 offered at N = 3 with a slice disabled (design review, C5).
 
 The grant register holds a bit per neighbor and lane. The same edge registers,
 for each port, the slice and lane it was granted. That select is delayed by one
