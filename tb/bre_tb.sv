@@ -77,6 +77,7 @@ module bre_tb;
   // BENCH STATE
   bre_model model;
   string test_name;
+  string run_name;                 // as the sign-off names the run
   int seed;
   bit [63:0] random_state;
   int unsigned bench_errors;
@@ -206,6 +207,204 @@ module bre_tb;
     end
   end
 
+  // COPY RATE WINDOWS
+  // A measured phase samples every edge. A port is offered the edge when it
+  // is ready and a neighbor mapped to it has a copy pending, and the engine
+  // is offered as many copies as the slices can serve to the offered ports,
+  // two a slice. A copy is pending from the first-copy latency after its
+  // acceptance edge until its transfer edge, while the model expects it for
+  // certain. Every window of RATE_WINDOW edges inside a phase is checked.
+  localparam int RATE_WINDOW = 1000;
+  localparam int RATE_PERCENT = 99;
+  localparam int FIRST_COPY_LATENCY = 8;
+  localparam int RETURN_LANES = 2;
+
+  typedef struct {
+    bit known;
+    int port;
+    longint start;
+    int served;
+    int offered;
+  } rate_window_t;
+
+  bit rate_on;
+  bit rate_used;                   // some phase of the run was measured
+  longint rate_edges;              // edges sampled in the current phase
+  bit port_offered [PORTS][RATE_WINDOW];
+  bit port_served [PORTS][RATE_WINDOW];
+  int engine_offered [RATE_WINDOW];
+  int engine_served [RATE_WINDOW];
+  int port_offered_sum [PORTS];
+  int port_served_sum [PORTS];
+  int engine_offered_sum;
+  int engine_served_sum;
+  bit port_missed [PORTS];         // a window of the phase fell short, reported once
+  bit engine_missed;
+  rate_window_t phase_port_worst;
+  rate_window_t phase_engine_worst;
+  rate_window_t run_port_worst;
+  rate_window_t run_engine_worst;
+
+  // Copies for one neighbor leave in acceptance order, so the oldest copies
+  // decide.
+  function automatic bit copy_pending(int g);
+    foreach (model.lists[g].due[i]) begin
+      if (model.lists[g].due[i].accepted + FIRST_COPY_LATENCY > cycle)
+        return 0;
+      if (!model.lists[g].due[i].optional)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Largest assignment of offered ports to slices that hold a pending copy
+  // for them, two ports a slice. By max-flow min-cut it is the least, over
+  // every group of offered ports, of the ports outside the group plus two
+  // for each slice that the group reaches.
+  function automatic int largest_assignment(bit [PORTS-1:0] offered, bit [SLICES-1:0] reach [PORTS]);
+    bit [PORTS-1:0] group;
+    bit [SLICES-1:0] reached;
+    int best;
+    int value;
+    best = $countones(offered);
+    for (int k = 1; k < (1 << PORTS); k++) begin
+      group = PORTS'(k);
+      if ((group & ~offered) == '0) begin
+        reached = '0;
+        for (int p = 0; p < PORTS; p++)
+          if (group[p])
+            reached |= reach[p];
+        value = $countones(offered) - $countones(group) + RETURN_LANES * $countones(reached);
+        if (value < best)
+          best = value;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic bit lower_share(int served, int offered, rate_window_t held);
+    return !held.known || longint'(served) * longint'(held.offered) < longint'(held.served) * longint'(offered);
+  endfunction
+
+  function automatic bit below_bound(int served, int offered);
+    return 100 * served < RATE_PERCENT * offered;
+  endfunction
+
+  function automatic string share_text(rate_window_t window);
+    return $sformatf("%0.4f", real'(window.served) / real'(window.offered));
+  endfunction
+
+  function automatic string port_worst_text(rate_window_t window);
+    if (!window.known)
+      return "none offered";
+    return $sformatf("%s (port %0d, window %0d, %0d of %0d)", share_text(window), window.port, window.start,
+                     window.served, window.offered);
+  endfunction
+
+  function automatic string engine_worst_text(rate_window_t window);
+    if (!window.known)
+      return "none offered";
+    return $sformatf("%s (window %0d, %0d of %0d)", share_text(window), window.start, window.served, window.offered);
+  endfunction
+
+  function automatic void rate_window_check(longint start);
+    for (int p = 0; p < PORTS; p++)
+      if (port_offered_sum[p] > 0) begin
+        if (lower_share(port_served_sum[p], port_offered_sum[p], phase_port_worst))
+          phase_port_worst = '{1, p, start, port_served_sum[p], port_offered_sum[p]};
+        if (below_bound(port_served_sum[p], port_offered_sum[p]) && !port_missed[p]) begin
+          port_missed[p] = 1;
+          fail($sformatf("rate: port %0d transferred in %0d of the %0d cycles offered to it in the window from cycle %0d, below %0d %%",
+                         p, port_served_sum[p], port_offered_sum[p], start, RATE_PERCENT));
+        end
+      end
+    if (engine_offered_sum > 0) begin
+      if (lower_share(engine_served_sum, engine_offered_sum, phase_engine_worst))
+        phase_engine_worst = '{1, -1, start, engine_served_sum, engine_offered_sum};
+      if (below_bound(engine_served_sum, engine_offered_sum) && !engine_missed) begin
+        engine_missed = 1;
+        fail($sformatf("rate: the engine transferred %0d of the %0d copies offered to it in the window from cycle %0d, below %0d %%",
+                       engine_served_sum, engine_offered_sum, start, RATE_PERCENT));
+      end
+    end
+  endfunction
+
+  function automatic void rate_sample();
+    bit [SLICES-1:0] reach [PORTS];
+    bit [PORTS-1:0] offered;
+    int served;
+    int engine;
+    int slot;
+    int p;
+
+    for (int q = 0; q < PORTS; q++)
+      reach[q] = '0;
+    for (int g = 0; g < NEIGHBORS; g++) begin
+      p = model.map_port(g);
+      if (p >= 0 && copy_pending(g))
+        reach[p][g / N] = 1;
+    end
+
+    slot = int'(rate_edges % RATE_WINDOW);
+    served = 0;
+    for (int q = 0; q < PORTS; q++) begin
+      offered[q] = s_copy_ready[q] && reach[q] != '0;
+      if (rate_edges >= RATE_WINDOW) begin
+        port_offered_sum[q] -= int'(port_offered[q][slot]);
+        port_served_sum[q] -= int'(port_served[q][slot]);
+      end
+      port_offered[q][slot] = offered[q];
+      port_served[q][slot] = offered[q] && s_copy_valid[q] && s_copy_ready[q];
+      port_offered_sum[q] += int'(port_offered[q][slot]);
+      port_served_sum[q] += int'(port_served[q][slot]);
+      served += int'(port_served[q][slot]);
+    end
+
+    engine = largest_assignment(offered, reach);
+    if (rate_edges >= RATE_WINDOW) begin
+      engine_offered_sum -= engine_offered[slot];
+      engine_served_sum -= engine_served[slot];
+    end
+    engine_offered[slot] = engine;
+    engine_served[slot] = served < engine ? served : engine;
+    engine_offered_sum += engine_offered[slot];
+    engine_served_sum += engine_served[slot];
+
+    rate_edges++;
+    if (rate_edges >= RATE_WINDOW)
+      rate_window_check(cycle - RATE_WINDOW + 1);
+  endfunction
+
+  function automatic void rate_begin();
+    rate_on = 1;
+    rate_used = 1;
+    rate_edges = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_offered_sum[p] = 0;
+      port_served_sum[p] = 0;
+      port_missed[p] = 0;
+    end
+    engine_offered_sum = 0;
+    engine_served_sum = 0;
+    engine_missed = 0;
+    phase_port_worst.known = 0;
+    phase_engine_worst.known = 0;
+  endfunction
+
+  function automatic void rate_end(string name);
+    rate_on = 0;
+    if (rate_edges < RATE_WINDOW) begin
+      fail($sformatf("rate %s: %0d cycles measured, fewer than one window", name, rate_edges));
+      return;
+    end
+    note($sformatf("rate %s: worst port %s, engine %s", name, port_worst_text(phase_port_worst),
+                   engine_worst_text(phase_engine_worst)));
+    if (phase_port_worst.known && lower_share(phase_port_worst.served, phase_port_worst.offered, run_port_worst))
+      run_port_worst = phase_port_worst;
+    if (phase_engine_worst.known && lower_share(phase_engine_worst.served, phase_engine_worst.offered, run_engine_worst))
+      run_engine_worst = phase_engine_worst;
+  endfunction
+
   // CORE MONITOR
   // The bench keeps its own copy of the core's two-stage reset synchronizer.
   // A reset edge is one where its second stage was low: ready and valid are
@@ -293,6 +492,9 @@ module bre_tb;
 
       if (!pin_high && sync_first)
         model.core_reset_begins();
+
+      if (rate_on)
+        rate_sample();
 
       // Copies, those on the reset edge included
       for (int p = 0; p < PORTS; p++)
@@ -2064,6 +2266,69 @@ module bre_tb;
       rates_after_reset("after map writes");
     endtask
 
+    // TEST: LOADED RATE
+    // Each cycle every port leaves out one of its neighbors, drawn anew, and
+    // the lookups hit the others. Every lookup then brings each port the same
+    // number of copies, while the ports' picks keep moving between slices.
+    function automatic bit [NEIGHBORS-1:0] loaded_targets();
+      int on_port [PORTS][$];
+      int left_out;
+      bit [NEIGHBORS-1:0] targets;
+      for (int g = 0; g < NEIGHBORS; g++)
+        on_port[model.map_port(g)].push_back(g);
+      targets = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        left_out = range(0, on_port[p].size() - 1);
+        foreach (on_port[p][k])
+          if (k != left_out)
+            targets[on_port[p][k]] = 1;
+      end
+      return targets;
+    endfunction
+
+    // NEIGHBORS / PORTS neighbors on every port, from any slices
+    task automatic shuffled_map();
+      int order [NEIGHBORS];
+      int pick;
+      int swap;
+      for (int g = 0; g < NEIGHBORS; g++)
+        order[g] = g;
+      for (int g = NEIGHBORS - 1; g > 0; g--) begin
+        pick = range(0, g);
+        swap = order[g];
+        order[g] = order[pick];
+        order[pick] = swap;
+      end
+      for (int k = 0; k < NEIGHBORS; k++)
+        write_map(order[k], k % PORTS);
+    endtask
+
+    // 200 cycles to fill the engine, then the measured ones
+    task automatic loaded_phase(string name, int cycles);
+      traffic(KIND_ALL, loaded_targets());
+      for (int c = 0; c < 200 + cycles; c++) begin
+        if (c == 200)
+          rate_begin();
+        traffic_targets = loaded_targets();
+        wait_cycles(1);
+      end
+      rate_end(name);
+      drain(4000);
+    endtask
+
+    task automatic test_loaded_rate();
+      int sets [$];
+      sets = '{60, 61};
+      use_sets(sets);
+      write_chunk_masks(sets);
+      ports_ready(100);
+      lanes_gap(0);
+      loaded_phase("default map", 4000);
+      shuffled_map();
+      loaded_phase("shuffled map", 4000);
+      default_map();
+    endtask
+
   endclass
 
   bre_sequence run;
@@ -2093,6 +2358,10 @@ module bre_tb;
     first_cycle_pairs = 0;
     probe_armed = 0;
     record_accepts = 0;
+    rate_on = 0;
+    rate_used = 0;
+    run_port_worst.known = 0;
+    run_engine_worst.known = 0;
     since_release = 0;
     sync_first = 0;
     sync_second = 0;
@@ -2121,6 +2390,7 @@ module bre_tb;
       seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     void'(random32());
+    run_name = $test$plusargs("seed=") ? $sformatf("test=%s,seed=%0d", test_name, seed) : $sformatf("test=%s", test_name);
     note($sformatf("test %s seed %0d, N = %0d, clk period %0.3f ns", test_name, seed, N, period_ns));
 
     // POWER-UP RESET
@@ -2149,8 +2419,17 @@ module bre_tb;
       "reserved": run.test_reserved();
       "fairness": run.test_fairness();
       "directed": run.test_directed();
+      "loaded_rate": run.test_loaded_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // RATE FIGURE
+    if (rate_used) begin
+      if (!run_port_worst.known && !run_engine_worst.known)
+        fail("rate: no measured window offered a cycle to any port");
+      $display("FIGURE rate %s: worst port %s, engine %s", run_name, port_worst_text(run_port_worst),
+               engine_worst_text(run_engine_worst));
+    end
 
     // FINAL DRAIN
     ports_ready(100);
