@@ -65,7 +65,9 @@
       "+test=order",
       "+test=reserved",
       "+test=fairness",
-      "+test=directed"
+      "+test=directed",
+      "+test=loaded_rate +seed=21",
+      "+test=loaded_rate +seed=22"
     ]
   },
   "spec": "doc/interface.rst",
