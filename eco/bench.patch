@@ -265,18 +265,19 @@ index cbd1593..efc748b 100644
                              g, lists[g].due[i].handle, lists[g].due[i].set, lists[g].due[i].accepted));
              shown++;
 diff --git a/tb/bre_tb.sv b/tb/bre_tb.sv
-index 474e7f0..0c62dc0 100644
+index 21438d0..a49917a 100644
 --- a/tb/bre_tb.sv
 +++ b/tb/bre_tb.sv
-@@ -590,6 +590,7 @@ module bre_tb;
+@@ -792,6 +792,8 @@ module bre_tb;
    bit [31:0] cmd_shadow;
    bit [1:0] answer_held;           // DONE and DROPPED as they must stay
    bit answer_held_known;
 +  bit [N-1:0] soft_bits [SLICES];  // disable bits as software wrote them
++  localparam int RATE_PATTERNS = 7; // disable patterns in each run of test disable_patterns
  
    function automatic bit [31:0] cmd_word(bit map, int slice, int target, int set, int port);
      return (32'(map) << 24) | (32'(port & 3) << 16) | (32'(target & 7) << 12) | (32'(slice & 3) << 8) | 32'(set & 127);
-@@ -1729,7 +1730,9 @@ module bre_tb;
+@@ -1931,7 +1933,9 @@ module bre_tb;
        ports_ready(100);
  
        // MASK WRITES TO RESERVED TARGETS
@@ -287,8 +288,8 @@ index 474e7f0..0c62dc0 100644
          for (int s = 0; s < SLICES; s++)
            foreach (sets[k])
              command(0, s, target, sets[k], '1, 0, ANSWER_DONE);
-@@ -2064,6 +2067,622 @@ module bre_tb;
-       rates_after_reset("after map writes");
+@@ -2329,6 +2333,746 @@ module bre_tb;
+       default_map();
      endtask
  
 +    // DISABLE WRITES
@@ -907,10 +908,134 @@ index 474e7f0..0c62dc0 100644
 +      end
 +    endtask
 +
++    // RATE UNDER DISABLE PATTERNS
++    // On every port with an enabled neighbor, as many of its enabled
++    // neighbors as the port with the fewest has, taken in turn and moved on
++    // every cycle. Each lookup brings every loaded port the same number of
++    // copies. The disabled neighbors are hit as well.
++    function automatic bit [NEIGHBORS-1:0] turn_targets(bit [NEIGHBORS-1:0] off, int turn);
++      int on_port [PORTS][$];
++      int fewest;
++      bit [NEIGHBORS-1:0] targets;
++      for (int g = 0; g < NEIGHBORS; g++)
++        if (!off[g])
++          on_port[model.map_port(g)].push_back(g);
++      fewest = NEIGHBORS;
++      for (int p = 0; p < PORTS; p++)
++        if (on_port[p].size() > 0 && on_port[p].size() < fewest)
++          fewest = on_port[p].size();
++      targets = off;
++      for (int p = 0; p < PORTS; p++)
++        for (int k = 0; k < fewest && on_port[p].size() > 0; k++)
++          targets[on_port[p][(turn * fewest + k) % on_port[p].size()]] = 1;
++      return targets;
++    endfunction
++
++    // Copies a cycle that the busiest slice must return when every port with
++    // an enabled neighbor takes a copy a cycle, spread evenly over them
++    function automatic real slice_demand(bit [N-1:0] bits [SLICES]);
++      int on_port [PORTS];
++      real demand [SLICES];
++      real most;
++      for (int p = 0; p < PORTS; p++)
++        on_port[p] = 0;
++      for (int g = 0; g < NEIGHBORS; g++)
++        if (!bits[g / N][g % N])
++          on_port[model.map_port(g)]++;
++      most = 0.0;
++      for (int s = 0; s < SLICES; s++) begin
++        demand[s] = 0.0;
++        for (int n = 0; n < N; n++)
++          if (!bits[s][n])
++            demand[s] += 1.0 / real'(on_port[model.map_port(s * N + n)]);
++        if (demand[s] > most)
++          most = demand[s];
++      end
++      return most;
++    endfunction
++
++    // Each pattern is written on an idle engine, then measured under load.
++    task automatic pattern_rate(bit [N-1:0] bits [SLICES]);
++      string pattern;
++      bit [NEIGHBORS-1:0] off;
++      drain(4000);
++      pattern = "";
++      for (int s = 0; s < SLICES; s++) begin
++        if (soft_bits[s] != bits[s])
++          write_disable(s, bits[s]);
++        pattern = {pattern, s == 0 ? "" : " ", $sformatf("%b", bits[s])};
++      end
++      off = disabled_neighbors();
++      traffic(KIND_ALL, turn_targets(off, 0));
++      for (int c = 0; c < 1700; c++) begin
++        if (c == 200)
++          rate_begin();
++        traffic_targets = turn_targets(off, c);
++        wait_cycles(1);
++      end
++      rate_end($sformatf("disable bits %s, busiest slice %0.2f a cycle", pattern, slice_demand(bits)));
++      drain(4000);
++    endtask
++
++    task automatic rate_setup();
++      int sets [$];
++      sets = '{62, 63};
++      use_sets(sets);
++      write_chunk_masks(sets);
++      default_map();
++      ports_ready(100);
++      lanes_gap(0);
++    endtask
++
++    // TEST: SLICES DISABLED
++    task automatic test_slices_disabled();
++      bit [N-1:0] bits [SLICES];
++      rate_setup();
++      for (int t = 0; t < SLICES; t++) begin
++        for (int s = 0; s < SLICES; s++)
++          bits[s] = s == t ? '1 : '0;
++        pattern_rate(bits);
++      end
++      enable_all();
++    endtask
++
++    // TEST: DISABLE PATTERNS
++    // Each slice's bits are drawn at random before any traffic, so a seed
++    // gives the same patterns on any RTL. A pattern that leaves no neighbor
++    // enabled, or asks a slice for more than its two copies a cycle, cannot
++    // load every port and is drawn again.
++    task automatic test_disable_patterns();
++      bit [N-1:0] bits [RATE_PATTERNS][SLICES];
++      bit [N-1:0] draw [SLICES];
++      bit loadable;
++      int redrawn;
++      redrawn = 0;
++      for (int k = 0; k < RATE_PATTERNS; k++) begin
++        do begin
++          loadable = 0;
++          for (int s = 0; s < SLICES; s++) begin
++            draw[s] = N'(random32());
++            if (draw[s] != '1)
++              loadable = 1;
++          end
++          if (loadable && slice_demand(draw) > 2.001)
++            loadable = 0;
++          if (!loadable)
++            redrawn++;
++        end while (!loadable);
++        bits[k] = draw;
++      end
++      note($sformatf("%0d patterns drawn again", redrawn));
++      rate_setup();
++      for (int k = 0; k < RATE_PATTERNS; k++)
++        pattern_rate(bits[k]);
++      enable_all();
++    endtask
++
    endclass
  
    bre_sequence run;
-@@ -2084,6 +2703,8 @@ module bre_tb;
+@@ -2349,6 +3093,8 @@ module bre_tb;
      cmd_shadow = 0;
      answer_held = 2'b00;
      answer_held_known = 1;
@@ -919,16 +1044,18 @@ index 474e7f0..0c62dc0 100644
      cmd_outstanding = 0;
      cmd_reset_seen = 0;
      accepted_count = 0;
-@@ -2149,6 +2770,8 @@ module bre_tb;
-       "reserved": run.test_reserved();
+@@ -2420,6 +3166,10 @@ module bre_tb;
        "fairness": run.test_fairness();
        "directed": run.test_directed();
+       "loaded_rate": run.test_loaded_rate();
 +      "disable": run.test_disable();
 +      "disable_reset": run.test_disable_reset();
++      "slices_disabled": run.test_slices_disabled();
++      "disable_patterns": run.test_disable_patterns();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2157,6 +2780,9 @@ module bre_tb;
+@@ -2436,6 +3186,9 @@ module bre_tb;
      lanes_gap(0);
      run.drain(10000);
      model.check_drained();

@@ -1,2 +1,8 @@
 +test=disable +seed=6
 +test=disable_reset +seed=7
++test=loaded_rate +seed=21
++test=loaded_rate +seed=22
++test=slices_disabled +seed=31
++test=disable_patterns +seed=32
++test=disable_patterns +seed=33
++test=disable_patterns +seed=34
