@@ -267,6 +267,34 @@ check-write-wait-bad:
 	    echo "write-wait check fired on the bad case, as it must"; \
 	else echo "FAIL  write-wait check did not fire on the bad case"; exit 1; fi
 
+# RATE CHECK ON A BAD INPUT
+# A measured phase in which copy port 1 is held not ready for 24 cycles. As
+# the bench counts it, the stall offers the port nothing and the run passes.
+# With +uncounted the offered count ignores readiness, and the rate check
+# must then fail the run on port 1 and on the engine. Both runs are on the
+# frozen RTL.
+RATE_BAD_CASE ?= tests/cases/rate_stall_uncounted.patch
+RATE_BAD := build/cases/rate_bad
+
+.PHONY: check-rate-bad
+check-rate-bad:
+	rm -rf $(RATE_BAD) && mkdir -p $(RATE_BAD)
+	cp -r tb $(RATE_BAD)/tb
+	patch -s -d $(RATE_BAD) -p1 < $(RATE_BAD_CASE)
+	sed 's#^tb/#$(RATE_BAD)/tb/#' tb/bre_tb.f > $(RATE_BAD)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bre_tb \
+	    -f $(RATE_BAD)/files.f -j $(THREADS) -o bench -Mdir $(RATE_BAD)/obj > $(RATE_BAD)/build.log 2>&1 \
+	    || { tail -n 20 $(RATE_BAD)/build.log; exit 1; }
+	timeout 120 $(RATE_BAD)/obj/bench +test=rate_stall +period_ns=0.888 > $(RATE_BAD)/counted.log 2>&1 || true
+	timeout 120 $(RATE_BAD)/obj/bench +test=rate_stall +uncounted +period_ns=0.888 > $(RATE_BAD)/uncounted.log 2>&1 || true
+	@grep -E '^FIGURE rate' $(RATE_BAD)/counted.log $(RATE_BAD)/uncounted.log
+	@if ! grep -q '^BENCH PASS' $(RATE_BAD)/counted.log; then \
+	    echo "FAIL  the stall counted as the bench counts it did not pass"; exit 1; fi
+	@if grep -q 'rate: port 1 transferred' $(RATE_BAD)/uncounted.log && grep -q 'rate: the engine transferred' $(RATE_BAD)/uncounted.log \
+	    && grep -q '^BENCH FAIL' $(RATE_BAD)/uncounted.log; then \
+	    echo "rate check fired on the bad case, as it must"; \
+	else echo "FAIL  rate check did not fire on the bad case"; exit 1; fi
+
 # INVARIANT CHECKERS ON BAD RTL
 # The file list of make bench binds the invariant checkers into the RTL units.
 # The sign-off command's bench may not reach inside the design, so its runs go
