@@ -164,6 +164,22 @@ Each neighbor is served by one port at a time, so one neighbor's copies leave
 at most once a cycle. A slice returns at most two copies a cycle, so traffic
 that hits a single slice gets at most two copies a cycle.
 
+The copy rate under load is counted cycle by cycle at the copy ports. A cycle
+is offered to port p when the copy builder of p has a free credit and a
+neighbor that the map gives to p, in an enabled slice, has a copy pending.
+With the port ready in every cycle, its builder has a credit in every cycle.
+Seen from the ports, a copy for neighbor g is pending from the first-copy
+latency (8 cycles) after the acceptance edge of its descriptor until the edge
+at which it is transferred. Copies for the neighbors of a disabled slice are
+never pending. A cycle offers the engine as many copies as there are offered
+ports that can be served at once when each slice returns at most two copies a
+cycle, which is the largest assignment of offered ports to slices that hold a
+pending copy for them, with two ports a slice at most.
+
+Under load, over every window of 1,000 cycles, each port transfers a copy in
+at least 99 % of the cycles offered to it, and the engine transfers at least
+99 % of the copies offered to it.
+
 Ordering
 --------
 
