@@ -664,6 +664,16 @@ before they were committed.
      - 0
      - 34,880 and 160,105 (die)
      - e06dd56
+   * - `copy-rate windows in the bench <copy-rate-bench.rst>`_
+     - top
+     - RTL bench, 10 of 12 sign-off runs pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - c589ea1 on RTL 03846f1
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
