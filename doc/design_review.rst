@@ -254,6 +254,12 @@ that changed the design.
        runs (``workload``, ``fairness``) keep every port busy; the loaded
        case of ``+test=disable`` loses 8 copies in 4,000 at its changes of
        target set (3.992 a cycle, within its 98 % bound).
+       The bench's rate windows hold each port and the engine to the
+       interface's 99 % of what is offered (Bayard-BRE interface, section
+       Throughput and latency) in ``+test=loaded_rate`` and, in the ECO
+       bench, ``+test=slices_disabled`` and ``+test=disable_patterns``. They
+       fail on the frozen RTL and stay in as the check of the change (run
+       record Copy rate in the bench).
    * - C6
      - major
      - After the grant's pop loads moved, the slice's worst setup path ran

@@ -28,7 +28,7 @@ ECO stage of commit 14d2d22 ([runs/top-closure.rst](runs/top-closure.rst)).
 | lookups per 1,000 cycles | at least 2,000 | 2,000 | sign-off bench, RTL 4716ac3 |
 | copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 3,992 with every port loaded) | sign-off bench, and the ECO bench's `disable` run ([review C4, C5](doc/design_review.rst)) |
 | first-copy latency | at most 12 cycles | 8 | sign-off bench |
-| bench at N = 3, 4, 5 | every run passes | 10 of 10 at N = 4 on RTL 4716ac3, and at N = 3 and 5 on RTL 51a0d55 (their last run) | `make bench`, `N=3`, `N=5` |
+| bench at N = 3, 4, 5 | every run passes | 10 of 12 at each N on RTL 03846f1 with the bench of c589ea1, where the two `loaded_rate` runs miss the copy rate ([record](runs/copy-rate-bench.rst)) | `make bench`, `N=3`, `N=5` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | sign-off `coverage` |
 | cells, all levels | about 118,000 | 143,185 at synthesis (slice 29,553, top 24,973) | [plan, Size](doc/plan.rst), RTL 4716ac3 |
@@ -110,7 +110,11 @@ An item that stands in `signoff/pending` names its row in parentheses.
   2.5% of a port's copies are lost under loaded traffic (`copy_rate`,
   review C5). A trial of a second chance is recorded
   ([runs/copy-rate-second-chance.rst](runs/copy-rate-second-chance.rst)) and
-  is not in the frozen RTL.
+  is not in the frozen RTL. The bench now holds each port and the engine to
+  the interface's 99 % of what is offered, and its `loaded_rate` runs fail
+  on the frozen RTL, which leaves the top's bench, coverage, mutants and
+  gate-level runs open in `signoff/pending` until the allocator changes
+  ([runs/copy-rate-bench.rst](runs/copy-rate-bench.rst)).
 - Two surviving slice mutants change only the timing of a RAM write. The
   sign-off bench cannot see them. The write-wait checker of `make bench`
   catches both, and no formal proof was reached
