@@ -222,9 +222,11 @@ Sign-off
 
 ``signoff run signoff/bre_top.toml --only lock,design,bench -j 4`` passes
 the design check with 12 runs, and the bench fails on the two
-``loaded_rate`` runs, with 10 of 12 passing. On the ECO configuration the
-same command passes all 12 runs, with the rebased bench patch. The FIGURE
-rate lines give the sign-off no figure, and it reads them without a fault.
+``loaded_rate`` runs, with 10 of 12 passing (SIGNOFF FAIL, 30 s for the
+bench check). With the pending rows below the same run reports the bench
+open (SIGNOFF PARTIAL). On the ECO configuration the same command passes all
+12 runs with the rebased bench patch. The FIGURE rate lines give the
+sign-off no figure, and it reads them without a fault.
 
 A failing run stops more than the bench. Coverage and mutants of
 ``bre_top`` both stop at once, because every run must pass on the RTL first,
@@ -241,7 +243,9 @@ Not run
   open and measures neither coverage nor mutants until the change lands.
 - The ECO's sign-off on the new ECO runs, which its twelve-run limit leaves
   out.
-- The standing runs in the simulator of ``tools/``. All runs here are
-  Verilator's.
+- The other simulator (``tools/README.rst``) on the standing runs, but for
+  ``loaded_rate`` seed 21 at N = 4, which gave the same FIGURE line as
+  Verilator. ``make check-invariants-bad`` builds the new bench in both and
+  passes 26 of 26.
 - The second chance at sign-off. Its figures above come from a copy of the
   RTL and are not a result of the frozen design.
