@@ -243,7 +243,7 @@ Not run
   open and measures neither coverage nor mutants until the change lands.
 - The ECO's sign-off on the new ECO runs, which its twelve-run limit leaves
   out.
-- The other simulator (``tools/README.rst``) on the standing runs, but for
+- The project's second simulator on the standing runs, but for
   ``loaded_rate`` seed 21 at N = 4, which gave the same FIGURE line as
   Verilator. ``make check-invariants-bad`` builds the new bench in both and
   passes 26 of 26.
