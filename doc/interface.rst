@@ -164,22 +164,6 @@ Each neighbor is served by one port at a time, so one neighbor's copies leave
 at most once a cycle. A slice returns at most two copies a cycle, so traffic
 that hits a single slice gets at most two copies a cycle.
 
-The copy rate under load is counted cycle by cycle at the copy ports. A cycle
-is offered to port p when the copy builder of p has a free credit and a
-neighbor that the map gives to p, in an enabled slice, has a copy pending.
-With the port ready in every cycle, its builder has a credit in every cycle.
-Seen from the ports, a copy for neighbor g is pending from the first-copy
-latency (8 cycles) after the acceptance edge of its descriptor until the edge
-at which it is transferred. Copies for the neighbors of a disabled slice are
-never pending. A cycle offers the engine as many copies as there are offered
-ports that can be served at once when each slice returns at most two copies a
-cycle, which is the largest assignment of offered ports to slices that hold a
-pending copy for them, with two ports a slice at most.
-
-Under load, over every window of 1,000 cycles, each port transfers a copy in
-at least 99 % of the cycles offered to it, and the engine transfers at least
-99 % of the copies offered to it.
-
 Ordering
 --------
 
@@ -204,37 +188,25 @@ return lane left.
 Copy rate under load
 ~~~~~~~~~~~~~~~~~~~~
 
-A cycle is offered to port p when p's copy builder has a free credit and a
-copy is pending for at least one neighbor that the map gives to p. A copy is
-pending from its lookup until its grant. Seen at the ports, it is pending from
-the first-copy latency (8 cycles) after its descriptor's acceptance edge until
-the edge at which it is transferred. A lookup makes no copy for a disabled
-neighbor, and copies made before the neighbor was disabled stay pending until
-they leave. With a port ready in every cycle its builder has a credit in every
-cycle. A cycle offers the engine as many copies as the offered ports that can
-be served at once, each slice returning at most two: the largest assignment of
-offered ports to slices that hold a copy for them, two ports a slice at most.
-A cycle counts toward a port's figure only when that assignment serves every
-offered port. Where three or more ports have copies pending in one slice
-alone, only two of them can be served, and the engine's figure covers the
-cycle.
+The copy rate is counted cycle by cycle at the copy ports. A cycle is offered
+to port p when p's copy builder has a free credit and a copy is pending for at
+least one neighbor that the map gives to p. With the port ready in every cycle
+its builder has a credit in every cycle. Seen from the ports, a copy for
+neighbor g is pending from the first-copy latency (8 cycles) after its
+descriptor's acceptance edge until the edge at which it is transferred. A
+lookup makes no copy for a disabled neighbor, and copies made before the
+neighbor was disabled stay pending until they leave. A cycle offers the engine
+as many copies as the offered ports that can be served at once, each slice
+returning at most two: the largest assignment of offered ports to slices that
+hold a pending copy for them, two ports a slice at most.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - guaranteed
-     - over
-   * - copies transferred by a port
-     - 99 % of the cycles offered to it
-     - each consecutive window of 1,000 cycles
-   * - copies transferred by the engine
-     - 99 % of the copies offered to it
-     - each consecutive window of 1,000 cycles
-
-The guarantee holds for any map, target sets, disable bits and N from 3 to 5.
-It does not cover the cycles after a reset ends, before the receivers have
-returned their credits.
+Load means here that every port is ready in every cycle, that each lookup
+brings every loaded port the same number of copies, and that no slice is asked
+for more than two copies a cycle. Under load, in every window of 1,000
+consecutive cycles, each port transfers a copy in at least 99 % of the cycles
+offered to it, and the engine transfers at least 99 % of the copies offered to
+it. The windows start once the receivers have returned their credits after
+reset.
 
 APB registers
 -------------

@@ -1,8 +1,6 @@
-diff --git a/model/bre_model.sv b/model/bre_model.sv
-index cbd1593..efc748b 100644
 --- a/model/bre_model.sv
 +++ b/model/bre_model.sv
-@@ -15,6 +15,8 @@ package bre_model_pkg;
+@@ -15,6 +15,8 @@
      bit optional;                  // may never leave
      bit [PORTS-1:0] ports;         // ports it may leave on
      longint accepted;              // acceptance cycle
@@ -11,7 +9,7 @@ index cbd1593..efc748b 100644
    endclass
  
    // COPIES STILL DUE TO ONE NEIGHBOR, OLDEST FIRST
-@@ -36,6 +38,22 @@ package bre_model_pkg;
+@@ -36,6 +38,22 @@
      // Ports that each neighbor may be mapped to
      bit [PORTS-1:0] map_ports [NEIGHBORS];
  
@@ -34,7 +32,7 @@ index cbd1593..efc748b 100644
      // Outstanding command
      bit command_open;
      bit command_map;
-@@ -43,6 +61,9 @@ package bre_model_pkg;
+@@ -43,6 +61,9 @@
      int command_set;
      bit [BITS-1:0] command_mask;
      int command_port;
@@ -44,7 +42,7 @@ index cbd1593..efc748b 100644
  
      // A queue rather than a fixed array: the simulator loses queue pushes in
      // a fixed array of objects whose size is not a power of two.
-@@ -53,6 +74,8 @@ package bre_model_pkg;
+@@ -53,6 +74,8 @@
      // Counters
      longint lookups;
      longint copies;
@@ -53,7 +51,7 @@ index cbd1593..efc748b 100644
  
      function new();
        bre_neighbor_list list;
-@@ -61,6 +84,8 @@ package bre_model_pkg;
+@@ -61,6 +84,8 @@
        cycle = 0;
        lookups = 0;
        copies = 0;
@@ -62,7 +60,7 @@ index cbd1593..efc748b 100644
        for (int i = 0; i < NEIGHBORS * SETS; i++)
          mask_count[i] = 0;
        for (int g = 0; g < NEIGHBORS; g++) begin
-@@ -68,8 +93,13 @@ package bre_model_pkg;
+@@ -68,8 +93,13 @@
          lists.push_back(list);
          map_ports[g] = PORTS'(1) << default_port(g);
          last_copy_cycle[g] = -1;
@@ -76,7 +74,7 @@ index cbd1593..efc748b 100644
        lane1_first = 0;
      endfunction
  
-@@ -151,6 +181,80 @@ package bre_model_pkg;
+@@ -151,6 +181,80 @@
        return -1;
      endfunction
  
@@ -157,7 +155,7 @@ index cbd1593..efc748b 100644
      // COMMANDS
      // Called just before the CMD write: from then on a lookup may see the new value.
      function void command_issue(bit map, int slice, int target, int set, bit [BITS-1:0] mask, int port);
-@@ -160,6 +264,12 @@ package bre_model_pkg;
+@@ -160,6 +264,12 @@
        command_set = set;
        command_mask = mask;
        command_port = port;
@@ -170,7 +168,7 @@ index cbd1593..efc748b 100644
        if (command_neighbor < 0)
          return;
        if (map)
-@@ -181,6 +291,12 @@ package bre_model_pkg;
+@@ -181,6 +291,12 @@
        int g;
        g = command_neighbor;
        command_open = 0;
@@ -183,7 +181,7 @@ index cbd1593..efc748b 100644
        if (g < 0)
          return;
        if (command_map) begin
-@@ -237,6 +353,8 @@ package bre_model_pkg;
+@@ -237,6 +353,8 @@
          index = g * SETS + int'(set);
          if (mask_count[index] == 0)
            error($sformatf("bench: lookup %0h on set %0d before the mask of neighbor %0d was written", handle, set, g));
@@ -192,7 +190,7 @@ index cbd1593..efc748b 100644
          entry = null;
          maybe_none = 0;
          for (int c = 0; c < mask_count[index]; c++) begin
-@@ -250,6 +368,7 @@ package bre_model_pkg;
+@@ -250,6 +368,7 @@
                entry.set = set;
                entry.ports = map_ports[g];
                entry.accepted = cycle;
@@ -200,7 +198,7 @@ index cbd1593..efc748b 100644
              end
              seen = 0;
              foreach (entry.choices[k])
-@@ -260,7 +379,8 @@ package bre_model_pkg;
+@@ -260,7 +379,8 @@
            end
          end
          if (entry != null) begin
@@ -210,7 +208,7 @@ index cbd1593..efc748b 100644
            lists[g].due.push_back(entry);
          end
        end
-@@ -305,6 +425,7 @@ package bre_model_pkg;
+@@ -305,6 +425,7 @@
        // Older copies that may not come are dropped; a due one is an order fault.
        for (int i = found - 1; i >= 0; i--) begin
          if (lists[g].due[i].optional) begin
@@ -218,7 +216,7 @@ index cbd1593..efc748b 100644
            lists[g].due.delete(i);
            found--;
          end else begin
-@@ -315,6 +436,7 @@ package bre_model_pkg;
+@@ -315,6 +436,7 @@
  
        entry = lists[g].due[found];
        lists[g].due.delete(found);
@@ -226,7 +224,7 @@ index cbd1593..efc748b 100644
        bits_ok = 0;
        foreach (entry.choices[k])
          if (entry.choices[k] == bits)
-@@ -330,8 +452,10 @@ package bre_model_pkg;
+@@ -330,8 +452,10 @@
      // rst_n has fallen: what the engine holds may now be lost.
      function void core_reset_begins();
        for (int g = 0; g < NEIGHBORS; g++)
@@ -238,7 +236,7 @@ index cbd1593..efc748b 100644
      endfunction
  
      // The core is in reset: it holds nothing and the map is back at its default.
-@@ -340,9 +464,14 @@ package bre_model_pkg;
+@@ -340,9 +464,14 @@
          lists[g].due.delete();
          map_ports[g] = PORTS'(1) << default_port(g);
          last_copy_cycle[g] = -1;
@@ -253,7 +251,7 @@ index cbd1593..efc748b 100644
        lane1_first = 0;
      endfunction
  
-@@ -372,7 +501,9 @@ package bre_model_pkg;
+@@ -372,7 +501,9 @@
        shown = 0;
        for (int g = 0; g < NEIGHBORS; g++) begin
          foreach (lists[g].due[i])
@@ -264,20 +262,18 @@ index cbd1593..efc748b 100644
              error($sformatf("missing copy for neighbor %0d: handle %0h set %0d, accepted cycle %0d",
                              g, lists[g].due[i].handle, lists[g].due[i].set, lists[g].due[i].accepted));
              shown++;
-diff --git a/tb/bre_tb.sv b/tb/bre_tb.sv
-index 21438d0..a49917a 100644
 --- a/tb/bre_tb.sv
 +++ b/tb/bre_tb.sv
-@@ -792,6 +792,8 @@ module bre_tb;
+@@ -792,6 +792,8 @@
    bit [31:0] cmd_shadow;
    bit [1:0] answer_held;           // DONE and DROPPED as they must stay
    bit answer_held_known;
 +  bit [N-1:0] soft_bits [SLICES];  // disable bits as software wrote them
-+  localparam int RATE_PATTERNS = 7; // disable patterns in each run of test disable_patterns
++  localparam int RATE_PATTERNS = 7; // disable patterns in a run of test disable_patterns, unless +patterns= says
  
    function automatic bit [31:0] cmd_word(bit map, int slice, int target, int set, int port);
      return (32'(map) << 24) | (32'(port & 3) << 16) | (32'(target & 7) << 12) | (32'(slice & 3) << 8) | 32'(set & 127);
-@@ -1931,7 +1933,9 @@ module bre_tb;
+@@ -1931,7 +1933,9 @@
        ports_ready(100);
  
        // MASK WRITES TO RESERVED TARGETS
@@ -288,7 +284,7 @@ index 21438d0..a49917a 100644
          for (int s = 0; s < SLICES; s++)
            foreach (sets[k])
              command(0, s, target, sets[k], '1, 0, ANSWER_DONE);
-@@ -2329,6 +2333,746 @@ module bre_tb;
+@@ -2329,6 +2333,749 @@
        default_map();
      endtask
  
@@ -1005,12 +1001,15 @@ index 21438d0..a49917a 100644
 +    // enabled, or asks a slice for more than its two copies a cycle, cannot
 +    // load every port and is drawn again.
 +    task automatic test_disable_patterns();
-+      bit [N-1:0] bits [RATE_PATTERNS][SLICES];
++      bit [N-1:0] bits [$][SLICES];
 +      bit [N-1:0] draw [SLICES];
 +      bit loadable;
++      int patterns;
 +      int redrawn;
++      if (!$value$plusargs("patterns=%d", patterns))
++        patterns = RATE_PATTERNS;
 +      redrawn = 0;
-+      for (int k = 0; k < RATE_PATTERNS; k++) begin
++      for (int k = 0; k < patterns; k++) begin
 +        do begin
 +          loadable = 0;
 +          for (int s = 0; s < SLICES; s++) begin
@@ -1023,11 +1022,11 @@ index 21438d0..a49917a 100644
 +          if (!loadable)
 +            redrawn++;
 +        end while (!loadable);
-+        bits[k] = draw;
++        bits.push_back(draw);
 +      end
 +      note($sformatf("%0d patterns drawn again", redrawn));
 +      rate_setup();
-+      for (int k = 0; k < RATE_PATTERNS; k++)
++      for (int k = 0; k < patterns; k++)
 +        pattern_rate(bits[k]);
 +      enable_all();
 +    endtask
@@ -1035,7 +1034,7 @@ index 21438d0..a49917a 100644
    endclass
  
    bre_sequence run;
-@@ -2349,6 +3093,8 @@ module bre_tb;
+@@ -2349,6 +3096,8 @@
      cmd_shadow = 0;
      answer_held = 2'b00;
      answer_held_known = 1;
@@ -1044,18 +1043,18 @@ index 21438d0..a49917a 100644
      cmd_outstanding = 0;
      cmd_reset_seen = 0;
      accepted_count = 0;
-@@ -2420,6 +3166,10 @@ module bre_tb;
-       "fairness": run.test_fairness();
-       "directed": run.test_directed();
-       "loaded_rate": run.test_loaded_rate();
-+      "disable": run.test_disable();
-+      "disable_reset": run.test_disable_reset();
-+      "slices_disabled": run.test_slices_disabled();
-+      "disable_patterns": run.test_disable_patterns();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
- 
-@@ -2436,6 +3186,9 @@ module bre_tb;
+@@ -2435,6 +3184,10 @@
+           "fairness": run.test_fairness();
+           "directed": run.test_directed();
+           "loaded_rate": run.test_loaded_rate();
++          "disable": run.test_disable();
++          "disable_reset": run.test_disable_reset();
++          "slices_disabled": run.test_slices_disabled();
++          "disable_patterns": run.test_disable_patterns();
+           default: fail($sformatf("unknown test %s", tests[t]));
+         endcase
+       end
+@@ -2453,6 +3206,9 @@
      lanes_gap(0);
      run.drain(10000);
      model.check_drained();

@@ -2409,19 +2409,36 @@ module bre_tb;
     run.apb_expect(ADDR_CONFIG, CONFIG_VALUE);
     run.expect_status(0, 0, 0, "after power-up");
 
-    case (test_name)
-      "workload": run.test_workload();
-      "random": run.test_random();
-      "core_reset": run.test_core_reset();
-      "apb_reset": run.test_apb_reset();
-      "races": run.test_races();
-      "order": run.test_order();
-      "reserved": run.test_reserved();
-      "fairness": run.test_fairness();
-      "directed": run.test_directed();
-      "loaded_rate": run.test_loaded_rate();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // TESTS
+    // A run may chain tests, separated by commas, each on the engine that the one
+    // before left, drained.
+    begin
+      string tests [$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (tests[t]) begin
+        if (t > 0)
+          run.drain(10000);
+        case (tests[t])
+          "workload": run.test_workload();
+          "random": run.test_random();
+          "core_reset": run.test_core_reset();
+          "apb_reset": run.test_apb_reset();
+          "races": run.test_races();
+          "order": run.test_order();
+          "reserved": run.test_reserved();
+          "fairness": run.test_fairness();
+          "directed": run.test_directed();
+          "loaded_rate": run.test_loaded_rate();
+          default: fail($sformatf("unknown test %s", tests[t]));
+        endcase
+      end
+    end
 
     // RATE FIGURE
     if (rate_used) begin
