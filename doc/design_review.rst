@@ -245,21 +245,21 @@ that changed the design.
        behavioral model of random disable patterns at N = 4 falls more than
        0.02 below the offered rate in 21 of 60 patterns. These runs were made
        in copies of the bench and are not part of it.
-     - Open. A second chance for a refused port (its next slice, on the lane
-       that a refusal always leaves free, in the same cycle) kept every port
-       busy in every case tried, but costs about 15 ps in the allocator at
-       synthesis against about 20 ps that the spine has in hand, so the
-       frozen spine is not changed in this release.
-     - Listed in ``signoff/pending`` as ``copy_rate``. The uniform-traffic
-       runs (``workload``, ``fairness``) keep every port busy; the loaded
-       case of ``+test=disable`` loses 8 copies in 4,000 at its changes of
-       target set (3.992 a cycle, within its 98 % bound).
-       The bench's rate windows hold each port and the engine to the
-       interface's 99 % of what is offered (Bayard-BRE interface, section
-       Throughput and latency) in ``+test=loaded_rate`` and, in the ECO
-       bench, ``+test=slices_disabled`` and ``+test=disable_patterns``. They
-       fail on the frozen RTL and stay in as the check of the change (run
-       record Copy rate in the bench).
+     - In part. Release 1.2 takes the second chance into the RTL (the plan's
+       Port allocation): a refused port asks its next slice with a candidate
+       on the lane that a refusal leaves free, in the same cycle. Every
+       loaded and slice-disabled rate run passes with it at N = 3, 4 and 5;
+       9 of 63 random disable patterns still miss 99 %, from the slice's
+       queue room and full lanes (findings A1 to A3, record of allocator
+       variants).
+     - The bench's rate windows (interface, Copy rate under load):
+       ``+test=loaded_rate`` seeds 21 and 22 in both benches, and in the ECO
+       bench ``+test=disable,slices_disabled,loaded_rate +seed=6`` and
+       ``+test=disable_reset,disable_patterns +seed=7 +patterns=21``, with
+       ``+test=slices_disabled`` and ``+test=disable_patterns`` seeds 32 to
+       34 in ``make bench-eco-all``, all at N = 3, 4 and 5. They fail on the
+       frozen RTL (run record Copy rate in the bench); the pattern runs still
+       fail with the change and are listed in ``signoff/pending``.
    * - C6
      - major
      - After the grant's pop loads moved, the slice's worst setup path ran
@@ -387,3 +387,99 @@ pop, one edge before the bits load, which software cannot see because the
 answer takes several cycles to reach the APB side; copies of a disabled
 neighbor already made still leave, and a stalled port of that neighbor still
 stalls the engine once its queue is full.
+
+Allocator second chance
+-----------------------
+
+The second chance (the plan's Port allocation, release 1.2), worked through
+with the specification, the plan and the change alone. The cases were run on
+a unit bench and a bounded proof of ``bre_xbar`` with a model of the neighbor
+queues, the return lanes and the builders, at N = 3, 4 and 5. No lost,
+duplicated or misrouted copy and no deadlock was found: a lane granted twice,
+a grant to an empty queue or without a credit, and a select naming a lane not
+granted were each ruled out to depth 30, for any constant map and a reset at
+any cycle. Unbounded proofs did not finish and count as undecided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - A1
+     - minor
+     - N = 4, default map, two lookups a cycle, each neighbor hit by 12 % of
+       them. Ports 0 and 2 have copies in slice 0 alone, ports 0, 1 and 2 all
+       pick slice 0, and port 2 is refused with nowhere to retry, although
+       port 1 could have gone to slice 1. Worst port 98.3 % of its offered
+       cycles (95.9 % without the change); 66 of 144 unit runs over six kinds
+       of traffic fall below 99 %.
+     - The guarantee is stated for load in which each lookup brings every
+       loaded port the same number of copies, and the interface names this
+       traffic as outside it. A slice step that refuses first the ports with
+       a candidate elsewhere, with a wait bound, cleared every unit run but
+       costs about 19 ps more; the variant that serves single-candidate ports
+       first was tried on the bench (record of allocator variants) and not
+       taken.
+     - ``+test=loaded_rate`` in both benches; the traffic of this case is
+       not a standing run.
+   * - A2
+     - minor
+     - Map n0 to port 0, n1 to port 1, n2 and n4 to port 2, n8 to port 3,
+       full load. Round robin among port 2's neighbors gives it half its
+       grants in slice 0, so ports 0 and 1 share 1.5 lanes there: 80 % each,
+       3.59 copies a cycle, against the Throughput table's 4 with copies
+       pending for every port. An allocator that meets 99 % here starves n2,
+       so the figure, round robin and a bounded wait cannot all hold.
+     - The Throughput row now asks for copies pending for every port in at
+       least two slices, and the rate guarantee's load excludes this map.
+     - None; a directed run with this map is not in the bench.
+   * - A3
+     - minor
+     - Port 0 ready one cycle in three, ports 1 to 3 fully loaded in slice
+       0, one copy for n0 written at cycle 1000. In each cycle with a credit
+       port 0 is refused at slice 0 and spends the credit on its retry at
+       slice 1, and the others bring slice 0's pointer back to the same
+       order: n0 still waits at cycle 6000. Without the change n0 left after
+       2 cycles.
+     - The interface's bounded wait now holds while the port is ready in
+       every cycle, and it states this case. A port on its last credit not
+       retrying closes it, but with the ports ready the credits sit at one
+       most of the time and the rate fell to that of the frozen allocator
+       (0.968 in ``+test=loaded_rate``), so it was not taken; a counter of
+       refusals that puts a port first after 100 of them bounded the wait
+       to 101 cycles on the unit bench and was not timed.
+     - None; open.
+   * - A4
+     - minor
+     - The interface defined a pending copy both from its lookup and, at the
+       ports, from the first-copy latency after acceptance. With a port held
+       not ready its queue fills, the slice holds its lookups, and a copy for
+       another port counts as pending at the ports long before its lookup.
+     - The interface keeps the ports' definition alone, and the guarantee's
+       load has every port ready in every cycle.
+     - The rate windows of ``+test=loaded_rate``; ``make check-rate-bad``
+       fails on a port stall that the count ignores.
+   * - A5
+     - major
+     - The change adds the refusal, the retry's lane choice and the credit
+       select to the path from the pending counts: 29 to 33 two-input gate
+       levels against 26 at N = 4, and about 44 ps at SS in a unit
+       synthesis without wires, against the plan's 480 ps for the
+       allocator.
+     - The top is implemented again with the change, and every stage
+       reports the allocator's worst path. Placement +74.9 ps, routed ECO
+       stage +12.6 ps on extracted wires at SS (main build).
+     - ``bre_top`` sign-off setup at SS; the allocator lines of each top
+       stage's log.
+   * - A6
+     - minor
+     - A comment said that a retried neighbor stays at or after the port's
+       pointer; a retry from slice 3 lands below it (60 of 268 retries at
+       N = 3). No copy is granted twice, since a count of one is guarded by
+       the granted bit.
+     - Comment corrected.
+     - The bounded proof's no-grant-to-an-empty-queue property.

@@ -155,7 +155,8 @@ Throughput and latency
      - the two oldest have sets of equal parity
    * - copies per cycle
      - 4
-     - sustained, while copies are pending for every port and every port is ready
+     - sustained, while every port is ready and has copies pending in at least
+       two slices
    * - first-copy latency
      - 8 cycles
      - from the acceptance edge to the transfer edge, idle engine, ports ready
@@ -180,10 +181,13 @@ Ordering
 
 Port allocation is fair. When more copies are pending than a port or a slice can
 take, a requester that lost in one cycle gets priority over the winner in a
-later cycle, so a pending copy waits a bounded time while its port is ready.
-A port that its slice refuses asks its next slice with a copy pending for it
-in the same cycle, so it idles only where no slice with a copy for it has a
-return lane left.
+later cycle, so a pending copy waits a bounded time while its port is ready
+in every cycle. A port that its slice refuses asks its next slice with a copy
+pending for it in the same cycle, so it idles only where no slice with a copy
+for it has a return lane left. The retry spends one of the port's builder
+credits. A port that is not ready in every cycle may therefore spend each
+credit at another slice while three other ports keep its first slice busy,
+and the copy it was refused there waits as long as that lasts.
 
 Copy rate under load
 ~~~~~~~~~~~~~~~~~~~~
@@ -207,6 +211,14 @@ consecutive cycles, each port transfers a copy in at least 99 % of the cycles
 offered to it, and the engine transfers at least 99 % of the copies offered to
 it. The windows start once the receivers have returned their credits after
 reset.
+
+Traffic outside this definition can fall below the figure. A neighbor hit by
+a random share of the lookups, or a map that gives one port neighbors in two
+slices and two other ports neighbors in one of them alone, leaves a slice
+wanted by three ports where the largest assignment would serve them all
+elsewhere. Random disable patterns that load one slice to 1.7 to 2.0 copies a
+cycle also miss it at N = 3 to 5, mostly where the slice's queue room holds
+its lookups (the allocator's record of variants).
 
 APB registers
 -------------

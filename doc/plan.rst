@@ -260,7 +260,8 @@ A port's pointer moves past its neighbor only when the slice accepts. A
 slice's pointer moves only in a cycle in which it refused a port, and then
 past the port it put on lane 1. A port that was refused is therefore first in
 line at that slice the next time it asks, and it asks again at once because
-its choice, credit and pending state cannot change while it waits. Under full
+its choice and pending state cannot change while it waits. Its credit can: a
+retry at another slice spends it. Under full
 load the port pointers fall out of step with each other, as in iSLIP, so
 copies from only two slices still fill all four ports. Moving the slice
 pointer after every accept instead locked ports into a repeating collision in
@@ -410,7 +411,12 @@ slice.
 The pending counts are the exception. They leave the slice from registers at
 the pin edge, and the allocator needs about 480 ps between them and its grant
 register, so the slice gets only the clock-to-output and its output buffer
-(about 260 ps).
+(about 260 ps). The second chance lengthens that path by the refusal, the
+retry's lane choice and the credit select, 29 to 33 two-input gate levels at
+N = 4 against 26 before, about 44 ps in a unit synthesis. The top meets it: on
+the main build with the second chance the allocator's worst path at SS came to
++74.9 ps at placement, +16.1 ps on global routes after repair and +12.6 ps
+after the routed ECO stage on extracted wires, where it is the top's worst.
 
 .. list-table::
    :header-rows: 1
@@ -821,6 +827,16 @@ RTL (commit "Take the invariant assertions out of the RTL"). From there on an
 RTL change needs a reason from a report, a review or a failing test, and its
 commit names it. The outlines below come from the floorplan scripts at 53%
 utilization in the slice.
+
+Release 1.2 changes the spine's RTL after the freeze: the allocator's second
+chance in ``bre_xbar`` (Port allocation). Its reason is review finding C5 and
+the rate runs of the testbench that fail on the frozen allocator (a port
+refused at its slice idles, and the copy rate falls below the rate that the
+traffic offers). The slice's RTL, floorplan and layout stay frozen. The change
+adds about 440 cells on the allocator's cone, all in the top's own logic, so
+the top is implemented again from its synthesis through the flow, on the
+released floorplan, outline, pins, port budgets and clock plan, rather than
+patched on its routed layout.
 
 .. list-table::
    :header-rows: 1
