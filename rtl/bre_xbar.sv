@@ -92,6 +92,7 @@ module bre_xbar
   logic [SLICES-1:0][PORTS-1:0]    request;       // port p picked a neighbor of slice s
   logic [NEIGHBORS-1:0][PORTS-1:0] choice;        // port p's pick if its slice is that of neighbor i
   logic [NEIGHBORS-1:0]            pointer_next [PORTS];
+  logic [SLICES-1:0]               candidate [PORTS];  // slices with a candidate of port p
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [NEIGHBORS-1:0] upper;
@@ -108,6 +109,7 @@ module bre_xbar
     assign every = (eligible[p] & count_many) | (eligible_free[p] & count_one);
 
     assign upper_found = |upper_in;
+    assign candidate[p] = every_in;
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       assign upper_in[s] = |upper[s*N +: N];
@@ -186,27 +188,79 @@ module bre_xbar
     end
   end
 
+  // SECOND CHANCE
+  // A port refused at its slice asks the next slice in which it has a candidate, in the same
+  // cycle. A refusal means that three or four ports picked one slice, so every other slice has
+  // at most one request, on lane 0, and lane 1 free. Where a slice has no request, both refused
+  // ports of a slice that all four picked can land there, the lower port on lane 0.
+  logic [SLICES-1:0][PORTS-1:0] retry_target;  // port p's next slice with a candidate after its pick
+  logic [PORTS-1:0]             refused_port;
+  logic [SLICES-1:0][PORTS-1:0] retry;
+  logic [SLICES-1:0][PORTS-1:0] retry_first;
+  logic [SLICES-1:0][PORTS-1:0] retry_second;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_retry
+    for (genvar t = 0; t < SLICES; t++) begin : g_target
+      logic [SLICES-1:1] picked_before;  // picked d slices before t, no candidate in between
+
+      for (genvar d = 1; d < SLICES; d++) begin : g_distance
+        localparam int PICKED = (t + SLICES - d) % SLICES;
+        logic [SLICES-1:0] between;
+
+        for (genvar k = 0; k < SLICES; k++) begin : g_between
+          localparam int STEP = (k + SLICES - PICKED) % SLICES;
+
+          assign between[k] = (STEP > 0) && (STEP < d);
+        end
+
+        assign picked_before[d] = request[PICKED][p] & ~|(candidate[p] & between);
+      end
+
+      assign retry_target[t][p] = candidate[p][t] & |picked_before;
+    end
+
+    always_comb begin
+      refused_port[p] = 1'b0;
+      for (int s = 0; s < SLICES; s++) begin
+        refused_port[p] = refused_port[p] | refuse[s][p];
+      end
+    end
+  end
+
+  for (genvar t = 0; t < SLICES; t++) begin : g_retry_lane
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+      assign retry[t][p] = refused_port[p] & retry_target[t][p];
+      assign retry_first[t][p] = retry[t][p] & ~|request[t] & ~|(retry[t] & PORTS'((1 << p) - 1));
+      assign retry_second[t][p] = retry[t][p] & ~retry_first[t][p];
+    end
+  end
+
   // GRANTS
   logic [2*NEIGHBORS-1:0] grant_next;
-  logic [PORTS-1:0]       accepted;
+  logic [PORTS-1:0]       pick_accepted;  // moves the port pointer
+  logic [PORTS-1:0]       accepted;       // takes a builder credit
   logic [LANES-1:0]       select_next [PORTS];
 
   for (genvar i = 0; i < NEIGHBORS; i++) begin : g_grant
-    assign grant_next[2*i] = |(choice[i] & accept_first[i/N]);
-    assign grant_next[2*i+1] = |(choice[i] & accept_second[i/N]);
+    assign grant_next[2*i] = |(choice[i] & (accept_first[i/N] | retry_first[i/N]));
+    assign grant_next[2*i+1] = |(choice[i] & (accept_second[i/N] | retry_second[i/N]));
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_select
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
-      assign select_next[p][2*s] = accept_first[s][p];
-      assign select_next[p][2*s+1] = accept_second[s][p];
+      assign select_next[p][2*s] = accept_first[s][p] | retry_first[s][p];
+      assign select_next[p][2*s+1] = accept_second[s][p] | retry_second[s][p];
     end
 
-    // A port requests at most one slice.
+    // A port requests at most one slice and retries at most one other. A retry leaves the
+    // port pointer on the refused pick, so the port asks for it again at once, and the slice
+    // pointer has put it first or second in that slice's order.
     always_comb begin
+      pick_accepted[p] = 1'b0;
       accepted[p] = 1'b0;
       for (int s = 0; s < SLICES; s++) begin
-        accepted[p] = accepted[p] | accept_any[s][p];
+        pick_accepted[p] = pick_accepted[p] | accept_any[s][p];
+        accepted[p] = accepted[p] | accept_any[s][p] | retry[s][p];
       end
     end
   end
@@ -227,7 +281,7 @@ module bre_xbar
       grant_q <= grant_next;
       grant_out_q <= grant_next;
       for (int p = 0; p < PORTS; p++) begin
-        if (accepted[p]) begin
+        if (pick_accepted[p]) begin
           port_pointer_q[p] <= pointer_next[p];
         end
         select_q[p] <= select_next[p];
