@@ -143,9 +143,11 @@ endmodule
 // ALLOCATOR
 // A neighbor's count does not include the grant in the grant register, which
 // the slice pops at the next edge. A new grant needs a copy beyond that one,
-// and no copy is granted on both return lanes. Builder credits are a
-// thermometer code of 0 to BUILDER_DEPTH credits. The map is written only
-// while no copy is pending or granted.
+// and no copy is granted on both return lanes. A retry lands on a slice that
+// other ports may have picked, so each return lane of a slice is checked for
+// a single grant, and every grant must take one builder credit. Builder
+// credits are a thermometer code of 0 to BUILDER_DEPTH credits. The map is
+// written only while no copy is pending or granted.
 module bre_xbar_invariants
   import bre_pkg::*;
 (
@@ -169,6 +171,7 @@ module bre_xbar_invariants
     int count;
     int granted;
     int credits;
+    int lane_grants;
 
     if (rst_n === 1'b0) begin
       if (reset_edges < 2)
@@ -189,6 +192,21 @@ module bre_xbar_invariants
                                     $sformatf("neighbor %0d: copy granted twice (count %0d, %0d granted)",
                                               i, count, granted));
       end
+
+      for (int s = 0; s < SLICES; s++)
+        for (int lane = 0; lane < 2; lane++) begin
+          lane_grants = 0;
+          for (int n = 0; n < N; n++)
+            lane_grants += int'(grant_next[2*(s*N+n)+lane]);
+          if (lane_grants > 1)
+            bre_invariant_pkg::failed("allocator_lane", scope,
+                                      $sformatf("slice %0d: %0d grants on return lane %0d", s, lane_grants, lane));
+        end
+
+      if ($countones(grant_next) != $countones(accepted))
+        bre_invariant_pkg::failed("allocator_credit", scope,
+                                  $sformatf("%0d grants against %0d builder credits taken",
+                                            $countones(grant_next), $countones(accepted)));
 
       if (map_write && (req_count != '0 || grant_q != '0))
         bre_invariant_pkg::failed("map_write", scope, "neighbor map written while copies are pending or granted");
