@@ -181,8 +181,9 @@ Ordering
 Port allocation is fair. When more copies are pending than a port or a slice can
 take, a requester that lost in one cycle gets priority over the winner in a
 later cycle, so a pending copy waits a bounded time while its port is ready.
-Under uniform traffic with every port ready, no port stays idle while one of its
-neighbors has a copy pending and its slice has a free return lane.
+A port whose copy builder has room stays idle in a cycle only when every copy
+pending for its neighbors waits in one slice and that slice's two return lanes
+go to other ports in that cycle.
 
 APB registers
 -------------

@@ -240,7 +240,7 @@ the slice pops on that grant one edge later. The allocator therefore treats
 neighbor n as pending when its count, less the grant now in the grant
 register, is at least one. Exactly one grant is made for each copy.
 
-Each cycle runs two steps:
+Each cycle runs three steps:
 
 #. Port step. Each port p looks at the pending neighbors mapped to it, and
    picks one by a round-robin pointer over the 4N neighbors, provided its copy
@@ -248,13 +248,27 @@ Each cycle runs two steps:
 #. Slice step. Each slice accepts at most two of the ports that picked one of
    its neighbors, by a round-robin pointer over the four ports. The first port
    accepted is given return lane 0 and the second lane 1.
+#. Retry. A port refused at its slice asks, in the same cycle, the next slice
+   after it (counted on from its pick) in which it has a pending neighbor, and
+   takes the first such neighbor of that slice in its own round-robin order.
 
-A port's pointer moves past its neighbor only when the slice accepts. A
-slice's pointer moves only in a cycle in which it refused a port, and then
-past the port it put on lane 1. A port that was refused is therefore first in
-line at that slice the next time it asks, and it asks again at once because
-its choice, credit and pending state cannot change while it waits. Under full
-load the port pointers fall out of step with each other, as in iSLIP, so
+A refusal means that three or four ports picked one slice. Every other slice
+then has at most one request, which took lane 0, so a retry is always
+granted, on lane 1 of a slice that one port picked or on lane 0 of a slice
+that no port picked. When all four ports picked one slice, both refused ports
+may retry at the same free slice, and the lower port takes lane 0 and the
+other lane 1. A retry takes a builder credit and sets the grant and select
+registers like any other grant. A port with a credit and a pending neighbor
+therefore stays idle only when all of its pending neighbors lie in the slice
+that refused it.
+
+A port's pointer moves past its neighbor only when the slice accepts, and a
+retry leaves it on the refused pick. A slice's pointer moves only in a cycle
+in which it refused a port, and then past the port it put on lane 1. A port
+that was refused is therefore first or second in line at that slice the next
+time it asks, and it asks again at once because its choice, credit and
+pending state cannot change while it waits. Under full load the port
+pointers fall out of step with each other, as in iSLIP, so
 copies from only two slices still fill all four ports. Moving the slice
 pointer after every accept instead locked ports into a repeating collision in
 the allocator's unit simulation (3.0 copies a cycle at N = 3 with two slices,
