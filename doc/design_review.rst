@@ -245,15 +245,17 @@ that changed the design.
        behavioral model of random disable patterns at N = 4 falls more than
        0.02 below the offered rate in 21 of 60 patterns. These runs were made
        in copies of the bench and are not part of it.
-     - Open. A second chance for a refused port (its next slice, on the lane
-       that a refusal always leaves free, in the same cycle) kept every port
-       busy in every case tried, but costs about 15 ps in the allocator at
-       synthesis against about 20 ps that the spine has in hand, so the
-       frozen spine is not changed in this release.
-     - Listed in ``signoff/pending`` as ``copy_rate``. The uniform-traffic
-       runs (``workload``, ``fairness``) keep every port busy; the loaded
-       case of ``+test=disable`` loses 8 copies in 4,000 at its changes of
-       target set (3.992 a cycle, within its 98 % bound).
+     - Fixed in the RTL of release 1.2. A refused port retries in the same
+       cycle at its next slice with a pending neighbor, on the lane that a
+       refusal always leaves free. The trial had cost 18.6 ps on the
+       allocator at placement against about 20 ps that the spine has in
+       hand. The top has not been placed or routed with the change.
+     - Listed in ``signoff/pending`` as ``copy_rate`` until the top's routed
+       timing with the change is known. The loaded case of
+       ``+test=disable`` now sends 4,000 copies in 1,000 cycles on seed 6.
+       With the target set drawn every cycle, in copies of the bench, a port
+       still loses up to 7 copies in 1,000, traced in the record Allocator:
+       the second chance in the RTL (release 1.2).
    * - C6
      - major
      - After the grant's pop loads moved, the slice's worst setup path ran

@@ -106,11 +106,13 @@ An item that stands in `signoff/pending` names its row in parentheses.
   RAM path pass at sign-off.
 - The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`), after three
   attempts at a narrower slice.
-- The allocator idles a port refused at its slice for that cycle, so up to
-  2.5% of a port's copies are lost under loaded traffic (`copy_rate`,
-  review C5). A trial of a second chance is recorded
-  ([runs/copy-rate-second-chance.rst](runs/copy-rate-second-chance.rst)) and
-  is not in the frozen RTL.
+- The RTL after release 1.1 gives a port refused at its slice a second
+  chance at another slice in the same cycle (review C5, release 1.2). The
+  bench passes at N = 3, 4 and 5 and the top synthesizes to 25,413 cells, but
+  the top has not been placed, routed or signed off with it, so the
+  allocator's routed slack is not known (`copy_rate`). With a target set
+  drawn every cycle a port still loses up to 7 copies in 1,000
+  ([runs/second-chance-rtl.rst](runs/second-chance-rtl.rst)).
 - Two surviving slice mutants change only the timing of a RAM write. The
   sign-off bench cannot see them. The write-wait checker of `make bench`
   catches both, and no formal proof was reached
