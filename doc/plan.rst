@@ -240,7 +240,7 @@ the slice pops on that grant one edge later. The allocator therefore treats
 neighbor n as pending when its count, less the grant now in the grant
 register, is at least one. Exactly one grant is made for each copy.
 
-Each cycle runs two steps:
+Each cycle runs three steps:
 
 #. Port step. Each port p looks at the pending neighbors mapped to it, and
    picks one by a round-robin pointer over the 4N neighbors, provided its copy
@@ -248,33 +248,63 @@ Each cycle runs two steps:
 #. Slice step. Each slice accepts at most two of the ports that picked one of
    its neighbors, by a round-robin pointer over the four ports. The first port
    accepted is given return lane 0 and the second lane 1.
-#. Second chance. A port refused at its slice asks, in the same cycle, the
-   next slice after the one it picked in which it has a candidate, and takes
-   its pick there from the choice that the port step formed for that slice.
-   A refusal means that three or four ports picked one slice, so every other
-   slice has at most one request, on lane 0, and lane 1 is free. A slice with
-   no request takes both ports refused when all four picked one slice, the
-   lower port on lane 0.
+#. Retry. A port refused at its slice asks, in the same cycle, the next slice
+   after it (counted on from its pick) in which it has a pending neighbor, and
+   takes the first such neighbor of that slice in its own round-robin order.
 
-A port's pointer moves past its neighbor only when the slice accepts. A
-slice's pointer moves only in a cycle in which it refused a port, and then
-past the port it put on lane 1. A port that was refused is therefore first in
-line at that slice the next time it asks, and it asks again at once because
-its choice and pending state cannot change while it waits. Its credit can: a
-retry at another slice spends it. Under full
-load the port pointers fall out of step with each other, as in iSLIP, so
-copies from only two slices still fill all four ports. Moving the slice
+A refusal means that three or four ports picked one slice. Every other slice
+then has at most one request, which took lane 0, so a retry is always
+granted, on lane 1 of a slice that one port picked or on lane 0 of a slice
+that no port picked. When all four ports picked one slice, both refused ports
+may retry at the same free slice, and the lower port takes lane 0 and the
+other lane 1. A retry takes a builder credit and sets the grant and select
+registers like any other grant. A port with a credit and a pending neighbor
+therefore stays idle only when all of its pending neighbors lie in the slice
+that refused it.
+
+A port's pointer moves past its neighbor only when the slice accepts, and a
+retry leaves it on the refused pick. A slice's pointer moves only in a cycle
+in which it refused a port, and then past the port it put on lane 1. A port
+that was refused is therefore first or second in line at that slice the next
+time it asks, and it asks again at once because its choice and pending state
+cannot change while it waits. Its credit can, since a retry at another slice
+spends it. Under full load the port pointers fall out of step with each
+other, as in iSLIP, so copies from only two slices still fill all four ports. Moving the slice
 pointer after every accept instead locked ports into a repeating collision in
 the allocator's unit simulation (3.0 copies a cycle at N = 3 with two slices,
 3.7 at N = 5 with every neighbor pending).
 
-A retry takes a builder credit and sets the grant and select registers like
-any grant, but leaves the port pointer on the refused pick, so the port asks
-for it again at once. The refused slice's pointer has moved past the port on
-its lane 1, so the port is first in line there in the next cycle. Without the
-second chance a refused port idled for the cycle, which lost up to 2.5 % of a
-port's copies with the target set drawn every cycle and gave 2.70 copies a
-cycle against 3.0 offered at N = 3 with a slice disabled (design review, C5).
+Without the second chance a refused port idled for the cycle, which lost up
+to 2.5 % of a port's copies with the target set drawn every cycle and gave
+2.70 copies a cycle against 3.0 offered at N = 3 with a slice disabled
+(design review, C5). With it a port still lost up to 7 copies in 1,000 there.
+We traced every cycle in which a port got no grant, over seeds 1 to 12 of
+that case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - N = 4
+     - N = 3
+   * - refused, and both lanes' winners had no copy in another slice
+     - 13
+     - 7
+   * - refused, and a winner had a copy in another slice (only the refused
+       port moves)
+     - 5
+     - 51
+   * - nothing pending, because the intake waited for a receive credit held
+       by a slice whose fullest queue had 4 to 6 entries
+     - 2
+     - 41
+   * - no builder credit, or a candidate left out by the next-slice rule
+     - 0
+     - 0
+
+The first row is traffic that wants three ports of one slice, which no
+allocator serves. The second is the allocator's own loss, and the third the
+slice's queue room, which holds a slice's lookups for every neighbor.
 
 The grant register holds a bit per neighbor and lane. The same edge registers,
 for each port, the slice and lane it was granted. That select is delayed by one

@@ -106,15 +106,14 @@ An item that stands in `signoff/pending` names its row in parentheses.
   RAM path pass at sign-off.
 - The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`), after three
   attempts at a narrower slice.
-- The allocator idles a port refused at its slice for that cycle, so up to
-  2.5% of a port's copies are lost under loaded traffic (`copy_rate`,
-  review C5). A trial of a second chance is recorded
-  ([runs/copy-rate-second-chance.rst](runs/copy-rate-second-chance.rst)) and
-  is not in the frozen RTL. The bench now holds each port and the engine to
-  the interface's 99 % of what is offered, and its `loaded_rate` runs fail
-  on the frozen RTL, which leaves the top's bench, coverage, mutants and
-  gate-level runs open in `signoff/pending` until the allocator changes
-  ([runs/copy-rate-bench.rst](runs/copy-rate-bench.rst)).
+- The allocator's second chance (review C5) is in the RTL: a port refused at
+  its slice retries at its next slice with a candidate in the same cycle.
+  Every `loaded_rate` and slice-disabled rate run passes with it at N = 3, 4
+  and 5, but random disable patterns that load one slice near its two lanes
+  still miss the interface's 99 % (`copy_rate`, the ECO sign-off bench's
+  pattern run). Three allocator variants were tried and not taken
+  ([record](runs/allocator-variants.rst)); the losses that remain are traced
+  in [runs/second-chance-rtl.rst](runs/second-chance-rtl.rst).
 - Two surviving slice mutants change only the timing of a RAM write. The
   sign-off bench cannot see them. The write-wait checker of `make bench`
   catches both, and no formal proof was reached
