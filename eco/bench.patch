@@ -1054,7 +1054,7 @@
            default: fail($sformatf("unknown test %s", tests[t]));
          endcase
        end
-@@ -2453,6 +3206,9 @@
+@@ -2457,6 +3210,9 @@
      lanes_gap(0);
      run.drain(10000);
      model.check_drained();

@@ -34,9 +34,13 @@ needs nothing from inside the design.
 - A port or the engine below 99 % in some window fails the run once for the
   phase, with a line such as
   ``rate: port 2 transferred in 971 of the 1000 cycles offered to it in the
-  window from cycle 6507, below 99 %``. Each run that measures prints
-  ``FIGURE rate <run>: worst port <ratio> (port P, window W, C of O), engine
-  <ratio> (window W, C of O)`` with its worst windows.
+  window from cycle 6507, below 99 %``. Each run that measures prints a line
+  ``rate <run>: worst port <ratio> (port P, window W, C of O), engine
+  <ratio> (window W, C of O)`` with its worst windows, and the two ratios as
+  ``FIGURE rate_worst_port <ratio>`` and ``FIGURE rate_worst_engine <ratio>``.
+  The figures below were printed in an earlier form, ``FIGURE rate <run>:
+  ...``, which the sign-off command rejects once the run passes ("is not
+  'FIGURE name number'").
 
 The definition left four cases open, which we decided as a user of the block
 would expect.
@@ -225,8 +229,9 @@ the design check with 12 runs, and the bench fails on the two
 ``loaded_rate`` runs, with 10 of 12 passing (SIGNOFF FAIL, 30 s for the
 bench check). With the pending rows below the same run reports the bench
 open (SIGNOFF PARTIAL). On the ECO configuration the same command passes all
-12 runs with the rebased bench patch. The FIGURE rate lines give the
-sign-off no figure, and it reads them without a fault.
+12 runs with the rebased bench patch. The FIGURE lines of that form gave the
+sign-off no figure on the failing runs; on passing runs it stopped on them,
+and the bench now prints a name and a number.
 
 A failing run stops more than the bench. Coverage and mutants of
 ``bre_top`` both stop at once, because every run must pass on the RTL first,

@@ -2444,8 +2444,12 @@ module bre_tb;
     if (rate_used) begin
       if (!run_port_worst.known && !run_engine_worst.known)
         fail("rate: no measured window offered a cycle to any port");
-      $display("FIGURE rate %s: worst port %s, engine %s", run_name, port_worst_text(run_port_worst),
-               engine_worst_text(run_engine_worst));
+      note($sformatf("rate %s: worst port %s, engine %s", run_name, port_worst_text(run_port_worst),
+                     engine_worst_text(run_engine_worst)));
+      if (run_port_worst.known)
+        $display("FIGURE rate_worst_port %s", share_text(run_port_worst));
+      if (run_engine_worst.known)
+        $display("FIGURE rate_worst_engine %s", share_text(run_engine_worst));
     end
 
     // FINAL DRAIN
