@@ -254,3 +254,55 @@ Not run
   passes 26 of 26.
 - The second chance at sign-off. Its figures above come from a copy of the
   RTL and are not a result of the frozen design.
+
+With the second chance in the RTL
+---------------------------------
+
+The same runs on the RTL of commit 2bd9841 (the second chance merged) with
+the bench of the commit after it, ``make bench`` and ``make bench-eco-all`` at
+each N on the main build. Worst port and engine ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - N = 3
+     - N = 4
+     - N = 5
+   * - ``loaded_rate`` seed 21
+     - 0.991, 0.995
+     - 0.996, 0.999
+     - 0.993, 0.998
+   * - ``loaded_rate`` seed 22
+     - 0.992, 0.995
+     - 0.991, 0.992
+     - 0.992, 0.998
+   * - ``slices_disabled`` seed 31
+     - 1.000, 1.000
+     - 1.000, 1.000
+     - 0.996, 0.998
+   * - ``disable,slices_disabled,loaded_rate`` seed 6 (ECO sign-off run)
+     - 0.992, 0.994
+     - 0.997, 0.999
+     - 0.993, 0.996
+   * - ``disable_patterns`` seed 32
+     - 1.000, 1.000
+     - 0.903, 0.904 (fails)
+     - 0.983, 0.985 (fails)
+   * - ``disable_patterns`` seed 33
+     - 0.916, 0.918 (fails)
+     - 1.000, 1.000
+     - 0.856, 0.917 (fails)
+   * - ``disable_patterns`` seed 34
+     - 1.000, 1.000
+     - 0.979, 0.981 (fails)
+     - 0.995, 0.996
+   * - ``disable_reset,disable_patterns`` seed 7, 21 patterns (ECO sign-off
+       run)
+     - 0.903, 0.904 (fails)
+     - 0.931, 0.932 (fails)
+     - 0.955, 0.956 (fails)
+
+Every other run of both benches passes at each N, ``+test=disable +seed=6``
+at N = 3 included. The pattern runs stay in as listed misses
+(``copy_rate`` and the ECO configuration's rows in ``signoff/pending``).
