@@ -838,6 +838,10 @@ timing with its own reason, and none of them was taken to reach a size.
      - 29,553
      - 24,973
      - 143,185
+   * - allocator second chance (2bd9841)
+     - 29,553
+     - 25,413
+     - 143,625
 
 The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
 four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
@@ -845,9 +849,10 @@ taking the stage register out saved its 579 flops but moved the beat's select
 into the FIFO (f753de2). The spine grew by 2,147 cells when the copy ports were registered
 at their pins (dfd8cdb). The stage pointer's copies added 20 flops and their select
 buffers (4716ac3); the top's synthesis on that commit gave 24,973 cells for
-the same spine RTL, 156 fewer than before. The requirements give 118,000 as an estimate and
+the same spine RTL, 156 fewer than before. The allocator's second chance added
+440 cells to the top (2bd9841). The requirements give 118,000 as an estimate and
 accept N from 3 to 5 once trial synthesis gives the area, so the design keeps
-N = 4 at 143,185 cells, 1.21 times the estimate.
+N = 4 at 143,625 cells, 1.22 times the estimate.
 
 RTL freeze
 ----------
