@@ -143,3 +143,37 @@ check-ram-clock-case:
 	    status=$$?; cat $(CHECKS_OUT)/ram_clock_case.log; \
 	    test $$status -ne 0 && grep -q '^FAIL  RAM clock: .* outside' $(CHECKS_OUT)/ram_clock_case.log \
 	    && echo "PASS  RAM clock case: the check failed on the bad window"
+
+# CLOCK ARRIVAL AFTER THE DISABLE ECO
+# The frozen routed slice and the ECO'd one, each with its own parasitics,
+# one corner in each session. The ECO must leave the registers' mean clock
+# arrival within ECO_CLOCK_LIMIT_PS of the frozen slice's at both corners.
+# The stages' own SPEF serves both corners. ECO_CLOCK_SIGNOFF names the
+# output folders of a sign-off run of each configuration, frozen first, to
+# time both on the sign-off's own extraction instead.
+ECO_CLOCK_LIMIT_PS ?= 2.0
+ECO_CLOCK_FROZEN_DB ?= $(SLICE_ECO)/bre_slice.odb
+ECO_CLOCK_DB ?= build/bre_slice_eco/layout/bre_slice.odb
+ECO_CLOCK_SIGNOFF ?=
+ECO_CLOCK_OUT ?= $(CHECKS_OUT)/eco_clock
+ECO_CLOCK_CASE ?=
+eco_clock_spef = $(if $(ECO_CLOCK_SIGNOFF),$(word $(1),$(ECO_CLOCK_SIGNOFF))/parasitics/$(call corner_code,$(2)).spef,$(dir $(3))bre_slice.spef)
+
+.PHONY: check-eco-clock check-eco-clock-case
+check-eco-clock:
+	python3 checks/eco_clock.py --db frozen=$(ECO_CLOCK_FROZEN_DB) --db eco=$(ECO_CLOCK_DB) \
+	    $(foreach corner,slow fast,--spef frozen.$(corner)=$(call eco_clock_spef,1,$(corner),$(ECO_CLOCK_FROZEN_DB)) \
+	    --spef eco.$(corner)=$(call eco_clock_spef,2,$(corner),$(ECO_CLOCK_DB))) \
+	    --liberty slow='$(call corner_liberty,SS)' --liberty fast='$(call corner_liberty,FF)' \
+	    --sdc constraints/bre_slice.func.sdc --limit-ps $(ECO_CLOCK_LIMIT_PS) $(if $(ECO_CLOCK_CASE),--case $(ECO_CLOCK_CASE)) \
+	    --run '$(PNR) checks/eco_clock.tcl' --out $(ECO_CLOCK_OUT)
+
+# The ECO'd slice clocked 5 ps late at its source must fail on the mean, not
+# on a missing input.
+check-eco-clock-case:
+	@mkdir -p $(CHECKS_OUT)
+	@$(MAKE) --no-print-directory check-eco-clock ECO_CLOCK_CASE=tests/cases/eco_clock_late.tcl \
+	    ECO_CLOCK_OUT=$(CHECKS_OUT)/eco_clock_case > $(CHECKS_OUT)/eco_clock_case.log 2>&1; \
+	    status=$$?; cat $(CHECKS_OUT)/eco_clock_case.log; \
+	    test $$status -ne 0 && grep -q '^FAIL  ECO clock arrival: .* by more than' $(CHECKS_OUT)/eco_clock_case.log \
+	    && echo "PASS  ECO clock arrival case: the check failed on the late clock"
