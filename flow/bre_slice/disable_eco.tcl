@@ -892,15 +892,21 @@ proc leaf_slew {net} {
 }
 
 # Each new flop gets a leaf of its own: a copy of the leaf buffer nearest
-# its first place, fed from the same net and placed with the flop. Put on
-# a frozen leaf, a flop that the legalizer set some way off stretched the
-# leaf's wire: with the leaf chosen at the first place one clock pin
-# reached 64.8 ps of slew at the typical corner (limit 60 ps, sign-off of
-# commit 8f6d228), and with the leaf chosen again by its edge after
-# legalization a stretched leaf clocked its launching registers late enough
-# to take setup from +6.0 to -31.5 ps. The copy leaves every frozen leaf's
-# wire as it is.
+# its first place, fed from the same net. Put on a frozen leaf, a flop that
+# the legalizer set some way off stretched the leaf's wire: with the leaf
+# chosen at the first place one clock pin reached 64.8 ps of slew at the
+# typical corner (limit 60 ps, sign-off of commit 8f6d228), and with the
+# leaf chosen again by its edge after legalization a stretched leaf clocked
+# its launching registers late enough to take setup from +6.0 to -31.5 ps.
+# The copy leaves every frozen leaf's wire as it is.
+# The copy stands beside the buffer that it copies, so that the frozen net
+# above gains a short branch, and flops on the same leaf share one copy. A
+# buffer copy is a BUFx4, whose input is a quarter of a BUFx12f's. Placed
+# at their flops as full copies, the copies lengthened those ten nets by up
+# to 25 um and clocked their 834 registers 3 ps later than the rest (disable
+# ECO record, section Clock arrival after the ECO).
 set clone_leaves {}
+set leaf_copies {}
 set cloned {}
 set clock_roots {}
 set touched_before_clocks $touched
@@ -926,14 +932,25 @@ foreach name $new_registers {
     attach $inst CLK $leaf
     continue
   }
-  set clone [new_cell $leaf_master disable_leaf_buffer_[dict size $clone_leaves]]
+  if {[dict exists $leaf_copies [$leaf getName]]} {
+    set clone_net [dict get $leaf_copies [$leaf getName]]
+    attach $inst CLK $clone_net
+    dict set cloned $name [[[net_driver $clone_net] getInst] getName]
+    continue
+  }
+  set clone_master $leaf_master
+  if {[regexp {^BUF} $leaf_master]} {
+    set clone_master BUFx4_ASAP7_75t_[lindex [split $leaf_master _] end]
+  }
+  set clone [new_cell $clone_master disable_leaf_buffer_[dict size $clone_leaves]]
   set clone_net [new_net disable_leaf_[dict size $clone_leaves]]
   $clone_net setSigType CLOCK
-  dict set places $clone [dict get $places $inst]
+  dict set places $clone [location_of [$leaf_driver getInst]]
   attach $clone A [[[$leaf_driver getInst] findITerm A] getNet]
   attach $clone Y $clone_net
   attach $inst CLK $clone_net
   dict set clone_leaves $clone_net $leaf
+  dict set leaf_copies [$leaf getName] $clone_net
   dict set cloned $name [$clone getName]
 }
 
@@ -1318,8 +1335,66 @@ foreach name $untouched_nets {
 }
 puts "disable: [dict size $held] untouched nets held as special wires for the route"
 
-proc route_touched {} {
-  global block out_dir
+# CLEARANCE OF THE TRUNK
+# The router reads no non-default rule on special wires, so it put new wires
+# at the least spacing beside the held trunk, and their coupling clocked
+# every register of the slice about 5 ps late (disable ECO record, section
+# Clock arrival after the ECO). For the first route, each held net with a
+# rule gets a second special wire whose segments are widened across by the
+# rule's spacing less the layer's. It is taken off before the rule check,
+# since it overlaps the held neighbors, and the later routes that mend the
+# check's markers run without it: with it, two markers between new nets
+# stayed open.
+set clearance_wires {}
+proc add_clearance {} {
+  global block held clearance_wires
+  set clearance_wires {}
+  foreach name [dict keys $held] {
+    set net [$block findNet $name]
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    set extra_spacing {}
+    foreach layer_rule [$rule getLayerRules] {
+      set layer [$layer_rule getLayer]
+      dict set extra_spacing [$layer getName] [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    }
+    set clearance [odb::dbSWire_create $net ROUTED]
+    foreach box [[lindex [$net getSWires] 0] getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set extra [expr {[dict exists $extra_spacing [$layer getName]] ? [dict get $extra_spacing [$layer getName]] : 0}]
+      if {$extra <= 0} {
+        continue
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
+      if {$x_high - $x_low >= $y_high - $y_low} {
+        odb::dbSBox_create $clearance $layer $x_low [expr {$y_low - $extra}] $x_high [expr {$y_high + $extra}] NONE
+      } else {
+        odb::dbSBox_create $clearance $layer [expr {$x_low - $extra}] $y_low [expr {$x_high + $extra}] $y_high NONE
+      }
+    }
+    lappend clearance_wires $clearance
+  }
+}
+
+proc remove_clearance {} {
+  global clearance_wires
+  foreach clearance $clearance_wires {
+    odb::dbSWire_destroy $clearance
+  }
+  set clearance_wires {}
+}
+
+proc route_touched {{with_clearance 0}} {
+  global block out_dir clearance_wires
+  if {$with_clearance} {
+    add_clearance
+    puts "disable: [llength $clearance_wires] held clock nets routed round at the spacing of their rule"
+  }
   for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
       detailed_route {*}[detailed_route_flags] -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
@@ -1349,8 +1424,9 @@ proc route_touched {} {
     puts "disable: route stopped on [llength $blocked] pins without access, their nets are routed again"
   }
   run_hook after_detailed_route
+  remove_clearance
 }
-route_touched
+route_touched 1
 
 # RELEASED WIRES
 # Where the new wires cannot get clear of held ones, the router's rule check
