@@ -205,8 +205,9 @@ signoff-top:
 # The ECO's stage on the frozen routed slice, its GDS, views and timing, and
 # the top's GDS and timing again with the ECO's slice; then its own sign-off
 # configurations and the project's checks on the ECO'd design: equivalence
-# of the routed netlist, scan shift, four-state reset of the patched RTL and
-# flat timing with the interface clocks.
+# of the routed netlist, scan shift, four-state reset of the patched RTL,
+# flat timing with the interface clocks and the slice's clock arrival against
+# the frozen slice's on the sign-off's parasitics.
 .PHONY: layout-eco signoff-slice-eco signoff-top-eco checks-eco
 layout-eco: eco-disable-slice eco-disable-gds-slice eco-disable-views-slice eco-disable-timing-slice \
     eco-disable-gds-top eco-disable-timing-top
@@ -225,6 +226,8 @@ checks-eco: rtl-eco
 	    || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory check-flat-timing SIGNOFF_SLICE_OUT=build/signoff/bre_slice-eco \
 	    SIGNOFF_TOP_OUT=build/signoff/bre_top-eco FLAT_OUT=build/checks-eco/flat || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory check-eco-clock ECO_CLOCK_SIGNOFF='build/signoff/bre_slice build/signoff/bre_slice-eco' \
+	    CHECKS_OUT=build/checks-eco || failed=$$((failed + 1)); \
 	echo "checks on the ECO'd design: $$failed failed"; test $$failed -eq 0
 
 # BENCH AT ANOTHER NEIGHBOR COUNT
