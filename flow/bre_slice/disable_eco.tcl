@@ -839,7 +839,9 @@ dict for {name inputs} [dict merge $copied $register_inputs] {
 # neighbor disable flop the ungated clock, each from the leaf of that
 # clock's tree nearest to it. A leaf drives flops and nothing else, which
 # keeps the new flops off the early RAM branch and the trunk.
-proc clock_leaves {root place} {
+# Leaves are ranked by their nearest register, or by their driver where a
+# copy of the driver will stand beside it.
+proc clock_leaves {root place {by_driver 0}} {
   set leaves {}
   foreach entry [repeater_tree $root] {
     lassign $entry net parity
@@ -860,7 +862,12 @@ proc clock_leaves {root place} {
     if {[llength $sinks] == 0} {
       continue
     }
-    lappend leaves [list $net [tcl::mathfunc::min {*}[lmap sink $sinks {distance $sink $place}]]]
+    set driver [net_driver $net]
+    if {$by_driver && $driver ne ""} {
+      lappend leaves [list $net [distance [location_of [$driver getInst]] $place]]
+    } else {
+      lappend leaves [list $net [tcl::mathfunc::min {*}[lmap sink $sinks {distance $sink $place}]]]
+    }
   }
   if {[llength $leaves] == 0} {
     error "the clock tree from [$root getName] has no register leaf"
@@ -868,8 +875,8 @@ proc clock_leaves {root place} {
   return [lmap entry [lsort -real -index 1 $leaves] {lindex $entry 0}]
 }
 
-proc clock_leaf {root place} {
-  return [lindex [clock_leaves $root $place] 0]
+proc clock_leaf {root place {by_driver 0}} {
+  return [lindex [clock_leaves $root $place $by_driver] 0]
 }
 
 # The slowest edge, rising or falling, at any register clock pin of a leaf,
@@ -892,7 +899,7 @@ proc leaf_slew {net} {
 }
 
 # Each new flop gets a leaf of its own: a copy of the leaf buffer nearest
-# its first place, fed from the same net. Put on a frozen leaf, a flop that
+# its legal place, fed from the same net. Put on a frozen leaf, a flop that
 # the legalizer set some way off stretched the leaf's wire: with the leaf
 # chosen at the first place one clock pin reached 64.8 ps of slew at the
 # typical corner (limit 60 ps, sign-off of commit 8f6d228), and with the
@@ -913,7 +920,6 @@ set touched_before_clocks $touched
 foreach name $new_registers {
   lassign [dict get $netlist_cells $name] master pins
   set clock [dict get $pins CLK]
-  set inst [dict get $cell_of $name]
   if {[dict exists $netlist_drivers $clock]} {
     lassign [dict get $netlist_drivers $clock] gate_name gate_pin
     set gate [$block findInst $gate_name]
@@ -925,18 +931,25 @@ foreach name $new_registers {
     set root [[$block findBTerm $clock] getNet]
   }
   dict set clock_roots $name $root
-  set leaf [clock_leaf $root [dict get $places $inst]]
+}
+
+# Clocks a new flop from the leaf whose driver is nearest it: from a copy of
+# that driver where it is a buffer or inverter, else from the leaf itself.
+proc clock_new_flop {name} {
+  global block cell_of clock_roots leaf_copies clone_leaves cloned
+  set inst [dict get $cell_of $name]
+  set leaf [clock_leaf [dict get $clock_roots $name] [location_of $inst] 1]
   set leaf_driver [net_driver $leaf]
   set leaf_master [expr {$leaf_driver eq "" ? "" : [[[$leaf_driver getInst] getMaster] getName]}]
   if {![regexp {^(BUF|INV)} $leaf_master]} {
     attach $inst CLK $leaf
-    continue
+    return ""
   }
   if {[dict exists $leaf_copies [$leaf getName]]} {
     set clone_net [dict get $leaf_copies [$leaf getName]]
     attach $inst CLK $clone_net
     dict set cloned $name [[[net_driver $clone_net] getInst] getName]
-    continue
+    return ""
   }
   set clone_master $leaf_master
   if {[regexp {^BUF} $leaf_master]} {
@@ -945,13 +958,17 @@ foreach name $new_registers {
   set clone [new_cell $clone_master disable_leaf_buffer_[dict size $clone_leaves]]
   set clone_net [new_net disable_leaf_[dict size $clone_leaves]]
   $clone_net setSigType CLOCK
-  dict set places $clone [location_of [$leaf_driver getInst]]
+  set master [$clone getMaster]
+  lassign [location_of [$leaf_driver getInst]] x y
+  $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $clone setPlacementStatus PLACED
   attach $clone A [[[$leaf_driver getInst] findITerm A] getNet]
   attach $clone Y $clone_net
   attach $inst CLK $clone_net
   dict set clone_leaves $clone_net $leaf
   dict set leaf_copies [$leaf getName] $clone_net
   dict set cloned $name [$clone getName]
+  return $clone
 }
 
 # PLACEMENT OF THE NEW CELLS
@@ -983,6 +1000,41 @@ foreach inst $added {
   set farthest [expr {max($farthest, [distance [location_of $inst] [list $x $y]])}]
 }
 puts [format "disable: %d new cells placed, farthest %.1f um from its first place" [llength $added] [to_microns $farthest]]
+
+# LEAF COPIES
+# Each flop takes its leaf only now, by the leaf buffer nearest its legal
+# place, since the legalizer can set a flop far from its first place: with
+# the leaves chosen at the first places, one copy drove 63 um of leaf wire
+# to two neighbor_disable flops, whose clock pins reached 73.5 ps of slew at
+# the typical corner (limit 60 ps). The copies are then legalized with every
+# other cell locked.
+set copies {}
+foreach name $new_registers {
+  set copy [clock_new_flop $name]
+  if {$copy ne ""} {
+    lappend copies $copy
+  }
+}
+global_connect
+foreach inst [concat $locked $first_cells] {
+  $inst setPlacementStatus LOCKED
+}
+legalize_new_cells $first_cells
+foreach inst $locked {
+  $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 3]
+}
+foreach inst $first_cells {
+  $inst setPlacementStatus PLACED
+}
+set first_cells $added
+check_placement -verbose
+foreach name $new_registers {
+  if {[dict exists $cloned $name]} {
+    set flop [dict get $cell_of $name]
+    set copy [$block findInst [dict get $cloned $name]]
+    puts [format "disable: clock of %s from %s, %.1f um away" $name [$copy getName] [to_microns [distance [location_of $flop] [location_of $copy]]]]
+  }
+}
 
 # CLOCK LEAVES FROM THE LEGAL PLACES
 # Only a flop whose nearest leaf is driven by a gate, not a buffer, is on a
