@@ -674,6 +674,26 @@ before they were committed.
      - not run
      - not run
      - c589ea1 on RTL 03846f1
+   * - `top with the second chance <top-second-chance.rst>`_
+     - top
+     - sign-off (own folder), every layout check passes
+     - +8.4 (sign-off), +12.6 (routed ECO stage)
+     - 0
+     - +9.4 (sign-off)
+     - 0 (M2 to M7)
+     - 0
+     - 160,105 (die)
+     - 2bd9841, flow d8c0b2a
+   * - `allocator variants <allocator-variants.rst>`_
+     - top
+     - RTL bench, three variants against the rate runs
+     - V1 +6.7 (routed ECO stage)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - on 2bd9841
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
@@ -686,7 +706,9 @@ same after the slice's routed ECO stage of commit cbfb532 and the top's of
 commit 746ca9d. ``slice-routed-run-h6b.png``, ``slice-congestion-run-h6b.png``
 and ``top-routed-run-h6b.png`` show run H6b (commit 7fd3140), the slice of
 the sign-off runs of release 1.0 (``release-1.0.rst``), and the strip built
-on it. The pictures of earlier runs stay beside them under their own names.
+on it. ``top-routed-second-chance.png`` shows the top implemented again with
+the allocator's second chance (``top-second-chance.rst``). The pictures of
+earlier runs stay beside them under their own names.
 
 .. image:: slice-routed-run-f.png
 .. image:: slice-congestion-run-f.png
@@ -696,3 +718,4 @@ on it. The pictures of earlier runs stay beside them under their own names.
 .. image:: slice-routed-run-h6b.png
 .. image:: slice-congestion-run-h6b.png
 .. image:: top-routed-run-h6b.png
+.. image:: top-routed-second-chance.png
