@@ -13,31 +13,34 @@ the four slices. Each slice holds four neighbors and their eight 64x256 mask
 RAMs. A late change, a per-neighbor disable bit, is taken as an ECO on the
 frozen slice ([ECO plan](doc/eco.rst)).
 
-![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-run-h6b.png)
+![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-second-chance.png)
 
 ## Targets and results
 
 Each figure names the run that made it. Figures on the RAMs rest on their
 typical-only view and are estimates. The slice layout is run H6b of
 [runs/slice-closure.rst](runs/slice-closure.rst) (RTL 4716ac3, layout flow
-of commit c6c5d2d), and the top's back end ran on its views with the routed
-ECO stage of commit 14d2d22 ([runs/top-closure.rst](runs/top-closure.rst)).
+of commit c6c5d2d), frozen since release 1.0. The top was implemented again
+with the allocator's second chance (RTL 2bd9841, flow d8c0b2a,
+[runs/top-second-chance.rst](runs/top-second-chance.rst)); its figures come
+from the main build's runs of that commit, not yet from a release run.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
 | lookups per 1,000 cycles | at least 2,000 | 2,000 | sign-off bench, RTL 4716ac3 |
-| copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 3,992 with every port loaded) | sign-off bench, and the ECO bench's `disable` run ([review C4, C5](doc/design_review.rst)) |
+| copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 4,000 with every port loaded) | sign-off bench, and the ECO bench's `disable` run ([review C4, C5](doc/design_review.rst)) |
+| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | loaded and slice-disabled runs pass at N = 3, 4, 5 (worst port 0.991); random disable patterns miss, worst port 0.931 in the ECO sign-off run at N = 4 (a miss) | rate windows of both benches, RTL 2bd9841 ([record](runs/copy-rate-bench.rst)) |
 | first-copy latency | at most 12 cycles | 8 | sign-off bench |
-| bench at N = 3, 4, 5 | every run passes | 10 of 12 at each N on RTL 03846f1 with the bench of c589ea1, where the two `loaded_rate` runs miss the copy rate ([record](runs/copy-rate-bench.rst)) | `make bench`, `N=3`, `N=5` |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | sign-off `coverage` |
-| cells, all levels | about 118,000 | 143,185 at synthesis (slice 29,553, top 24,973) | [plan, Size](doc/plan.rst), RTL 4716ac3 |
+| bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; ECO bench 17 of 20 at N = 4, 18 at N = 3 and 17 at N = 5, where the pattern runs miss the copy rate | `make bench`, `make bench-eco-all`, RTL 2bd9841 |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, default draw, top on RTL 2bd9841 ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | sign-off `coverage`, top on RTL 2bd9841 |
+| cells, all levels | about 118,000 | 143,625 at synthesis (slice 29,553, top 25,413) | [plan, Size](doc/plan.rst), RTL 2bd9841 |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan (a 4:1 column floorplan failed global route, [record](runs/slice-strip-aspect.rst)) |
 | scan chains | four a slice, under 2,500 flops | 4 x 2,490 (after the disable ECO 2,490 to 2,496) | `make check-scan-slice`, `make eco-disable-scan-slice` |
 | hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
 | RAM clock arrival | the plan's window | 14 of 16 pins inside, with the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b |
-| SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 9.5% routed | `make check-slvt` |
+| SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 10.0% routed | `make check-slvt` |
 | setup slack at SS, sign-off | at least 0 | slice +10.0 ps, top +31.4 ps (minimum period at the slices' clock pins +7.1 ps), ECO'd slice +7.6 ps, top with it +24.0 ps (minimum period +4.2 ps) | whole sign-off runs of [release 1.1](runs/release-1.1.rst) |
 | hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +12.5 ps, ECO'd slice +1.3 ps, top with it +12.5 ps | the same runs |
 | detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | the same runs |
@@ -65,6 +68,37 @@ project's own checks stay open with their best figures. `make handoff` on
 the run's databases wrote all 24 views. Release 1.0 (commit 8f55934) and the
 work after it are in [runs/release-1.0.rst](runs/release-1.0.rst).
 
+## After release 1.1
+
+Release 1.2 takes the allocator's second chance (review C5) into the spine
+with the slices frozen. It is not named yet: no clean `make signoff` of it
+has run. On the main build:
+
+- The specification states the copy rate under load and the bench checks it
+  in every 1,000-cycle window. The rate runs fail on the frozen RTL and the
+  loaded and slice-disabled ones pass with the change; the random disable
+  patterns still miss ([runs/copy-rate-bench.rst](runs/copy-rate-bench.rst),
+  [runs/allocator-variants.rst](runs/allocator-variants.rst)).
+- A review of the change found six faults (A1 to A6 in the
+  [design review](doc/design_review.rst)); the specification and the plan
+  were corrected, and A3 (a refused neighbor waiting behind a slow port's
+  retries) stays open.
+- The top, implemented again on the released floorplan, passes every layout
+  and timing check of its sign-off run: setup +8.4 ps, hold +9.4 ps, the
+  allocator its worst path ([runs/top-second-chance.rst](runs/top-second-chance.rst)).
+- The disable stage keeps the frozen clock's timing (the ECO'd slice's
+  register mean within +0.6 ps at SS and +0.3 ps at FF of the frozen one,
+  `make check-eco-clock` on the stage's parasitics) and adds 134 cells, moves
+  none and routes 227 nets again; `bre_slice-eco` gave SIGNOFF PASS (setup
+  +7.9 ps, hold +1.1 ps) on a copy of the main build with the same DEF. A
+  partial run of `bre_top-eco` gave setup +7.4 ps and hold +9.4 ps, with its
+  pattern run open.
+- Flat timing of the frozen design with the new top meets setup +10.8 ps and
+  hold +1.7 ps, but 15 of 40 interface corners lie outside the window (6 in
+  release 1.1), since the window and the allocator's setup trade the same
+  skew. Flat timing of the ECO'd design and the whole `bre_top-eco` run were
+  not run this time.
+
 ## Closed
 
 - The specification, the reference model, the RTL at full size (N = 4) and
@@ -88,6 +122,10 @@ work after it are in [runs/release-1.0.rst](runs/release-1.0.rst).
   fault in extraction.
 - Three recorded attempts on each closure miss that is still open (RAM clock
   arrival, flat timing window and strip aspect).
+- The allocator's second chance in the RTL, with the granted-term proof
+  reworked as a comparison with its mutant and the allocator invariants
+  restated for a retry ([runs/second-chance-rtl.rst](runs/second-chance-rtl.rst)),
+  and the top implemented again with it.
 
 ## Open
 
