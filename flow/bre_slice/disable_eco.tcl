@@ -1254,9 +1254,14 @@ foreach net [$block getNets] {
 # failing paths of their trees, at the new paths' cost. Setup repair sizes
 # and adds no buffer: its eleven buffers left the worst new path where
 # sizing alone left it (-10.3 ps on global routes, +33.8 ps once routed).
+# Slew keeps 20% of the limit in hand, since a detailed route can be longer
+# than the global one: without a margin a new net of 200 um from a slew
+# repair buffer to three copied gates reached 331.6 ps at the sign-off
+# against 320 ps, and with 10% the other inputs of the same gates read
+# 360 ps on the stage's extraction (264 ps with 20%).
 set setup_margin 50.0
 set hold_margin 0.0
-repair_design
+repair_design -slew_margin 20
 if {[new_cell_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
     -skip_cell_moves -skip_size_down -skip_buffering
@@ -1609,4 +1614,5 @@ foreach corner {slow fast} {
 }
 report_slack "disable after"
 report_new_paths "after"
+report_check_types -max_slew -max_capacitance -violators
 puts "saved $out_dir/bre_slice.odb, .def, .v, .spef and scan_chains.tsv"
