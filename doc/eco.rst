@@ -146,7 +146,14 @@ results into ``build/bre_slice_eco`` and leaves the frozen stages alone.
 - Each new flop is clocked by a copy of the leaf buffer nearest to it
   (``disable_leaf_buffer_*``), fed from that leaf's own input net, so no
   frozen leaf net gains a load. The entry flops take the leaves of their
-  entry clock gates, and ``neighbor_disable`` a leaf of ``clk``.
+  entry clock gates, and ``neighbor_disable`` a leaf of ``clk``. The leaf
+  is chosen once the new cells are legal, by the leaf buffer nearest the
+  flop. The copy is placed beside the buffer that it copies, so the frozen
+  net above gains only a short branch, and flops on the same leaf share one
+  copy. A copy of a buffer is a ``BUFx4`` of the leaf's threshold voltage,
+  whose input is about a quarter of that of the ``BUFx12f`` that drives most
+  leaves. The nets that feed the copies are the only frozen clock nets that
+  are routed again.
 - Each new flop takes ``scan_en`` from the existing tree and is stitched into
   its chain just ahead of the nearest scan flop on its own clock leaf, so
   that neither hop needs a hold buffer. The ``scan_out`` pins stay where they
@@ -155,7 +162,9 @@ results into ``build/bre_slice_eco`` and leaves the frozen stages alone.
   ``bc*_data`` port nets, which carry a 300 ps input budget, so it takes them
   through a buffer at the port net rather than adding loads to the existing
   decode. Like the existing entry flops, the new ones may need hold buffers
-  on their data.
+  on their data. Slew on the new nets is repaired with 20% of the limit in
+  hand, because a detailed route can run longer than the global route that
+  the repair sees.
 - Only the new nets and the nets on a changed pin are rerouted (incremental
   global route, wires removed from those nets, detailed route). The router
   reworks the wires of any net in its way, so for the detailed route every
@@ -168,6 +177,13 @@ results into ``build/bre_slice_eco`` and leaves the frozen stages alone.
   end with no marker and no connection fault in extraction. Fill,
   extraction and the usual outputs follow: DEF, netlist, SPEF, GDS and the
   timing views for each corner.
+- The trunk of the frozen clock tree carries the tree's non-default rule
+  (double spacing), which the router does not see on special wires. For the
+  first detailed route each held net with that rule gets a second special
+  wire, each segment widened across by the rule's spacing less the layer's,
+  so that new wires keep the spacing that the frozen route kept. It is
+  removed before the rule check, because it overlaps held neighbors, and the
+  routes that mend the check's markers run without it.
 
 Outline, pins and pin order are those of the frozen slice, so the LEF view
 keeps its pins. One slice view serves all four instances, ``u_slice2`` and
@@ -244,6 +260,10 @@ What is rerun
   read only through the stage pointer, which is reset.
 - Skew at the port registers and the port budgets, since the new loads sit on
   input port nets.
+- The mean clock arrival over the registers of the ECO'd slice against that
+  of the frozen slice, at SS and FF, each on its own parasitics
+  (``make check-eco-clock``). The ECO must leave it within 2 ps, so that the
+  interfaces of the flat design keep the clocking of the frozen one.
 
 Open points
 -----------
