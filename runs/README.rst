@@ -664,6 +664,16 @@ before they were committed.
      - 0
      - 34,880 and 160,105 (die)
      - e06dd56
+   * - `disable stage keeping the frozen clock, sign-off <slice-eco.rst>`_
+     - slice
+     - sign-off (bre_slice-eco) on the main build, SIGNOFF PASS
+     - +7.9
+     - 0
+     - +1.1
+     - global route 6 and 9 (bound 9)
+     - 0
+     - 134 cells added, 233 nets rerouted
+     - 1247adf
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the

@@ -387,3 +387,423 @@ are those of release 1.1 (``runs/release-1.1.rst``).
 A proposal to register the disable bit beside the lookup gates, which would
 take fewer nets through the band, was not tried, since the held wires
 already leave 240 nets against at most 600.
+
+Clock arrival after the ECO
+---------------------------
+
+In release 1.1 the registers of the ECO'd slice were clocked 7.6 ps later on
+average at SS than those of the frozen slice (327.4 against 319.8 ps), which
+took the ECO'd design from 9 to 14 of 40 interface corners outside the flat
+timing window. ``make check-eco-clock`` now measures this. It times the
+frozen routed slice and the ECO'd one, each on its own parasitics, in one
+session per corner, and compares the mean clock arrival over every register
+clock pin (the RAM clock pins apart). The ECO must keep the mean within 2 ps.
+On the sign-off's parasitics of release 1.1's databases (partial sign-off
+runs ``--only slack`` of both configurations) it reproduces the figures of
+the release and fails::
+
+  frozen  slow    register    9960    319.8    307.7     333.6
+  eco     slow    register    9972    327.4    313.9     342.8
+  slow: register mean +7.6 ps (limit 2.0); 9960 registers in both move +7.6 ps on average (+5.0 to +17.8), 9960 later and 0 earlier by over 0.5 ps; RAMs +6.7 ps on average
+  fast: register mean +4.9 ps (limit 2.0); 9960 registers in both move +4.9 ps on average (+3.1 to +11.5), 9960 later and 0 earlier by over 0.5 ps; RAMs +4.1 ps on average
+  FAIL  ECO clock arrival: the ECO'd slice's register mean differs from the frozen one's by more than 2.0 ps (slow +7.6 ps, fast +4.9 ps)
+
+With the late case of ``tests/cases`` (the ECO'd slice's clock 5 ps late at
+its source) on a passing layout it fails as well, by 5.8 ps at SS.
+
+Cause
+~~~~~
+
+Every frozen register moved later, by 5.0 ps at least, and so did the RAMs,
+so the shift starts above the ten nets on a changed pin. The 834 registers
+below those ten nets moved +10.7 ps and the other 9,126 moved +7.3 ps, so
+the ten nets add 3.4 ps to their own registers and 0.3 ps to the mean.
+Along the tree the second buffer from the port is already 3.4 ps late,
+although its net keeps its wires. Its capacitance grew by new coupling:
+
+.. list-table:: Clock nets of release 1.1's ECO'd slice against the frozen slice, sign-off's parasitics, SS
+   :header-rows: 1
+
+   * - net
+     - wire (um), frozen and ECO'd
+     - capacitance (fF), frozen and ECO'd
+     - driver's output, later by (ps)
+   * - ``clknet_0_clk`` (trunk)
+     - 73.3, 73.3
+     - 10.8, 12.0
+     - 0.1
+   * - ``clknet_1_0__f_clk`` (trunk)
+     - 111.9, 111.9
+     - 17.1, 20.3
+     - 3.4
+   * - ``clknet_2_0__f_clk`` (trunk)
+     - 72.6, 72.6
+     - 10.8, 11.9
+     - 6.3
+   * - ``clknet_5_5__f__12036_`` (changed pin)
+     - 29.9, 56.5
+     - 5.7, 10.3
+     - its stage 4.8 more
+   * - ``clknet_4_4__f__12034_`` (changed pin)
+     - 62.8, 88.7
+     - 9.9, 15.3
+     - its stage 1.0 more
+
+The 4.5 fF of new coupling on ``clknet_1_0__f_clk`` comes from the ECO's own
+nets: a slew repair buffer's net (``net23382``, 2.4 fF), another repair net
+(1.1 fF), two copied gates' outputs (1.1 fF) and a rerouted net on a changed
+pin. The 77 trunk nets gained 21.8 fF in all. They carry the tree's
+non-default rule ``CTS_NDR_0``, twice the least spacing on M2 to M5, and the
+frozen route kept other nets that far away. Held as special nets for the
+detailed route, they show no rule to the router, which then lays new wires at
+the least spacing beside them.
+
+The ten nets on a changed pin feed the leaf buffer copies. Each copy stood at
+its flop, up to 25 um outside its net's frozen box, so the net grew by the
+way there, and each copy of a ``BUFx12f`` leaf added 2.3 fF of input.
+
+Fix
+~~~
+
+Five changes in the disable stage (commits 402b7e8, 824f5ca and 1247adf):
+
+- For the first detailed route each held net with a non-default rule gets a
+  second special wire, each segment widened across by the rule's spacing
+  less the layer's (18 nm on M2 and M3, 24 nm on M4 and M5). It is removed
+  before the rule check and the routes that mend its markers.
+- Each leaf copy is placed beside the buffer that it copies, and flops on the
+  same leaf share one copy (10 copies for 12 flops).
+- A copy of a buffer is a ``BUFx4`` of the leaf's threshold voltage (0.53 fF
+  of input against 2.26 fF for ``BUFx12f``).
+- Each flop takes its leaf once the new cells are legal, by the leaf buffer
+  nearest its legal place, and the copies are then legalized alone
+  (commit 824f5ca, after the first sign-off run below).
+- The slew repair of the new nets keeps 20% of the limit in hand (commit
+  1247adf, after the second sign-off run below).
+
+The nets that feed the copies now grow by 0.1 to 10.6 um, against 2.7 to
+30.6 um. On the sign-off's parasitics the 77 trunk nets gain 0.6 fF in all
+and the ten nets that feed the copies 7.9 fF, against 21.8 and 28.4 fF in
+release 1.1.
+
+Routing the ten nets as before needed no release of the held wires along
+them once their copies stood beside the buffers they copy. Keeping their
+frozen wiring and routing only the new branch was tried by leaving their
+frozen wires in place for the route. The router reworked each of those nets
+whole, and the layout came out identical to that of the same stage with the
+wires removed, so that trial was not kept.
+
+Trials
+~~~~~~
+
+Each trial ran the disable stage in a scratch folder of the main build's
+copy, from release 1.1's inputs, at four threads. The means are those of
+``make check-eco-clock`` on the stage's own extraction, and setup and hold
+are the stage's own (``disable after``). The count of rerouted nets is the
+stage's count of nets whose wire length changed, which matched the
+sign-off's count in release 1.1.
+
+.. list-table:: Trials of the disable stage (means are the ECO'd slice less the frozen one)
+   :header-rows: 1
+
+   * - trial
+     - mean at SS (ps)
+     - mean at FF (ps)
+     - nets rerouted
+     - cells added
+     - setup / hold (ps)
+   * - release 1.1's stage (commit e06dd56)
+     - +8.0
+     - +5.2
+     - 240
+     - 139
+     - -0.9 / +0.7
+   * - clearance in every route pass, the check's markers against it
+       releasing 1,237 held nets, and BUFx4 copies beside their leaves
+     - +0.5
+     - +0.3
+     - 244
+     - 139
+     - -5.8 / +1.3
+   * - the same, and every other held clock net at twice the least spacing
+       (16,321 held nets released)
+     - +0.4
+     - +0.2
+     - 298
+     - 139
+     - -5.6 / +1.4
+   * - the first trial with one copy for each leaf
+     - +0.5
+     - +0.3
+     - 251
+     - 137
+     - +0.6 / +1.3
+   * - the same, the ten nets keeping their frozen wires for the route
+     - +0.5
+     - +0.3
+     - 251
+     - 137
+     - +0.6 / +1.3 (identical layout)
+   * - clearance for the first route only (commit 402b7e8)
+     - +0.8
+     - +0.5
+     - 238
+     - 137
+     - +0.9 / +1.3
+   * - 402b7e8 without the clearance
+     - +9.7
+     - +6.1
+     - 238
+     - 137
+     - +1.4 / +0.8
+   * - 402b7e8 with copies of the leaf's own size
+     - +1.8
+     - +1.2
+     - 238
+     - 137
+     - +0.5 / +1.3
+   * - clearance in every route pass, taken off only for the checks
+     - stopped
+     - stopped
+     -
+     - 137
+     - route check: 2 markers
+   * - 402b7e8 with the leaf chosen by its buffer at the first place
+     - +0.8
+     - +0.5
+     - 238
+     - 137
+     - +0.9 / +1.3 (identical layout)
+   * - the same, one copy for each flop
+     - +0.7
+     - +0.4
+     - 240
+     - 139
+     - -5.8 / +1.3
+   * - leaves and copies chosen after legalization (commit 824f5ca)
+     - +0.6
+     - +0.3
+     - 236
+     - 137
+     - -0.2 / +1.3
+   * - 824f5ca with 10% of the slew limit in hand
+     - +0.6
+     - +0.3
+     - 232
+     - 133
+     - +0.2 / +1.3
+   * - the same with 20% (commit 1247adf)
+     - +0.6
+     - +0.3
+     - 233
+     - 134
+     - -0.0 / +1.4
+
+The clearance does the most. The trials that kept it through the second
+route left more untouched nets moved (11 to 94) and a worse setup, and the
+last one could not mend two markers between new nets with it in place, so
+the committed stage takes it off after the first route. That costs about
+0.3 ps of the mean, since the mending route lays a lookup gate's net beside
+``clknet_1_0__f_clk``. The full-size copies cost 1 ps of the mean.
+``make eco-disable-slice`` gave the same DEF as the trial, byte for byte, on
+commits 402b7e8, 824f5ca and 1247adf.
+
+The last five rows came after the first sign-off run below, which failed
+on the clock slew of two ``neighbor_disable`` flops. On the stage's
+extraction at TT their clock pins read 77.6 and 74.8 ps with 402b7e8, 52.5
+and 45.1 ps with one copy for each flop, and 36.0 and 33.8 ps with 824f5ca,
+whose slowest new clock pin lies below the slowest frozen one (39.3 ps).
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off run of commit 402b7e8 (``signoff run
+signoff/bre_slice_eco.toml -j 4`` into a folder outside the clone) failed on
+one check::
+
+  FAIL  clocks       8 of 10 items passed, 3163 s
+          fail slew/func/TT: 73.501 ps (at most 60), u_rx.neighbor_disable[0]$_SDFFE_PP0P_/CLK; 2 of 9972 pins over
+  SIGNOFF FAIL bre_slice-eco (not signed off): 28 passed; failed: clocks; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every other check passed, with setup +8.6 ps, hold +1.0 ps and 238 rerouted
+nets. Its leaves were chosen at the flops' first places, and the legalizer
+then set ``neighbor_disable[0]`` and ``[1]`` 29 um apart and 30 to 48 um
+from the copy that they shared, so the copy drove 63 um of leaf wire. A
+larger copy does not mend that: on the same wires a ``BUFx12f`` still
+leaves 60.9 ps. Commit 824f5ca chooses the leaves after legalization.
+
+The whole run of commit 824f5ca passed the clocks (slowest clock pin
+38.0 ps at TT) and failed on one new data net::
+
+  FAIL  electrical   7 of 13 items passed, 439 s
+          fail slew/func/SS: 3 pins over; worst disable_logic_17/B2 0.3316 ns (at most 0.32), disable_logic_29/A2 0.3316 ns (at most 0.32)
+  SIGNOFF FAIL bre_slice-eco (not signed off): 28 passed; failed: electrical; not applicable: lock, antenna, rebuilt, levels, faults
+
+The net (``net23378``) runs 200 um from a slew repair buffer on the west
+side to three copied gates, 9 um longer than in 402b7e8, whose run passed
+this check. The stage's extraction read 341 ps there. Its slew repair had no
+margin, and commit 1247adf gives it 20% of the limit. With 10% the repair
+laid the nets out so that the same gates' other inputs read 360 ps, and with
+20% the slowest input of a copied gate reads 264 ps. The stage now also
+prints the slew and load misses on its own extraction, and there are none.
+That run's other figures were setup +8.8 ps, hold +1.1 ps, 236 rerouted
+nets and a register mean of 320.3 ps at SS, 0.5 ps above the frozen
+slice's.
+
+The whole run of commit 1247adf (``signoff run signoff/bre_slice_eco.toml
+-j 4`` into a folder outside the clone) signs the ECO'd slice off::
+
+  PASS  frozen       7 of 7 items passed, 135 s
+  PASS  electrical   13 of 13 items passed, 417 s
+  PASS  slack        36 of 36 items passed, 418 s
+  PASS  clocks       10 of 10 items passed, 3038 s
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... setup_slack_ns=0.007862 hold_slack_ns=0.001077 ...
+  SIGNOFF PASS bre_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``make check-eco-clock`` on the parasitics of that run and of the frozen
+slice's partial run::
+
+  frozen  slow    register    9960    319.8    307.7     333.6
+  eco     slow    register    9972    320.4    308.4     335.1
+  slow: register mean +0.6 ps (limit 2.0); 9960 registers in both move +0.6 ps on average (+0.1 to +6.0), 2955 later and 0 earlier by over 0.5 ps; RAMs +0.2 ps on average
+  fast: register mean +0.3 ps (limit 2.0); 9960 registers in both move +0.3 ps on average (+0.1 to +3.1), 1522 later and 0 earlier by over 0.5 ps; RAMs +0.1 ps on average
+  PASS  ECO clock arrival: register means within 2.0 ps of the frozen slice at slow and fast
+
+``make eco-disable-eq-slice`` says EQUIVALENT and ``make
+eco-disable-scan-slice`` shifts the four chains (9,972 scan flops) on the
+same database.
+
+.. list-table:: The ECO'd slice before and after, sign-off's figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (commit e06dd56)
+     - commit 1247adf
+   * - mean register clock arrival at SS, frozen slice 319.8 ps
+     - 327.4 ps (+7.6)
+     - 320.4 ps (+0.6)
+   * - the same at FF, frozen slice 198.0 ps
+     - 202.9 ps (+4.9)
+     - 198.3 ps (+0.3)
+   * - setup at SS, hold at FF
+     - +7.6 ps, +1.3 ps
+     - +7.9 ps, +1.1 ps
+   * - stage's own setup and hold
+     - -0.9 ps, +0.7 ps
+     - -0.0 ps, +1.4 ps
+   * - nets rerouted (at most 600)
+     - 240
+     - 233
+   * - cells added (at most 150), cells moved
+     - 139, 0
+     - 134, 0
+   * - slowest clock pin at TT (at most 60 ps), clock skew
+     - 38.6 ps, 29.0 ps
+     - 38.0 ps, 27.3 ps
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The release 1.1 column takes the whole runs of that release and, for the
+means at FF, the check on its databases above.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The top was not built in this work, so ``bre_top-eco``, the flat timing of
+  the ECO'd design and its window of 40 interface corners were not run on
+  the new slice, nor were the slice's routed timing views and the top's
+  minimum period at the slices' clock pins. Whether the window comes back
+  to the frozen design's 6 of 40 is open until they are.
+- The frozen slice's parasitics come from a partial sign-off run
+  (``--only slack``) of ``bre_slice`` on the same build, not from a whole
+  run.
+- The lock check had no ``../shared/lock`` beside the clone and reported
+  N/A in every run here.
+- The stage's extraction and timer were left as they are (section below),
+  so its own setup (-0.0 ps) stays lower than the sign-off's (+7.9 ps).
+
+The stage's timing against the sign-off's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the stage read setup -0.9 ps at SS on its own extraction,
+where the sign-off read +7.6 ps. The flow's extraction was thought to lack
+cut resistance. It does not. The kit's technology LEF gives no resistance
+for the cut layers, but the flow's RC settings store the kit's via
+resistance on them (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5), and the
+stage's extraction reads them. The sign-off streams the DEF into a database
+of its own, whose cut layers read 0 ohm, and sets the same values before it
+extracts.
+
+We timed the stage's worst path, ``u_rx.stage_copy[1][3]`` to
+``gen_neighbor[3].u_queue.gen_entry[5].data_q[260]`` (release 1.1's ECO'd
+slice, SS, ``func``), on three sets of parasitics in the layout tool's timer
+and on two in OpenROAD's, which the sign-off runs:
+
+.. list-table:: The stage's worst path of release 1.1, SS, in ps
+   :header-rows: 1
+
+   * - parasitics
+     - timer
+     - launch clock
+     - data path
+     - capture clock
+     - slack of the path
+     - worst slack
+   * - the stage's own
+     - layout tool
+     - 356.1
+     - 785.7
+     - 301.8
+     - -0.9
+     - -0.9
+   * - the sign-off's
+     - layout tool
+     - 352.7
+     - 778.7
+     - 298.7
+     - +6.1
+     - +6.1
+   * - the sign-off's extractor, cut layers left at 0 ohm
+     - layout tool
+     - 334.7
+     - 766.7
+     - 285.3
+     - +21.3
+     - +7.9
+   * - the stage's own
+     - OpenROAD
+     - 356.2
+     - 776.7
+     - 301.9
+     - +8.1
+     - +4.9
+   * - the sign-off's
+     - OpenROAD
+     - 352.7
+     - 769.9
+     - 298.8
+     - +14.9
+     - +7.6
+
+The layout tool's extraction of the written database gives the stage's
+figures exactly. Over all 43,246 nets it holds 169,377 fF and 31,644 kohm,
+against 156,470 fF and 32,099 kohm in the sign-off's. Left at 0 ohm, the cut
+layers would take 35% off the sign-off's resistance (20,753 kohm) and make
+the path 15 ps faster, so a missing cut resistance would read better than
+the sign-off, not worse. The gap has two parts of about the same size:
+
+- The layout tool's extractor finds 8.2% more capacitance from the same
+  rules, with more to ground and less as coupling (68,713 against
+  96,534 fF). On this path that is 7.0 ps of data path and 3.5 ps and 3.1 ps
+  of the launch and capture clocks, 7.0 ps of slack in all.
+- The layout tool's timer reads the same data path 8.8 ps slower than
+  OpenROAD's on the same parasitics (778.7 against 769.9 ps), with the
+  clocks within 0.1 ps.
+
+Both parts make the stage read lower than the sign-off, so the stage keeps
+its own extraction and timer, and the sign-off's figures are the ones that
+count. The sign-off's worst path in release 1.1 is the input path from
+``grant[2]`` to ``u_rx.head_lookup[1]`` (+7.6 ps). It reads this one at
++14.9 ps.

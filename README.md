@@ -95,11 +95,14 @@ An item that stands in `signoff/pending` names its row in parentheses.
 
 - Flat timing has 6 of its 40 interface corners outside the plan's window on
   the frozen design and 14 on the ECO'd design in release 1.1
-  (`flat_timing`). On the ECO'd design the clock nets that feed the new leaf
-  buffer copies go round the held wires, and the slice's registers are
-  clocked 7.6 ps later on average. Three attempts were not kept, the best at
-  4 of 40 ([runs/top-flat-window.rst](runs/top-flat-window.rst)). A fix
-  needs a new closure of the frozen levels' clock trees.
+  (`flat_timing`). On the ECO'd design of release 1.1 the slice's registers
+  were clocked 7.6 ps later on average, mostly because new wires ran at the
+  least spacing beside the held clock trunk. The disable stage of commit
+  1247adf brings that to +0.6 ps ([runs/slice-eco.rst](runs/slice-eco.rst)),
+  and the flat timing has not been rerun on it. On the frozen design three
+  attempts were not kept, the best at 4 of 40
+  ([runs/top-flat-window.rst](runs/top-flat-window.rst)). A fix needs a new
+  closure of the frozen levels' clock trees.
 - Two RAM clock pins of run H6b lie 2.1 and 2.2 ps outside the plan's
   window at SS (`ram_clock`), after runs C, D and F of
   [runs/slice-closure.rst](runs/slice-closure.rst). Setup and hold on every
