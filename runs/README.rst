@@ -704,6 +704,17 @@ before they were committed.
      - 0
      - 134 cells added, 233 nets rerouted
      - 1247adf
+   * - `release 1.2, clean make signoff <release-1.2.rst>`_
+     - both
+     - sign-off: bre_slice, bre_top, bre_slice-eco SIGNOFF PASS, bre_top-eco
+       open on its pattern run
+     - slice +10.0, top +8.4; ECO'd slice +7.9, top +7.4
+     - 0
+     - +1.7, +9.4; ECO'd slice +1.1, top +9.4
+     - global route 6 and 9 (bound 9, no dirty-route flag)
+     - 0
+     - 134 cells added, 233 nets rerouted
+     - 3f9b1b2
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the

@@ -22,18 +22,19 @@ typical-only view and are estimates. The slice layout is run H6b of
 [runs/slice-closure.rst](runs/slice-closure.rst) (RTL 4716ac3, layout flow
 of commit c6c5d2d), frozen since release 1.0. The top was implemented again
 with the allocator's second chance (RTL 2bd9841, flow d8c0b2a,
-[runs/top-second-chance.rst](runs/top-second-chance.rst)); its figures come
-from the main build's runs of that commit, not yet from a release run.
+[runs/top-second-chance.rst](runs/top-second-chance.rst)). Unless the run
+column says otherwise, the figures come from the clean `make signoff` of
+release 1.2, commit 3f9b1b2 ([runs/release-1.2.rst](runs/release-1.2.rst)).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| lookups per 1,000 cycles | at least 2,000 | 2,000 | sign-off bench, RTL 4716ac3 |
+| lookups per 1,000 cycles | at least 2,000 | 2,000 | sign-off bench, release 1.2 |
 | copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 4,000 with every port loaded) | sign-off bench, and the ECO bench's `disable` run ([review C4, C5](doc/design_review.rst)) |
-| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | loaded and slice-disabled runs pass at N = 3, 4, 5 (worst port 0.991); random disable patterns miss, worst port 0.931 in the ECO sign-off run at N = 4 (a miss) | rate windows of both benches, RTL 2bd9841 ([record](runs/copy-rate-bench.rst)) |
+| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | loaded and slice-disabled runs pass at N = 3, 4, 5 (worst port 0.991, engine 0.992 in the top's sign-off bench); random disable patterns miss: the ECO sign-off bench's pattern run fails with 16 rate errors, worst port 0.931 (a miss) | rate windows of both benches, release 1.2 and `make bench-eco-all` ([record](runs/copy-rate-bench.rst)) |
 | first-copy latency | at most 12 cycles | 8 | sign-off bench |
 | bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; ECO bench 17 of 20 at N = 4, 18 at N = 3 and 17 at N = 5, where the pattern runs miss the copy rate | `make bench`, `make bench-eco-all`, RTL 2bd9841 |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, default draw, top on RTL 2bd9841 ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | sign-off `coverage`, top on RTL 2bd9841 |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 18 of 20; the ECO'd top's cannot run while its pattern run fails | sign-off `mutants`, default draw, release 1.2 ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4% | sign-off `coverage`, release 1.2 |
 | cells, all levels | about 118,000 | 143,625 at synthesis (slice 29,553, top 25,413) | [plan, Size](doc/plan.rst), RTL 2bd9841 |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan (a 4:1 column floorplan failed global route, [record](runs/slice-strip-aspect.rst)) |
@@ -41,63 +42,42 @@ from the main build's runs of that commit, not yet from a release run.
 | hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
 | RAM clock arrival | the plan's window | 14 of 16 pins inside, with the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b |
 | SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 10.0% routed | `make check-slvt` |
-| setup slack at SS, sign-off | at least 0 | slice +10.0 ps, top +31.4 ps (minimum period at the slices' clock pins +7.1 ps), ECO'd slice +7.6 ps, top with it +24.0 ps (minimum period +4.2 ps) | whole sign-off runs of [release 1.1](runs/release-1.1.rst) |
-| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +12.5 ps, ECO'd slice +1.3 ps, top with it +12.5 ps | the same runs |
+| setup slack at SS, sign-off | at least 0 | slice +10.0 ps, top +8.4 ps (minimum period at the slices' clock pins +7.1 ps), ECO'd slice +7.9 ps, top with it +7.4 ps (minimum period +3.7 ps) | whole sign-off runs of [release 1.2](runs/release-1.2.rst) |
+| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +9.4 ps, ECO'd slice +1.1 ps, top with it +9.4 ps | the same runs |
 | detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | the same runs |
 | LVS | clean | clean at every level and ECO configuration | the same runs |
 | DRC | clean | clean at every level and ECO configuration (no marker beyond the rules that stock blocks break) | the same runs |
 | static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV), the same with the ECO'd slice, fed over every M9 pin shape | the same runs |
-| disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 139, 0, 240 | sign-off of `bre_slice-eco`, release 1.1 |
-| flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +10.8 ps at SS and hold +1.7 ps at FF with 6 of 40 interface corners outside the window (a miss), ECO'd design setup +5.8 ps and hold +1.4 ps with 14 of 40 outside (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.1 |
+| disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 134, 0, 233 | sign-off of `bre_slice-eco`, release 1.2 |
+| flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +10.8 ps at SS and hold +1.7 ps at FF with 15 of 40 interface corners outside the window (a miss), ECO'd design setup +5.9 ps and hold +1.1 ps with 11 of 40 outside (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.2 |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit e06dd56. We ran one `make signoff` from a clean
-checkout of it, with an empty `build/` and no flag, and
-[runs/release-1.1.rst](runs/release-1.1.rst) records that run and compares
+Release 1.2 is commit 3f9b1b2. It takes the allocator's second chance
+(review C5) into the spine with the slices frozen: a port refused at the
+slice it picked asks its next slice in the same cycle. The top was
+implemented again on the released floorplan, and the disable stage now
+keeps the frozen slice's clock where it was. We ran one `make signoff` from
+a clean checkout of it, with an empty `build/` and no flag, and
+[runs/release-1.2.rst](runs/release-1.2.rst) records that run and compares
 it with this README as it stood at the release.
 
-- `bre_slice`, `bre_top`, `bre_slice-eco` and `bre_top-eco` each gave
-  SIGNOFF PASS.
+- `bre_slice`, `bre_top` and `bre_slice-eco` each gave SIGNOFF PASS.
+- `bre_top-eco` passes every layout, timing, equivalence and power check
+  and is SIGNOFF OPEN on its bench: the random disable patterns miss the
+  copy rate, and coverage, mutants and the gate-level runs cannot pass
+  while that run fails (`copy_rate` in `signoff/pending`). In release 1.1
+  this configuration passed; its bench had no rate runs then.
 - Of the project's own checks, the RAM clock arrival and the flat timing
-  window miss, and both stand in `signoff/pending`. Every other check
-  passes, equivalence and scan shift of the ECO'd slice included.
+  window miss on both designs (15 of 40 corners on the frozen design, 6 in
+  release 1.1; 11 of 40 on the ECO'd design, 14 in release 1.1). Every other
+  check passes, equivalence and scan shift of the ECO'd slice and its clock
+  arrival against the frozen slice's included.
 
-The design is therefore not signed off in full: the two misses of the
-project's own checks stay open with their best figures. `make handoff` on
-the run's databases wrote all 24 views. Release 1.0 (commit 8f55934) and the
-work after it are in [runs/release-1.0.rst](runs/release-1.0.rst).
-
-## After release 1.1
-
-Release 1.2 takes the allocator's second chance (review C5) into the spine
-with the slices frozen. It is not named yet: no clean `make signoff` of it
-has run. On the main build:
-
-- The specification states the copy rate under load and the bench checks it
-  in every 1,000-cycle window. The rate runs fail on the frozen RTL and the
-  loaded and slice-disabled ones pass with the change; the random disable
-  patterns still miss ([runs/copy-rate-bench.rst](runs/copy-rate-bench.rst),
-  [runs/allocator-variants.rst](runs/allocator-variants.rst)).
-- A review of the change found six faults (A1 to A6 in the
-  [design review](doc/design_review.rst)); the specification and the plan
-  were corrected, and A3 (a refused neighbor waiting behind a slow port's
-  retries) stays open.
-- The top, implemented again on the released floorplan, passes every layout
-  and timing check of its sign-off run: setup +8.4 ps, hold +9.4 ps, the
-  allocator its worst path ([runs/top-second-chance.rst](runs/top-second-chance.rst)).
-- The disable stage keeps the frozen clock's timing (the ECO'd slice's
-  register mean within +0.6 ps at SS and +0.3 ps at FF of the frozen one,
-  `make check-eco-clock` on the stage's parasitics) and adds 134 cells, moves
-  none and routes 227 nets again; `bre_slice-eco` gave SIGNOFF PASS (setup
-  +7.9 ps, hold +1.1 ps) on a copy of the main build with the same DEF. A
-  partial run of `bre_top-eco` gave setup +7.4 ps and hold +9.4 ps, with its
-  pattern run open.
-- Flat timing of the frozen design with the new top meets setup +10.8 ps and
-  hold +1.7 ps, but 15 of 40 interface corners lie outside the window (6 in
-  release 1.1), since the window and the allocator's setup trade the same
-  skew. Flat timing of the ECO'd design and the whole `bre_top-eco` run were
-  not run this time.
+The design is therefore not signed off in full. `make handoff` on the run's
+databases wrote all 24 views. Release 1.1 (commit e06dd56) is recorded in
+[runs/release-1.1.rst](runs/release-1.1.rst), release 1.0 (commit 8f55934)
+and the work after it in [runs/release-1.0.rst](runs/release-1.0.rst).
 
 ## Closed
 
@@ -113,8 +93,12 @@ has run. On the main build:
   the ECO bench's rate check.
 - Hand-off views, pin order tables and integration notes.
 - The disable ECO within its targets: the stage holds every net that it
-  does not touch as special wires while it routes, so 240 nets get new wires
-  against at most 600 ([runs/slice-eco.rst](runs/slice-eco.rst)).
+  does not touch as special wires while it routes, so 233 nets get new wires
+  against at most 600 ([runs/slice-eco.rst](runs/slice-eco.rst)). The held
+  clock trunks keep their rule's spacing and the leaf copies stand beside
+  the buffer they copy, so the ECO'd slice's registers are clocked within
+  0.6 ps of the frozen slice's mean at SS and FF (`make check-eco-clock`,
+  7.6 ps late in release 1.1).
 - The release build without a dirty-route flag. The route stage accepts the
   band's residual overflow up to the bound that the plan derives (9 tracks
   on M2 to M5, [plan, Routing](doc/plan.rst)) and stops above it, and every
@@ -125,22 +109,22 @@ has run. On the main build:
 - The allocator's second chance in the RTL, with the granted-term proof
   reworked as a comparison with its mutant and the allocator invariants
   restated for a retry ([runs/second-chance-rtl.rst](runs/second-chance-rtl.rst)),
-  and the top implemented again with it.
+  and the top implemented again with it; release 1.2 signs off `bre_top`
+  with it.
+- Releases 1.0, 1.1 and 1.2, each from one clean `make signoff`.
 
 ## Open
 
 An item that stands in `signoff/pending` names its row in parentheses.
 
-- Flat timing has 6 of its 40 interface corners outside the plan's window on
-  the frozen design and 14 on the ECO'd design in release 1.1
-  (`flat_timing`). On the ECO'd design of release 1.1 the slice's registers
-  were clocked 7.6 ps later on average, mostly because new wires ran at the
-  least spacing beside the held clock trunk. The disable stage of commit
-  1247adf brings that to +0.6 ps ([runs/slice-eco.rst](runs/slice-eco.rst)),
-  and the flat timing has not been rerun on it. On the frozen design three
-  attempts were not kept, the best at 4 of 40
-  ([runs/top-flat-window.rst](runs/top-flat-window.rst)). A fix needs a new
-  closure of the frozen levels' clock trees.
+- Flat timing has 15 of its 40 interface corners outside the plan's window
+  on the frozen design and 11 on the ECO'd design in release 1.2
+  (`flat_timing`; 6 and 14 in release 1.1). The new top's tree brings each
+  slice's clock pin to the view's latest register, 13 ps after the slice's
+  registers' mean, so the slices' port registers come early against the
+  flat mean and the spine's late. Three attempts on release 1.0's top were
+  not kept, the best at 4 of 40
+  ([runs/top-flat-window.rst](runs/top-flat-window.rst)).
 - Two RAM clock pins of run H6b lie 2.1 and 2.2 ps outside the plan's
   window at SS (`ram_clock`), after runs C, D and F of
   [runs/slice-closure.rst](runs/slice-closure.rst). Setup and hold on every
@@ -152,11 +136,14 @@ An item that stands in `signoff/pending` names its row in parentheses.
   Every `loaded_rate` and slice-disabled rate run passes with it at N = 3, 4
   and 5, but random disable patterns that load one slice near its two lanes
   still miss the interface's 99 % (`copy_rate`, the ECO sign-off bench's
-  pattern run). Three allocator variants were tried and not taken
-  ([record](runs/allocator-variants.rst)); the losses that remain are traced
-  in [runs/second-chance-rtl.rst](runs/second-chance-rtl.rst).
-- Two surviving slice mutants change only the timing of a RAM write. The
-  sign-off bench cannot see them. The write-wait checker of `make bench`
+  pattern run, which leaves `bre_top-eco` open with the coverage, mutants and
+  gate-level runs that need it). Three allocator variants were tried and not
+  taken ([record](runs/allocator-variants.rst)); the losses that remain are
+  traced in [runs/second-chance-rtl.rst](runs/second-chance-rtl.rst).
+  Review A3 (a refused neighbor waiting behind a slow port's retries) is
+  open in the [design review](doc/design_review.rst).
+- Two surviving slice mutants, in both slice configurations, change only
+  the timing of a RAM write. The sign-off bench cannot see them. The write-wait checker of `make bench`
   catches both, and no formal proof was reached
   ([runs/mutant-slice-survivors.rst](runs/mutant-slice-survivors.rst)).
 
