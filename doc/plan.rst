@@ -520,6 +520,19 @@ skew that takes from their setup shows in the flat slack before it leaves
 this window. ``make check-flat-timing`` reports the arrivals on both sides of
 every interface at SS and FF and fails outside the window.
 
+The top's tree balances each slice's clock pin against the insertion that
+the slice's view gives, which is that of the slice's latest register, about
+13 ps after its registers' mean at SS. Left so, the slices' port registers
+come early against the flat mean and the spine's late. The top's routed ECO
+stage therefore puts delay cells in front of each slice's clock pin, listed
+per slice in the stage: the outer slices' two buffers make up for their
+faster wires over the inner slices, and one more cell on each of
+``u_slice1``, ``u_slice2`` and ``u_slice3`` moves them toward the spine's
+registers. The cells take their delay from the paths out of those slices,
+the allocator's count paths among them, so ``u_slice0``, whose count path
+is the longest, gets none beyond its two. The choice and its figures are in
+``runs/top-flat-window.rst`` (attempt 4).
+
 Floorplan
 ---------
 

@@ -715,6 +715,17 @@ before they were committed.
      - 0
      - 134 cells added, 233 nets rerouted
      - 3f9b1b2
+   * - `slice clocks set for the flat window <top-flat-window.rst>`_
+     - top
+     - sign-off (bre_top) on the main build, every check but levels and
+       record; flat timing 3 of 40 frozen, 4 of 40 ECO'd outside the window
+     - +1.5; ECO'd top +0.4 (partial run)
+     - 0
+     - +9.4
+     - 0 (M2 to M7)
+     - 0
+     - 160,105 (die)
+     - after 3f9b1b2
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the

@@ -171,3 +171,126 @@ lies in the slice, a tree whose port registers spread less, or in clock
 paths to the four slices built alike (wire and buffers in the same
 proportion), which the top's tree builder does not do. Both need a new
 closure of the frozen levels. The miss stays in ``signoff/pending``.
+
+Attempt 4: the second-chance top, slice clocks set for the window
+-----------------------------------------------------------------
+
+Release 1.2's top (``runs/top-second-chance.rst``) took the frozen design
+from 6 to 15 of 40 corners outside the window. Its routed ECO stage put a
+delay buffer in front of a slice's clock pin only while the slice was more
+than 8 ps early against the view's clock insertion, and that insertion is
+the slice's latest register (333.2 ps at SS), 13 ps after its registers'
+mean (319.8 ps). So the slices' port registers came early against the flat
+mean and the spine's late: in release 1.2's flat run the spine's registers
+lie +9 to +19 ps from the mean at SS and the inner slices' port registers
+-21 to +6 ps.
+
+``shifts.py`` reads a flat run and gives, for the spine and each slice
+alone, the clock shift that brings that group's own window rows and the
+skew rows of its interfaces inside, with the flat mean moved by the group's
+share of the registers. On release 1.2's flat run of the frozen design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - shift allowed at SS (ps)
+     - shift allowed at FF (ps)
+   * - spine
+     - -25.6 to -5.4
+     - -20.3 to -3.2
+   * - u_slice0
+     - -4.5 to -0.1
+     - -11.1 to -1.1
+   * - u_slice1
+     - +5.4 to +12.3
+     - +7.3 to +17.3
+   * - u_slice2
+     - +4.7 to +11.4
+     - +6.5 to +16.6
+   * - u_slice3
+     - +4.2 to +10.9
+     - -1.9 to +8.2
+
+Unlike release 1.0's top, every slice but u_slice0 wants to come later at
+both corners, which a buffer in front of its pin gives. A linear model of
+the five groups' shifts (FF shift 0.6 of the SS shift, as for the buffers
+of attempt 2) found the fewest corners outside, 2 or 3, with the inner
+slices about 15 ps later at SS and u_slice3 about 10 ps, u_slice0 held.
+Those shifts take from the paths out of the slices into the spine, the
+allocator's among them, which had +8.4 ps at sign-off.
+
+Two trials of the top's routed ECO stage, on release 1.2's routed top, kept
+the two BUFx4f in front of each outer slice's pin that the old rule gave
+and added cells in front of the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - cells added in front of the clock pin
+     - stage setup at SS (ps)
+     - flat setup / hold (ps)
+     - outside
+   * - release 1.2
+     - none
+     - +12.6
+     - +10.8 / +1.7
+     - 15
+   * - A
+     - u_slice1 and u_slice2 a BUFx4f each, u_slice3 a BUFx12f
+     - +5.9
+     - +5.7 / +1.7
+     - 3
+   * - B
+     - the same with a BUFx4f for u_slice3
+     - +5.8
+     - +3.7 / +1.7
+     - 3
+
+Each trial's routed top was extracted by the sign-off command
+(``--only parasitics``) and timed flat with release 1.2's frozen slice by
+``make check-flat-timing``. In trial A the three corners left are the
+return lanes' launching registers: u_slice0's at SS, 0.1 ps early, and the
+inner slices' at FF, 2.2 and 2.0 ps early. ``shifts.py`` on trial A shows
+why they stay: the inner slices would take up to +4.0 ps more at SS but
+need at least +2.5 ps at FF, more than a buffer gives there. The sign-off
+command's slack check on trial A's top (``--only slack,clocks``) gave setup
++1.5 ps at SS and hold +9.4 ps at FF, the allocator's path out of u_slice3
+the worst.
+
+Trial A is taken into the top's routed ECO stage after release 1.2 (the
+cells are listed per slice in the stage, with the reason) and judged on the
+main build, whose top DEF came out byte for byte that of trial A; release
+1.2 itself keeps the old rule. On the main build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.2
+     - after it
+   * - ``bre_top`` sign-off, whole run: setup at SS, hold at FF (ps)
+     - +8.4, +9.4
+     - +1.5, +9.4 (u_slice3's allocator path; the run failed levels and record only because this build holds no run of the slice itself, so the slices' power was left out)
+   * - ``bre_top-eco`` sign-off, ``--only parasitics,slack``: setup, hold
+       (ps)
+     - +7.4, +9.4
+     - +0.4, +9.4 (u_slice3's allocator path)
+   * - flat timing of the frozen design: setup, hold (ps), corners outside
+     - +10.8, +1.7, 15 of 40
+     - +5.7, +1.7, 3 of 40
+   * - flat timing of the ECO'd design: setup, hold (ps), corners outside
+     - +5.9, +1.1, 11 of 40
+     - +4.8, +1.1, 4 of 40
+
+On the ECO'd design two more corners lie outside: the inner slices'
+broadcast capture at SS, 0.7 and 0.8 ps late, at ``u_rx.gen_entry[2].disable_q[1]``,
+a flop that the disable ECO added on a leaf copy (+15.7 and +15.8 ps from
+the mean). The return lanes at FF are those of the frozen design.
+
+What was not run: a whole ``bre_top-eco`` run and the top's GDS checks under
+the ECO'd slice; the top's ECO stage with fewer cells on u_slice3, which
+its window allows (-3.7 to +7.0 ps in trial A) and would give the allocator
+back some of its slack; the shift mode's window (the tree is the same in
+both modes).

@@ -30,19 +30,33 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getPlacementStatus]]
 }
 
-# SLICE CLOCK PINS ON EXTRACTED WIRES
-# The tree was balanced on estimates that take M5 for every clock wire. The
-# wires to the outer slices' clock pins cross the inner slices on M6, which
-# is faster, so on extracted wires those slices came about 20 ps early at the
-# slow corner, and the beat into them missed setup by up to 13 ps. A slice
-# whose clock is more than 8 ps early at the slow corner, and not more than
-# 8 ps late at the fast one, gets a buffer in front of its clock pin, up to
-# three. The new nets have no parasitics until the extraction at the end, so
-# each step is measured on the buffer alone.
-set clock_pin_buffer BUFx4f_ASAP7_75t_SL
+# SLICE CLOCK PINS
+# Each slice's clock pin gets the delay cells listed below, in front of the
+# pin, before the repair. The tree balances each slice pin against the
+# view's clock insertion, which is that of the slice's latest register
+# (333.2 ps at SS), while the slice's registers lie 13 ps earlier on
+# average; so the slices' port registers came early against the flat mean
+# and the spine's late, and 15 of the 40 interface corners of the flat
+# timing fell outside the plan's port register window. The cells set the
+# slices' clocks where that window wants them (runs/top-flat-window.rst,
+# attempt 4): the outer slices cross the inner ones on faster wires and
+# keep the two buffers each that the extracted wires asked for, the inner
+# slices get one BUFx4f and u_slice3 a BUFx12f more. The allocator's paths
+# out of the slices pay for the later clocks, and u_slice0's, the worst,
+# gets none. The new nets have no parasitics until the extraction at the
+# end, so the gaps printed are measured on the buffers alone.
+set slice_clock_delays {
+  u_slice0 {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+  u_slice1 {BUFx4f_ASAP7_75t_SL}
+  u_slice2 {BUFx4f_ASAP7_75t_SL}
+  u_slice3 {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+}
 set clock_pin_inset 1.0
 global_route -start_incremental
 foreach slice [lsort [lmap inst [macros_of bre_slice] {$inst getName}]] {
+  if {![dict exists $slice_clock_delays $slice]} {
+    error "no clock pin delay cells are listed for $slice"
+  }
   set box [[$block findInst $slice] getBBox]
   lassign [[[$block findInst $slice] findITerm clk] getAvgXY] found pin_x pin_y
   set outward [expr {2 * $pin_x > [$box xMin] + [$box xMax] ? 1 : -1}]
@@ -54,8 +68,8 @@ foreach slice [lsort [lmap inst [macros_of bre_slice] {$inst getName}]] {
     dict set spine_means $corner [expr {$spine_mean - $insertion}]
   }
   set added 0
-  while {$added < 3 && [dict get $gaps slow] < -8.0 && [dict get $gaps fast] <= 8.0} {
-    insert_buffer -buffer_cell $clock_pin_buffer -load_pins [get_pins $slice/clk] -location $location \
+  foreach cell [dict get $slice_clock_delays $slice] {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $slice/clk] -location $location \
       -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
     incr added
     foreach corner {slow fast} {

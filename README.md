@@ -79,6 +79,26 @@ databases wrote all 24 views. Release 1.1 (commit e06dd56) is recorded in
 [runs/release-1.1.rst](runs/release-1.1.rst), release 1.0 (commit 8f55934)
 and the work after it in [runs/release-1.0.rst](runs/release-1.0.rst).
 
+## After release 1.2
+
+On the main build, not yet in a release: the top's routed ECO stage puts
+delay cells in front of each slice's clock pin, set per slice for the plan's
+port register window, where release 1.2's stage added them only to a slice
+more than 8 ps early against its view's insertion, the slice's latest
+register (attempt 4 of [runs/top-flat-window.rst](runs/top-flat-window.rst)).
+
+- Flat timing window: 3 of 40 on the frozen design, 4 of 40 on the ECO'd
+  design (15 and 11 in release 1.2, 6 and 14 in release 1.1); flat setup
+  +5.7 and +4.8 ps, hold +1.7 and +1.1 ps.
+- The cells take their delay from the paths out of the slices: `bre_top`
+  setup +1.5 ps at SS in a whole sign-off run (+8.4 ps in release
+  1.2), hold +9.4 ps, every check passed but `levels` and `record`, which
+  failed because this build holds no run of the slice itself; `bre_top-eco` setup +0.4 ps and hold +9.4 ps in a
+  partial run (parasitics and slack), the allocator's path out of
+  `u_slice3` the worst.
+- Not run: a clean `make signoff`, a whole `bre_top-eco` run, `make
+  handoff` on these databases. The next release should be one.
+
 ## Closed
 
 - The specification, the reference model, the RTL at full size (N = 4) and
@@ -124,7 +144,9 @@ An item that stands in `signoff/pending` names its row in parentheses.
   registers' mean, so the slices' port registers come early against the
   flat mean and the spine's late. Three attempts on release 1.0's top were
   not kept, the best at 4 of 40
-  ([runs/top-flat-window.rst](runs/top-flat-window.rst)).
+  ([runs/top-flat-window.rst](runs/top-flat-window.rst)). A fourth, after
+  the release, sets the slices' clocks for the window in the top's ECO
+  stage and leaves 3 of 40 and 4 of 40 on the main build (above).
 - Two RAM clock pins of run H6b lie 2.1 and 2.2 ps outside the plan's
   window at SS (`ram_clock`), after runs C, D and F of
   [runs/slice-closure.rst](runs/slice-closure.rst). Setup and hold on every
