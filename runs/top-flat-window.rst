@@ -289,8 +289,13 @@ broadcast capture at SS, 0.7 and 0.8 ps late, at ``u_rx.gen_entry[2].disable_q[1
 a flop that the disable ECO added on a leaf copy (+15.7 and +15.8 ps from
 the mean). The return lanes at FF are those of the frozen design.
 
-What was not run: a whole ``bre_top-eco`` run and the top's GDS checks under
-the ECO'd slice; the top's ECO stage with fewer cells on u_slice3, which
+A whole ``bre_top-eco`` run on the main build passed routing, LVS, DRC
+(331 of 1,653 windows), slack and clocks; its bench, coverage, mutants and
+gate-level rows were open on the pattern run as in release 1.2, and power,
+IR, levels and record failed because the build held no finished run of the
+ECO'd slice for the power of its blocks.
+
+What was not run: the top's ECO stage with fewer cells on u_slice3, which
 its window allows (-3.7 to +7.0 ps in trial A) and would give the allocator
 back some of its slack; the shift mode's window (the tree is the same in
 both modes).

@@ -93,11 +93,14 @@ register (attempt 4 of [runs/top-flat-window.rst](runs/top-flat-window.rst)).
 - The cells take their delay from the paths out of the slices: `bre_top`
   setup +1.5 ps at SS in a whole sign-off run (+8.4 ps in release
   1.2), hold +9.4 ps, every check passed but `levels` and `record`, which
-  failed because this build holds no run of the slice itself; `bre_top-eco` setup +0.4 ps and hold +9.4 ps in a
-  partial run (parasitics and slack), the allocator's path out of
-  `u_slice3` the worst.
-- Not run: a clean `make signoff`, a whole `bre_top-eco` run, `make
-  handoff` on these databases. The next release should be one.
+  failed because this build holds no run of the slice itself; `bre_top-eco` setup +0.4 ps and hold +9.4 ps, the
+  allocator's path out of `u_slice3` the worst. A whole `bre_top-eco` run
+  passed routing, LVS, DRC, slack and clocks; its bench and the three
+  checks that need it are open as in the release, and power, IR, levels and
+  record failed because this build holds no finished run of the ECO'd
+  slice.
+- Not run: a clean `make signoff` and `make handoff` on these databases.
+  The next release should be one.
 
 ## Closed
 
