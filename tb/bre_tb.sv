@@ -14,6 +14,7 @@ module bre_tb;
   real period_ns;
   real drive_ns;
   real pclk_phase_ns;
+  real pclk_slip_ns;               // added once to the next low phase of pclk
   logic clk;
   logic pclk;
   logic rst_n;
@@ -149,14 +150,19 @@ module bre_tb;
   // The APB clock starts at an offset that is not a multiple of the core
   // clock's period, so the two clocks' edges never coincide.
   initial begin
+    real slip;
     pclk = 0;
+    pclk_slip_ns = 0.0;
     pclk_phase_ns = 3.1416;
     #(pclk_phase_ns);
     forever begin
       pclk = 1;
       #5.0;
       pclk = 0;
-      #5.0;
+      slip = pclk_slip_ns;
+      pclk_slip_ns = 0.0;
+      pclk_phase_ns += slip;
+      #(5.0 + slip);
     end
   end
 
@@ -216,6 +222,7 @@ module bre_tb;
   // certain. Every window of RATE_WINDOW edges inside a phase is checked.
   localparam int RATE_WINDOW = 1000;
   localparam int RATE_PERCENT = 99;
+  int rate_floor_ppm;              // share a window must reach, in parts per million
   localparam int FIRST_COPY_LATENCY = 8;
   localparam int RETURN_LANES = 2;
 
@@ -287,7 +294,11 @@ module bre_tb;
   endfunction
 
   function automatic bit below_bound(int served, int offered);
-    return 100 * served < RATE_PERCENT * offered;
+    return 64'd1_000_000 * longint'(served) < longint'(rate_floor_ppm) * longint'(offered);
+  endfunction
+
+  function automatic string floor_text();
+    return $sformatf("%0.2f %%", real'(rate_floor_ppm) / 10000.0);
   endfunction
 
   function automatic string share_text(rate_window_t window);
@@ -314,8 +325,8 @@ module bre_tb;
           phase_port_worst = '{1, p, start, port_served_sum[p], port_offered_sum[p]};
         if (below_bound(port_served_sum[p], port_offered_sum[p]) && !port_missed[p]) begin
           port_missed[p] = 1;
-          fail($sformatf("rate: port %0d transferred in %0d of the %0d cycles offered to it in the window from cycle %0d, below %0d %%",
-                         p, port_served_sum[p], port_offered_sum[p], start, RATE_PERCENT));
+          fail($sformatf("rate: port %0d transferred in %0d of the %0d cycles offered to it in the window from cycle %0d, below %s",
+                         p, port_served_sum[p], port_offered_sum[p], start, floor_text()));
         end
       end
     if (engine_offered_sum > 0) begin
@@ -323,8 +334,8 @@ module bre_tb;
         phase_engine_worst = '{1, -1, start, engine_served_sum, engine_offered_sum};
       if (below_bound(engine_served_sum, engine_offered_sum) && !engine_missed) begin
         engine_missed = 1;
-        fail($sformatf("rate: the engine transferred %0d of the %0d copies offered to it in the window from cycle %0d, below %0d %%",
-                       engine_served_sum, engine_offered_sum, start, RATE_PERCENT));
+        fail($sformatf("rate: the engine transferred %0d of the %0d copies offered to it in the window from cycle %0d, below %s",
+                       engine_served_sum, engine_offered_sum, start, floor_text()));
       end
     end
   endfunction
@@ -434,6 +445,8 @@ module bre_tb;
   longint copies_to [NEIGHBORS];
   longint accepted_at [int unsigned];
   bit record_accepts;
+  longint lost_accepted [int];     // acceptance cycle of each descriptor lost in a core reset
+  longint last_reset_edge;
 
   always @(posedge clk) begin : core_monitor
     bit pin_high;
@@ -500,6 +513,10 @@ module bre_tb;
       for (int p = 0; p < PORTS; p++)
         if (s_copy_valid[p] && s_copy_ready[p]) begin
           copy_count++;
+          if (lost_accepted.exists(int'(s_copy_data[p][DESC_W-1 -: HANDLE_W])))
+            fail($sformatf("port %0d: copy for neighbor %0d, handle %0h, of a descriptor accepted at cycle %0d and lost in the core reset at cycle %0d",
+                           p, s_copy_data[p][COPY_W-1:DESC_W], s_copy_data[p][DESC_W-1 -: HANDLE_W],
+                           lost_accepted[int'(s_copy_data[p][DESC_W-1 -: HANDLE_W])], last_reset_edge));
           model.check_copy(p, s_copy_data[p]);
           if (s_copy_data[p][COPY_W-1:DESC_W] < NEIGHBORS)
             copies_to[s_copy_data[p][COPY_W-1:DESC_W]]++;
@@ -511,8 +528,13 @@ module bre_tb;
           end
         end
 
-      if (reset_edge)
+      if (reset_edge) begin
+        foreach (model.lists[g])
+          foreach (model.lists[g].due[i])
+            lost_accepted[int'(model.lists[g].due[i].handle)] = model.lists[g].due[i].accepted;
+        last_reset_edge = cycle;
         model.core_reset();
+      end
 
       // Descriptors, lost ones included, only on sets whose masks are all written
       for (int i = 0; i < LANES; i++)
@@ -526,6 +548,8 @@ module bre_tb;
             probe_accepted = cycle;
           if (record_accepts)
             accepted_at[int'(data[DESC_W-1 -: HANDLE_W])] = cycle;
+          if (lost)
+            lost_accepted[int'(data[DESC_W-1 -: HANDLE_W])] = cycle;
         end
       if (!lost)
         model.accept(s_desc_valid[0] && s_desc_ready[0], s_desc_data[0],
@@ -561,7 +585,8 @@ module bre_tb;
 
   // APB MONITOR
   // Likewise for presetn on pclk: the response is quiet from the first reset
-  // edge until an access is set up after the last one.
+  // edge until an access is under way after the last one. An access set up on
+  // the last reset edge ends it on the next edge, with one wait state.
   bit p_sync_first;
   bit p_sync_second;
   bit p_quiet;
@@ -571,7 +596,7 @@ module bre_tb;
     last_pclk_edge = $realtime;
     if (!p_sync_second)
       p_quiet = 1;
-    else if (psel === 1'b1 && penable === 1'b0)
+    else if (psel === 1'b1)
       p_quiet = 0;
     p_sync_second = p_sync_first;
     p_sync_first = presetn === 1'b1;
@@ -643,7 +668,8 @@ module bre_tb;
     KIND_FEW,                      // parity alternates by lane, few_percent hit one target
     KIND_ALL,                      // parity alternates by lane, every target hit
     KIND_SPLIT,                    // parity alternates by lane, each lane its own targets
-    KIND_RANDOM                    // random sets and bitstrings
+    KIND_RANDOM,                   // random sets and bitstrings
+    KIND_SPREAD                    // parity alternates by lane, 1 to 4N targets drawn anew
   } traffic_kind_t;
 
   traffic_kind_t traffic_kind;
@@ -717,6 +743,7 @@ module bre_tb;
 
   function automatic bit [DESC_W-1:0] next_descriptor(int lane);
     int set;
+    int count;
     bit [NEIGHBORS-1:0] hit;
     case (traffic_kind)
       KIND_FEW: begin
@@ -733,6 +760,14 @@ module bre_tb;
       KIND_SPLIT: begin
         set = pick_set(lane);
         return descriptor(set, hit_bits(set, lane == 0 ? traffic_targets : odd_lane_targets, 3));
+      end
+      KIND_SPREAD: begin
+        set = pick_set(lane);
+        hit = '0;
+        count = range(1, NEIGHBORS);
+        while ($countones(hit) < count)
+          hit[range(0, NEIGHBORS - 1)] = 1;
+        return descriptor(set, hit_bits(set, hit, 3));
       end
       default: begin
         set = pick_set(chance(70) ? lane : 2);
@@ -792,6 +827,7 @@ module bre_tb;
   bit [31:0] cmd_shadow;
   bit [1:0] answer_held;           // DONE and DROPPED as they must stay
   bit answer_held_known;
+  int apb_waits_allowed;           // wait states the next access may take
 
   function automatic bit [31:0] cmd_word(bit map, int slice, int target, int set, int port);
     return (32'(map) << 24) | (32'(port & 3) << 16) | (32'(target & 7) << 12) | (32'(slice & 3) << 8) | 32'(set & 127);
@@ -922,6 +958,12 @@ module bre_tb;
       #1;
       penable = 1;
       @(negedge pclk);
+      while (pready !== 1'b1 && apb_waits_allowed > 0) begin
+        note($sformatf("APB %s %03h: wait state", string'(write ? "write" : "read"), address));
+        apb_waits_allowed--;
+        @(negedge pclk);
+      end
+      apb_waits_allowed = 0;
       got_ready = pready === 1'b1;
       got_error = pslverr === 1'b1;
       rdata = prdata;
@@ -2266,6 +2308,254 @@ module bre_tb;
       rates_after_reset("after map writes");
     endtask
 
+    // TEST: RESET PULSES
+    // rst_n falls a fraction of a period after one edge of clk and rises a
+    // fraction after the edge that lies the given number of edges later, so
+    // exactly that many edges sample it low. The monitor then checks ready
+    // and valid after the third edge, ready again after the third edge since
+    // the rise, and that no copy of a lost descriptor leaves.
+    task automatic core_reset_edges(int edges, real fall_phase, real rise_phase);
+      @(posedge clk);
+      #(period_ns * fall_phase);
+      rst_n = 0;
+      repeat (edges) @(posedge clk);
+      #(period_ns * rise_phase);
+      rst_n = 1;
+    endtask
+
+    // presetn the same way on pclk. Edge e is the one before the fall.
+    task automatic apb_reset_edges(input int edges, output longint edge_before);
+      @(posedge pclk);
+      #3.3;
+      edge_before = pclk_count;
+      presetn = 0;
+      repeat (edges) @(posedge pclk);
+      #4.1;
+      presetn = 1;
+    endtask
+
+    function automatic real edge_phase();
+      return 0.1 + 0.8 * real'(range(0, 1000)) / 1000.0;
+    endfunction
+
+    function automatic void random_ports();
+      for (int p = 0; p < PORTS; p++)
+        port_ready[p] = range(30, 100);
+    endfunction
+
+    // One APB reset with accesses around it. Reads whose access phase ends
+    // by edge e+3 complete as usual. The first access after the reset sets up
+    // on the first pclk edge after the rise plus gap edges; at gap 0 it may
+    // take one wait state. Variant 0 leaves DONE set before the reset,
+    // variant 1 a command in flight, and in variant 2 the first access is
+    // the CMD write of the next command.
+    task automatic apb_pulse_case(int edges, int gap, int variant, int sets [$]);
+      int g;
+      int set;
+      int answer;
+      bit [BITS-1:0] mask;
+      bit [31:0] value;
+      bit busy;
+      bit done;
+      bit dropped;
+      longint edge_before;
+      longint first_edge;
+      int word;
+
+      g = range(0, NEIGHBORS - 1);
+      set = sets[range(0, sets.size() - 1)];
+      mask = chunk(g) & random_bits();
+      case (variant)
+        0: write_mask(g, set, mask);
+        1: command_start(0, g / N, g % N, set, mask, 0);
+        default: begin
+          write_mask(g, set, chunk(g));
+          write_mask_words(mask);
+        end
+      endcase
+
+      @(posedge pclk);
+      #1;
+      apb_last_count = pclk_count;
+      edge_before = -1;
+      fork
+        apb_reset_edges(edges, edge_before);
+        begin
+          apb_expect(ADDR_CONFIG, CONFIG_VALUE);
+          if (edges >= 2 || gap > 0) begin
+            word = range(0, BITS / 32 - 1);
+            apb_expect(ADDR_MASK0 + 12'(4 * word), mask_shadow[word]);
+          end
+        end
+      join
+
+      // The answer of the last command is gone, and one in flight is lost to software.
+      answer_held = 2'b00;
+      answer_held_known = 1;
+      if (cmd_outstanding) begin
+        model.command_lost();
+        cmd_outstanding = 0;
+      end
+
+      first_edge = edge_before + edges + 1 + gap;
+      while (pclk_count < first_edge) begin
+        @(posedge pclk);
+        #1;
+      end
+      apb_last_count = pclk_count;
+      apb_waits_allowed = gap == 0 ? 1 : 0;
+      note($sformatf("presetn low on %0d pclk edge(s) from edge %0d, first access set up at edge %0d, variant %0d",
+                     edges, edge_before + 1, first_edge, variant));
+
+      if (variant == 2) begin
+        model.command_issue(0, g / N, g % N, set, mask, 0);
+        cmd_reset_seen = 0;
+        cmd_outstanding = 1;
+        apb_write(ADDR_CMD, cmd_word(0, g / N, g % N, set, 0), 0);
+        cmd_shadow = cmd_word(0, g / N, g % N, set, 0);
+        command_finish(ANSWER_DONE, 5000, answer);
+      end else begin
+        read_status(busy, done, dropped);
+        if (done || dropped || busy && variant == 0)
+          fail($sformatf("first access after presetn: STATUS BUSY %b DONE %b DROPPED %b", busy, done, dropped));
+        wait_not_busy(5000);
+        expect_status(0, 0, 0, "after presetn once the core is idle");
+        for (int w = 0; w < BITS / 32; w++)
+          apb_expect(ADDR_MASK0 + 12'(4 * w), mask_shadow[w]);
+        apb_expect(ADDR_CMD, cmd_shadow & CMD_FIELDS);
+        write_mask(g, set, chunk(g) & random_bits());
+      end
+      expect_status(0, 1, 0, "command after presetn");
+    endtask
+
+    task automatic test_reset_pulse();
+      int sets [$];
+      int widths [$];
+      int g;
+      int set;
+      int answer;
+
+      sets = '{24, 25};
+      use_sets(sets);
+      write_chunk_masks(sets);
+      lanes_gap(0);
+      traffic(KIND_SPREAD, all_neighbors());
+
+      // CORE RESET IN TRAFFIC
+      widths = '{1, 1, 2, 1, 1, 3, 1, 1, 2, 1, 1, 3};
+      foreach (widths[k]) begin
+        random_ports();
+        wait_cycles(range(40, 300));
+        core_reset_edges(widths[k], edge_phase(), edge_phase());
+        note($sformatf("rst_n low on %0d clk edge(s) from cycle %0d", widths[k], cycle - widths[k] + 1));
+        wait_cycles(range(1, 40));
+      end
+      ports_ready(100);
+      drain(4000);
+
+      // CORE RESET OF A FULL ENGINE WITH A COMMAND HELD
+      for (int k = 0; k < 3; k++) begin
+        g = range(0, NEIGHBORS - 1);
+        set = sets[k % 2];
+        fill_engine(sets[0], sets[1]);
+        command_start(0, g / N, g % N, set, chunk(g) & random_bits(), 0);
+        wait_cycles(60);
+        core_reset_edges(k + 1, edge_phase(), edge_phase());
+        note($sformatf("rst_n low on %0d clk edge(s) from cycle %0d, engine full, mask write held", k + 1, cycle - k));
+        ports_ready(100);
+        command_finish(ANSWER_DROPPED, 5000, answer);
+        wait_cycles(50);
+        drain(4000);
+        write_mask(g, set, chunk(g));
+        traffic(KIND_SPREAD, all_neighbors());
+        wait_cycles(100);
+      end
+
+      // APB RESET IN TRAFFIC
+      random_ports();
+      traffic(KIND_SPREAD, all_neighbors());
+      widths = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 2, 3, 2};
+      foreach (widths[k])
+        apb_pulse_case(widths[k], k / 3 % 3, k % 3, sets);
+      ports_ready(100);
+      drain(4000);
+    endtask
+
+    // TEST: DROP ORDER
+    // Each mask write is held behind a full engine and dropped by a core
+    // reset. rst_n is low on three clk edges, the last one C, and the APB
+    // clock slips so that its edges fall at an offset from C that steps
+    // through the pclk period from one command to the next. The answer,
+    // which follows C by a fixed number of clk cycles, then meets pclk at
+    // every phase. Without a delay on the result path the test must pass;
+    // make check-drop-order delays it.
+    task automatic test_drop_order();
+      int sets [$];
+      int commands;
+      int g;
+      int set;
+      int answer;
+      int read_done;
+      int read_dropped;
+      realtime first_edge;
+      realtime reset_edge;
+      real offset;
+      real slip;
+
+      if (!$value$plusargs("commands=%d", commands))
+        commands = 500;
+      watchdog_cycles = cycle + 1000 * longint'(commands) + 20000;
+      sets = '{16, 17};
+      use_sets(sets);
+      write_chunk_masks(sets);
+      read_done = 0;
+      read_dropped = 0;
+      for (int k = 0; k < commands; k++) begin
+        g = range(0, NEIGHBORS - 1);
+        set = sets[k % 2];
+        fill_engine(sets[0], sets[1]);
+        command_start(0, g / N, g % N, set, chunk(g), 0);
+        wait_cycles(20);
+
+        // The slip applies to the low phase that starts 5 ns after the last
+        // rising edge P, so it is set while pclk is high. rst_n falls after
+        // the first clk edge past P + 8 ns, so the answer comes after P + 10 ns,
+        // where the slipped edges are.
+        @(posedge pclk);
+        #1;
+        first_edge = last_clk_edge + period_ns * $ceil((last_pclk_edge + 8.0 - last_clk_edge) / period_ns);
+        reset_edge = first_edge + 3.0 * period_ns;
+        offset = 10.0 * real'(k) / real'(commands);
+        slip = reset_edge + offset - (last_pclk_edge + 10.0);
+        while (slip < 0.0)
+          slip += 10.0;
+        while (slip >= 10.0)
+          slip -= 10.0;
+        pclk_slip_ns = slip;
+        #(first_edge - $realtime - period_ns / 4.0);
+        @(posedge clk);
+        if ($realtime > first_edge + 0.002 || $realtime < first_edge - 0.002)
+          fail($sformatf("drop order: clk edge at %0.3f ns, expected at %0.3f ns", $realtime, first_edge));
+        #(period_ns / 2.0);
+        rst_n = 0;
+        #(reset_edge + period_ns / 2.0 - $realtime);
+        rst_n = 1;
+
+        ports_ready(100);
+        command_finish(ANSWER_ANY, 5000, answer);
+        if (answer == ANSWER_DONE) begin
+          read_done++;
+          fail($sformatf("drop order: command %0d (%h), held in the core when rst_n fell, read DONE (pclk edges %0.3f ns after the last clk edge with rst_n low)",
+                         k, cmd_shadow, offset));
+        end else if (answer == ANSWER_DROPPED) begin
+          read_dropped++;
+        end
+        drain(3000);
+      end
+      note($sformatf("drop order: %0d commands dropped by a core reset, %0d read DROPPED, %0d read DONE",
+                     commands, read_dropped, read_done));
+    endtask
+
     // TEST: LOADED RATE
     // Each cycle every port leaves out one of its neighbors, drawn anew, and
     // the lookups hit the others. Every lookup then brings each port the same
@@ -2360,6 +2650,9 @@ module bre_tb;
     record_accepts = 0;
     rate_on = 0;
     rate_used = 0;
+    rate_floor_ppm = RATE_PERCENT * 10000;
+    apb_waits_allowed = 0;
+    last_reset_edge = -1;
     run_port_worst.known = 0;
     run_engine_worst.known = 0;
     since_release = 0;
@@ -2429,6 +2722,8 @@ module bre_tb;
           "random": run.test_random();
           "core_reset": run.test_core_reset();
           "apb_reset": run.test_apb_reset();
+          "reset_pulse": run.test_reset_pulse();
+          "drop_order": run.test_drop_order();
           "races": run.test_races();
           "order": run.test_order();
           "reserved": run.test_reserved();
@@ -2464,7 +2759,7 @@ module bre_tb;
     run.wait_not_busy(100);
     note($sformatf("%0d lookups accepted, %0d copies checked, %0d core resets (%0d with both lanes offered in the first cycle after), %0d cycles",
                    model.lookups, model.copies, core_resets, first_cycle_pairs, cycle));
-    if ((test_name == "core_reset" || test_name == "directed") && first_cycle_pairs == 0)
+    if ((test_name == "core_reset" || test_name == "directed" || test_name == "reset_pulse") && first_cycle_pairs == 0)
       fail("no core reset ended with descriptors offered on both lanes in its first cycle");
     if (bench_errors + model.errors == 0) begin
       $display("BENCH PASS");
