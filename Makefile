@@ -298,6 +298,35 @@ check-rate-bad:
 	    echo "rate check fired on the bad case, as it must"; \
 	else echo "FAIL  rate check did not fire on the bad case"; exit 1; fi
 
+# DROP ORDER
+# The core sets its result one clk cycle before it raises done, and the APB
+# side synchronizes each on its own. The constraints bound each of the two
+# paths alone, so the bench is built with the result wire into the APB block
+# delayed by that bound plus a launching clock skew, and done not delayed. A
+# command that a core reset dropped must still read DROPPED, never DONE. The
+# delay reaches inside the design, so this bench stays out of the sign-off's.
+DROP_ORDER_BOUND_NS ?= 0.888
+DROP_ORDER_SKEW_NS ?= 0.040
+DROP_ORDER_COMMANDS ?= 500
+DROP_ORDER := build/checks/drop_order
+
+.PHONY: check-drop-order
+check-drop-order:
+	rm -rf $(DROP_ORDER) && mkdir -p $(DROP_ORDER)
+	{ cat tb/bre_tb.f; echo tb/bre_result_delay.sv; } > $(DROP_ORDER)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bre_tb \
+	    -f $(DROP_ORDER)/files.f -j $(THREADS) -o bench -Mdir $(DROP_ORDER)/obj > $(DROP_ORDER)/build.log 2>&1 \
+	    || { tail -n 20 $(DROP_ORDER)/build.log; echo "FAIL  drop order: the bench did not build"; exit 1; }
+	timeout 300 $(DROP_ORDER)/obj/bench +test=drop_order +seed=1 +commands=$(DROP_ORDER_COMMANDS) +period_ns=0.888 \
+	    +path_bound_ns=$(DROP_ORDER_BOUND_NS) +clock_skew_ns=$(DROP_ORDER_SKEW_NS) > $(DROP_ORDER)/run.log 2>&1 || true
+	@grep -E '^DELAY|drop order|^BENCH' $(DROP_ORDER)/run.log | head -n 20
+	@grep -q '^DELAY result' $(DROP_ORDER)/run.log || { echo "FAIL  drop order: the result path was not delayed"; exit 1; }
+	@grep -q 'drop order: $(DROP_ORDER_COMMANDS) commands dropped' $(DROP_ORDER)/run.log \
+	    || { echo "FAIL  drop order: the run did not finish its commands"; exit 1; }
+	@if grep -q '^BENCH PASS' $(DROP_ORDER)/run.log; then \
+	    echo "PASS  drop order: every dropped command read DROPPED with the result path $(DROP_ORDER_BOUND_NS) + $(DROP_ORDER_SKEW_NS) ns late"; \
+	else echo "FAIL  drop order: see $(DROP_ORDER)/run.log"; exit 1; fi
+
 # INVARIANT CHECKERS ON BAD RTL
 # The file list of make bench binds the invariant checkers into the RTL units.
 # The sign-off command's bench may not reach inside the design, so its runs go
