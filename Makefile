@@ -305,6 +305,8 @@ check-rate-bad:
 # delayed by that bound plus a launching clock skew, and done not delayed. A
 # command that a core reset dropped must still read DROPPED, never DONE. The
 # delay reaches inside the design, so this bench stays out of the sign-off's.
+# 500 commands step the pclk edges through their period in 20 ps, half the
+# skew, so at least two answers meet pclk between the two wires.
 DROP_ORDER_BOUND_NS ?= 0.888
 DROP_ORDER_SKEW_NS ?= 0.040
 DROP_ORDER_COMMANDS ?= 500
