@@ -68,7 +68,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK DOMAIN CROSSINGS
 # clk and pclk are asynchronous. Every path between them ends in a two-stage synchronizer or in a register
-# that loads held data under a synchronized request, so it is bounded by one core period without hold.
+# that loads held data under a synchronized request, so it is bounded by one core period without hold. The
+# skew between two such paths is left free, because the APB side takes the command result one pclk edge
+# after it sees done, and done rises one core cycle after the result.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

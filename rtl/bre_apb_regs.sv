@@ -4,7 +4,7 @@ module bre_apb_regs
 (
   input  logic pclk,
   input  logic rst_n,                              // synchronized APB reset
-  input  logic logic_rst_n,                        // one edge behind rst_n
+  input  logic logic_rst_n,                        // one edge longer than rst_n
   input  logic scan_en,
 
   // APB
@@ -34,6 +34,7 @@ module bre_apb_regs
 
   logic busy_sync;
   logic done_sync;
+  logic done_seen;
   logic result_sync;
   logic status_done;
   logic status_dropped;
@@ -75,7 +76,11 @@ module bre_apb_regs
     .sync_out (result_sync)
   );
 
-  assign busy = request | busy_sync;
+  // The core sets its result one clk cycle before done, but the two wires
+  // are not matched, so the result is taken one pclk edge after done is
+  // seen. BUSY holds until done has fallen here as well, so a new command
+  // never meets the old done.
+  assign busy = request | busy_sync | done_sync | done_seen;
 
   // ADDRESS DECODE
   assign sel_mask = (paddr[11:5] == 7'd0) & (paddr[1:0] == 2'd0);
@@ -109,9 +114,10 @@ module bre_apb_regs
   end
 
   // RESPONSE
-  // Every access completes in its first access cycle. Error and read data
-  // are decided in the setup cycle, and a write takes effect as it completes
-  // unless it was refused then.
+  // An access completes in its first access cycle, but one whose setup
+  // cycle meets the last edge of the synchronized reset takes a wait state.
+  // Error and read data are decided in the setup cycle, and a write takes
+  // effect as it completes unless it was refused then.
   assign setup = psel & ~(penable & pready);
   assign complete = psel & penable & pready;
 
@@ -169,7 +175,15 @@ module bre_apb_regs
   // REQUEST AND STATUS
   // The request is raised by a command write and held until the core
   // answers. The answer is taken only while the request is high.
-  assign answer = request & done_sync;
+  assign answer = request & done_seen;
+
+  always_ff @(posedge pclk) begin
+    if (!logic_rst_n) begin
+      done_seen <= 1'b0;
+    end else begin
+      done_seen <= done_sync;
+    end
+  end
 
   always_ff @(posedge pclk) begin
     if (!logic_rst_n) begin

@@ -3,7 +3,7 @@ module bre_intake
   import bre_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,                              // engine reset, one edge behind ready_rst_n
+  input  logic rst_n,                              // engine reset, one edge longer than ready_rst_n
   input  logic ready_rst_n,                        // synchronized core reset
   input  logic scan_en,
 
@@ -149,8 +149,8 @@ module bre_intake
       end
     end
 
-    // Ready leads the engine into reset by one edge, so no transfer is taken
-    // on an edge where the lane registers are being cleared.
+    // Ready leaves reset one edge before the engine, so the first transfer
+    // lands on an edge at which the lane registers run again.
     always_ff @(posedge clk) begin
       if (!ready_rst_n) begin
         lane_ready[l] <= 1'b0;

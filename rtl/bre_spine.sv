@@ -112,10 +112,14 @@ module bre_spine
   logic [COPY_W-1:0] copy_data [PORTS];
 
   // RESETS
-  // Port registers (ready, copy valid, pready) take the synchronized reset.
-  // The logic behind them takes it one edge later, so a port stops taking
-  // transfers before that logic is cleared. The slices get the same delay,
-  // each from a register of its own.
+  // Ready takes the synchronized reset. Everything else is reset from the
+  // same edge and held one edge longer, so that even a pulse that a single
+  // edge sampled puts the engine into reset together with ready, and a
+  // builder never loads a copy that the crossbar selected before the reset.
+  // The slices get the one-edge delay, each from a register of its own.
+  logic engine_rst_q;
+  logic apb_logic_rst_q;
+
   bre_reset_sync u_core_reset (
     .clk       (clk),
     .rst_pin_n (rst_n),
@@ -129,15 +133,19 @@ module bre_spine
   );
 
   always_ff @(posedge clk) begin
-    engine_rst_n <= core_rst_n;
+    engine_rst_q <= core_rst_n;
     for (int s = 0; s < SLICES; s++) begin
       slice_rst_n[s] <= core_rst_n;
     end
   end
 
+  assign engine_rst_n = core_rst_n & engine_rst_q;
+
   always_ff @(posedge pclk) begin
-    apb_logic_rst_n <= apb_rst_n;
+    apb_logic_rst_q <= apb_rst_n;
   end
+
+  assign apb_logic_rst_n = apb_rst_n & apb_logic_rst_q;
 
   // APB REGISTERS
   bre_apb_regs u_apb_regs (
@@ -274,12 +282,10 @@ module bre_spine
   );
 
   // COPY BUILDERS
-  // The builders leave reset one edge before the crossbar, so no copy is
-  // loaded into a builder that is still being cleared.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     bre_copy_builder u_builder (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (engine_rst_n),
       .scan_en    (scan_en),
       .load       (load[p]),
       .load_data  (load_data[p*COPY_W +: COPY_W]),
