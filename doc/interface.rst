@@ -149,7 +149,9 @@ Throughput and latency
      - condition
    * - lookups per cycle
      - 2
-     - the two oldest waiting descriptors have sets of different parity
+     - the two oldest waiting descriptors have sets of different parity, and
+       the neighbor queues have room for them; copies that pile up on one
+       neighbor hold the intake back
    * - lookups per cycle
      - 1
      - the two oldest have sets of equal parity
@@ -181,13 +183,16 @@ Ordering
 
 Port allocation is fair. When more copies are pending than a port or a slice can
 take, a requester that lost in one cycle gets priority over the winner in a
-later cycle, so a pending copy waits a bounded time while its port is ready
-in every cycle. A port that its slice refuses asks its next slice with a copy
-pending for it in the same cycle, so it idles only where no slice with a copy
-for it has a return lane left. The retry spends one of the port's builder
-credits. A port that is not ready in every cycle may therefore spend each
-credit at another slice while three other ports keep its first slice busy,
-and the copy it was refused there waits as long as that lasts.
+later cycle. While every port is ready in every cycle and no map write waits,
+a pending copy is transferred within B = 41 k² cycles after its first-copy
+latency, where k is the largest number of neighbors that the map gives one
+port (B = 656 at N = 4 with the default map). A port that its slice refuses
+asks its next slice with a copy pending for it in the same cycle, so it idles
+only where no slice with a copy for it has a return lane left. The retry
+spends one of the port's builder credits. A port that is not ready in every
+cycle may therefore spend each credit at another slice while three other
+ports keep its first slice busy, and the copy it was refused there waits as
+long as that lasts.
 
 Copy rate under load
 ~~~~~~~~~~~~~~~~~~~~
@@ -205,12 +210,13 @@ returning at most two: the largest assignment of offered ports to slices that
 hold a pending copy for them, two ports a slice at most.
 
 Load means here that every port is ready in every cycle, that each lookup
-brings every loaded port the same number of copies, and that no slice is asked
-for more than two copies a cycle. Under load, in every window of 1,000
-consecutive cycles, each port transfers a copy in at least 99 % of the cycles
-offered to it, and the engine transfers at least 99 % of the copies offered to
-it. The windows start once the receivers have returned their credits after
-reset.
+brings every loaded port the same number of copies, from the same neighbors or
+from neighbors in a fixed rotation, and that no lookup asks one slice for more
+than two copies. Under load, in every window of 1,000 consecutive cycles, each
+port transfers a copy in at least 99 % of the cycles offered to it, and the
+engine transfers at least 99 % of the copies offered to it. The windows start
+once the receivers have returned their credits after reset, and end one
+first-copy latency after the last lookup under load is accepted.
 
 Traffic outside this definition can fall below the figure. A neighbor hit by
 a random share of the lookups, or a map that gives one port neighbors in two
@@ -223,9 +229,11 @@ its lookups (the allocator's record of variants).
 APB registers
 -------------
 
-The block has a 4 KB APB window. Every access completes without wait states:
+The block has a 4 KB APB window. Accesses complete without wait states:
 ``pready`` is high in the first access cycle (the cycle with ``penable`` high),
-so each access takes two ``pclk`` cycles. Unused fields read as zero.
+so each access takes two ``pclk`` cycles. An access whose setup cycle starts on
+the first rising edge of ``pclk`` after ``presetn`` rises takes one wait state.
+Unused fields read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +289,8 @@ Other bits of ``CMD`` are ignored and read as zero.
 Access rules:
 
 - An access to an offset that is not listed completes with ``pslverr`` high. A
-  read of it returns zero and a write changes nothing.
+  read of it returns zero and a write changes nothing. An address that is not a
+  multiple of 4 is not listed.
 - A write to ``STATUS`` or ``CONFIG`` completes with ``pslverr`` high and changes
   nothing.
 - While ``BUSY`` is 1, a write to ``MASK0`` to ``MASK7`` or ``CMD`` completes
@@ -395,7 +404,9 @@ Resets
 ------
 
 Each domain has its own reset, and a reset of one domain alone leaves the other
-working.
+working. A reset takes effect when at least one rising edge of its own clock
+samples it low. Either clock may stop while its reset is high. The other
+domain keeps working, and a command is answered once both clocks run.
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +418,10 @@ working.
      - ``rst_n`` passes through a two-stage synchronizer, so both its fall
        and its rise take effect on ``clk`` edges. ``desc0_ready``,
        ``desc1_ready`` and ``copy0_valid`` to ``copy3_valid`` fall on the
-       third rising edge of ``clk`` after ``rst_n`` falls, and the logic
-       behind them is reset from the next edge, so a transfer made while
-       ready was still high lands before the reset and is then lost with the
-       rest of the engine's contents. The map returns to its default, and
+       third rising edge of ``clk`` after ``rst_n`` falls. The logic behind
+       them is reset from the same edge until the edge after ready rises
+       again, so a transfer taken on that edge is lost with the rest of the
+       engine's contents. The map returns to its default, and
        every neighbor disable bit is cleared. The masks in the RAMs are
        kept. A command already taken by the core is lost and its answer is
        dropped. The APB side keeps working.

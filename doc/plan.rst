@@ -45,8 +45,15 @@ asynchronous one. ``rst_n`` and ``presetn`` each enter a two-stage synchronizer
 (``bre_reset_sync``) whose first stage samples the pin, so both assertion and
 release of a domain's reset are synchronous. Ready outputs are registers that
 the synchronized reset clears, so no combinational path runs from a reset pin
-to an output. The spine passes the core reset to each slice through a register
-of its own, so a slice leaves reset one cycle after the spine.
+to an output. The ready registers take the synchronized reset alone. The rest
+of each domain takes the synchronized reset AND its copy one edge later, so it
+enters reset with the ready registers and leaves one edge after them. Even a
+pulse that one edge sampled then puts the ready registers, the engine and the
+copy builders into reset together for an edge, and no builder loads a copy
+that the crossbar selected before the reset. The spine passes the core reset
+to each slice through a register of its own, so a slice enters reset one
+cycle after the engine and leaves it on the same edge. The APB side does the
+same with ``pready``, ``pslverr`` and ``prdata`` as its port registers.
 
 RAM clock
 ~~~~~~~~~
@@ -266,9 +273,11 @@ A port's pointer moves past its neighbor only when the slice accepts, and a
 retry leaves it on the refused pick. A slice's pointer moves only in a cycle
 in which it refused a port, and then past the port it put on lane 1. A port
 that was refused is therefore first or second in line at that slice the next
-time it asks, and it asks again at once because its choice and pending state
-cannot change while it waits. Its credit can, since a retry at another slice
-spends it. Under full load the port pointers fall out of step with each
+time it asks. Its refused pick stays pending, since only the port itself can
+be granted it and a retry takes a neighbor of another slice, so in the next
+cycle the port asks for the same neighbor again and is accepted, or picks a
+neighbor that became pending between its pointer and the refused pick. Its
+credit can change, since a retry at another slice spends it. Under full load the port pointers fall out of step with each
 other, as in iSLIP, so copies from only two slices still fill all four ports. Moving the slice
 pointer after every accept instead locked ports into a repeating collision in
 the allocator's unit simulation (3.0 copies a cycle at N = 3 with two slices,
@@ -305,6 +314,31 @@ that case:
 The first row is traffic that wants three ports of one slice, which no
 allocator serves. The second is the allocator's own loss, and the third the
 slice's queue room, which holds a slice's lookups for every neighbor.
+
+The interface promises a bound B on the wait of a pending copy while every
+port is ready in every cycle and no map write waits. With the port ready, its
+builder has a credit in every cycle (below), so the port picks in every cycle.
+We derive B from the pointers and the slice's queue room, with k the largest
+number of neighbors that the map gives one port:
+
+- A neighbor with a copy pending is granted within R = k² cycles. Each
+  accepted pick moves the port pointer past one neighbor, so the neighbor is
+  reached after at most k accepted picks. Between two of them the port is
+  refused only while its picks move strictly closer to the pointer, at most
+  k - 1 cycles, because a repeated pick is accepted.
+- A queue therefore loses an entry at least every R cycles while it holds
+  one. The receive FIFO's head pops once every count is at most 2 (the rule
+  above with two lookups in the head and two in stage 3), so a pop waits at
+  most 4R cycles, plus one for a write.
+- A lookup has at most seven beats ahead of it in the lane FIFOs and the
+  receive FIFO, and every slice pops each of them before it. Its copy then
+  lands in its neighbor's queue with at most five entries ahead, and leaves
+  the builder within six cycles of its grant.
+
+That gives 8 x 4R + 6R + 8 + 6 cycles, and with R at least 9 (k at least 3)
+at most B = 41 k². The default map gives k = N, so B is 369, 656 and 1,025
+cycles at N = 3, 4 and 5. A map that gives one port every neighbor makes k =
+4N.
 
 The grant register holds a bit per neighbor and lane. The same edge registers,
 for each port, the slice and lane it was granted. That select is delayed by one
@@ -349,10 +383,14 @@ raises a request level toward the core and holds the data until the answer.
 ``bre_cmd_sync`` synchronizes the request and copies the command and mask into
 core registers at the first cycle in which it sees the request while idle. Its
 state goes back to the APB side as two bits (busy, done) that change one at a
-time (00, 10, 11, 10, 00), with a result bit held while done is set, so the two
-synchronized bits never show a state that the core did not pass through. The
-APB side reads ``BUSY`` as its own request OR the synchronized busy bit, and
-raises no new request until both are low.
+time (00, 10, 11, 10, 00), and a result bit that is set one cycle before done
+rises and held while done is set. Each bit has its own synchronizer, and the
+constraints bound each wire to one core period but not the skew between them,
+so the APB side never reads two of the bits at one edge. It takes the result
+one ``pclk`` edge after it sees done, and it reads ``BUSY`` as its own request
+OR the synchronized busy bit OR done, in the synchronizer or one edge after
+it. It raises no new request until all of them are low, so a new command
+never meets the old done even when busy falls first at the APB side.
 
 - A mask write is done when the target slice has returned every credit that
   was out at its issue plus its own. The RAM is written at the pop that frees
