@@ -133,7 +133,7 @@ early-top: $(TOP_EARLY) $(TOP_EARLY_VIEW)
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_OUT := build/ci
-CI_STEPS := bench-top bench-slice place-slice eq-slice early-slice early-top check-floorplan-slice
+CI_STEPS := bench-top bench-slice check-drop-order place-slice eq-slice early-slice early-top check-floorplan-slice
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -152,7 +152,9 @@ ci-bench-top:
 	signoff run signoff/bre_top.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(CI_OUT)/bre_top.bench
 
 ci-bench-slice:
-	signoff run signoff/bre_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/bre_slice.bench
+	signoff run signoff/bre_slice.toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(CI_OUT)/bre_slice.bench
+
+ci-check-drop-order: check-drop-order
 
 ci-place-slice: place-slice
 
@@ -310,12 +312,13 @@ check-rate-bad:
 DROP_ORDER_BOUND_NS ?= 0.888
 DROP_ORDER_SKEW_NS ?= 0.040
 DROP_ORDER_COMMANDS ?= 500
-DROP_ORDER := build/checks/drop_order
+DROP_ORDER ?= build/checks/drop_order
+DROP_ORDER_RTL ?= rtl
 
-.PHONY: check-drop-order
+.PHONY: check-drop-order check-drop-order-bad
 check-drop-order:
-	rm -rf $(DROP_ORDER) && mkdir -p $(DROP_ORDER)
-	{ cat tb/bre_tb.f; echo tb/bre_result_delay.sv; } > $(DROP_ORDER)/files.f
+	rm -rf $(DROP_ORDER)/obj $(DROP_ORDER)/*.log && mkdir -p $(DROP_ORDER)
+	{ sed 's#^rtl/#$(DROP_ORDER_RTL)/#' tb/bre_tb.f; echo tb/bre_result_delay.sv; } > $(DROP_ORDER)/files.f
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bre_tb \
 	    -f $(DROP_ORDER)/files.f -j $(THREADS) -o bench -Mdir $(DROP_ORDER)/obj > $(DROP_ORDER)/build.log 2>&1 \
 	    || { tail -n 20 $(DROP_ORDER)/build.log; echo "FAIL  drop order: the bench did not build"; exit 1; }
@@ -328,6 +331,21 @@ check-drop-order:
 	@if grep -q '^BENCH PASS' $(DROP_ORDER)/run.log; then \
 	    echo "PASS  drop order: every dropped command read DROPPED with the result path $(DROP_ORDER_BOUND_NS) + $(DROP_ORDER_SKEW_NS) ns late"; \
 	else echo "FAIL  drop order: see $(DROP_ORDER)/run.log"; exit 1; fi
+
+# The bad case takes the result at the same pclk edge as done again, and must
+# fail with every dropped command counted.
+DROP_ORDER_BAD := build/checks/drop_order_bad
+
+check-drop-order-bad:
+	rm -rf $(DROP_ORDER_BAD) && mkdir -p $(DROP_ORDER_BAD)
+	cp -r rtl $(DROP_ORDER_BAD)/rtl
+	patch -d $(DROP_ORDER_BAD) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/tests/cases/drop_order_bad.patch
+	@if $(MAKE) --no-print-directory check-drop-order DROP_ORDER=$(DROP_ORDER_BAD)/check \
+	        DROP_ORDER_RTL=$(DROP_ORDER_BAD)/rtl > $(DROP_ORDER_BAD)/check.log 2>&1; then \
+	    echo "FAIL  drop order bad case: the check passed on it"; exit 1; \
+	elif grep -q '^FAIL  drop order: see' $(DROP_ORDER_BAD)/check.log && grep -q 'read DONE' $(DROP_ORDER_BAD)/check/run.log; then \
+	    echo "PASS  drop order bad case: the check fails on it"; \
+	else cat $(DROP_ORDER_BAD)/check.log; echo "FAIL  drop order bad case: the check failed for another reason"; exit 1; fi
 
 # INVARIANT CHECKERS ON BAD RTL
 # The file list of make bench binds the invariant checkers into the RTL units.

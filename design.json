@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=core_reset +seed=3",
+      "+test=core_reset,reset_pulse +seed=3",
       "+test=apb_reset +seed=4",
       "+test=races +seed=5",
       "+test=order",

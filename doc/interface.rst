@@ -222,9 +222,11 @@ Traffic outside this definition can fall below the figure. A neighbor hit by
 a random share of the lookups, or a map that gives one port neighbors in two
 slices and two other ports neighbors in one of them alone, leaves a slice
 wanted by three ports where the largest assignment would serve them all
-elsewhere. Random disable patterns that load one slice to 1.7 to 2.0 copies a
-cycle also miss it at N = 3 to 5, mostly where the slice's queue room holds
-its lookups (the allocator's record of variants).
+elsewhere. Inside the definition, fixed rotations and random disable patterns
+that load one slice more than the others also miss it at N = 3 to 5, because
+the slice's queue room holds its lookups while their copies already count as
+pending. The worst window seen in such traffic is 0.80 of the offered cycles,
+for a port and for the engine.
 
 APB registers
 -------------

@@ -6,3 +6,5 @@
 +test=disable_patterns +seed=32
 +test=disable_patterns +seed=33
 +test=disable_patterns +seed=34
++test=reset_pulse +seed=8
++test=rotation_rate +seed=41

@@ -726,6 +726,16 @@ before they were committed.
      - 0
      - 160,105 (die)
      - after 3f9b1b2
+   * - `allocator: a winner moved on <allocator-winner-move.rst>`_
+     - top
+     - RTL bench and synthesis, attempt 5 on the copy rate, not taken
+     - -23.6 (synthesis, ideal clocks; +0.45 without it)
+     - -478
+     - not run
+     - not run
+     - not run
+     - not run
+     - on 8b34d99
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
