@@ -1,10 +1,12 @@
 # ECO BENCH WITH THE DISABLE RUNS
 # make bench-eco-all runs every run of design_eco.json and those of eco/bench_runs.txt on the patched
-# copy, keeping a log of each. N=3 (or 5) sizes the copy's package as make bench does.
+# copy, keeping a log of each. N=3 (or 5) sizes the copy's package as make bench does. The rotation of
+# rotation_rate names neighbors of N = 4, so at another N it is taken out of every run and said so.
 .PHONY: bench-eco-all
 
 ECO_BENCH_OUT := build/bench-eco-all$(VARIANT)
 ECO_BENCH_RUNS := eco/bench_runs.txt
+WITHOUT_ROTATION := sed -e 's/,rotation_rate//' -e '/^+test=rotation_rate /d'
 
 $(ECO_BENCH_OUT)/bre_pkg.sv: $(ECO_BUILD)/applied
 	@mkdir -p $(@D)
@@ -22,7 +24,8 @@ bench-eco-all: $(ECO_BUILD)/applied $(if $(N),$(ECO_BENCH_OUT)/bre_pkg.sv)
 	    || { tail -n 20 $(ECO_BENCH_OUT)/build.log; exit 1; }
 	python3 -c 'import json, sys; runs = json.load(open("design_eco.json"))["bench"]["plusargs"]; \
 	    runs += [line.strip() for line in open(sys.argv[1]) if line.strip() and line.strip() not in runs]; \
-	    print("\n".join(runs))' $(ECO_BENCH_RUNS) > $(ECO_BENCH_OUT)/runs.txt
+	    print("\n".join(runs))' $(ECO_BENCH_RUNS) $(if $(filter-out 4,$(N)),| $(WITHOUT_ROTATION)) > $(ECO_BENCH_OUT)/runs.txt
+	$(if $(filter-out 4,$(N)),@echo "rotation_rate left out: its rotation is written for N = 4")
 	@failed=0; while read -r run; do \
 	    log=$(ECO_BENCH_OUT)/logs/$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; \
 	    timeout 120 $(ECO_BENCH_OUT)/obj/bench $$run +period_ns=0.888 > $$log 2>&1; \
