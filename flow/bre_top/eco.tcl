@@ -40,16 +40,18 @@ foreach inst [$block getInsts] {
 # timing fell outside the plan's port register window. The cells set the
 # slices' clocks where that window wants them (runs/top-flat-window.rst,
 # attempt 4): the outer slices cross the inner ones on faster wires and
-# keep the two buffers each that the extracted wires asked for, the inner
-# slices get one BUFx4f and u_slice3 a BUFx12f more. The allocator's paths
-# out of the slices pay for the later clocks, and u_slice0's, the worst,
-# gets none. The new nets have no parasitics until the extraction at the
-# end, so the gaps printed are measured on the buffers alone.
+# keep the two buffers each that the extracted wires asked for, and the
+# inner slices get one BUFx4f. The allocator's paths out of the slices pay
+# for the later clocks. A BUFx12f more on u_slice3 left its path into the
+# builder credits 2.5 ps short at sign-off on the top of commit 53608ab, so
+# u_slice3 keeps two buffers like u_slice0. The new nets have no parasitics
+# until the extraction at the end, so the gaps printed are measured on the
+# buffers alone.
 set slice_clock_delays {
   u_slice0 {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
   u_slice1 {BUFx4f_ASAP7_75t_SL}
   u_slice2 {BUFx4f_ASAP7_75t_SL}
-  u_slice3 {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  u_slice3 {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 }
 set clock_pin_inset 1.0
 global_route -start_incremental
