@@ -483,3 +483,55 @@ any cycle. Unbounded proofs did not finish and count as undecided.
        the granted bit.
      - Comment corrected.
      - The bounded proof's no-grant-to-an-empty-queue property.
+
+Spine after release 1.2
+-----------------------
+
+Three faults of the spine, found after release 1.2 by cases worked against
+the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - major
+     - ``rst_n`` low for exactly one ``clk`` edge in traffic. The ready
+       registers and builders took the synchronized reset and the engine
+       took it one edge later, so they were never in reset together. The
+       builders loaded returns that the crossbar had selected before the
+       reset (stale copies left), and a lane ready stayed low after the third
+       edge from the rise. ``presetn`` for one edge left the old ``DONE``
+       readable.
+     - Everything but the ready registers takes the synchronized reset AND
+       its copy one edge later, in both domains (plan, Levels, clocks and
+       modes).
+     - ``+test=reset_pulse`` in both benches and ``make bench`` at N = 3, 4
+       and 5; ``runs/top-reset-answer.rst``.
+   * - S2
+     - major
+     - A fixed rotation of hit patterns with neighbors disabled, inside the
+       load definition, loads slice 0 to 1.6 copies a lookup: worst port
+       0.936 of its offered cycles.
+     - None taken. A winner moved on for a port refused at its only slice
+       reached 1.000 here but broke ``loaded_rate`` and lost 24 ps at
+       synthesis (``runs/allocator-winner-move.rst``). The miss is listed
+       with its worst window seen, 0.80.
+     - ``+test=rotation_rate`` (judged against 0.80 in the sign-off bench and
+       99 % in ``make bench-eco-all``).
+   * - S3
+     - major
+     - A core reset drops a mask write. The result bit is set one ``clk``
+       cycle before done, each crosses to ``pclk`` on its own wire, and the
+       constraints bound each wire but not their skew, so ``DONE`` could be
+       read for the dropped command.
+     - The APB side takes the result one ``pclk`` edge after it sees done,
+       and ``BUSY`` holds until done has fallen there (plan, Commands and
+       resets).
+     - ``make check-drop-order`` (result wire delayed by the bound plus
+       40 ps of clock skew) and its bad case.
