@@ -66,8 +66,7 @@ Layout
 
 Synthesis gives 25,468 cells for the top's own logic (25,413 before). The
 layout used ``make layout-top layout-eco`` with four router threads on the
-main build, at commit 9364f17. The clean ``make signoff`` of release 1.3 made
-byte-identical DEFs.
+main build, at commit 9364f17.
 
 .. list-table:: Worst slack, ps (setup at SS, hold at FF)
    :header-rows: 1
@@ -111,5 +110,5 @@ BUFx4f like ``u_slice0`` and loses its BUFx12f. The stage added or resized
 1,351 cells and routed 2,695 nets again. Global routing had no overflow and
 the router left no violation.
 
-Not run here: flat timing and the RAM clock check on this top, which the
-clean ``make signoff`` of release 1.3 runs (``release-1.3.rst``).
+Not run here: flat timing and the RAM clock check on this top, and a whole
+sign-off run of it.
