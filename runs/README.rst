@@ -736,6 +736,26 @@ before they were committed.
      - not run
      - not run
      - on 8b34d99
+   * - `top with the reset and answer fixes <top-reset-answer.rst>`_
+     - top
+     - sign-off (bre_top) on the main build, --only parasitics,slack
+     - +10.0 (sign-off), +25.3 (routed ECO stage)
+     - 0
+     - +12.5 (sign-off)
+     - 0 (M2 to M7)
+     - 0
+     - 160,105 (die)
+     - 84fa4f8, flow 9364f17
+   * - `release 1.3, clean make signoff <release-1.3.rst>`_
+     - both
+     - sign-off: all four configurations SIGNOFF PASS
+     - slice +10.0, top +10.0; ECO'd slice +7.9, top +8.9
+     - 0
+     - +1.7, +12.5; ECO'd slice +1.1, top +12.5
+     - global route 6 and 9 (bound 9, no dirty-route flag)
+     - 0
+     - 134 cells added, 233 nets rerouted
+     - 9364f17
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
@@ -749,7 +769,9 @@ commit 746ca9d. ``slice-routed-run-h6b.png``, ``slice-congestion-run-h6b.png``
 and ``top-routed-run-h6b.png`` show run H6b (commit 7fd3140), the slice of
 the sign-off runs of release 1.0 (``release-1.0.rst``), and the strip built
 on it. ``top-routed-second-chance.png`` shows the top implemented again with
-the allocator's second chance (``top-second-chance.rst``). The pictures of
+the allocator's second chance (``top-second-chance.rst``), and
+``top-routed-reset-answer.png`` the top of release 1.3
+(``top-reset-answer.rst``). The pictures of
 earlier runs stay beside them under their own names.
 
 .. image:: slice-routed-run-f.png
@@ -761,3 +783,4 @@ earlier runs stay beside them under their own names.
 .. image:: slice-congestion-run-h6b.png
 .. image:: top-routed-run-h6b.png
 .. image:: top-routed-second-chance.png
+.. image:: top-routed-reset-answer.png

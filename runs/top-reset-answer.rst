@@ -110,5 +110,7 @@ BUFx4f like ``u_slice0`` and loses its BUFx12f. The stage added or resized
 1,351 cells and routed 2,695 nets again. Global routing had no overflow and
 the router left no violation.
 
-Not run here: flat timing and the RAM clock check on this top, and a whole
-sign-off run of it.
+The whole sign-off of this top, with flat timing and the project's other
+checks, is the clean ``make signoff`` of release 1.3 (``release-1.3.rst``),
+which made byte-identical DEFs: ``bre_top`` SIGNOFF PASS at setup +10.0 ps
+and hold +12.5 ps, ``bre_top-eco`` at +8.9 ps and +12.5 ps.
