@@ -151,6 +151,9 @@ An item that stands in `signoff/pending` names its row in parentheses.
   [winner moved on](runs/allocator-winner-move.rst)). Review A3 (a refused
   neighbor waiting behind a slow port's retries) is open in the
   [design review](doc/design_review.rst).
+- The fairness bound B = 41 k² is derived in the plan and no bench run
+  measures it. The rotation of `+test=rotation_rate` names neighbors of
+  N = 4, so `make bench-eco-all` leaves it out at N = 3 and 5.
 - Two surviving slice mutants, in both slice configurations, change only
   the timing of a RAM write. The sign-off bench cannot see them. The write-wait checker of `make bench`
   catches both, and no formal proof was reached
