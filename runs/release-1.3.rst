@@ -3,7 +3,7 @@ Release 1.3: one make signoff from a clean checkout
 
 Release 1.3 is commit 9364f17: release 1.2 with the reset and answer fixes
 in the spine, the top implemented again on the released floorplan
-(``top-reset-answer.rst``), the ECO bench's reset run judged on its own and
+(``top-reset-answer.rst``), the ECO bench's reset run judged in a run that can pass, and
 its pattern and rotation runs judged against the listed copy-rate figure.
 The slices are those of release 1.2. We cloned it into an empty folder,
 linked an empty ``build/`` and ran ``make signoff SIGNOFF_FLAGS=--record``
