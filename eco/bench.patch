@@ -264,7 +264,7 @@
              shown++;
 --- a/tb/bre_tb.sv
 +++ b/tb/bre_tb.sv
-@@ -828,6 +828,8 @@
+@@ -836,6 +836,8 @@
    bit [1:0] answer_held;           // DONE and DROPPED as they must stay
    bit answer_held_known;
    int apb_waits_allowed;           // wait states the next access may take
@@ -273,7 +273,7 @@
  
    function automatic bit [31:0] cmd_word(bit map, int slice, int target, int set, int port);
      return (32'(map) << 24) | (32'(port & 3) << 16) | (32'(target & 7) << 12) | (32'(slice & 3) << 8) | 32'(set & 127);
-@@ -1973,7 +1975,9 @@
+@@ -1981,7 +1983,9 @@
        ports_ready(100);
  
        // MASK WRITES TO RESERVED TARGETS
@@ -284,7 +284,7 @@
          for (int s = 0; s < SLICES; s++)
            foreach (sets[k])
              command(0, s, target, sets[k], '1, 0, ANSWER_DONE);
-@@ -2619,6 +2623,824 @@
+@@ -2631,6 +2635,841 @@
        default_map();
      endtask
  
@@ -950,10 +950,35 @@
 +      return most;
 +    endfunction
 +
-+    // Each pattern is written on an idle engine, then measured under load.
-+    task automatic pattern_rate(bit [N-1:0] bits [SLICES]);
++    // Most copies that one lookup of the turns asks of one slice. The turns
++    // repeat within 60, since a port has at most five enabled neighbors.
++    function automatic int lookup_slice_most(bit [NEIGHBORS-1:0] off);
++      bit [NEIGHBORS-1:0] targets;
++      int copies [SLICES];
++      int most;
++      most = 0;
++      for (int turn = 0; turn < 60; turn++) begin
++        targets = turn_targets(off, turn) & ~off;
++        for (int s = 0; s < SLICES; s++) begin
++          copies[s] = $countones(targets[s*N +: N]);
++          if (copies[s] > most)
++            most = copies[s];
++        end
++      end
++      return most;
++    endfunction
++
++    // Each pattern is written on an idle engine, then measured under load. A
++    // drawn pattern whose turns ask one slice for more than two copies in a
++    // lookup lies outside the load of the copy rate. It is measured and
++    // reported, but not judged, and it stays out of the run's figures.
++    task automatic pattern_rate(bit [N-1:0] bits [SLICES], bit drawn);
 +      string pattern;
++      string name;
 +      bit [NEIGHBORS-1:0] off;
++      bit loaded;
++      rate_window_t port_held;
++      rate_window_t engine_held;
 +      drain(4000);
 +      pattern = "";
 +      for (int s = 0; s < SLICES; s++) begin
@@ -962,6 +987,15 @@
 +        pattern = {pattern, s == 0 ? "" : " ", $sformatf("%b", bits[s])};
 +      end
 +      off = disabled_neighbors();
++      loaded = !drawn || lookup_slice_most(off) <= RETURN_LANES;
++      name = $sformatf("disable bits %s, busiest slice %0.2f a cycle", pattern, slice_demand(bits));
++      if (!loaded) begin
++        name = $sformatf("%s, outside the load (%0d copies of one slice in a lookup), not judged", name,
++                         lookup_slice_most(off));
++        rate_floor_ppm = 0;
++        port_held = run_port_worst;
++        engine_held = run_engine_worst;
++      end
 +      traffic(KIND_ALL, turn_targets(off, 0));
 +      for (int c = 0; c < 1700; c++) begin
 +        if (c == 200)
@@ -969,7 +1003,12 @@
 +        traffic_targets = turn_targets(off, c);
 +        wait_cycles(1);
 +      end
-+      rate_end($sformatf("disable bits %s, busiest slice %0.2f a cycle", pattern, slice_demand(bits)));
++      rate_end(name);
++      if (!loaded) begin
++        rate_floor_ppm = RATE_PERCENT * 10000;
++        run_port_worst = port_held;
++        run_engine_worst = engine_held;
++      end
 +      drain(4000);
 +    endtask
 +
@@ -990,7 +1029,7 @@
 +      for (int t = 0; t < SLICES; t++) begin
 +        for (int s = 0; s < SLICES; s++)
 +          bits[s] = s == t ? '1 : '0;
-+        pattern_rate(bits);
++        pattern_rate(bits, 0);
 +      end
 +      enable_all();
 +    endtask
@@ -1026,29 +1065,9 @@
 +      end
 +      note($sformatf("%0d patterns drawn again", redrawn));
 +      rate_setup();
-+      pattern_floor_begin("disable_patterns");
 +      for (int k = 0; k < patterns; k++)
-+        pattern_rate(bits[k]);
-+      pattern_floor_end("disable_patterns");
++        pattern_rate(bits[k], 1);
 +      enable_all();
-+    endtask
-+
-+    // PATTERN RUN FLOOR
-+    // The pattern runs miss the specified share at present, so +pattern_floor=
-+    // may name the share that they are held to instead, and the run says so.
-+    task automatic pattern_floor_begin(string name);
-+      real floor;
-+      if ($value$plusargs("pattern_floor=%f", floor))
-+        rate_floor_ppm = $rtoi(floor * 1.0e6 + 0.5);
-+      if (rate_floor_ppm != RATE_PERCENT * 10000)
-+        note($sformatf("rate %s: judged against %s of the offered cycles and copies, not the specified %0d %%",
-+                       name, floor_text(), RATE_PERCENT));
-+    endtask
-+
-+    task automatic pattern_floor_end(string name);
-+      if (rate_floor_ppm != RATE_PERCENT * 10000)
-+        note($sformatf("rate %s: was judged against %s, not the specified %0d %%", name, floor_text(), RATE_PERCENT));
-+      rate_floor_ppm = RATE_PERCENT * 10000;
 +    endtask
 +
 +    // TEST: ROTATION RATE
@@ -1087,7 +1106,6 @@
 +          targets[k] |= neighbor_bit(rotation[k][p]);
 +      end
 +
-+      pattern_floor_begin("rotation_rate");
 +      traffic_on = 0;
 +      turn = 0;
 +      rate_begin();
@@ -1101,7 +1119,6 @@
 +        wait_cycles(1);
 +      end
 +      rate_end($sformatf("rotation of five patterns, disable bits %s, %0d cycles", pattern, cycles));
-+      pattern_floor_end("rotation_rate");
 +      drain(4000);
 +      enable_all();
 +    endtask
@@ -1109,7 +1126,7 @@
    endclass
  
    bre_sequence run;
-@@ -2639,6 +3461,8 @@
+@@ -2651,6 +3490,8 @@
      cmd_shadow = 0;
      answer_held = 2'b00;
      answer_held_known = 1;
@@ -1118,7 +1135,7 @@
      cmd_outstanding = 0;
      cmd_reset_seen = 0;
      accepted_count = 0;
-@@ -2730,6 +3554,11 @@
+@@ -2742,6 +3583,11 @@
            "fairness": run.test_fairness();
            "directed": run.test_directed();
            "loaded_rate": run.test_loaded_rate();
@@ -1130,7 +1147,7 @@
            default: fail($sformatf("unknown test %s", tests[t]));
          endcase
        end
-@@ -2752,6 +3581,9 @@
+@@ -2764,6 +3610,9 @@
      lanes_gap(0);
      run.drain(10000);
      model.check_drained();

@@ -806,6 +806,14 @@ module bre_tb;
     return '1;
   endfunction
 
+  // First neighbor outside slice 0 that the default map gives to neighbor g's port
+  function automatic int elsewhere_on_port(int g);
+    for (int h = N; h < NEIGHBORS; h++)
+      if (h % PORTS == g % PORTS)
+        return h;
+    return -1;
+  endfunction
+
   function automatic bit [NEIGHBORS-1:0] neighbor_bit(int g);
     bit [NEIGHBORS-1:0] value;
     value = '0;
@@ -2194,6 +2202,10 @@ module bre_tb;
       // Slice step: three ports want two return lanes of slice 0.
       fairness_probe(2, neighbor_bit(0) | neighbor_bit(1), 11);
       fairness_probe(2, neighbor_bit(0) | neighbor_bit(1), 10);
+
+      // The same, with the probe's port also busy in another slice, where it
+      // retries each time that slice 0 refuses it.
+      fairness_probe(2, neighbor_bit(0) | neighbor_bit(1) | neighbor_bit(elsewhere_on_port(2)), 11);
 
       // Port step: four neighbors of different slices share port 0.
       for (int s = 0; s < SLICES; s++)
