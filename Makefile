@@ -361,33 +361,6 @@ check-invariants-bad:
 	@test -n '$(SIMULATE)' || { echo "FAIL  invariant cases: no simulator command (tools/sim.mk)"; exit 1; }
 	python3 tb/invariant_cases.py --threads $(THREADS) --simulate '$(SIMULATE)' --out build/invariants $(INVARIANT_CASES)
 
-# REDUNDANT GRANTED TERM
-# The sign-off's second mutant draw (--seed 2) leaves '~granted[i]' stuck at 1
-# in the crossbar's eligible_upper_free alive. Since a retry leaves the port
-# pointer in place the term does mask a neighbor, so the proof compares the
-# crossbar with that mutant instead: from the first reset every register of
-# the two agrees, given counts that behave as the neighbor queues' and a map
-# written only while no copy is pending. The mutant is made here from the
-# crossbar under test, after the case's patch, and the target stops if the
-# term is not found.
-GRANTED_TERM_CASE ?=
-GRANTED_TERM_OUT := build/proofs/granted_term
-
-.PHONY: prove-granted-term
-prove-granted-term:
-	rm -rf $(GRANTED_TERM_OUT)
-	mkdir -p $(GRANTED_TERM_OUT)/rtl $(GRANTED_TERM_OUT)/tb/formal
-	cp rtl/bre_pkg.sv rtl/bre_clock_gate.sv rtl/bre_xbar.sv $(GRANTED_TERM_OUT)/rtl/
-	cp tb/formal/granted_term.sby tb/formal/granted_term.sv $(GRANTED_TERM_OUT)/tb/formal/
-	$(if $(GRANTED_TERM_CASE),patch -p1 -d $(GRANTED_TERM_OUT) -i $(abspath $(GRANTED_TERM_CASE)))
-	sed -e 's/^module bre_xbar$$/module bre_xbar_mutant/' \
-	    -e 's/^\( *assign eligible_upper_free\[p\]\[i\] = eligible_upper\[p\]\[i\]\) & ~granted\[i\];/\1;/' \
-	    $(GRANTED_TERM_OUT)/rtl/bre_xbar.sv > $(GRANTED_TERM_OUT)/rtl/bre_xbar_mutant.sv
-	test $$(diff $(GRANTED_TERM_OUT)/rtl/bre_xbar.sv $(GRANTED_TERM_OUT)/rtl/bre_xbar_mutant.sv | grep -c '^>') -eq 2 \
-	    || { echo "FAIL  the mutant of the granted term could not be made"; exit 1; }
-	cd $(GRANTED_TERM_OUT)/tb/formal && sby -f granted_term.sby > sby.log 2>&1; status=$$?; \
-	    grep -E 'summary: .*(returned|reached cover|failed assertion)|successful|DONE' sby.log; exit $$status
-
 # RETURN LANE VALIDS
 # The slice's mutant draw leaves a return lane valid stuck at 1 alive. The
 # proof shows that the crossbar reads each lane valid only while its own

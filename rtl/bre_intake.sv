@@ -97,6 +97,8 @@ module bre_intake
   logic [SLICES-1:0] credit_home;
 
   logic requests_clear;
+  logic queues_full;
+  logic queues_full_q;
   logic xbar_idle_q;
   logic engine_empty;
   logic engine_empty_q;
@@ -209,7 +211,11 @@ module bre_intake
                     | (head[0] & second[1] & parity0[1])
                     | (head[1] & second[1] & parity1[1])
                     | (head[1] & second[0] & parity0[0]);
-  assign pair = head_desc & second_desc & (first_odd ^ second_odd);
+
+  // While a neighbor queue held four copies or more at the last edge, each beat carries one
+  // lookup. The slices charge every lookup ahead to every queue, so single lookups let the
+  // queues run fuller before a receive FIFO stops, and the ports then set the rate.
+  assign pair = head_desc & second_desc & (first_odd ^ second_odd) & ~queues_full_q;
 
   // ISSUE
   // A map write issues no beat. It waits at the head until the engine has
@@ -379,6 +385,22 @@ module bre_intake
       xbar_idle_q <= xbar_idle;
       engine_empty_q <= engine_empty;
       engine_empty_qq <= engine_empty_q;
+    end
+  end
+
+  // QUEUE FILL
+  always_comb begin
+    queues_full = 1'b0;
+    for (int i = 0; i < SLICES * N; i++) begin
+      queues_full = queues_full | (req_count[i*COUNT_W +: COUNT_W] >= COUNT_W'(4));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queues_full_q <= 1'b0;
+    end else begin
+      queues_full_q <= queues_full;
     end
   end
 

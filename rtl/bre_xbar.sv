@@ -19,6 +19,7 @@ module bre_xbar
 );
 
   localparam int LANES = SLICES * 2;
+  localparam int URGENT = 4;  // a queue this full nearly stops its slice's receive FIFO
 
   // REGISTERS
   logic [2*NEIGHBORS-1:0]   grant_q;                   // for the pending counts, kept beside the allocator
@@ -31,6 +32,12 @@ module bre_xbar
   logic                     credit_loaded_q;
   logic [LANES-1:0]         select_q [PORTS];          // one-hot slice and lane of the grant
   logic [LANES-1:0]         select_delay_q [PORTS];    // the same, while the lane holds the copy
+  logic [PORTS-1:0]         urgent_pick_q;             // the port's pick starts at an urgent neighbor
+  logic [NEIGHBORS-1:0]     urgent_start_q [PORTS];    // thermometer from the port's next urgent neighbor
+  logic [PORTS-1:0]         refused_q;                 // the port's last round-robin pick was refused
+  logic [PORTS-1:0]         urgent_turn_q;             // and its next pick may be urgent
+  logic [NEIGHBORS-1:0]     held_one_q;                // one copy or more left after the last grant
+  logic [NEIGHBORS-1:0]     held_two_q;                // two or more
 
   // NEIGHBOR-TO-PORT MAP
   logic map_clk;
@@ -70,18 +77,89 @@ module bre_xbar
 
   // PORT MASKS FROM REGISTERS
   // Each mask comes in two forms, with and without the neighbors granted at the last edge, so
-  // that the late count only selects between them.
+  // that the late count only selects between them. The upper masks start at the port pointer,
+  // or for an urgent pick at the port's urgent neighbor.
+  logic [NEIGHBORS-1:0] on_port [PORTS];               // mapped to the port
   logic [NEIGHBORS-1:0] eligible [PORTS];              // mapped to the port, which has a credit
-  logic [NEIGHBORS-1:0] eligible_upper [PORTS];        // and at or after the port pointer
-  logic [NEIGHBORS-1:0] eligible_free [PORTS];         // and not granted at the last edge
+  logic [NEIGHBORS-1:0] eligible_upper [PORTS];        // and at or after the pick's start
+  logic [NEIGHBORS-1:0] eligible_free [PORTS];
   logic [NEIGHBORS-1:0] eligible_upper_free [PORTS];
+  logic [NEIGHBORS-1:0] pick_start [PORTS];            // thermometer, neighbors at or after the start
 
   for (genvar p = 0; p < PORTS; p++) begin : g_mask
     for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor
-      assign eligible[p][i] = has_credit_q[p] & (map_q[i] == 2'(p));
-      assign eligible_upper[p][i] = eligible[p][i] & port_pointer_q[p][i];
+      assign on_port[p][i] = map_q[i] == 2'(p);
+      assign eligible[p][i] = has_credit_q[p] & on_port[p][i];
+      assign pick_start[p][i] = urgent_pick_q[p] ? urgent_start_q[p][i] : port_pointer_q[p][i];
+      assign eligible_upper[p][i] = eligible[p][i] & pick_start[p][i];
       assign eligible_free[p][i] = eligible[p][i] & ~granted[i];
       assign eligible_upper_free[p][i] = eligible_upper[p][i] & ~granted[i];
+    end
+  end
+
+  // URGENT NEIGHBORS
+  // A neighbor is urgent when its queue holds URGENT copies or more, since one more lookup then
+  // stops its slice's receive FIFO. A port with an urgent neighbor makes every other pick there,
+  // and such a pick leaves the port pointer where it is. A port whose last round-robin pick was
+  // refused asks for it again first. The pick starts at the first urgent neighbor at or after
+  // the port pointer, else at the first one, and that neighbor is still pending in the next
+  // cycle, since a queue loses at most one copy a cycle.
+  logic [NEIGHBORS-1:0] urgent_next;
+  logic [NEIGHBORS-1:0] urgent_start_next [PORTS];
+
+  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_urgent
+    assign urgent_next[i] = req_count[i*COUNT_W +: COUNT_W] >= COUNT_W'(URGENT);
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_urgent_start
+    logic [NEIGHBORS-1:0] on_port_urgent;
+    logic [NEIGHBORS-1:0] upper_urgent;
+    logic [NEIGHBORS-1:0] first_from;
+
+    assign on_port_urgent = on_port[p] & urgent_next;
+    assign upper_urgent = on_port_urgent & port_pointer_q[p];
+    assign first_from = |upper_urgent ? upper_urgent : on_port_urgent;
+
+    for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor
+      assign urgent_start_next[p][i] = |(first_from & NEIGHBORS'((2 << i) - 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        urgent_start_q[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        urgent_start_q[p] <= urgent_start_next[p];
+      end
+    end
+  end
+
+  // HELD COPIES
+  // A neighbor holds a copy to grant in this cycle when the count of the last cycle, less the
+  // grants of the last edge and this one, stays at one or more. Counts only grow otherwise.
+  logic [NEIGHBORS-1:0] held;
+
+  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_held
+    logic [COUNT_W-1:0] count;
+    logic               one_next;
+    logic               two_next;
+
+    assign count = req_count[i*COUNT_W +: COUNT_W];
+    assign one_next = granted[i] ? count_many[i] : count_many[i] | count_one[i];
+    assign two_next = granted[i] ? count >= COUNT_W'(3) : count_many[i];
+    assign held[i] = granted[i] ? held_two_q[i] : held_one_q[i];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_one_q[i] <= 1'b0;
+        held_two_q[i] <= 1'b0;
+      end else begin
+        held_one_q[i] <= one_next;
+        held_two_q[i] <= two_next;
+      end
     end
   end
 
@@ -109,11 +187,11 @@ module bre_xbar
     assign every = (eligible[p] & count_many) | (eligible_free[p] & count_one);
 
     assign upper_found = |upper_in;
-    assign candidate[p] = every_in;
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       assign upper_in[s] = |upper[s*N +: N];
       assign every_in[s] = |every[s*N +: N];
+      assign candidate[p][s] = every_in[s];
       assign upper_before[s] = |(upper_in & SLICES'((1 << s) - 1));
       assign every_before[s] = |(every_in & SLICES'((1 << s) - 1));
 
@@ -135,13 +213,26 @@ module bre_xbar
 
   // SLICE STEP
   // A port is accepted on lane 0 when no requesting port comes before it in the slice's order
-  // and on lane 1 when exactly one does. The order terms come from the pointer register alone.
+  // and on lane 1 when exactly one does. Ports with no held candidate in another slice come
+  // first, in pointer order, because a port refused with one still retries there. A port whose
+  // last round-robin pick was refused comes first too, so that it takes its turn. The order
+  // terms come from registers alone.
   logic [SLICES-1:0][PORTS-1:0] accept_first;
   logic [SLICES-1:0][PORTS-1:0] accept_second;
   logic [SLICES-1:0][PORTS-1:0] accept_any;
   logic [SLICES-1:0][PORTS-1:0] refuse;
   logic [SLICES-1:0]            refused;         // a port lost at the slice
   logic [PORTS-1:0]             slice_pointer_next [SLICES];
+  logic [SLICES-1:0][PORTS-1:0] first;           // port p comes first at slice s
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_first
+    logic [SLICES-1:0] held_in;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      assign held_in[s] = |(on_port[p][s*N +: N] & held[s*N +: N]);
+      assign first[s][p] = refused_q[p] | ~|(held_in & ~SLICES'(1 << s));
+    end
+  end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_accept
     for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -160,7 +251,7 @@ module bre_xbar
         end
       end
 
-      assign ahead = request[s] & order;
+      assign ahead = request[s] & (first[s][p] ? first[s] & order : first[s] | order);
 
       always_comb begin
         two_ahead = 1'b0;
@@ -237,13 +328,21 @@ module bre_xbar
 
   // GRANTS
   logic [2*NEIGHBORS-1:0] grant_next;
-  logic [PORTS-1:0]       pick_accepted;  // moves the port pointer
+  logic [PORTS-1:0]       pick_accepted;  // moves the port pointer unless the pick was urgent
+  logic [PORTS-1:0]       asked;
+  logic [PORTS-1:0]       urgent_turn_next;
+  logic [PORTS-1:0]       refused_next;
   logic [PORTS-1:0]       accepted;       // takes a builder credit
   logic [LANES-1:0]       select_next [PORTS];
 
   for (genvar i = 0; i < NEIGHBORS; i++) begin : g_grant
     assign grant_next[2*i] = |(choice[i] & (accept_first[i/N] | retry_first[i/N]));
     assign grant_next[2*i+1] = |(choice[i] & (accept_second[i/N] | retry_second[i/N]));
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_turn
+    assign urgent_turn_next[p] = asked[p] ? ~urgent_pick_q[p] : urgent_turn_q[p];
+    assign refused_next[p] = asked[p] ? refused_port[p] & ~urgent_pick_q[p] : refused_q[p];
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_select
@@ -253,13 +352,15 @@ module bre_xbar
     end
 
     // A port requests at most one slice and retries at most one other. A retry leaves the
-    // port pointer on the refused pick, so the port asks for it again at once, and the slice
-    // pointer has put it first or second in that slice's order.
+    // port pointer on the refused pick, so the port asks for it again at once, and it then
+    // comes first at that slice.
     always_comb begin
       pick_accepted[p] = 1'b0;
+      asked[p] = 1'b0;
       accepted[p] = 1'b0;
       for (int s = 0; s < SLICES; s++) begin
         pick_accepted[p] = pick_accepted[p] | accept_any[s][p];
+        asked[p] = asked[p] | request[s][p];
         accepted[p] = accepted[p] | accept_any[s][p] | retry[s][p];
       end
     end
@@ -271,8 +372,11 @@ module bre_xbar
       grant_out_q <= '0;
       for (int p = 0; p < PORTS; p++) begin
         port_pointer_q[p] <= '1;
+        urgent_turn_q[p] <= 1'b1;
+        urgent_pick_q[p] <= 1'b0;
         select_q[p] <= '0;
         select_delay_q[p] <= '0;
+        refused_q[p] <= 1'b0;
       end
       for (int s = 0; s < SLICES; s++) begin
         slice_pointer_q[s] <= '1;
@@ -281,9 +385,12 @@ module bre_xbar
       grant_q <= grant_next;
       grant_out_q <= grant_next;
       for (int p = 0; p < PORTS; p++) begin
-        if (pick_accepted[p]) begin
+        if (pick_accepted[p] && !urgent_pick_q[p]) begin
           port_pointer_q[p] <= pointer_next[p];
         end
+        urgent_turn_q[p] <= urgent_turn_next[p];
+        refused_q[p] <= refused_next[p];
+        urgent_pick_q[p] <= urgent_turn_next[p] & ~refused_next[p] & |(on_port[p] & urgent_next);
         select_q[p] <= select_next[p];
         select_delay_q[p] <= select_q[p];
       end
