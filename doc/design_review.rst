@@ -518,12 +518,12 @@ the interface note.
      - A fixed rotation of hit patterns with neighbors disabled, inside the
        load definition, loads slice 0 to 1.6 copies a lookup: worst port
        0.936 of its offered cycles.
-     - None taken. A winner moved on for a port refused at its only slice
-       reached 1.000 here but broke ``loaded_rate`` and lost 24 ps at
-       synthesis (``runs/allocator-winner-move.rst``). The miss is listed
-       with its worst window seen, 0.80.
-     - ``+test=rotation_rate`` (judged against 0.80 in the sign-off bench and
-       99 % in ``make bench-eco-all``).
+     - Intake issues one lookup a beat while a queue holds four copies or
+       more, the slice step puts first the ports with no held copy in
+       another slice, and urgent queues get every other request of their
+       port (plan, Intake and Port allocation).
+     - ``+test=rotation_rate`` and ``disable_patterns`` against 99 % in both
+       ECO bench targets; ``runs/copy-rate-mend.rst``.
    * - S3
      - major
      - A core reset drops a mask write. The result bit is set one ``clk``

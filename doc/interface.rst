@@ -150,11 +150,12 @@ Throughput and latency
    * - lookups per cycle
      - 2
      - the two oldest waiting descriptors have sets of different parity, and
-       the neighbor queues have room for them; copies that pile up on one
-       neighbor hold the intake back
+       no neighbor has more than two copies made and not yet granted
    * - lookups per cycle
      - 1
-     - the two oldest have sets of equal parity
+     - the two oldest have sets of equal parity, or a neighbor has four
+       copies or more made and not yet granted; more copies on one neighbor
+       hold the intake back further
    * - copies per cycle
      - 4
      - sustained, while every port is ready and has copies pending in at least
@@ -182,11 +183,11 @@ Ordering
   mask. A lookup accepted in between sees either.
 
 Port allocation is fair. When more copies are pending than a port or a slice can
-take, a requester that lost in one cycle gets priority over the winner in a
-later cycle. While every port is ready in every cycle and no map write waits,
-a pending copy is transferred within B = 41 k² cycles after its first-copy
-latency, where k is the largest number of neighbors that the map gives one
-port (B = 656 at N = 4 with the default map). A port that its slice refuses
+take, no requester waits for ever. While every port is ready in every cycle
+and no map write waits, a pending copy is transferred within B = 144 k²
+cycles after its first-copy latency, where k is the largest number of
+neighbors that the map gives one port (B = 2,304 at N = 4 with the default
+map). A port that its slice refuses
 asks its next slice with a copy pending for it in the same cycle, so it idles
 only where no slice with a copy for it has a return lane left. The retry
 spends one of the port's builder credits. A port that is not ready in every
@@ -222,11 +223,9 @@ Traffic outside this definition can fall below the figure. A neighbor hit by
 a random share of the lookups, or a map that gives one port neighbors in two
 slices and two other ports neighbors in one of them alone, leaves a slice
 wanted by three ports where the largest assignment would serve them all
-elsewhere. Inside the definition, fixed rotations and random disable patterns
-that load one slice more than the others also miss it at N = 3 to 5, because
-the slice's queue room holds its lookups while their copies already count as
-pending. The worst window seen in such traffic is 0.80 of the offered cycles,
-for a port and for the engine.
+elsewhere. A rotation in which some lookups ask one slice for three copies or
+more can leave that slice short of return lanes, even where it returns two
+copies a cycle or fewer on average.
 
 APB registers
 -------------
@@ -461,9 +460,10 @@ Requests that meet
    * - copies for one neighbor
      - leave in descriptor order on the neighbor's current port
    * - copies of several neighbors for one port
-     - round robin among the neighbors with a pending copy
+     - in any order; each pending copy leaves within the bound B below
    * - more than two ports want one slice's copies
-     - two are served, fairly, and the others wait
+     - two are served and the others wait; a refused port is served there
+       at its third request at the latest
    * - map write while copies are pending
      - waits until the engine is empty, then moves the neighbor
    * - map write and mask write

@@ -177,6 +177,15 @@ A beat is issued when every slice has a receive credit:
   ``bc_older`` names the slot of the oldest.
 - If the oldest tag is a descriptor and the second is of the same parity, a
   command or absent, the oldest goes alone.
+- While some neighbor's count was four or more in the last cycle (a register
+  of ``req_count`` in intake), the oldest descriptor goes alone as well. The
+  ports then set the rate, and one lookup a cycle keeps them busy when every
+  lookup brings each port a copy. With single lookups a queue that a port
+  drains gains at most one copy a cycle, where a two-lookup beat adds two at
+  one edge, and the pop rule (Slice) stops single beats only at a count of
+  six, or five every other cycle, against five for two-lookup beats. Without
+  the rule the allocator below still misses 99 % where a slice returns two
+  copies a cycle (``runs/copy-rate-mend.rst``).
 - If the oldest tag is a mask write, it goes alone in the slot of its set's
   parity with the write flag set.
 - If the oldest tag is a map write, intake issues nothing until the engine is
@@ -251,10 +260,13 @@ Each cycle runs three steps:
 
 #. Port step. Each port p looks at the pending neighbors mapped to it, and
    picks one by a round-robin pointer over the 4N neighbors, provided its copy
-   builder has a free credit.
+   builder has a free credit. An urgent pick (below) starts at an urgent
+   neighbor instead of the pointer.
 #. Slice step. Each slice accepts at most two of the ports that picked one of
-   its neighbors, by a round-robin pointer over the four ports. The first port
-   accepted is given return lane 0 and the second lane 1.
+   its neighbors. Ports that come first (below) are served before the others,
+   and within each group the order is that of a round-robin pointer over the
+   four ports. The first port accepted is given return lane 0 and the second
+   lane 1.
 #. Retry. A port refused at its slice asks, in the same cycle, the next slice
    after it (counted on from its pick) in which it has a pending neighbor, and
    takes the first such neighbor of that slice in its own round-robin order.
@@ -265,78 +277,84 @@ granted, on lane 1 of a slice that one port picked or on lane 0 of a slice
 that no port picked. When all four ports picked one slice, both refused ports
 may retry at the same free slice, and the lower port takes lane 0 and the
 other lane 1. A retry takes a builder credit and sets the grant and select
-registers like any other grant. A port with a credit and a pending neighbor
-therefore stays idle only when all of its pending neighbors lie in the slice
-that refused it.
+registers like any other grant.
 
-A port's pointer moves past its neighbor only when the slice accepts, and a
-retry leaves it on the refused pick. A slice's pointer moves only in a cycle
-in which it refused a port, and then past the port it put on lane 1. A port
-that was refused is therefore first or second in line at that slice the next
-time it asks. Its refused pick stays pending, since only the port itself can
-be granted it and a retry takes a neighbor of another slice, so in the next
-cycle the port asks for the same neighbor again and is accepted, or picks a
-neighbor that became pending between its pointer and the refused pick. Its
-credit can change, since a retry at another slice spends it. Under full load the port pointers fall out of step with each
-other, as in iSLIP, so copies from only two slices still fill all four ports. Moving the slice
+Loaded traffic brings out two losses that the three steps alone do not
+avoid, both through the slice's pop rule (Slice), which stops a receive FIFO
+while any of its queues could overflow:
+
+- A slice serves at most two ports. When three ports want it, the round-robin
+  order may serve one that has copies in another slice and refuse one whose
+  copies lie there alone. The refused port idles, and its queue there grows.
+- A port with copies in several slices serves them in turn. A queue that grows
+  in one of them stops that slice's pops, and with it intake, while the port
+  serves another slice; the other ports then run out of copies.
+
+So the slice step puts first the ports that have no held copy in another
+slice, and the port step serves urgent queues early:
+
+- A neighbor is held in cycle t when its count in cycle t - 1, less the
+  grants in the grant register in cycles t - 1 and t, is at least one. Its
+  copy is then still there whatever arrived since, so a port with a held
+  neighbor in another slice is sure of a retry there. The flag comes from
+  registers loaded at the edge that starts cycle t, so the order terms of
+  the slice step stay off the count path.
+- A neighbor is urgent in cycle t when its count in cycle t - 1 was four or
+  more. It is then pending in cycle t, since a queue loses at most one copy a
+  cycle, and a fifth copy would stop its slice's pops. A port's requests
+  alternate between round-robin and urgent ones while it has an urgent
+  neighbor: a request follows an urgent one as round robin, and a request
+  that follows a round-robin one is urgent if the port then has an urgent
+  neighbor. An urgent pick starts at the first urgent neighbor at or after
+  the port's pointer of cycle t - 1 (else at the first one), and leaves the
+  pointer where it is.
+- A refused round-robin request sets a flag of the port, and the port's next
+  accepted round-robin request clears it. While it is set the port comes
+  first at every slice and makes no urgent request.
+
+A port's pointer moves past its neighbor only when the slice accepts a
+round-robin pick. A retry leaves it on the refused pick, and a slice's
+pointer moves only in a cycle in which it refused a port, then past the port
+it put on lane 1. Its refused pick stays pending, since only the port itself
+can be granted it and a retry takes a neighbor of another slice. Under full
+load the port pointers fall out of step with each other, as in iSLIP, so
+copies from only two slices still fill all four ports. Moving the slice
 pointer after every accept instead locked ports into a repeating collision in
 the allocator's unit simulation (3.0 copies a cycle at N = 3 with two slices,
 3.7 at N = 5 with every neighbor pending).
 
-Without the second chance a refused port idled for the cycle, which lost up
-to 2.5 % of a port's copies with the target set drawn every cycle and gave
-2.70 copies a cycle against 3.0 offered at N = 3 with a slice disabled
-(design review, C5). With it a port still lost up to 7 copies in 1,000 there.
-We traced every cycle in which a port got no grant, over seeds 1 to 12 of
-that case:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cause
-     - N = 4
-     - N = 3
-   * - refused, and both lanes' winners had no copy in another slice
-     - 13
-     - 7
-   * - refused, and a winner had a copy in another slice (only the refused
-       port moves)
-     - 5
-     - 51
-   * - nothing pending, because the intake waited for a receive credit held
-       by a slice whose fullest queue had 4 to 6 entries
-     - 2
-     - 41
-   * - no builder credit, or a candidate left out by the next-slice rule
-     - 0
-     - 0
-
-The first row is traffic that wants three ports of one slice, which no
-allocator serves. The second is the allocator's own loss, and the third the
-slice's queue room, which holds a slice's lookups for every neighbor.
-
 The interface promises a bound B on the wait of a pending copy while every
 port is ready in every cycle and no map write waits. With the port ready, its
-builder has a credit in every cycle (below), so the port picks in every cycle.
-We derive B from the pointers and the slice's queue room, with k the largest
-number of neighbors that the map gives one port:
+builder has a credit in every cycle (below), so the port asks in every cycle
+while it has a pending neighbor. We derive B from the pointers and the
+slice's queue room, with k the largest number of neighbors that the map gives
+one port:
 
-- A neighbor with a copy pending is granted within R = k² cycles. Each
-  accepted pick moves the port pointer past one neighbor, so the neighbor is
-  reached after at most k accepted picks. Between two of them the port is
-  refused only while its picks move strictly closer to the pointer, at most
-  k - 1 cycles, because a repeated pick is accepted.
+- A round-robin pick that a slice refused is accepted at its third request
+  at the latest. From its second request the port comes first, so only
+  first ports stand before it. When it is refused again, the slice's
+  pointer moves past the second of the two first ports that were accepted,
+  and both then stand behind it, so at most one first port stands before it
+  at its third request.
+- Between two accepted round-robin picks the pick changes only to neighbors
+  closer to the pointer, at most k - 1 times, and at most one urgent request
+  comes in between. So an accepted round-robin pick takes at most 3k + 1
+  requests, and a neighbor with a copy pending is granted within
+  R = k (3k + 1) cycles, since each accepted round-robin pick moves the
+  pointer past one neighbor.
 - A queue therefore loses an entry at least every R cycles while it holds
   one. The receive FIFO's head pops once every count is at most 2 (the rule
-  above with two lookups in the head and two in stage 3), so a pop waits at
-  most 4R cycles, plus one for a write.
-- A lookup has at most seven beats ahead of it in the lane FIFOs and the
-  receive FIFO, and every slice pops each of them before it. Its copy then
-  lands in its neighbor's queue with at most five entries ahead, and leaves
-  the builder within six cycles of its grant.
+  with two lookups in the head and two in stage 3), so a pop waits at most 4R
+  cycles, plus one for a write.
+- A lookup has at most eight beats ahead of it in the lane FIFOs, the
+  order queue and the receive FIFO (three descriptors that go alone, a mask
+  write and four beats in the receive FIFO), and every slice pops each of
+  them before it, one cycle after the grant that makes room at the latest.
+  Its copy then lands in its neighbor's queue with at most five entries
+  ahead, and leaves the builder within six cycles of its grant.
 
-That gives 8 x 4R + 6R + 8 + 6 cycles, and with R at least 9 (k at least 3)
-at most B = 41 k². The default map gives k = N, so B is 369, 656 and 1,025
+That gives 9 x (4R + 2) + 6R + 6 = 42R + 24 cycles, and with k at least 3 at
+most B = 144 k². The default map gives k = N, so B is 1,296, 2,304 and 3,600
 cycles at N = 3, 4 and 5. A map that gives one port every neighbor makes k =
 4N.
 
