@@ -535,3 +535,71 @@ the interface note.
        resets).
      - ``make check-drop-order`` (result wire delayed by the bound plus
        40 ps of clock skew) and its bad case.
+
+Copy-rate rules
+---------------
+
+The change that mends S2 (one-lookup beats, held ports first, urgent picks,
+a new bound B) was reviewed as a change of the architecture, from the
+requirements, the plan and the interface alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - major
+     - Four ports pick one slice; three have nothing elsewhere and one has a
+       held copy in another slice. A port that won in one cycle wins over
+       the refused port again in the next, against the interface's rule
+       that a loser gets priority over the winner. The bound's step on the
+       slice pointer was worded wrongly.
+     - The interface states what holds: a refused port is served there at
+       its third request at the latest, within B. The plan's step is
+       restated.
+     - ``+test=fairness`` (probe with the port busy in another slice, which
+       fails without the refused port's priority).
+   * - R2
+     - major
+     - One neighbor of a port kept urgent gets five of eight grants, against
+       the interface's round robin among one port's neighbors.
+     - The interface gives any order among one port's neighbors within B.
+     - ``+test=fairness`` port sweep, within its limit.
+   * - R3
+     - major
+     - The rules sit on the count path, the top's worst, and the plan gave
+       no timing for them, nor a freeze record or a size row.
+     - Every new term is a register or formed from registers; the plan gives
+       the routed slack, the RTL freeze paragraph and the size row.
+     - ``runs/copy-rate-mend.rst`` (routed ECO stage +40.0 ps);
+       ``runs/release-1.4.rst``.
+   * - R4
+     - minor
+     - A lookup can have eight beats ahead of it (three single descriptors,
+       a mask write, four beats in the receive FIFO), not seven, and a pop
+       can come a cycle after its grant: 42R + 24 exceeds 132 k².
+     - B = 144 k² (2,304 cycles at N = 4).
+     - Derivation only; no bench run measures B.
+   * - R5
+     - minor
+     - The reason given for one-lookup beats miscounted the pop rule: two-
+       lookup beats pop every other cycle at a count of three or four.
+     - The reason restated with the pop rule's counts, and the rule held to
+       a bench run without it.
+     - ``make bench-eco-all`` without the rule: drawn patterns inside the
+       load at 0.964 at N = 3 and 4 (``runs/copy-rate-mend.rst``).
+   * - R6
+     - minor
+     - "Held", "urgent" and "last edge" could each be read two ways, the
+       phase of the alternation and the end of a refused port's priority
+       were not stated, and the lookup-rate rows named queue occupancy
+       without saying what it counts.
+     - The plan names the cycles and grant registers of each term, the
+       alternation and the refused flag; the interface counts copies made
+       and not yet granted.
+     - ``allocator_held`` checker in ``make bench`` and its bad case.

@@ -499,10 +499,13 @@ the pin edge, and the allocator needs about 480 ps between them and its grant
 register, so the slice gets only the clock-to-output and its output buffer
 (about 260 ps). The second chance lengthens that path by the refusal, the
 retry's lane choice and the credit select, 29 to 33 two-input gate levels at
-N = 4 against 26 before, about 44 ps in a unit synthesis. The top meets it: on
-the main build with the second chance the allocator's worst path at SS came to
-+74.9 ps at placement, +16.1 ps on global routes after repair and +12.6 ps
-after the routed ECO stage on extracted wires, where it is the top's worst.
+N = 4 against 26 before, about 44 ps in a unit synthesis. The held, urgent and
+refused terms of the copy-rate rules (Port allocation) reach the path only as
+masks and order terms formed from registers, and the counts feed them only
+into registers. On the main build at commit 6931f59 the allocator's worst
+path at SS came to +87.8 ps at placement, +64.5 ps on global routes after
+repair and +40.0 ps after the routed ECO stage on extracted wires, where it
+is the top's worst (``runs/copy-rate-mend.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -911,6 +914,14 @@ timing with its own reason, and none of them was taken to reach a size.
      - 29,553
      - 25,413
      - 143,625
+   * - reset and answer fixes (84fa4f8)
+     - 29,553
+     - 25,468
+     - 143,680
+   * - copy-rate rules in intake and allocator (6931f59)
+     - 29,553
+     - 26,223
+     - 144,435
 
 The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
 four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
@@ -919,9 +930,11 @@ into the FIFO (f753de2). The spine grew by 2,147 cells when the copy ports were 
 at their pins (dfd8cdb). The stage pointer's copies added 20 flops and their select
 buffers (4716ac3); the top's synthesis on that commit gave 24,973 cells for
 the same spine RTL, 156 fewer than before. The allocator's second chance added
-440 cells to the top (2bd9841). The requirements give 118,000 as an estimate and
-accept N from 3 to 5 once trial synthesis gives the area, so the design keeps
-N = 4 at 143,625 cells, 1.22 times the estimate.
+440 cells to the top (2bd9841), the reset fixes 55 (84fa4f8) and the copy-rate
+rules 755, mostly their registers and the urgent start masks (6931f59). The
+requirements give 118,000 as an estimate and accept N from 3 to 5 once trial
+synthesis gives the area, so the design keeps N = 4 at 144,435 cells, 1.22
+times the estimate.
 
 RTL freeze
 ----------
@@ -941,6 +954,12 @@ adds about 440 cells on the allocator's cone, all in the top's own logic, so
 the top is implemented again from its synthesis through the flow, on the
 released floorplan, outline, pins, port budgets and clock plan, rather than
 patched on its routed layout.
+
+Release 1.3 changes the spine's reset and command answer (design review, S1
+and S3), and release 1.4 its intake and allocator for the copy rate under
+load (design review, S2, and ``+test=rotation_rate``, which fails on the
+allocator of release 1.3). Both stay in the top's own logic, and the top is
+implemented again in the same way each time.
 
 .. list-table::
    :header-rows: 1

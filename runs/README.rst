@@ -746,6 +746,16 @@ before they were committed.
      - 0
      - 160,105 (die)
      - 84fa4f8, flow 9364f17
+   * - `copy rate: one-lookup beats, held and urgent order <copy-rate-mend.rst>`_
+     - top
+     - routed ECO stage on the main build (layout-top)
+     - +40.0 (routed ECO stage, extracted); synthesis -4.0 (ideal clocks)
+     - 0
+     - +11.2
+     - 0 (M2 to M7)
+     - not run
+     - 160,105 (die)
+     - 6931f59
    * - `release 1.3, clean make signoff <release-1.3.rst>`_
      - both
      - sign-off: all four configurations SIGNOFF PASS

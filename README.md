@@ -80,8 +80,8 @@ databases wrote all 24 views. Releases 1.0 to 1.2 are recorded in
 ## Closed
 
 - The specification, the reference model, the RTL at full size (N = 4) and
-  the testbench with ten runs and its checkers. Two surviving mutants are
-  proved equivalent (`make prove-granted-term`, `make prove-return-valid`).
+  the testbench with ten runs and its checkers. A surviving slice mutant is
+  proved equivalent (`make prove-return-valid`).
 - Slice closure. Run H6b routes with no violation and meets setup and hold
   at sign-off ([runs/slice-closure.rst](runs/slice-closure.rst)).
 - Top closure, with repeaters across the inner slices, scan and slew repair
@@ -104,17 +104,23 @@ databases wrote all 24 views. Releases 1.0 to 1.2 are recorded in
   fault in extraction.
 - Three recorded attempts on each closure miss that is still open (RAM clock
   arrival, flat timing window and strip aspect).
-- The allocator's second chance in the RTL, with the granted-term proof
-  reworked as a comparison with its mutant and the allocator invariants
+- The allocator's second chance in the RTL, with the allocator invariants
   restated for a retry ([runs/second-chance-rtl.rst](runs/second-chance-rtl.rst)),
   and the top implemented again with it; release 1.2 signs off `bre_top`
   with it.
+- The copy rate under load ([design review, S2](doc/design_review.rst)):
+  intake issues one lookup a beat while a neighbor queue holds four copies,
+  and the allocator puts first the ports with no held copy elsewhere and
+  serves urgent queues early ([runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)).
+  `+test=rotation_rate` (0.936 on release 1.3's RTL) and every drawn disable
+  pattern inside the load definition meet 99 % at N = 3, 4 and 5, in both ECO
+  bench targets. The change was reviewed (R1 to R6 in the design review).
 - Releases 1.0, 1.1, 1.2 and 1.3, each from one clean `make signoff`.
 - Reset pulses that one edge samples, in both domains, and the order of a
   command's result and done across the clock crossing
   ([design review, S1 and S3](doc/design_review.rst)), each with a test that
   failed before the fix (`+test=reset_pulse`, `make check-drop-order`).
-- The interface's fairness bound (B = 41 k² cycles), derived in the
+- The interface's fairness bound (B = 144 k² cycles), derived in the
   [plan, Port allocation](doc/plan.rst).
 - The ECO'd design's reset run judged in its sign-off bench, and coverage
   and mutants of both levels in CI.
@@ -138,22 +144,21 @@ An item that stands in `signoff/pending` names its row in parentheses.
   RAM path pass at sign-off.
 - The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`), after three
   attempts at a narrower slice.
-- The copy rate misses the interface's 99 % for traffic under load that
-  loads one slice more than the others, inside the load definition as well:
-  fixed rotations of hit patterns and random disable patterns (`copy_rate`).
-  The worst 1,000-cycle window seen is 0.80 for a port and the engine (N =
-  5), and 0.936 on the rotation of `+test=rotation_rate` at N = 4. That
-  figure is measured, not proven, since the frozen slice's queue room holds
-  lookups whose copies already count as pending. The sign-off bench judges
-  its pattern and rotation runs against 0.80, and `make bench-eco-all`
-  against 99 %, where they fail. Five attempts are recorded
-  ([variants](runs/allocator-variants.rst),
-  [winner moved on](runs/allocator-winner-move.rst)). Review A3 (a refused
-  neighbor waiting behind a slow port's retries) is open in the
-  [design review](doc/design_review.rst).
-- The fairness bound B = 41 k² is derived in the plan and no bench run
+- Drawn disable patterns whose turns ask one slice for three copies or more
+  in a lookup lie outside the copy rate's load definition. The ECO bench
+  reports them without judging them; the lowest seen are 0.870 (N = 3),
+  0.924 (N = 4) and 0.925 (N = 5) of a port's offered cycles
+  ([runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)).
+- Review A3 (a refused neighbor waiting behind a slow port's retries) is
+  open in the [design review](doc/design_review.rst).
+- The fairness bound B = 144 k² is derived in the plan and no bench run
   measures it. The rotation of `+test=rotation_rate` names neighbors of
   N = 4, so `make bench-eco-all` leaves it out at N = 3 and 5.
+- Two surviving top mutants sit in the allocator's held flags. One, a reset
+  value that is never read, cannot change the design's registers after the
+  first edge; the `allocator_held` checker of `make bench` kills the other,
+  which the sign-off bench cannot see
+  ([runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)).
 - Two surviving slice mutants, in both slice configurations, change only
   the timing of a RAM write. The sign-off bench cannot see them. The write-wait checker of `make bench`
   catches both, and no formal proof was reached
@@ -174,7 +179,7 @@ ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`, by default
 | `make signoff` | Every level from a clean checkout to GDS, then the disable ECO on the routed slice, the sign-off command on each level and ECO configuration, and the project's own checks. `ALLOW_DIRTY_ROUTE=1` takes a new floorplan through a first pass, past overflow, router markers and connection faults. |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC for each mode) in `build/handoff`. |
 | `make bench`, `make bench-eco` | The testbench runs of the frozen RTL with the project's checkers bound, and of the patched ECO copy. `N=3` or `N=5` sizes the package. |
-| `make bench-eco-all` | The ECO bench's runs and the extra rate runs of `eco/bench_runs.txt`, each judged against the specification's 99 %. The pattern and rotation runs among them are the listed copy-rate miss. |
+| `make bench-eco-all` | The ECO bench's runs and the extra rate runs of `eco/bench_runs.txt`, each judged against the specification's 99 %. Drawn disable patterns outside the load definition are reported and not judged. |
 | `make check-drop-order` | The bench with the command result's wire into the APB block delayed by the constraints' bound plus a clock skew; every command that a core reset dropped must read `DROPPED`. `make check-drop-order-bad` sees it fail on the old answer logic. |
 | `make own-checks`, `make check-flat-timing` | The project's own checks (scan shift, four-state reset, SLVT share, utilization, RAM clock arrival), and flat timing across both levels with the interface clocks. |
 
