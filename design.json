@@ -67,7 +67,10 @@
       "+test=fairness",
       "+test=directed",
       "+test=loaded_rate +seed=21",
-      "+test=loaded_rate +seed=22"
+      "+test=loaded_rate +seed=22",
+      "+test=slice_rotation +seed=51",
+      "+test=slice_rotation +seed=52",
+      "+test=slice_rotation +seed=53"
     ]
   },
   "spec": "doc/interface.rst",

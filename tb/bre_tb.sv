@@ -2631,6 +2631,141 @@ module bre_tb;
       default_map();
     endtask
 
+    // ROTATIONS UNDER LOAD
+    // Copies that one lookup with these targets brings each port and asks of
+    // each slice
+    function automatic void pattern_load(input bit [NEIGHBORS-1:0] targets, output int on_port [PORTS],
+                                         output int of_slice [SLICES]);
+      for (int p = 0; p < PORTS; p++)
+        on_port[p] = 0;
+      for (int s = 0; s < SLICES; s++)
+        of_slice[s] = 0;
+      for (int g = 0; g < NEIGHBORS; g++)
+        if (targets[g]) begin
+          on_port[model.map_port(g)]++;
+          of_slice[g / N]++;
+        end
+    endfunction
+
+    // Neighbors by port, "-" for a port without one
+    function automatic string pattern_text(bit [NEIGHBORS-1:0] targets);
+      string text;
+      string on_port;
+      text = "";
+      for (int p = 0; p < PORTS; p++) begin
+        on_port = "";
+        for (int g = 0; g < NEIGHBORS; g++)
+          if (targets[g] && model.map_port(g) == p)
+            on_port = {on_port, on_port == "" ? "" : " ", $sformatf("%0d", g)};
+        text = {text, p == 0 ? "" : ", ", on_port == "" ? "-" : on_port};
+      end
+      return {"{", text, "}"};
+    endfunction
+
+    function automatic string rotation_text(bit [NEIGHBORS-1:0] rotation [$]);
+      string text;
+      text = "";
+      foreach (rotation[k])
+        text = {text, k == 0 ? "" : " ", pattern_text(rotation[k])};
+      return text;
+    endfunction
+
+    // Both lanes hold a descriptor in every cycle, each on a set drawn from
+    // those in use. The patterns are handed out in turn as the lanes are
+    // topped up, the shorter lane first, so the lanes take alternate turns.
+    task automatic rotation_run(string name, bit [NEIGHBORS-1:0] rotation [$], int fill, int cycles);
+      int turn;
+      int lane;
+      int set;
+      traffic_on = 0;
+      turn = 0;
+      for (int c = 0; c < fill + cycles; c++) begin
+        if (c == fill)
+          rate_begin();
+        while (lane_queue[0].size() < traffic_depth || lane_queue[1].size() < traffic_depth) begin
+          lane = lane_queue[1].size() < lane_queue[0].size() ? 1 : 0;
+          set = pick_set(2);
+          lane_queue[lane].push_back(descriptor(set, hit_bits(set, rotation[turn % rotation.size()], 3)));
+          turn++;
+        end
+        wait_cycles(1);
+      end
+      rate_end(name);
+    endtask
+
+    // TEST: SLICE ROTATION
+    // Every lookup brings each port one copy on the default map, and one slice
+    // gives two of them in every lookup, to a pair of ports that changes along
+    // the rotation. Four neighbors a pattern, listed by port.
+    task automatic test_slice_rotation();
+      int sets [$];
+      int listed [$];
+      bit [NEIGHBORS-1:0] rotation [$];
+      bit [NEIGHBORS-1:0] targets;
+      int on_port [PORTS];
+      int of_slice [SLICES];
+      int cycles;
+      int g;
+      bit broken;
+
+      case (N)
+        // Slice 1 gives two copies a lookup, to ports 0 and 1, 0 and 3, then 1 and 3 twice, and slice 2 two in the last pattern.
+        3: listed = '{4, 5, 2, 11, 4, 9, 6, 3, 0, 5, 10, 3, 8, 5, 6, 3};
+        // Slice 0 gives two copies a lookup.
+        4: listed = '{0, 1, 14, 11, 12, 1, 2, 7, 12, 13, 2, 3};
+        // Slice 1 gives two copies a lookup.
+        5: listed = '{12, 9, 2, 7, 8, 1, 14, 7, 0, 9, 2, 7, 8, 1, 6, 11, 4, 1, 6, 7};
+        default: begin
+          fail($sformatf("slice_rotation: no rotation for N = %0d", N));
+          return;
+        end
+      endcase
+      if (!$value$plusargs("cycles=%d", cycles))
+        cycles = 12000;
+      if (cycle + longint'(cycles) + 40000 > watchdog_cycles)
+        watchdog_cycles = cycle + longint'(cycles) + 40000;
+
+      sets = '{56, 57};
+      use_sets(sets);
+      write_chunk_masks(sets);
+      default_map();
+      ports_ready(100);
+      lanes_gap(0);
+
+      // PATTERN CHECK
+      broken = 0;
+      for (int k = 0; k < listed.size() / PORTS; k++) begin
+        targets = '0;
+        for (int c = 0; c < PORTS; c++) begin
+          g = listed[k * PORTS + c];
+          if (g < 0 || g >= NEIGHBORS) begin
+            fail($sformatf("slice_rotation: pattern %0d names neighbor %0d, outside 0 to %0d", k, g, NEIGHBORS - 1));
+            broken = 1;
+          end else begin
+            targets[g] = 1;
+          end
+        end
+        pattern_load(targets, on_port, of_slice);
+        for (int p = 0; p < PORTS; p++)
+          if (on_port[p] != 1) begin
+            fail($sformatf("slice_rotation: pattern %s brings port %0d %0d copies, not one", pattern_text(targets), p, on_port[p]));
+            broken = 1;
+          end
+        for (int s = 0; s < SLICES; s++)
+          if (of_slice[s] > RETURN_LANES) begin
+            fail($sformatf("slice_rotation: pattern %s asks slice %0d for %0d copies, more than %0d", pattern_text(targets), s,
+                           of_slice[s], RETURN_LANES));
+            broken = 1;
+          end
+        rotation.push_back(targets);
+      end
+      if (broken)
+        return;
+
+      rotation_run($sformatf("rotation %s, %0d cycles", rotation_text(rotation), cycles), rotation, 0, cycles);
+      drain(4000);
+    endtask
+
   endclass
 
   bre_sequence run;
@@ -2742,6 +2877,7 @@ module bre_tb;
           "fairness": run.test_fairness();
           "directed": run.test_directed();
           "loaded_rate": run.test_loaded_rate();
+          "slice_rotation": run.test_slice_rotation();
           default: fail($sformatf("unknown test %s", tests[t]));
         endcase
       end
