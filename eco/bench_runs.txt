@@ -8,3 +8,7 @@
 +test=disable_patterns +seed=34
 +test=reset_pulse +seed=8
 +test=rotation_rate +seed=41
++test=random_rotations +seed=61
++test=random_rotations +seed=62
++test=random_rotations +seed=63
++test=random_rotations +seed=64
