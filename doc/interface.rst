@@ -184,9 +184,9 @@ Ordering
 
 Port allocation is fair. When more copies are pending than a port or a slice can
 take, no requester waits for ever. While every port is ready in every cycle
-and no map write waits, a pending copy is transferred within B = 144 k²
+and no map write waits, a pending copy is transferred within B = 216 k²
 cycles after its first-copy latency, where k is the largest number of
-neighbors that the map gives one port (B = 2,304 at N = 4 with the default
+neighbors that the map gives one port (B = 3,456 at N = 4 with the default
 map). A port that its slice refuses
 asks its next slice with a copy pending for it in the same cycle, so it idles
 only where no slice with a copy for it has a return lane left. The retry
@@ -463,7 +463,7 @@ Requests that meet
      - in any order; each pending copy leaves within the bound B below
    * - more than two ports want one slice's copies
      - two are served and the others wait; a refused port is served there
-       at its third request at the latest
+       at its fourth request at the latest
    * - map write while copies are pending
      - waits until the engine is empty, then moves the neighbor
    * - map write and mask write

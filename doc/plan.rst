@@ -279,38 +279,53 @@ may retry at the same free slice, and the lower port takes lane 0 and the
 other lane 1. A retry takes a builder credit and sets the grant and select
 registers like any other grant.
 
-Loaded traffic brings out two losses that the three steps alone do not
-avoid, both through the slice's pop rule (Slice), which stops a receive FIFO
-while any of its queues could overflow:
+Full load leaves the allocator no cycle to spare. When every lookup asks one
+slice for two copies and brings every port one, at one lookup a cycle that
+slice must return two copies in every cycle and every port must take one, so
+a cycle that either misses is lost for good. The two-lookup beats at the start
+of load bring such a slice four copies at once, and it never drains the
+surplus. Its queues stay full, and the slice's pop rule (Slice) stops its
+receive FIFO, and with it intake, at every further miss. The three steps
+alone miss in two ways:
 
 - A slice serves at most two ports. When three ports want it, the round-robin
   order may serve one that has copies in another slice and refuse one whose
-  copies lie there alone. The refused port idles, and its queue there grows.
-- A port with copies in several slices serves them in turn. A queue that grows
-  in one of them stops that slice's pops, and with it intake, while the port
-  serves another slice; the other ports then run out of copies.
+  copies lie there alone. The refused port idles.
+- Each port picks its slice by its own pointer. In a cycle in which the
+  pointers of the ports with copies in the loaded slice lie elsewhere, that
+  slice returns fewer than two copies.
 
-So the slice step puts first the ports that have no held copy in another
-slice, and the port step serves urgent queues early:
+So the port step sends ports to the slices with full queues, and the slice
+step puts first the ports that cannot go elsewhere:
 
-- A neighbor is held in cycle t when its count in cycle t - 1, less the
-  grants in the grant register in cycles t - 1 and t, is at least one. Its
-  copy is then still there whatever arrived since, so a port with a held
-  neighbor in another slice is sure of a retry there. The flag comes from
-  registers loaded at the edge that starts cycle t, so the order terms of
-  the slice step stay off the count path.
-- A neighbor is urgent in cycle t when its count in cycle t - 1 was four or
-  more. It is then pending in cycle t, since a queue loses at most one copy a
-  cycle, and a fifth copy would stop its slice's pops. A port's requests
-  alternate between round-robin and urgent ones while it has an urgent
-  neighbor: a request follows an urgent one as round robin, and a request
-  that follows a round-robin one is urgent if the port then has an urgent
-  neighbor. An urgent pick starts at the first urgent neighbor at or after
-  the port's pointer of cycle t - 1 (else at the first one), and leaves the
-  pointer where it is.
+- A neighbor is urgent in cycle t when its count in cycle t - 1 was three or
+  more. In a slice with an urgent neighbor, every neighbor whose count in
+  cycle t - 1 was two or more pulls its port. A port with such a neighbor
+  makes an urgent pick, except in its round-robin turn. The turns go round
+  the four ports, one port a cycle, so at most one port a cycle picks by its
+  pointer alone. An urgent pick starts at the first pulling neighbor at or
+  after the port's pointer of cycle t - 1 (else at the first one), and leaves
+  the pointer where it is. If that neighbor's copy has been granted since,
+  the pick goes on to the next candidate.
 - A refused round-robin request sets a flag of the port, and the port's next
-  accepted round-robin request clears it. While it is set the port comes
-  first at every slice and makes no urgent request.
+  accepted round-robin request clears it. While it is set the port makes no
+  urgent request. A port refused at two round-robin requests in a row is
+  starved until the next accepted one.
+- The slice step orders the ports that picked it by four flags, then by its
+  pointer. Starved ports come first. Then come ports that have no candidate
+  in another slice in this cycle, because a port refused with one retries
+  there, then ports whose flag of the refusal is set, then ports with a
+  neighbor in the slice that was urgent at the last edge, so that the slice
+  drains its fullest queues.
+
+The urgent, turn and starved terms come from registers loaded at the edge that
+starts cycle t. The candidate term comes from this cycle's counts, as the
+requests do, and meets them at the slice step's order. A flag of neighbors
+with a copy left from the last cycle, which stays off the count path, was
+tried in its place. It misses a port's copy that arrived at the last edge, so
+a port whose only other copy is new can win a lane that a port with nothing
+else needed, and rotations drawn at random then missed 99 % about seven
+times as often (``runs/copy-rate-mend.rst``).
 
 A port's pointer moves past its neighbor only when the slice accepts a
 round-robin pick. A retry leaves it on the refused pick, and a slice's
@@ -330,18 +345,17 @@ while it has a pending neighbor. We derive B from the pointers and the
 slice's queue room, with k the largest number of neighbors that the map gives
 one port:
 
-- A round-robin pick that a slice refused is accepted at its third request
-  at the latest. From its second request the port comes first, so only
-  first ports stand before it. When it is refused again, the slice's
-  pointer moves past the second of the two first ports that were accepted,
-  and both then stand behind it, so at most one first port stands before it
-  at its third request.
+- A round-robin pick that a slice refused is accepted at its fourth request
+  at the latest. At its third request the port is starved, and only starved
+  ports stand before it. When it is refused there, the two starved ports
+  accepted before it are no longer starved at its fourth request, and at
+  most one other port can be, so at most one port stands before it.
 - Between two accepted round-robin picks the pick changes only to neighbors
-  closer to the pointer, at most k - 1 times, and at most one urgent request
-  comes in between. So an accepted round-robin pick takes at most 3k + 1
-  requests, and a neighbor with a copy pending is granted within
-  R = k (3k + 1) cycles, since each accepted round-robin pick moves the
-  pointer past one neighbor.
+  closer to the pointer, at most k - 1 times. Urgent requests come only
+  before the first refusal, at most three in a row before the port's turn.
+  So an accepted round-robin pick takes at most 4k + 3 requests, and a
+  neighbor with a copy pending is granted within R = k (4k + 3) cycles,
+  since each accepted round-robin pick moves the pointer past one neighbor.
 - A queue therefore loses an entry at least every R cycles while it holds
   one. The receive FIFO's head pops once every count is at most 2 (the rule
   with two lookups in the head and two in stage 3), so a pop waits at most 4R
@@ -354,7 +368,7 @@ one port:
   ahead, and leaves the builder within six cycles of its grant.
 
 That gives 9 x (4R + 2) + 6R + 6 = 42R + 24 cycles, and with k at least 3 at
-most B = 144 k². The default map gives k = N, so B is 1,296, 2,304 and 3,600
+most B = 216 k². The default map gives k = N, so B is 1,944, 3,456 and 5,400
 cycles at N = 3, 4 and 5. A map that gives one port every neighbor makes k =
 4N.
 

@@ -19,7 +19,7 @@ module bre_xbar
 );
 
   localparam int LANES = SLICES * 2;
-  localparam int URGENT = 4;  // a queue this full nearly stops its slice's receive FIFO
+  localparam int URGENT = 3;  // one below the intake's single-lookup fill
 
   // REGISTERS
   logic [2*NEIGHBORS-1:0]   grant_q;                   // for the pending counts, kept beside the allocator
@@ -35,9 +35,9 @@ module bre_xbar
   logic [PORTS-1:0]         urgent_pick_q;             // the port's pick starts at an urgent neighbor
   logic [NEIGHBORS-1:0]     urgent_start_q [PORTS];    // thermometer from the port's next urgent neighbor
   logic [PORTS-1:0]         refused_q;                 // the port's last round-robin pick was refused
-  logic [PORTS-1:0]         urgent_turn_q;             // and its next pick may be urgent
-  logic [NEIGHBORS-1:0]     held_one_q;                // one copy or more left after the last grant
-  logic [NEIGHBORS-1:0]     held_two_q;                // two or more
+  logic [PORTS-1:0]         starved_q;                 // and the one before it
+  logic [PORTS-1:0]         turn_q;                    // one-hot, the port whose pick is round robin
+  logic [NEIGHBORS-1:0]     urgent_q;                  // queue held URGENT copies or more at the last edge
 
   // NEIGHBOR-TO-PORT MAP
   logic map_clk;
@@ -97,28 +97,35 @@ module bre_xbar
     end
   end
 
-  // URGENT NEIGHBORS
-  // A neighbor is urgent when its queue holds URGENT copies or more, since one more lookup then
-  // stops its slice's receive FIFO. A port with an urgent neighbor makes every other pick there,
-  // and such a pick leaves the port pointer where it is. A port whose last round-robin pick was
-  // refused asks for it again first. The pick starts at the first urgent neighbor at or after
-  // the port pointer, else at the first one, and that neighbor is still pending in the next
-  // cycle, since a queue loses at most one copy a cycle.
+  // URGENT PICKS
+  // A queue is urgent when it holds URGENT copies or more, and a slice with an urgent queue has
+  // no lane to spare: traffic that asks it for two copies a lookup drains nothing later. Every
+  // port with two copies or more in such a slice picks there in three cycles of four, and the
+  // ports take their round-robin turns one at a time, so that at most one port a cycle looks
+  // elsewhere. A port whose last round-robin pick was refused asks for it again first. An urgent
+  // pick starts at the port's first such neighbor at or after the pointer, else at the first
+  // one, and leaves the pointer where it is. Should that copy have gone meanwhile, the pick
+  // takes the next candidate.
   logic [NEIGHBORS-1:0] urgent_next;
+  logic [NEIGHBORS-1:0] pull_next;    // two copies or more in a slice with an urgent queue
   logic [NEIGHBORS-1:0] urgent_start_next [PORTS];
 
   for (genvar i = 0; i < NEIGHBORS; i++) begin : g_urgent
     assign urgent_next[i] = req_count[i*COUNT_W +: COUNT_W] >= COUNT_W'(URGENT);
   end
 
+  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_pull
+    assign pull_next[i] = count_many[i] & |urgent_next[(i/N)*N +: N];
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_urgent_start
-    logic [NEIGHBORS-1:0] on_port_urgent;
-    logic [NEIGHBORS-1:0] upper_urgent;
+    logic [NEIGHBORS-1:0] on_port_pull;
+    logic [NEIGHBORS-1:0] upper_pull;
     logic [NEIGHBORS-1:0] first_from;
 
-    assign on_port_urgent = on_port[p] & urgent_next;
-    assign upper_urgent = on_port_urgent & port_pointer_q[p];
-    assign first_from = |upper_urgent ? upper_urgent : on_port_urgent;
+    assign on_port_pull = on_port[p] & pull_next;
+    assign upper_pull = on_port_pull & port_pointer_q[p];
+    assign first_from = |upper_pull ? upper_pull : on_port_pull;
 
     for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor
       assign urgent_start_next[p][i] = |(first_from & NEIGHBORS'((2 << i) - 1));
@@ -127,38 +134,14 @@ module bre_xbar
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      urgent_q <= '0;
       for (int p = 0; p < PORTS; p++) begin
         urgent_start_q[p] <= '0;
       end
     end else begin
+      urgent_q <= urgent_next;
       for (int p = 0; p < PORTS; p++) begin
         urgent_start_q[p] <= urgent_start_next[p];
-      end
-    end
-  end
-
-  // HELD COPIES
-  // A neighbor holds a copy to grant in this cycle when the count of the last cycle, less the
-  // grants of the last edge and this one, stays at one or more. Counts only grow otherwise.
-  logic [NEIGHBORS-1:0] held;
-
-  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_held
-    logic [COUNT_W-1:0] count;
-    logic               one_next;
-    logic               two_next;
-
-    assign count = req_count[i*COUNT_W +: COUNT_W];
-    assign one_next = granted[i] ? count_many[i] : count_many[i] | count_one[i];
-    assign two_next = granted[i] ? count >= COUNT_W'(3) : count_many[i];
-    assign held[i] = granted[i] ? held_two_q[i] : held_one_q[i];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        held_one_q[i] <= 1'b0;
-        held_two_q[i] <= 1'b0;
-      end else begin
-        held_one_q[i] <= one_next;
-        held_two_q[i] <= two_next;
       end
     end
   end
@@ -213,45 +196,52 @@ module bre_xbar
 
   // SLICE STEP
   // A port is accepted on lane 0 when no requesting port comes before it in the slice's order
-  // and on lane 1 when exactly one does. Ports with no held candidate in another slice come
-  // first, in pointer order, because a port refused with one still retries there. A port whose
-  // last round-robin pick was refused comes first too, so that it takes its turn. The order
-  // terms come from registers alone.
+  // and on lane 1 when exactly one does. The order ranks ports by four flags, then by the
+  // slice pointer:
+  // - starved: its round-robin pick was refused at its last two requests, so that it gets its
+  //   turn even against ports that would idle;
+  // - alone: it has no candidate in another slice, because a port refused with one retries
+  //   there;
+  // - refused: its last round-robin pick was refused;
+  // - urgent here: one of its neighbors in the slice was urgent at the last edge, so that a
+  //   slice with no spare lane drains its fullest queues.
   logic [SLICES-1:0][PORTS-1:0] accept_first;
   logic [SLICES-1:0][PORTS-1:0] accept_second;
   logic [SLICES-1:0][PORTS-1:0] accept_any;
   logic [SLICES-1:0][PORTS-1:0] refuse;
   logic [SLICES-1:0]            refused;         // a port lost at the slice
   logic [PORTS-1:0]             slice_pointer_next [SLICES];
-  logic [SLICES-1:0][PORTS-1:0] first;           // port p comes first at slice s
+  logic [SLICES-1:0][PORTS-1:0] alone;           // port p has candidates in slice s only
+  logic [3:0]                   rank [SLICES][PORTS];
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_first
-    logic [SLICES-1:0] held_in;
-
+  for (genvar p = 0; p < PORTS; p++) begin : g_rank
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
-      assign held_in[s] = |(on_port[p][s*N +: N] & held[s*N +: N]);
-      assign first[s][p] = refused_q[p] | ~|(held_in & ~SLICES'(1 << s));
+      assign alone[s][p] = ~|(candidate[p] & ~SLICES'(1 << s));
+      assign rank[s][p] = {starved_q[p], alone[s][p], refused_q[p], |(on_port[p][s*N +: N] & urgent_q[s*N +: N])};
     end
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_accept
     for (genvar p = 0; p < PORTS; p++) begin : g_port
-      logic [PORTS-1:0] order;  // ports served before port p
-      logic [PORTS-1:0] ahead;  // requesting ports served before port p
+      logic [PORTS-1:0] pointer_order;  // ports before port p in pointer order
+      logic [PORTS-1:0] order;          // ports served before port p
+      logic [PORTS-1:0] ahead;          // requesting ports served before port p
       logic             some_ahead;
       logic             two_ahead;
 
       for (genvar a = 0; a < PORTS; a++) begin : g_other
         if (a < p) begin : g_lower
-          assign order[a] = slice_pointer_q[s][a] | ~slice_pointer_q[s][p];
+          assign pointer_order[a] = slice_pointer_q[s][a] | ~slice_pointer_q[s][p];
         end else if (a > p) begin : g_higher
-          assign order[a] = slice_pointer_q[s][a] & ~slice_pointer_q[s][p];
+          assign pointer_order[a] = slice_pointer_q[s][a] & ~slice_pointer_q[s][p];
         end else begin : g_self
-          assign order[a] = 1'b0;
+          assign pointer_order[a] = 1'b0;
         end
+
+        assign order[a] = rank[s][a] > rank[s][p] || (rank[s][a] == rank[s][p] && pointer_order[a]);
       end
 
-      assign ahead = request[s] & (first[s][p] ? first[s] & order : first[s] | order);
+      assign ahead = request[s] & order;
 
       always_comb begin
         two_ahead = 1'b0;
@@ -330,8 +320,9 @@ module bre_xbar
   logic [2*NEIGHBORS-1:0] grant_next;
   logic [PORTS-1:0]       pick_accepted;  // moves the port pointer unless the pick was urgent
   logic [PORTS-1:0]       asked;
-  logic [PORTS-1:0]       urgent_turn_next;
+  logic [PORTS-1:0]       turn_next;
   logic [PORTS-1:0]       refused_next;
+  logic [PORTS-1:0]       starved_next;
   logic [PORTS-1:0]       accepted;       // takes a builder credit
   logic [LANES-1:0]       select_next [PORTS];
 
@@ -340,9 +331,11 @@ module bre_xbar
     assign grant_next[2*i+1] = |(choice[i] & (accept_second[i/N] | retry_second[i/N]));
   end
 
+  assign turn_next = {turn_q[PORTS-2:0], turn_q[PORTS-1]};
+
   for (genvar p = 0; p < PORTS; p++) begin : g_turn
-    assign urgent_turn_next[p] = asked[p] ? ~urgent_pick_q[p] : urgent_turn_q[p];
     assign refused_next[p] = asked[p] ? refused_port[p] & ~urgent_pick_q[p] : refused_q[p];
+    assign starved_next[p] = asked[p] ? refused_port[p] & ~urgent_pick_q[p] & refused_q[p] : starved_q[p];
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_select
@@ -370,13 +363,14 @@ module bre_xbar
     if (!rst_n) begin
       grant_q <= '0;
       grant_out_q <= '0;
+      turn_q <= PORTS'(1);
       for (int p = 0; p < PORTS; p++) begin
         port_pointer_q[p] <= '1;
-        urgent_turn_q[p] <= 1'b1;
         urgent_pick_q[p] <= 1'b0;
         select_q[p] <= '0;
         select_delay_q[p] <= '0;
         refused_q[p] <= 1'b0;
+        starved_q[p] <= 1'b0;
       end
       for (int s = 0; s < SLICES; s++) begin
         slice_pointer_q[s] <= '1;
@@ -384,13 +378,14 @@ module bre_xbar
     end else begin
       grant_q <= grant_next;
       grant_out_q <= grant_next;
+      turn_q <= turn_next;
       for (int p = 0; p < PORTS; p++) begin
         if (pick_accepted[p] && !urgent_pick_q[p]) begin
           port_pointer_q[p] <= pointer_next[p];
         end
-        urgent_turn_q[p] <= urgent_turn_next[p];
         refused_q[p] <= refused_next[p];
-        urgent_pick_q[p] <= urgent_turn_next[p] & ~refused_next[p] & |(on_port[p] & urgent_next);
+        starved_q[p] <= starved_next[p];
+        urgent_pick_q[p] <= ~turn_next[p] & ~refused_next[p] & |(on_port[p] & pull_next);
         select_q[p] <= select_next[p];
         select_delay_q[p] <= select_q[p];
       end

@@ -147,9 +147,7 @@ endmodule
 // other ports may have picked, so each return lane of a slice is checked for
 // a single grant, and every grant must take one builder credit. Builder
 // credits are a thermometer code of 0 to BUILDER_DEPTH credits. The map is
-// written only while no copy is pending or granted. A neighbor is held when
-// its count of the last cycle, less the grants of the last cycle and this
-// one, is at least one.
+// written only while no copy is pending or granted.
 module bre_xbar_invariants
   import bre_pkg::*;
 (
@@ -161,15 +159,11 @@ module bre_xbar_invariants
   input logic [PORTS-1:0]            accepted,
   input logic [PORTS-1:0]            transfer,
   input logic [BUILDER_DEPTH-1:0]    credit_q [PORTS],
-  input logic                        map_write,
-  input logic [NEIGHBORS-1:0]        held
+  input logic                        map_write
 );
 
   string scope;
   int reset_edges = 0;
-  bit last_known = 0;
-  logic [SLICES*N*COUNT_W-1:0] count_last;
-  logic [2*NEIGHBORS-1:0] grant_last;
 
   initial scope = $sformatf("%m");
 
@@ -182,7 +176,6 @@ module bre_xbar_invariants
     if (rst_n === 1'b0) begin
       if (reset_edges < 2)
         reset_edges++;
-      last_known = 0;
     end else if (rst_n === 1'b1 && reset_edges == 2) begin
       for (int i = 0; i < NEIGHBORS; i++) begin
         count = int'(req_count[i*COUNT_W +: COUNT_W]);
@@ -215,19 +208,6 @@ module bre_xbar_invariants
                                   $sformatf("%0d grants against %0d builder credits taken",
                                             $countones(grant_next), $countones(accepted)));
 
-      if (last_known)
-        for (int i = 0; i < NEIGHBORS; i++) begin
-          count = int'(count_last[i*COUNT_W +: COUNT_W]) - int'(grant_last[2*i] | grant_last[2*i+1])
-                - int'(grant_q[2*i] | grant_q[2*i+1]);
-          if (held[i] !== (count >= 1))
-            bre_invariant_pkg::failed("allocator_held", scope,
-                                      $sformatf("neighbor %0d held %b, expected %b (count of the last cycle %0d)",
-                                                i, held[i], count >= 1, count_last[i*COUNT_W +: COUNT_W]));
-        end
-      count_last = req_count;
-      grant_last = grant_q;
-      last_known = 1;
-
       if (map_write && (req_count != '0 || grant_q != '0))
         bre_invariant_pkg::failed("map_write", scope, "neighbor map written while copies are pending or granted");
 
@@ -245,7 +225,6 @@ module bre_xbar_invariants
       end
     end else begin
       reset_edges = 0;
-      last_known = 0;
     end
   end
 
@@ -324,8 +303,7 @@ bind bre_xbar bre_xbar_invariants u_invariants (
   .accepted   (accepted),
   .transfer   (transfer),
   .credit_q   (credit_q),
-  .map_write  (map_write),
-  .held       (held)
+  .map_write  (map_write)
 );
 
 bind bre_copy_builder bre_builder_invariants u_invariants (
