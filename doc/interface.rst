@@ -150,12 +150,13 @@ Throughput and latency
    * - lookups per cycle
      - 2
      - the two oldest waiting descriptors have sets of different parity, and
-       no neighbor has more than two copies made and not yet granted
+       no neighbor queue holds more than two copies
    * - lookups per cycle
      - 1
-     - the two oldest have sets of equal parity, or a neighbor has four
-       copies or more made and not yet granted; more copies on one neighbor
-       hold the intake back further
+     - the two oldest have sets of equal parity, or a neighbor queue held
+       four copies or more at the last edge; more copies on one neighbor
+       hold the intake back further, and with three the rate lies between
+       the two rows
    * - copies per cycle
      - 4
      - sustained, while every port is ready and has copies pending in at least
@@ -184,9 +185,9 @@ Ordering
 
 Port allocation is fair. When more copies are pending than a port or a slice can
 take, no requester waits for ever. While every port is ready in every cycle
-and no map write waits, a pending copy is transferred within B = 216 k²
+and no map write waits, a pending copy is transferred within B = 294k + 24
 cycles after its first-copy latency, where k is the largest number of
-neighbors that the map gives one port (B = 3,456 at N = 4 with the default
+neighbors that the map gives one port (B = 1,200 at N = 4 with the default
 map). A port that its slice refuses
 asks its next slice with a copy pending for it in the same cycle, so it idles
 only where no slice with a copy for it has a return lane left. The retry
@@ -462,8 +463,8 @@ Requests that meet
    * - copies of several neighbors for one port
      - in any order; each pending copy leaves within the bound B below
    * - more than two ports want one slice's copies
-     - two are served and the others wait; a refused port is served there
-       at its fourth request at the latest
+     - two are served and the others wait, each pending copy within the
+       bound B below
    * - map write while copies are pending
      - waits until the engine is empty, then moves the neighbor
    * - map write and mask write

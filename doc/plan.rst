@@ -299,33 +299,38 @@ So the port step sends ports to the slices with full queues, and the slice
 step puts first the ports that cannot go elsewhere:
 
 - A neighbor is urgent in cycle t when its count in cycle t - 1 was three or
-  more. In a slice with an urgent neighbor, every neighbor whose count in
-  cycle t - 1 was two or more pulls its port. A port with such a neighbor
-  makes an urgent pick, except in its round-robin turn. The turns go round
-  the four ports, one port a cycle, so at most one port a cycle picks by its
-  pointer alone. An urgent pick starts at the first pulling neighbor at or
-  after the port's pointer of cycle t - 1 (else at the first one), and leaves
-  the pointer where it is. If that neighbor's copy has been granted since,
-  the pick goes on to the next candidate.
-- A refused round-robin request sets a flag of the port, and the port's next
-  accepted round-robin request clears it. While it is set the port makes no
-  urgent request. A port refused at two round-robin requests in a row is
-  starved until the next accepted one.
+  more. A neighbor pulls its port in cycle t when its count in cycle t - 1
+  was two or more and its slice has an urgent neighbor in cycle t.
+- The ports take turns, one port a cycle in the order 0, 1, 2, 3. A port's
+  round-robin request is due in its turn, and a turn that passes while the
+  port does not ask stays due until the port's next request. A port with a
+  pulling neighbor makes an urgent request unless its round-robin request
+  is due or its refusal flag (below) is set, so it makes at most three
+  urgent requests in a row. An urgent pick starts at the first pulling
+  neighbor at or after the port's pointer of cycle t - 1 (else at the first
+  one), and leaves the pointer where it is. If that neighbor's copy has been
+  granted since, the pick takes the next candidate in neighbor order, in
+  any slice.
+- A refused round-robin request sets the port's refusal flag, and the port's
+  next accepted round-robin request clears it. A port refused at two
+  round-robin requests in a row is starved until one of its round-robin
+  requests is accepted; a retry clears neither flag.
 - The slice step orders the ports that picked it by four flags, then by its
   pointer. Starved ports come first. Then come ports that have no candidate
   in another slice in this cycle, because a port refused with one retries
-  there, then ports whose flag of the refusal is set, then ports with a
-  neighbor in the slice that was urgent at the last edge, so that the slice
-  drains its fullest queues.
+  there, then ports whose refusal flag is set, then ports with a neighbor in
+  the slice that is urgent in cycle t, so that the slice drains its fullest
+  queues.
 
-The urgent, turn and starved terms come from registers loaded at the edge that
-starts cycle t. The candidate term comes from this cycle's counts, as the
-requests do, and meets them at the slice step's order. A flag of neighbors
-with a copy left from the last cycle, which stays off the count path, was
-tried in its place. It misses a port's copy that arrived at the last edge, so
-a port whose only other copy is new can win a lane that a port with nothing
-else needed, and rotations drawn at random then missed 99 % about seven
-times as often (``runs/copy-rate-mend.rst``).
+The urgent, pull, turn, refusal and starved terms come from registers loaded
+at the edge that starts cycle t. The candidate term comes from this cycle's
+counts, as the requests do, and meets them at the slice step's order. A
+flag of neighbors with a copy left from the last cycle, which stays off the
+count path, was tried in its place. It misses a port's copy that arrived at
+the last edge, so a port whose only other copy is new can win a lane that a
+port with nothing else needed. Rotations drawn at random then missed 99 % in
+26 of 2,160 draws, against 4 with the candidate term in the same order
+(``runs/copy-rate-mend.rst``).
 
 A port's pointer moves past its neighbor only when the slice accepts a
 round-robin pick. A retry leaves it on the refused pick, and a slice's
@@ -345,17 +350,18 @@ while it has a pending neighbor. We derive B from the pointers and the
 slice's queue room, with k the largest number of neighbors that the map gives
 one port:
 
-- A round-robin pick that a slice refused is accepted at its fourth request
-  at the latest. At its third request the port is starved, and only starved
-  ports stand before it. When it is refused there, the two starved ports
-  accepted before it are no longer starved at its fourth request, and at
-  most one other port can be, so at most one port stands before it.
-- Between two accepted round-robin picks the pick changes only to neighbors
-  closer to the pointer, at most k - 1 times. Urgent requests come only
-  before the first refusal, at most three in a row before the port's turn.
-  So an accepted round-robin pick takes at most 4k + 3 requests, and a
-  neighbor with a copy pending is granted within R = k (4k + 3) cycles,
-  since each accepted round-robin pick moves the pointer past one neighbor.
+- After a refused round-robin request, one of the port's round-robin
+  requests is accepted by its fourth round-robin request at the latest. The
+  pick may change in between, but the flags belong to the port. At the
+  third the port is starved, and only starved ports stand before it. When
+  it is refused there, the two starved ports accepted before it are no
+  longer starved at its fourth, and at most one other port can be, so at
+  most one port stands before it.
+- Urgent requests come only while the refusal flag is clear, at most three
+  in a row. So a port makes at most seven requests from one accepted
+  round-robin request to the next. Each moves the pointer past the neighbor
+  it took, and a pending neighbor has at most k - 1 neighbors of its port
+  before it in pointer order, so it is granted within R = 7k cycles.
 - A queue therefore loses an entry at least every R cycles while it holds
   one. The receive FIFO's head pops once every count is at most 2 (the rule
   with two lookups in the head and two in stage 3), so a pop waits at most 4R
@@ -367,9 +373,9 @@ one port:
   Its copy then lands in its neighbor's queue with at most five entries
   ahead, and leaves the builder within six cycles of its grant.
 
-That gives 9 x (4R + 2) + 6R + 6 = 42R + 24 cycles, and with k at least 3 at
-most B = 216 k². The default map gives k = N, so B is 1,944, 3,456 and 5,400
-cycles at N = 3, 4 and 5. A map that gives one port every neighbor makes k =
+That gives 9 x (4R + 2) + 6R + 6 = 42R + 24 cycles, so B = 294k + 24. The
+default map gives k = N, so B is 906, 1,200 and 1,494 cycles at N = 3, 4
+and 5. A map that gives one port every neighbor makes k =
 4N.
 
 The grant register holds a bit per neighbor and lane. The same edge registers,
@@ -513,13 +519,15 @@ the pin edge, and the allocator needs about 480 ps between them and its grant
 register, so the slice gets only the clock-to-output and its output buffer
 (about 260 ps). The second chance lengthens that path by the refusal, the
 retry's lane choice and the credit select, 29 to 33 two-input gate levels at
-N = 4 against 26 before, about 44 ps in a unit synthesis. The held, urgent and
-refused terms of the copy-rate rules (Port allocation) reach the path only as
-masks and order terms formed from registers, and the counts feed them only
-into registers. On the main build at commit 6931f59 the allocator's worst
-path at SS came to +87.8 ps at placement, +64.5 ps on global routes after
-repair and +40.0 ps after the routed ECO stage on extracted wires, where it
-is the top's worst (``runs/copy-rate-mend.rst``).
+N = 4 against 26 before, about 44 ps in a unit synthesis. Of the copy-rate
+rules (Port allocation) only the alone term of the slice order lies on the
+path, beside the requests. The pull, turn, refused, starved and urgent terms
+reach it as masks and order terms formed from registers, and the counts feed
+them only into registers. On the main build at commit 3d88f68 the
+allocator's worst path at SS came to +43.7 ps at placement, +15.4 ps on
+global routes after repair and +1.8 ps after the routed ECO stage on
+extracted wires, where it is the top's worst, and the sign-off reads +6.6 ps
+(``runs/copy-rate-mend.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -932,10 +940,10 @@ timing with its own reason, and none of them was taken to reach a size.
      - 29,553
      - 25,468
      - 143,680
-   * - copy-rate rules in intake and allocator (6931f59)
+   * - copy-rate rules in intake and allocator (3d88f68)
      - 29,553
-     - 26,223
-     - 144,435
+     - 26,334
+     - 144,546
 
 The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
 four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
@@ -945,10 +953,10 @@ at their pins (dfd8cdb). The stage pointer's copies added 20 flops and their sel
 buffers (4716ac3); the top's synthesis on that commit gave 24,973 cells for
 the same spine RTL, 156 fewer than before. The allocator's second chance added
 440 cells to the top (2bd9841), the reset fixes 55 (84fa4f8) and the copy-rate
-rules 755, mostly their registers and the urgent start masks (6931f59). The
-requirements give 118,000 as an estimate and accept N from 3 to 5 once trial
-synthesis gives the area, so the design keeps N = 4 at 144,435 cells, 1.22
-times the estimate.
+rules 866, mostly their registers, the urgent start masks and the slice
+order (3d88f68). The requirements give 118,000 as an estimate and accept N
+from 3 to 5 once trial synthesis gives the area, so the design keeps N = 4
+at 144,546 cells, 1.22 times the estimate.
 
 RTL freeze
 ----------
@@ -971,8 +979,8 @@ patched on its routed layout.
 
 Release 1.3 changes the spine's reset and command answer (design review, S1
 and S3), and release 1.4 its intake and allocator for the copy rate under
-load (design review, S2, and ``+test=rotation_rate``, which fails on the
-allocator of release 1.3). Both stay in the top's own logic, and the top is
+load (design review, S2, and ``+test=rotation_rate``, ``+test=slice_rotation``
+and ``+test=random_rotations``, which fail on the allocator of release 1.3). Both stay in the top's own logic, and the top is
 implemented again in the same way each time.
 
 .. list-table::

@@ -19,7 +19,7 @@ module bre_xbar
 );
 
   localparam int LANES = SLICES * 2;
-  localparam int URGENT = 3;  // one below the intake's single-lookup fill
+  localparam int URGENT = 3;  // one below the fill at which intake issues single lookups
 
   // REGISTERS
   logic [2*NEIGHBORS-1:0]   grant_q;                   // for the pending counts, kept beside the allocator
@@ -32,11 +32,12 @@ module bre_xbar
   logic                     credit_loaded_q;
   logic [LANES-1:0]         select_q [PORTS];          // one-hot slice and lane of the grant
   logic [LANES-1:0]         select_delay_q [PORTS];    // the same, while the lane holds the copy
-  logic [PORTS-1:0]         urgent_pick_q;             // the port's pick starts at an urgent neighbor
-  logic [NEIGHBORS-1:0]     urgent_start_q [PORTS];    // thermometer from the port's next urgent neighbor
+  logic [PORTS-1:0]         urgent_pick_q;             // the port's pick starts at a pulling neighbor
+  logic [NEIGHBORS-1:0]     urgent_start_q [PORTS];    // thermometer from the port's next pulling neighbor
   logic [PORTS-1:0]         refused_q;                 // the port's last round-robin pick was refused
   logic [PORTS-1:0]         starved_q;                 // and the one before it
-  logic [PORTS-1:0]         turn_q;                    // one-hot, the port whose pick is round robin
+  logic [PORTS-1:0]         turn_q;                    // one-hot, the port whose turn it is
+  logic [PORTS-1:0]         due_q;                     // its turn passed while it did not ask
   logic [NEIGHBORS-1:0]     urgent_q;                  // queue held URGENT copies or more at the last edge
 
   // NEIGHBOR-TO-PORT MAP
@@ -78,7 +79,7 @@ module bre_xbar
   // PORT MASKS FROM REGISTERS
   // Each mask comes in two forms, with and without the neighbors granted at the last edge, so
   // that the late count only selects between them. The upper masks start at the port pointer,
-  // or for an urgent pick at the port's urgent neighbor.
+  // or for an urgent pick at the port's pulling neighbor.
   logic [NEIGHBORS-1:0] on_port [PORTS];               // mapped to the port
   logic [NEIGHBORS-1:0] eligible [PORTS];              // mapped to the port, which has a credit
   logic [NEIGHBORS-1:0] eligible_upper [PORTS];        // and at or after the pick's start
@@ -98,14 +99,16 @@ module bre_xbar
   end
 
   // URGENT PICKS
-  // A queue is urgent when it holds URGENT copies or more, and a slice with an urgent queue has
-  // no lane to spare: traffic that asks it for two copies a lookup drains nothing later. Every
-  // port with two copies or more in such a slice picks there in three cycles of four, and the
-  // ports take their round-robin turns one at a time, so that at most one port a cycle looks
-  // elsewhere. A port whose last round-robin pick was refused asks for it again first. An urgent
-  // pick starts at the port's first such neighbor at or after the pointer, else at the first
-  // one, and leaves the pointer where it is. Should that copy have gone meanwhile, the pick
-  // takes the next candidate.
+  // A queue is urgent when it holds URGENT copies or more. A slice with an urgent queue has no
+  // lane to spare when the traffic asks it for two copies a lookup, so every neighbor there
+  // with two copies or more pulls its port. A port with a pulling neighbor makes an urgent
+  // pick unless its round-robin pick is due. Turns go round the ports one a cycle, and a turn
+  // that passes while the port does not ask stays due until its next request, so no port makes
+  // more than three urgent requests in a row. A port whose last round-robin pick was refused
+  // makes no urgent pick. An urgent pick starts at the port's first pulling neighbor at or
+  // after the pointer, else at the first one, and leaves the pointer where it is. Should that
+  // copy have been granted meanwhile, the pick takes the next candidate in neighbor order, in
+  // any slice.
   logic [NEIGHBORS-1:0] urgent_next;
   logic [NEIGHBORS-1:0] pull_next;    // two copies or more in a slice with an urgent queue
   logic [NEIGHBORS-1:0] urgent_start_next [PORTS];
@@ -212,18 +215,19 @@ module bre_xbar
   logic [SLICES-1:0]            refused;         // a port lost at the slice
   logic [PORTS-1:0]             slice_pointer_next [SLICES];
   logic [SLICES-1:0][PORTS-1:0] alone;           // port p has candidates in slice s only
-  logic [3:0]                   rank [SLICES][PORTS];
+  logic [1:0]                   rank [SLICES][PORTS];  // refused and urgent here
 
   for (genvar p = 0; p < PORTS; p++) begin : g_rank
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       assign alone[s][p] = ~|(candidate[p] & ~SLICES'(1 << s));
-      assign rank[s][p] = {starved_q[p], alone[s][p], refused_q[p], |(on_port[p][s*N +: N] & urgent_q[s*N +: N])};
+      assign rank[s][p] = {refused_q[p], |(on_port[p][s*N +: N] & urgent_q[s*N +: N])};
     end
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_accept
     for (genvar p = 0; p < PORTS; p++) begin : g_port
       logic [PORTS-1:0] pointer_order;  // ports before port p in pointer order
+      logic [PORTS-1:0] flag_order;     // by the refusal and urgent flags, then the pointer
       logic [PORTS-1:0] order;          // ports served before port p
       logic [PORTS-1:0] ahead;          // requesting ports served before port p
       logic             some_ahead;
@@ -238,7 +242,11 @@ module bre_xbar
           assign pointer_order[a] = 1'b0;
         end
 
-        assign order[a] = rank[s][a] > rank[s][p] || (rank[s][a] == rank[s][p] && pointer_order[a]);
+        // Only the alone flags come from this cycle's counts, so they select last.
+        assign flag_order[a] = rank[s][a] > rank[s][p] || (rank[s][a] == rank[s][p] && pointer_order[a]);
+        assign order[a] = (starved_q[a] & ~starved_q[p])
+                        | (~(starved_q[a] ^ starved_q[p])
+                           & (alone[s][p] ? alone[s][a] & flag_order[a] : alone[s][a] | flag_order[a]));
       end
 
       assign ahead = request[s] & order;
@@ -321,6 +329,7 @@ module bre_xbar
   logic [PORTS-1:0]       pick_accepted;  // moves the port pointer unless the pick was urgent
   logic [PORTS-1:0]       asked;
   logic [PORTS-1:0]       turn_next;
+  logic [PORTS-1:0]       due_next;
   logic [PORTS-1:0]       refused_next;
   logic [PORTS-1:0]       starved_next;
   logic [PORTS-1:0]       accepted;       // takes a builder credit
@@ -334,6 +343,7 @@ module bre_xbar
   assign turn_next = {turn_q[PORTS-2:0], turn_q[PORTS-1]};
 
   for (genvar p = 0; p < PORTS; p++) begin : g_turn
+    assign due_next[p] = (turn_q[p] | due_q[p]) & ~asked[p];
     assign refused_next[p] = asked[p] ? refused_port[p] & ~urgent_pick_q[p] : refused_q[p];
     assign starved_next[p] = asked[p] ? refused_port[p] & ~urgent_pick_q[p] & refused_q[p] : starved_q[p];
   end
@@ -345,8 +355,8 @@ module bre_xbar
     end
 
     // A port requests at most one slice and retries at most one other. A retry leaves the
-    // port pointer on the refused pick, so the port asks for it again at once, and it then
-    // comes first at that slice.
+    // port pointer on the refused pick, so the port asks for it again at once, with its
+    // refusal flag set.
     always_comb begin
       pick_accepted[p] = 1'b0;
       asked[p] = 1'b0;
@@ -364,6 +374,7 @@ module bre_xbar
       grant_q <= '0;
       grant_out_q <= '0;
       turn_q <= PORTS'(1);
+      due_q <= '0;
       for (int p = 0; p < PORTS; p++) begin
         port_pointer_q[p] <= '1;
         urgent_pick_q[p] <= 1'b0;
@@ -379,13 +390,14 @@ module bre_xbar
       grant_q <= grant_next;
       grant_out_q <= grant_next;
       turn_q <= turn_next;
+      due_q <= due_next;
       for (int p = 0; p < PORTS; p++) begin
         if (pick_accepted[p] && !urgent_pick_q[p]) begin
           port_pointer_q[p] <= pointer_next[p];
         end
         refused_q[p] <= refused_next[p];
         starved_q[p] <= starved_next[p];
-        urgent_pick_q[p] <= ~turn_next[p] & ~refused_next[p] & |(on_port[p] & pull_next);
+        urgent_pick_q[p] <= ~turn_next[p] & ~due_next[p] & ~refused_next[p] & |(on_port[p] & pull_next);
         select_q[p] <= select_next[p];
         select_delay_q[p] <= select_q[p];
       end

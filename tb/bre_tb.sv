@@ -641,6 +641,7 @@ module bre_tb;
 
   // COPY PORT DRIVERS
   int port_ready [PORTS];          // percent of cycles a port is ready
+  int port_gap [PORTS];            // not ready when the cycle count mod 4 is this, unless negative
 
   for (genvar port = 0; port < PORTS; port++) begin : port_driver
     initial begin
@@ -648,7 +649,8 @@ module bre_tb;
       forever begin
         @(posedge clk);
         #(drive_ns);
-        copy_ready[port] = port_ready[port] >= 100 || (port_ready[port] > 0 && chance(port_ready[port]));
+        copy_ready[port] = (port_gap[port] < 0 || cycle % 4 != port_gap[port])
+                         && (port_ready[port] >= 100 || (port_ready[port] > 0 && chance(port_ready[port])));
       end
     end
   end
@@ -2213,6 +2215,16 @@ module bre_tb;
       fairness_probe(3 * N + 1, neighbor_bit(1) | neighbor_bit(N + 1) | neighbor_bit(2 * N + 1), 10);
       default_map();
 
+      // Port step, with the probe's port not ready one cycle in four while
+      // another slice pulls it. Each phase of the gap meets the allocator's
+      // turns at another place, and in one of them the port has no builder
+      // credit in the cycle of its own turn.
+      for (int phase = 0; phase < 4; phase++) begin
+        port_gap[0] = phase;
+        fairness_probe(0, neighbor_bit(elsewhere_on_port(0)), sets[phase % 2]);
+      end
+      port_gap[0] = -1;
+
       // Port step, every neighbor at every place of every port
       worst_probe_wait = 0;
       for (int shift = 0; shift < PORTS; shift++) begin
@@ -2811,6 +2823,7 @@ module bre_tb;
     p_quiet = 1;
     for (int p = 0; p < PORTS; p++) begin
       port_ready[p] = 100;
+      port_gap[p] = -1;
       held_valid[p] = 0;
     end
     lanes_gap(0);
