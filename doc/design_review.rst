@@ -517,13 +517,15 @@ the interface note.
      - major
      - A fixed rotation of hit patterns with neighbors disabled, inside the
        load definition, loads slice 0 to 1.6 copies a lookup: worst port
-       0.936 of its offered cycles.
+       0.936 of its offered cycles. Rotations that ask one slice for two
+       copies in every lookup fall to 0.86 even with the first mend.
      - Intake issues one lookup a beat while a queue holds four copies or
-       more, the slice step puts first the ports with no held copy in
-       another slice, and urgent queues get every other request of their
-       port (plan, Intake and Port allocation).
-     - ``+test=rotation_rate`` and ``disable_patterns`` against 99 % in both
-       ECO bench targets; ``runs/copy-rate-mend.rst``.
+       more. Slices with an urgent queue pull their ports, the ports take
+       round-robin turns one a cycle, and the slice step ranks starved,
+       alone, refused and urgent ports (plan, Intake and Port allocation).
+     - ``+test=rotation_rate``, ``+test=slice_rotation``,
+       ``+test=random_rotations`` and ``disable_patterns`` against 99 %;
+       ``runs/copy-rate-mend.rst``.
    * - S3
      - major
      - A core reset drops a mask write. The result bit is set one ``clk``
@@ -539,9 +541,12 @@ the interface note.
 Copy-rate rules
 ---------------
 
-The change that mends S2 (one-lookup beats, held ports first, urgent picks,
-a new bound B) was reviewed as a change of the architecture, from the
-requirements, the plan and the interface alone.
+The change that mends S2 was reviewed as a change of the architecture twice,
+from the requirements, the plan and the interface: R1 to R6 on its first
+step (one-lookup beats, held ports first, urgent picks on every other
+request), Q1 to Q7 on its second (pulled ports, turns, the ranked order),
+the latter with the RTL and a bench of the allocator alone. The fixes
+stand as the design now is.
 
 .. list-table::
    :header-rows: 1
@@ -559,9 +564,8 @@ requirements, the plan and the interface alone.
        the refused port again in the next, against the interface's rule
        that a loser gets priority over the winner. The bound's step on the
        slice pointer was worded wrongly.
-     - The interface states what holds: a refused port is served there at
-       its third request at the latest, within B. The plan's step is
-       restated.
+     - The interface states that the others wait, each pending copy within
+       B. The plan's step is restated for the port's flags.
      - ``+test=fairness`` (probe with the port busy in another slice, which
        fails without the refused port's priority).
    * - R2
@@ -574,16 +578,16 @@ requirements, the plan and the interface alone.
      - major
      - The rules sit on the count path, the top's worst, and the plan gave
        no timing for them, nor a freeze record or a size row.
-     - Every new term is a register or formed from registers; the plan gives
-       the routed slack, the RTL freeze paragraph and the size row.
-     - ``runs/copy-rate-mend.rst`` (routed ECO stage +40.0 ps);
-       ``runs/release-1.4.rst``.
+     - Every new term but the alone flag is a register or formed from
+       registers; the plan gives the routed slack, the RTL freeze paragraph
+       and the size row.
+     - ``runs/copy-rate-mend.rst``; ``runs/release-1.4.rst``.
    * - R4
      - minor
      - A lookup can have eight beats ahead of it (three single descriptors,
        a mask write, four beats in the receive FIFO), not seven, and a pop
        can come a cycle after its grant: 42R + 24 exceeds 132 k².
-     - B = 144 k² (2,304 cycles at N = 4).
+     - Eight beats in the derivation; B = 294k + 24 since Q3.
      - Derivation only; no bench run measures B.
    * - R5
      - minor
@@ -599,7 +603,67 @@ requirements, the plan and the interface alone.
        phase of the alternation and the end of a refused port's priority
        were not stated, and the lookup-rate rows named queue occupancy
        without saying what it counts.
-     - The plan names the cycles and grant registers of each term, the
-       alternation and the refused flag; the interface counts copies made
-       and not yet granted.
-     - ``allocator_held`` checker in ``make bench`` and its bad case.
+     - The plan names the cycle of each term, the turns and the refusal
+       flag; the held flags are gone. The interface's lookup-rate rows count
+       a queue's copies as intake reads them (Q6).
+     - Reading review.
+   * - Q1
+     - major
+     - The turns moved on every cycle whether or not the port asked. A port
+       not ready one cycle in four, with no builder credit in its turn
+       cycles, made no round-robin request while another slice pulled it,
+       and a copy for its other neighbor waited for ever.
+     - A turn that passes while the port does not ask stays due until its
+       next request, so no port makes more than three urgent requests in a
+       row (plan, Port allocation).
+     - ``+test=fairness``, probe with the port not ready one cycle in four
+       at each phase (six errors on 3d88f68, none now).
+   * - Q2
+     - major
+     - The alone flag of the slice order comes from this cycle's counts and
+       lies on the count path, the top's worst; the plan still said that
+       the order came from registers.
+     - The order is formed from registers and the two alone flags select
+       last; the plan's timing paragraph names the alone flag.
+     - ``runs/copy-rate-mend.rst`` (routed ECO stage +34.0 ps against
+       +21.7 ps with the order formed after the alone flags).
+   * - Q3
+     - minor
+     - A refused pick can be accepted at its fifth request when the pick
+       changes in between, against the plan's step and the interface's
+       row; B = 216 k² held but was loose.
+     - The step is stated for the port's round-robin requests, seven
+       requests at most between accepted ones, R = 7k and B = 294k + 24
+       (1,200 cycles at N = 4). The interface row points to B.
+     - Derivation; the fairness probes stay within their limit of 64
+       cycles.
+   * - Q4
+     - minor
+     - RTL comments and one plan sentence described the design before the
+       change (urgent where the RTL pulls, a retried port first).
+     - Comments and the plan restated.
+     - Reading review.
+   * - Q5
+     - minor
+     - Whether a turn passes when the port does not ask, the cycle of
+       "urgent", where a pick goes when its copy has left, and what clears
+       the starved flag could each be read two ways.
+     - The plan states each once, in the RTL's terms.
+     - Reading review; Q1's probe.
+   * - Q6
+     - minor
+     - The lookup-rate rows counted copies made and not yet granted, where
+       intake reads a queue's occupancy of the last edge, and said nothing
+       of a queue of three.
+     - The rows count a queue's copies as intake reads them, and say that
+       with three the rate lies between the two.
+     - Reading review.
+   * - Q7
+     - minor
+     - The plan's figure for the held variant cited a record without it,
+       random rotations ran in the ECO bench alone, and R6 named a checker
+       that the change deletes.
+     - The run record gives every variant's draws at N = 3, 4 and 5;
+       ``make bench-eco-all`` runs the random rotations at each N; R6
+       restated.
+     - ``runs/copy-rate-mend.rst``.

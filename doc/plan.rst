@@ -520,14 +520,14 @@ register, so the slice gets only the clock-to-output and its output buffer
 (about 260 ps). The second chance lengthens that path by the refusal, the
 retry's lane choice and the credit select, 29 to 33 two-input gate levels at
 N = 4 against 26 before, about 44 ps in a unit synthesis. Of the copy-rate
-rules (Port allocation) only the alone term of the slice order lies on the
-path, beside the requests. The pull, turn, refused, starved and urgent terms
-reach it as masks and order terms formed from registers, and the counts feed
-them only into registers. On the main build at commit 3d88f68 the
-allocator's worst path at SS came to +43.7 ps at placement, +15.4 ps on
-global routes after repair and +1.8 ps after the routed ECO stage on
-extracted wires, where it is the top's worst, and the sign-off reads +6.6 ps
-(``runs/copy-rate-mend.rst``).
+rules (Port allocation) only the alone flags of the slice order lie on the
+path, beside the requests, and they select last among orders formed from
+registers. The pull, turn, refusal, starved and urgent terms reach the path
+as masks and order terms formed from registers, and the counts feed them
+only into registers. On the main build at commit 5cb07cf the allocator's
+worst path at SS came to +50.7 ps at placement, +41.3 ps on global routes
+after repair and +34.0 ps after the routed ECO stage on extracted wires,
+where it is the top's worst (``runs/copy-rate-mend.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -940,10 +940,10 @@ timing with its own reason, and none of them was taken to reach a size.
      - 29,553
      - 25,468
      - 143,680
-   * - copy-rate rules in intake and allocator (3d88f68)
+   * - copy-rate rules in intake and allocator (5cb07cf)
      - 29,553
-     - 26,334
-     - 144,546
+     - 26,293
+     - 144,505
 
 The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
 four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
@@ -953,10 +953,10 @@ at their pins (dfd8cdb). The stage pointer's copies added 20 flops and their sel
 buffers (4716ac3); the top's synthesis on that commit gave 24,973 cells for
 the same spine RTL, 156 fewer than before. The allocator's second chance added
 440 cells to the top (2bd9841), the reset fixes 55 (84fa4f8) and the copy-rate
-rules 866, mostly their registers, the urgent start masks and the slice
-order (3d88f68). The requirements give 118,000 as an estimate and accept N
+rules 825, mostly their registers, the urgent start masks and the slice
+order (5cb07cf). The requirements give 118,000 as an estimate and accept N
 from 3 to 5 once trial synthesis gives the area, so the design keeps N = 4
-at 144,546 cells, 1.22 times the estimate.
+at 144,505 cells, 1.22 times the estimate.
 
 RTL freeze
 ----------
