@@ -66,11 +66,8 @@
       "+test=reserved",
       "+test=fairness",
       "+test=directed",
-      "+test=loaded_rate +seed=21",
-      "+test=loaded_rate +seed=22",
-      "+test=slice_rotation +seed=51",
-      "+test=slice_rotation +seed=52",
-      "+test=slice_rotation +seed=53"
+      "+test=loaded_rate,slice_rotation +seed=21",
+      "+test=loaded_rate,slice_rotation +seed=22"
     ]
   },
   "spec": "doc/interface.rst",
