@@ -581,7 +581,7 @@ stand as the design now is.
      - Every new term but the alone flag is a register or formed from
        registers; the plan gives the routed slack, the RTL freeze paragraph
        and the size row.
-     - ``runs/copy-rate-mend.rst``; ``runs/release-1.4.rst``.
+     - ``runs/copy-rate-mend.rst``.
    * - R4
      - minor
      - A lookup can have eight beats ahead of it (three single descriptors,

@@ -746,7 +746,7 @@ before they were committed.
      - 0
      - 160,105 (die)
      - 84fa4f8, flow 9364f17
-   * - `copy rate: one-lookup beats, held and urgent order <copy-rate-mend.rst>`_
+   * - `copy rate, step one: one-lookup beats, held and urgent order <copy-rate-mend.rst>`_
      - top
      - routed ECO stage on the main build (layout-top)
      - +40.0 (routed ECO stage, extracted); synthesis -4.0 (ideal clocks)
@@ -756,6 +756,26 @@ before they were committed.
      - not run
      - 160,105 (die)
      - 6931f59
+   * - `copy rate, step two: pulled ports, turns, ranked order <copy-rate-mend.rst>`_
+     - top
+     - sign-off (bre_top) on the main build, --only parasitics,slack
+     - +6.6 (sign-off), +1.8 (routed ECO stage)
+     - 0
+     - +12.0 (sign-off)
+     - 0 (M2 to M7)
+     - not run
+     - 160,105 (die)
+     - 3d88f68
+   * - `copy rate, step two with due turns and the order formed from registers <copy-rate-mend.rst>`_
+     - top
+     - routed ECO stage on the main build (layout-top)
+     - +34.0 (routed ECO stage, extracted); +21.7 with the order formed after the alone flags
+     - 0
+     - +13.5
+     - 0 (M2 to M7)
+     - not run
+     - 160,105 (die)
+     - 5cb07cf
    * - `release 1.3, clean make signoff <release-1.3.rst>`_
      - both
      - sign-off: all four configurations SIGNOFF PASS
@@ -781,7 +801,8 @@ the sign-off runs of release 1.0 (``release-1.0.rst``), and the strip built
 on it. ``top-routed-second-chance.png`` shows the top implemented again with
 the allocator's second chance (``top-second-chance.rst``), and
 ``top-routed-reset-answer.png`` the top of release 1.3
-(``top-reset-answer.rst``). The pictures of
+(``top-reset-answer.rst``), and ``top-routed-copy-rate.png`` the top of
+release 1.4 (``copy-rate-mend.rst``, commit 5cb07cf). The pictures of
 earlier runs stay beside them under their own names.
 
 .. image:: slice-routed-run-f.png
@@ -794,3 +815,4 @@ earlier runs stay beside them under their own names.
 .. image:: top-routed-run-h6b.png
 .. image:: top-routed-second-chance.png
 .. image:: top-routed-reset-answer.png
+.. image:: top-routed-copy-rate.png

@@ -1,241 +1,311 @@
-Copy rate under load: one-lookup beats, held and urgent order (taken)
-====================================================================
+Copy rate under load: one-lookup beats, pulled ports and the ranked slice order (taken)
+=====================================================================================
 
 Release 1.3 missed the specified 99 % copy rate on traffic inside the load
-definition, which it listed as a miss. ``+test=rotation_rate`` judged against
-99 % is the test that shows it. On the RTL of release 1.3 (9364f17) with the
-bench of this change, at N = 4:
+definition. The mend came in two steps on one RTL change, and the top is
+laid out and signed off once, with the second, in release 1.4. Each
+step has a bench test that failed before it and passes after it.
 
-- ``+test=rotation_rate +seed=41``: worst port 0.936 (port 2), engine
-  0.9365, five rate errors.
-- ``+test=disable_patterns +seed=32``: pattern ``1011 0111 1000 0101``,
-  which asks its busiest slice for exactly two copies a cycle and no slice
-  for more than two in any lookup, worst port 0.962.
-- ``+test=disable_patterns,rotation_rate +seed=7 +patterns=21`` (the sign-off
-  bench's pattern run, no longer judged against 0.80): fails on the rotation.
+- Step one (commit 6931f59): ``+test=rotation_rate`` judged against 99 %.
+  On the RTL of release 1.3 (9364f17) its worst port got 0.936 of its
+  offered cycles, and drawn disable pattern ``1011 0111 1000 0101`` (seed
+  32) 0.962.
+- Step two (commits 3d88f68 and 5cb07cf): ``+test=slice_rotation`` in
+  ``make bench``
+  (a fixed rotation in which every lookup brings each port one copy and one
+  slice two copies, at N = 3, 4 and 5) and ``+test=random_rotations`` in
+  ``make bench-eco-all`` (fixed rotations drawn at random inside the load
+  definition, 60 draws a run). On the RTL of step one (00d1c5c):
+
+.. list-table:: Worst port of each run, RTL of step one
+   :header-rows: 1
+
+   * - run
+     - N = 3
+     - N = 4
+     - N = 5
+   * - ``slice_rotation``, seeds 51, 52, 53
+     - 1.000, 0.908, 1.000
+     - 0.996, 0.857, 1.000
+     - 0.861, 0.908, 0.995
+   * - ``random_rotations``, seeds 61 to 64, draws missed
+     - 28 of 240
+     - 20 of 240
+     - 26 of 240
+
+After step two every one of these runs gives 0.994 or more, and no draw
+misses.
 
 Cause
 -----
 
-We traced the rotation on the allocator's and slices' signals. Every lookup
-there brings each port one copy, so the engine runs at one lookup a cycle
-and every lost port cycle is lost for good. Two effects feed each other:
+Both steps were traced on the allocator's, intake's and slices' signals.
+When every lookup brings each port one copy and asks one slice for two, the
+engine runs at one lookup a cycle, the loaded slice must return two copies
+in every cycle and every port must take one. Neither has a cycle to spare.
+A copy that misses its cycle stays behind, the loaded slice's queues stay
+full, and its pop rule stops the receive FIFO and with it intake.
 
-- Slice 0 refuses port 1, whose copies then lie in slice 0 alone, in about
-  72 cycles of 1,000. In about half of them a port accepted at slice 0 had a
-  copy in another slice, but the second chance moves only the refused port.
-- The refused port's queue in slice 0 grows to 4 or 5 entries. The slice's
-  pop rule charges every lookup ahead to every queue (four with two-lookup
-  beats), so it stops the receive FIFO at a count of three. Intake then waits
-  for slice 0's credit, and the other ports idle with nothing in their
-  queues while their copies wait in the receive FIFO, where they count as
-  pending.
-
-The same two effects held ``disable_patterns`` below 99 % where a slice is
-loaded to 1.83 or 2.00 copies a cycle.
+- Step one. Slice 0 refused port 1, whose copies lay in slice 0 alone, in
+  about 72 cycles of 1,000, and in about half of them it served instead a
+  port that had a copy in another slice. Two-lookup beats brought the slice
+  four copies at once, and a queue of four or five stopped its pops.
+- Step two. With step one in place, slice 0 of the N = 4 rotation returned
+  two copies in 716 cycles of 1,000 and one in 284. In 282 of those only
+  one port asked slice 0 while three of its neighbors held copies, because
+  each port chose its slice by its own pointer and the urgent rule sent a
+  port there only on every other request, at a queue of four. All four
+  ports alternated in step, so in every other cycle the slice was asked by
+  one port. Intake then ran at 856 lookups in 1,000 cycles. At N = 5 slice
+  1 returned two copies in 795 cycles of 1,000.
 
 Change
 ------
 
-All in the spine (``bre_intake``, ``bre_xbar``); the slice is unchanged.
+All in the spine; the slice is unchanged.
 
-- Intake issues one lookup a beat while some neighbor queue held four copies
-  or more at the last edge. With two lookups ahead instead of four, a queue
-  can fill to five before its slice stops popping. The ports set the rate
-  then, and one lookup a cycle keeps every port busy when each lookup brings
-  each port a copy.
-- The slice step puts first the ports that have no held copy in another
-  slice (a copy that is certain to be there in this cycle, from the count of
-  the last edge less the grants since), so a refused port is one that can
-  retry. A port whose round-robin pick was refused comes first as well, so
-  it keeps its turn.
-- A queue with four copies or more at the last edge is urgent. A port with
-  an urgent neighbor makes every other request there, starting at the first
-  urgent neighbor at or after its pointer, without moving the pointer. A
-  port whose round-robin pick was refused makes no urgent request until the
-  pick is accepted.
+- Intake issues one lookup a beat while some neighbor queue held four
+  copies or more at the last edge (step one).
+- A queue is urgent at three copies. A slice with an urgent queue pulls
+  every port with two copies or more in one of its queues into an urgent
+  pick, unless the port's round-robin request is due. The turns go round
+  the ports, one port a cycle, and a turn that passes while the port does
+  not ask stays due until its next request (step two; step one alternated
+  each port's requests).
+- The slice step ranks the ports that picked it: starved (round-robin pick
+  refused at the last two requests), then alone (no candidate in another
+  slice in this cycle), then refused (last round-robin pick refused), then
+  urgent here, then the slice pointer (step two; step one put first the
+  ports with no copy held from the last cycle in another slice, or refused).
 
-The order and urgency terms come from registers, so the count path into the
-grant registers keeps its depth: the urgent pick only moves the start of the
-upper mask, which is formed before the counts arrive. The fairness bound of
-the interface was derived again for the urgent requests and the new order
-(plan, Port allocation): B = 132 k², 2,112 cycles at N = 4 with the default
-map (656 before).
+The pull, turn, refusal, starved and urgent terms come from registers. The
+alone flags come from this cycle's counts, beside the requests, and select
+last among orders formed from registers (Layout). The fairness bound was
+derived again for the port's flags: at most seven requests lie between two
+accepted round-robin requests, so B = 294k + 24, 1,200 cycles at N = 4 with
+the default map (plan, Port allocation). It replaces step one's 144 k².
 
 Variants
 --------
 
-Each was run with ``make bench-eco-all`` at N = 3, 4 and 5 on a copy of the
-tree, with the bench as it then stood, which judged every drawn pattern of
-``disable_patterns``, inside the load definition or not.
+Each variant changes only ``bre_xbar`` (and intake where said) and was run
+on a copy of the ECO tree with the bench of step two: ``slice_rotation``
+with seeds 51 to 66 at each N, ``random_rotations`` with seeds 61 to 64
+(240 draws at each N) and, as a wider probe, seeds 65 to 76 (720 draws at
+each N), besides ``loaded_rate``, ``fairness``, ``disable_patterns`` 32 to
+34, ``disable``, ``slices_disabled`` and ``random``.
 
 .. list-table::
    :header-rows: 1
 
    * - variant
-     - rotation (N = 4)
-     - what failed
-     - synthesis, worst path
-   * - release 1.3
-     - 0.936
-     - the rotation, drawn patterns (0.962 inside the load at N = 4)
-     - +7.6 ps
-   * - one-lookup beats alone, while a queue held three or more
-     - 0.997
-     - ``workload``: 1,998 lookups per 1,000 cycles (1,952 at two or more);
-       drawn patterns down to 0.916 at N = 4
-     - not run
-   * - urgent picks alone, among urgent neighbors on every request
-     - 0.907
-     - ``fairness``: a probe copy never left
-     - not run
-   * - one-lookup beats and the winner move of
-       ``allocator-winner-move.rst``
-     - 1.000
-     - ``disable`` at N = 3 with slice 1 disabled: 2.72 copies a cycle of 3.0
-     - -24 ps (recorded for the move)
-   * - one-lookup beats and held ports first
-     - 1.000
-     - ``disable`` at N = 3 as above
-     - not run
-   * - the above, and urgent picks among urgent neighbors on every other
-       request, with a retry mask of their own
-     - 1.000
+     - ``slice_rotation`` runs failed (N = 3, 4, 5)
+     - draws missed, seeds 61 to 64
+     - draws missed, seeds 65 to 76
+     - other failures
+   * - step one (00d1c5c)
+     - 8, 7, 11
+     - 28, 20, 26
+     - 55, 78, 83
      - none
-     - -3.3 ps; routed ECO stage +6.4 ps
-   * - taken: the above, with the urgent pick as the start of the port's
-       round-robin search
-     - 1.000
+   * - urgent at three, and a ranked slice order (starved, first, urgent)
+     - 8, 1, 0
+     - 7, 4, 6
+     - not run
+     - ``disable_patterns`` seed 32 at N = 4: 0.940
+   * - the above, and slices with a queue of four pull their ports
+     - 9, 0, 0
+     - 5, 5, 6
+     - not run
      - none
-     - -4.0 ps; routed ECO stage +40.0 ps
+   * - the above, and round-robin turns one port a cycle
+     - 0, 0, 0
+     - 0, 0, 6
+     - not run
+     - none
+   * - the turns alone, without the pull
+     - 0, 8, 0
+     - 6, 1, 6
+     - not run
+     - none
+   * - pull and turns, with single beats from a queue of three
+     - 0, 0, 0
+     - 0, 0, 1
+     - 2, 2, 4
+     - ``workload``: 1,998 lookups per 1,000 cycles
+   * - the above, with the alone term from this cycle's counts
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - ``workload`` as above
+   * - pull, turns and the alone term, single beats from four
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 4
+     - none
+   * - the same with the alone term from last cycle's counts
+     - 0, 0, 0
+     - 0, 0, 6
+     - 3, 1, 22
+     - none
+   * - taken: the above, with refused ranked below alone
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 1
+     - none
 
-Without the one-lookup beats, the taken allocator passes the rotation but
-the drawn patterns ``011 011 000 011`` (N = 3, seed 33) and
-``1011 0111 1000 0101`` (N = 4, seed 32), both inside the load with a slice
-returning two copies a cycle, fall to a worst port of 0.964.
-
-In the ``disable`` failure at N = 3, port 2 has three neighbors and takes
-three copies a lookup. It served its other two slices while its queue in
-slice 3 stood at six, and that slice's pops, and with them intake, stopped.
-Urgent picks serve such a queue first.
-
-The restricted form needed a second candidate mask for the urgent port's
-retry. The counts then fed three masks instead of two, and on the top of that
-form the allocator's path was +22.6 ps after routing against +48.0 ps in
-release 1.3, and +6.4 ps after the ECO stage's slice clock cells. In the
-taken form the urgent pick moves only the start of the port's round-robin
-search, which a register holds, and a retry uses the port's own order as
-before. The synthesis figures of both forms are set by the mask registers
-against the counts' assumed arrival (147 ps after the clock), which the
-layout does not see: on the routed top the counts reach the spine about
-195 ps after its registers' clock.
+Single beats from a queue of three gave the most margin, but the interface
+promises two lookups a cycle while no queue holds more than two copies, and
+``workload`` measures that at 2,000 per 1,000 cycles. A term of neighbors
+with a copy left from the last cycle in place of the alone term stays off
+the count path, but it misses a port's copy that arrived at the last edge,
+so a port whose only other copy is new can win a lane that a port with
+nothing else needed. In the taken order a refused port still ranks above
+urgent ports but below ports that would idle, and the starved flag keeps
+the bound. The taken design keeps a missed turn due (Fairness); under load
+every port asks in every cycle, and it gives the same draws as the row
+above it.
 
 Fairness
 --------
 
-With held ports first, a port with a copy in another slice could be refused
-at a slice for as long as two ports whose copies lay there alone kept asking.
-A new probe in ``+test=fairness`` loads neighbors 0 and 1 of slice 0 on
-ports 0 and 1 and port 2 in another slice, then sends single copies for
-neighbor 2 (port 2, slice 0). Without the refused port's priority no probe
-copy left within 400 cycles (six errors); with it each left within 11
-cycles. The probe passes on release 1.3's RTL as well.
+A rank that put urgent ports above refused ones let ports 0 and 1 of the
+fairness probe (neighbors 0 and 1 of slice 0 kept loaded) hold slice 0
+against port 2: no probe copy left within 400 cycles, seven errors in
+``+test=fairness`` at N = 3, 4 and 5. The starved flag above every other
+rank passes it, each probe copy leaving within the probe's limit of 64
+cycles. With the starved flag stuck at zero the same probe fails at N = 4
+(six errors), since port 2 then ranks below the two urgent ports at every
+request.
+
+On 3d88f68 the turns moved on every cycle. A port not ready one cycle in
+four, with no builder credit in its turn cycles, then made no round-robin
+request while another slice pulled it. A new probe holds port 0 not ready
+one cycle in four at each of the four phases while a neighbor of port 0 in
+another slice is loaded, and sends single copies for neighbor 0. On 3d88f68
+no probe copy left within 400 cycles at one phase (six errors); on 5cb07cf,
+where a missed turn stays due, each left within 15 cycles.
 
 Layout
 ------
 
-``make layout-top`` on the main build, with the released floorplan and flow.
-Synthesis gives 26,223 cells for the top's own logic (25,468 in release 1.3).
+``make layout-top`` on the main build with the released floorplan and flow,
+for each RTL. Synthesis gives 26,293 cells for the
+top's own logic at 5cb07cf (26,223 at step one), and estimates the clock met
+with 4 ps to spare (12 ps at step one).
 
-.. list-table:: Worst slack, ps (setup at SS, hold at FF)
+.. list-table:: Worst setup slack at SS, ps
    :header-rows: 1
 
    * - stage
-     - setup
-     - hold
-     - allocator setup
-   * - placement (one corner, placement parasitics)
+     - step one (6931f59)
+     - 3d88f68
+     - 5cb07cf
+     - 5cb07cf, allocator
+   * - placement
      - +87.8
-     - not measured
-     - +87.8
-   * - clock tree, after repair (placement parasitics)
+     - +41.8
+     - +50.7
+     - +50.7
+   * - clock tree, after repair
      - -30.2
-     - +7.5
-     - +14.7
+     - -44.6
+     - -29.0
+     - -24.3
    * - global route, after repair
      - +13.5
-     - +10.2
-     - +64.5
-   * - routed ECO stage, before the slice clock cells
-     - +30.3
-     - +8.8
-     - not reported
+     - +3.5
+     - +20.6
+     - +41.3
    * - routed ECO stage, extracted
      - +40.0
-     - +11.2
-     - +40.0
+     - +1.8
+     - +34.0
+     - +34.0
+   * - sign-off (``slack``)
+     - +54.2
+     - +6.6
+     - +23.0
+     - not reported
 
-Global routing had no overflow. The sign-off figures are those of the
-release run (``release-1.4.rst``).
+Hold at FF on 5cb07cf is +7.4 ps after the clock tree, +8.7 ps on global
+routes, +13.5 ps at the routed ECO stage and +12.6 ps at sign-off. The
+worst path runs from a slice's pending count through the port and slice
+steps to a grant register. At 3d88f68 the alone flags fed the rank
+comparison of every pair of ports. At 5cb07cf the order is formed from
+registers and the two alone flags select last; with the comparison after
+the flags, the same RTL reached +21.7 ps at the routed ECO stage. Global
+routing had no overflow. Both sign-off figures come from partial runs on
+the main build (``--only parasitics,slack``); step one's from the clean run
+of its RTL (99a4021).
 
 Rates
 -----
 
-``make bench-eco-all`` at N = 3, 4 and 5 passes every run, and ``make
-bench`` passes at each N. The judged runs' worst windows:
+``make bench`` (15 runs) and ``make bench-eco-all`` (26 runs at N = 4, 25 at
+N = 3 and 5) pass at N = 3, 4 and 5. The judged runs' worst windows, worst
+port:
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - release 1.3
-     - this change
+     - step one
+     - step two
    * - ``rotation_rate`` (N = 4)
      - 0.936
      - 1.000
+     - 1.000
+   * - ``slice_rotation`` seeds 51 to 53, N = 3, 4, 5
+     - not run
+     - as above
+     - 1.000 in every run
+   * - ``random_rotations`` seeds 61 to 64, N = 3, 4, 5
+     - not run
+     - as above
+     - no draw missed, worst 0.994 (N = 5)
    * - ``loaded_rate`` seeds 21 and 22 (N = 4, ECO bench)
      - 0.996, 0.991
      - 1.000, 0.999
-   * - drawn patterns inside the load, N = 3, 4, 5
-     - misses (0.962 at N = 4, seed 32)
-     - every pattern 0.99 or above
+     - 1.000, 0.999
 
-A drawn pattern whose turns ask one slice for three copies or more in a
-lookup lies outside the load definition. The bench reports such patterns and
-does not judge them. The lowest seen are 0.870 (N = 3, seed 7, bits
-``000 100 101 110``), 0.924 (N = 4, seed 7) and 0.925 (N = 5, seed 7).
+Drawn disable patterns that ask one slice for three copies or more in a
+lookup lie outside the load definition, and the bench reports them without
+judging them. The lowest seen now are 1.000 (N = 3), 0.998 (N = 4) and 0.994
+(N = 5), against 0.870, 0.924 and 0.925 at step one.
 
 Mutants
 -------
 
-``signoff run signoff/bre_top.toml --only bench,coverage,mutants`` on the
-RTL of 6931f59 (before its comments were finished, same logic) passed with
-28 of 30 and 18 of 20. The two control survivors are the slice's
-``head_write`` mutants of earlier releases. The two new survivors are both
-in the held flags:
+The sign-off's ``mutants`` check of ``bre_top`` (default draw, through ``make
+ci`` on 5cb07cf's RTL) caught 29 of 30 and 18 of 20. The two control
+survivors are the slice's ``head_write`` mutants of earlier releases. The
+new survivor is ``~starved_q[p]`` stuck at 1 in the order of slice 2 and
+port 0 (survivor 19): with it a starved port stands before port 0 at slice
+2 even when port 0 is starved too. It changes the order only when two
+starved ports ask one slice in one cycle, and no bench run makes that
+happen, since a refused port outranks unrefused ones and is accepted
+before it turns starved. A probe that loaded every neighbor of one slice
+in turn, so that three or four ports want its lanes in every cycle, passed
+on the mutant as on the design and was not kept. The survivor is open.
 
-- ``held_two_q`` reset to 1 instead of 0. The flag is read only while its
-  neighbor's grant register is set, which reset clears, and the first edge
-  after reset loads it from the count. The mutant's registers and outputs
-  equal the design's from that edge on, so no bench can kill it.
-- ``held_two_q[1]`` stuck at 0. It changes only which port comes first at a
-  slice, which the ports cannot see within the free order of copies. The
-  new ``allocator_held`` checker of ``make bench`` holds every held flag to
-  the counts and grants of the last cycle and this one, and fails the
-  mutant in every run of ``make bench`` at N = 4 (first at ``workload``:
-  neighbor 1 held 0, expected 1). Its bad case
-  ``tests/cases/invariant_allocator_held.patch`` passes in
-  ``make check-invariants-bad`` on both simulators.
+The held flags and their ``allocator_held`` checker are gone, and with them
+the two survivors of step one in those flags.
 
-The crossbar's granted term in ``eligible_upper_free``, which earlier draws
-left alive and ``make prove-granted-term`` proved redundant, is needed now:
-an urgent pick's start can lie before a neighbor granted at the last edge.
-``make bench`` at N = 3, 4 and 5 fails its mutant through ``allocator_grant``
-(copy granted twice), so the proof and its bad case are removed.
+Not run, and weaknesses
+-----------------------
 
-Not run
--------
-
-- Rotations other than that of ``rotation_rate``; the random rotations of
-  ``allocator-winner-move.rst`` were not run again.
-- A bench run that measures the fairness bound B; it is derived.
+- The wider probe (seeds 65 to 76 of ``random_rotations``, 720 draws at each
+  N) missed one draw at N = 5: seed 71, draw 48, worst port 0.986, a
+  rotation that asks slice 1 for two copies in every lookup. It is not in
+  the bench lists; the bench runs seeds 61 to 64.
+- Whether a rotation misses is settled in its first cycles: a run either
+  falls into a steady state below 99 % or stays at 0.99 or above. On the RTL
+  of step one 7 of 16 seeds of ``slice_rotation`` failed at N = 4, so the
+  three seeds of ``make bench`` catch such a fault about four times in five.
+- The interface does not say whether a fixed rotation is counted in the
+  order of acceptance or of the lanes; with sets of equal parity on both
+  lanes the bench's acceptance order can reorder it locally.
+- No bench run measures the fairness bound B; it is derived.
+- ``rotation_rate`` names neighbors of N = 4 and runs at N = 4 only.

@@ -13,7 +13,7 @@ the four slices. Each slice holds four neighbors and their eight 64x256 mask
 RAMs. A late change, a per-neighbor disable bit, is taken as an ECO on the
 frozen slice ([ECO plan](doc/eco.rst)).
 
-![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-reset-answer.png)
+![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-copy-rate.png)
 
 ## Targets and results
 
@@ -21,29 +21,32 @@ Each figure names the run that made it. Figures on the RAMs rest on their
 typical-only view and are estimates. The slice layout is run H6b of
 [runs/slice-closure.rst](runs/slice-closure.rst) (RTL 4716ac3, layout flow
 of commit c6c5d2d), frozen since release 1.0. The top was implemented again
-with the reset and answer fixes (RTL 84fa4f8, flow 9364f17,
-[runs/top-reset-answer.rst](runs/top-reset-answer.rst)). Unless the run
-column says otherwise, the figures come from the clean `make signoff` of
-release 1.3, commit 9364f17 ([runs/release-1.3.rst](runs/release-1.3.rst)).
+with the copy-rate mend (RTL and flow 5cb07cf,
+[runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)). The clean `make
+signoff` of release 1.4 has not ended yet, so rows whose run column names
+release 1.3 come from its clean `make signoff` (commit 9364f17,
+[runs/release-1.3.rst](runs/release-1.3.rst)) and describe the top before
+the mend, and rows that name 5cb07cf come from the main build of that
+commit.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
 | lookups per 1,000 cycles | at least 2,000 | 2,000 | sign-off bench, release 1.3 |
 | copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 4,000 with every port loaded) | sign-off bench, and the ECO bench's `disable` run ([review C4, C5](doc/design_review.rst)) |
-| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | loaded and slice-disabled runs pass at N = 3, 4, 5 (worst port 0.996, engine 0.999 in the top's sign-off bench); traffic that loads one slice more than the others misses (a miss): worst window seen 0.80 at N = 5, 0.936 on the rotation of `+test=rotation_rate` at N = 4; the ECO sign-off bench judges those runs against 0.80 and passes them (worst port 0.920, engine 0.921) | rate windows of both benches, release 1.3; `make bench-eco-all` at RTL 84fa4f8 ([record](runs/allocator-winner-move.rst)) |
+| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | every judged rate run passes at N = 3, 4 and 5: `slice_rotation`, `rotation_rate` (N = 4), loaded, slice-disabled and drawn disable patterns, and 240 drawn rotations at each N (worst port 0.994); the top's sign-off bench worst port 1.000, engine 1.000; a wider probe missed one draw of 720 at N = 5 (0.986, open) | rate windows of `make bench` and `make bench-eco-all`, and the sign-off bench through `make ci`, RTL 5cb07cf ([record](runs/copy-rate-mend.rst)) |
 | first-copy latency | at most 12 cycles | 8 | sign-off bench |
-| bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 20 of 21 at N = 3, 19 of 22 at N = 4 and 19 of 21 at N = 5, where pattern and rotation runs judged against 99 % miss | `make bench`, `make bench-eco-all`, RTL 84fa4f8 |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, top 30 of 30 and 18 of 20, ECO'd slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd top 30 of 30 and 18 of 20 | sign-off `mutants`, default draw, release 1.3 ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
+| bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 25 of 25 at N = 3 and 5, 26 of 26 at N = 4 | `make bench`, `make bench-eco-all`, RTL 5cb07cf |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same (release 1.3); top 29 of 30 and 18 of 20 (5cb07cf, one survivor open) | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4%, ECO'd slice 100% and 100%, ECO'd top 100% and 99.5% | sign-off `coverage`, release 1.3 |
-| cells, all levels | about 118,000 | 143,680 at synthesis (slice 29,553, top 25,468) | [plan, Size](doc/plan.rst), RTL 84fa4f8 |
+| cells, all levels | about 118,000 | 144,505 at synthesis (slice 29,553, top 26,293) | [plan, Size](doc/plan.rst), RTL 5cb07cf |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan (a 4:1 column floorplan failed global route, [record](runs/slice-strip-aspect.rst)) |
 | scan chains | four a slice, under 2,500 flops | 4 x 2,490 (after the disable ECO 2,490 to 2,496) | `make check-scan-slice`, `make eco-disable-scan-slice` |
 | hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
 | RAM clock arrival | the plan's window | 14 of 16 pins inside, with the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b, release 1.3 |
 | SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 12.8% routed (6.3% placed) | `make check-slvt`, release 1.3 |
-| setup slack at SS, sign-off | at least 0 | slice +10.0 ps, top +10.0 ps (minimum period at the slices' clock pins +7.1 ps), ECO'd slice +7.9 ps, top with it +8.9 ps (minimum period +3.7 ps) | whole sign-off runs of [release 1.3](runs/release-1.3.rst) |
-| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +12.5 ps, ECO'd slice +1.1 ps, top with it +12.5 ps | the same runs |
+| setup slack at SS, sign-off | at least 0 | slice +10.0 ps, ECO'd slice +7.9 ps (release 1.3); top +23.0 ps (5cb07cf) | whole sign-off runs of [release 1.3](runs/release-1.3.rst); `--only parasitics,slack` on the main build of 5cb07cf |
+| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, ECO'd slice +1.1 ps (release 1.3); top +12.6 ps (5cb07cf) | the same runs |
 | detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | the same runs |
 | LVS | clean | clean at every level and ECO configuration | the same runs |
 | DRC | clean | clean at every level and ECO configuration (no marker beyond the rules that stock blocks break) | the same runs |
@@ -51,31 +54,25 @@ release 1.3, commit 9364f17 ([runs/release-1.3.rst](runs/release-1.3.rst)).
 | disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 134, 0, 233 | sign-off of `bre_slice-eco`, release 1.3 |
 | flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +9.5 ps at SS and hold +1.7 ps at FF with 5 of 40 interface corners outside the window (a miss), ECO'd design setup +5.9 ps and hold +1.1 ps with 9 of 40 outside (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.3 |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 9364f17. It takes the reset and answer fixes into the
-spine ([design review, S1 and S3](doc/design_review.rst)), with the top
-implemented again on the released floorplan and the slices unchanged. We
-ran one `make signoff` from a clean checkout of it, with an empty `build/`
-and `HOME` and no flag but `--record` (3 h 9 min), and
-[runs/release-1.3.rst](runs/release-1.3.rst) records that run and compares
-it with this README as it stood before the run ended.
+Release 1.4 is to be commit f6d5249, whose RTL and layout flow are those of
+5cb07cf. It takes the copy-rate mend into the spine
+([design review, S2 and Q1 to Q7](doc/design_review.rst)), with the top
+implemented again on the released floorplan and the slices unchanged. One
+`make signoff` from a clean checkout of it, with an empty `build/` and
+`HOME` and no flag but `--record`, started at the time of writing.
 
-- `bre_slice`, `bre_top`, `bre_slice-eco` and `bre_top-eco` each gave
-  SIGNOFF PASS. The ECO bench judges its pattern and rotation runs
-  against the listed copy-rate figure, 0.80, and they pass (worst port
-  0.920). Against the specification's 99 % they miss (`copy_rate`).
-- Of the project's own checks, the RAM clock arrival and the flat timing
-  window miss (5 of 40 corners on the frozen design, 15 in release 1.2; 9 of
-  40 on the ECO'd design, 11 in release 1.2). Every other check passes,
-  equivalence and scan shift of the ECO'd slice and its clock arrival
-  against the frozen slice's included.
-
-The design is therefore not signed off in full. `make handoff` on the run's
-databases wrote all 24 views. Releases 1.0 to 1.2 are recorded in
+The run had not ended when this README was written. Until it has, the
+design at 5cb07cf is not signed off as a release. The main build of that
+commit met setup (+23.0 ps) and hold (+12.6 ps) in the sign-off's
+`parasitics` and `slack` checks of `bre_top`, and a clean run of the
+first step's RTL (99a4021) gave SIGNOFF PASS in all four configurations
+before its copy rate was found short. Releases 1.0 to 1.3 are recorded in
 [runs/release-1.0.rst](runs/release-1.0.rst),
-[runs/release-1.1.rst](runs/release-1.1.rst) and
-[runs/release-1.2.rst](runs/release-1.2.rst).
+[runs/release-1.1.rst](runs/release-1.1.rst),
+[runs/release-1.2.rst](runs/release-1.2.rst) and
+[runs/release-1.3.rst](runs/release-1.3.rst).
 
 ## Closed
 
@@ -110,18 +107,24 @@ databases wrote all 24 views. Releases 1.0 to 1.2 are recorded in
   with it.
 - The copy rate under load ([design review, S2](doc/design_review.rst)):
   intake issues one lookup a beat while a neighbor queue holds four copies,
-  and the allocator puts first the ports with no held copy elsewhere and
-  serves urgent queues early ([runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)).
-  `+test=rotation_rate` (0.936 on release 1.3's RTL) and every drawn disable
-  pattern inside the load definition meet 99 % at N = 3, 4 and 5, in both ECO
-  bench targets. The change was reviewed (R1 to R6 in the design review).
-- Releases 1.0, 1.1, 1.2 and 1.3, each from one clean `make signoff`.
+  slices with an urgent queue pull their ports, the ports take round-robin
+  turns one a cycle, and the slice step ranks starved, alone, refused and
+  urgent ports ([runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)).
+  `+test=rotation_rate` (0.936 on release 1.3's RTL), `+test=slice_rotation`
+  (down to 0.857 on the first step's RTL) and `+test=random_rotations` (20
+  to 28 of 240 draws missed on the first step's RTL) meet 99 % at N = 3, 4
+  and 5, every draw included, and so does every drawn disable pattern
+  inside the load definition. The change was reviewed in two rounds (R1 to
+  R6 and Q1 to Q7 in the design review), and Q1, a port pulled for ever
+  while it misses its turns, has a fairness probe that failed before the
+  fix.
+- Releases 1.0 to 1.3, each from one clean `make signoff`.
 - Reset pulses that one edge samples, in both domains, and the order of a
   command's result and done across the clock crossing
   ([design review, S1 and S3](doc/design_review.rst)), each with a test that
   failed before the fix (`+test=reset_pulse`, `make check-drop-order`).
-- The interface's fairness bound (B = 144 k² cycles), derived in the
-  [plan, Port allocation](doc/plan.rst).
+- The interface's fairness bound (B = 294k + 24 cycles, 1,200 at N = 4),
+  derived in the [plan, Port allocation](doc/plan.rst).
 - The ECO'd design's reset run judged in its sign-off bench, and coverage
   and mutants of both levels in CI.
 
@@ -144,21 +147,30 @@ An item that stands in `signoff/pending` names its row in parentheses.
   RAM path pass at sign-off.
 - The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`), after three
   attempts at a narrower slice.
+- A wider probe of `+test=random_rotations` than the bench runs (seeds 65
+  to 76, 720 draws at each N) missed one draw at N = 5: seed 71, draw 48,
+  worst port 0.986, a rotation that asks slice 1 for two copies in every
+  lookup. With a slice at exactly two copies a lookup neither the slice nor
+  the ports have a cycle to spare
+  ([runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)).
 - Drawn disable patterns whose turns ask one slice for three copies or more
   in a lookup lie outside the copy rate's load definition. The ECO bench
-  reports them without judging them; the lowest seen are 0.870 (N = 3),
-  0.924 (N = 4) and 0.925 (N = 5) of a port's offered cycles
-  ([runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)).
+  reports them without judging them; the lowest seen are 1.000 (N = 3),
+  0.998 (N = 4) and 0.994 (N = 5) of a port's offered cycles.
+- The interface does not say whether a fixed rotation is counted in the
+  order of acceptance or of the lanes; the bench's order of acceptance can
+  reorder a rotation locally where both lanes hold sets of one parity.
 - Review A3 (a refused neighbor waiting behind a slow port's retries) is
   open in the [design review](doc/design_review.rst).
-- The fairness bound B = 144 k² is derived in the plan and no bench run
+- The fairness bound B = 294k + 24 is derived in the plan and no bench run
   measures it. The rotation of `+test=rotation_rate` names neighbors of
   N = 4, so `make bench-eco-all` leaves it out at N = 3 and 5.
-- Two surviving top mutants sit in the allocator's held flags. One, a reset
-  value that is never read, cannot change the design's registers after the
-  first edge; the `allocator_held` checker of `make bench` kills the other,
-  which the sign-off bench cannot see
-  ([runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)).
+- One surviving top mutant, `~starved_q[p]` stuck at 1 in the slice order
+  of slice 2 and port 0, changes the order only when two starved ports ask
+  one slice in one cycle. No bench run makes that happen, since a refused
+  port outranks unrefused ones and is accepted before it turns starved, and
+  a probe that loads every neighbor of one slice did not kill it either. No
+  better test was found in this change.
 - Two surviving slice mutants, in both slice configurations, change only
   the timing of a RAM write. The sign-off bench cannot see them. The write-wait checker of `make bench`
   catches both, and no formal proof was reached
