@@ -23,21 +23,23 @@ typical-only view and are estimates. The slice layout is run H6b of
 of commit c6c5d2d), frozen since release 1.0. The top was implemented again
 with the copy-rate mend (RTL and flow 5cb07cf,
 [runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)). The clean `make
-signoff` of release 1.4 has not ended yet, so rows whose run column names
-release 1.3 come from its clean `make signoff` (commit 9364f17,
-[runs/release-1.3.rst](runs/release-1.3.rst)) and describe the top before
-the mend, and rows that name 5cb07cf come from the main build of that
-commit.
+signoff` of release 1.4 (commit f6d5249) had signed off `bre_slice` and
+`bre_top` when this README was written, and rows that name it come from
+that run. Rows whose run column names release 1.3 come from its clean `make
+signoff` (commit 9364f17, [runs/release-1.3.rst](runs/release-1.3.rst)):
+the ECO configurations and the project's own checks, which describe the
+top before the mend. Rows that name 5cb07cf come from the main build of
+that commit.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| lookups per 1,000 cycles | at least 2,000 | 2,000 | sign-off bench, release 1.3 |
+| lookups per 1,000 cycles | at least 2,000 | 2,000 | sign-off bench, release 1.4 run |
 | copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 4,000 with every port loaded) | sign-off bench, and the ECO bench's `disable` run ([review C4, C5](doc/design_review.rst)) |
-| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | every judged rate run passes at N = 3, 4 and 5: `slice_rotation`, `rotation_rate` (N = 4), loaded, slice-disabled and drawn disable patterns, and 240 drawn rotations at each N (worst port 0.994); the top's sign-off bench worst port 1.000, engine 1.000; a wider probe missed one draw of 720 at N = 5 (0.986, open) | rate windows of `make bench` and `make bench-eco-all`, and the sign-off bench through `make ci`, RTL 5cb07cf ([record](runs/copy-rate-mend.rst)) |
+| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | every judged rate run passes at N = 3, 4 and 5: `slice_rotation`, `rotation_rate` (N = 4), loaded, slice-disabled and drawn disable patterns, and 240 drawn rotations at each N (worst port 0.994); the top's sign-off bench worst port 1.000, engine 1.000; a wider probe missed one draw of 720 at N = 5 (0.986, open) | rate windows of `make bench` and `make bench-eco-all` at RTL 5cb07cf, and the sign-off bench of the release 1.4 run ([record](runs/copy-rate-mend.rst)) |
 | first-copy latency | at most 12 cycles | 8 | sign-off bench |
 | bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 25 of 25 at N = 3 and 5, 26 of 26 at N = 4 | `make bench`, `make bench-eco-all`, RTL 5cb07cf |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same (release 1.3); top 29 of 30 and 18 of 20 (5cb07cf, one survivor open) | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.4%, ECO'd slice 100% and 100%, ECO'd top 100% and 99.5% | sign-off `coverage`, release 1.3 |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same (release 1.3); top 29 of 30 and 18 of 20 (release 1.4 run, one survivor open) | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 98.9% (release 1.4 run); ECO'd slice 100% and 100%, ECO'd top 100% and 99.5% (release 1.3) | sign-off `coverage` |
 | cells, all levels | about 118,000 | 144,505 at synthesis (slice 29,553, top 26,293) | [plan, Size](doc/plan.rst), RTL 5cb07cf |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan (a 4:1 column floorplan failed global route, [record](runs/slice-strip-aspect.rst)) |
@@ -45,12 +47,12 @@ commit.
 | hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
 | RAM clock arrival | the plan's window | 14 of 16 pins inside, with the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b, release 1.3 |
 | SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 12.8% routed (6.3% placed) | `make check-slvt`, release 1.3 |
-| setup slack at SS, sign-off | at least 0 | slice +10.0 ps, ECO'd slice +7.9 ps (release 1.3); top +23.0 ps (5cb07cf) | whole sign-off runs of [release 1.3](runs/release-1.3.rst); `--only parasitics,slack` on the main build of 5cb07cf |
-| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, ECO'd slice +1.1 ps (release 1.3); top +12.6 ps (5cb07cf) | the same runs |
+| setup slack at SS, sign-off | at least 0 | slice +10.0 ps, top +23.0 ps (minimum period at the slices' clock pins +7.1 ps) in the release 1.4 run; ECO'd slice +7.9 ps, top with it +8.9 ps in release 1.3 | whole sign-off runs of the release 1.4 run and of [release 1.3](runs/release-1.3.rst) |
+| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +12.6 ps (release 1.4 run); ECO'd slice +1.1 ps, top with it +12.5 ps (release 1.3) | the same runs |
 | detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | the same runs |
 | LVS | clean | clean at every level and ECO configuration | the same runs |
 | DRC | clean | clean at every level and ECO configuration (no marker beyond the rules that stock blocks break) | the same runs |
-| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV), the same with the ECO'd slice, fed over every M9 pin shape | the same runs |
+| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV) in the release 1.4 run, and the same with the ECO'd slice in release 1.3, fed over every M9 pin shape | the same runs |
 | disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 134, 0, 233 | sign-off of `bre_slice-eco`, release 1.3 |
 | flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +9.5 ps at SS and hold +1.7 ps at FF with 5 of 40 interface corners outside the window (a miss), ECO'd design setup +5.9 ps and hold +1.1 ps with 9 of 40 outside (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.3 |
 
@@ -63,12 +65,20 @@ implemented again on the released floorplan and the slices unchanged. One
 `make signoff` from a clean checkout of it, with an empty `build/` and
 `HOME` and no flag but `--record`, started at the time of writing.
 
-The run had not ended when this README was written. Until it has, the
-design at 5cb07cf is not signed off as a release. The main build of that
-commit met setup (+23.0 ps) and hold (+12.6 ps) in the sign-off's
-`parasitics` and `slack` checks of `bre_top`, and a clean run of the
-first step's RTL (99a4021) gave SIGNOFF PASS in all four configurations
-before its copy rate was found short. Releases 1.0 to 1.3 are recorded in
+The run had not ended when this README was written. It had given:
+
+- `bre_slice`: SIGNOFF PASS (27 passed), setup +10.0 ps, hold +1.7 ps, as in
+  release 1.3.
+- `bre_top`: SIGNOFF PASS (28 passed), setup +23.0 ps, hold +12.6 ps, power
+  249.8 mW, IR drop 1.00%, bench 16 of 16 with the copy rate's worst port
+  and engine at 1.000, mutants 29 of 30 and 18 of 20, coverage 100% and
+  98.9%. Its routed DEF is that of the main build of 5cb07cf.
+
+`bre_slice-eco`, `bre_top-eco` and the project's own checks (RAM clock,
+flat timing, scan, four-state, SLVT, utilization, ECO equivalence and
+clock) had not run, so the ECO configurations of release 1.4 are not
+signed off yet. A clean run of the first step's RTL (99a4021) gave SIGNOFF
+PASS in all four configurations before its copy rate was found short. Releases 1.0 to 1.3 are recorded in
 [runs/release-1.0.rst](runs/release-1.0.rst),
 [runs/release-1.1.rst](runs/release-1.1.rst),
 [runs/release-1.2.rst](runs/release-1.2.rst) and
