@@ -23,8 +23,8 @@ typical-only view and are estimates. The slice layout is run H6b of
 of commit c6c5d2d), frozen since release 1.0. The top was implemented again
 with the copy-rate mend (RTL and flow 5cb07cf,
 [runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)). The clean `make
-signoff` of release 1.4 (commit f6d5249) had signed off `bre_slice` and
-`bre_top` when this README was written, and rows that name it come from
+signoff` of release 1.4 (commit f6d5249) had signed off `bre_slice`,
+`bre_top` and `bre_slice-eco` when this README was written, and rows that name it come from
 that run. Rows whose run column names release 1.3 come from its clean `make
 signoff` (commit 9364f17, [runs/release-1.3.rst](runs/release-1.3.rst)):
 the ECO configurations and the project's own checks, which describe the
@@ -74,10 +74,13 @@ The run had not ended when this README was written. It had given:
   and engine at 1.000, mutants 29 of 30 and 18 of 20, coverage 100% and
   98.9%. Its routed DEF is that of the main build of 5cb07cf.
 
-`bre_slice-eco`, `bre_top-eco` and the project's own checks (RAM clock,
-flat timing, scan, four-state, SLVT, utilization, ECO equivalence and
-clock) had not run, so the ECO configurations of release 1.4 are not
-signed off yet. A clean run of the first step's RTL (99a4021) gave SIGNOFF
+- `bre_slice-eco`: SIGNOFF PASS (28 passed), setup +7.9 ps, hold +1.1 ps,
+  mutants 28 of 30 (one more proved equivalent) and 19 of 20, as in release
+  1.3.
+
+`bre_top-eco` and the project's own checks (RAM clock, flat timing, scan,
+four-state, SLVT, utilization, ECO equivalence and clock) had not ended, so
+`bre_top-eco` of release 1.4 is not signed off yet. A clean run of the first step's RTL (99a4021) gave SIGNOFF
 PASS in all four configurations before its copy rate was found short. Releases 1.0 to 1.3 are recorded in
 [runs/release-1.0.rst](runs/release-1.0.rst),
 [runs/release-1.1.rst](runs/release-1.1.rst),
