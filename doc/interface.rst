@@ -161,6 +161,11 @@ Throughput and latency
      - 4
      - sustained, while every port is ready and has copies pending in at least
        two slices
+   * - copies per cycle
+     - 2
+     - sustained from a slice that the traffic hits alone, while the traffic
+       reaches two ports or more, each ready in every cycle and given the same
+       number of copies by every lookup
    * - first-copy latency
      - 8 cycles
      - from the acceptance edge to the transfer edge, idle engine, ports ready
