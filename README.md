@@ -23,9 +23,9 @@ typical-only view and are estimates. The slice layout is run H6b of
 of commit c6c5d2d), frozen since release 1.0. The top was implemented again
 with the copy-rate mend (RTL and flow 5cb07cf,
 [runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)). The clean `make
-signoff` of release 1.4 (commit f6d5249) had signed off `bre_slice`,
-`bre_top` and `bre_slice-eco` when this README was written, and rows that name it come from
-that run. Rows whose run column names release 1.3 come from its clean `make
+signoff` of commit f6d5249, meant as release 1.4, signed off `bre_slice`,
+`bre_top` and `bre_slice-eco` and stopped before it had ended (below). Rows
+that name the release 1.4 run come from it. Rows whose run column names release 1.3 come from its clean `make
 signoff` (commit 9364f17, [runs/release-1.3.rst](runs/release-1.3.rst)):
 the ECO configurations and the project's own checks, which describe the
 top before the mend. Rows that name 5cb07cf come from the main build of
@@ -63,9 +63,7 @@ Release 1.4 is to be commit f6d5249, whose RTL and layout flow are those of
 ([design review, S2 and Q1 to Q7](doc/design_review.rst)), with the top
 implemented again on the released floorplan and the slices unchanged. One
 `make signoff` from a clean checkout of it, with an empty `build/` and
-`HOME` and no flag but `--record`, started at the time of writing.
-
-The run had not ended when this README was written. It had given:
+`HOME` and no flag but `--record`, was started. It gave:
 
 - `bre_slice`: SIGNOFF PASS (27 passed), setup +10.0 ps, hold +1.7 ps, as in
   release 1.3.
@@ -78,9 +76,13 @@ The run had not ended when this README was written. It had given:
   mutants 28 of 30 (one more proved equivalent) and 19 of 20, as in release
   1.3.
 
-`bre_top-eco` and the project's own checks (RAM clock, flat timing, scan,
-four-state, SLVT, utilization, ECO equivalence and clock) had not ended, so
-`bre_top-eco` of release 1.4 is not signed off yet. A clean run of the first step's RTL (99a4021) gave SIGNOFF
+The run stopped before `bre_top-eco` and the project's own checks (RAM
+clock, flat timing, scan, four-state, SLVT, utilization, ECO equivalence and
+clock) had ended, when the machine that ran it was replaced, and its
+databases went with it. So release 1.4 is not named: `bre_top-eco` with the
+new top is not signed off, no `make handoff` was run on it, and
+`runs/signoff.csv` still holds release 1.3's figures. The last release
+signed off in all four configurations is 1.3. A clean run of the first step's RTL (99a4021) gave SIGNOFF
 PASS in all four configurations before its copy rate was found short. Releases 1.0 to 1.3 are recorded in
 [runs/release-1.0.rst](runs/release-1.0.rst),
 [runs/release-1.1.rst](runs/release-1.1.rst),
