@@ -801,8 +801,8 @@ the sign-off runs of release 1.0 (``release-1.0.rst``), and the strip built
 on it. ``top-routed-second-chance.png`` shows the top implemented again with
 the allocator's second chance (``top-second-chance.rst``), and
 ``top-routed-reset-answer.png`` the top of release 1.3
-(``top-reset-answer.rst``), and ``top-routed-copy-rate.png`` the top of
-release 1.4 (``copy-rate-mend.rst``, commit 5cb07cf). The pictures of
+(``top-reset-answer.rst``), and ``top-routed-copy-rate.png`` the top with
+the copy-rate mend (``copy-rate-mend.rst``, commit 5cb07cf). The pictures of
 earlier runs stay beside them under their own names.
 
 .. image:: slice-routed-run-f.png

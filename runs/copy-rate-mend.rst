@@ -3,8 +3,8 @@ Copy rate under load: one-lookup beats, pulled ports and the ranked slice order 
 
 Release 1.3 missed the specified 99 % copy rate on traffic inside the load
 definition. The mend came in two steps on one RTL change, and the top is
-laid out and signed off once, with the second, in release 1.4. Each
-step has a bench test that failed before it and passes after it.
+laid out once, with the second. Each step has a bench test that failed
+before it and passes after it.
 
 - Step one (commit 6931f59): ``+test=rotation_rate`` judged against 99 %.
   On the RTL of release 1.3 (9364f17) its worst port got 0.936 of its
