@@ -300,6 +300,29 @@ check-rate-bad:
 	    echo "rate check fired on the bad case, as it must"; \
 	else echo "FAIL  rate check did not fire on the bad case"; exit 1; fi
 
+# SLICE SHARE CHECK ON A BAD INPUT
+# The crossbar with its slice pointer moved on the inverse condition, which
+# every run of the bench passes. The slice share test must fail on it. N=3
+# (or 5) sizes the copy's package.
+SLICE_SHARE_CASE ?= tests/cases/slice_share_bad.patch
+SLICE_SHARE_BAD := build/cases/slice_share_bad
+
+.PHONY: check-slice-share-bad
+check-slice-share-bad:
+	rm -rf $(SLICE_SHARE_BAD) && mkdir -p $(SLICE_SHARE_BAD)
+	cp -r rtl $(SLICE_SHARE_BAD)/rtl
+	patch -s -d $(SLICE_SHARE_BAD) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$(SLICE_SHARE_CASE)
+	$(if $(N),sed -E -i 's/^([[:space:]]*localparam[[:space:]]+(int[[:space:]]+)?N[[:space:]]*=[[:space:]]*)[0-9]+/\1$(N)/' $(SLICE_SHARE_BAD)/rtl/bre_pkg.sv)
+	sed 's#^rtl/#$(SLICE_SHARE_BAD)/rtl/#' tb/bre_tb.f > $(SLICE_SHARE_BAD)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module bre_tb \
+	    -f $(SLICE_SHARE_BAD)/files.f -j $(THREADS) -o bench -Mdir $(SLICE_SHARE_BAD)/obj > $(SLICE_SHARE_BAD)/build.log 2>&1 \
+	    || { tail -n 20 $(SLICE_SHARE_BAD)/build.log; exit 1; }
+	timeout 120 $(SLICE_SHARE_BAD)/obj/bench +test=slice_share +period_ns=0.888 > $(SLICE_SHARE_BAD)/run.log 2>&1 || true
+	@grep -E 'slice_share: slice [0-9]+ returned' $(SLICE_SHARE_BAD)/run.log | head -n 20 || true
+	@if grep -q '^BENCH FAIL' $(SLICE_SHARE_BAD)/run.log && grep -Eq 'ERROR .*slice_share: slice [0-9]+ returned .* below' $(SLICE_SHARE_BAD)/run.log; then \
+	    echo "slice share check fired on the bad case, as it must"; \
+	else echo "FAIL  slice share check did not fire on the bad case"; exit 1; fi
+
 # DROP ORDER
 # The core sets its result one clk cycle before it raises done, and the APB
 # side synchronizes each on its own. The constraints bound each of the two

@@ -64,7 +64,7 @@
       "+test=races +seed=5",
       "+test=order",
       "+test=reserved",
-      "+test=fairness",
+      "+test=fairness,slice_share",
       "+test=directed",
       "+test=loaded_rate,slice_rotation +seed=21",
       "+test=loaded_rate,slice_rotation +seed=22"

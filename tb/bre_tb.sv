@@ -2246,6 +2246,114 @@ module bre_tb;
       default_map();
     endtask
 
+    // TEST: SLICE SHARE
+    // Only one slice is hit, every lookup brings each of its ports the same
+    // number of copies, and the slice must return two copies a cycle.
+    function automatic string share_ports_text(int ports [$]);
+      int copies [PORTS];
+      int listed [$];
+      string text;
+      for (int p = 0; p < PORTS; p++)
+        copies[p] = 0;
+      foreach (ports[k])
+        copies[ports[k]]++;
+      for (int p = 0; p < PORTS; p++)
+        if (copies[p] > 0)
+          listed.push_back(p);
+      text = "";
+      foreach (listed[k])
+        text = {text, k == 0 ? "" : k == listed.size() - 1 ? " and " : ", ", $sformatf("%0d", listed[k])};
+      if (copies[listed[0]] == 1)
+        return {text, ", one copy each"};
+      return $sformatf("%s, %0d copies each", text, copies[listed[0]]);
+    endfunction
+
+    // One neighbor of slice s for each entry of ports. Neighbors already on
+    // the port are taken first, so that few map entries are written.
+    task automatic slice_share_case(int s, int ports [$]);
+      bit [NEIGHBORS-1:0] targets;
+      int chosen [$];
+      longint count;
+      int window;
+
+      targets = '0;
+      foreach (ports[k])
+        chosen.push_back(-1);
+      foreach (ports[k])
+        for (int g = s * N; g < s * N + N && chosen[k] < 0; g++)
+          if (!targets[g] && model.map_port(g) == ports[k]) begin
+            chosen[k] = g;
+            targets[g] = 1;
+          end
+      foreach (ports[k])
+        for (int g = s * N; g < s * N + N && chosen[k] < 0; g++)
+          if (!targets[g]) begin
+            chosen[k] = g;
+            targets[g] = 1;
+          end
+      foreach (ports[k])
+        write_map(chosen[k], ports[k]);
+
+      window = 1000;
+      traffic(KIND_ALL, targets);
+      measure_copies(50, window, count);
+      note($sformatf("slice_share: slice %0d, ports %s: %s", s, share_ports_text(ports), rate_text(count, window)));
+      if (100 * count < longint'(RATE_PERCENT * RETURN_LANES * window))
+        fail($sformatf("slice_share: slice %0d returned %s to ports %s, below %0d %% of %0d a cycle", s,
+                       rate_text(count, window), share_ports_text(ports), RATE_PERCENT, RETURN_LANES));
+      drain(3000);
+    endtask
+
+    task automatic test_slice_share();
+      int sets [$];
+      int pairs [$];
+      int ports [$];
+
+      if (cycle + 150000 > watchdog_cycles)
+        watchdog_cycles = cycle + 150000;
+
+      // The sets of test fairness, so that a run chained behind it writes no
+      // mask here.
+      sets = '{10, 11};
+      use_sets(sets);
+      for (int g = 0; g < NEIGHBORS; g++)
+        foreach (sets[k])
+          if (!model.mask_certain(g, sets[k]) || model.mask_union(g, sets[k]) != chunk(g))
+            write_mask(g, sets[k], chunk(g));
+      ports_ready(100);
+      lanes_gap(0);
+
+      // Each pair keeps a port of the one before, so two map entries change
+      // from one pair to the next.
+      pairs = '{0, 1, 0, 2, 1, 2, 1, 3, 0, 3, 2, 3};
+
+      for (int s = 0; s < SLICES; s++) begin
+        // Three ports, one copy each
+        for (int left_out = PORTS - 1; left_out >= 0; left_out--) begin
+          ports.delete();
+          for (int p = 0; p < PORTS; p++)
+            if (p != left_out)
+              ports.push_back(p);
+          slice_share_case(s, ports);
+        end
+
+        if (N >= 4) begin
+          // Four ports, one copy each
+          ports.delete();
+          for (int p = 0; p < PORTS; p++)
+            ports.push_back(p);
+          slice_share_case(s, ports);
+
+          // Two ports, two copies each
+          for (int k = 0; k < pairs.size(); k += 2) begin
+            ports = '{pairs[k], pairs[k], pairs[k + 1], pairs[k + 1]};
+            slice_share_case(s, ports);
+          end
+        end
+      end
+      default_map();
+    endtask
+
     // TEST: DIRECTED
     // Lookups that make no copy show a receive credit lost in a reset.
     task automatic rates_after_reset(string text);
@@ -2888,6 +2996,7 @@ module bre_tb;
           "order": run.test_order();
           "reserved": run.test_reserved();
           "fairness": run.test_fairness();
+          "slice_share": run.test_slice_share();
           "directed": run.test_directed();
           "loaded_rate": run.test_loaded_rate();
           "slice_rotation": run.test_slice_rotation();
