@@ -786,6 +786,17 @@ before they were committed.
      - 0
      - 134 cells added, 233 nets rerouted
      - 9364f17
+   * - `slice pointer fault and the slice share test <mutant-slice-pointer.rst>`_
+     - top
+     - RTL bench, the fault against every bench run, two probes and the new
+       test
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 6ef8158 on RTL 5cb07cf
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the

@@ -37,7 +37,7 @@ that commit.
 | copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 4,000 with every port loaded) | sign-off bench, and the ECO bench's `disable` run ([review C4, C5](doc/design_review.rst)) |
 | copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | every judged rate run passes at N = 3, 4 and 5: `slice_rotation`, `rotation_rate` (N = 4), loaded, slice-disabled and drawn disable patterns, and 240 drawn rotations at each N (worst port 0.994); the top's sign-off bench worst port 1.000, engine 1.000; a wider probe missed one draw of 720 at N = 5 (0.986, open) | rate windows of `make bench` and `make bench-eco-all` at RTL 5cb07cf, and the sign-off bench of the release 1.4 run ([record](runs/copy-rate-mend.rst)) |
 | first-copy latency | at most 12 cycles | 8 | sign-off bench |
-| bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 25 of 25 at N = 3 and 5, 26 of 26 at N = 4 | `make bench`, `make bench-eco-all`, RTL 5cb07cf |
+| bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 25 of 25 at N = 3 and 5, 26 of 26 at N = 4 | `make bench`, `make bench-eco-all`, bench of 6ef8158 on RTL 5cb07cf |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same (release 1.3); top 29 of 30 and 18 of 20 (release 1.4 run, one survivor open) | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 98.9% (release 1.4 run); ECO'd slice 100% and 100%, ECO'd top 100% and 99.5% (release 1.3) | sign-off `coverage` |
 | cells, all levels | about 118,000 | 144,505 at synthesis (slice 29,553, top 26,293) | [plan, Size](doc/plan.rst), RTL 5cb07cf |
@@ -142,6 +142,13 @@ PASS in all four configurations before its copy rate was found short. Releases 1
   derived in the [plan, Port allocation](doc/plan.rst).
 - The ECO'd design's reset run judged in its sign-off bench, and coverage
   and mutants of both levels in CI.
+- A slice that the traffic hits alone returns two copies a cycle to three
+  or four ports as well as to two ([interface, Throughput and
+  latency](doc/interface.rst)). `+test=slice_share`, chained behind the
+  fairness test in both sign-off benches, fails on a slice pointer that
+  moves on the inverse condition, a fault that every earlier bench run
+  passed (`make check-slice-share-bad`,
+  [runs/mutant-slice-pointer.rst](runs/mutant-slice-pointer.rst)).
 
 ## Open
 
@@ -186,6 +193,10 @@ An item that stands in `signoff/pending` names its row in parentheses.
   port outranks unrefused ones and is accepted before it turns starved, and
   a probe that loads every neighbor of one slice did not kill it either. No
   better test was found in this change.
+- Only the three-port cases of `+test=slice_share` fail on the slice
+  pointer fault, the best of them 22 copies under the floor of its
+  1,000-cycle window. The four-port and two-copy cases have no bad case of
+  their own.
 - Two surviving slice mutants, in both slice configurations, change only
   the timing of a RAM write. The sign-off bench cannot see them. The write-wait checker of `make bench`
   catches both, and no formal proof was reached
