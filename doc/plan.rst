@@ -341,7 +341,11 @@ load the port pointers fall out of step with each other, as in iSLIP, so
 copies from only two slices still fill all four ports. Moving the slice
 pointer after every accept instead locked ports into a repeating collision in
 the allocator's unit simulation (3.0 copies a cycle at N = 3 with two slices,
-3.7 at N = 5 with every neighbor pending).
+3.7 at N = 5 with every neighbor pending). Moving it only in the cycles in which
+the slice refused nobody keeps the order of equal ports fixed through a run of
+refusals. One of three ports that share a slice alone then falls behind, its
+full queue stops intake, and the slice returns 1.94 to 1.96 copies a cycle
+instead of two (``+test=slice_share``).
 
 The interface promises a bound B on the wait of a pending copy while every
 port is ready in every cycle and no map write waits. With the port ready, its
