@@ -66,8 +66,8 @@
       "+test=reserved",
       "+test=fairness,slice_share",
       "+test=directed",
-      "+test=loaded_rate,slice_rotation +seed=21",
-      "+test=loaded_rate,slice_rotation +seed=22"
+      "+test=loaded_rate,slice_rotation,step_rotation +seed=21",
+      "+test=loaded_rate,slice_rotation,step_rotation +seed=22"
     ]
   },
   "spec": "doc/interface.rst",

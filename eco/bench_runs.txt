@@ -12,3 +12,7 @@
 +test=random_rotations +seed=62
 +test=random_rotations +seed=63
 +test=random_rotations +seed=64
++test=step_rotation +seed=23
++test=step_rotation +seed=24
++test=step_rotation +seed=25
++test=step_rotation +seed=26

@@ -614,21 +614,25 @@ module bre_tb;
   // LANE DRIVERS
   bit [DESC_W-1:0] lane_queue [LANES][$];
   int lane_gap [LANES];            // percent of cycles a lane holds back a new descriptor
+  bit lanes_in_step;               // a lane waits until the other lane's descriptor is taken
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_driver
     initial begin
       bit taken;
+      bit other_waits;
       desc_valid[lane] = 0;
       desc_data[lane] = '0;
       forever begin
         @(posedge clk);
         taken = s_desc_valid[lane] && s_desc_ready[lane];
+        other_waits = s_desc_valid[1 - lane] && !s_desc_ready[1 - lane];
         #(drive_ns);
         if (taken)
           void'(lane_queue[lane].pop_front());
         // A sender holds valid and data until the transfer.
         if (!desc_valid[lane] || taken) begin
-          if (lane_queue[lane].size() > 0 && !(lane_gap[lane] > 0 && chance(lane_gap[lane]))) begin
+          if (lane_queue[lane].size() > 0 && !(lanes_in_step && other_waits)
+              && !(lane_gap[lane] > 0 && chance(lane_gap[lane]))) begin
             desc_valid[lane] = 1;
             desc_data[lane] = lane_queue[lane][0];
           end else begin
@@ -2813,20 +2817,107 @@ module bre_tb;
       rate_end(name);
     endtask
 
+    // The lanes are offered in step. A lane holds its next descriptor back
+    // until the other lane's has been taken, and the two descriptors of a
+    // pair hit the same pattern, so the engine takes the rotation with each
+    // pattern twice in a row whichever lane it takes first.
+    task automatic step_run(string name, bit [NEIGHBORS-1:0] rotation [$], int fill, int cycles);
+      int turn [LANES];
+      int set;
+      traffic_on = 0;
+      wait_lanes_empty(2000);
+      lanes_in_step = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        turn[lane] = 0;
+      for (int c = 0; c < fill + cycles; c++) begin
+        if (c == fill)
+          rate_begin();
+        for (int lane = 0; lane < LANES; lane++)
+          while (lane_queue[lane].size() < traffic_depth) begin
+            set = pick_set(2);
+            lane_queue[lane].push_back(descriptor(set, hit_bits(set, rotation[turn[lane] % rotation.size()], 3)));
+            turn[lane]++;
+          end
+        wait_cycles(1);
+      end
+      rate_end(name);
+      wait_lanes_empty(2000);
+      lanes_in_step = 0;
+    endtask
+
+    // Patterns of four neighbors, listed by port. Each must bring every port
+    // one copy on the default map and ask no slice for more than two, and
+    // one slice must give two copies in every pattern.
+    function automatic bit listed_rotation(string test, int listed [$], output bit [NEIGHBORS-1:0] rotation [$]);
+      bit [NEIGHBORS-1:0] targets;
+      bit [SLICES-1:0] busy;
+      int on_port [PORTS];
+      int of_slice [SLICES];
+      int g;
+      bit broken;
+
+      rotation.delete();
+      broken = listed.size() == 0 || listed.size() % PORTS != 0;
+      if (broken)
+        fail($sformatf("%s: %0d neighbors listed, not four a pattern", test, listed.size()));
+      busy = '1;
+      for (int k = 0; k < listed.size() / PORTS; k++) begin
+        targets = '0;
+        for (int c = 0; c < PORTS; c++) begin
+          g = listed[k * PORTS + c];
+          if (g < 0 || g >= NEIGHBORS) begin
+            fail($sformatf("%s: pattern %0d names neighbor %0d, outside 0 to %0d", test, k, g, NEIGHBORS - 1));
+            broken = 1;
+          end else begin
+            targets[g] = 1;
+          end
+        end
+        pattern_load(targets, on_port, of_slice);
+        for (int p = 0; p < PORTS; p++)
+          if (on_port[p] != 1) begin
+            fail($sformatf("%s: pattern %s brings port %0d %0d copies, not one", test, pattern_text(targets), p, on_port[p]));
+            broken = 1;
+          end
+        for (int s = 0; s < SLICES; s++) begin
+          if (of_slice[s] > RETURN_LANES) begin
+            fail($sformatf("%s: pattern %s asks slice %0d for %0d copies, more than %0d", test, pattern_text(targets), s,
+                           of_slice[s], RETURN_LANES));
+            broken = 1;
+          end
+          if (of_slice[s] != RETURN_LANES)
+            busy[s] = 0;
+        end
+        rotation.push_back(targets);
+      end
+      if (!broken && busy == '0) begin
+        fail($sformatf("%s: no slice gives two copies in every pattern of %s", test, rotation_text(rotation)));
+        broken = 1;
+      end
+      return !broken;
+    endfunction
+
+    // Chunk masks on two sets of different parity, the default map and every
+    // port ready. Returns the cycles to measure.
+    task automatic rotation_setup(int sets [$], output int cycles);
+      if (!$value$plusargs("cycles=%d", cycles))
+        cycles = 12000;
+      if (cycle + longint'(cycles) + 40000 > watchdog_cycles)
+        watchdog_cycles = cycle + longint'(cycles) + 40000;
+      use_sets(sets);
+      write_chunk_masks(sets);
+      default_map();
+      ports_ready(100);
+      lanes_gap(0);
+    endtask
+
     // TEST: SLICE ROTATION
     // Every lookup brings each port one copy on the default map, and one slice
     // gives two of them in every lookup, to a pair of ports that changes along
-    // the rotation. Four neighbors a pattern, listed by port.
+    // the rotation. Both lanes are topped up from the rotation in turn.
     task automatic test_slice_rotation();
-      int sets [$];
       int listed [$];
       bit [NEIGHBORS-1:0] rotation [$];
-      bit [NEIGHBORS-1:0] targets;
-      int on_port [PORTS];
-      int of_slice [SLICES];
       int cycles;
-      int g;
-      bit broken;
 
       case (N)
         // Slice 1 gives two copies a lookup, to ports 0 and 1, 0 and 3, then 1 and 3 twice, and slice 2 two in the last pattern.
@@ -2840,49 +2931,40 @@ module bre_tb;
           return;
         end
       endcase
-      if (!$value$plusargs("cycles=%d", cycles))
-        cycles = 12000;
-      if (cycle + longint'(cycles) + 40000 > watchdog_cycles)
-        watchdog_cycles = cycle + longint'(cycles) + 40000;
-
-      sets = '{56, 57};
-      use_sets(sets);
-      write_chunk_masks(sets);
-      default_map();
-      ports_ready(100);
-      lanes_gap(0);
-
-      // PATTERN CHECK
-      broken = 0;
-      for (int k = 0; k < listed.size() / PORTS; k++) begin
-        targets = '0;
-        for (int c = 0; c < PORTS; c++) begin
-          g = listed[k * PORTS + c];
-          if (g < 0 || g >= NEIGHBORS) begin
-            fail($sformatf("slice_rotation: pattern %0d names neighbor %0d, outside 0 to %0d", k, g, NEIGHBORS - 1));
-            broken = 1;
-          end else begin
-            targets[g] = 1;
-          end
-        end
-        pattern_load(targets, on_port, of_slice);
-        for (int p = 0; p < PORTS; p++)
-          if (on_port[p] != 1) begin
-            fail($sformatf("slice_rotation: pattern %s brings port %0d %0d copies, not one", pattern_text(targets), p, on_port[p]));
-            broken = 1;
-          end
-        for (int s = 0; s < SLICES; s++)
-          if (of_slice[s] > RETURN_LANES) begin
-            fail($sformatf("slice_rotation: pattern %s asks slice %0d for %0d copies, more than %0d", pattern_text(targets), s,
-                           of_slice[s], RETURN_LANES));
-            broken = 1;
-          end
-        rotation.push_back(targets);
-      end
-      if (broken)
+      rotation_setup('{56, 57}, cycles);
+      if (!listed_rotation("slice_rotation", listed, rotation))
         return;
 
       rotation_run($sformatf("rotation %s, %0d cycles", rotation_text(rotation), cycles), rotation, 0, cycles);
+      drain(4000);
+    endtask
+
+    // TEST: STEP ROTATION
+    // Rotations of the same kind as in slice_rotation, offered with the lanes
+    // in step, so the engine takes each pattern twice in the listed order.
+    task automatic test_step_rotation();
+      int listed [$];
+      bit [NEIGHBORS-1:0] rotation [$];
+      int cycles;
+
+      case (N)
+        // Slice 1 gives two copies a lookup, to ports 0 and 1, 0 and 3, 1 and 3, 0 and 1, then 1 and 3.
+        3: listed = '{4, 5, 2, 7, 4, 9, 6, 3, 0, 5, 10, 3, 4, 5, 10, 11, 8, 5, 2, 3};
+        // Slice 2 gives two copies a lookup, to ports 0 and 1 in four patterns and to ports 2 and 3 in the last.
+        4: listed = '{8, 9, 2, 3, 8, 9, 14, 3, 8, 9, 6, 7, 8, 9, 14, 7, 0, 13, 10, 11};
+        // Slice 0 gives two copies a lookup, to ports 0 and 1 in four patterns, then 0 and 2, 1 and 3, 0 and 2, 2 and 3.
+        5: listed = '{0, 1, 14, 11, 0, 1, 18, 7, 0, 1, 10, 7, 4, 1, 6, 11, 4, 13, 2, 19, 8, 1, 18, 3, 0, 9, 2, 19,
+                      16, 13, 2, 3};
+        default: begin
+          fail($sformatf("step_rotation: no rotation for N = %0d", N));
+          return;
+        end
+      endcase
+      rotation_setup('{58, 59}, cycles);
+      if (!listed_rotation("step_rotation", listed, rotation))
+        return;
+
+      step_run($sformatf("rotation %s in step, %0d cycles", rotation_text(rotation), cycles), rotation, 0, cycles);
       drain(4000);
     endtask
 
@@ -2917,6 +2999,7 @@ module bre_tb;
     record_accepts = 0;
     rate_on = 0;
     rate_used = 0;
+    lanes_in_step = 0;
     rate_floor_ppm = RATE_PERCENT * 10000;
     apb_waits_allowed = 0;
     last_reset_edge = -1;
@@ -3000,6 +3083,7 @@ module bre_tb;
           "directed": run.test_directed();
           "loaded_rate": run.test_loaded_rate();
           "slice_rotation": run.test_slice_rotation();
+          "step_rotation": run.test_step_rotation();
           default: fail($sformatf("unknown test %s", tests[t]));
         endcase
       end
