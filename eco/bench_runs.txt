@@ -16,3 +16,9 @@
 +test=step_rotation +seed=24
 +test=step_rotation +seed=25
 +test=step_rotation +seed=26
++test=step_rotations +seed=81
++test=step_rotations +seed=82
++test=step_rotations +seed=83
++test=doubled_rotations +seed=84
++test=doubled_rotations +seed=85
++test=doubled_rotations +seed=86
