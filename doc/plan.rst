@@ -300,17 +300,23 @@ step puts first the ports that cannot go elsewhere:
 
 - A neighbor is urgent in cycle t when its count in cycle t - 1 was three or
   more. A neighbor pulls its port in cycle t when its count in cycle t - 1
-  was two or more and its slice has an urgent neighbor in cycle t.
+  was one or more and its slice has an urgent neighbor in cycle t.
 - The ports take turns, one port a cycle in the order 0, 1, 2, 3. A port's
-  round-robin request is due in its turn, and a turn that passes while the
-  port does not ask stays due until the port's next request. A port with a
-  pulling neighbor makes an urgent request unless its round-robin request
-  is due or its refusal flag (below) is set, so it makes at most three
-  urgent requests in a row. An urgent pick starts at the first pulling
-  neighbor at or after the port's pointer of cycle t - 1 (else at the first
-  one), and leaves the pointer where it is. If that neighbor's copy has been
-  granted since, the pick takes the next candidate in neighbor order, in
-  any slice.
+  round-robin request is due in its turn, and stays due until the port makes
+  a round-robin request. A port with a pulling neighbor makes an urgent
+  request unless its refusal flag (below) is set or its round-robin request
+  is due.
+- A slice is full in cycle t when it was granted two copies at each of the
+  three edges before. A due port still makes an urgent request while a full
+  slice pulls it and another port, but only four times in a row, so it makes
+  at most seven urgent requests in a row.
+- An urgent pick starts at the port's pulling neighbor with the most copies,
+  the first such at or after the port's pointer of cycle t - 1 (else the
+  first one), and leaves the pointer where it is. Pulling neighbors in a
+  slice that a pulled port leaves in cycle t, because it is in its turn and
+  does not stay or its refusal flag is set, come before all others. If the
+  starting neighbor's copy has been granted since, the pick takes the next
+  candidate in neighbor order, in any slice.
 - A refused round-robin request sets the port's refusal flag, and the port's
   next accepted round-robin request clears it. A port refused at two
   round-robin requests in a row is starved until one of its round-robin
@@ -323,7 +329,23 @@ step puts first the ports that cannot go elsewhere:
   queues.
 
 The urgent, pull, turn, refusal and starved terms come from registers loaded
-at the edge that starts cycle t. The candidate term comes from this cycle's
+at the edge that starts cycle t.
+
+A slice that every lookup asks for two copies has no lane to spare, so each
+cycle in which it returns one copy is lost for good. With each lookup taken in
+its rotation's exact order (both lanes raising the same pattern, one pair at a
+time), such a slice returned one copy in 36 cycles of 1,000 under the rules
+before these three, and the worst port fell to 0.976 at N = 4 and 0.970 at
+N = 5. In 31 of those cycles a port with copies there made its round-robin
+request elsewhere in its turn while no other port took its lane, and in most
+of the rest a pulled port started its urgent pick at a shorter queue in
+another urgent slice. The longest pulling queue takes the second. The ports
+that the leaving port's slice pulls, now from one copy, take its lane, and a
+full slice keeps a due port for a few cycles where no other port could. The
+full term is what keeps the third off slices that have a lane to spare: with
+a due port kept by any slice granted two copies at the last edge, disabled
+slices and loads of two copies a port missed 99 %, and kept up to 16 times
+the fairness test's sweep probes waited longer than their limit. The candidate term comes from this cycle's
 counts, as the requests do, and meets them at the slice step's order. A
 flag of neighbors with a copy left from the last cycle, which stays off the
 count path, was tried in its place. It misses a port's copy that arrived at
@@ -361,11 +383,12 @@ one port:
   it is refused there, the two starved ports accepted before it are no
   longer starved at its fourth, and at most one other port can be, so at
   most one port stands before it.
-- Urgent requests come only while the refusal flag is clear, at most three
-  in a row. So a port makes at most seven requests from one accepted
-  round-robin request to the next. Each moves the pointer past the neighbor
-  it took, and a pending neighbor has at most k - 1 neighbors of its port
-  before it in pointer order, so it is granted within R = 7k cycles.
+- Urgent requests come only while the refusal flag is clear, at most seven
+  in a row (three before the port's turn and four while it is due). So a
+  port makes at most eleven requests from one accepted round-robin request
+  to the next. Each accepted round-robin request moves the pointer past the
+  neighbor it took, and a pending neighbor has at most k - 1 neighbors of its
+  port before it in pointer order, so it is granted within R = 11k cycles.
 - A queue therefore loses an entry at least every R cycles while it holds
   one. The receive FIFO's head pops once every count is at most 2 (the rule
   with two lookups in the head and two in stage 3), so a pop waits at most 4R
@@ -377,8 +400,8 @@ one port:
   Its copy then lands in its neighbor's queue with at most five entries
   ahead, and leaves the builder within six cycles of its grant.
 
-That gives 9 x (4R + 2) + 6R + 6 = 42R + 24 cycles, so B = 294k + 24. The
-default map gives k = N, so B is 906, 1,200 and 1,494 cycles at N = 3, 4
+That gives 9 x (4R + 2) + 6R + 6 = 42R + 24 cycles, so B = 462k + 24. The
+default map gives k = N, so B is 1,410, 1,872 and 2,334 cycles at N = 3, 4
 and 5. A map that gives one port every neighbor makes k =
 4N.
 

@@ -20,6 +20,10 @@ module bre_xbar
 
   localparam int LANES = SLICES * 2;
   localparam int URGENT = 3;  // one below the fill at which intake issues single lookups
+  localparam int DEFER = 4;   // urgent requests that a due port may still make
+  localparam int FULL = 3;    // edges in a row at which a full slice was granted two copies
+  localparam int DEFER_W = $clog2(DEFER + 1);
+  localparam int HISTORY = FULL - 1;
 
   // REGISTERS
   logic [2*NEIGHBORS-1:0]   grant_q;                   // for the pending counts, kept beside the allocator
@@ -37,7 +41,9 @@ module bre_xbar
   logic [PORTS-1:0]         refused_q;                 // the port's last round-robin pick was refused
   logic [PORTS-1:0]         starved_q;                 // and the one before it
   logic [PORTS-1:0]         turn_q;                    // one-hot, the port whose turn it is
-  logic [PORTS-1:0]         due_q;                     // its turn passed while it did not ask
+  logic [PORTS-1:0]         due_q;                     // its turn passed without a round-robin request
+  logic [DEFER_W-1:0]       deferred_q [PORTS];        // urgent requests made while due
+  logic [HISTORY-1:0]       full_q [SLICES];           // two copies granted at the edges before
   logic [NEIGHBORS-1:0]     urgent_q;                  // queue held URGENT copies or more at the last edge
 
   // NEIGHBOR-TO-PORT MAP
@@ -101,34 +107,126 @@ module bre_xbar
   // URGENT PICKS
   // A queue is urgent when it holds URGENT copies or more. A slice with an urgent queue has no
   // lane to spare when the traffic asks it for two copies a lookup, so every neighbor there
-  // with two copies or more pulls its port. A port with a pulling neighbor makes an urgent
-  // pick unless its round-robin pick is due. Turns go round the ports one a cycle, and a turn
-  // that passes while the port does not ask stays due until its next request, so no port makes
-  // more than three urgent requests in a row. A port whose last round-robin pick was refused
-  // makes no urgent pick. An urgent pick starts at the port's first pulling neighbor at or
-  // after the pointer, else at the first one, and leaves the pointer where it is. Should that
-  // copy have been granted meanwhile, the pick takes the next candidate in neighbor order, in
-  // any slice.
+  // with a copy pulls its port. A port with a pulling neighbor makes an urgent pick unless its
+  // round-robin pick is due (TURNS) or its last round-robin pick was refused.
+  //
+  // An urgent pick starts at the port's longest pulling queue, first at or after the pointer,
+  // else the first, and leaves the pointer where it is. Slices that a pulled port in its turn
+  // or with its refusal flag set will leave come first, so that another port takes the lane
+  // that the leaving port gives up. Should the starting copy have been granted meanwhile, the
+  // pick takes the next candidate in neighbor order, in any slice.
   logic [NEIGHBORS-1:0] urgent_next;
-  logic [NEIGHBORS-1:0] pull_next;    // two copies or more in a slice with an urgent queue
+  logic [NEIGHBORS-1:0] pull_next;    // a copy in a slice with an urgent queue
   logic [NEIGHBORS-1:0] urgent_start_next [PORTS];
+  logic [PORTS-1:0]     turn_next;
+  logic [PORTS-1:0]     leaves_next;  // the port makes a round-robin pick in the next cycle
+  logic [SLICES-1:0]    left_next;    // a pulled port leaves the slice in the next cycle
+  logic [NEIGHBORS-1:0] at_least [2:QUEUE_DEPTH];  // count at least v
 
   for (genvar i = 0; i < NEIGHBORS; i++) begin : g_urgent
     assign urgent_next[i] = req_count[i*COUNT_W +: COUNT_W] >= COUNT_W'(URGENT);
   end
 
   for (genvar i = 0; i < NEIGHBORS; i++) begin : g_pull
-    assign pull_next[i] = count_many[i] & |urgent_next[(i/N)*N +: N];
+    assign pull_next[i] = (count_many[i] | count_one[i]) & |urgent_next[(i/N)*N +: N];
+  end
+
+  for (genvar v = 2; v <= QUEUE_DEPTH; v++) begin : g_level
+    for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor
+      assign at_least[v][i] = req_count[i*COUNT_W +: COUNT_W] >= COUNT_W'(v);
+    end
+  end
+
+  // TURNS
+  // The ports take turns, one a cycle, and a turn stays due until the port makes a round-robin
+  // request. A slice is full when it was granted two copies at each of the last FULL edges. A
+  // due port still makes an urgent request while a full slice pulls it and another port,
+  // since leaving would cost that slice a lane for good, but only DEFER times in a row. So no
+  // port makes more than DEFER + 3 urgent requests in a row.
+  logic [SLICES-1:0] full;
+  logic [PORTS-1:0]  defers;  // a due port that stays
+
+  assign turn_next = {turn_q[PORTS-2:0], turn_q[PORTS-1]};
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_full
+    logic [N-1:0] second;
+
+    for (genvar n = 0; n < N; n++) begin : g_neighbor
+      assign second[n] = grant_q[2*(s*N+n)+1];
+    end
+
+    assign full[s] = |second & &full_q[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        full_q[s] <= '0;
+      end else begin
+        full_q[s] <= HISTORY'({full_q[s], |second});
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_defers
+    logic [SLICES-1:0] pulled;
+    logic [SLICES-1:0] shared;  // full slices that pull another port too
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      logic [PORTS-1:0] other;
+
+      for (genvar q = 0; q < PORTS; q++) begin : g_other
+        assign other[q] = q != p && |(on_port[q][s*N +: N] & pull_next[s*N +: N]);
+      end
+
+      assign pulled[s] = |(on_port[p][s*N +: N] & pull_next[s*N +: N]);
+      assign shared[s] = pulled[s] & full[s] & |other;
+    end
+
+    assign defers[p] = |shared & (deferred_q[p] != DEFER_W'(DEFER));
+  end
+
+  // Only registers feed the leaving ports, to keep the late counts off this path.
+  for (genvar p = 0; p < PORTS; p++) begin : g_leaves
+    assign leaves_next[p] = (turn_next[p] | refused_q[p]) & ~defers[p];
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_left
+    logic [PORTS-1:0] pulled_out;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+      assign pulled_out[p] = leaves_next[p] & |(on_port[p][s*N +: N] & pull_next[s*N +: N]);
+    end
+
+    assign left_next[s] = |pulled_out;
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_urgent_start
     logic [NEIGHBORS-1:0] on_port_pull;
+    logic [NEIGHBORS-1:0] fill_pull;     // pulling neighbors in slices that a port leaves
+    logic [NEIGHBORS-1:0] among;
+    logic [NEIGHBORS-1:0] longest;
     logic [NEIGHBORS-1:0] upper_pull;
     logic [NEIGHBORS-1:0] first_from;
 
     assign on_port_pull = on_port[p] & pull_next;
-    assign upper_pull = on_port_pull & port_pointer_q[p];
-    assign first_from = |upper_pull ? upper_pull : on_port_pull;
+
+    for (genvar i = 0; i < NEIGHBORS; i++) begin : g_fill
+      assign fill_pull[i] = on_port_pull[i] & left_next[i/N];
+    end
+
+    assign among = |fill_pull ? fill_pull : on_port_pull;
+
+    // The longest queues are those that reach every level that one of them reaches.
+    always_comb begin
+      longest = among;
+      for (int v = 2; v <= QUEUE_DEPTH; v++) begin
+        if (|(among & at_least[v])) begin
+          longest = longest & at_least[v];
+        end
+      end
+    end
+
+    assign upper_pull = longest & port_pointer_q[p];
+    assign first_from = |upper_pull ? upper_pull : longest;
 
     for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor
       assign urgent_start_next[p][i] = |(first_from & NEIGHBORS'((2 << i) - 1));
@@ -328,10 +426,11 @@ module bre_xbar
   logic [2*NEIGHBORS-1:0] grant_next;
   logic [PORTS-1:0]       pick_accepted;  // moves the port pointer unless the pick was urgent
   logic [PORTS-1:0]       asked;
-  logic [PORTS-1:0]       turn_next;
   logic [PORTS-1:0]       due_next;
   logic [PORTS-1:0]       refused_next;
   logic [PORTS-1:0]       starved_next;
+  logic [PORTS-1:0]       urgent_pick_next;
+  logic [PORTS-1:0]       due_any;        // due in the next cycle
   logic [PORTS-1:0]       accepted;       // takes a builder credit
   logic [LANES-1:0]       select_next [PORTS];
 
@@ -340,10 +439,10 @@ module bre_xbar
     assign grant_next[2*i+1] = |(choice[i] & (accept_second[i/N] | retry_second[i/N]));
   end
 
-  assign turn_next = {turn_q[PORTS-2:0], turn_q[PORTS-1]};
-
   for (genvar p = 0; p < PORTS; p++) begin : g_turn
-    assign due_next[p] = (turn_q[p] | due_q[p]) & ~asked[p];
+    assign due_next[p] = (turn_q[p] | due_q[p]) & ~(asked[p] & ~urgent_pick_q[p]);
+    assign due_any[p] = turn_next[p] | due_next[p];
+    assign urgent_pick_next[p] = ~refused_next[p] & |(on_port[p] & pull_next) & (~due_any[p] | defers[p]);
     assign refused_next[p] = asked[p] ? refused_port[p] & ~urgent_pick_q[p] : refused_q[p];
     assign starved_next[p] = asked[p] ? refused_port[p] & ~urgent_pick_q[p] & refused_q[p] : starved_q[p];
   end
@@ -378,6 +477,7 @@ module bre_xbar
       for (int p = 0; p < PORTS; p++) begin
         port_pointer_q[p] <= '1;
         urgent_pick_q[p] <= 1'b0;
+        deferred_q[p] <= '0;
         select_q[p] <= '0;
         select_delay_q[p] <= '0;
         refused_q[p] <= 1'b0;
@@ -397,7 +497,12 @@ module bre_xbar
         end
         refused_q[p] <= refused_next[p];
         starved_q[p] <= starved_next[p];
-        urgent_pick_q[p] <= ~turn_next[p] & ~due_next[p] & ~refused_next[p] & |(on_port[p] & pull_next);
+        urgent_pick_q[p] <= urgent_pick_next[p];
+        if (!due_any[p]) begin
+          deferred_q[p] <= '0;
+        end else if (urgent_pick_next[p]) begin
+          deferred_q[p] <= deferred_q[p] + DEFER_W'(1);
+        end
         select_q[p] <= select_next[p];
         select_delay_q[p] <= select_q[p];
       end
