@@ -45,6 +45,7 @@ module bre_xbar
   logic [DEFER_W-1:0]       deferred_q [PORTS];        // urgent requests made while due
   logic [HISTORY-1:0]       full_q [SLICES];           // two copies granted at the edges before
   logic [NEIGHBORS-1:0]     urgent_q;                  // queue held URGENT copies or more at the last edge
+  logic [NEIGHBORS-1:0]     pull_q;                    // neighbor pulled its port at the last edge
 
   // NEIGHBOR-TO-PORT MAP
   logic map_clk;
@@ -110,18 +111,18 @@ module bre_xbar
   // with a copy pulls its port. A port with a pulling neighbor makes an urgent pick unless its
   // round-robin pick is due (TURNS) or its last round-robin pick was refused.
   //
-  // An urgent pick starts at the port's longest pulling queue, first at or after the pointer,
-  // else the first, and leaves the pointer where it is. Slices that a pulled port in its turn
-  // or with its refusal flag set will leave come first, so that another port takes the lane
-  // that the leaving port gives up. Should the starting copy have been granted meanwhile, the
-  // pick takes the next candidate in neighbor order, in any slice.
+  // An urgent pick starts at one of the port's pulling neighbors, the first at or after the
+  // pointer, else the first, and leaves the pointer where it is. Neighbors in a slice that a
+  // pulled port leaves in the next cycle come first, so that another port takes the lane that
+  // the leaving port gives up, and among those the urgent queues. Should the starting copy
+  // have been granted meanwhile, the pick takes the next candidate in neighbor order, in any
+  // slice.
   logic [NEIGHBORS-1:0] urgent_next;
   logic [NEIGHBORS-1:0] pull_next;    // a copy in a slice with an urgent queue
   logic [NEIGHBORS-1:0] urgent_start_next [PORTS];
   logic [PORTS-1:0]     turn_next;
   logic [PORTS-1:0]     leaves_next;  // the port makes a round-robin pick in the next cycle
   logic [SLICES-1:0]    left_next;    // a pulled port leaves the slice in the next cycle
-  logic [NEIGHBORS-1:0] at_least [2:QUEUE_DEPTH];  // count at least v
 
   for (genvar i = 0; i < NEIGHBORS; i++) begin : g_urgent
     assign urgent_next[i] = req_count[i*COUNT_W +: COUNT_W] >= COUNT_W'(URGENT);
@@ -129,12 +130,6 @@ module bre_xbar
 
   for (genvar i = 0; i < NEIGHBORS; i++) begin : g_pull
     assign pull_next[i] = (count_many[i] | count_one[i]) & |urgent_next[(i/N)*N +: N];
-  end
-
-  for (genvar v = 2; v <= QUEUE_DEPTH; v++) begin : g_level
-    for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor
-      assign at_least[v][i] = req_count[i*COUNT_W +: COUNT_W] >= COUNT_W'(v);
-    end
   end
 
   // TURNS
@@ -174,17 +169,18 @@ module bre_xbar
       logic [PORTS-1:0] other;
 
       for (genvar q = 0; q < PORTS; q++) begin : g_other
-        assign other[q] = q != p && |(on_port[q][s*N +: N] & pull_next[s*N +: N]);
+        assign other[q] = q != p && |(on_port[q][s*N +: N] & pull_q[s*N +: N]);
       end
 
-      assign pulled[s] = |(on_port[p][s*N +: N] & pull_next[s*N +: N]);
+      assign pulled[s] = |(on_port[p][s*N +: N] & pull_q[s*N +: N]);
       assign shared[s] = pulled[s] & full[s] & |other;
     end
 
     assign defers[p] = |shared & (deferred_q[p] != DEFER_W'(DEFER));
   end
 
-  // Only registers feed the leaving ports, to keep the late counts off this path.
+  // The leaving ports and the slices they leave come from registers, the pulls of the last
+  // edge included, to keep the late counts off the start's path.
   for (genvar p = 0; p < PORTS; p++) begin : g_leaves
     assign leaves_next[p] = (turn_next[p] | refused_q[p]) & ~defers[p];
   end
@@ -193,7 +189,7 @@ module bre_xbar
     logic [PORTS-1:0] pulled_out;
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
-      assign pulled_out[p] = leaves_next[p] & |(on_port[p][s*N +: N] & pull_next[s*N +: N]);
+      assign pulled_out[p] = leaves_next[p] & |(on_port[p][s*N +: N] & pull_q[s*N +: N]);
     end
 
     assign left_next[s] = |pulled_out;
@@ -203,7 +199,7 @@ module bre_xbar
     logic [NEIGHBORS-1:0] on_port_pull;
     logic [NEIGHBORS-1:0] fill_pull;     // pulling neighbors in slices that a port leaves
     logic [NEIGHBORS-1:0] among;
-    logic [NEIGHBORS-1:0] longest;
+    logic [NEIGHBORS-1:0] longest;       // and urgent, where any is
     logic [NEIGHBORS-1:0] upper_pull;
     logic [NEIGHBORS-1:0] first_from;
 
@@ -215,15 +211,7 @@ module bre_xbar
 
     assign among = |fill_pull ? fill_pull : on_port_pull;
 
-    // The longest queues are those that reach every level that one of them reaches.
-    always_comb begin
-      longest = among;
-      for (int v = 2; v <= QUEUE_DEPTH; v++) begin
-        if (|(among & at_least[v])) begin
-          longest = longest & at_least[v];
-        end
-      end
-    end
+    assign longest = |(among & urgent_q) ? among & urgent_q : among;
 
     assign upper_pull = longest & port_pointer_q[p];
     assign first_from = |upper_pull ? upper_pull : longest;
@@ -236,11 +224,13 @@ module bre_xbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       urgent_q <= '0;
+      pull_q <= '0;
       for (int p = 0; p < PORTS; p++) begin
         urgent_start_q[p] <= '0;
       end
     end else begin
       urgent_q <= urgent_next;
+      pull_q <= pull_next;
       for (int p = 0; p < PORTS; p++) begin
         urgent_start_q[p] <= urgent_start_next[p];
       end
