@@ -42,16 +42,16 @@ foreach inst [$block getInsts] {
 # attempt 4): the outer slices cross the inner ones on faster wires and
 # keep the two buffers each that the extracted wires asked for, and the
 # inner slices get one BUFx4f. The allocator's paths out of the slices pay
-# for the later clocks. A BUFx12f more on u_slice3 left its path into the
-# builder credits 2.5 ps short at sign-off on the top of commit 53608ab, so
-# u_slice3 keeps two buffers like u_slice0. The new nets have no parasitics
-# until the extraction at the end, so the gaps printed are measured on the
-# buffers alone.
+# for the later clocks. On the top of commit ad09951 the paths from u_slice3
+# into the builder credits and grants missed sign-off by 3.5 ps behind two
+# buffers, so u_slice3 keeps one like the inner slices. The new nets have no
+# parasitics until the extraction at the end, so the gaps printed are
+# measured on the buffers alone.
 set slice_clock_delays {
   u_slice0 {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
   u_slice1 {BUFx4f_ASAP7_75t_SL}
   u_slice2 {BUFx4f_ASAP7_75t_SL}
-  u_slice3 {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+  u_slice3 {BUFx4f_ASAP7_75t_SL}
 }
 set clock_pin_inset 1.0
 global_route -start_incremental
@@ -87,8 +87,10 @@ foreach slice [lsort [lmap inst [macros_of bre_slice] {$inst getName}]] {
 # logic, which would touch many routed nets. The delay cells serve hold alone.
 # Slew and capacitance keep 10 % in hand, since the sign-off extraction adds
 # via resistance, which this stage's does not: with 5 % two pins still
-# missed 0.32 ns by 7 ps there.
+# missed 0.32 ns by 7 ps there. Setup keeps 15 ps for the same reason
+# (REPAIR ON GLOBAL ROUTES in the route stage).
 set hold_margin 5
+set setup_margin 15
 repair_design -slew_margin 10 -cap_margin 10
 # The functional constraints hold scan_en at 0, and the repair passes over
 # nets that carry a constant, so it runs once more with scan_en free: a
@@ -131,7 +133,7 @@ foreach line [split $slew_report \n] {
   }
 }
 puts "eco: $strongest buffers before long wires set to BUFx24, [dict size $held_wires] wires of held repeaters to route again"
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_last_gasp
 free_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

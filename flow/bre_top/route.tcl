@@ -62,10 +62,14 @@ report_slack "global route"
 # the last round of setup repair also moves clock buffers, which here spread
 # the spine's registers from 10 to 50 ps and cost 13 ps of setup. Moved and
 # new cells are routed again incrementally.
+# Setup is repaired with a margin, since sign-off's extraction read the
+# allocator's paths out of the slices 11 to 23 ps slower than the routed ECO
+# stage did on the tops of 5cb07cf and ad09951.
 set hold_margin 5
+set setup_margin 15
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffer_removal -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 free_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
