@@ -487,7 +487,7 @@ any cycle. Unbounded proofs did not finish and count as undecided.
 Spine after release 1.2
 -----------------------
 
-Three faults of the spine, found after release 1.2 by cases worked against
+Four faults of the spine, found after release 1.2 by cases worked against
 the interface note.
 
 .. list-table::
@@ -537,6 +537,20 @@ the interface note.
        resets).
      - ``make check-drop-order`` (result wire delayed by the bound plus
        40 ps of clock skew) and its bad case.
+   * - S4
+     - major
+     - The rotations of S2's load offered in exactly their order, both
+       lanes raising the same pattern one pair at a time, with one slice
+       asked for two copies by every lookup: after the S2 mend the worst
+       port still fell to 0.976 at N = 4 and 0.970 at N = 5. A port in its
+       turn left that slice with no port to take its lane.
+     - Neighbors pull from one copy, ports pulled to a slice that a port
+       leaves start their urgent pick there, urgent queues first, and a
+       full slice keeps a due port up to four times; B = 462k + 24 (plan,
+       Port allocation).
+     - ``+test=step_rotation`` in both benches, ``+test=step_rotations``
+       and ``+test=doubled_rotations`` in ``make bench-eco-all``;
+       ``runs/copy-rate-exact-order.rst``.
 
 Copy-rate rules
 ---------------
@@ -587,7 +601,7 @@ stand as the design now is.
      - A lookup can have eight beats ahead of it (three single descriptors,
        a mask write, four beats in the receive FIFO), not seven, and a pop
        can come a cycle after its grant: 42R + 24 exceeds 132 k².
-     - Eight beats in the derivation; B = 294k + 24 since Q3.
+     - Eight beats in the derivation; B = 42R + 24, 462k + 24 since S4.
      - Derivation only; no bench run measures B.
    * - R5
      - minor
@@ -633,8 +647,9 @@ stand as the design now is.
        changes in between, against the plan's step and the interface's
        row; B = 216 k² held but was loose.
      - The step is stated for the port's round-robin requests, seven
-       requests at most between accepted ones, R = 7k and B = 294k + 24
-       (1,200 cycles at N = 4). The interface row points to B.
+       requests at most between accepted ones, R = 7k (eleven and R = 11k
+       since S4, B = 462k + 24, 1,872 cycles at N = 4). The interface row
+       points to B.
      - Derivation; the fairness probes stay within their limit of 64
        cycles.
    * - Q4

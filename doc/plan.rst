@@ -329,23 +329,7 @@ step puts first the ports that cannot go elsewhere:
   queues.
 
 The urgent, pull, turn, refusal and starved terms come from registers loaded
-at the edge that starts cycle t.
-
-A slice that every lookup asks for two copies has no lane to spare, so each
-cycle in which it returns one copy is lost for good. With each lookup taken in
-its rotation's exact order (both lanes raising the same pattern, one pair at a
-time), such a slice returned one copy in 36 cycles of 1,000 under the rules
-before these three, and the worst port fell to 0.976 at N = 4 and 0.970 at
-N = 5. In 31 of those cycles a port with copies there made its round-robin
-request elsewhere in its turn while no other port took its lane, and in most
-of the rest a pulled port started its urgent pick at a shorter queue in
-another urgent slice. The longest pulling queue takes the second. The ports
-that the leaving port's slice pulls, now from one copy, take its lane, and a
-full slice keeps a due port for a few cycles where no other port could. The
-full term is what keeps the third off slices that have a lane to spare: with
-a due port kept by any slice granted two copies at the last edge, disabled
-slices and loads of two copies a port missed 99 %, and kept up to 16 times
-the fairness test's sweep probes waited longer than their limit. The candidate term comes from this cycle's
+at the edge that starts cycle t. The candidate term comes from this cycle's
 counts, as the requests do, and meets them at the slice step's order. A
 flag of neighbors with a copy left from the last cycle, which stays off the
 count path, was tried in its place. It misses a port's copy that arrived at
@@ -353,6 +337,27 @@ the last edge, so a port whose only other copy is new can win a lane that a
 port with nothing else needed. Rotations drawn at random then missed 99 % in
 26 of 2,160 draws, against 4 with the candidate term in the same order
 (``runs/copy-rate-mend.rst``).
+
+A slice that every lookup asks for two copies has no lane to spare, so each
+cycle in which it returns one copy is lost for good. With each lookup taken in
+its rotation's exact order (both lanes raising the same pattern, one pair at a
+time), such a slice returned one copy in 36 cycles of a 1,000-cycle window
+under the rules before the last three above, and the worst port fell to 0.976
+at N = 4 and 0.970 at N = 5. In 31 of those cycles a port in its turn, with
+two copies or more there, made its round-robin request elsewhere while no
+other port took its lane; in 3 a port with its refusal flag set did. At N = 5
+a pulled port also started its urgent pick in another urgent slice while
+holding copies in the full one. The ports that the leaving port's slice
+pulls, now from one copy, take its lane, a full slice keeps a due port for a
+few cycles where no other port could, and urgent queues come first. The full
+term keeps the deferral off slices that have a lane to spare: with a due port
+kept by any slice granted two copies at the last edge, disabled slices and
+loads of two copies a port missed 99 %, and kept up to 16 times the fairness
+test's sweep probes waited longer than their limit. A start that ranked every
+count level put the slices' counts through a compare into the start
+registers, 142 ps short after the tree, and one formed wholly from registered
+counts met the stages but not sign-off and missed 99 % more often at N = 5
+(``runs/copy-rate-exact-order.rst``).
 
 A port's pointer moves past its neighbor only when the slice accepts a
 round-robin pick. A retry leaves it on the refused pick, and a slice's
@@ -554,7 +559,11 @@ as masks and order terms formed from registers, and the counts feed them
 only into registers. On the main build at commit 5cb07cf the allocator's
 worst path at SS came to +50.7 ps at placement, +41.3 ps on global routes
 after repair and +34.0 ps after the routed ECO stage on extracted wires,
-where it is the top's worst (``runs/copy-rate-mend.rst``).
+where it is the top's worst (``runs/copy-rate-mend.rst``). With the rules
+for rotations in exact order (RTL ad09951, flow 5e84cca) it came to +38.8 ps
+at placement, +5.1 ps on global routes after repair and +16.2 ps after the
+routed ECO stage, and sign-off read +11.2 ps
+(``runs/copy-rate-exact-order.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -971,6 +980,10 @@ timing with its own reason, and none of them was taken to reach a size.
      - 29,553
      - 26,293
      - 144,505
+   * - copy rate in exact order (ad09951)
+     - 29,553
+     - 27,228
+     - 145,440
 
 The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
 four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
@@ -981,9 +994,9 @@ buffers (4716ac3); the top's synthesis on that commit gave 24,973 cells for
 the same spine RTL, 156 fewer than before. The allocator's second chance added
 440 cells to the top (2bd9841), the reset fixes 55 (84fa4f8) and the copy-rate
 rules 825, mostly their registers, the urgent start masks and the slice
-order (5cb07cf). The requirements give 118,000 as an estimate and accept N
+order (5cb07cf), and the rules for rotations in exact order 935 (ad09951). The requirements give 118,000 as an estimate and accept N
 from 3 to 5 once trial synthesis gives the area, so the design keeps N = 4
-at 144,505 cells, 1.22 times the estimate.
+at 145,440 cells, 1.23 times the estimate.
 
 RTL freeze
 ----------

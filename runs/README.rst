@@ -797,6 +797,16 @@ before they were committed.
      - not run
      - not run
      - 6ef8158 on RTL 5cb07cf
+   * - `copy rate in exact order: leaving ports filled, urgent queues first, full slices keep due ports <copy-rate-exact-order.rst>`_
+     - top
+     - sign-off (bre_top) on the main build, --only parasitics,slack
+     - +11.2 (sign-off), +16.2 (routed ECO stage)
+     - 0
+     - +11.1 (sign-off)
+     - 0 (M2 to M7)
+     - 0
+     - 160,105 (die)
+     - ad09951, flow 5e84cca
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
@@ -813,7 +823,9 @@ on it. ``top-routed-second-chance.png`` shows the top implemented again with
 the allocator's second chance (``top-second-chance.rst``), and
 ``top-routed-reset-answer.png`` the top of release 1.3
 (``top-reset-answer.rst``), and ``top-routed-copy-rate.png`` the top with
-the copy-rate mend (``copy-rate-mend.rst``, commit 5cb07cf). The pictures of
+the copy-rate mend (``copy-rate-mend.rst``, commit 5cb07cf), and
+``top-routed-exact-order.png`` the top of ``copy-rate-exact-order.rst``
+(RTL ad09951, flow 5e84cca, main build). The pictures of
 earlier runs stay beside them under their own names.
 
 .. image:: slice-routed-run-f.png
@@ -827,3 +839,4 @@ earlier runs stay beside them under their own names.
 .. image:: top-routed-second-chance.png
 .. image:: top-routed-reset-answer.png
 .. image:: top-routed-copy-rate.png
+.. image:: top-routed-exact-order.png
