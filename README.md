@@ -13,7 +13,7 @@ the four slices. Each slice holds four neighbors and their eight 64x256 mask
 RAMs. A late change, a per-neighbor disable bit, is taken as an ECO on the
 frozen slice ([ECO plan](doc/eco.rst)).
 
-![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-copy-rate.png)
+![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-exact-order.png)
 
 ## Targets and results
 
@@ -21,34 +21,35 @@ Each figure names the run that made it. Figures on the RAMs rest on their
 typical-only view and are estimates. The slice layout is run H6b of
 [runs/slice-closure.rst](runs/slice-closure.rst) (RTL 4716ac3, layout flow
 of commit c6c5d2d), frozen since release 1.0. The top was implemented again
-with the copy-rate mend (RTL and flow 5cb07cf,
-[runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)). The clean `make
-signoff` of commit f6d5249, meant as release 1.4, signed off `bre_slice`,
-`bre_top` and `bre_slice-eco` and stopped before it had ended (below). Rows
-that name the release 1.4 run come from it. Rows whose run column names release 1.3 come from its clean `make
-signoff` (commit 9364f17, [runs/release-1.3.rst](runs/release-1.3.rst)):
-the ECO configurations and the project's own checks, which describe the
-top before the mend. Rows that name 5cb07cf come from the main build of
-that commit.
+with the rules for the copy rate in exact order (RTL ad09951, flow 5e84cca,
+[runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)) on the
+main build, and no clean `make signoff` of it has run yet. Rows that name
+ad09951 or 5e84cca come from that main build and from the benches of that
+RTL. Rows that name the release 1.4 run come from the unfinished clean run
+of f6d5249 (below), whose top had the copy-rate mend of 5cb07cf. Rows whose
+run column names release 1.3 come from its clean `make signoff` (commit
+9364f17, [runs/release-1.3.rst](runs/release-1.3.rst)): the ECO
+configurations and the project's own checks, which describe the top before
+both mends.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| lookups per 1,000 cycles | at least 2,000 | 2,000 | sign-off bench, release 1.4 run |
+| lookups per 1,000 cycles | at least 2,000 | 2,000 | `workload` of `make bench`, RTL ad09951 |
 | copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 4,000 with every port loaded) | sign-off bench, and the ECO bench's `disable` run ([review C4, C5](doc/design_review.rst)) |
-| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | every judged rate run passes at N = 3, 4 and 5: `slice_rotation`, `rotation_rate` (N = 4), loaded, slice-disabled and drawn disable patterns, and 240 drawn rotations at each N (worst port 0.994); the top's sign-off bench worst port 1.000, engine 1.000; a wider probe missed one draw of 720 at N = 5 (0.986, open) | rate windows of `make bench` and `make bench-eco-all` at RTL 5cb07cf, and the sign-off bench of the release 1.4 run ([record](runs/copy-rate-mend.rst)) |
+| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | every judged rate run passes at N = 3, 4 and 5: `slice_rotation`, `step_rotation` (rotations in exact order), `rotation_rate` (N = 4), loaded, slice-disabled and drawn disable patterns, and 240 drawn rotations, 180 drawn in exact order and 180 doubled at each N (worst port 0.999, 0.992 and 0.990 in the exact-order runs); a wider probe misses 7 of 720 draws in exact order and 7 of 720 doubled at N = 5 (0.985 at worst, open), none at N = 3 and 4 | rate windows of `make bench` and `make bench-eco-all` at RTL ad09951, wider probe of the same RTL ([record](runs/copy-rate-exact-order.rst)) |
 | first-copy latency | at most 12 cycles | 8 | sign-off bench |
-| bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 25 of 25 at N = 3 and 5, 26 of 26 at N = 4 | `make bench`, `make bench-eco-all`, bench of 6ef8158 on RTL 5cb07cf |
+| bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 35 of 35 at N = 3 and 5, 36 of 36 at N = 4 | `make bench`, `make bench-eco-all`, RTL ad09951 |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same (release 1.3); top 29 of 30 and 18 of 20 (release 1.4 run, one survivor open) | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 98.9% (release 1.4 run); ECO'd slice 100% and 100%, ECO'd top 100% and 99.5% (release 1.3) | sign-off `coverage` |
-| cells, all levels | about 118,000 | 144,505 at synthesis (slice 29,553, top 26,293) | [plan, Size](doc/plan.rst), RTL 5cb07cf |
+| cells, all levels | about 118,000 | 145,440 at synthesis (slice 29,553, top 27,228) | [plan, Size](doc/plan.rst), RTL ad09951 |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan (a 4:1 column floorplan failed global route, [record](runs/slice-strip-aspect.rst)) |
 | scan chains | four a slice, under 2,500 flops | 4 x 2,490 (after the disable ECO 2,490 to 2,496) | `make check-scan-slice`, `make eco-disable-scan-slice` |
 | hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
 | RAM clock arrival | the plan's window | 14 of 16 pins inside, with the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b, release 1.3 |
 | SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 12.8% routed (6.3% placed) | `make check-slvt`, release 1.3 |
-| setup slack at SS, sign-off | at least 0 | slice +10.0 ps, top +23.0 ps (minimum period at the slices' clock pins +7.1 ps) in the release 1.4 run; ECO'd slice +7.9 ps, top with it +8.9 ps in release 1.3 | whole sign-off runs of the release 1.4 run and of [release 1.3](runs/release-1.3.rst) |
-| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +12.6 ps (release 1.4 run); ECO'd slice +1.1 ps, top with it +12.5 ps (release 1.3) | the same runs |
+| setup slack at SS, sign-off | at least 0 | top +11.2 ps on the main build of 5e84cca; slice +10.0 ps in the release 1.4 run; ECO'd slice +7.9 ps in release 1.3; the top of 5e84cca with the ECO'd slice not measured | the sign-off command with `--only parasitics,slack` on the main build ([record](runs/copy-rate-exact-order.rst)), whole sign-off runs of the release 1.4 run and of [release 1.3](runs/release-1.3.rst) |
+| hold slack at FF, sign-off | at least 0 | top +11.1 ps (main build of 5e84cca); slice +1.7 ps (release 1.4 run); ECO'd slice +1.1 ps (release 1.3) | the same runs |
 | detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | the same runs |
 | LVS | clean | clean at every level and ECO configuration | the same runs |
 | DRC | clean | clean at every level and ECO configuration (no marker beyond the rules that stock blocks break) | the same runs |
@@ -56,38 +57,38 @@ that commit.
 | disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 134, 0, 233 | sign-off of `bre_slice-eco`, release 1.3 |
 | flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +9.5 ps at SS and hold +1.7 ps at FF with 5 of 40 interface corners outside the window (a miss), ECO'd design setup +5.9 ps and hold +1.1 ps with 9 of 40 outside (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.3 |
 
-## Release 1.4
+## Releases
 
-Release 1.4 is to be commit f6d5249, whose RTL and layout flow are those of
-5cb07cf. It takes the copy-rate mend into the spine
-([design review, S2 and Q1 to Q7](doc/design_review.rst)), with the top
-implemented again on the released floorplan and the slices unchanged. One
-`make signoff` from a clean checkout of it, with an empty `build/` and
-`HOME` and no flag but `--record`, was started. It gave:
-
-- `bre_slice`: SIGNOFF PASS (27 passed), setup +10.0 ps, hold +1.7 ps, as in
-  release 1.3.
-- `bre_top`: SIGNOFF PASS (28 passed), setup +23.0 ps, hold +12.6 ps, power
-  249.8 mW, IR drop 1.00%, bench 16 of 16 with the copy rate's worst port
-  and engine at 1.000, mutants 29 of 30 and 18 of 20, coverage 100% and
-  98.9%. Its routed DEF is that of the main build of 5cb07cf.
-
-- `bre_slice-eco`: SIGNOFF PASS (28 passed), setup +7.9 ps, hold +1.1 ps,
-  mutants 28 of 30 (one more proved equivalent) and 19 of 20, as in release
-  1.3.
-
-The run stopped before `bre_top-eco` and the project's own checks (RAM
-clock, flat timing, scan, four-state, SLVT, utilization, ECO equivalence and
-clock) had ended, when the machine that ran it was replaced, and its
-databases went with it. So release 1.4 is not named: `bre_top-eco` with the
-new top is not signed off, no `make handoff` was run on it, and
-`runs/signoff.csv` still holds release 1.3's figures. The last release
-signed off in all four configurations is 1.3. A clean run of the first step's RTL (99a4021) gave SIGNOFF
-PASS in all four configurations before its copy rate was found short. Releases 1.0 to 1.3 are recorded in
+The last release signed off in all four configurations is 1.3 (commit
+9364f17, [runs/release-1.3.rst](runs/release-1.3.rst)), whose top lacks
+both copy-rate mends. Releases 1.0 to 1.2 are recorded in
 [runs/release-1.0.rst](runs/release-1.0.rst),
-[runs/release-1.1.rst](runs/release-1.1.rst),
-[runs/release-1.2.rst](runs/release-1.2.rst) and
-[runs/release-1.3.rst](runs/release-1.3.rst).
+[runs/release-1.1.rst](runs/release-1.1.rst) and
+[runs/release-1.2.rst](runs/release-1.2.rst).
+
+The next release is to be one `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of the current commit, with an empty `build/` and `HOME`,
+followed by `make handoff`. It has not been run. The top changed twice since
+release 1.3, each time laid out again on the released floorplan with the
+frozen slices:
+
+- The copy-rate mend of 5cb07cf ([design review, S2 and Q1 to Q7](doc/design_review.rst)).
+  A clean `make signoff` of f6d5249, which carried it, gave SIGNOFF PASS for
+  `bre_slice` (setup +10.0 ps, hold +1.7 ps), `bre_top` (setup +23.0 ps,
+  hold +12.6 ps, power 249.8 mW, IR drop 1.00%, mutants 29 of 30 and 18 of
+  20, coverage 100% and 98.9%) and `bre_slice-eco` (setup +7.9 ps, hold
+  +1.1 ps), and stopped before `bre_top-eco` and the project's own checks
+  had ended, when the machine that ran it was replaced. That was release
+  1.4's run, and release 1.4 is not named.
+- The rules for the copy rate in exact order of ad09951 and the top flow of
+  5e84cca ([design review, S4](doc/design_review.rst),
+  [runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)). On the
+  main build the top reads +11.2 ps setup and +11.1 ps hold at sign-off
+  (`--only parasitics,slack`). Its ECO'd configuration, the project's own
+  checks and the hand-off views have not been run on it.
+
+`runs/signoff.csv` and the [integration notes](doc/integration.rst) hold
+release 1.3's figures.
 
 ## Closed
 
@@ -138,8 +139,19 @@ PASS in all four configurations before its copy rate was found short. Releases 1
   command's result and done across the clock crossing
   ([design review, S1 and S3](doc/design_review.rst)), each with a test that
   failed before the fix (`+test=reset_pulse`, `make check-drop-order`).
-- The interface's fairness bound (B = 294k + 24 cycles, 1,200 at N = 4),
+- The interface's fairness bound (B = 462k + 24 cycles, 1,872 at N = 4),
   derived in the [plan, Port allocation](doc/plan.rst).
+- Rotations offered in exactly their order ([design review,
+  S4](doc/design_review.rst)): ports pulled to a slice that a port leaves
+  take its lane, urgent queues come first, and a full slice keeps a due
+  port up to four times (RTL ad09951,
+  [runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)).
+  `+test=step_rotation`, in both sign-off benches and `make bench-eco-all`,
+  failed on every seed at N = 4 and 5 on the allocator of 5cb07cf (0.970 to
+  0.986) and passes at N = 3, 4 and 5, as do the drawn runs of
+  `+test=step_rotations` and `+test=doubled_rotations` in `make
+  bench-eco-all`. The top was laid out again on the main build and meets
+  sign-off setup and hold there (top flow 5e84cca).
 - The ECO'd design's reset run judged in its sign-off bench, and coverage
   and mutants of both levels in CI.
 - A slice that the traffic hits alone returns two copies a cycle to three
@@ -159,8 +171,9 @@ An item that stands in `signoff/pending` names its row in parentheses.
   (`flat_timing`; 15 and 11 in release 1.2). Setup and hold of the flat
   design pass. The top's routed ECO stage puts delay cells in front of the
   slices' clock pins, chosen for release 1.2's top (attempt 4 of
-  [runs/top-flat-window.rst](runs/top-flat-window.rst)) and kept on the new
-  top but for one cell on `u_slice3` that setup could not pay for. The
+  [runs/top-flat-window.rst](runs/top-flat-window.rst)) and kept on later
+  tops, with `u_slice3` down to one cell for setup (one fewer in release
+  1.3, two fewer from 5e84cca, not yet measured there). The
   corners left are the inner slices' grant and return lanes and, on the
   ECO'd design, the broadcast capture at flops that the disable ECO added.
 - Two RAM clock pins of run H6b lie 2.1 and 2.2 ps outside the plan's
@@ -169,25 +182,37 @@ An item that stands in `signoff/pending` names its row in parentheses.
   RAM path pass at sign-off.
 - The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`), after three
   attempts at a narrower slice.
-- A wider probe of `+test=random_rotations` than the bench runs (seeds 65
-  to 76, 720 draws at each N) missed one draw at N = 5: seed 71, draw 48,
-  worst port 0.986, a rotation that asks slice 1 for two copies in every
-  lookup. With a slice at exactly two copies a lookup neither the slice nor
-  the ports have a cycle to spare
-  ([runs/copy-rate-mend.rst](runs/copy-rate-mend.rst)).
+- No clean `make signoff` of the current commit has run, so the top of
+  ad09951 and 5e84cca is not signed off in either configuration, the ECO'd
+  top, the project's own checks (flat timing with u_slice3 behind one clock
+  delay buffer, RAM clock, scan, four-state, SLVT, utilization, ECO
+  equivalence and clock) and the mutants and coverage of the new top are
+  not measured, and no hand-off views were built from it. This is the next
+  release's run (Releases).
+- A wider probe of the ECO bench than its runs (seeds 87 to 98 of
+  `+test=step_rotations` and `+test=doubled_rotations`, 720 draws each at
+  each N) misses 7 and 7 draws at N = 5 (worst port 0.987 and 0.985), none
+  at N = 3 and 4. At N = 5 the worst port of the fixed rotation in `make
+  bench-eco-all` is 0.990, at the bound. Seeds 65 to 76 of
+  `+test=random_rotations` miss no draw at any N
+  ([runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)).
+- The fixed rotation of `+test=step_rotation` at N = 3 passes on the
+  allocator of 5cb07cf as well, so the test shows the fault at N = 4 and 5
+  only.
 - Drawn disable patterns whose turns ask one slice for three copies or more
   in a lookup lie outside the copy rate's load definition. The ECO bench
   reports them without judging them; the lowest seen are 1.000 (N = 3),
   0.998 (N = 4) and 0.994 (N = 5) of a port's offered cycles.
 - The interface does not say whether a fixed rotation is counted in the
-  order of acceptance or of the lanes; the bench's order of acceptance can
-  reorder a rotation locally where both lanes hold sets of one parity.
+  order of acceptance or of the lanes. `slice_rotation` and
+  `random_rotations` top both lanes up and can reorder a rotation locally;
+  `step_rotation` and `step_rotations` offer it in exactly its order.
 - Review A3 (a refused neighbor waiting behind a slow port's retries) is
   open in the [design review](doc/design_review.rst).
-- The fairness bound B = 294k + 24 is derived in the plan and no bench run
+- The fairness bound B = 462k + 24 is derived in the plan and no bench run
   measures it. The rotation of `+test=rotation_rate` names neighbors of
   N = 4, so `make bench-eco-all` leaves it out at N = 3 and 5.
-- One surviving top mutant, `~starved_q[p]` stuck at 1 in the slice order
+- One surviving top mutant of the release 1.4 run's top, `~starved_q[p]` stuck at 1 in the slice order
   of slice 2 and port 0, changes the order only when two starved ports ask
   one slice in one cycle. No bench run makes that happen, since a refused
   port outranks unrefused ones and is accepted before it turns starved, and
