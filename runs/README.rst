@@ -799,8 +799,9 @@ before they were committed.
      - 6ef8158 on RTL 5cb07cf
    * - `copy rate in exact order: leaving ports filled, urgent queues first, full slices keep due ports <copy-rate-exact-order.rst>`_
      - top
-     - sign-off (bre_top) on the main build, --only parasitics,slack
-     - +11.2 (sign-off), +16.2 (routed ECO stage)
+     - whole sign-off of bre_top and bre_top-eco on the main build (levels
+       and record fail, no slice runs there)
+     - +11.2, with the ECO'd slice +10.2 (sign-off); +16.2 (routed ECO stage)
      - 0
      - +11.1 (sign-off)
      - 0 (M2 to M7)

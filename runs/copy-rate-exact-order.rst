@@ -252,16 +252,78 @@ On ad09951, at N = 3, 4 and 5:
   to 98 miss no draw at N = 3 and 4, and 7 and 7 of 720 at N = 5 (worst
   port 0.987 and 0.985).
 
+Sign-off on the main build
+--------------------------
+
+After ``make layout-slice``, ``make layout-top`` and ``make layout-eco`` on
+the main build of 5e84cca, ``make signoff-top`` and ``make
+signoff-top-eco`` ran the whole sign-off command on both top
+configurations, one after the other (34 and 35 minutes at eight threads).
+The slices' own runs were not made on that build::
+
+  SIGNOFF FAIL bre_top (not signed off): 28 passed; failed: levels, record
+  SIGNOFF FAIL bre_top-eco (not signed off): 26 passed; failed: power, ir, levels, record
+  levels  fail bre_slice: no run of its own has judged this GDS
+  power   error run: macro.report: there is no file build/signoff/bre_slice-eco/report.json
+  record  fail synth_cells: 27224, recorded as 25468 (within 509)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bre_top``
+     - ``bre_top-eco``
+   * - setup at SS, ps
+     - +11.2
+     - +10.2
+   * - hold at FF, ps
+     - +11.1
+     - +11.1
+   * - bench
+     - 16 of 16, worst port 0.997, engine 0.9985
+     - 16 of 16, worst port 0.997, engine 0.999
+   * - mutants, all and control draws
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 100 %, 99.5 %
+     - passed
+   * - DRC, LVS
+     - pass, pass
+     - pass, pass
+   * - power, IR drop
+     - 3.5 mW, 0.70 % (spine only)
+     - not run
+
+The power and IR figures of ``bre_top`` count no power for the slices,
+whose own run gives it, so they are not comparable with release 1.3's
+249 mW and 1.00 %. The survivors of the all and control draws are two new
+ones in the allocator, ``'pulled[s] & full[s]'`` inverted in port 1's
+deferral (27) and ``due_next[2]`` inverted (94), and two in the slices'
+receive FIFO write (93, 109). The allocator's two are in ``tests/cases`` as
+patches. A probe bench of about 1,100 rotations from the load definition
+(exact order and free lanes, shifted and shuffled maps, one or two copies a
+port), the step rotation under every map shift and port permutation, and
+fairness probes at every neighbor gave the same figures on both mutants as
+on the RTL; no test that kills them was found.
+
 Not run and open
 ----------------
 
-- No clean ``make signoff`` of this commit has run, so neither the ECO'd
-  top nor the project's own checks (flat timing, RAM clock, scan, four-state,
-  SLVT, utilization, ECO equivalence and clock) are measured on this top,
-  and no hand-off views were built from it. The flat timing window of
-  u_slice3, now behind one buffer, is not measured.
+- No clean ``make signoff`` of this commit has run, so neither top
+  configuration is signed off, the project's own checks (flat timing, RAM
+  clock, scan, four-state, SLVT, utilization, ECO equivalence and clock)
+  are not measured on this top, and no hand-off views were built from it.
+  The flat timing window of u_slice3, now behind one buffer, is not
+  measured.
 - At N = 5 about one drawn rotation in a hundred in exact order still
   misses 99 % (0.985 at worst), and the fixed rotation's worst port in
   ``make bench-eco-all`` at N = 5 is 0.990, at the bound.
 - At N = 3 the fixed rotation of ``step_rotation`` passes on 5cb07cf as
   well, so the test shows the fault at N = 4 and 5 only.
+- The same probe bench found a fixed rotation in exact order at N = 4 on a
+  shifted map (neighbor g on port (g + shift) mod 4) that misses 99 % on 3
+  of 12 seeds (worst port 0.987 to 0.989): by port position {11, 0, 1, 6}
+  {11, 0, 1, 10} {11, 0, 1, 14} {11, 0, 5, 2} {3, 12, 1, 10} {11, 0, 13, 2}.
+  No bench run offers rotations on a shifted map in exact order.
+- The two allocator survivors above have no test that kills them.

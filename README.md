@@ -39,8 +39,8 @@ both mends.
 | copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | every judged rate run passes at N = 3, 4 and 5: `slice_rotation`, `step_rotation` (rotations in exact order), `rotation_rate` (N = 4), loaded, slice-disabled and drawn disable patterns, and 240 drawn rotations, 180 drawn in exact order and 180 doubled at each N (worst port 0.999, 0.992 and 0.990 in the exact-order runs); a wider probe misses 7 of 720 draws in exact order and 7 of 720 doubled at N = 5 (0.985 at worst, open), none at N = 3 and 4 | rate windows of `make bench` and `make bench-eco-all` at RTL ad09951, wider probe of the same RTL ([record](runs/copy-rate-exact-order.rst)) |
 | first-copy latency | at most 12 cycles | 8 | sign-off bench |
 | bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 35 of 35 at N = 3 and 5, 36 of 36 at N = 4 | `make bench`, `make bench-eco-all`, RTL ad09951 |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same (release 1.3); top 29 of 30 and 18 of 20 (release 1.4 run, one survivor open) | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst)) |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 98.9% (release 1.4 run); ECO'd slice 100% and 100%, ECO'd top 100% and 99.5% (release 1.3) | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same (release 1.3); top 29 of 30 and 17 of 20, and the same with the ECO'd slice (main build of 5e84cca, two allocator survivors open) | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst), [record](runs/copy-rate-exact-order.rst)) |
+| coverage | 90% of lines and branches | slice 100% and 100% (release 1.4 run); top 100% and 99.5% (main build of 5e84cca); ECO'd slice 100% and 100%, ECO'd top 100% and 99.5% (release 1.3) | sign-off `coverage` |
 | cells, all levels | about 118,000 | 145,440 at synthesis (slice 29,553, top 27,228) | [plan, Size](doc/plan.rst), RTL ad09951 |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan (a 4:1 column floorplan failed global route, [record](runs/slice-strip-aspect.rst)) |
@@ -48,12 +48,12 @@ both mends.
 | hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
 | RAM clock arrival | the plan's window | 14 of 16 pins inside, with the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b, release 1.3 |
 | SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 12.8% routed (6.3% placed) | `make check-slvt`, release 1.3 |
-| setup slack at SS, sign-off | at least 0 | top +11.2 ps on the main build of 5e84cca; slice +10.0 ps in the release 1.4 run; ECO'd slice +7.9 ps in release 1.3; the top of 5e84cca with the ECO'd slice not measured | the sign-off command with `--only parasitics,slack` on the main build ([record](runs/copy-rate-exact-order.rst)), whole sign-off runs of the release 1.4 run and of [release 1.3](runs/release-1.3.rst) |
-| hold slack at FF, sign-off | at least 0 | top +11.1 ps (main build of 5e84cca); slice +1.7 ps (release 1.4 run); ECO'd slice +1.1 ps (release 1.3) | the same runs |
+| setup slack at SS, sign-off | at least 0 | top +11.2 ps, top with the ECO'd slice +10.2 ps (main build of 5e84cca); slice +10.0 ps in the release 1.4 run; ECO'd slice +7.9 ps in release 1.3 | whole sign-off runs of `bre_top` and `bre_top-eco` on the main build ([record](runs/copy-rate-exact-order.rst)), of the release 1.4 run and of [release 1.3](runs/release-1.3.rst) |
+| hold slack at FF, sign-off | at least 0 | top +11.1 ps, with the ECO'd slice +11.1 ps (main build of 5e84cca); slice +1.7 ps (release 1.4 run); ECO'd slice +1.1 ps (release 1.3) | the same runs |
 | detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | the same runs |
 | LVS | clean | clean at every level and ECO configuration | the same runs |
 | DRC | clean | clean at every level and ECO configuration (no marker beyond the rules that stock blocks break) | the same runs |
-| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV) in the release 1.4 run, and the same with the ECO'd slice in release 1.3, fed over every M9 pin shape | the same runs |
+| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV) in the release 1.4 run, and the same with the ECO'd slice in release 1.3, fed over every M9 pin shape; not measured on the top of 5e84cca with the slices' power | the same runs |
 | disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 134, 0, 233 | sign-off of `bre_slice-eco`, release 1.3 |
 | flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +9.5 ps at SS and hold +1.7 ps at FF with 5 of 40 interface corners outside the window (a miss), ECO'd design setup +5.9 ps and hold +1.1 ps with 9 of 40 outside (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.3 |
 
@@ -83,9 +83,19 @@ frozen slices:
 - The rules for the copy rate in exact order of ad09951 and the top flow of
   5e84cca ([design review, S4](doc/design_review.rst),
   [runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)). On the
-  main build the top reads +11.2 ps setup and +11.1 ps hold at sign-off
-  (`--only parasitics,slack`). Its ECO'd configuration, the project's own
-  checks and the hand-off views have not been run on it.
+  main build of 5e84cca (flows of both levels and the disable ECO run by
+  `make layout-slice`, `make layout-top` and `make layout-eco`), whole
+  sign-off runs of `bre_top` and `bre_top-eco` passed every check of the
+  design: `bre_top` 28 checks with setup +11.2 ps and hold +11.1 ps,
+  `bre_top-eco` 26 with setup +10.2 ps and hold +11.1 ps, each with bench
+  16 of 16 (worst port 0.997), DRC, LVS, mutants 29 of 30 and 17 of 20,
+  and for `bre_top` coverage 100% and 99.5%. Neither is signed off: both
+  fail `levels` and `record`, since no run of the slices was made on that
+  build and `runs/signoff.csv` holds release 1.3's figures, and
+  `bre_top-eco` also fails `power` and `ir`, which need the ECO'd slice's
+  own run. `bre_top`'s power (3.5 mW) and IR drop (0.70%) count the spine
+  alone for the same reason. The project's own checks and the hand-off
+  views have not been run on this top.
 
 `runs/signoff.csv` and the [integration notes](doc/integration.rst) hold
 release 1.3's figures.
@@ -183,19 +193,27 @@ An item that stands in `signoff/pending` names its row in parentheses.
 - The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`), after three
   attempts at a narrower slice.
 - No clean `make signoff` of the current commit has run, so the top of
-  ad09951 and 5e84cca is not signed off in either configuration, the ECO'd
-  top, the project's own checks (flat timing with u_slice3 behind one clock
-  delay buffer, RAM clock, scan, four-state, SLVT, utilization, ECO
-  equivalence and clock) and the mutants and coverage of the new top are
-  not measured, and no hand-off views were built from it. This is the next
-  release's run (Releases).
+  ad09951 and 5e84cca is not signed off in either configuration (the main
+  build's whole runs fail only `levels`, `record`, and for the ECO'd top
+  `power` and `ir`, for want of the slices' own runs), its power and IR
+  drop with the slices are not measured, the project's own checks (flat
+  timing with u_slice3 behind one clock delay buffer, RAM clock, scan,
+  four-state, SLVT, utilization, ECO equivalence and clock) have not run on
+  it, and no hand-off views were built from it. This is the next release's
+  run (Releases).
 - A wider probe of the ECO bench than its runs (seeds 87 to 98 of
   `+test=step_rotations` and `+test=doubled_rotations`, 720 draws each at
   each N) misses 7 and 7 draws at N = 5 (worst port 0.987 and 0.985), none
-  at N = 3 and 4. At N = 5 the worst port of the fixed rotation in `make
-  bench-eco-all` is 0.990, at the bound. Seeds 65 to 76 of
+  at N = 3 and 4 on the default map. At N = 5 the worst port of the fixed
+  rotation in `make bench-eco-all` is 0.990, at the bound. Seeds 65 to 76 of
   `+test=random_rotations` miss no draw at any N
   ([runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)).
+- With the map shifted (neighbor g on port (g + shift) mod 4), a probe
+  found a fixed rotation in exact order at N = 4 that misses 99 % on 3 of
+  12 seeds (worst port 0.987 to 0.989): by port position {11, 0, 1, 6}
+  {11, 0, 1, 10} {11, 0, 1, 14} {11, 0, 5, 2} {3, 12, 1, 10} {11, 0, 13, 2},
+  every port one copy a lookup and slice 0 two. No bench run offers
+  rotations on a shifted map in exact order.
 - The fixed rotation of `+test=step_rotation` at N = 3 passes on the
   allocator of 5cb07cf as well, so the test shows the fault at N = 4 and 5
   only.
@@ -212,6 +230,15 @@ An item that stands in `signoff/pending` names its row in parentheses.
 - The fairness bound B = 462k + 24 is derived in the plan and no bench run
   measures it. The rotation of `+test=rotation_rate` names neighbors of
   N = 4, so `make bench-eco-all` leaves it out at N = 3 and 5.
+- Two surviving top mutants of the allocator of ad09951 in the sign-off
+  command's default draw: `due_next[2]` inverted (control draw) and the
+  full-slice term of port 1's deferral inverted (all draw), both in
+  `tests/cases` as patches. A probe of about 1,100 rotations from the load
+  definition (exact order and free lanes, shifted and shuffled maps, one
+  or two copies a port), the step rotation under every map shift and port
+  permutation, and fairness probes at every neighbor gave the same figures
+  on both mutants as on the RTL, so no test that kills them was found. They
+  change which port stays at a slice, which the interface leaves free.
 - One surviving top mutant of the release 1.4 run's top, `~starved_q[p]` stuck at 1 in the slice order
   of slice 2 and port 0, changes the order only when two starved ports ask
   one slice in one cycle. No bench run makes that happen, since a refused
