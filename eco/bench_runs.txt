@@ -22,3 +22,13 @@
 +test=doubled_rotations +seed=84
 +test=doubled_rotations +seed=85
 +test=doubled_rotations +seed=86
++test=four_copies +seed=57
++test=four_copies +seed=168
++test=four_copies +seed=176
++test=four_copies +seed=7
++test=four_copies +seed=19
++test=exact_rotation +seed=46
++test=exact_rotation +seed=142
++test=exact_rotation +seed=188
++test=exact_rotation +seed=1
++test=exact_rotation +seed=3
