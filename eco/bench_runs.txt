@@ -32,3 +32,9 @@
 +test=exact_rotation +seed=188
 +test=exact_rotation +seed=1
 +test=exact_rotation +seed=3
++test=step_rotations +seed=103
++test=step_rotations +seed=107
++test=step_rotations +seed=116
++test=doubled_rotations +seed=103
++test=doubled_rotations +seed=106
++test=doubled_rotations +seed=107
