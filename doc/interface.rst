@@ -190,9 +190,9 @@ Ordering
 
 Port allocation is fair. When more copies are pending than a port or a slice can
 take, no requester waits for ever. While every port is ready in every cycle
-and no map write waits, a pending copy is transferred within B = 462k + 24
+and no map write waits, a pending copy is transferred within B = 336k + 234
 cycles after its first-copy latency, where k is the largest number of
-neighbors that the map gives one port (B = 1,872 at N = 4 with the default
+neighbors that the map gives one port (B = 1,578 at N = 4 with the default
 map). A port that its slice refuses
 asks its next slice with a copy pending for it in the same cycle, so it idles
 only where no slice with a copy for it has a return lane left. The retry

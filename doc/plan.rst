@@ -260,8 +260,7 @@ Each cycle runs three steps:
 
 #. Port step. Each port p looks at the pending neighbors mapped to it, and
    picks one by a round-robin pointer over the 4N neighbors, provided its copy
-   builder has a free credit. An urgent pick (below) starts at an urgent
-   neighbor instead of the pointer.
+   builder has a free credit. A load pick (below) starts elsewhere.
 #. Slice step. Each slice accepts at most two of the ports that picked one of
    its neighbors. Ports that come first (below) are served before the others,
    and within each group the order is that of a round-robin pointer over the
@@ -295,28 +294,23 @@ alone miss in two ways:
   pointers of the ports with copies in the loaded slice lie elsewhere, that
   slice returns fewer than two copies.
 
-So the port step sends ports to the slices with full queues, and the slice
-step puts first the ports that cannot go elsewhere:
+So the port step sends ports where a lane would otherwise be lost, and the
+slice step puts first the ports that cannot go elsewhere:
 
 - A neighbor is urgent in cycle t when its count in cycle t - 1 was three or
-  more. A neighbor pulls its port in cycle t when its count in cycle t - 1
-  was one or more and its slice has an urgent neighbor in cycle t.
-- The ports take turns, one port a cycle in the order 0, 1, 2, 3. A port's
-  round-robin request is due in its turn, and stays due until the port makes
-  a round-robin request. A port with a pulling neighbor makes an urgent
-  request unless its refusal flag (below) is set or its round-robin request
-  is due.
-- A slice is full in cycle t when it was granted two copies at each of the
-  three edges before. A due port still makes an urgent request while a full
-  slice pulls it and another port, but only four times in a row, so it makes
-  at most seven urgent requests in a row.
-- An urgent pick starts at the port's pulling neighbor with the most copies,
-  the first such at or after the port's pointer of cycle t - 1 (else the
-  first one), and leaves the pointer where it is. Pulling neighbors in a
-  slice that a pulled port leaves in cycle t, because it is in its turn and
-  does not stay or its refusal flag is set, come before all others. If the
-  starting neighbor's copy has been granted since, the pick takes the next
-  candidate in neighbor order, in any slice.
+  more. A slice's weight in cycle t is the sum of its counts in cycle t - 1.
+- A neighbor is overdue when it has been pending for eight cycles without a
+  grant. Its wait starts again at each grant and whenever its count is zero.
+- A port makes a round-robin request while it has an overdue neighbor or its
+  refusal flag (below) is set. The pick then starts at the port's first
+  overdue neighbor at or after its pointer, or at the pointer if none is
+  overdue.
+- Otherwise the port makes a load request. Its pick starts at a neighbor of
+  the port whose count is five or more, else at one in the port's heaviest
+  slice (ties go to the lower slice), the first such at or after the pointer.
+  A load pick leaves the pointer where it is. If the starting neighbor's
+  copy has been granted since, the pick takes the next candidate in neighbor
+  order, in any slice.
 - A refused round-robin request sets the port's refusal flag, and the port's
   next accepted round-robin request clears it. A port refused at two
   round-robin requests in a row is starved until one of its round-robin
@@ -328,58 +322,47 @@ step puts first the ports that cannot go elsewhere:
   the slice that is urgent in cycle t, so that the slice drains its fullest
   queues.
 
-The urgent, pull, turn, refusal and starved terms come from registers loaded
-at the edge that starts cycle t. The candidate term comes from this cycle's
-counts, as the requests do, and meets them at the slice step's order. A
-flag of neighbors with a copy left from the last cycle, which stays off the
+The weights, waits, starts, refusal and starved terms come from registers
+loaded at the edge that starts cycle t. The candidate term comes from this
+cycle's counts, as the requests do, and meets them at the slice step's order.
+A flag of neighbors with a copy left from the last cycle, which stays off the
 count path, was tried in its place. It misses a port's copy that arrived at
 the last edge, so a port whose only other copy is new can win a lane that a
-port with nothing else needed. Rotations drawn at random then missed 99 % in
-26 of 2,160 draws, against 4 with the candidate term in the same order
-(``runs/copy-rate-mend.rst``).
+port with nothing else needed (``runs/copy-rate-mend.rst``).
 
-A slice that every lookup asks for two copies has no lane to spare, so each
-cycle in which it returns one copy is lost for good. With each lookup taken in
-its rotation's exact order (both lanes raising the same pattern, one pair at a
-time), such a slice returned one copy in 36 cycles of a 1,000-cycle window
-under the rules before the last three above, and the worst port fell to 0.976
-at N = 4 and 0.970 at N = 5. In 31 of those cycles a port in its turn, with
-two copies or more there, made its round-robin request elsewhere while no
-other port took its lane; in 3 a port with its refusal flag set did. At N = 5
-a pulled port also started its urgent pick in another urgent slice while
-holding copies in the full one. The ports that the leaving port's slice
-pulls, now from one copy, take its lane, a full slice keeps a due port for a
-few cycles where no other port could, and urgent queues come first. The full
-term keeps the deferral off slices that have a lane to spare: with a due port
-kept by any slice granted two copies at the last edge, disabled slices and
-loads of two copies a port missed 99 %, and kept up to 16 times the fairness
-test's sweep probes waited longer than their limit. A start that ranked every
-count level put the slices' counts through a compare into the start
-registers, 142 ps short after the tree, and one formed wholly from registered
-counts met the stages but not sign-off and missed 99 % more often at N = 5
-(``runs/copy-rate-exact-order.rst``).
+A slice that every lookup asks for two copies has no lane to spare, and at
+one lookup a cycle every port must take a copy in every cycle, so each cycle
+in which either misses is lost for good. Such a slice gathers more copies
+than the others, so the load picks of every port with a copy there go to it,
+and a third port is refused and retries elsewhere. A queue one copy short of
+full comes first, because a full queue stops its slice's intake through the
+pop rule (Slice), the broadcast then stops for every slice, and the ports run
+dry. Round-robin requests go only to neighbors that have waited, so they
+rarely take a port away from the slice that needs it. Earlier rules, which
+made every port leave for a round-robin request in a fixed turn and ranked
+the starts by urgent queues, lost up to 37 cycles in 1,000 in rotations taken
+in their exact order and let a full queue stop intake with every port loaded
+(``runs/copy-rate-load-picks.rst``).
 
 A port's pointer moves past its neighbor only when the slice accepts a
 round-robin pick. A retry leaves it on the refused pick, and a slice's
 pointer moves only in a cycle in which it refused a port, then past the port
 it put on lane 1. Its refused pick stays pending, since only the port itself
-can be granted it and a retry takes a neighbor of another slice. Under full
-load the port pointers fall out of step with each other, as in iSLIP, so
-copies from only two slices still fill all four ports. Moving the slice
-pointer after every accept instead locked ports into a repeating collision in
-the allocator's unit simulation (3.0 copies a cycle at N = 3 with two slices,
-3.7 at N = 5 with every neighbor pending). Moving it only in the cycles in which
-the slice refused nobody keeps the order of equal ports fixed through a run of
-refusals. One of three ports that share a slice alone then falls behind, its
-full queue stops intake, and the slice returns 1.94 to 1.96 copies a cycle
-instead of two (``+test=slice_share``).
+can be granted it and a retry takes a neighbor of another slice. Moving the
+slice pointer after every accept instead locked ports into a repeating
+collision in the allocator's unit simulation (3.0 copies a cycle at N = 3
+with two slices, 3.7 at N = 5 with every neighbor pending). Moving it only in
+the cycles in which the slice refused nobody keeps the order of equal ports
+fixed through a run of refusals. One of three ports that share a slice alone
+then falls behind, its full queue stops intake, and the slice returns 1.94 to
+1.96 copies a cycle instead of two (``+test=slice_share``).
 
 The interface promises a bound B on the wait of a pending copy while every
 port is ready in every cycle and no map write waits. With the port ready, its
 builder has a credit in every cycle (below), so the port asks in every cycle
-while it has a pending neighbor. We derive B from the pointers and the
-slice's queue room, with k the largest number of neighbors that the map gives
-one port:
+while it has a pending neighbor. We derive B from the waits, the pointers and
+the slice's queue room, with k the largest number of neighbors that the map
+gives one port:
 
 - After a refused round-robin request, one of the port's round-robin
   requests is accepted by its fourth round-robin request at the latest. The
@@ -387,13 +370,17 @@ one port:
   third the port is starved, and only starved ports stand before it. When
   it is refused there, the two starved ports accepted before it are no
   longer starved at its fourth, and at most one other port can be, so at
-  most one port stands before it.
-- Urgent requests come only while the refusal flag is clear, at most seven
-  in a row (three before the port's turn and four while it is due). So a
-  port makes at most eleven requests from one accepted round-robin request
-  to the next. Each accepted round-robin request moves the pointer past the
-  neighbor it took, and a pending neighbor has at most k - 1 neighbors of its
-  port before it in pointer order, so it is granted within R = 11k cycles.
+  most one port stands before it. A port with its refusal flag set makes
+  no load request, so these requests follow each other.
+- A pending neighbor n is overdue after eight cycles, and from the ninth its
+  port makes only round-robin requests until n is granted. Each accepted one
+  takes the first candidate at or after the first overdue neighbor from the
+  pointer, so at or before n, and moves the pointer past it. The start
+  register is formed from the pointer of the cycle before, so a pick may
+  fall back to a neighbor after that older pointer, and only every second
+  accepted request is sure to move the pointer past one more neighbor. The
+  pointer therefore reaches n within 2(k - 1) accepted requests, and n is
+  granted at the next, so within R = 9 + 4(2k - 1) = 8k + 5 cycles.
 - A queue therefore loses an entry at least every R cycles while it holds
   one. The receive FIFO's head pops once every count is at most 2 (the rule
   with two lookups in the head and two in stage 3), so a pop waits at most 4R
@@ -405,10 +392,9 @@ one port:
   Its copy then lands in its neighbor's queue with at most five entries
   ahead, and leaves the builder within six cycles of its grant.
 
-That gives 9 x (4R + 2) + 6R + 6 = 42R + 24 cycles, so B = 462k + 24. The
-default map gives k = N, so B is 1,410, 1,872 and 2,334 cycles at N = 3, 4
-and 5. A map that gives one port every neighbor makes k =
-4N.
+That gives 9 x (4R + 2) + 6R + 6 = 42R + 24 cycles, so B = 336k + 234. The
+default map gives k = N, so B is 1,242, 1,578 and 1,914 cycles at N = 3, 4
+and 5. A map that gives one port every neighbor makes k = 4N.
 
 The grant register holds a bit per neighbor and lane. The same edge registers,
 for each port, the slice and lane it was granted. That select is delayed by one

@@ -19,11 +19,10 @@ module bre_xbar
 );
 
   localparam int LANES = SLICES * 2;
-  localparam int URGENT = 3;  // one below the fill at which intake issues single lookups
-  localparam int DEFER = 4;   // urgent requests that a due port may still make
-  localparam int FULL = 3;    // edges in a row at which a full slice was granted two copies
-  localparam int DEFER_W = $clog2(DEFER + 1);
-  localparam int HISTORY = FULL - 1;
+  localparam int URGENT = 3;    // one below the fill at which intake issues single lookups
+  localparam int OVERDUE = 8;   // cycles that a pending neighbor waits before its port turns to it
+  localparam int WAIT_W = $clog2(OVERDUE + 1);
+  localparam int WEIGHT_W = $clog2(N * QUEUE_DEPTH + 1);
 
   // REGISTERS
   logic [2*NEIGHBORS-1:0]   grant_q;                   // for the pending counts, kept beside the allocator
@@ -36,16 +35,15 @@ module bre_xbar
   logic                     credit_loaded_q;
   logic [LANES-1:0]         select_q [PORTS];          // one-hot slice and lane of the grant
   logic [LANES-1:0]         select_delay_q [PORTS];    // the same, while the lane holds the copy
-  logic [PORTS-1:0]         urgent_pick_q;             // the port's pick starts at a pulling neighbor
-  logic [NEIGHBORS-1:0]     urgent_start_q [PORTS];    // thermometer from the port's next pulling neighbor
+  logic [PORTS-1:0]         load_pick_q;               // the port's pick starts at its load start
+  logic [NEIGHBORS-1:0]     load_start_q [PORTS];      // thermometer from the load start
+  logic [PORTS-1:0]         behind_q;                  // the port had an overdue neighbor
+  logic [NEIGHBORS-1:0]     overdue_start_q [PORTS];   // thermometer from its first overdue neighbor
   logic [PORTS-1:0]         refused_q;                 // the port's last round-robin pick was refused
   logic [PORTS-1:0]         starved_q;                 // and the one before it
-  logic [PORTS-1:0]         turn_q;                    // one-hot, the port whose turn it is
-  logic [PORTS-1:0]         due_q;                     // its turn passed without a round-robin request
-  logic [DEFER_W-1:0]       deferred_q [PORTS];        // urgent requests made while due
-  logic [HISTORY-1:0]       full_q [SLICES];           // two copies granted at the edges before
+  logic [WAIT_W-1:0]        wait_q [NEIGHBORS];        // cycles pending without a grant, up to OVERDUE
+  logic [WEIGHT_W-1:0]      weight_q [SLICES];         // copies the slice held at the last edge
   logic [NEIGHBORS-1:0]     urgent_q;                  // queue held URGENT copies or more at the last edge
-  logic [NEIGHBORS-1:0]     pull_q;                    // neighbor pulled its port at the last edge
 
   // NEIGHBOR-TO-PORT MAP
   logic map_clk;
@@ -86,7 +84,7 @@ module bre_xbar
   // PORT MASKS FROM REGISTERS
   // Each mask comes in two forms, with and without the neighbors granted at the last edge, so
   // that the late count only selects between them. The upper masks start at the port pointer,
-  // or for an urgent pick at the port's pulling neighbor.
+  // at the port's first overdue neighbor, or for a load pick at its load start.
   logic [NEIGHBORS-1:0] on_port [PORTS];               // mapped to the port
   logic [NEIGHBORS-1:0] eligible [PORTS];              // mapped to the port, which has a credit
   logic [NEIGHBORS-1:0] eligible_upper [PORTS];        // and at or after the pick's start
@@ -98,141 +96,148 @@ module bre_xbar
     for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor
       assign on_port[p][i] = map_q[i] == 2'(p);
       assign eligible[p][i] = has_credit_q[p] & on_port[p][i];
-      assign pick_start[p][i] = urgent_pick_q[p] ? urgent_start_q[p][i] : port_pointer_q[p][i];
+      assign pick_start[p][i] = load_pick_q[p]  ? load_start_q[p][i]
+                              : behind_q[p]     ? overdue_start_q[p][i]
+                              : port_pointer_q[p][i];
       assign eligible_upper[p][i] = eligible[p][i] & pick_start[p][i];
       assign eligible_free[p][i] = eligible[p][i] & ~granted[i];
       assign eligible_upper_free[p][i] = eligible_upper[p][i] & ~granted[i];
     end
   end
 
-  // URGENT PICKS
-  // A queue is urgent when it holds URGENT copies or more. A slice with an urgent queue has no
-  // lane to spare when the traffic asks it for two copies a lookup, so every neighbor there
-  // with a copy pulls its port. A port with a pulling neighbor makes an urgent pick unless its
-  // round-robin pick is due (TURNS) or its last round-robin pick was refused.
-  //
-  // An urgent pick starts at one of the port's pulling neighbors, the first at or after the
-  // pointer, else the first, and leaves the pointer where it is. Neighbors in a slice that a
-  // pulled port leaves in the next cycle come first, so that another port takes the lane that
-  // the leaving port gives up, and among those the urgent queues. Should the starting copy
-  // have been granted meanwhile, the pick takes the next candidate in neighbor order, in any
-  // slice.
-  logic [NEIGHBORS-1:0] urgent_next;
-  logic [NEIGHBORS-1:0] pull_next;    // a copy in a slice with an urgent queue
-  logic [NEIGHBORS-1:0] urgent_start_next [PORTS];
-  logic [PORTS-1:0]     turn_next;
-  logic [PORTS-1:0]     leaves_next;  // the port makes a round-robin pick in the next cycle
-  logic [SLICES-1:0]    left_next;    // a pulled port leaves the slice in the next cycle
+  // OVERDUE NEIGHBORS
+  // A pending neighbor that has waited OVERDUE cycles without a grant is overdue. A port with an
+  // overdue neighbor makes a round-robin pick that starts at the first one at or after its
+  // pointer, so every wait stays bounded whatever the load picks prefer.
+  logic [NEIGHBORS-1:0] queued;   // the count is at least one
+  logic [NEIGHBORS-1:0] overdue;
+  logic [PORTS-1:0]     behind;
 
-  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_urgent
-    assign urgent_next[i] = req_count[i*COUNT_W +: COUNT_W] >= COUNT_W'(URGENT);
-  end
+  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_wait
+    assign queued[i] = count_many[i] | count_one[i];
+    assign overdue[i] = wait_q[i] == WAIT_W'(OVERDUE);
 
-  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_pull
-    assign pull_next[i] = (count_many[i] | count_one[i]) & |urgent_next[(i/N)*N +: N];
-  end
-
-  // TURNS
-  // The ports take turns, one a cycle, and a turn stays due until the port makes a round-robin
-  // request. A slice is full when it was granted two copies at each of the last FULL edges. A
-  // due port still makes an urgent request while a full slice pulls it and another port,
-  // since leaving would cost that slice a lane for good, but only DEFER times in a row. So no
-  // port makes more than DEFER + 3 urgent requests in a row.
-  logic [SLICES-1:0] full;
-  logic [PORTS-1:0]  defers;  // a due port that stays
-
-  assign turn_next = {turn_q[PORTS-2:0], turn_q[PORTS-1]};
-
-  for (genvar s = 0; s < SLICES; s++) begin : g_full
-    logic [N-1:0] second;
-
-    for (genvar n = 0; n < N; n++) begin : g_neighbor
-      assign second[n] = grant_q[2*(s*N+n)+1];
+    always_ff @(posedge clk) begin
+      if (!rst_n || granted[i] || !queued[i]) begin
+        wait_q[i] <= '0;
+      end else if (!overdue[i]) begin
+        wait_q[i] <= wait_q[i] + WAIT_W'(1);
+      end
     end
+  end
 
-    assign full[s] = |second & &full_q[s];
+  for (genvar p = 0; p < PORTS; p++) begin : g_overdue_start
+    logic [NEIGHBORS-1:0] mine;
+    logic [NEIGHBORS-1:0] upper_overdue;
+    logic [NEIGHBORS-1:0] first_overdue;
+
+    assign mine = on_port[p] & overdue;
+    assign behind[p] = |mine;
+    assign upper_overdue = mine & port_pointer_q[p];
+    assign first_overdue = |upper_overdue ? upper_overdue : mine;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        full_q[s] <= '0;
+        behind_q[p] <= 1'b0;
+        overdue_start_q[p] <= '0;
       end else begin
-        full_q[s] <= HISTORY'({full_q[s], |second});
+        behind_q[p] <= behind[p];
+        for (int i = 0; i < NEIGHBORS; i++) begin
+          overdue_start_q[p][i] <= |(first_overdue & NEIGHBORS'((2 << i) - 1));
+        end
       end
     end
   end
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_defers
-    logic [SLICES-1:0] pulled;
-    logic [SLICES-1:0] shared;  // full slices that pull another port too
+  // LOAD PICKS
+  // A port with no overdue neighbor and no refused round-robin pick makes a load pick. It
+  // starts at a neighbor one copy short of a full queue, since a full queue stops its slice's
+  // intake, else in the slice that held the most copies at the last edge. A slice that every
+  // lookup asks for two copies gathers the most, and each cycle in which it returns one copy
+  // is lost for good. Ties go to the lower slice, and within the slice the pick starts at the
+  // first neighbor at or after the pointer, which it leaves where it is. Should the starting
+  // copy have been granted meanwhile, the pick takes the next candidate in neighbor order, in
+  // any slice.
+  logic [NEIGHBORS-1:0]          urgent_next;
+  logic [NEIGHBORS-1:0]          nearly_full_next;
+  logic [NEIGHBORS-1:0]          load_start_next [PORTS];
+  logic [SLICES-1:0][SLICES-1:0] heavier;  // slice s goes before slice t
 
-    for (genvar s = 0; s < SLICES; s++) begin : g_slice
-      logic [PORTS-1:0] other;
+  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_levels
+    assign urgent_next[i] = req_count[i*COUNT_W +: COUNT_W] >= COUNT_W'(URGENT);
+    assign nearly_full_next[i] = req_count[i*COUNT_W +: COUNT_W] >= COUNT_W'(QUEUE_DEPTH - 1);
+  end
 
-      for (genvar q = 0; q < PORTS; q++) begin : g_other
-        assign other[q] = q != p && |(on_port[q][s*N +: N] & pull_q[s*N +: N]);
+  for (genvar s = 0; s < SLICES; s++) begin : g_weight
+    logic [WEIGHT_W-1:0] sum;
+
+    always_comb begin
+      sum = '0;
+      for (int n = 0; n < N; n++) begin
+        sum = sum + WEIGHT_W'(req_count[(s*N+n)*COUNT_W +: COUNT_W]);
       end
-
-      assign pulled[s] = |(on_port[p][s*N +: N] & pull_q[s*N +: N]);
-      assign shared[s] = pulled[s] & full[s] & |other;
     end
 
-    assign defers[p] = |shared & (deferred_q[p] != DEFER_W'(DEFER));
-  end
-
-  // The leaving ports and the slices they leave come from registers, the pulls of the last
-  // edge included, to keep the late counts off the start's path.
-  for (genvar p = 0; p < PORTS; p++) begin : g_leaves
-    assign leaves_next[p] = (turn_next[p] | refused_q[p]) & ~defers[p];
-  end
-
-  for (genvar s = 0; s < SLICES; s++) begin : g_left
-    logic [PORTS-1:0] pulled_out;
-
-    for (genvar p = 0; p < PORTS; p++) begin : g_port
-      assign pulled_out[p] = leaves_next[p] & |(on_port[p][s*N +: N] & pull_q[s*N +: N]);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        weight_q[s] <= '0;
+      end else begin
+        weight_q[s] <= sum;
+      end
     end
 
-    assign left_next[s] = |pulled_out;
+    for (genvar t = 0; t < SLICES; t++) begin : g_other
+      assign heavier[s][t] = weight_q[s] > weight_q[t] || (weight_q[s] == weight_q[t] && s < t);
+    end
   end
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_urgent_start
-    logic [NEIGHBORS-1:0] on_port_pull;
-    logic [NEIGHBORS-1:0] fill_pull;     // pulling neighbors in slices that a port leaves
+  for (genvar p = 0; p < PORTS; p++) begin : g_load_start
+    logic [NEIGHBORS-1:0] mine;
+    logic [NEIGHBORS-1:0] nearly_full;
+    logic [SLICES-1:0]    holds;
+    logic [SLICES-1:0]    heaviest;
+    logic [NEIGHBORS-1:0] in_heaviest;
     logic [NEIGHBORS-1:0] among;
-    logic [NEIGHBORS-1:0] longest;       // and urgent, where any is
-    logic [NEIGHBORS-1:0] upper_pull;
+    logic [NEIGHBORS-1:0] upper;
     logic [NEIGHBORS-1:0] first_from;
 
-    assign on_port_pull = on_port[p] & pull_next;
+    assign mine = on_port[p] & queued;
+    assign nearly_full = mine & nearly_full_next;
 
-    for (genvar i = 0; i < NEIGHBORS; i++) begin : g_fill
-      assign fill_pull[i] = on_port_pull[i] & left_next[i/N];
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      logic [SLICES-1:0] beaten;
+
+      for (genvar t = 0; t < SLICES; t++) begin : g_other
+        assign beaten[t] = t != s && holds[t] && heavier[t][s];
+      end
+
+      assign holds[s] = |mine[s*N +: N];
+      assign heaviest[s] = holds[s] & ~|beaten;
     end
 
-    assign among = |fill_pull ? fill_pull : on_port_pull;
-
-    assign longest = |(among & urgent_q) ? among & urgent_q : among;
-
-    assign upper_pull = longest & port_pointer_q[p];
-    assign first_from = |upper_pull ? upper_pull : longest;
-
     for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor
-      assign urgent_start_next[p][i] = |(first_from & NEIGHBORS'((2 << i) - 1));
+      assign in_heaviest[i] = heaviest[i/N];
+    end
+
+    assign among = |nearly_full ? nearly_full : mine & in_heaviest;
+    assign upper = among & port_pointer_q[p];
+    assign first_from = |upper ? upper : among;
+
+    for (genvar i = 0; i < NEIGHBORS; i++) begin : g_neighbor_start
+      assign load_start_next[p][i] = |(first_from & NEIGHBORS'((2 << i) - 1));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       urgent_q <= '0;
-      pull_q <= '0;
       for (int p = 0; p < PORTS; p++) begin
-        urgent_start_q[p] <= '0;
+        load_start_q[p] <= '0;
       end
     end else begin
       urgent_q <= urgent_next;
-      pull_q <= pull_next;
       for (int p = 0; p < PORTS; p++) begin
-        urgent_start_q[p] <= urgent_start_next[p];
+        load_start_q[p] <= load_start_next[p];
       end
     end
   end
@@ -414,13 +419,11 @@ module bre_xbar
 
   // GRANTS
   logic [2*NEIGHBORS-1:0] grant_next;
-  logic [PORTS-1:0]       pick_accepted;  // moves the port pointer unless the pick was urgent
+  logic [PORTS-1:0]       pick_accepted;  // moves the port pointer unless it was a load pick
   logic [PORTS-1:0]       asked;
-  logic [PORTS-1:0]       due_next;
   logic [PORTS-1:0]       refused_next;
   logic [PORTS-1:0]       starved_next;
-  logic [PORTS-1:0]       urgent_pick_next;
-  logic [PORTS-1:0]       due_any;        // due in the next cycle
+  logic [PORTS-1:0]       load_pick_next;
   logic [PORTS-1:0]       accepted;       // takes a builder credit
   logic [LANES-1:0]       select_next [PORTS];
 
@@ -429,12 +432,10 @@ module bre_xbar
     assign grant_next[2*i+1] = |(choice[i] & (accept_second[i/N] | retry_second[i/N]));
   end
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_turn
-    assign due_next[p] = (turn_q[p] | due_q[p]) & ~(asked[p] & ~urgent_pick_q[p]);
-    assign due_any[p] = turn_next[p] | due_next[p];
-    assign urgent_pick_next[p] = ~refused_next[p] & |(on_port[p] & pull_next) & (~due_any[p] | defers[p]);
-    assign refused_next[p] = asked[p] ? refused_port[p] & ~urgent_pick_q[p] : refused_q[p];
-    assign starved_next[p] = asked[p] ? refused_port[p] & ~urgent_pick_q[p] & refused_q[p] : starved_q[p];
+  for (genvar p = 0; p < PORTS; p++) begin : g_kind
+    assign load_pick_next[p] = ~refused_next[p] & ~behind[p] & |(on_port[p] & queued);
+    assign refused_next[p] = asked[p] ? refused_port[p] & ~load_pick_q[p] : refused_q[p];
+    assign starved_next[p] = asked[p] ? refused_port[p] & ~load_pick_q[p] & refused_q[p] : starved_q[p];
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_select
@@ -462,12 +463,9 @@ module bre_xbar
     if (!rst_n) begin
       grant_q <= '0;
       grant_out_q <= '0;
-      turn_q <= PORTS'(1);
-      due_q <= '0;
       for (int p = 0; p < PORTS; p++) begin
         port_pointer_q[p] <= '1;
-        urgent_pick_q[p] <= 1'b0;
-        deferred_q[p] <= '0;
+        load_pick_q[p] <= 1'b0;
         select_q[p] <= '0;
         select_delay_q[p] <= '0;
         refused_q[p] <= 1'b0;
@@ -479,20 +477,13 @@ module bre_xbar
     end else begin
       grant_q <= grant_next;
       grant_out_q <= grant_next;
-      turn_q <= turn_next;
-      due_q <= due_next;
       for (int p = 0; p < PORTS; p++) begin
-        if (pick_accepted[p] && !urgent_pick_q[p]) begin
+        if (pick_accepted[p] && !load_pick_q[p]) begin
           port_pointer_q[p] <= pointer_next[p];
         end
         refused_q[p] <= refused_next[p];
         starved_q[p] <= starved_next[p];
-        urgent_pick_q[p] <= urgent_pick_next[p];
-        if (!due_any[p]) begin
-          deferred_q[p] <= '0;
-        end else if (urgent_pick_next[p]) begin
-          deferred_q[p] <= deferred_q[p] + DEFER_W'(1);
-        end
+        load_pick_q[p] <= load_pick_next[p];
         select_q[p] <= select_next[p];
         select_delay_q[p] <= select_q[p];
       end
