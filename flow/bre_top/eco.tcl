@@ -87,10 +87,10 @@ foreach slice [lsort [lmap inst [macros_of bre_slice] {$inst getName}]] {
 # logic, which would touch many routed nets. The delay cells serve hold alone.
 # Slew and capacitance keep 10 % in hand, since the sign-off extraction adds
 # via resistance, which this stage's does not: with 5 % two pins still
-# missed 0.32 ns by 7 ps there. Setup keeps 15 ps for the same reason
+# missed 0.32 ns by 7 ps there. Setup keeps 35 ps for the same reason
 # (REPAIR ON GLOBAL ROUTES in the route stage).
 set hold_margin 5
-set setup_margin 15
+set setup_margin 35
 repair_design -slew_margin 10 -cap_margin 10
 # The functional constraints hold scan_en at 0, and the repair passes over
 # nets that carry a constant, so it runs once more with scan_en free: a

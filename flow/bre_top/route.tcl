@@ -63,10 +63,10 @@ report_slack "global route"
 # the spine's registers from 10 to 50 ps and cost 13 ps of setup. Moved and
 # new cells are routed again incrementally.
 # Setup is repaired with a margin, since sign-off's extraction read the
-# allocator's paths out of the slices 11 to 23 ps slower than the routed ECO
-# stage did on the tops of 5cb07cf and ad09951.
+# allocator's paths out of the slices 11 to 27 ps slower than the routed ECO
+# stage did on the tops of 5cb07cf, ad09951 and the load picks.
 set hold_margin 5
-set setup_margin 15
+set setup_margin 35
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
