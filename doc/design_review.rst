@@ -544,13 +544,27 @@ the interface note.
        asked for two copies by every lookup: after the S2 mend the worst
        port still fell to 0.976 at N = 4 and 0.970 at N = 5. A port in its
        turn left that slice with no port to take its lane.
-     - Neighbors pull from one copy, ports pulled to a slice that a port
-       leaves start their urgent pick there, urgent queues first, and a
-       full slice keeps a due port up to four times; B = 462k + 24 (plan,
-       Port allocation).
+     - Ports leave that slice only for a neighbor that has waited; the
+       rules of S5 replace the first fix, in which pulled ports filled the
+       lane of a leaving port and a full slice kept a due port.
      - ``+test=step_rotation`` in both benches, ``+test=step_rotations``
        and ``+test=doubled_rotations`` in ``make bench-eco-all``;
        ``runs/copy-rate-exact-order.rst``.
+   * - S5
+     - major
+     - Every port loaded with four copies a lookup in two slices or more
+       (N = 5): an urgent pick ranked a full queue with one of three, the
+       full queue stopped intake, and a 1,000-cycle window held 3,994
+       copies. The issue's rotations in exact order, at N = 5 and on a map
+       shifted by one port at N = 4, still fell to 0.980: ports left the
+       slice that every lookup asks for two copies for the round-robin
+       request of their fixed turn.
+     - Load picks start at a queue one copy short of full, else in the
+       slice that held the most copies. A neighbor pending eight cycles
+       without a grant sends its port to a round-robin request, in place of
+       the turns; B = 336k + 234 (plan, Port allocation).
+     - ``+test=four_copies`` and ``+test=exact_rotation`` in ``make
+       bench-eco-all``; ``runs/copy-rate-load-picks.rst``.
 
 Copy-rate rules
 ---------------
@@ -601,7 +615,7 @@ stand as the design now is.
      - A lookup can have eight beats ahead of it (three single descriptors,
        a mask write, four beats in the receive FIFO), not seven, and a pop
        can come a cycle after its grant: 42R + 24 exceeds 132 k².
-     - Eight beats in the derivation; B = 42R + 24, 462k + 24 since S4.
+     - Eight beats in the derivation; B = 42R + 24, 336k + 234 since S5.
      - Derivation only; no bench run measures B.
    * - R5
      - minor
@@ -647,8 +661,8 @@ stand as the design now is.
        changes in between, against the plan's step and the interface's
        row; B = 216 k² held but was loose.
      - The step is stated for the port's round-robin requests, seven
-       requests at most between accepted ones, R = 7k (eleven and R = 11k
-       since S4, B = 462k + 24, 1,872 cycles at N = 4). The interface row
+       requests at most between accepted ones, R = 7k (R = 8k + 5 since
+       S5, B = 336k + 234, 1,578 cycles at N = 4). The interface row
        points to B.
      - Derivation; the fairness probes stay within their limit of 64
        cycles.

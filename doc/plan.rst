@@ -540,16 +540,14 @@ retry's lane choice and the credit select, 29 to 33 two-input gate levels at
 N = 4 against 26 before, about 44 ps in a unit synthesis. Of the copy-rate
 rules (Port allocation) only the alone flags of the slice order lie on the
 path, beside the requests, and they select last among orders formed from
-registers. The pull, turn, refusal, starved and urgent terms reach the path
-as masks and order terms formed from registers, and the counts feed them
-only into registers. On the main build at commit 5cb07cf the allocator's
-worst path at SS came to +50.7 ps at placement, +41.3 ps on global routes
-after repair and +34.0 ps after the routed ECO stage on extracted wires,
-where it is the top's worst (``runs/copy-rate-mend.rst``). With the rules
-for rotations in exact order (RTL ad09951, flow 5e84cca) it came to +38.8 ps
-at placement, +5.1 ps on global routes after repair and +16.2 ps after the
-routed ECO stage, and sign-off read +11.2 ps
-(``runs/copy-rate-exact-order.rst``).
+registers. The weight, wait, refusal, starved and urgent terms reach the
+path as masks and order terms formed from registers, and the counts feed
+them only into registers. With the load picks and overdue neighbors (RTL
+56181f9) the allocator's worst path at SS came to +54.4 ps at placement,
++52.0 ps on global routes after repair and +26.4 ps after the routed ECO
+stage, and sign-off read +9.6 ps, since its extraction reads the paths out
+of ``u_slice0`` up to 27 ps slower than the routed ECO stage; the repairs
+keep 35 ps of setup for that (``runs/copy-rate-load-picks.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -970,6 +968,10 @@ timing with its own reason, and none of them was taken to reach a size.
      - 29,553
      - 27,228
      - 145,440
+   * - load picks and overdue neighbors (56181f9)
+     - 29,553
+     - 27,257
+     - 145,469
 
 The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
 four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
@@ -980,9 +982,11 @@ buffers (4716ac3); the top's synthesis on that commit gave 24,973 cells for
 the same spine RTL, 156 fewer than before. The allocator's second chance added
 440 cells to the top (2bd9841), the reset fixes 55 (84fa4f8) and the copy-rate
 rules 825, mostly their registers, the urgent start masks and the slice
-order (5cb07cf), and the rules for rotations in exact order 935 (ad09951). The requirements give 118,000 as an estimate and accept N
+order (5cb07cf), and the rules for rotations in exact order 935 (ad09951).
+The load picks and overdue neighbors that replaced them (56181f9) give 29
+cells more than ad09951. The requirements give 118,000 as an estimate and accept N
 from 3 to 5 once trial synthesis gives the area, so the design keeps N = 4
-at 145,440 cells, 1.23 times the estimate.
+at 145,469 cells, 1.23 times the estimate.
 
 RTL freeze
 ----------

@@ -808,6 +808,18 @@ before they were committed.
      - 0
      - 160,105 (die)
      - ad09951, flow 5e84cca
+   * - `copy rate: load picks and overdue neighbors <copy-rate-load-picks.rst>`_
+     - top
+     - routed ECO stage on the main build, sign-off's ``parasitics`` and
+       ``slack``
+     - -11.3 (setup margin 15 ps), +9.6 (35 ps), with the ECO'd slice +8.7
+       (sign-off); +26.4 (routed ECO stage)
+     - 0
+     - +11.1 (sign-off)
+     - 0 (M2 to M7)
+     - 0
+     - 160,105 (die)
+     - 56181f9, flow 90c616c
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the
@@ -826,7 +838,9 @@ the allocator's second chance (``top-second-chance.rst``), and
 (``top-reset-answer.rst``), and ``top-routed-copy-rate.png`` the top with
 the copy-rate mend (``copy-rate-mend.rst``, commit 5cb07cf), and
 ``top-routed-exact-order.png`` the top of ``copy-rate-exact-order.rst``
-(RTL ad09951, flow 5e84cca, main build). The pictures of
+(RTL ad09951, flow 5e84cca, main build), and ``top-routed-load-picks.png``
+the top of ``copy-rate-load-picks.rst`` (RTL 56181f9, flow 90c616c, main
+build). The pictures of
 earlier runs stay beside them under their own names.
 
 .. image:: slice-routed-run-f.png
@@ -841,3 +855,4 @@ earlier runs stay beside them under their own names.
 .. image:: top-routed-reset-answer.png
 .. image:: top-routed-copy-rate.png
 .. image:: top-routed-exact-order.png
+.. image:: top-routed-load-picks.png

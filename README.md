@@ -13,7 +13,7 @@ the four slices. Each slice holds four neighbors and their eight 64x256 mask
 RAMs. A late change, a per-neighbor disable bit, is taken as an ECO on the
 frozen slice ([ECO plan](doc/eco.rst)).
 
-![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-exact-order.png)
+![Routed top level with the slices as blocks, cells above and wires below](runs/top-routed-load-picks.png)
 
 ## Targets and results
 
@@ -21,39 +21,39 @@ Each figure names the run that made it. Figures on the RAMs rest on their
 typical-only view and are estimates. The slice layout is run H6b of
 [runs/slice-closure.rst](runs/slice-closure.rst) (RTL 4716ac3, layout flow
 of commit c6c5d2d), frozen since release 1.0. The top was implemented again
-with the rules for the copy rate in exact order (RTL ad09951, flow 5e84cca,
-[runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)) on the
-main build, and no clean `make signoff` of it has run yet. Rows that name
-ad09951 or 5e84cca come from that main build and from the benches of that
-RTL. Rows that name the release 1.4 run come from the unfinished clean run
-of f6d5249 (below), whose top had the copy-rate mend of 5cb07cf. Rows whose
-run column names release 1.3 come from its clean `make signoff` (commit
-9364f17, [runs/release-1.3.rst](runs/release-1.3.rst)): the ECO
-configurations and the project's own checks, which describe the top before
-both mends.
+with the allocator's load picks and overdue neighbors (RTL 56181f9, flow
+90c616c, [runs/copy-rate-load-picks.rst](runs/copy-rate-load-picks.rst)) on
+the main build, and no clean `make signoff` of it has finished yet. Rows
+that name 56181f9 or 90c616c come from that main build and from the benches
+of that RTL. Rows that name the release 1.4 run come from the unfinished
+clean run of f6d5249 (below). Rows whose run column names release 1.3 come
+from its clean `make signoff` (commit 9364f17,
+[runs/release-1.3.rst](runs/release-1.3.rst)): the ECO configurations and
+the project's own checks, which describe the top before the copy-rate
+mends.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| lookups per 1,000 cycles | at least 2,000 | 2,000 | `workload` of `make bench`, RTL ad09951 |
-| copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 4,000 with every port loaded) | sign-off bench, and the ECO bench's `disable` run ([review C4, C5](doc/design_review.rst)) |
-| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | every judged rate run passes at N = 3, 4 and 5: `slice_rotation`, `step_rotation` (rotations in exact order), `rotation_rate` (N = 4), loaded, slice-disabled and drawn disable patterns, and 240 drawn rotations, 180 drawn in exact order and 180 doubled at each N (worst port 0.999, 0.992 and 0.990 in the exact-order runs); a wider probe misses 7 of 720 draws in exact order and 7 of 720 doubled at N = 5 (0.985 at worst, open), none at N = 3 and 4 | rate windows of `make bench` and `make bench-eco-all` at RTL ad09951, wider probe of the same RTL ([record](runs/copy-rate-exact-order.rst)) |
+| lookups per 1,000 cycles | at least 2,000 | 2,000 | `workload` of `make bench`, RTL 56181f9 |
+| copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 4,000 with every port loaded); 4,000 in every 1,000-cycle window of `four_copies` (every port loaded with copies in two slices or more) on seeds 1 to 200 at N = 3, 4 and 5 | sign-off bench, the ECO bench's `disable` and `four_copies` runs and a probe of seeds 1 to 200, RTL 56181f9 ([review C4, C5, S5](doc/design_review.rst)) |
+| copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | every judged rate run passes at N = 3, 4 and 5: `slice_rotation`, `step_rotation` and `exact_rotation` (rotations in exact order, on a shifted map at N = 3 and 4), `rotation_rate` (N = 4), loaded, slice-disabled and drawn disable patterns, and the drawn rotations of `make bench-eco-all`; a wider probe misses no draw of 1,440 drawn, 1,440 drawn in exact order and 1,440 doubled at each N (worst port 0.992), and `exact_rotation` passes on seeds 1 to 200 at each N | rate windows of `make bench` and `make bench-eco-all` at RTL 56181f9, probe of the same RTL ([record](runs/copy-rate-load-picks.rst)) |
 | first-copy latency | at most 12 cycles | 8 | sign-off bench |
-| bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 35 of 35 at N = 3 and 5, 36 of 36 at N = 4 | `make bench`, `make bench-eco-all`, RTL ad09951 |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same (release 1.3); top 29 of 30 and 17 of 20, and the same with the ECO'd slice (main build of 5e84cca, two allocator survivors open) | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst), [record](runs/copy-rate-exact-order.rst)) |
-| coverage | 90% of lines and branches | slice 100% and 100% (release 1.4 run); top 100% and 99.5% (main build of 5e84cca); ECO'd slice 100% and 100%, ECO'd top 100% and 99.5% (release 1.3) | sign-off `coverage` |
-| cells, all levels | about 118,000 | 145,440 at synthesis (slice 29,553, top 27,228) | [plan, Size](doc/plan.rst), RTL ad09951 |
+| bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 51 of 51 at N = 3 and 5, 52 of 52 at N = 4 | `make bench`, `make bench-eco-all`, RTL 56181f9 |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same (release 1.3); top of ad09951 29 of 30 and 17 of 20 (main build of 5e84cca); not run on the top of 56181f9 | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst), [record](runs/copy-rate-exact-order.rst)) |
+| coverage | 90% of lines and branches | slice 100% and 100% (release 1.4 run); top of ad09951 100% and 99.5% (main build of 5e84cca), not run on 56181f9; ECO'd slice 100% and 100%, ECO'd top 100% and 99.5% (release 1.3) | sign-off `coverage` |
+| cells, all levels | about 118,000 | 145,469 at synthesis (slice 29,553, top 27,257) | [plan, Size](doc/plan.rst), RTL 56181f9 |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan (a 4:1 column floorplan failed global route, [record](runs/slice-strip-aspect.rst)) |
 | scan chains | four a slice, under 2,500 flops | 4 x 2,490 (after the disable ECO 2,490 to 2,496) | `make check-scan-slice`, `make eco-disable-scan-slice` |
 | hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
 | RAM clock arrival | the plan's window | 14 of 16 pins inside, with the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b, release 1.3 |
 | SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 12.8% routed (6.3% placed) | `make check-slvt`, release 1.3 |
-| setup slack at SS, sign-off | at least 0 | top +11.2 ps, top with the ECO'd slice +10.2 ps (main build of 5e84cca); slice +10.0 ps in the release 1.4 run; ECO'd slice +7.9 ps in release 1.3 | whole sign-off runs of `bre_top` and `bre_top-eco` on the main build ([record](runs/copy-rate-exact-order.rst)), of the release 1.4 run and of [release 1.3](runs/release-1.3.rst) |
-| hold slack at FF, sign-off | at least 0 | top +11.1 ps, with the ECO'd slice +11.1 ps (main build of 5e84cca); slice +1.7 ps (release 1.4 run); ECO'd slice +1.1 ps (release 1.3) | the same runs |
-| detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | the same runs |
-| LVS | clean | clean at every level and ECO configuration | the same runs |
-| DRC | clean | clean at every level and ECO configuration (no marker beyond the rules that stock blocks break) | the same runs |
-| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV) in the release 1.4 run, and the same with the ECO'd slice in release 1.3, fed over every M9 pin shape; not measured on the top of 5e84cca with the slices' power | the same runs |
+| setup slack at SS, sign-off | at least 0 | top +9.6 ps, top with the ECO'd slice +8.7 ps (main build of 90c616c); slice +10.0 ps in the release 1.4 run; ECO'd slice +7.9 ps in release 1.3 | sign-off's `parasitics` and `slack` for `bre_top` and `bre_top-eco` on the main build ([record](runs/copy-rate-load-picks.rst)), the release 1.4 run and [release 1.3](runs/release-1.3.rst) |
+| hold slack at FF, sign-off | at least 0 | top +11.1 ps, with the ECO'd slice +11.1 ps (main build of 90c616c); slice +1.7 ps (release 1.4 run); ECO'd slice +1.1 ps (release 1.3) | the same runs |
+| detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | whole sign-off runs of release 1.3, the release 1.4 run and the main build of 5e84cca; not run on the top of 90c616c |
+| LVS | clean | clean at every level and ECO configuration | whole sign-off runs of release 1.3, the release 1.4 run and the main build of 5e84cca; not run on the top of 90c616c |
+| DRC | clean | clean at every level and ECO configuration (no marker beyond the rules that stock blocks break) | whole sign-off runs of release 1.3, the release 1.4 run and the main build of 5e84cca; not run on the top of 90c616c |
+| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV) in the release 1.4 run, and the same with the ECO'd slice in release 1.3, fed over every M9 pin shape; not measured on the top of 90c616c | the release 1.4 run and release 1.3 |
 | disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 134, 0, 233 | sign-off of `bre_slice-eco`, release 1.3 |
 | flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +9.5 ps at SS and hold +1.7 ps at FF with 5 of 40 interface corners outside the window (a miss), ECO'd design setup +5.9 ps and hold +1.1 ps with 9 of 40 outside (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.3 |
 
@@ -68,9 +68,9 @@ both copy-rate mends. Releases 1.0 to 1.2 are recorded in
 
 The next release is to be one `make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of the current commit, with an empty `build/` and `HOME`,
-followed by `make handoff`. It has not been run. The top changed twice since
-release 1.3, each time laid out again on the released floorplan with the
-frozen slices:
+followed by `make handoff`. No such run of the current top has finished.
+The top changed three times since release 1.3, each time laid out again on
+the released floorplan with the frozen slices:
 
 - The copy-rate mend of 5cb07cf ([design review, S2 and Q1 to Q7](doc/design_review.rst)).
   A clean `make signoff` of f6d5249, which carried it, gave SIGNOFF PASS for
@@ -80,22 +80,19 @@ frozen slices:
   +1.1 ps), and stopped before `bre_top-eco` and the project's own checks
   had ended, when the machine that ran it was replaced. That was release
   1.4's run, and release 1.4 is not named.
-- The rules for the copy rate in exact order of ad09951 and the top flow of
+- The rules for the copy rate in exact order of ad09951 with the top flow of
   5e84cca ([design review, S4](doc/design_review.rst),
-  [runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)). On the
-  main build of 5e84cca (flows of both levels and the disable ECO run by
-  `make layout-slice`, `make layout-top` and `make layout-eco`), whole
-  sign-off runs of `bre_top` and `bre_top-eco` passed every check of the
-  design: `bre_top` 28 checks with setup +11.2 ps and hold +11.1 ps,
-  `bre_top-eco` 26 with setup +10.2 ps and hold +11.1 ps, each with bench
-  16 of 16 (worst port 0.997), DRC, LVS, mutants 29 of 30 and 17 of 20,
-  and for `bre_top` coverage 100% and 99.5%. Neither is signed off: both
-  fail `levels` and `record`, since no run of the slices was made on that
-  build and `runs/signoff.csv` holds release 1.3's figures, and
-  `bre_top-eco` also fails `power` and `ir`, which need the ECO'd slice's
-  own run. `bre_top`'s power (3.5 mW) and IR drop (0.70%) count the spine
-  alone for the same reason. The project's own checks and the hand-off
-  views have not been run on this top.
+  [runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)). Whole
+  sign-off runs of `bre_top` and `bre_top-eco` on the main build passed
+  every check of the design and failed `levels` and `record` for want of
+  the slices' runs. It was never signed off.
+- The allocator's load picks and overdue neighbors of 56181f9 with the top
+  flow of 90c616c ([design review, S5](doc/design_review.rst),
+  [runs/copy-rate-load-picks.rst](runs/copy-rate-load-picks.rst)), the
+  current top. On the main build the sign-off command's `parasitics` and
+  `slack` read setup +9.6 ps and hold +11.1 ps for `bre_top`, and +8.7 ps
+  and +11.1 ps for `bre_top-eco`. Its other checks, the project's own checks
+  and the hand-off views have not been run on it.
 
 `runs/signoff.csv` and the [integration notes](doc/integration.rst) hold
 release 1.3's figures.
@@ -149,19 +146,21 @@ release 1.3's figures.
   command's result and done across the clock crossing
   ([design review, S1 and S3](doc/design_review.rst)), each with a test that
   failed before the fix (`+test=reset_pulse`, `make check-drop-order`).
-- The interface's fairness bound (B = 462k + 24 cycles, 1,872 at N = 4),
+- The interface's fairness bound (B = 336k + 234 cycles, 1,578 at N = 4),
   derived in the [plan, Port allocation](doc/plan.rst).
-- Rotations offered in exactly their order ([design review,
-  S4](doc/design_review.rst)): ports pulled to a slice that a port leaves
-  take its lane, urgent queues come first, and a full slice keeps a due
-  port up to four times (RTL ad09951,
-  [runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)).
-  `+test=step_rotation`, in both sign-off benches and `make bench-eco-all`,
-  failed on every seed at N = 4 and 5 on the allocator of 5cb07cf (0.970 to
-  0.986) and passes at N = 3, 4 and 5, as do the drawn runs of
-  `+test=step_rotations` and `+test=doubled_rotations` in `make
-  bench-eco-all`. The top was laid out again on the main build and meets
-  sign-off setup and hold there (top flow 5e84cca).
+- Rotations offered in exactly their order and four copies a cycle with
+  every port loaded ([design review, S4 and S5](doc/design_review.rst)). A
+  load pick starts at a queue one copy short of full, else in the slice
+  that held the most copies, and a neighbor pending eight cycles without a
+  grant sends its port to a round-robin pick, in place of fixed turns (RTL
+  56181f9, [runs/copy-rate-load-picks.rst](runs/copy-rate-load-picks.rst)).
+  `+test=four_copies` and `+test=exact_rotation` in `make bench-eco-all`
+  failed on 112 and 109 of 200 seeds at N = 5 on the allocator of ad09951
+  (3,994 copies in a window and 0.981 at worst), and `+test=step_rotation`
+  on every seed at N = 4 and 5 on that of 5cb07cf; all pass at N = 3, 4
+  and 5, as do the drawn runs in exact order and doubled. The top was laid
+  out again on the main build and meets sign-off setup and hold there (top
+  flow 90c616c).
 - The ECO'd design's reset run judged in its sign-off bench, and coverage
   and mutants of both levels in CI.
 - A slice that the traffic hits alone returns two copies a cycle to three
@@ -192,28 +191,13 @@ An item that stands in `signoff/pending` names its row in parentheses.
   RAM path pass at sign-off.
 - The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`), after three
   attempts at a narrower slice.
-- No clean `make signoff` of the current commit has run, so the top of
-  ad09951 and 5e84cca is not signed off in either configuration (the main
-  build's whole runs fail only `levels`, `record`, and for the ECO'd top
-  `power` and `ir`, for want of the slices' own runs), its power and IR
-  drop with the slices are not measured, the project's own checks (flat
-  timing with u_slice3 behind one clock delay buffer, RAM clock, scan,
-  four-state, SLVT, utilization, ECO equivalence and clock) have not run on
-  it, and no hand-off views were built from it. This is the next release's
-  run (Releases).
-- A wider probe of the ECO bench than its runs (seeds 87 to 98 of
-  `+test=step_rotations` and `+test=doubled_rotations`, 720 draws each at
-  each N) misses 7 and 7 draws at N = 5 (worst port 0.987 and 0.985), none
-  at N = 3 and 4 on the default map. At N = 5 the worst port of the fixed
-  rotation in `make bench-eco-all` is 0.990, at the bound. Seeds 65 to 76 of
-  `+test=random_rotations` miss no draw at any N
-  ([runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)).
-- With the map shifted (neighbor g on port (g + shift) mod 4), a probe
-  found a fixed rotation in exact order at N = 4 that misses 99 % on 3 of
-  12 seeds (worst port 0.987 to 0.989): by port position {11, 0, 1, 6}
-  {11, 0, 1, 10} {11, 0, 1, 14} {11, 0, 5, 2} {3, 12, 1, 10} {11, 0, 13, 2},
-  every port one copy a lookup and slice 0 two. No bench run offers
-  rotations on a shifted map in exact order.
+- No clean `make signoff` of the current commit has finished, so the top
+  of 56181f9 and 90c616c is not signed off in either configuration. Only
+  the sign-off command's `parasitics` and `slack` have run on it. Its
+  power and IR drop, bench, coverage and mutants at sign-off, DRC and LVS,
+  the project's own checks (flat timing with `u_slice3` behind one clock
+  delay buffer among them) and the hand-off views are not yet measured.
+  This is the next release's run (Releases).
 - The fixed rotation of `+test=step_rotation` at N = 3 passes on the
   allocator of 5cb07cf as well, so the test shows the fault at N = 4 and 5
   only.
@@ -227,24 +211,18 @@ An item that stands in `signoff/pending` names its row in parentheses.
   `step_rotation` and `step_rotations` offer it in exactly its order.
 - Review A3 (a refused neighbor waiting behind a slow port's retries) is
   open in the [design review](doc/design_review.rst).
-- The fairness bound B = 462k + 24 is derived in the plan and no bench run
+- The fairness bound B = 336k + 234 is derived in the plan and no bench run
   measures it. The rotation of `+test=rotation_rate` names neighbors of
   N = 4, so `make bench-eco-all` leaves it out at N = 3 and 5.
-- Two surviving top mutants of the allocator of ad09951 in the sign-off
-  command's default draw: `due_next[2]` inverted (control draw) and the
-  full-slice term of port 1's deferral inverted (all draw), both in
-  `tests/cases` as patches. A probe of about 1,100 rotations from the load
-  definition (exact order and free lanes, shifted and shuffled maps, one
-  or two copies a port), the step rotation under every map shift and port
-  permutation, and fairness probes at every neighbor gave the same figures
-  on both mutants as on the RTL, so no test that kills them was found. They
-  change which port stays at a slice, which the interface leaves free.
 - One surviving top mutant of the release 1.4 run's top, `~starved_q[p]` stuck at 1 in the slice order
   of slice 2 and port 0, changes the order only when two starved ports ask
   one slice in one cycle. No bench run makes that happen, since a refused
   port outranks unrefused ones and is accepted before it turns starved, and
   a probe that loads every neighbor of one slice did not kill it either. No
   better test was found in this change.
+- The `workload` test with seed 21 at N = 4, which no bench list runs,
+  takes 1,996 lookups in 1,000 cycles against 2,000, on the allocators of
+  ad09951 and 56181f9 alike. The lists run it with its default seed.
 - Only the three-port cases of `+test=slice_share` fail on the slice
   pointer fault, the best of them 22 copies under the floor of its
   1,000-cycle window. The four-port and two-copy cases have no bad case of
