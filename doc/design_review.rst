@@ -573,8 +573,11 @@ The change that mends S2 was reviewed as a change of the architecture twice,
 from the requirements, the plan and the interface: R1 to R6 on its first
 step (one-lookup beats, held ports first, urgent picks on every other
 request), Q1 to Q7 on its second (pulled ports, turns, the ranked order),
-the latter with the RTL and a bench of the allocator alone. The fixes
-stand as the design now is.
+the latter with the RTL and a bench of the allocator alone. The rules of S5
+replaced the pulled ports and the turns, and with them the fixes that Q1 to
+Q7 made to those. The rules of S5 were reviewed in the same way, from the
+requirements, the plan and the interface alone, with a cycle model of the
+plan's rules (L1).
 
 .. list-table::
    :header-rows: 1
@@ -696,3 +699,13 @@ stand as the design now is.
        ``make bench-eco-all`` runs the random rotations at each N; R6
        restated.
      - ``runs/copy-rate-mend.rst``.
+   * - L1
+     - minor
+     - The interface still promised B = 462k + 24 (1,872 cycles at N = 4)
+       against the plan's 336k + 234 (1,578), so a wait between the two
+       would break the plan and pass a test written from the interface.
+     - The interface gives B = 336k + 234. A cycle model of the plan's rules
+       found no wait beyond R = 8k + 5 for k up to 19, no loss in 5,000
+       loads inside the load definition (worst port 0.998) and four grants
+       in every cycle with every port loaded in two slices or more.
+     - Derivation; ``runs/copy-rate-load-picks.rst``.
