@@ -140,7 +140,9 @@ release 1.3's figures.
   inside the load definition. The change was reviewed in two rounds (R1 to
   R6 and Q1 to Q7 in the design review), and Q1, a port pulled for ever
   while it misses its turns, has a fairness probe that failed before the
-  fix.
+  fix. The pulled ports and the turns have since given way to the
+  load picks and overdue neighbors of S5 (below), reviewed in the same way
+  (L1).
 - Releases 1.0 to 1.3, each from one clean `make signoff`.
 - Reset pulses that one edge samples, in both domains, and the order of a
   command's result and done across the clock crossing
