@@ -970,8 +970,8 @@ timing with its own reason, and none of them was taken to reach a size.
      - 145,440
    * - load picks and overdue neighbors (56181f9)
      - 29,553
-     - 27,257
-     - 145,469
+     - 27,253
+     - 145,465
 
 The slice grew by 3,941 cells, mostly flops. The neighbor queues went from
 four to six entries of 288 bits for the allocator's credit loop (aa4bfae),
@@ -983,10 +983,10 @@ the same spine RTL, 156 fewer than before. The allocator's second chance added
 440 cells to the top (2bd9841), the reset fixes 55 (84fa4f8) and the copy-rate
 rules 825, mostly their registers, the urgent start masks and the slice
 order (5cb07cf), and the rules for rotations in exact order 935 (ad09951).
-The load picks and overdue neighbors that replaced them (56181f9) give 29
+The load picks and overdue neighbors that replaced them (56181f9) give 25
 cells more than ad09951. The requirements give 118,000 as an estimate and accept N
 from 3 to 5 once trial synthesis gives the area, so the design keeps N = 4
-at 145,469 cells, 1.23 times the estimate.
+at 145,465 cells, 1.23 times the estimate.
 
 RTL freeze
 ----------

@@ -820,6 +820,16 @@ before they were committed.
      - 0
      - 160,105 (die)
      - 56181f9, flow 90c616c
+   * - `release 1.5, clean make signoff <release-1.5.rst>`_
+     - both
+     - sign-off: all four configurations SIGNOFF PASS
+     - slice +10.0, top +9.6; ECO'd slice +7.9, top +8.7
+     - 0
+     - +1.7, +11.1; ECO'd slice +1.1, top +11.1
+     - 0 at the top (M2 to M7)
+     - 0
+     - 160,105 (die)
+     - 90c616c
 
 The pictures show the routed slice of run F by cell kind, clock nets and
 each routing layer (``make picture-slice-routed``), its congestion on the

@@ -139,7 +139,7 @@ Layout
 
 ``make layout-top`` on the main build with the released floorplan and the
 frozen slices, then the sign-off command with ``--only parasitics,slack``.
-Synthesis gives 27,257 cells for the top (27,228 at ad09951).
+Synthesis gives 27,253 cells for the top (27,228 at ad09951).
 
 .. list-table:: Worst setup slack at SS, ps (hold in the last column)
    :header-rows: 1

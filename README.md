@@ -22,80 +22,53 @@ typical-only view and are estimates. The slice layout is run H6b of
 [runs/slice-closure.rst](runs/slice-closure.rst) (RTL 4716ac3, layout flow
 of commit c6c5d2d), frozen since release 1.0. The top was implemented again
 with the allocator's load picks and overdue neighbors (RTL 56181f9, flow
-90c616c, [runs/copy-rate-load-picks.rst](runs/copy-rate-load-picks.rst)) on
-the main build, and no clean `make signoff` of it has finished yet. Rows
-that name 56181f9 or 90c616c come from that main build and from the benches
-of that RTL. Rows that name the release 1.4 run come from the unfinished
-clean run of f6d5249 (below). Rows whose run column names release 1.3 come
-from its clean `make signoff` (commit 9364f17,
-[runs/release-1.3.rst](runs/release-1.3.rst)): the ECO configurations and
-the project's own checks, which describe the top before the copy-rate
-mends.
+90c616c, [runs/copy-rate-load-picks.rst](runs/copy-rate-load-picks.rst)).
+Rows that name release 1.5 come from its clean `make signoff` of commit
+90c616c ([runs/release-1.5.rst](runs/release-1.5.rst)), and rows that name
+56181f9 from the benches and probes of that RTL.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
 | lookups per 1,000 cycles | at least 2,000 | 2,000 | `workload` of `make bench`, RTL 56181f9 |
-| copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 4,000 with every port loaded); 4,000 in every 1,000-cycle window of `four_copies` (every port loaded with copies in two slices or more) on seeds 1 to 200 at N = 3, 4 and 5 | sign-off bench, the ECO bench's `disable` and `four_copies` runs and a probe of seeds 1 to 200, RTL 56181f9 ([review C4, C5, S5](doc/design_review.rst)) |
+| copies per 1,000 cycles | at least 4,000 | 4,000, and with a neighbor disabled each port's share of what the traffic offers (3,750 when every lookup hits every enabled neighbor, 4,000 with every port loaded); 4,000 in every 1,000-cycle window of `four_copies` (every port loaded with copies in two slices or more) on seeds 1 to 200 at N = 3, 4 and 5 | sign-off bench (release 1.5), the ECO bench's `disable` and `four_copies` runs and a probe of seeds 1 to 200, RTL 56181f9 ([review C4, C5, S5](doc/design_review.rst)) |
 | copy rate under load | each port 99 % of its offered cycles, the engine 99 % of its offered copies, in every 1,000-cycle window | every judged rate run passes at N = 3, 4 and 5: `slice_rotation`, `step_rotation` and `exact_rotation` (rotations in exact order, on a shifted map at N = 3 and 4), `rotation_rate` (N = 4), loaded, slice-disabled and drawn disable patterns, and the drawn rotations of `make bench-eco-all`; a wider probe misses no draw of 1,440 drawn, 1,440 drawn in exact order and 1,440 doubled at each N (worst port 0.992), and `exact_rotation` passes on seeds 1 to 200 at each N | rate windows of `make bench` and `make bench-eco-all` at RTL 56181f9, probe of the same RTL ([record](runs/copy-rate-load-picks.rst)) |
 | first-copy latency | at most 12 cycles | 8 | sign-off bench |
 | bench at N = 3, 4, 5 | every run passes | 12 of 12 at each N; `make bench-eco-all` 51 of 51 at N = 3 and 5, 52 of 52 at N = 4 | `make bench`, `make bench-eco-all`, RTL 56181f9 |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same (release 1.3); top of ad09951 29 of 30 and 17 of 20 (main build of 5e84cca); not run on the top of 56181f9 | sign-off `mutants`, default draw ([slice survivors](runs/mutant-slice-survivors.rst), [top survivors](runs/mutant-write-wait.rst), [record](runs/copy-rate-exact-order.rst)) |
-| coverage | 90% of lines and branches | slice 100% and 100% (release 1.4 run); top of ad09951 100% and 99.5% (main build of 5e84cca), not run on 56181f9; ECO'd slice 100% and 100%, ECO'd top 100% and 99.5% (release 1.3) | sign-off `coverage` |
-| cells, all levels | about 118,000 | 145,469 at synthesis (slice 29,553, top 27,257) | [plan, Size](doc/plan.rst), RTL 56181f9 |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (one more proved equivalent) and 19 of 20, ECO'd slice the same; top 28 of 30 and 17 of 20, ECO'd top 28 of 30 and 18 of 20 (four allocator and slice survivors, Open) | sign-off `mutants`, default draw, release 1.5 ([slice survivors](runs/mutant-slice-survivors.rst), [record](runs/release-1.5.rst)) |
+| coverage | 90% of lines and branches | slice and ECO'd slice 100% and 100%, top and ECO'd top 100% and 99.5% | sign-off `coverage`, release 1.5 |
+| cells, all levels | about 118,000 | 145,465 at synthesis (slice 29,553, top 27,253) | [plan, Size](doc/plan.rst), RTL 56181f9 |
 | die area | slice at most 34,900 um2, top at most 160,200 um2 | slice 34,880, top 160,105 | frozen outlines |
 | strip aspect ratio | about 4:1 | 4.64:1 (861.9 x 185.8 um) | top floorplan (a 4:1 column floorplan failed global route, [record](runs/slice-strip-aspect.rst)) |
 | scan chains | four a slice, under 2,500 flops | 4 x 2,490 (after the disable ECO 2,490 to 2,496) | `make check-scan-slice`, `make eco-disable-scan-slice` |
 | hold cells on scan hops | a few hundred at most | 179 (34 on functional paths) | routed ECO stage of run H6b |
-| RAM clock arrival | the plan's window | 14 of 16 pins inside, with the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b, release 1.3 |
-| SLVT share | at most 32% of cells at each level | slice 31.3% routed (6.8% placed), top 12.8% routed (6.3% placed) | `make check-slvt`, release 1.3 |
-| setup slack at SS, sign-off | at least 0 | top +9.6 ps, top with the ECO'd slice +8.7 ps (main build of 90c616c); slice +10.0 ps in the release 1.4 run; ECO'd slice +7.9 ps in release 1.3 | sign-off's `parasitics` and `slack` for `bre_top` and `bre_top-eco` on the main build ([record](runs/copy-rate-load-picks.rst)), the release 1.4 run and [release 1.3](runs/release-1.3.rst) |
-| hold slack at FF, sign-off | at least 0 | top +11.1 ps, with the ECO'd slice +11.1 ps (main build of 90c616c); slice +1.7 ps (release 1.4 run); ECO'd slice +1.1 ps (release 1.3) | the same runs |
-| detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | whole sign-off runs of release 1.3, the release 1.4 run and the main build of 5e84cca; not run on the top of 90c616c |
-| LVS | clean | clean at every level and ECO configuration | whole sign-off runs of release 1.3, the release 1.4 run and the main build of 5e84cca; not run on the top of 90c616c |
-| DRC | clean | clean at every level and ECO configuration (no marker beyond the rules that stock blocks break) | whole sign-off runs of release 1.3, the release 1.4 run and the main build of 5e84cca; not run on the top of 90c616c |
-| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV) in the release 1.4 run, and the same with the ECO'd slice in release 1.3, fed over every M9 pin shape; not measured on the top of 90c616c | the release 1.4 run and release 1.3 |
-| disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 134, 0, 233 | sign-off of `bre_slice-eco`, release 1.3 |
-| flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +9.5 ps at SS and hold +1.7 ps at FF with 5 of 40 interface corners outside the window (a miss), ECO'd design setup +5.9 ps and hold +1.1 ps with 9 of 40 outside (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.3 |
+| RAM clock arrival | the plan's window | 14 of 16 pins inside, with the even RAMs of neighbors 0 and 1 at -72.2 and -72.1 ps against -70.0 ps at SS (a miss) | `make check-ram-clock` on run H6b, release 1.5 |
+| SLVT share | at most 32% of cells at each level | every netlist within 32% | `make check-slvt`, release 1.5 |
+| setup slack at SS, sign-off | at least 0 | slice +10.0 ps, top +9.6 ps, ECO'd slice +7.9 ps, ECO'd top +8.7 ps | whole sign-off runs of release 1.5 ([record](runs/release-1.5.rst)) |
+| hold slack at FF, sign-off | at least 0 | slice +1.7 ps, top +11.1 ps, ECO'd slice +1.1 ps, ECO'd top +11.1 ps | the same runs |
+| detailed-route violations | none | 0 at every level and ECO configuration, with no dirty-route flag | the same runs |
+| LVS | clean | clean at every level and ECO configuration | the same runs |
+| DRC | clean | clean at every level and ECO configuration (no marker beyond the rules that stock blocks break) | the same runs |
+| static IR drop | slice 1%, top 2% | slice 0.40% (2.8 mV), top 1.00% (7.0 mV), the same with the ECO'd slice, fed over every M9 pin shape | the same runs |
+| disable ECO's cells added, cells moved and nets rerouted | at most 150, 0, 600 | 134, 0, 233 | sign-off of `bre_slice-eco`, release 1.3 (the ECO is unchanged since) |
+| flat timing across both levels | setup and hold at least 0, interface clocks in the plan's window | frozen design setup +10.8 ps at SS and hold +1.7 ps at FF, ECO'd design +5.9 ps and +1.1 ps, each with 9 of 40 interface corners outside the window (a miss) | `make check-flat-timing` and `make checks-eco`, release 1.5 |
 
 ## Releases
 
-The last release signed off in all four configurations is 1.3 (commit
-9364f17, [runs/release-1.3.rst](runs/release-1.3.rst)), whose top lacks
-both copy-rate mends. Releases 1.0 to 1.2 are recorded in
-[runs/release-1.0.rst](runs/release-1.0.rst),
-[runs/release-1.1.rst](runs/release-1.1.rst) and
-[runs/release-1.2.rst](runs/release-1.2.rst).
-
-The next release is to be one `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of the current commit, with an empty `build/` and `HOME`,
-followed by `make handoff`. No such run of the current top has finished.
-The top changed three times since release 1.3, each time laid out again on
-the released floorplan with the frozen slices:
-
-- The copy-rate mend of 5cb07cf ([design review, S2 and Q1 to Q7](doc/design_review.rst)).
-  A clean `make signoff` of f6d5249, which carried it, gave SIGNOFF PASS for
-  `bre_slice` (setup +10.0 ps, hold +1.7 ps), `bre_top` (setup +23.0 ps,
-  hold +12.6 ps, power 249.8 mW, IR drop 1.00%, mutants 29 of 30 and 18 of
-  20, coverage 100% and 98.9%) and `bre_slice-eco` (setup +7.9 ps, hold
-  +1.1 ps), and stopped before `bre_top-eco` and the project's own checks
-  had ended, when the machine that ran it was replaced. That was release
-  1.4's run, and release 1.4 is not named.
-- The rules for the copy rate in exact order of ad09951 with the top flow of
-  5e84cca ([design review, S4](doc/design_review.rst),
-  [runs/copy-rate-exact-order.rst](runs/copy-rate-exact-order.rst)). Whole
-  sign-off runs of `bre_top` and `bre_top-eco` on the main build passed
-  every check of the design and failed `levels` and `record` for want of
-  the slices' runs. It was never signed off.
-- The allocator's load picks and overdue neighbors of 56181f9 with the top
-  flow of 90c616c ([design review, S5](doc/design_review.rst),
-  [runs/copy-rate-load-picks.rst](runs/copy-rate-load-picks.rst)), the
-  current top. On the main build the sign-off command's `parasitics` and
-  `slack` read setup +9.6 ps and hold +11.1 ps for `bre_top`, and +8.7 ps
-  and +11.1 ps for `bre_top-eco`. Its other checks, the project's own checks
-  and the hand-off views have not been run on it.
-
-`runs/signoff.csv` and the [integration notes](doc/integration.rst) hold
-release 1.3's figures.
+The last release, 1.5, is commit 90c616c
+([runs/release-1.5.rst](runs/release-1.5.rst)): one `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
+`build/` and `HOME`, then `make handoff` (all 24 views). All four
+configurations give SIGNOFF PASS. The project's own checks miss on the RAM
+clock window and on the flat timing window of the interface registers, as
+`signoff/pending` lists. Its top carries the allocator's load picks and
+overdue neighbors ([design review, S5](doc/design_review.rst)). The name 1.4
+went to a clean run of f6d5249 that stopped when the machine that ran it was
+replaced, and the top of ad09951 was never signed off. Releases 1.0 to 1.3
+are recorded in [runs/release-1.0.rst](runs/release-1.0.rst),
+[runs/release-1.1.rst](runs/release-1.1.rst),
+[runs/release-1.2.rst](runs/release-1.2.rst) and
+[runs/release-1.3.rst](runs/release-1.3.rst). `runs/signoff.csv` and the
+[integration notes](doc/integration.rst) hold release 1.5's figures.
 
 ## Closed
 
@@ -143,7 +116,7 @@ release 1.3's figures.
   fix. The pulled ports and the turns have since given way to the
   load picks and overdue neighbors of S5 (below), reviewed in the same way
   (L1).
-- Releases 1.0 to 1.3, each from one clean `make signoff`.
+- Releases 1.0 to 1.3 and 1.5, each from one clean `make signoff`.
 - Reset pulses that one edge samples, in both domains, and the order of a
   command's result and done across the clock crossing
   ([design review, S1 and S3](doc/design_review.rst)), each with a test that
@@ -161,8 +134,7 @@ release 1.3's figures.
   (3,994 copies in a window and 0.981 at worst), and `+test=step_rotation`
   on every seed at N = 4 and 5 on that of 5cb07cf; all pass at N = 3, 4
   and 5, as do the drawn runs in exact order and doubled. The top was laid
-  out again on the main build and meets sign-off setup and hold there (top
-  flow 90c616c).
+  out again and signed off in release 1.5 (top flow 90c616c).
 - The ECO'd design's reset run judged in its sign-off bench, and coverage
   and mutants of both levels in CI.
 - A slice that the traffic hits alone returns two copies a cycle to three
@@ -177,29 +149,20 @@ release 1.3's figures.
 
 An item that stands in `signoff/pending` names its row in parentheses.
 
-- Flat timing has 5 of its 40 interface corners outside the plan's window
-  on the frozen design and 9 on the ECO'd design in release 1.3
-  (`flat_timing`; 15 and 11 in release 1.2). Setup and hold of the flat
-  design pass. The top's routed ECO stage puts delay cells in front of the
-  slices' clock pins, chosen for release 1.2's top (attempt 4 of
-  [runs/top-flat-window.rst](runs/top-flat-window.rst)) and kept on later
-  tops, with `u_slice3` down to one cell for setup (one fewer in release
-  1.3, two fewer from 5e84cca, not yet measured there). The
-  corners left are the inner slices' grant and return lanes and, on the
-  ECO'd design, the broadcast capture at flops that the disable ECO added.
+- Flat timing has 9 of its 40 interface corners outside the plan's window
+  on both the frozen and the ECO'd design in release 1.5 (`flat_timing`; 5
+  and 9 in release 1.3). Setup and hold of the flat design pass. The top's
+  routed ECO stage puts delay cells in front of the slices' clock pins,
+  chosen for release 1.2's top (attempt 4 of
+  [runs/top-flat-window.rst](runs/top-flat-window.rst)), with `u_slice3`
+  down to one cell for setup. The corners left are the broadcast capture of
+  every slice and `u_slice3`'s count, credit and return lanes.
 - Two RAM clock pins of run H6b lie 2.1 and 2.2 ps outside the plan's
   window at SS (`ram_clock`), after runs C, D and F of
   [runs/slice-closure.rst](runs/slice-closure.rst). Setup and hold on every
   RAM path pass at sign-off.
 - The strip is 4.64 to 1 against about 4 to 1 (`strip_aspect`), after three
   attempts at a narrower slice.
-- No clean `make signoff` of the current commit has finished, so the top
-  of 56181f9 and 90c616c is not signed off in either configuration. Only
-  the sign-off command's `parasitics` and `slack` have run on it. Its
-  power and IR drop, bench, coverage and mutants at sign-off, DRC and LVS,
-  the project's own checks (flat timing with `u_slice3` behind one clock
-  delay buffer among them) and the hand-off views are not yet measured.
-  This is the next release's run (Releases).
 - The fixed rotation of `+test=step_rotation` at N = 3 passes on the
   allocator of 5cb07cf as well, so the test shows the fault at N = 4 and 5
   only.
@@ -216,7 +179,14 @@ An item that stands in `signoff/pending` names its row in parentheses.
 - The fairness bound B = 336k + 234 is derived in the plan and no bench run
   measures it. The rotation of `+test=rotation_rate` names neighbors of
   N = 4, so `make bench-eco-all` leaves it out at N = 3 and 5.
-- One surviving top mutant of the release 1.4 run's top, `~starved_q[p]` stuck at 1 in the slice order
+- Two surviving top mutants of the allocator in release 1.5 besides the
+  one below: `load_start_next[61]` inverted changes only where port 3's load
+  pick starts when the map gives it neighbor 13, which the sign-off bench's
+  runs do not, and `count_many[14]` stuck at 1 in the queued term is caught
+  by `+test=four_copies` in `make bench-eco-all` (6 of 6 seeds at N = 4),
+  which the sign-off bench does not hold. No sign-off bench run was added
+  for them in this change.
+- One surviving top mutant of the release 1.4 run's top, also in release 1.5, `~starved_q[p]` stuck at 1 in the slice order
   of slice 2 and port 0, changes the order only when two starved ports ask
   one slice in one cycle. No bench run makes that happen, since a refused
   port outranks unrefused ones and is accepted before it turns starved, and
